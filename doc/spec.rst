@@ -1,0 +1,575 @@
+Shoreline-BAM specification
+===========================
+
+Shoreline-BAM is the block-ack scoreboard and retry manager of a Wi-Fi 7
+access-point MAC. It keeps a 1,024-bit transmit scoreboard for each of 512
+station/TID agreements, applies compressed and Multi-STA BlockAck frames from
+the RX MAC to them, takes transmit records from the TX MAC, and hands every
+MPDU that was not acknowledged back to the TX queue manager in a retry or drop
+record. The block is the flat level ``bam``, built in ASAP7 at 960 MHz. Each of
+the SoC's three radio MACs carries its own copy, so nothing is shared between
+copies.
+
+The ports, registers and the outcome of every collision are listed in the
+interface document (Shoreline-BAM interface). The floorplan and its sizes are
+derived in Shoreline-BAM floorplan. This document gives the function, the
+pipeline and the clocking.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+     - Memories
+   * - Parser
+     - ``bam_parser``
+     - Frame decode, byte realignment across beats, one user at a time
+     - none
+   * - Lookup
+     - ``bam_lookup``
+     - Station map search, context read, window mask, edge and first
+       unacknowledged SNs, word operations, slots and pending agreements,
+       indirect access
+     - station map 256x128, two context banks 256x64
+   * - Dispatcher
+     - ``bam_dispatch``
+     - Transmit port, set merging, three sources, same-word merge,
+       bank-conflict-free issue on ``LANES`` lanes
+     - none
+   * - Banks
+     - ``bam_bank`` (16 copies)
+     - Lane select, read, one-cycle merge with same-word forwarding,
+       write-back, return stage
+     - one 256x128 each
+   * - Collector
+     - ``bam_collector``
+     - Return lanes, hole search, retry and drop decisions, hand-back clears,
+       context write
+     - none
+   * - Retry queue
+     - ``bam_retry_queue``
+     - 64-entry FIFO of 152-bit records, output register to the retry port
+     - three 64x64 two-port
+   * - Register block
+     - ``bam_apb``, ``bam_regs``
+     - APB slave, crossing, configuration, counters, commands, reset staging,
+       init sweep
+     - none
+
+The memories, the clock gates and the synchronizers sit behind wrappers
+(``bam_sram_256x128``, ``bam_sram_256x64``, ``bam_rf_64x64``,
+``bam_clock_gate``, ``bam_sync``, ``bam_reset_sync``). ``LANES`` is the one
+sizing parameter, 4 as built.
+
+Scoreboard
+----------
+
+Agreement ``a`` (9 bits) owns eight 128-bit words. Word ``w`` of agreement
+``a`` lives in bank ``{a[0], w}`` at row ``a[8:1]``, so the eight words of one
+agreement always fall in eight different banks. Sequence number ``s`` (12
+bits) maps to word ``s[9:7]`` and bit ``s[6:0]``. A bit is 1 while its MPDU has
+been transmitted and is neither acknowledged nor handed back.
+
+For example agreement 37 (``a[0]`` = 1, row 18) keeps SN 1,000 (word 7, bit
+104) in bank 15, row 18, bit 104.
+
+A word operation carries the bank, the row, a 128-bit clear mask, a 128-bit
+set mask, a return flag and a 3-bit slot tag. The bank writes
+``(old & ~clear) | set``, so a set wins over a clear in the same operation.
+When the return flag is set, the merged word goes back to the collector with
+the tag.
+
+Agreement context
+~~~~~~~~~~~~~~~~~
+
+Each agreement has a 64-bit context, kept in context bank ``a[0]`` at row
+``a[8:1]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63
+     - valid
+     - The agreement is set up
+   * - 62:52
+     - aid
+     - Station AID
+   * - 51:48
+     - tid
+     - TID
+   * - 47:36
+     - window_start
+     - SN at the window start
+   * - 35:32
+     - size_code
+     - Window size is 64 x (size_code + 1), from 64 to 1,024
+   * - 31:21
+     - outstanding
+     - Set bits of the scoreboard after the last user
+   * - 20:18
+     - retry_count
+     - Hand-backs of the MPDU at the window start
+   * - 17:0
+     - reserved
+     - Written as zero
+
+The station map has one 128-bit row for each value of ``AID[7:0]``. Entry
+``t`` of a row (bits ``16t+15`` to ``16t``) serves TID ``t`` (0 to 7):
+bit 15 is valid, bits 14:12 hold ``AID[10:8]``, bits 11:9 are reserved and bits
+8:0 hold the agreement. A user finds its agreement when the entry is valid, its
+``AID[10:8]`` matches, the TID is below 8, and the context is valid with the
+same AID and TID. Otherwise the user is counted as unknown and skipped. The
+map holds at most one station for each value of ``AID[7:0]``.
+
+Sequence arithmetic
+~~~~~~~~~~~~~~~~~~~
+
+All SN arithmetic is modulo 4,096. ``b`` is later than ``a`` when
+``(b - a) mod 4096`` lies between 1 and 2,047, and ``later(a, b)`` is ``b`` if
+``b`` is later than ``a``, else ``a``. SN ``s`` lies in the window
+``[start, start + size)`` when ``(s - start) mod 4096 < size``.
+
+Data flow
+---------
+
+A BlockAck frame arrives as 256-bit beats. The parser finds each user's AID,
+TID, starting sequence number (SSN) and bitmap, and hands the lookup one user
+at a time, with the bitmap in index order (bit ``i`` stands for SN
+``SSN + i``) and zeros past its length. The lookup finds the agreement, reads
+its context and works out the user's window (below). It then sends the eight
+word operations of the user to the dispatcher, two a cycle, starting with the
+word that holds the masking window's start and going up in word number. Each
+operation clears the acknowledged bits in its word and asks for the merged word
+back. Words outside the bitmap get empty masks, so every user costs exactly
+eight operations and shows the collector its whole scoreboard.
+
+The dispatcher merges these with set operations from transmit records and with
+the collector's hand-back clears, and issues up to ``LANES`` operations a cycle,
+never two to one bank. Each bank reads its word, merges the operation, writes
+it back and returns the merged word. As each word returns, the collector finds
+the bits still set behind the acknowledged edge, writes the retry and drop
+records of that word into the retry queue, and sends the clear for those bits
+back to the dispatcher. When the user's last word has been handled it writes
+the user's context, and the agreement is free again once the user's last clear
+has issued.
+
+BlockAck user
+~~~~~~~~~~~~~
+
+Take a user with SSN ``q`` and bitmap ``B`` of length ``L``, for an agreement
+with window start ``ws``, size ``n`` and retry count ``c``. The lookup works out:
+
+- the start, ``s0 = later(ws, q)``. The window used for masking is
+  ``[s0, s0 + n)``. Because it starts at the later of the two, an SSN behind
+  the stored start cannot reach bits of SN + 1,024, and an SSN ahead of it (a
+  short bitmap left the stored start behind) still covers what the recipient
+  acknowledged.
+- the masked bitmap: bit ``i`` of ``B`` counts when ``i < L`` and SN ``q + i``
+  lies in ``[s0, s0 + n)``.
+- the acknowledged edge ``e``, the highest SN that the masked bitmap
+  acknowledges. A masked bitmap with no bit has no edge.
+- ``u1``, the first SN at or after ``s0`` that the masked bitmap does not
+  acknowledge, no further than ``e + 1``, and ``u2``, the first such SN after
+  ``u1``, again no further than ``e + 1``. With no edge, ``u1 = u2 = s0``.
+
+The clear mask of each word holds the acknowledged SNs of the masked bitmap.
+
+The collector judges each scoreboard bit by its place relative to ``s0``. Bit
+position ``p`` (10 bits, word and bit) stands for SN
+``s0 + ((p - s0) mod 1024)``, at offset ``o = (p - s0) mod 1024``. After the
+merge, a set bit is handed back as follows:
+
+- a retry, when its SN lies in ``[u1, e]``;
+- a drop, when ``o >= max(n, 1024 - j)`` with ``j = (s0 - ws) mod 4096``. These
+  are bits of the old window that the recipient's SSN has moved past. When the
+  start did not move (``j`` = 0) nothing is dropped this way, and set bits
+  outside both windows are left alone;
+- the MPDU at ``u1``, when its bit is set and ``u1 <= e``, is the one that
+  holds the window. Its hand-back raises the retry count to
+  ``base + 1``, where ``base`` is ``c`` if ``u1 = ws`` and 0 otherwise. When
+  ``base + 1`` exceeds the retry limit it is dropped instead, and the window
+  moves on to ``u2``.
+
+After the user, the context holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - window_start
+     - retry_count
+   * - ``u1`` dropped at the retry limit
+     - ``u2``
+     - 0
+   * - ``u1`` handed back as a retry
+     - ``u1``
+     - ``base + 1``
+   * - otherwise
+     - ``u1``
+     - ``base``
+
+and ``outstanding`` is the number of set bits in the user's eight words after
+its clears and hand-backs. The window start never moves backwards, because
+``u1`` is never before ``s0`` and ``s0`` never before ``ws``.
+
+Example: window start 1,000, size 64, retry count 0. A compressed BlockAck
+with SSN 1,000 and a 64-bit bitmap acknowledges 1,001 to 1,019. The edge is
+1,019, ``u1`` is 1,000 and ``u2`` is 1,020. If bit 1,000 is set, it is handed
+back in a retry record with count 1, and the window stays at 1,000. If it is
+clear (its retransmission is pending), nothing is handed back, the count holds,
+and the window still stays at 1,000.
+
+Window advance
+~~~~~~~~~~~~~~
+
+A transmit record of the advance kind (after a BlockAckReq or an MPDU lifetime
+expiry in the TX MAC) carries the new window start ``m``. It passes through the
+lookup and the collector as a user with an empty bitmap. The new start is
+``later(ws, m)``. The lookup puts the passed SNs ``[ws, later(ws, m))`` that
+lie in the old window into the clear masks of the eight operations, so they are
+cleared without records. The retry count returns to 0 if the start moved, and
+``outstanding`` is counted from the returned words. An advance whose agreement
+is not valid, or whose AID or TID differs from the context, is discarded and
+counted.
+
+Retry record
+~~~~~~~~~~~~
+
+A retry record covers one aligned block of 128 SNs, which is one scoreboard
+word. The collector writes one record for each kind (retry or drop) and each
+block that has handed-back bits. A word holds SNs of two blocks when the window
+start is not aligned, so one word can give up to four records, and one user at
+most 18. A record with no bits is never written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 151
+     - kind
+     - 0 retry, 1 drop
+   * - 150:142
+     - agreement
+     - Agreement number
+   * - 141:137
+     - block
+     - ``SN[11:7]`` of the SNs in the map
+   * - 136:134
+     - retry_count
+     - New count of the window-start MPDU when the map holds it as a retry,
+       the count reached when it holds it as a drop at the limit, else 0
+   * - 133:128
+     - serial
+     - BlockAck serial number of the frame, modulo 64
+   * - 127:0
+     - map
+     - Bit ``i`` is SN ``{block, i}``
+
+The agreement identifies the station and TID to the TX queue manager, which
+set the agreement up.
+
+Transmit record
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:62
+     - kind
+     - 0 transmit, 1 window advance, 2 and 3 reserved (discarded and counted)
+   * - 61:53
+     - agreement
+     - Agreement number
+   * - 52:42
+     - aid
+     - Station AID, checked on an advance
+   * - 41:38
+     - tid
+     - TID, checked on an advance
+   * - 37:26
+     - sn
+     - SN transmitted, or the new window start
+   * - 25:0
+     - reserved
+     - Ignored
+
+A transmit record sets the bit of its SN with no window check. The TX MAC sends
+only SNs inside its own window, and retransmits an SN only after its retry
+record has left on the retry port.
+
+Frame format
+------------
+
+Octet ``k`` of a frame travels in beat ``k / 32``, on byte lane ``k mod 32``
+(``rx_tdata[8*lane+7:8*lane]``). ``rx_tkeep`` is all ones except on the last
+beat, where it holds one bit for each octet from lane 0 up. ``rx_tuser`` is read
+on the first beat of a frame only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rx_tuser`` bits
+     - Meaning
+   * - 0
+     - Start of frame
+   * - 1
+     - FCS error, the frame is discarded and counted
+   * - 4:2
+     - Reserved
+   * - 15:5
+     - Transmitter's AID, used for a compressed BlockAck
+
+The frame is an 802.11 BlockAck: frame control (2 octets, first octet 0x94),
+duration (2), RA (6), TA (6), BA control (2), BA information and the FCS (4),
+which is not checked here. BA control bits 4:1 give the type (2 compressed,
+11 Multi-STA) and bits 15:12 the TID of a compressed BlockAck. Other types
+and other first octets are discarded and counted as bad frames.
+
+A compressed BlockAck's BA information is the starting sequence control (2
+octets: fragment number in bits 3:0, SSN in bits 15:4) and the bitmap. A
+Multi-STA BlockAck's is a list of users, each a per-AID TID info field (AID in
+bits 10:0, ack type in bit 11, TID in bits 15:12), then, for ack type 0, the
+starting sequence control and the bitmap. A user with ack type 1 has no more
+fields and is skipped. The fragment number gives the bitmap length:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fragment number
+     - Bitmap
+   * - 0x0
+     - 8 octets, 64 bits
+   * - 0x2
+     - 16 octets, 128 bits
+   * - 0x4
+     - 32 octets, 256 bits
+   * - 0x6
+     - 4 octets, 32 bits
+   * - 0x8
+     - 64 octets, 512 bits
+   * - 0xA
+     - 128 octets, 1,024 bits
+
+Other values make the frame bad. The parser applies every user whose fields
+end before the FCS, and counts the frame as bad when a user's fields run into
+it. Users completed before such a fault are still applied. Octets after a
+compressed BlockAck's bitmap are ignored. Every frame that reaches its BA
+control field takes the next BlockAck serial number.
+
+The parser hands on users at the rate of the stream. It discards beats until
+one carries the start-of-frame flag, and a start-of-frame flag in the middle of
+a frame ends the old one as bad and starts the new one.
+
+Pipeline
+--------
+
+Dispatcher sources
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Priority
+     - Source
+     - Rate
+     - Operation
+   * - 1
+     - Hand-back clears, from the collector
+     - up to 1 a cycle
+     - clear the bits handed back, no return
+   * - 2
+     - BlockAck, advance and command words, from the lookup
+     - up to 2 a cycle, in order
+     - clear or write masks, return the merged word
+   * - 3
+     - Transmit sets
+     - up to 1 a cycle
+     - set bits, no return
+
+Transmit records for one word are collected into one set mask while they wait,
+so that a run of records into one word costs one operation. Operations that
+meet on one word in one cycle are merged into one: the masks are ORed, and the
+merged operation returns its word when any of them asked for it. Two lookup
+words never meet on one word, and neither do a lookup word and a clear, because
+an agreement has one user in flight at a time.
+
+Bank pipeline and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Place
+     - Content
+   * - 0
+     - D0, dispatcher issue register
+     - dispatcher
+     - One operation a lane
+   * - 1
+     - B1, bank request register
+     - spine, at the mouth of the bank's channel
+     - Operation after the ``LANES``:1 lane select
+   * - 2
+     - SRAM read captured, M2
+     - channel
+     - Masks, tag and lane of the operation
+   * - 3
+     - SRAM write captured, RD
+     - channel
+     - Merged word
+   * - 4
+     - C4, collector return register
+     - collector
+     - Merged word on the lane that issued it
+
+The bank access latency, from D0 to the registered read data RD, is 3 cycles
+for every bank. The merge runs from the SRAM's read data through the forwarding
+select and the masks to its write data in the one cycle between edges 2 and 3.
+Because the SRAM has one port, a bank accepts an operation to a different word
+only every second cycle. An operation to the same word as the one issued to
+that bank in the previous cycle may follow at once. It skips the SRAM read and
+takes its old word from RD, so runs into one word stream at one a cycle. The
+dispatcher keeps this rule from its own issue history, and no busy signal
+returns from the banks. RD reaches the return lane of the operation through an
+AND-OR stage at the bank, so only ``LANES`` 128-bit return buses run along the
+spine.
+
+The limit of 5 cycles leaves two in reserve. If placed timing from D0 to the
+farthest bank's B1 misses, one transport register is added ahead of B1 in all
+sixteen banks, and the latency becomes 4 everywhere.
+
+Stalls and bypasses
+~~~~~~~~~~~~~~~~~~~
+
+These are the only ones in the design.
+
+- Pending agreements. The lookup holds eight slots. A user, advance or command
+  takes a slot when it reads its context and gives it back when its last
+  hand-back clear has issued at D0 (or, with none, when its context is
+  written). A later user, advance or agreement command for an agreement that
+  holds a slot waits in the lookup, and everything behind it waits too.
+- Collector credits. The collector holds up to 16 returned words. The lookup
+  sends a word only when the collector has room for it, counting words in
+  flight. The collector stops taking words while a record cannot be written
+  into a full retry queue, so a full queue stops the lookup, then the parser
+  and then ``rx_tready``. No record is ever lost, and every hole behind the
+  edge gets one.
+- Transmit stall after an advance. After a transmit record of the advance kind
+  is accepted, ``txr_ready`` stays low until the advance's eight words have
+  issued at D0, so no later set can be overtaken by its clears.
+- Context port. A context write from the collector takes the context bank's
+  port, and a lookup read of the same bank waits one cycle.
+- Bank forwarding. A same-word operation right behind another takes its old
+  word from RD, as above.
+
+A hand-back clear is issued no later than the cycle in which the first record
+of its word is written into the queue. The retransmission's transmit record can
+only arrive after that record has left on ``rty_*``, so the clear always
+reaches the bank first.
+
+Fixed stages and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage counts of the parser, lookup and collector are filled in from the
+RTL in the interface document (Shoreline-BAM interface, latency). The bank
+latency figure of the testbench is the port-to-port count less those fixed
+stages.
+
+The throughput case is a 32-user Multi-STA BlockAck with 1,024-bit bitmaps,
+4,246 octets or 133 beats, with transmit records every other cycle. Each user
+starts 132 octets after the last, every 4.1 beats. It needs 256 BlockAck
+operations and about 70 sets in about 145 cycles, 2.3 a cycle against four
+lanes. A record covers a whole word, so even the four last users with a hole in
+every half-word give at most 32 records, and all 64 holes in the last user give
+at most 9.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+   * - Core
+     - ``clk``
+     - 1041.667 ps (960 MHz), three times the 320 MS/s sample clock
+     - 10 ns
+   * - APB
+     - ``pclk``
+     - 10 ns (100 MHz), asynchronous to ``clk``
+     - 10 ns
+
+Setup uncertainty is 31 ps and hold uncertainty 10 ps on every clock in both
+modes, with 5% OCV derates early and late. In ``shift``, ``scan_en`` and
+``test_mode`` are held at 1, and 16 chains shift at 100 MHz. A chain never
+mixes ``clk`` and ``pclk`` without a lockup latch.
+
+Every APB access to a core register crosses with a four-phase request and
+acknowledge handshake through two-stage synchronizers. The request (write,
+address and data) is held stable in ``pclk`` registers from before the request
+rises until the acknowledge is seen, and the response (read data and error) is
+held in ``clk`` registers from before the acknowledge rises until the request
+falls.
+
+Resets and initialisation
+-------------------------
+
+Each domain has its own reset, ``rst_n`` for the core and ``presetn`` for APB.
+Both are sampled by a two-stage synchronizer on their own clock, for assertion
+and release alike, so every output changes on a clock edge. ``test_mode`` holds
+the synchronizers' outputs released.
+
+Core reset. On the first edge after the synchronized reset falls, the port
+registers close: ``rx_tready``, ``txr_ready`` and ``rty_valid`` are low from
+that edge on. One edge later the logic behind them resets, so no port accepts a
+transfer while that logic is in reset. Queued records, users in flight and
+counters are lost. After release, an init sweep writes zeros to all 256 rows of
+the sixteen banks, the station map and both context banks in parallel. Until it
+ends, the ready outputs stay low and ``rty_valid`` stays low, and afterwards
+the parser discards beats until one carries the start-of-frame flag.
+Configuration registers return to their reset values.
+
+APB reset. ``presetn`` resets only the APB side of the crossing. The core keeps
+running, with its configuration, agreements and counters unchanged. An access
+in flight when ``presetn`` falls is lost on the APB side. If its request had
+already reached the core, a write there takes effect and a read has no effect.
+The APB side starts its next request only after the acknowledge of the last
+one has fallen.
+
+An APB access to a core register while the core is in reset or in its sweep
+ends with ``PSLVERR`` and no side effect, including an access whose request was
+in flight when the core reset began.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it must clear
+   * - ``rst_n``
+     - 4 ``clk`` periods
+     - Two synchronizer stages, the port stage and the logic stage
+   * - ``presetn``
+     - 4 ``pclk`` periods
+     - Two synchronizer stages and the APB side of the handshake
+
+The core's ready status reaches the APB side through a synchronizer, and the
+sweep keeps it low for over 256 ``clk`` periods, far longer than that
+synchronizer needs, so a core reset of minimum length is always seen there.
