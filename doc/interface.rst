@@ -1,0 +1,308 @@
+Shoreline-BAM interface
+=======================
+
+This is what an integrator and a testbench see of ``bam``: its ports, its
+registers, and what happens when two requests meet on one address or resource.
+The function behind it is in Shoreline-BAM specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - Core clock, 960 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``rx_tvalid``, ``rx_tready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - RX stream handshake
+   * - ``rx_tdata``
+     - in
+     - 256
+     - ``clk``
+     - Frame octets, octet ``k`` of a beat on bits ``8k+7:8k``
+   * - ``rx_tkeep``
+     - in
+     - 32
+     - ``clk``
+     - Valid octets, contiguous from lane 0
+   * - ``rx_tlast``
+     - in
+     - 1
+     - ``clk``
+     - Last beat of the frame
+   * - ``rx_tuser``
+     - in
+     - 16
+     - ``clk``
+     - Start of frame, FCS error and transmitter AID, on the first beat
+   * - ``txr_valid``, ``txr_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - Transmit record handshake
+   * - ``txr_data``
+     - in
+     - 64
+     - ``clk``
+     - Transmit record
+   * - ``rty_valid``, ``rty_ready``
+     - out, in
+     - 1, 1
+     - ``clk``
+     - Retry record handshake
+   * - ``rty_data``
+     - out
+     - 152
+     - ``clk``
+     - Retry record
+   * - ``pclk``
+     - in
+     - 1
+     - 
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - ``pclk``
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - Byte address, bits 1:0 ignored
+   * - ``apb_pwdata``, ``apb_prdata``
+     - in, out
+     - 32, 32
+     - ``pclk``
+     - APB data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1, 1
+     - ``pclk``
+     - APB completion and error
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - 
+     - Scan shift enable, test mode (0 in functional use)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - ``clk``, ``pclk``
+     - Scan chains
+
+Every stream port follows AXI4-Stream and valid/ready rules: a transfer
+happens on a rising edge of ``clk`` with valid and ready both high, and valid
+with its data is held until then. ``rty_valid`` never falls without a transfer,
+except at a core reset.
+
+Registers
+---------
+
+Registers are 32 bits wide. Every register but ``ID`` lives in the core domain
+and is reached through the crossing. An access to an address not listed ends
+with ``PSLVERR`` and has no effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x0BA7_0001
+     - Block identifier, answered on the APB side
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 0
+     - Bit 0 ``ready`` (sweep done), bit 1 ``busy`` (command running)
+   * - 0x008
+     - ``CONFIG``
+     - RW
+     - 0x7
+     - Bits 2:0 ``retry_limit``
+   * - 0x010
+     - ``COMMAND``
+     - RW
+     - 0
+     - Bits 3:0 opcode, bits 16:8 index, bits 22:20 word. Writing starts the
+       command. Reading returns the last command written
+   * - 0x020 to 0x02C
+     - ``DATA0`` to ``DATA3``
+     - RW
+     - 0
+     - Command data, ``DATA0`` holding bits 31:0
+   * - 0x040
+     - ``FRAMES``
+     - RO, write clears
+     - 0
+     - BlockAck frames that reached their BA control field
+   * - 0x044
+     - ``FRAMES_BAD``
+     - RO, write clears
+     - 0
+     - Frames discarded or cut short: FCS error, type, length, truncation
+   * - 0x048
+     - ``USERS``
+     - RO, write clears
+     - 0
+     - Users applied
+   * - 0x04C
+     - ``USERS_UNKNOWN``
+     - RO, write clears
+     - 0
+     - Users with no valid agreement
+   * - 0x050
+     - ``RETRY_RECORDS``
+     - RO, write clears
+     - 0
+     - Retry records written into the queue
+   * - 0x054
+     - ``DROP_RECORDS``
+     - RO, write clears
+     - 0
+     - Drop records written into the queue
+   * - 0x058
+     - ``TRANSMITS``
+     - RO, write clears
+     - 0
+     - Transmit records of the transmit kind
+   * - 0x05C
+     - ``ADVANCES``
+     - RO, write clears
+     - 0
+     - Window advances applied
+   * - 0x060
+     - ``TXR_BAD``
+     - RO, write clears
+     - 0
+     - Transmit records of a reserved kind, and advances for an agreement that
+       is not valid or does not match
+
+Counters wrap at 2^32. A write of any value clears a counter.
+
+Commands
+~~~~~~~~
+
+Software sets up agreements and inspects the tables through commands. It writes
+``DATA0`` to ``DATA3`` where the command needs data, then ``COMMAND``, then
+polls ``STATUS.busy`` until it falls. A command that reads leaves its result in
+``DATA0`` to ``DATA3``. Commands run in order with BlockAck users and window
+advances in the lookup, so a command on an agreement that holds a slot waits
+until the slot is free, and users behind it wait for the command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Command
+     - Index
+     - Data
+   * - 1
+     - ``MAP_READ``
+     - map row, ``AID[7:0]``
+     - row read into ``DATA0`` to ``DATA3``
+   * - 2
+     - ``MAP_WRITE``
+     - map row
+     - row from ``DATA0`` to ``DATA3``
+   * - 3
+     - ``CONTEXT_READ``
+     - agreement
+     - context read into ``DATA0`` (bits 31:0) and ``DATA1``
+   * - 4
+     - ``CONTEXT_WRITE``
+     - agreement
+     - context from ``DATA0`` and ``DATA1``
+   * - 5
+     - ``SETUP``
+     - agreement
+     - context from ``DATA0`` and ``DATA1``, and the agreement's eight
+       scoreboard words cleared
+   * - 6
+     - ``TEARDOWN``
+     - agreement
+     - context made invalid, and the eight words cleared
+   * - 7
+     - ``SCOREBOARD_READ``
+     - agreement, with the word in bits 22:20
+     - word read into ``DATA0`` to ``DATA3``
+
+A write to ``COMMAND`` while ``busy`` is high, or with another opcode, ends
+with ``PSLVERR`` and has no effect. Writes to ``DATA0`` to ``DATA3`` while
+``busy`` is high end with ``PSLVERR``.
+
+Meeting on one resource
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A set and a clear on one bit in one operation
+     - The set wins: the bit is 1
+   * - A set and a clear on one word in one cycle, different bits
+     - Merged into one operation, both applied
+   * - A transmit record for a bit that a BlockAck in flight acknowledges
+     - Order free: the record may land before or after the clear. The TX MAC
+       must not send such a record, because it retransmits only after a retry
+       record
+   * - A transmit record right behind a window advance
+     - ``txr_ready`` stays low until the advance's clears have issued, so the
+       set lands after them
+   * - Two users of one agreement, in one frame or in two
+     - The second waits in the lookup until the first has given back its slot,
+       and is then applied to the context that the first wrote
+   * - A window advance for an agreement with a user in flight
+     - The advance waits in the lookup, and ``txr_ready`` stays low meanwhile
+   * - A command on an agreement (context, setup, teardown, scoreboard) while a
+       user of it is in flight
+     - The command waits until the user's slot is free, then runs
+   * - ``MAP_WRITE`` while users are in the lookup
+     - Users ahead of the command in the lookup use the old row, users behind
+       it the new one
+   * - The retry queue full
+     - The collector stops, and back-pressure reaches ``rx_tready`` through the
+       lookup and the parser. No record is lost. Transmit records are still
+       taken while the dispatcher has room
+   * - A core reset during an APB transfer across the crossing
+     - The transfer ends with ``PSLVERR``. A write that the core had already
+       taken may have taken effect before the reset, which then clears it
+   * - An APB reset during a transfer across the crossing
+     - The APB side forgets the transfer. A write that the core had already
+       taken takes effect, a read has no effect
+   * - An APB access while the core is in reset or in its sweep
+     - ``PSLVERR``, no effect
+
+Latency
+-------
+
+The fixed stages of the path from the RX port to the retry port are given here
+once the RTL is built.
