@@ -1,0 +1,192 @@
+Shoreline-BAM design review
+===========================
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and then a second time, after the specification had
+taken in the first round's fixes. Each row below is a case that the reviewers
+worked through the plan and showed to fail, with the fix that the specification
+now carries and the bench run, model or flow run that covers it. Bench runs are
+named by their ``+test=`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - An agreement ends a Multi-STA frame with a hole in each word. Its context
+       is written at the last return, but its clears issue two to nine cycles
+       later behind a backlog. A compressed BlockAck for the same agreement
+       reads the words in between, finds the holes still set, and writes
+       duplicate records.
+     - high
+     - The agreement keeps its lookup slot until the last hand-back clear has
+       issued at D0, and a later user or advance for it waits in the lookup.
+     - Pipeline model; ``collisions`` (second BlockAck behind a backlog)
+   * - 2
+     - Window 1,024 at 2,000, SNs 2,000 to 3,000 sent, 2,901 to 3,000 lost. A
+       BlockAck with SSN 1,877 and bits 1,877 to 1,999 set clears the bits of
+       2,901 to 3,000 (1,024 later), which are never retried.
+     - high
+     - Every bitmap bit outside the masking window is dropped before it
+       becomes a clear, the edge comes from the masked bitmap, and the window
+       start never moves backwards.
+     - Message model; ``window`` (lagging SSN)
+   * - 3
+     - An advance to 1,010 is followed by sets for 2,024 to 2,033, which share
+       bits with 1,000 to 1,009. The sets reach the bank first and the
+       advance's clears wipe them.
+     - high
+     - After an advance is accepted, ``txr_ready`` stays low until its clears
+       have issued.
+     - Pipeline model; ``collisions`` (sets behind an advance)
+   * - 4
+     - SN 1,000 is handed back and cleared, and the next BlockAck acknowledges
+       1,001 to 1,019 but not 1,000. The merged words show 1,000 to 1,019 all
+       clear, so the collector cannot tell whether to move the window.
+     - high
+     - The lookup finds the edge and the first unacknowledged SNs from the
+       masked bitmap and hands them to the collector with the slot.
+     - Message model; ``window`` (retransmission pending across two
+       BlockAcks)
+   * - 5
+     - SN 10 at the window start is lost every time and a new A-MPDU goes
+       ahead of each retransmission. With one count per agreement that resets
+       when bit 10 is found clear, SN 10 is retried without limit.
+     - medium
+     - The count belongs to the window-start MPDU. It rises on each hand-back,
+       holds while the retransmission is pending, and returns to zero only
+       when the window start moves.
+     - Message model; ``window`` (retry limit with interleaved BlockAcks)
+   * - 6
+     - Window start 0, SSN 100, bits 0 to 99 set, ``rty_ready`` low. The queue
+       takes 64 drops, the start moves past 100, and the other 36 are never
+       searched again.
+     - high
+     - Records are never skipped. A full queue stops the collector, and the
+       stall reaches ``rx_tready`` through the collector credits (see the
+       second review, case 1).
+     - Pipeline model; ``queue_full``
+   * - 7
+     - ``rst_n`` falls between two edges. A ready from a synchronously reset
+       flip-flop accepts a record at the next edge while the logic behind it
+       resets, and after the sweep a bitmap beat is parsed as a header.
+     - medium
+     - Port registers close one edge before the logic behind them resets, and
+       the parser discards beats until a start-of-frame flag.
+     - ``reset_core``, ``reset_both``
+   * - 8
+     - One record per MPDU cannot meet 180 cycles with all 64 holes in the last
+       user: its words return near cycle 141 and 64 records leave near cycle
+       205.
+     - high
+     - A record covers a block of SNs with a map (a word of 128 since the
+       second review), so one user gives at most 18 records.
+     - ``workload``
+   * - 9
+     - Records left only after a user's last word, so a bank with one stage
+       more still gave a spread of 0 at the ports.
+     - medium
+     - Records leave as soon as their own word returns. The bank run uses a
+       compressed BlockAck whose edge is known before its words issue, and a
+       unit bench measures D0 to RD for all sixteen banks.
+     - ``bank_latency``; unit bench of the dispatcher and banks
+   * - 10
+     - With 2 um halos inside a 12 um channel, two banks' flip-flops and merges
+       fill 97% of the channel, and six pairs with the retry column overrun
+       the south row.
+     - high
+     - B1 and the lane selects sit in the spine at each channel's mouth, and
+       stacked macros abut with halos on their outer edges only.
+     - Floorplan check in CI; the first placement's density map
+   * - 11
+     - 17,000 scan flip-flops leave 0.045 um2 a gate of the planned cell area,
+       and ``LANES`` was chosen from a synthesis count that placement grows by
+       5,000 cells.
+     - high
+     - The outline uses 0.09 um2 a gate, and ``LANES`` is chosen from the count
+       after global placement and repair.
+     - Cell counts at first synthesis and placement in the runs table
+   * - 12
+     - With the return select in a collector east of the inner corner, about
+       3,000 wires cross a 50 um spine of 2,400 to 2,900 tracks.
+     - medium
+     - Each bank drives its word onto its lane's return bus through an AND-OR
+       stage, and the collector sits west of the inner corner.
+     - Global-route congestion map of the first routed run
+   * - 13
+     - The flow's utilization divides by the whole box, so a correct L reads
+       41% and an outline tuned to read 50% packs the L to 61%.
+     - medium
+     - Utilization is cell and macro area over the box less the notch,
+       computed by the project's floorplan check.
+     - Floorplan check in CI, seen to fail on a wrong outline
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The queue is full and agreement 9 has sent its last SNs 0 to 9. The
+       record for SN 0 finds the queue full, so the bit stays set, but no later
+       BlockAck comes to find it, and a lifetime expiry later clears it without
+       a record.
+     - high
+     - The collector waits for queue space instead of skipping the record, and
+       its word-buffer credits stop the lookup, then the parser and
+       ``rx_tready``.
+     - Pipeline model; ``queue_full``
+   * - 2
+     - 16 holes in each of the last four users, one in every half-word, give 64
+       records of 64 SNs. The first leaves near cycle 129 and the last near
+       192.
+     - high
+     - A record covers a whole word (a block of 128 SNs) with a 128-bit map,
+       so those users give 32 records.
+     - ``workload`` (extra hole distributions)
+   * - 3
+     - Software deletes agreement 20 over APB while one of its users is in
+       flight. The collector then writes back a context derived from the old
+       read, and the agreement is valid again.
+     - high
+     - Commands run in order with users in the lookup, and a command on an
+       agreement that holds a slot waits for it.
+     - ``apb`` (commands against traffic)
+   * - 4
+     - Agreement 0 sends consecutive SNs into one word of bank 0 while every
+       BlockAck user needs bank 0 in another row. Each set blocks the bank for
+       two cycles, and 32 users take 192 cycles.
+     - medium
+     - Waiting transmit records for one word are collected into one set mask
+       and issued as one operation.
+     - ``workload`` (transmit pattern into one bank)
+   * - 5
+     - Only this block is reset while the TX MAC keeps running. A ready gated
+       by an asynchronous reset falls inside the TX MAC's setup window.
+     - medium
+     - Reset assertion is synchronized too, and ready and valid fall from
+       registers on a clock edge, one edge before the logic behind them resets.
+     - ``reset_core``; the minimum reset length counts those stages
+   * - 6
+     - A 64-bit BlockAck with SSN 0 after a 256-bit one leaves the window at
+       64, the TX MAC sends 256 to 511, and a 256-bit BlockAck with SSN 256 has
+       320 to 511 masked off. They are later handed back in drop records.
+     - medium
+     - The masking window starts at the later of the stored window start and
+       the SSN.
+     - Message model; ``window`` (mixed bitmap lengths)
