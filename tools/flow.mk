@@ -1,0 +1,51 @@
+# Tool commands of the flow, included by the top-level Makefile
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+
+# Synthesis at the slow corner, with the macros' views read last
+SYNTH_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_VTS ?= LVT RVT
+SYNTH_LIBS = $(foreach vt,$(SYNTH_VTS),\
+  $(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_*.lib.gz) \
+  $(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_*.lib.gz) \
+  $(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_*.lib.gz) \
+  $(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_*.lib.gz) \
+  $(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+SYNTH_MACRO_LIBS = $(foreach macro,$(MACROS),$(SYNTH_LIB_DIR)/$(macro).lib)
+
+# DFFHQx4 has no scan twin, and the flow's own bars stay
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# $(1) netlist, $(2) lanes, $(3) report folder
+define synthesize
+	mkdir -p $(3) $(3)/stages
+	SYNTH_THREADS=$(THREADS) SYNTH_LANES=$(2) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FUNC_SDC) \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_NETLIST=$(1) SYNTH_REPORTS=$(3) SYNTH_STAGES=$(3)/stages \
+	$(PIN) $(GATESYN) tools/synth.tcl > $(3)/synth.log 2>&1 || { tail -30 $(3)/synth.log; exit 1; }
+endef
+
+# The layout flow, OpenROAD-flow-scripts run by laypnr
+LAYOUT_MAKE = $(PIN) $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(LAYOUT_WORK) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) $(LAYOUT_VARS)
+
+# Database to DEF, for sign-off and the floorplan check
+# $(1) database, $(2) DEF
+define write-def
+	$(PIN) $(LAYPNR) -exit -no_init -threads $(THREADS) <(echo "read_db $(1); write_def $(2)") > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+endef
+
+# Timing and counts of a saved stage
+# $(1) database, $(2) report folder
+define report-stage
+	REPORT_DB=$(1) REPORT_SDC=$(FUNC_SDC) REPORT_DIR=$(2) REPORT_LIBS="$(REPORT_LIBS)" \
+	$(PIN) $(LAYPNR) -exit -no_init -threads $(THREADS) flow/report_timing.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+	cat $(2)/summary.txt
+endef
+REPORT_LIBS = $(foreach vt,LVT RVT SLVT,\
+  $(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib.gz) \
+  $(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) $(SYNTH_MACRO_LIBS)
