@@ -1,0 +1,92 @@
+# bam: synthesis, floorplan and placement; later stages to follow
+
+SHELL := /bin/bash
+LANES ?= 4
+THREADS ?= 8
+CPUS ?= 0-7
+PIN = taskset -c $(CPUS)
+BUILD ?= build
+export BAM_BUILD := $(abspath $(BUILD))
+
+MACROS = fakeram_256x128 fakeram_256x64 fakeregfile_64x64
+RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC = constraints/bam_func.sdc
+SHIFT_SDC = constraints/bam_shift.sdc
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+LAYOUT_WORK = $(BUILD)/orfs
+LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/bam/base
+# The platform sets its own list, so DFFHQx4 (no scan twin) is barred here
+LAYOUT_VARS = DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
+
+include tools/flow.mk
+
+# A stage runs again when the content of its inputs changes. Each stamp is
+# named by the hash of those inputs and of the stage before it.
+hash = $(shell cat $(1) | sha256sum | cut -c1-16)
+SYNTH_HASH := $(call hash,$(RTL) tools/synth.tcl tools/flow.mk $(FUNC_SDC))-$(LANES)
+FLOORPLAN_HASH := $(call hash,flow/config.mk flow/outline.tcl flow/pins.tcl flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl $(FUNC_SDC) <(echo $(SYNTH_HASH)))
+PLACE_HASH := $(call hash,flow/scan_stitch.tcl <(echo $(FLOORPLAN_HASH)))
+STAMPS = $(BUILD)/stamps
+
+.PHONY: synth floorplan place cts route finish signoff-early check-floorplan check-floorplan-bad lanes clean
+.DELETE_ON_ERROR:
+
+# Synthesis
+synth: $(STAMPS)/synth-$(SYNTH_HASH)
+$(STAMPS)/synth-$(SYNTH_HASH):
+	@for file in $(RTL); do test -f $$file || { echo "synth: $$file is missing"; exit 1; }; done
+	rm -f $(STAMPS)/synth-*
+	$(call synthesize,$(abspath $(BUILD))/synth/bam.v,$(LANES),$(abspath $(BUILD))/synth)
+	mkdir -p $(STAMPS) && touch $@
+
+# Counts of LANES and its neighbours, for the table in runs/
+lanes:
+	$(foreach lanes,3 5,$(call synthesize,$(abspath $(BUILD))/synth-lanes$(lanes)/bam.v,$(lanes),$(abspath $(BUILD))/synth-lanes$(lanes))
+	)
+
+# Floorplan: outline from the synthesized area, macros, pins, taps and grid
+floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
+$(STAMPS)/floorplan-$(FLOORPLAN_HASH): $(STAMPS)/synth-$(SYNTH_HASH)
+	rm -f $(STAMPS)/floorplan-* $(STAMPS)/place-*
+	tclsh flow/outline.tcl $(BUILD)/synth/bam.v $(BUILD)/outline.mk $(LEFS)
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $(BUILD)/synth/bam.v $(LAYOUT_RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	$(LAYOUT_MAKE) do-1_synth do-floorplan
+	$(call write-def,$(abspath $(LAYOUT_RESULTS))/2_floorplan.odb,$(abspath $(BUILD))/2_floorplan.def)
+	$(call report-stage,$(abspath $(LAYOUT_RESULTS))/2_floorplan.odb,$(abspath $(BUILD))/reports/floorplan)
+	touch $@
+
+# Global placement, scan stitching, repair and detailed placement
+place: $(STAMPS)/place-$(PLACE_HASH)
+$(STAMPS)/place-$(PLACE_HASH): $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
+	rm -f $(STAMPS)/place-*
+	$(LAYOUT_MAKE) do-place
+	$(call write-def,$(abspath $(LAYOUT_RESULTS))/3_place.odb,$(abspath $(BUILD))/3_place.def)
+	$(call report-stage,$(abspath $(LAYOUT_RESULTS))/3_place.odb,$(abspath $(BUILD))/reports/place)
+	touch $@
+
+# Later stages
+cts route finish:
+	@echo "$@: not in the flow yet"; exit 1
+
+# Checks on the placed design
+CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(LEFS)
+check-floorplan: place
+	CHECK_DEF=$(BUILD)/3_place.def CHECK_OUTLINE=$(BUILD)/outline.mk CHECK_CONFIG=flow/config.mk CHECK_LEFS="$(CHECK_LEFS)" \
+	  $(PIN) openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+
+# The check must fail on a known bad placement
+check-floorplan-bad:
+	! CHECK_DEF=tests/cases/bad_floorplan.def CHECK_OUTLINE=tests/cases/bad_outline.mk CHECK_CONFIG=flow/config.mk CHECK_LEFS="$(CHECK_LEFS)" \
+	  $(PIN) openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+
+signoff-early: place
+	rm -rf $(BUILD)/signoff-early
+	signoff run signoff/bam.toml --early $(BUILD)/3_place.def --out $(BUILD)/signoff-early
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/reports $(BUILD)/*.def $(BUILD)/outline.mk
