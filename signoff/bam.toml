@@ -1,0 +1,60 @@
+include = "signoff/bam.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/bam.v"
+def = "build/3_place.def"
+
+# Modes, the functional one first
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bam_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bam_shift.sdc"]
+
+# Macros: the kit's views, with our own simulation models
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+# The kit's model of the register file has the wrong ports
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
+
+# Macro power for the IR-drop estimate, from the specification
+
+[power]
+macro_mw.fakeram_256x128 = 1.5
+macro_mw.fakeram_256x64 = 1.0
+macro_mw.fakeregfile_64x64 = 0.8
+
+# Scan
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# Crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each sampled by its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode holds both synchronizer outputs released during shift"
