@@ -3,4 +3,10 @@ foreach lef $::env(PICTURE_LEFS) {
   read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
-save_image -width 1400 $::env(PICTURE_PNG)
+
+# Cells and macros, with the grid's top straps and the pins
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 V1 V2 V3 V4 V5 V6 V7 V8} {
+  lappend options -display_option [list "Layers/$layer" false]
+}
+save_image -width 1400 {*}$options $::env(PICTURE_PNG)
