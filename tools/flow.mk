@@ -42,6 +42,7 @@ endef
 # Timing and counts of a saved stage
 # $(1) database, $(2) report folder
 define report-stage
+	mkdir -p $(2)
 	REPORT_DB=$(1) REPORT_SDC=$(FUNC_SDC) REPORT_DIR=$(2) REPORT_LIBS="$(REPORT_LIBS)" \
 	$(PIN) $(LAYPNR) -exit -no_init -threads $(THREADS) flow/report_timing.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 	cat $(2)/summary.txt
