@@ -31,7 +31,7 @@ FLOORPLAN_HASH := $(call hash,flow/config.mk flow/outline.tcl flow/pins.tcl flow
 PLACE_HASH := $(call hash,flow/scan_stitch.tcl <(echo $(FLOORPLAN_HASH)))
 STAMPS = $(BUILD)/stamps
 
-.PHONY: synth floorplan place cts route finish signoff-early check-floorplan check-floorplan-bad lanes clean
+.PHONY: synth floorplan place cts route finish signoff-early check-floorplan check-floorplan-bad lanes ci-layout clean
 .DELETE_ON_ERROR:
 
 # Synthesis
@@ -43,9 +43,9 @@ $(STAMPS)/synth-$(SYNTH_HASH):
 	mkdir -p $(STAMPS) && touch $@
 
 # Counts of LANES and its neighbours, for the table in runs/
-lanes:
-	$(foreach lanes,3 5,$(call synthesize,$(abspath $(BUILD))/synth-lanes$(lanes)/bam.v,$(lanes),$(abspath $(BUILD))/synth-lanes$(lanes))
-	)
+lanes: lanes-3 lanes-5
+lanes-%:
+	$(call synthesize,$(abspath $(BUILD))/synth-lanes$*/bam.v,$*,$(abspath $(BUILD))/synth-lanes$*)
 
 # Floorplan: outline from the synthesized area, macros, pins, taps and grid
 floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
@@ -86,7 +86,11 @@ check-floorplan-bad:
 
 signoff-early: place
 	rm -rf $(BUILD)/signoff-early
-	signoff run signoff/bam.toml --early $(BUILD)/3_place.def --out $(BUILD)/signoff-early
+	$(PIN) signoff run signoff/bam.toml --early $(BUILD)/3_place.def --out $(BUILD)/signoff-early
+
+# The layout part of CI: placement, the floorplan check and its failing
+# case, and the early sign-off run on the placed DEF
+ci-layout: place check-floorplan check-floorplan-bad signoff-early
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/reports $(BUILD)/*.def $(BUILD)/outline.mk

@@ -58,3 +58,21 @@ scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "test_mode holds both synchronizer outputs released during shift"
+
+# APB and core handshake: req, ack and the core's ready status cross through
+# two-stage synchronizers, and the data they guard is held while it crosses
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.cdc_req", "u_regs.cdc_ack", "u_regs.port_open"]
+reason = "request, acknowledge and core ready status of the four-phase APB handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.cdc_write", "u_apb.request_addr", "u_apb.cdc_wdata"]
+reason = "the request is held in pclk registers from before req rises until ack is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cdc_rdata", "u_regs.cdc_error"]
+reason = "the response is held in clk registers from before ack rises until req falls"
