@@ -60,11 +60,13 @@ $(STAMPS)/floorplan-$(FLOORPLAN_HASH): $(STAMPS)/synth-$(SYNTH_HASH)
 	$(call report-stage,$(abspath $(LAYOUT_RESULTS))/2_floorplan.odb,$(abspath $(BUILD))/reports/floorplan)
 	touch $@
 
-# Global placement, scan stitching, repair and detailed placement
+# Global placement, scan stitching, repair and detailed placement. Timing
+# repair follows at once, and the clock tree starts from its database.
 place: $(STAMPS)/place-$(PLACE_HASH)
 $(STAMPS)/place-$(PLACE_HASH): $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
 	rm -f $(STAMPS)/place-*
-	$(LAYOUT_MAKE) do-place
+	$(LAYOUT_MAKE) do-place do-3_6_place_repair_timing
+	cp $(LAYOUT_RESULTS)/3_6_place_repair_timing.odb $(LAYOUT_RESULTS)/3_place.odb
 	$(call write-def,$(abspath $(LAYOUT_RESULTS))/3_place.odb,$(abspath $(BUILD))/3_place.def)
 	$(call report-stage,$(abspath $(LAYOUT_RESULTS))/3_place.odb,$(abspath $(BUILD))/reports/place)
 	touch $@
