@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# Four-state check of the control outputs after reset, and the reset runs
+# from a random start state, both in Poppy.
+#   tools/sim_four_state.sh [extra plusargs for the four-state run]
+set -u
+
+cd "$(dirname "$0")/.."
+work=build/four_state
+mkdir -p "$work"
+
+# Sources from design.json, with the macro models and the kit's clock gate
+python3 - > "$work/files.f" <<'EOF'
+import json
+design = json.load(open("design.json"))
+lines = ["+incdir+%s" % d for d in design["bench"]["inc"]]
+lines += design["files"]
+lines += ["sim/fakeram_256x128.v", "sim/fakeram_256x64.v", "sim/fakeregfile_64x64.v"]
+lines += design["bench"]["files"]
+print("\n".join(lines))
+EOF
+cells="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+status=0
+
+run() {
+  local name=$1
+  shift
+  poppy sim -f "$work/files.f" -v "$cells" --top bam_tb "$@" +period_ns="$period" > "$work/$name.log" 2>&1
+  local code=$?
+  local last
+  last=$(grep -E '^BENCH (PASS|FAIL)' "$work/$name.log" | tail -n 1)
+  if [ $code -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q "unknown control output" "$work/$name.log"; then
+    echo "FAIL $name (exit $code, ${last:-no verdict}), see $work/$name.log"
+    grep -m 5 -E "ERROR|unknown control output" "$work/$name.log"
+    status=1
+  else
+    echo "PASS $name"
+  fi
+}
+
+# Four states: no control output unknown from the end of reset on
+run xcheck --seed 1 +test=xcheck "$@"
+
+# Random start states for the reset runs
+for seed in 1 2 3; do
+  run reset_both_random_$seed --seed "$seed" --two-state=random:"$seed" --two-state-module bam +test=reset_both +seed="$seed"
+done
+
+exit $status
