@@ -1,0 +1,338 @@
+Shoreline-BAM protocol models
+=============================
+
+The block applies the replay rules of the block-ack protocol, so we check
+those rules with two small Murphi models before the RTL is finished. The
+message model (``model/messages.m``) follows one agreement through transmit
+records, BlockAcks, retry and drop records and window advances, and treats any
+message that arrives in a state that does not expect it as an error. The
+pipeline model (``model/pipeline.m``) steps the dispatcher, the banks, the
+lookup, the collector and the retry queue one clock edge at a time, with the
+tables, stalls and bypasses of the specification (Shoreline-BAM specification,
+Pipeline) and nothing else.
+
+Both models run with ``make model`` (Rumur, then gcc with ``-O2 -mcx16``, four
+threads, five minutes each at most). ``make model-as-specified`` runs them with
+the rules as the specification states them today, and reproduces the
+counterexamples below. Neither target runs in CI.
+
+Sizes
+-----
+
+Every size is cut to the smallest value at which requests still collide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Block
+     - Message model
+     - Pipeline model
+   * - Agreements
+     - 512
+     - 1
+     - 2, sharing every bank at rows 0 and 1
+   * - SN space
+     - 4,096
+     - 16
+     - not modelled
+   * - Scoreboard of an agreement
+     - 1,024 bits, eight words of 128
+     - 4 bits, two words of 2
+     - 2 bits, two words of 1
+   * - Window size
+     - 64 to 1,024
+     - 4 (also run at 2)
+     - not modelled
+   * - Bitmap length
+     - 32 to 1,024
+     - 2 and 4
+     - acknowledge or miss everything out
+   * - Retry limit
+     - 7 after reset
+     - 1 (also run at 2)
+     - not modelled
+   * - Retry queue
+     - 64 records
+     - 4 records
+     - 1 record
+   * - Lanes, banks
+     - 4, 16
+     - none
+     - 2, 2
+   * - Collector credits
+     - 16 words
+     - none
+     - 2 words
+   * - Retry port stall
+     - any
+     - none
+     - at most 1 cycle in a row
+
+The SN space keeps the ratio of the real one to the scoreboard (4,096 to
+1,024), so an SN and SN + window alias on one bit and "later" still covers
+half the space.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``messages``, window 4, limit 1
+     - 232,776
+     - 2,651,692
+     - 19 s
+     - pass
+   * - ``messages``, window 2, limit 1
+     - 1,908
+     - 11,996
+     - below 1 s
+     - pass
+   * - ``messages``, window 4, limit 2
+     - 698,444
+     - 8,039,588
+     - 84 s (two threads)
+     - pass
+   * - ``messages`` as specified
+     - 49
+     - 97
+     - below 1 s
+     - fail, case C1
+   * - ``messages`` with only the drop rule amended, run by hand
+     - 5,249
+     - 34,125
+     - below 1 s
+     - fail, case C2
+   * - ``pipeline``
+     - 1,052,793
+     - 61,900,740
+     - 122 s
+     - pass
+   * - ``pipeline`` as specified
+     - 8,358
+     - 132,780
+     - 1 s
+     - fail, case C3
+
+The message model checks these properties:
+
+- A scoreboard bit is set exactly while its MPDU is out, that is transmitted
+  and neither acknowledged nor handed back, and the bit belongs to that MPDU.
+- Every record names MPDUs that are out, and the TX queue manager takes each
+  MPDU from a record exactly once per transmission. A transmit record never
+  finds its bit already set.
+- No acknowledgement and no advance clears the bit of another SN (SN + window).
+- The window start never moves backwards and never passes a set bit.
+- The retry count equals the hand-backs of the window-start MPDU since the
+  start last moved, never exceeds the limit, and a drop at the limit comes only
+  after the MPDU has been retried as often as the limit allows.
+- From every state the TX window can still drain with every record taken
+  (Rumur liveness), and no state is stuck (deadlock detection).
+
+The pipeline model checks these:
+
+- Data. Every bank, once idle, holds the reference, which applies every
+  operation at D0 in issue order. The reference follows the MPDUs (set while
+  out, clear once acknowledged, handed back or passed). A read and a write
+  never meet on one bank port.
+- Order. No hand-back clear issues after a later set of its bit, and no set
+  issues after an advance that passed it.
+- Ownership. A word is handed back only for an MPDU that is out, so a second
+  user never sees the first user's holes. Every record names MPDUs that were
+  handed back.
+- Deadlock. With no new input and the retry port stalled for at most one cycle
+  in a row, the pipeline empties within 32 cycles.
+
+Counterexamples
+---------------
+
+C1, passed bits under a full window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drop rule of the specification (Shoreline-BAM specification, BlockAck
+user) drops a set bit only when its offset ``o`` from ``s0`` is at least
+``max(n, 1024 - j)``. With ``n`` = 1,024 that never holds, and for any ``n``
+above ``1024 - j`` the bits at offsets ``1024 - j`` to ``n - 1`` are missed.
+Such a bit is read as SN + 1,024 inside the new window. If it lies beyond the
+edge it stays set while the window start passes it, and its MPDU is never
+handed back. If it lies before the edge it is retried under the wrong SN.
+
+The model found it in three steps::
+
+    Rule "transmit new MPDU", heard: true fired.      SN 0 set and received
+    Rule "recipient window moves" fired.              rx_start:1
+    Rule "BlockAck", length: 2 fired.                 SSN 1, no bits
+    window_start:1
+    invariant "window start never passes a set bit" failed
+
+At full size: window 1,024 at 1,000, SN 1,000 sent and received, its
+BlockAck lost. The recipient delivers it and answers the next A-MPDU with SSN
+1,001 and a short bitmap. ``j`` is 1, no bit is dropped, the bit of SN 1,000
+is read as SN 2,024 and stays set, and the window start moves to 1,001.
+
+The model's fix reads every set bit in the old window first. A set bit whose
+SN ``ws + ((p - ws) mod 1024)`` lies in ``[ws, s0)`` is handed back as a drop
+under that SN. All other set bits are read from ``s0`` as before. This is
+only sound when every set bit lies in ``[ws, ws + n)``, which C2 makes true.
+
+C2, transmit window ahead of the window start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification lets the TX MAC send any SN inside its own window. The
+block's window start can lag that window, because it stops at ``u1`` (no
+further than ``e + 1``) or at an advance's ``m`` while the SNs just after it
+are already acknowledged. The TX MAC then sends SN ``ws + n``, which shares a
+bit with ``ws`` when ``n`` = 1,024, and a later advance or a lagging BlockAck
+clears it. With the drop rule amended alone, the model found this in eleven
+steps (window 4)::
+
+    BlockAck, length 2      SSN 1: acknowledges 2, retries 1, window_start 1
+    window advance, k: 2    TX gives up 0 and 1, window_start 2
+    retry port (twice)      TX window now starts at 3, since 2 is acknowledged
+    transmit new MPDU       SNs 4, 5, 6, and 6 takes bit 2
+    window advance, k: 1    passes 2 and 3 in the old window [2, 6)
+    error "advance clears the bit of another SN"
+
+SN 6 is lost without a record. A lagging BlockAck that acknowledges SN 2
+clears it the same way.
+
+The model's fix bounds the TX MAC by the block's own window: a new SN or a
+retransmission is sent only inside ``[window_start, window_start + n)``, and a
+pending retransmission whose SN the window start has passed is given up by the
+TX side. With both amendments the model passes.
+
+C3, a waiting set behind an advance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A transmit record waits in the dispatcher's set mask while lookup words take
+the lanes. The TX MAC then sends an advance that passes the same SN. The
+advance reaches the lookup, its words issue with priority 2, and the waiting
+set either merges with the advance's word (the set wins) or issues after it.
+The bit stays set for an MPDU that the TX MAC has given up, and a later
+BlockAck hands it back. The pipeline model found it in five cycles::
+
+    cycle 1   parser: user for agreement 0
+    cycle 2   txr: transmit, agreement 1 word 0; lookup reads agreement 0
+    cycle 3   agreement 0's two words take both lanes; txr: advance, agreement 1
+    cycle 4   bank 0 took another row last cycle, so the set waits; lookup reads agreement 1
+    cycle 5   advance word and set meet on agreement 1 word 0
+    error "set issues after the advance that passed it"
+
+The model's fix: the lookup does not read the context for an advance while a
+set waits in the dispatcher. ``txr_ready`` is already low, so the set mask
+empties within a few cycles.
+
+Decisions
+---------
+
+These were not fixed by the specification, and the models take them as
+stated.
+
+- Acknowledgements reach the TX side in the message model at once. The
+  specification has no path that tells the TX queue manager which MPDUs were
+  acknowledged or where the window start is, and C2 shows that the TX MAC
+  needs the window start.
+- A record can arrive for an MPDU that the TX MAC has already passed with an
+  advance, because it was written before the advance took effect. The TX
+  queue manager discards it.
+- A drop record for the window-start MPDU at the limit carries the count
+  reached, which is the limit. ``base + 1`` would not fit three bits at a
+  limit of 7.
+- An MPDU at ``u2`` that is retried in the user whose limit drop moves the
+  window onto it starts with a count of 0.
+- A BlockAck is applied only when the queue has room for its records (message
+  model). The pipeline model stops the collector on a full queue instead.
+- The waiting set mask holds one word. A transmit record for another word
+  waits with ``txr_ready`` low until that set has issued.
+- The lookup takes a waiting advance ahead of the parser's next user.
+- The collector writes a record in the cycle that its hand-back clear issues,
+  and holds the word while the clear cannot issue. This meets "no later than
+  the cycle in which the first record of its word is written", and the order
+  check never fires.
+- A BlockAck acknowledges only MPDUs whose set has issued. The BlockAck comes
+  at least SIFS after its MPDU, thousands of cycles, so a set must never wait
+  that long.
+
+What the models leave out
+-------------------------
+
+The message model applies a BlockAck atomically and has one agreement. Its
+recipient reports exactly what it has received (no partial-state scoreboard
+that forgets bits), and the TX MAC stops sending when it would run more than
+half the SN space ahead of the recipient. Records are grouped per block of
+two SNs. AID and TID checks, unknown agreements, reserved kinds and serial
+numbers are not modelled.
+
+The pipeline model folds B1 into D0, since it delays every bank alike. Users
+acknowledge or miss every MPDU that is out in their agreement, and each word
+gives one record. Only one user issues words at a time, and the slots are kept
+per agreement, so the limit of eight slots is not reached. Context contents
+are not modelled, only the port conflict. Words are one bit wide, and transmit
+records are offered for word 0 of both agreements and word 1 of agreement 0
+only, so transmit records are never merged within a word. The parser, APB,
+commands, the init sweep and resets are not modelled.
+
+Two larger pipeline runs were stopped. With two-bit words and transmit records
+on every bit the search passed 2,000,000 states in five minutes. With Rumur's
+liveness check in place of the drain bound, the search itself finished but the
+liveness pass did not, so deadlock is checked as the bounded drain above.
+
+Changes to the specification
+----------------------------
+
+- BlockAck user: replace the drop rule. A set bit whose SN, read in
+  ``[ws, ws + 1024)``, lies before ``s0`` is handed back as a drop under that
+  SN. Other set bits are read from ``s0``.
+- Transmit record: the TX MAC sends an SN, new or retransmitted, only inside
+  ``[window_start, window_start + size)`` of the block's context, and gives
+  up a pending retransmission that the window start has passed. The block must
+  make the window start visible to the TX side, for example in every retry
+  record and in a record when it moves, and the interface document must say
+  how acknowledgements reach the TX queue manager.
+- Stalls and bypasses: the lookup holds an advance until the dispatcher holds
+  no waiting set, so an advance never passes an older set.
+- Retry record: the count of a drop at the limit is the limit itself.
+- Dispatcher sources: state the longest time a transmit set may wait, which
+  must stay below the time to the BlockAck of its MPDU.
+
+Cases for the testbench
+-----------------------
+
+Passed bits under a full window (C1). Set up agreement 5 with a window of
+1,024 at SN 1,000. Send a transmit record for SN 1,000 and do not acknowledge
+it. Send a compressed BlockAck with SSN 1,001 and a 64-bit bitmap of zeros.
+Expect one drop record for SN 1,000 and a window start of 1,001. Then send a
+transmit record for SN 2,024 and a BlockAck that misses it, and expect a retry
+record for SN 2,024 only.
+
+Transmit window ahead of the window start (C2). Window 1,024 at SN 0. Send
+SNs 0 to 3, acknowledge 2 and 3 with SSN 0 and a 32-bit bitmap that misses 0
+and 1, then advance to 2. The window start must stay at 2 until a BlockAck
+moves it. Check that the TX side is told the window start, and that a transmit
+record for SN 1,026 is refused or held until the window start has passed 2.
+
+Advance behind a waiting set (C3). Fill the lanes with a Multi-STA BlockAck
+of four users on agreements that share banks with agreement 9, send a
+transmit record for agreement 9, SN 40, and in the next cycle an advance of
+agreement 9 to SN 41. After the advance, a BlockAck with SSN 41 for agreement
+9 must give no record for SN 40, and the outstanding count must not include
+it.
+
+Full queue through a frame. Hold ``rty_ready`` low while a 32-user Multi-STA
+BlockAck with one hole per word arrives. ``rx_tready`` must fall, and after
+``rty_ready`` rises every hole must come out in exactly one record.
+
+Second BlockAck behind a record backlog. Send a Multi-STA BlockAck with a
+hole in every word of agreement 6, with ``rty_ready`` low, then a compressed
+BlockAck for agreement 6 right behind it. Expect no duplicate record.
+
+Retry limit across interleaved BlockAcks. With a limit of 2, lose SN 10 at the
+window start three times, sending a new A-MPDU and a BlockAck between each
+retransmission. Expect retries with counts 1 and 2, then a drop with count 2,
+and a window start past SN 10.
