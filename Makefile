@@ -22,6 +22,7 @@ LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/bam/base
 LAYOUT_VARS = DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
 include tools/flow.mk
+-include model/model.mk
 
 # A stage runs again when the content of its inputs changes. Each stamp is
 # named by the hash of those inputs and of the stage before it.
