@@ -293,8 +293,9 @@ Meeting on one resource
        lookup and the parser. No record is lost. Transmit records are still
        taken while the dispatcher has room
    * - A core reset during an APB transfer across the crossing
-     - The transfer ends with ``PSLVERR``. A write that the core had already
-       taken may have taken effect before the reset, which then clears it
+     - The transfer ends with ``PSLVERR``, unless the core had already
+       acknowledged it. A write that the core had taken took effect before
+       the reset, which then clears it
    * - An APB reset during a transfer across the crossing
      - The APB side forgets the transfer. A write that the core had already
        taken takes effect, a read has no effect

@@ -181,21 +181,23 @@ with window start ``ws``, size ``n`` and retry count ``c``. The lookup works out
 
 The clear mask of each word holds the acknowledged SNs of the masked bitmap.
 
-The collector judges each scoreboard bit by its place relative to ``s0``. Bit
-position ``p`` (10 bits, word and bit) stands for SN
-``s0 + ((p - s0) mod 1024)``, at offset ``o = (p - s0) mod 1024``. After the
-merge, a set bit is handed back as follows:
+The collector judges each set scoreboard bit after the merge. Bit position
+``p`` (10 bits, word and bit) is read first in the old window, at offset
+``q = (p - ws) mod 1024``, and then in the masking window, at offset
+``o = (p - s0) mod 1024``, with ``j = (s0 - ws) mod 4096``:
 
-- a retry, when its SN lies in ``[u1, e]``;
-- a drop, when ``o >= max(n, 1024 - j)`` with ``j = (s0 - ws) mod 4096``. These
-  are bits of the old window that the recipient's SSN has moved past. When the
-  start did not move (``j`` = 0) nothing is dropped this way, and set bits
-  outside both windows are left alone;
+- a drop, when ``q < min(j, n)``. The bit belongs to SN ``ws + q`` of the old
+  window, which the recipient's SSN has moved past. Reading the old window
+  first matters for a window of 1,024, where the same place also stands for
+  SN ``ws + q + 1024`` of the masking window, which the TX MAC cannot have sent
+  yet;
+- otherwise a retry, when its SN ``s0 + o`` lies in ``[u1, e]``;
 - the MPDU at ``u1``, when its bit is set and ``u1 <= e``, is the one that
-  holds the window. Its hand-back raises the retry count to
-  ``base + 1``, where ``base`` is ``c`` if ``u1 = ws`` and 0 otherwise. When
-  ``base + 1`` exceeds the retry limit it is dropped instead, and the window
-  moves on to ``u2``.
+  holds the window. Its hand-back raises the retry count to ``base + 1``,
+  where ``base`` is ``c`` if ``u1 = ws`` and 0 otherwise. When ``base + 1``
+  exceeds the retry limit it is dropped instead, under its own SN, with
+  ``base`` as its count, and the window moves on to ``u2``;
+- set bits outside both windows are left alone.
 
 After the user, the context holds:
 
@@ -266,7 +268,8 @@ most 18. A record with no bits is never written.
    * - 136:134
      - retry_count
      - New count of the window-start MPDU when the map holds it as a retry,
-       the count reached when it holds it as a drop at the limit, else 0
+       the count it had reached (the limit) when the map holds it as a drop at
+       the limit, else 0
    * - 133:128
      - serial
      - BlockAck serial number of the frame, modulo 64
@@ -305,9 +308,15 @@ Transmit record
      - reserved
      - Ignored
 
-A transmit record sets the bit of its SN with no window check. The TX MAC sends
-only SNs inside its own window, and retransmits an SN only after its retry
-record has left on the retry port.
+A transmit record sets the bit of its SN with no window check. The TX MAC must
+send only SNs inside the agreement's window as the block keeps it
+(``window_start`` to ``window_start + size``), and retransmit an SN only after
+its retry record has left on the retry port. The block's window start can lag
+the TX MAC's own view of the window, because it stops one past the edge of the
+last bitmap. An SN sent past the block's window aliases onto a place of the
+old window, and a lagging BlockAck or an advance can then clear it. The block
+has no port that tells the TX MAC its window start, so this rule rests on the
+TX MAC, and it is listed as an open point of the design.
 
 Frame format
 ------------
@@ -471,6 +480,10 @@ These are the only ones in the design.
 - Transmit stall after an advance. After a transmit record of the advance kind
   is accepted, ``txr_ready`` stays low until the advance's eight words have
   issued at D0, so no later set can be overtaken by its clears.
+- Advance behind waiting sets. The dispatcher hands an advance to the lookup
+  only once every set accepted before it has issued. Otherwise a waiting set
+  for an SN that the advance passes could merge with the advance's clear and
+  win, and the bit would stay set for an MPDU that the TX MAC has given up.
 - Context port. A context write from the collector takes the context bank's
   port, and a lookup read of the same bank waits one cycle.
 - Bank forwarding. A same-word operation right behind another takes its old
@@ -554,21 +567,29 @@ The APB side starts its next request only after the acknowledge of the last
 one has fallen.
 
 An APB access to a core register while the core is in reset or in its sweep
-ends with ``PSLVERR`` and no side effect, including an access whose request was
-in flight when the core reset began.
+ends with ``PSLVERR`` and no side effect. An access whose request was in
+flight when the core reset began ends with ``PSLVERR``, unless the core had
+already acknowledged it, in which case it completes normally (a write then took
+effect before the reset cleared it).
 
 .. list-table::
    :header-rows: 1
 
    * - Reset
      - Minimum length
-     - What it must clear
+     - Reason
    * - ``rst_n``
      - 4 ``clk`` periods
-     - Two synchronizer stages, the port stage and the logic stage
+     - The first synchronizer stage must sample it low at least once, with
+       margin for a pulse that starts just after an edge
    * - ``presetn``
      - 4 ``pclk`` periods
-     - Two synchronizer stages and the APB side of the handshake
+     - The same for the APB synchronizer
+
+A reset's effect arrives two to three edges after it is asserted, while the
+synchronizer and the port stage pass it on, and then holds for as long as the
+reset stays low. Shorter pulses of one to three periods were seen to work in
+the register block's own tests, but are not promised.
 
 The core's ready status reaches the APB side through a synchronizer, and the
 sweep keeps it low for over 256 ``clk`` periods, far longer than that
