@@ -50,3 +50,10 @@ endef
 REPORT_LIBS = $(foreach vt,LVT RVT SLVT,\
   $(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib.gz) \
   $(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) $(SYNTH_MACRO_LIBS)
+
+# Legality of a saved stage: cells, macros and supplies
+# $(1) database, $(2) log
+define check-stage
+	CHECK_DB=$(1) $(PIN) $(LAYPNR) -exit -no_init -threads $(THREADS) flow/check_stage.tcl > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+	tail -1 $(2)
+endef
