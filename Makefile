@@ -68,6 +68,7 @@ $(STAMPS)/place-$(PLACE_HASH): $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
 	rm -f $(STAMPS)/place-*
 	$(LAYOUT_MAKE) do-place do-3_6_place_repair_timing
 	cp $(LAYOUT_RESULTS)/3_6_place_repair_timing.odb $(LAYOUT_RESULTS)/3_place.odb
+	$(call check-stage,$(abspath $(LAYOUT_RESULTS))/3_place.odb,$(abspath $(BUILD))/3_place.check.log)
 	$(call write-def,$(abspath $(LAYOUT_RESULTS))/3_place.odb,$(abspath $(BUILD))/3_place.def)
 	$(call report-stage,$(abspath $(LAYOUT_RESULTS))/3_place.odb,$(abspath $(BUILD))/reports/place)
 	touch $@
