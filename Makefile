@@ -19,7 +19,8 @@ LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.l
 LAYOUT_WORK = $(BUILD)/orfs
 LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/bam/base
 # The platform sets its own list, so DFFHQx4 (no scan twin) is barred here
-LAYOUT_VARS = DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+LAYOUT_VARS = DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
 
 include tools/flow.mk
 -include model/model.mk
@@ -28,7 +29,7 @@ include tools/flow.mk
 # named by the hash of those inputs and of the stage before it.
 hash = $(shell cat $(1) | sha256sum | cut -c1-16)
 SYNTH_HASH := $(call hash,$(RTL) tools/synth.tcl tools/flow.mk $(FUNC_SDC))-$(LANES)
-FLOORPLAN_HASH := $(call hash,flow/config.mk flow/outline.tcl flow/pins.tcl flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl $(FUNC_SDC) <(echo $(SYNTH_HASH)))
+FLOORPLAN_HASH := $(call hash,flow/config.mk flow/dont_use.tcl flow/outline.tcl flow/pins.tcl flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl $(FUNC_SDC) <(echo $(SYNTH_HASH)))
 PLACE_HASH := $(call hash,flow/scan_stitch.tcl <(echo $(FLOORPLAN_HASH)))
 STAMPS = $(BUILD)/stamps
 
@@ -80,12 +81,12 @@ cts route finish:
 # Checks on the placed design
 CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(LEFS)
 check-floorplan: place
-	CHECK_DEF=$(BUILD)/3_place.def CHECK_OUTLINE=$(BUILD)/outline.mk CHECK_CONFIG=flow/config.mk CHECK_LEFS="$(CHECK_LEFS)" \
+	CHECK_DONT_USE='$(LAYOUT_DONT_USE)' CHECK_DEF=$(BUILD)/3_place.def CHECK_OUTLINE=$(BUILD)/outline.mk CHECK_CONFIG=flow/config.mk CHECK_LEFS="$(CHECK_LEFS)" \
 	  $(PIN) openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
 
 # The check must fail on a known bad placement
 check-floorplan-bad:
-	! CHECK_DEF=tests/cases/bad_floorplan.def CHECK_OUTLINE=tests/cases/bad_outline.mk CHECK_CONFIG=flow/config.mk CHECK_LEFS="$(CHECK_LEFS)" \
+	! CHECK_DONT_USE='$(LAYOUT_DONT_USE)' CHECK_DEF=tests/cases/bad_floorplan.def CHECK_OUTLINE=tests/cases/bad_outline.mk CHECK_CONFIG=flow/config.mk CHECK_LEFS="$(CHECK_LEFS)" \
 	  $(PIN) openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
 
 signoff-early: place

@@ -113,6 +113,30 @@ foreach inst [$block getInsts] {
 }
 puts "     placed: $counted cells of [format %.1f $cell_area] um2, utilization of the L [format %.1f%% [expr {100 * ($cell_area + $macro_area) / $l_area}]]"
 
+# Barred cells: the flow's list, less the scan flip-flops and clock gates
+# that the flow itself puts in or keeps
+if {[info exists ::env(CHECK_DONT_USE)]} {
+  set barred 0
+  foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] || [string match ICG* $master]} continue
+    foreach pattern $::env(CHECK_DONT_USE) {
+      if {[string match $pattern $master]} {
+        incr barred
+        if {$barred <= 3} {
+          puts "     [$inst getName] is a barred $master"
+        }
+        break
+      }
+    }
+  }
+  if {$barred} {
+    fail "$barred cells of barred masters"
+  } else {
+    pass "no cell of a barred master"
+  }
+}
+
 # SLVT share
 set share [expr {$counted ? double($slvt) / $counted : 0}]
 if {$share > 0.35} {
