@@ -135,9 +135,12 @@ Checks and what was not run
 
 ``make check-floorplan`` passed on place-6, and the early sign-off run
 (``signoff run --early`` on ``build/3_place.def``) gave SIGNOFF PARTIAL with
-lock, placement (taps), constrained, exceptions and sdc passing. The crossings
-check, run alone on the same DEF, passed all seven items.
+lock, placement (taps), constrained, exceptions and sdc passing. It notes
+that ``rst_n``, ``presetn`` and ``scan_en`` are timed by their
+``set_max_delay`` bounds alone, so the 40% budget of ``scan_en`` is not held
+there. The crossings check, run alone on the DEF of place-3, passed all seven
+items.
 
-Not run yet: the clock tree (and the planned 60 ps lead of the SRAM clocks),
-hold at the fast corner, global and detailed routing, IR drop and the
-equivalence check.
+Not run yet: the clock tree in make (and the planned 60 ps lead of the SRAM
+clocks), hold at the fast corner, global and detailed routing, IR drop, the
+equivalence check and a flush of the scan chains.

@@ -15,9 +15,9 @@ sizes, without macros.
 =======  ===========  ==========  =============  ==============  ========  =================
 LANES    Synthesis    Registers   Area (um2)     After place     Setup     Die (um)
 =======  ===========  ==========  =============  ==============  ========  =================
-3        98,431       25,749      14,760         110,548         +54.8     359.5 x 276.5
-4        104,161      26,206      15,522         118,108         +53.9     363.0 x 279.2
-5        106,589      26,663      16,056         120,493         +35.2     365.8 x 281.3
+3        98,431       25,749      14,760         110,691         +60.1     359.5 x 276.5
+4        104,161      26,206      15,522         118,634         +60.9     363.0 x 279.2
+5        106,589      26,663      16,056         120,782         +39.6     365.8 x 281.3
 =======  ===========  ==========  =============  ==============  ========  =================
 
 The plan counts 48,000 cells as placed, which is 43,000 at synthesis. Every

@@ -16,3 +16,5 @@ place-lanes5,d2c9521,5,place and timing repair,35.2,0.0,23.9,0.099,not routed,12
 place-5,d2c9521,4,place and timing repair,35.5,0.0,12.7,0.099,not routed,118001,18537.3,first-placement.rst (used barred cells)
 cts-trial,d2c9521,4,clock tree (trial; outside make),39.1,0.0,9.1,0.099,not routed,119609,18778.7,first-placement.rst (used barred cells)
 place-6,d2c9521,4,place and timing repair,60.9,0.0,12.7,0.099,not routed,118634,18782.6,first-placement.rst
+place-lanes3b,d2c9521,3,place and timing repair,60.1,0.0,19.3,0.099,not routed,110691,17418.7,first-synthesis.rst
+place-lanes5b,d2c9521,5,place and timing repair,39.6,0.0,37.8,0.099,not routed,120782,18998.7,first-synthesis.rst
