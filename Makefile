@@ -11,7 +11,6 @@ export BAM_BUILD := $(abspath $(BUILD))
 MACROS = fakeram_256x128 fakeram_256x64 fakeregfile_64x64
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC = constraints/bam_func.sdc
-SHIFT_SDC = constraints/bam_shift.sdc
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
