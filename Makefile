@@ -32,6 +32,11 @@ FLOORPLAN_HASH := $(call hash,flow/config.mk flow/dont_use.tcl flow/outline.tcl 
 PLACE_HASH := $(call hash,flow/scan_stitch.tcl <(echo $(FLOORPLAN_HASH)))
 STAMPS = $(BUILD)/stamps
 
+# The README's test command: every CI check, then the count of passes
+.PHONY: ci
+ci:
+	BUILD=$(BUILD) scripts/ci.sh
+
 .PHONY: synth floorplan place cts route finish signoff-early check-floorplan check-floorplan-bad lanes ci-layout clean
 .DELETE_ON_ERROR:
 
