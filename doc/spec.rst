@@ -471,12 +471,15 @@ These are the only ones in the design.
   hand-back clear has issued at D0 (or, with none, when its context is
   written). A later user, advance or agreement command for an agreement that
   holds a slot waits in the lookup, and everything behind it waits too.
-- Collector credits. The collector holds up to 16 returned words. The lookup
+- Collector credits. The collector holds up to 24 returned words. The lookup
   sends a word only when the collector has room for it, counting words in
-  flight. The collector stops taking words while a record cannot be written
-  into a full retry queue, so a full queue stops the lookup, then the parser
-  and then ``rx_tready``. No record is ever lost, and every hole behind the
-  edge gets one.
+  flight. A credit comes back about nine cycles after its word was taken (D0,
+  B1, M2, RD, C4, the buffer, the judging register and the registered return),
+  so two words a cycle need 18 credits, and 24 leave a margin. With 16 the
+  lookup ran out of credits in the throughput case. The collector stops taking
+  words while a record cannot be written into a full retry queue, so a full
+  queue stops the lookup, then the parser and then ``rx_tready``. No record is
+  ever lost, and every hole behind the edge gets one.
 - Transmit stall after an advance. After a transmit record of the advance kind
   is accepted, ``txr_ready`` stays low until the advance's eight words have
   issued at D0, so no later set can be overtaken by its clears.
