@@ -400,7 +400,7 @@ Dispatcher sources
      - clear the bits handed back, no return
    * - 2
      - BlockAck, advance and command words, from the lookup
-     - up to 2 a cycle, in order
+     - up to 2 a cycle
      - clear or write masks, return the merged word
    * - 3
      - Transmit sets
@@ -480,6 +480,17 @@ These are the only ones in the design.
   words while a record cannot be written into a full retry queue, so a full
   queue stops the lookup, then the parser and then ``rx_tready``. No record is
   ever lost, and every hole behind the edge gets one.
+- Second lookup word. The dispatcher sees the lookup's oldest waiting word and
+  the one behind it. When both belong to one user, the first is held by its
+  bank's history or by a higher source on its bank, and the second is not, the
+  second issues alone and the first follows in a later cycle. A bank shared by
+  the last words of one user and the first words of the next then costs one
+  word instead of two. A user's words can therefore issue out of order, and
+  the collector counts them per slot, but they never pass a word of an earlier
+  user, so every record of a user leaves before those of the next. The first
+  word of a user in an idle block is never held, so it still issues first. The
+  last word of an advance or command counts as issued only once every word
+  before it has issued.
 - Transmit stall after an advance. After a transmit record of the advance kind
   is accepted, ``txr_ready`` stays low until the advance's eight words have
   issued at D0, so no later set can be overtaken by its clears.

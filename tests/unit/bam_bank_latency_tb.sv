@@ -347,6 +347,36 @@ module bam_bank_latency_tb;
     read_word(9, 1);
     check(returned[9] == 128'h10, "first word kept");
 
+    // Second word of the same user alone past a first word held by its bank
+    issue_log.delete();
+    send_ba(make_op(10, 1, '0, 128'h10, 1'b1, 3'd1));
+    ba_valid = 2'b11;
+    ba_op[0] = make_op(10, 2, '0, 128'h20, 1'b1, 3'd2);
+    ba_op[1] = make_op(5, 7, '0, 128'h40, 1'b1, 3'd2);
+    #1;
+    check(ba_accept == 2'b10, "second word issues alone past a held first word");
+    @(negedge clk);
+    send_ba(make_op(10, 2, '0, 128'h20, 1'b1, 3'd2));
+    idle(LATENCY + 3);
+    check(first_issue(5, 7) - first_issue(10, 1) == 1 && first_issue(10, 2) - first_issue(10, 1) == 2,
+      "held first word follows one cycle later");
+    check(issues_to(5, 7) == 1 && issues_to(10, 2) == 1, "each word issues once");
+
+    // A word of the next user never passes a held word
+    issue_log.delete();
+    send_ba(make_op(10, 3, '0, 128'h10, 1'b1, 3'd1));
+    ba_valid = 2'b11;
+    ba_op[0] = make_op(10, 4, '0, 128'h20, 1'b1, 3'd1);
+    ba_op[1] = make_op(5, 8, '0, 128'h40, 1'b1, 3'd4);
+    #1;
+    check(ba_accept == 2'b00, "next user's word waits behind a held word");
+    @(negedge clk);
+    #1;
+    check(ba_accept == 2'b11, "both words issue once the bank is free");
+    @(negedge clk);
+    ba_valid = 2'b00;
+    idle(LATENCY + 3);
+
     // Set wins over clear in one operation
     send_ba(make_op(11, 7, '0, '1, 1'b0, 3'd0));
     send_ba(make_op(11, 7, '1, (128'h1 << 5) | (128'h1 << 9), 1'b1, 3'd4));
