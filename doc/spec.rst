@@ -63,7 +63,11 @@ Units
 The memories, the clock gates and the synchronizers sit behind wrappers
 (``bam_sram_256x128``, ``bam_sram_256x64``, ``bam_rf_64x64``,
 ``bam_clock_gate``, ``bam_sync``, ``bam_reset_sync``). ``LANES`` is the one
-sizing parameter, 4 as built.
+sizing parameter. It is 3 as built: the placed cell counts were 110,691,
+118,634 and 120,782 for 3, 4 and 5 lanes (run record "First synthesis"), 3 is
+the nearest to the planned 48,000, and the workload gave the same figures with
+3 lanes as with 4 (msba_cycles 170 in both), because a clear, two lookup words
+and a set are seldom ready for four different banks in one cycle.
 
 Scoreboard
 ----------

@@ -2,7 +2,7 @@
 module bam_bank_latency_tb;
   import bam_pkg::*;
 
-  localparam int LANES = 4;
+  localparam int LANES = 3;
   localparam int LATENCY = 3;
 
   logic clk = 1'b0;
