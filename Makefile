@@ -1,7 +1,7 @@
 # bam: synthesis, floorplan and placement; later stages to follow
 
 SHELL := /bin/bash
-LANES ?= 4
+LANES ?= 3
 THREADS ?= 8
 CPUS ?= 0-7
 PIN = taskset -c $(CPUS)
