@@ -1,0 +1,69 @@
+# Shoreline-BAM
+
+Shoreline-BAM is the multi-user block-ack scoreboard and retry manager of a
+Wi-Fi 7 access-point MAC. It keeps a 1,024-bit transmit scoreboard for each of
+512 station/TID agreements, applies compressed and Multi-STA BlockAck frames
+from the RX MAC, takes transmit records from the TX MAC, and hands every MPDU
+that was not acknowledged back to the TX queue manager as a retry or drop
+record. It is one flat block, `bam`, in ASAP7 at 960 MHz, with 22 SRAM macros,
+signed off in a functional and a scan-shift mode.
+
+![Placed layout of bam: the L with the RX frame buffer's notch, banks in facing pairs along the south row and the north arm, M9 straps](doc/layout.png)
+
+The picture shows the placement of commit `64c7516` (`make place`), drawn by
+`scripts/picture.tcl`.
+
+## Status
+
+The block is **not signed off**. The RTL, bench, constraints and the flow
+through placement are in place, and the layout has not yet been routed or run
+through a whole sign-off. Open items stand in `signoff/pending`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 31 ps uncertainty | 0 ps | +58.4 ps (placement, ideal clocks) | `make place`, commit `64c7516` |
+| Hold at SS and FF, 10 ps uncertainty | 0 ps | +15.6 ps SS, +3.6 ps FF (placement, ideal clocks) | same |
+| SLVT share of cells | 35% | 3.4% | same |
+| Starting utilization of the L | 50% | 49.8% at synthesis | `make synth`, commit `64c7516` |
+| Static IR drop per rail | 3% | not run | |
+| Bank access latency, equal for all banks | 5 cycles | 3, spread 0 | bench `bank_latency`; unit bench of the dispatcher and banks |
+| 32-user Multi-STA BlockAck with 64 retries | 180 cycles | 170 | bench `workload` |
+| Cells as placed | about 48,000 | 115,194 | `make place`, commit `64c7516` |
+| DRC, LVS, antennas, routing | clean | not routed | |
+
+Figures that rest on the typical-only SRAM models are estimates. The cell
+count is over twice the plan's estimate, and the run records say where the
+cells are (`runs/`).
+
+## Building and testing
+
+The test command is
+
+    make ci
+
+It runs the sign-off command's checks of the sources (lock, design, bench and
+mutants), the unit bench of the dispatcher and banks, synthesis and placement,
+the floorplan check, the early sign-off run on the placed DEF, equivalence of
+the placed netlist with the RTL, the scan shift simulation and the four-state
+simulation, each with a case that it must reject, and prints the number of
+passes and failures. `make signoff` rebuilds the layout and runs the whole
+sign-off, and `make model` runs the Murphi models.
+
+The project needs the installed `signoff` command, which is its sign-off, and
+the tools listed in `tools/README.rst`: synthesis, the layout tool, the
+simulator and the equivalence checker, with OpenROAD-flow-scripts, OpenROAD,
+Yosys, Verilator and Rumur. `build/` holds every result and is never committed.
+
+## Where things are
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | The RTL, one module per file, top `bam` |
+| `tb/`, `tests/` | Top-level testbench and reference model, unit bench, scan bench, test cases |
+| `model/` | Murphi models of the protocol and the pipeline |
+| `constraints/` | SDC of the functional and scan-shift modes |
+| `flow/`, `scripts/` | Floorplan, grid, placement, clock and routing scripts, and the project's own checks |
+| `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
+| `signoff/` | Sign-off configuration, limits and open items |
+| `doc/` | Specification, interface, floorplan, integration notes, design review, models, verification |
+| `runs/` | Table of runs and a record of each run that decided something |
