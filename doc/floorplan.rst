@@ -1,0 +1,131 @@
+Shoreline-BAM floorplan
+=======================
+
+The block is an L around the RX frame buffer, which takes the northeast corner
+of a 1.3:1 bounding box, 40% of its width and 45% of its height. The die is the
+bounding box, and the notch is a hard placement blockage and a routing
+obstruction on every layer, with no power strap over it. The floorplan is
+written as Tcl hooks of the layout flow (``flow/outline.tcl``,
+``flow/floorplan.tcl``, ``flow/macros.tcl``, ``flow/pins.tcl`` and
+``flow/pdn.tcl``), which find the macros and ports by query.
+
+Outline
+-------
+
+Utilization is the synthesized cell area plus the macro area over the area of
+the L, the box less the notch. The flow's own figure divides by the whole box
+and reads about 41% for the same outline, so ``flow/outline.tcl`` computes the
+L's figure itself, and the floorplan check holds the placed design to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - From
+   * - Standard-cell area at synthesis
+     - 15,463.0 um2 (101,664 cells)
+     - ``make synth`` at commit ``64c7516``, ``LANES`` = 3
+   * - Macro area
+     - 25,982.9 um2
+     - 17 of 16.72 x 84 um, 2 of 16.72 x 42 um, 3 of 8.36 x 28 um
+   * - L area at 50%
+     - 82,892 um2
+     - (15,463.0 + 25,982.9) / 0.5
+   * - Box area
+     - 101,088 um2
+     - L / (1 - 0.40 x 0.45)
+   * - Box
+     - 362.988 um x 279.180 um
+     - height rounded up to a pair of 0.270 um rows, width to the 0.054 um
+       site
+   * - Notch
+     - from (217.782, 153.630) to the northeast corner
+     - 40% of the width and 45% of the height, on the site and row grids
+   * - Utilization of the L
+     - 49.9%
+     - after rounding
+
+The outline follows the synthesized area until RTL freeze, when it is fixed.
+
+Macros
+------
+
+Every macro keeps a 2 um halo. The fakeram macros have all their pins on one
+side edge, on M4, with address and control towards the top, so each pair of
+banks faces across a channel and the west macro of a pair is mirrored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+     - Orientation
+   * - South row, y 0 to 84 um
+     - Banks 0 to 11 in six facing pairs, each pair 49.44 um wide
+       (2 x 16.72 um of macro, a 12 um channel and the outer halos), then the
+       retry-queue column of three abutted two-port macros, then the TX pin
+       corridor at the east end
+     - West macro MY, east macro R0; queue MY
+   * - North arm, top 84 um west of the notch
+     - Banks 12 to 15 in two facing pairs, then the station map facing the
+       two abutted context banks
+     - West macro R180, east macro MX
+   * - Spine, between the rows
+     - Dispatcher, lane selects and B1 at each channel's mouth, return lanes,
+       lookup, collector, parser, register block
+     - placed by the flow
+
+The channel of a pair holds 8 um of cells between the halos: the merge
+register M2, RD and the return stage of both banks. B1 and the lane selects
+sit at the channel's mouth in the spine, where the lanes run.
+
+Bank latency
+------------
+
+The farthest bank from the spine's centre is about 260 um away by Manhattan
+distance, so D0 reaches its B1 over a buffered wire and a 3:1 lane select in
+one cycle. Placement gives that path more than 200 ps of slack at SS (run
+record "First placement"), so no transport register is needed and the latency
+from D0 to RD stays 3 cycles for all sixteen banks. The fixed stages around it
+are in Shoreline-BAM interface.
+
+Pins
+----
+
+RX pins sit on the notch's west-facing inner edge, TX-side pins (``txr_*``,
+``rty_*``) on the south edge in the corridor east of the retry queue, and APB,
+clocks, resets and scan on the west edge across the spine. The order on each
+edge is listed in Shoreline-BAM integration notes. Signal pins are on M4 to
+M7.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch
+     - Role
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - Rails along the rows
+   * - M5
+     - 0.12 um
+     - 5.4 um
+     - Straps, so that each channel meets a pair, and the macros' M4 pins
+   * - M6
+     - 0.288 um
+     - 10.8 um
+     - Straps
+   * - M8, M9
+     - 1.6 um
+     - 32.4 um
+     - Top straps, where the SoC's supply connects
+
+Signals route on M1 to M7, and M8 and M9 carry only power. The via arrays
+between M6 and M9 use a cut pitch of 0.114 um, because the default arrays
+break the V6 and V8 spacing rules of the kit.
