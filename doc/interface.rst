@@ -305,5 +305,31 @@ Meeting on one resource
 Latency
 -------
 
-The fixed stages of the path from the RX port to the retry port are given here
-once the RTL is built.
+A compressed BlockAck with a 64-bit bitmap and one hole, sent to an idle block,
+gives its retry record 21 cycles after the frame's last beat is accepted, for
+every bank (bench run ``bank_latency``, commit ``a87a7d5``). Of these, 3 are
+the bank access latency from D0 to RD, and the other 18 are fixed stages that
+every bank shares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - Parser, from the beat that completes the bitmap to the user
+     - 3
+   * - Lookup, from taking the user to offering its first word
+     - 5
+   * - Dispatcher, from the accepted word to D0
+     - 1
+   * - Return, from RD to C4
+     - 1
+   * - Collector, from C4 to the record written into the queue
+     - 5
+   * - Retry queue, from the write to ``rty_valid``
+     - 3
+
+The testbench takes ``bank_latency`` as the port-to-port count less these 18
+cycles. A bitmap that ends in the last octets of a beat costs the parser one
+more cycle, because it needs the next beat or ``rx_tlast`` to know where the
+frame ends. The bench's frames for this run end the bitmap mid-beat.
