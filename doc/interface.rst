@@ -332,4 +332,4 @@ every bank shares:
 The testbench takes ``bank_latency`` as the port-to-port count less these 18
 cycles. A bitmap that ends in the last octets of a beat costs the parser one
 more cycle, because it needs the next beat or ``rx_tlast`` to know where the
-frame ends. The bench's frames for this run end the bitmap mid-beat.
+frame ends. The frames of this run are 32 octets, one beat with ``rx_tlast``.
