@@ -40,16 +40,18 @@ define write-def
 endef
 
 # Timing and counts of a saved stage
-# $(1) database, $(2) report folder
+# $(1) database, $(2) report folder, $(3) 1 once the tree is built,
+# $(4) placement or extracted parasitics
 define report-stage
 	mkdir -p $(2)
-	REPORT_DB=$(1) REPORT_SDC=$(FUNC_SDC) REPORT_DIR=$(2) REPORT_LIBS="$(REPORT_LIBS)" \
+	REPORT_DB=$(1) REPORT_SDC=$(FUNC_SDC) REPORT_DIR=$(2) REPORT_CLOCKED=$(or $(3),0) REPORT_PARASITICS=$(or $(4),placement) \
+	REPORT_SLOW_LIBS="$(call report-libs,SS)" REPORT_TYPICAL_LIBS="$(call report-libs,TT)" REPORT_FAST_LIBS="$(call report-libs,FF)" \
 	$(PIN) $(LAYPNR) -exit -no_init -threads $(THREADS) flow/report_timing.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 	cat $(2)/summary.txt
 endef
-REPORT_LIBS = $(foreach vt,LVT RVT SLVT,\
-  $(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib.gz) \
-  $(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) $(SYNTH_MACRO_LIBS)
+report-libs = $(foreach vt,LVT RVT SLVT,\
+  $(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_*.lib.gz) \
+  $(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(SYNTH_MACRO_LIBS)
 
 # Legality of a saved stage: cells, macros and supplies
 # $(1) database, $(2) log
