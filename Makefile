@@ -1,4 +1,4 @@
-# bam: synthesis, floorplan and placement; later stages to follow
+# bam: synthesis to the clock tree; later stages to follow
 
 SHELL := /bin/bash
 LANES ?= 3
@@ -30,6 +30,7 @@ hash = $(shell cat $(1) | sha256sum | cut -c1-16)
 SYNTH_HASH := $(call hash,$(RTL) tools/synth.tcl tools/flow.mk $(FUNC_SDC))-$(LANES)
 FLOORPLAN_HASH := $(call hash,flow/config.mk flow/dont_use.tcl flow/outline.tcl flow/pins.tcl flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl $(FUNC_SDC) <(echo $(SYNTH_HASH)))
 PLACE_HASH := $(call hash,flow/scan_stitch.tcl <(echo $(FLOORPLAN_HASH)))
+CTS_HASH := $(call hash,flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl <(echo $(PLACE_HASH)))
 STAMPS = $(BUILD)/stamps
 
 # The README's test command: every CI check, then the count of passes
@@ -78,8 +79,17 @@ $(STAMPS)/place-$(PLACE_HASH): $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
 	$(call report-stage,$(abspath $(LAYOUT_RESULTS))/3_place.odb,$(abspath $(BUILD))/reports/place)
 	touch $@
 
+# Clock tree, with the SRAM clocks ahead of the registers, and repair at
+# both corners against the SDC read again
+cts: $(STAMPS)/cts-$(CTS_HASH)
+$(STAMPS)/cts-$(CTS_HASH): $(STAMPS)/place-$(PLACE_HASH)
+	rm -f $(STAMPS)/cts-* $(STAMPS)/route-* $(STAMPS)/finish-*
+	$(LAYOUT_MAKE) do-cts
+	$(call report-stage,$(abspath $(LAYOUT_RESULTS))/4_cts.odb,$(abspath $(BUILD))/reports/cts,1,placement)
+	touch $@
+
 # Later stages
-cts route finish:
+route finish:
 	@echo "$@: not in the flow yet"; exit 1
 
 # Checks on the placed design
