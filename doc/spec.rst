@@ -612,3 +612,30 @@ the register block's own tests, but are not promised.
 The core's ready status reaches the APB side through a synchronizer, and the
 sweep keeps it low for over 256 ``clk`` periods, far longer than that
 synchronizer needs, so a core reset of minimum length is always seen there.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``a87a7d5``. The outline is fixed from that RTL's
+synthesized cell area (``make synth``, 101,664 cells of 15,463.0 um2, with
+25,982.9 um2 of macros) at 50% utilization of the L:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Box (die), width x height
+     - 362.988 um x 279.180 um
+   * - Die area
+     - 101,339.0 um2
+   * - Notch
+     - 145.206 um x 125.550 um, from (217.782, 153.630)
+   * - Area of the L
+     - 83,108.4 um2
+   * - Utilization of the L at synthesis
+     - 49.9%
+
+Shoreline-BAM floorplan derives these figures. After the freeze, a change to
+the RTL needs a reason from a report, a review or a failing test, and the
+commit that makes it says which.

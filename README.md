@@ -15,9 +15,9 @@ The picture shows the placement of commit `64c7516` (`make place`), drawn by
 
 ## Status
 
-The block is **not signed off**. The RTL, bench, constraints and the flow
-through placement are in place, and the layout has not yet been routed or run
-through a whole sign-off. Open items stand in `signoff/pending`.
+The block is **not signed off**. The RTL is frozen at commit `a87a7d5`, with
+the outline fixed at 362.988 um x 279.180 um (101,339.0 um2, the L 83,108.4
+um2). Open items stand in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
