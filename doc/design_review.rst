@@ -89,7 +89,7 @@ First review
      - high
      - A record covers a block of SNs with a map (a word of 128 since the
        second review), so one user gives at most 18 records.
-     - ``workload``
+     - ``workload``: 170 cycles, the worse of the two distributions
    * - 9
      - Records left only after a user's last word, so a bank with one stage
        more still gave a spread of 0 at the ports.
@@ -158,7 +158,9 @@ Second review
      - high
      - A record covers a whole word (a block of 128 SNs) with a 128-bit map,
        so those users give 32 records.
-     - ``workload`` (extra hole distributions)
+     - ``workload`` (extra hole distributions): 182 cycles for this case and
+       193 for 64 holes in 64 words of the last eight users, both still over
+       180 and listed open, because the retry port takes one record a cycle
    * - 3
      - Software deletes agreement 20 over APB while one of its users is in
        flight. The collector then writes back a context derived from the old
@@ -173,8 +175,10 @@ Second review
        two cycles, and 32 users take 192 cycles.
      - medium
      - Waiting transmit records for one word are collected into one set mask
-       and issued as one operation.
-     - ``workload`` (transmit pattern into one bank)
+       and issued as one operation, and the dispatcher may take a user's
+       second word when the first is held by its bank.
+     - ``workload`` (transmit pattern into one bank): 193 cycles, down from
+       209, still over 180 and listed open
    * - 5
      - Only this block is reset while the TX MAC keeps running. A ready gated
        by an asynchronous reset falls inside the TX MAC's setup window.
