@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Four-state check of the control outputs after reset, and the reset runs
 # from a random start state, both in Poppy.
-#   tools/sim_four_state.sh [extra plusargs for the four-state run]
+#   tools/sim_four_state.sh [extra plusargs for every run]
+# Seen to fail: +xcheck_early fails xcheck, +assert_on_edge=0 fails seed 1.
 set -u
 
 cd "$(dirname "$0")/.."
@@ -43,7 +44,7 @@ run xcheck --seed 1 +test=xcheck "$@"
 
 # Random start states for the reset runs
 for seed in 1 2 3; do
-  run reset_both_random_$seed --seed "$seed" --two-state=random:"$seed" --two-state-module bam +test=reset_both +seed="$seed"
+  run reset_both_random_$seed --seed "$seed" --two-state=random:"$seed" --two-state-module bam +test=reset_both +seed="$seed" "$@"
 done
 
 exit $status
