@@ -45,6 +45,26 @@ A run passes when it ends with ``BENCH PASS``. Every check that fails prints
 ``ERROR`` and turns the last line into ``BENCH FAIL``. A watchdog ends a run
 that hangs.
 
+Design assertions
+-----------------
+
+The RTL carries concurrent assertions that are disabled while the unit's own
+reset is low (``disable iff (rst_n !== 1'b1)``). That reset is a register
+of the design, at the end of the core reset staging of the specification
+(Shoreline-BAM specification, Resets and initialisation): two synchronizer
+stages, the port stage and the logic stage. From a random start state it can
+hold 1 until the reset has passed all four, so the assertions would judge the
+random state on the first edges, before reset has acted.
+
+The top module therefore turns the design's assertions off at time 0
+(``$assertoff`` on ``dut``) and on again on the eighth ``clk`` edge after the
+bench drives ``rst_n`` low, which is four edges after the logic stage resets.
+The first reset lasts 8 ``pclk`` periods (about 77 ``clk`` periods), so the
+assertions are back on long before it ends. They stay on for the rest of
+every run, so every later reset, in mid-traffic or otherwise, is judged once it
+acts. The plusarg ``+assert_on_edge=N`` moves the edge, and 0 leaves the
+assertions on from time 0. Both simulators build and honour the two calls.
+
 Reference model
 ---------------
 
@@ -139,9 +159,11 @@ points, and every run checks the handshake rules at every edge.
    * - ``errors``
      - No start of frame, unknown users, ack type 1, bad octet, type and
        fragment number, FCS error, truncation, every length of the last beat,
-       Multi-STA frames cut into the FCS, start of frame mid-frame, reserved
-       and mismatched transmit records, transmit records for agreements that
-       are not valid
+       Multi-STA frames cut into the FCS, Multi-STA frames cut one octet into
+       a TID info field and 256-bit bitmaps running one octet into an FCS
+       that ends in a third beat (both at every word of a beat), start of
+       frame mid-frame, reserved and mismatched transmit records, transmit
+       records for agreements that are not valid
      -
    * - ``apb``
      - Registers after reset, unlisted addresses and opcodes, every command,
@@ -300,31 +322,41 @@ Coverage
 --------
 
 ``signoff run signoff/bam.toml --only design,bench,coverage --out
-build/tb2-coverage`` at commit ``5a9ad4e`` passed:
+build/tb3-coverage`` on the bench of commit ``854ad8d`` passed:
 
 .. list-table::
    :header-rows: 1
 
    * - Measure
-     - Covered
+     - At ``5a9ad4e``
+     - At ``854ad8d``
      - Bar
    * - Lines
      - 1,523 of 1,530, 99.5%
+     - 1,530 of 1,530, 100%
      - 90%
    * - Branches
      - 491 of 495, 99.2%
+     - 494 of 495, 99.8%
      - 90%
 
-No exclusion is used. The points that no run reaches are:
+No exclusion is used. The two parser arms that no run reached before are the
+Multi-STA field checks for a user whose bitmap was still open when the frame
+end came into view (the field after it does not fit, so the user is
+discarded), and a TID info field that does not fit. ``errors`` now reaches
+both. A Multi-STA frame is cut so that one octet of the second user's TID info
+field stands before the last four octets, which the parser takes as the FCS,
+and a 256-bit bitmap that starts at the last word of a beat runs one octet into
+an FCS whose last octet is alone in a third beat. Users with ack type 1 ahead
+of them move both cases over all 16 word positions of a beat. The first user of
+the cut frame must still apply and the frame must count as bad, and both hold.
+The fourth record of one word in ``bam_collector_emit`` is reached at
+``854ad8d`` as well, although we had found no legal state that gives it. The
+RTL is unchanged since ``5a9ad4e``, and we have not yet traced which run
+reaches it, nor whether the TX window rule held there.
 
-- ``bam_collector_emit``, the fourth record of one word. We found no legal
-  state that gives four records in one word. Drops in two blocks of a word
-  need a passed span of almost 1,024, and then the retries of that word fall
-  in one block, so a word gives at most three records while the TX MAC keeps
-  to its window.
-- ``bam_collector_emit``, a record whose word still waits for its clear.
-- ``bam_parser``, two arms of the Multi-STA field checks (a TID info field
-  that does not fit and the arm after it).
+The one point that no run reaches is in ``bam_collector_emit``: a record whose
+word still waits for its clear.
 
 What the bench does not check
 -----------------------------
@@ -346,11 +378,67 @@ What the bench does not check
 - Scan and ``test_mode``, which are held at 0.
 - Random stimulus runs with one seed per run.
 
+Four-state and random-state runs
+--------------------------------
+
+``tools/sim_four_state.sh`` runs ``xcheck`` in four states and ``reset_both``
+from three random start states of ``bam``. The reset runs failed on seeds 1
+and 2 although the bench printed ``BENCH PASS``, because the design's
+assertions fired on the random state at the first edges (0.521 ns for seed 1,
+1.563 ns for seed 2), before the reset had acted. Ten assertions of the
+lookup, its queue, the dispatcher, the collector buffer and three banks fired
+for seed 1, and seven for seed 2. With the assertions turned on at the eighth
+edge (see Design assertions), every run passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - After
+   * - ``xcheck``
+     - PASS
+     - PASS
+   * - ``reset_both_random_1``
+     - FAIL, 10 assertions at 0.521 ns
+     - PASS
+   * - ``reset_both_random_2``
+     - FAIL, 7 assertions at 1.563 ns
+     - PASS
+   * - ``reset_both_random_3``
+     - PASS
+     - PASS
+
+Extra plusargs given to the script go to every run, and two of them are seen
+to fail. ``+xcheck_early`` turns the unknown-output check on from time 0, and
+``xcheck`` then fails with ``unknown control output`` from 0.521 ns on while
+the reset runs pass. ``+assert_on_edge=0`` fails seeds 1 and 2 with the same
+assertions as before the change, while ``xcheck`` and seed 3 pass. Turned on
+at edge 2, seed 2 still fails at 1.563 ns, and from edge 3 on both seeds pass.
+
+To check that the assertions do come back on, we added a scratch assertion
+that fails on every edge outside reset to a copy of the bank, outside the
+repository. With edge 8 it fired first at 81.8 ns, just after the first
+reset ends, and again after each later reset of ``reset_both``. With edge 0 it
+also fired on the first edges. Verilator, built with ``--assert`` and started
+from a random state (``+verilator+rand+reset+2``), gave the same picture, with
+the first failure at 85 ns against 2 ns. Note that the Verilator build of
+sign-off has no ``--assert``, so the design's assertions are judged only in
+the four-state script.
+
 What was run
 ------------
 
 The twelve runs were built and run with Verilator on the RTL at every commit
-of the bench, and pass on the RTL at ``38162db``: 10.1 s in sequence on one
-core, against the 15 s that ``design.json`` allows. The mutant and coverage
-runs above were run by ``signoff``. Gate-level simulation, the four-state
-run, the scan shift bench and the Murphi models were not run for this work.
+of the bench. ``signoff run signoff/bam.toml --only design,bench --out
+build/tb3-bench`` on the bench of ``33a9c69`` passed all 16 items of the bench
+check, with the figures above unchanged. The coverage run above also passed
+its bench check with the bench of ``854ad8d``. Both runs took the working
+tree's sign-off configuration. The new cases add 1,257 cycles to ``errors``
+(37,543 before, 38,800 after). With the machine under a load of 9 to 13 other
+processes, the twelve runs took 12.97 s of processor time in sequence before
+the new cases and 12.85 s after them. Sign-off measured 14.7 s, against the
+15 s that ``design.json`` allows, so the margin is small while the machine is
+loaded. The four-state script was run as described above. The mutant run,
+gate-level simulation, the scan shift bench and the Murphi models were not
+run for this work.
