@@ -59,3 +59,6 @@ define check-stage
 	CHECK_DB=$(1) $(PIN) $(LAYPNR) -exit -no_init -threads $(THREADS) flow/check_stage.tcl > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 	tail -1 $(2)
 endef
+
+# A Tcl script of the project run by the layout tool on a saved database
+LAYOUT_TCL = $(PIN) $(LAYPNR) -exit -no_init -threads $(THREADS)
