@@ -13,8 +13,9 @@ Pipeline) and nothing else.
 
 Both models run with ``make model`` (Rumur, then gcc with ``-O2 -mcx16``, four
 threads, five minutes each at most). ``make model-as-specified`` runs them with
-the rules as the specification states them today, and reproduces the
-counterexamples below. Neither target runs in CI.
+the rules as the specification first stated them, before it took the changes
+that C1 to C3 led to, and reproduces those counterexamples. Neither target runs
+in CI.
 
 Sizes
 -----
@@ -61,9 +62,13 @@ Every size is cut to the smallest value at which requests still collide.
      - none
      - 2, 2
    * - Collector credits
-     - 16 words
+     - 24 words
      - none
-     - 2 words
+     - 3 words
+   * - Lookup words offered to the dispatcher
+     - 2
+     - none
+     - 2, the whole user
    * - Retry port stall
      - any
      - none
@@ -72,6 +77,13 @@ Every size is cut to the smallest value at which requests still collide.
 The SN space keeps the ratio of the real one to the scoreboard (4,096 to
 1,024), so an SN and SN + window alias on one bit and "later" still covers
 half the space.
+
+The pipeline model needs 3 credits for the second lookup word to matter. The
+second word is offered alone only with room for both words, and a hand-back
+clear that holds the first word on its bank still has its own word in the
+collector, so with 2 credits a clear could never hold the first word while the
+second went ahead. At 3 the credits can also run out while a user still has a
+word waiting, which a cover checks.
 
 Results
 -------
@@ -87,7 +99,7 @@ Results
    * - ``messages``, window 4, limit 1
      - 232,776
      - 2,651,692
-     - 19 s
+     - 22 s
      - pass
    * - ``messages``, window 2, limit 1
      - 1,908
@@ -97,7 +109,7 @@ Results
    * - ``messages``, window 4, limit 2
      - 698,444
      - 8,039,588
-     - 84 s (two threads)
+     - 69 s
      - pass
    * - ``messages`` as specified
      - 49
@@ -110,18 +122,32 @@ Results
      - below 1 s
      - fail, case C2
    * - ``pipeline``
-     - 1,052,793
-     - 61,900,740
-     - 122 s
+     - 1,406,515
+     - 81,716,910
+     - 203 s
      - pass
    * - ``pipeline`` as specified
-     - 8,358
-     - 132,780
+     - 7,903
+     - 118,200
      - 1 s
      - fail, case C3
+   * - ``pipeline`` with the advance's hold ended by its last word alone, run
+       by hand
+     - 1,418,533
+     - 82,414,290
+     - 192 s
+     - pass
+
+Every run used four threads. Before the second lookup word was added, with 2
+credits, the pipeline model reached 1,052,793 states in 122 s. No new
+counterexample was found.
 
 The message model checks these properties:
 
+- The drop rule is the amended one of the specification (Shoreline-BAM
+  specification, BlockAck user). A set bit is read in the old window first and
+  dropped when its offset there is below both the distance the start moves and
+  the window size. The second bound can only matter in the run with window 2.
 - A scoreboard bit is set exactly while its MPDU is out, that is transmitted
   and neither acknowledged nor handed back, and the bit belongs to that MPDU.
 - Every record names MPDUs that are out, and the TX queue manager takes each
@@ -138,16 +164,46 @@ The message model checks these properties:
 The pipeline model checks these:
 
 - Data. Every bank, once idle, holds the reference, which applies every
-  operation at D0 in issue order. The reference follows the MPDUs (set while
-  out, clear once acknowledged, handed back or passed). A read and a write
-  never meet on one bank port.
-- Order. No hand-back clear issues after a later set of its bit, and no set
-  issues after an advance that passed it.
+  operation at D0 in issue order, also when a user's second word has issued
+  ahead of its first. The reference follows the MPDUs (set while out, clear
+  once acknowledged, handed back or passed). A read and a write never meet on
+  one bank port.
+- Order. No hand-back clear issues after a later set of its bit, no set
+  issues after an advance that passed it, and no advance clear issues after a
+  later set of its bit.
 - Ownership. A word is handed back only for an MPDU that is out, so a second
   user never sees the first user's holes. Every record names MPDUs that were
-  handed back.
+  handed back. While an agreement holds no slot, none of its words is waiting,
+  in a bank or in the collector, so the slot is released only after every word
+  of the user has issued and returned and its clears have issued.
 - Deadlock. With no new input and the retry port stalled for at most one cycle
   in a row, the pipeline empties within 32 cycles.
+
+Two covers must be hit, or the run fails: a user's second word issues ahead of
+its first, and the credits run out while a user still has a word waiting.
+
+Second lookup word
+~~~~~~~~~~~~~~~~~~
+
+The lookup offers the dispatcher the user's oldest waiting word and the one
+behind it (Shoreline-BAM specification, Stalls and bypasses). When the first
+is held by its bank's history or by a hand-back clear on its bank, and the
+collector has room for both, the second issues alone and the first follows.
+The collector counts the user's words per agreement, which stands for the
+slot. An advance keeps ``txr_ready`` low until all of its words have issued,
+whichever came last.
+
+A transmit record may also take a bit whose MPDU an advance has given up but
+not yet cleared. It stands for the SN of the advanced window that shares the
+passed place (SN ``ws + 1024`` after an advance from ``ws``), which the TX MAC
+may send once ``txr_ready`` is high again. The order check then catches an
+advance clear that issues after such a set.
+
+With the hold ended as soon as the advance's last word in order has issued,
+run by hand, the model still passes. A set for the held first word has the
+same bank and row, so it sees the same history and the same clear, and it can
+only issue together with that word (the set wins in the merge) or after it.
+The model keeps the rule of the specification.
 
 Counterexamples
 ---------------
@@ -220,8 +276,8 @@ BlockAck hands it back. The pipeline model found it in five cycles::
     cycle 1   parser: user for agreement 0
     cycle 2   txr: transmit, agreement 1 word 0; lookup reads agreement 0
     cycle 3   agreement 0's two words take both lanes; txr: advance, agreement 1
-    cycle 4   bank 0 took another row last cycle, so the set waits; lookup reads agreement 1
-    cycle 5   advance word and set meet on agreement 1 word 0
+    cycle 4   lookup reads agreement 1, and the advance gives up the waiting SN
+    cycle 5   advance word 1 takes the last credit; the set issues to agreement 1 word 0
     error "set issues after the advance that passed it"
 
 The model's fix: the lookup does not read the context for an advance while a
@@ -255,6 +311,11 @@ stated.
   and holds the word while the clear cannot issue. This meets "no later than
   the cycle in which the first record of its word is written", and the order
   check never fires.
+- The second lookup word is offered alone only when the collector has room
+  for both words, as the lookup queue of the RTL does. The specification only
+  says that a word is sent when the collector has room for it.
+- In the model only a hand-back clear can hold a user's first word as a higher
+  source, because one user issues words at a time.
 - A BlockAck acknowledges only MPDUs whose set has issued. The BlockAck comes
   at least SIFS after its MPDU, thousands of cycles, so a set must never wait
   that long.
@@ -272,7 +333,13 @@ numbers are not modelled.
 The pipeline model folds B1 into D0, since it delays every bank alike. Users
 acknowledge or miss every MPDU that is out in their agreement, and each word
 gives one record. Only one user issues words at a time, and the slots are kept
-per agreement, so the limit of eight slots is not reached. Context contents
+per agreement, so the limit of eight slots is not reached. A later user's word
+therefore never waits behind a held word, and neither the rule that it never
+passes one nor the order of records between users is checked. With two words
+a user, at most one word passes a held one. The collector takes one word a
+cycle. The RTL's dispatcher also reserves a held word's bank against lower
+sources on another row, which the specification does not state, so the model
+lets a set take that bank. Context contents
 are not modelled, only the port conflict. Words are one bit wide, and transmit
 records are offered for word 0 of both agreements and word 1 of agreement 0
 only, so transmit records are never merged within a word. The parser, APB,
@@ -286,20 +353,22 @@ liveness pass did not, so deadlock is checked as the bounded drain above.
 Changes to the specification
 ----------------------------
 
-- BlockAck user: replace the drop rule. A set bit whose SN, read in
-  ``[ws, ws + 1024)``, lies before ``s0`` is handed back as a drop under that
-  SN. Other set bits are read from ``s0``.
-- Transmit record: the TX MAC sends an SN, new or retransmitted, only inside
-  ``[window_start, window_start + size)`` of the block's context, and gives
-  up a pending retransmission that the window start has passed. The block must
-  make the window start visible to the TX side, for example in every retry
-  record and in a record when it moves, and the interface document must say
-  how acknowledgements reach the TX queue manager.
-- Stalls and bypasses: the lookup holds an advance until the dispatcher holds
-  no waiting set, so an advance never passes an older set.
-- Retry record: the count of a drop at the limit is the limit itself.
+The specification has taken the amended drop rule (BlockAck user), the bound
+on the TX MAC's SNs (Transmit record), the advance behind waiting sets (Stalls
+and bypasses) and the count of a drop at the limit (Retry record). These are
+still open:
+
+- Transmit record: the block has no port that shows the TX side its window
+  start, so the bound rests on the TX MAC alone. The window start could go
+  out in every retry record and in a record when it moves, and the interface
+  document must say how acknowledgements reach the TX queue manager.
 - Dispatcher sources: state the longest time a transmit set may wait, which
   must stay below the time to the BlockAck of its MPDU.
+- Stalls and bypasses, second lookup word: state that the second word issues
+  alone only when the collector has room for both, and that a held word
+  reserves its bank against lower sources on another row, as the RTL does.
+  Without the reservation a run of sets into one word of another row can keep
+  the held word waiting for as long as the sets last.
 
 Cases for the testbench
 -----------------------
@@ -323,6 +392,16 @@ transmit record for agreement 9, SN 40, and in the next cycle an advance of
 agreement 9 to SN 41. After the advance, a BlockAck with SSN 41 for agreement
 9 must give no record for SN 40, and the outstanding count must not include
 it.
+
+Second word ahead of the first. Set up agreement 2 at SN 384 (word 3, bank
+3, row 1) and agreement 4 at SN 400 (word 3, bank 3, row 2), and send SNs 384
+to 447 and 400 to 463. Send a compressed BlockAck for agreement 2 with SSN 384
+and a 64-bit bitmap that misses only SN 384, and behind it one for agreement 4
+with SSN 400 that acknowledges everything. Sweep the gap between the two frames over 0 to 16 cycles, so that
+the hand-back clear of agreement 2 meets the first word of agreement 4 on bank
+3. At least one gap must give ``ba_accept`` of 2'b10. Every run must give one
+retry record for SN 384, no record for agreement 4 and a scoreboard equal to
+the reference.
 
 Full queue through a frame. Hold ``rty_ready`` low while a 32-user Multi-STA
 BlockAck with one hole per word arrives. ``rx_tready`` must fall, and after

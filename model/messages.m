@@ -174,7 +174,7 @@ begin
       endif;
 
       -- Amended: a set bit is read in the old window first, and dropped when the SSN has passed it.
-      if AMENDED & bit_offset(p, window_start) < j
+      if AMENDED & bit_offset(p, window_start) < j & bit_offset(p, window_start) < WINDOW
          | !AMENDED & o >= drop_from then
         r.handed[p] := true;
         r.kind[p] := DropKind;

@@ -5,7 +5,7 @@ const
   WORDS : 2;
   WIDTH : 1;
   LANES : 2;
-  CREDITS : 2;
+  CREDITS : 3;
   QUEUE : 1;
   STALL : 1;
   DRAIN : 32;
@@ -76,7 +76,7 @@ var
   parser : user_t;
   advance : user_t;
   current : user_t;
-  next_word : 0..WORDS;
+  issued : array [word_t] of boolean;
   owned : array [agreement_t] of boolean;
   handled : array [agreement_t] of 0..WORDS;
   in_flight : 0..CREDITS;
@@ -177,6 +177,20 @@ begin
   endfor;
 end;
 
+procedure issue_word(var chosen : array [word_t] of operation_t; var lanes : 0..LANES;
+                     var looked_up : array [word_t] of mask_t; w : word_t);
+begin
+  add_operation(chosen, lanes, w, current.agreement, current.erase[w], empty_mask(), true, current.holes[w]);
+  looked_up[w] := current.erase[w];
+  in_flight := in_flight + 1;
+  issued[w] := true;
+end;
+
+function all_issued() : boolean;
+begin
+  return forall k : word_t do issued[k] endforall;
+end;
+
 procedure push_record(a : agreement_t; w : word_t; m : mask_t);
 begin
   assert queued < QUEUE "record written into a full queue";
@@ -211,8 +225,8 @@ var
   head : returned_t;
   popped : boolean;
   hand_back : mask_t;
-  words_issued : 0..WORDS;
-  blocked : boolean;
+  offered : array [0..1] of word_t;
+  waiting : 0..2;
   w : word_t;
   a : agreement_t;
   b : bit_t;
@@ -267,25 +281,31 @@ begin
     endif;
   endif;
 
-  -- lookup words, priority 2, in order
-  words_issued := 0;
-  if current.valid & next_word < WORDS then
-    blocked := false;
+  -- lookup words, priority 2: the oldest waiting word and the one behind it
+  if current.valid then
+    waiting := 0;
     for k : 0..WORDS-1 do
-      if !blocked & k >= next_word & k < next_word + 2 then
-        w := (k + current.agreement) % WORDS;
-        if in_flight + fill < CREDITS & can_issue(chosen, lanes, w, current.agreement) then
-          add_operation(chosen, lanes, w, current.agreement, current.erase[w], empty_mask(), true,
-                        current.holes[w]);
-          looked_up[w] := current.erase[w];
-          in_flight := in_flight + 1;
-          words_issued := words_issued + 1;
-        else
-          blocked := true;
-        endif;
+      w := (k + current.agreement) % WORDS;
+      if !issued[w] & waiting < 2 then
+        offered[waiting] := w;
+        waiting := waiting + 1;
       endif;
     endfor;
-    next_word := next_word + words_issued;
+    if waiting > 0 & in_flight + fill < CREDITS then
+      if can_issue(chosen, lanes, offered[0], current.agreement) then
+        issue_word(chosen, lanes, looked_up, offered[0]);
+        if waiting = 2 & in_flight + fill < CREDITS
+           & can_issue(chosen, lanes, offered[1], current.agreement) then
+          issue_word(chosen, lanes, looked_up, offered[1]);
+        endif;
+
+      -- The first word is held by its bank's history or by a clear on its bank, so the second
+      -- goes alone. It is offered only with room for both, as in the pair case.
+      elsif waiting = 2 & in_flight + fill + 2 <= CREDITS
+            & can_issue(chosen, lanes, offered[1], current.agreement) then
+        issue_word(chosen, lanes, looked_up, offered[1]);
+      endif;
+    endif;
   endif;
 
   -- transmit sets, priority 3
@@ -306,9 +326,6 @@ begin
       reference[chosen[k].row][k] := apply(reference[chosen[k].row][k], chosen[k].erase, chosen[k].set);
     endif;
   endfor;
-  if current.valid & current.advance & words_issued > 0 & next_word = WORDS then
-    advance_hold := false;
-  endif;
 
   -- banks: merge, write-back, read or forward
   for k : word_t do
@@ -362,10 +379,11 @@ begin
 
   -- user end: context write, slot freed
   if user_done then owned[done_agreement] := false; endif;
-  if current.valid & next_word = WORDS then
+  if current.valid & all_issued() then
+    if current.advance then advance_hold := false; endif;
     undefine current;
     current.valid := false;
-    undefine next_word;
+    undefine issued;
   endif;
 
   -- lookup: context read, advance first
@@ -391,7 +409,7 @@ begin
         endfor;
       endfor;
       owned[a] := true;
-      next_word := 0;
+      for k : word_t do issued[k] := false; endfor;
       if chose_advance then
         undefine advance;
         advance.valid := false;
@@ -409,7 +427,8 @@ begin
     a := (offer_transmit - 1) % AGREEMENTS;
     w := (offer_transmit - 1) / AGREEMENTS;
     b := 0;
-    transmit_ok := (mpdu[a][w][b] = Idle | mpdu[a][w][b] = Retry)
+    -- An Expired bit can also take a new SN, the one of the advanced window at its passed place.
+    transmit_ok := (mpdu[a][w][b] = Idle | mpdu[a][w][b] = Retry | mpdu[a][w][b] = Expired)
                    & (!set_valid | set_agreement = a & set_word = w);
     if transmit_ok then
       mpdu[a][w][b] := Waiting;
@@ -491,7 +510,7 @@ begin
   undefine parser; parser.valid := false;
   undefine advance; advance.valid := false;
   undefine current; current.valid := false;
-  undefine next_word;
+  undefine issued;
   for a : agreement_t do owned[a] := false; handled[a] := 0; endfor;
   in_flight := 0;
   undefine returned;
@@ -514,3 +533,21 @@ invariant "banks equal the reference when idle"
     -> forall a : agreement_t do sram[k][a] = reference[a][k] endforall
   endforall;
 
+invariant "words and clears of an agreement only while it holds its slot"
+  forall a : agreement_t do
+    !owned[a]
+    -> !(current.valid & current.agreement = a)
+       & handled[a] = 0
+       & forall k : word_t do
+           !(issue[k].valid & issue[k].back & issue[k].row = a)
+           & !(merge[k].valid & merge[k].back & merge[k].row = a)
+           & !(result[k].valid & result[k].back & result[k].row = a)
+         endforall
+       & forall n : 0..CREDITS-1 do n < fill -> returned[n].agreement != a endforall
+  endforall;
+
+cover "second word issues ahead of the first"
+  current.valid & !issued[current.agreement % WORDS] & issued[(current.agreement + 1) % WORDS];
+
+cover "collector credits run out with a word waiting"
+  current.valid & in_flight + fill = CREDITS & !all_issued();
