@@ -412,7 +412,12 @@ Dispatcher sources
      - set bits, no return
 
 Transmit records for one word are collected into one set mask while they wait,
-so that a run of records into one word costs one operation. Operations that
+so that a run of records into one word costs one operation. A set waits only
+while higher sources hold its bank, a few cycles at most in the workload,
+which is far shorter than the SIFS and BlockAck airtime before a BlockAck
+can acknowledge its MPDU. The specification gives no hard bound, so a
+BlockAck that finds its MPDU's set still waiting is outside what the design
+covers, and this is listed as an open point. Operations that
 meet on one word in one cycle are merged into one: the masks are ORed, and the
 merged operation returns its word when any of them asked for it. Two lookup
 words never meet on one word, and neither do a lookup word and a clear, because
@@ -493,8 +498,10 @@ These are the only ones in the design.
   the collector counts them per slot, but they never pass a word of an earlier
   user, so every record of a user leaves before those of the next. The first
   word of a user in an idle block is never held, so it still issues first. The
-  last word of an advance or command counts as issued only once every word
-  before it has issued.
+  second word goes alone only when the collector has credits for both, and the
+  held word keeps its bank reserved against lower sources on another row, so a
+  run of transmit sets cannot hold it for long. The last word of an advance or
+  command counts as issued only once every word before it has issued.
 - Transmit stall after an advance. After a transmit record of the advance kind
   is accepted, ``txr_ready`` stays low until the advance's eight words have
   issued at D0, so no later set can be overtaken by its clears.
