@@ -412,12 +412,11 @@ Dispatcher sources
      - set bits, no return
 
 Transmit records for one word are collected into one set mask while they wait,
-so that a run of records into one word costs one operation. A set waits only
-while higher sources hold its bank, a few cycles at most in the workload,
-which is far shorter than the SIFS and BlockAck airtime before a BlockAck
-can acknowledge its MPDU. The specification gives no hard bound, so a
-BlockAck that finds its MPDU's set still waiting is outside what the design
-covers, and this is listed as an open point. Operations that
+so that a run of records into one word costs one operation. A set waits while
+higher sources hold its bank. Its wait must stay shorter than the SIFS and
+BlockAck airtime before a BlockAck can acknowledge its MPDU, which is
+thousands of cycles. No hard bound on the wait has been derived or measured,
+so this is listed as an open point. Operations that
 meet on one word in one cycle are merged into one: the masks are ORed, and the
 merged operation returns its word when any of them asked for it. Two lookup
 words never meet on one word, and neither do a lookup word and a clear, because
