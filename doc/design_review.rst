@@ -194,3 +194,94 @@ Second review
      - The masking window starts at the later of the stored window start and
        the SSN.
      - Message model; ``window`` (mixed bitmap lengths)
+
+Third review
+------------
+
+The specification's changes since the second review (word records,
+back-pressure from a full queue, synchronized reset assertion, the masking
+window, the drop rule, commands through the lookup, the second lookup word,
+the advance behind sets, ``LANES`` of 3, the TX window rule) were reviewed in
+the same way, from the requirements and the specification alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - One hole in each of the eight words of users 24 to 31 gives 64 records
+       in 64 blocks. The first is written near cycle 121 and the last near 184.
+     - high
+     - None yet. A list form of the record for sparse hand-backs would take
+       the case to 8 records, but it changes the record format. Listed open.
+     - ``workload`` (last eight users: 193 cycles)
+   * - 2
+     - The slot was described as free once the last clear issued, while the
+       context write could still wait, so a second user of the agreement could
+       read the old window start and retry count.
+     - high
+     - The slot is given back only once the context is written and the last
+       clear has issued, which is what the collector does. The specification's
+       wording was corrected.
+     - ``collisions`` (second BlockAck behind a backlog); pipeline model
+   * - 3
+     - With a window of 1,024 the block moves its window start without telling
+       the TX MAC, which then cannot keep inside the block's window.
+     - high
+     - None in this design, which has no port for the window start and adds
+       none. The rule rests on the TX MAC and is listed open.
+     - Message model (C2), bench TX rule
+   * - 4
+     - After a window advance, a full queue with ``rty_ready`` low also holds
+       ``txr_ready`` low, because the advance's words need collector credits.
+       A TX side that waits for ``txr_ready`` before taking retry records
+       deadlocks.
+     - medium
+     - The interface now states the case, and the TX side must never make
+       ``rty_ready`` wait for ``txr_ready``.
+     - ``queue_full``
+   * - 5
+     - A record of a torn-down agreement still in the queue leaves under the
+       same agreement number after it is set up again for another station.
+     - medium
+     - None in the RTL. The interface states the software rule. Listed open.
+     - not covered
+   * - 6
+     - A core reset right after the core acknowledges an APB access can clear
+       the acknowledge before the APB side samples it.
+     - medium
+     - The outcome is now stated: ``PSLVERR``, or a normal end if the
+       acknowledge was seen, with the read data held from before the reset.
+     - ``reset_core``, ``reset_both`` (each cycle of an APB transfer)
+   * - 7
+     - After a drop at the retry limit the window moves to ``u2``. If ``u2`` is
+       handed back in the same user, the stored count is 0 although it was
+       handed back once, so it gets one hand-back more than the limit allows.
+     - medium
+     - None yet. Storing 1 in that case needs a flag for ``u2`` in the
+       collector. Listed open.
+     - not covered
+   * - 8
+     - The bank rule read as every second cycle would allow a different word
+       right after a forwarded run, and two accesses on the SRAM's one port.
+     - medium
+     - The wording now says that a different word needs a cycle with nothing
+       issued to its bank, which is the rule the dispatcher keeps.
+     - Unit bench of the dispatcher and banks; dispatcher assertions
+   * - 9
+     - A counter cleared in the same cycle as an event had no stated value.
+     - low
+     - The interface now says the event is counted.
+     - ``apb``
+   * - 10
+     - Throughput does not scale with ``LANES``, because the lookup sends two
+       words a cycle, and no lane count brings the size near 48,000 cells.
+     - low
+     - None. The lookup's two words a cycle set the throughput, and the size
+       comes from the parser, lookup and collector. Listed open.
+     - ``workload`` with 3 and 4 lanes; run record "First synthesis"

@@ -205,7 +205,8 @@ with ``PSLVERR`` and has no effect.
      - Transmit records of a reserved kind, and advances for an agreement that
        is not valid or does not match
 
-Counters wrap at 2^32. A write of any value clears a counter.
+Counters wrap at 2^32. A write of any value clears a counter. An event in the
+same cycle as the clearing write is counted, so the counter reads 1 after it.
 
 Commands
 ~~~~~~~~
@@ -254,6 +255,11 @@ until the slot is free, and users behind it wait for the command.
      - agreement, with the word in bits 22:20
      - word read into ``DATA0`` to ``DATA3``
 
+``TEARDOWN`` does not wait for records of the agreement that are still in the
+retry queue, and a record carries only the agreement number. Software must not
+set the number up again for another station until the TX queue manager has
+taken the old agreement's records.
+
 A write to ``COMMAND`` while ``busy`` is high, or with another opcode, ends
 with ``PSLVERR`` and has no effect. Writes to ``DATA0`` to ``DATA3`` while
 ``busy`` is high end with ``PSLVERR``.
@@ -291,11 +297,16 @@ Meeting on one resource
    * - The retry queue full
      - The collector stops, and back-pressure reaches ``rx_tready`` through the
        lookup and the parser. No record is lost. Transmit records are still
-       taken while the dispatcher has room
+       taken while the dispatcher has room, except after a window advance:
+       its words need collector credits, so ``txr_ready`` stays low until the
+       queue drains. The TX side must therefore never make ``rty_ready``
+       wait for ``txr_ready``
    * - A core reset during an APB transfer across the crossing
-     - The transfer ends with ``PSLVERR``, unless the core had already
-       acknowledged it. A write that the core had taken took effect before
-       the reset, which then clears it
+     - The transfer ends with ``PSLVERR``, or completes normally if the APB
+       side saw the core's acknowledge before the reset cleared it. The read
+       data of such a transfer is the register's value before the reset. A
+       write that reached the core took effect in either case, and the reset
+       then clears it
    * - An APB reset during a transfer across the crossing
      - The APB side forgets the transfer. A write that the core had already
        taken takes effect, a read has no effect

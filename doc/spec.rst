@@ -456,9 +456,10 @@ Bank pipeline and latency
 The bank access latency, from D0 to the registered read data RD, is 3 cycles
 for every bank. The merge runs from the SRAM's read data through the forwarding
 select and the masks to its write data in the one cycle between edges 2 and 3.
-Because the SRAM has one port, a bank accepts an operation to a different word
-only every second cycle. An operation to the same word as the one issued to
-that bank in the previous cycle may follow at once. It skips the SRAM read and
+Because the SRAM has one port, an operation to a different word may issue to
+a bank only in a cycle after one in which that bank was issued nothing. An
+operation to the same word as the one issued to that bank in the previous cycle
+may follow at once, and so may a whole run of them. It skips the SRAM read and
 takes its old word from RD, so runs into one word stream at one a cycle. The
 dispatcher keeps this rule from its own issue history, and no busy signal
 returns from the banks. RD reaches the return lane of the operation through an
@@ -475,9 +476,9 @@ Stalls and bypasses
 These are the only ones in the design.
 
 - Pending agreements. The lookup holds eight slots. A user, advance or command
-  takes a slot when it reads its context and gives it back when its last
-  hand-back clear has issued at D0 (or, with none, when its context is
-  written). A later user, advance or agreement command for an agreement that
+  takes a slot when it reads its context and gives it back once its context
+  has been written and its last hand-back clear has issued at D0. A record of
+  its last word may still wait for room in the queue by then. A later user, advance or agreement command for an agreement that
   holds a slot waits in the lookup, and everything behind it waits too.
 - Collector credits. The collector holds up to 24 returned words. The lookup
   sends a word only when the collector has room for it, counting words in
@@ -529,10 +530,14 @@ stages.
 The throughput case is a 32-user Multi-STA BlockAck with 1,024-bit bitmaps,
 4,246 octets or 133 beats, with transmit records every other cycle. Each user
 starts 132 octets after the last, every 4.1 beats. It needs 256 BlockAck
-operations and about 70 sets in about 145 cycles, 2.3 a cycle against four
-lanes. A record covers a whole word, so even the four last users with a hole in
-every half-word give at most 32 records, and all 64 holes in the last user give
-at most 9.
+operations and about 70 sets in about 145 cycles, 2.3 a cycle against three
+lanes. The lookup sends two words a cycle, so it is busy for 128 of those
+cycles whatever ``LANES`` is, and the lane count sets the size far more than
+the throughput. A record covers a whole word, so even the four last users with
+a hole in every half-word give at most 32 records, and all 64 holes in the
+last user give at most 9. Holes spread one to a word over the last eight
+users give 64 records, and at one a cycle into the queue these cannot all
+leave within 180 cycles.
 
 Clocks and modes
 ----------------
