@@ -8,8 +8,9 @@ foreach corner {slow typical fast} {
   }
 }
 read_db $::env(REPORT_DB)
-set ::clock_tree_built $::env(REPORT_CLOCKED)
-read_sdc $::env(REPORT_SDC)
+
+# Parasitics come before the SDC, whose port budgets take their reference
+# pins from the clock arrivals as they stand when it is read
 set platform $::env(FLOW_HOME)/platforms/asap7
 source $platform/setRC.tcl
 if {$::env(REPORT_PARASITICS) eq "extracted"} {
@@ -18,6 +19,8 @@ if {$::env(REPORT_PARASITICS) eq "extracted"} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
+set ::clock_tree_built $::env(REPORT_CLOCKED)
+read_sdc $::env(REPORT_SDC)
 
 set report $::env(REPORT_DIR)
 file mkdir $report
