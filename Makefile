@@ -1,4 +1,4 @@
-# bam: synthesis to the clock tree; later stages to follow
+# bam: synthesis to GDS, checks and sign-off
 
 SHELL := /bin/bash
 LANES ?= 3
@@ -22,6 +22,7 @@ LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 LAYOUT_VARS = DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
 
 include tools/flow.mk
+include tools/equiv.mk
 -include model/model.mk
 
 # A stage runs again when the content of its inputs changes. Each stamp is
@@ -31,6 +32,8 @@ SYNTH_HASH := $(call hash,$(RTL) tools/synth.tcl tools/flow.mk $(FUNC_SDC))-$(LA
 FLOORPLAN_HASH := $(call hash,flow/config.mk flow/dont_use.tcl flow/outline.tcl flow/pins.tcl flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl $(FUNC_SDC) <(echo $(SYNTH_HASH)))
 PLACE_HASH := $(call hash,flow/scan_stitch.tcl <(echo $(FLOORPLAN_HASH)))
 CTS_HASH := $(call hash,flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl <(echo $(PLACE_HASH)))
+ROUTE_HASH := $(call hash,flow/route.mk flow/pre_grt.tcl flow/post_grt.tcl flow/post_drt.tcl <(echo $(CTS_HASH)))
+FINISH_HASH := $(call hash,flow/final_rc.tcl <(echo $(ROUTE_HASH)))
 STAMPS = $(BUILD)/stamps
 
 # The README's test command: every CI check, then the count of passes
@@ -38,7 +41,7 @@ STAMPS = $(BUILD)/stamps
 ci:
 	BUILD=$(BUILD) scripts/ci.sh
 
-.PHONY: synth floorplan place cts route finish signoff-early check-floorplan check-floorplan-bad lanes ci-layout clean
+.PHONY: synth floorplan place cts route finish signoff signoff-early check-floorplan check-floorplan-bad scan-sim scan-sim-bad four-state lanes ci-layout clean
 .DELETE_ON_ERROR:
 
 # Synthesis
@@ -88,9 +91,26 @@ $(STAMPS)/cts-$(CTS_HASH): $(STAMPS)/place-$(PLACE_HASH)
 	$(call report-stage,$(abspath $(LAYOUT_RESULTS))/4_cts.odb,$(abspath $(BUILD))/reports/cts,1,placement)
 	touch $@
 
-# Later stages
-route finish:
-	@echo "$@: not in the flow yet"; exit 1
+# Global route, judged before the detailed router starts: the global route
+# stops on overflow and post_grt.tcl on a setup miss past its floor. Then
+# detailed routing and the fill cells.
+route: $(STAMPS)/route-$(ROUTE_HASH)
+$(STAMPS)/route-$(ROUTE_HASH): $(STAMPS)/cts-$(CTS_HASH)
+	rm -f $(STAMPS)/route-* $(STAMPS)/finish-*
+	$(LAYOUT_MAKE) do-5_1_grt
+	$(LAYOUT_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call report-stage,$(abspath $(LAYOUT_RESULTS))/5_route.odb,$(abspath $(BUILD))/reports/route,1,extracted)
+	touch $@
+
+# Metal fill, final report, GDS merged with the platform's layer map, and the
+# final DEF and netlist for sign-off
+finish: $(STAMPS)/finish-$(FINISH_HASH)
+$(STAMPS)/finish-$(FINISH_HASH): $(STAMPS)/route-$(ROUTE_HASH)
+	rm -f $(STAMPS)/finish-*
+	$(LAYOUT_MAKE) do-finish do-gds
+	$(call write-def,$(abspath $(LAYOUT_RESULTS))/6_final.odb,$(abspath $(BUILD))/6_final.def)
+	$(call report-stage,$(abspath $(LAYOUT_RESULTS))/6_final.odb,$(abspath $(BUILD))/reports/final,1,extracted)
+	touch $@
 
 # Checks on the placed design
 CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(LEFS)
@@ -102,6 +122,29 @@ check-floorplan: place
 check-floorplan-bad:
 	! CHECK_DONT_USE='$(LAYOUT_DONT_USE)' CHECK_DEF=tests/cases/bad_floorplan.def CHECK_OUTLINE=tests/cases/bad_outline.mk CHECK_CONFIG=flow/config.mk CHECK_LEFS="$(CHECK_LEFS)" \
 	  $(PIN) openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+
+# Scan shift through every chain, on the final database once it is built and
+# on the placed one before, and a chain broken on purpose that must fail
+# against the good run's chains
+SCAN_DB = $(abspath $(LAYOUT_RESULTS))/$(if $(wildcard $(STAMPS)/finish-$(FINISH_HASH)),6_final,3_place).odb
+scan-sim: place
+	$(PIN) tools/scan_shift.sh $(SCAN_DB) $(BUILD)/scan-sim
+
+scan-sim-bad: scan-sim
+	mkdir -p $(BUILD)/scan-sim-bad
+	SCAN_DB=$(SCAN_DB) SCAN_BROKEN_DB=$(abspath $(BUILD))/scan-sim-bad/broken.odb $(LAYOUT_TCL) tests/cases/scan_break.tcl > $(BUILD)/scan-sim-bad/break.log 2>&1
+	! SCAN_CHAINS_FROM=$(BUILD)/scan-sim/chains.log $(PIN) tools/scan_shift.sh $(abspath $(BUILD))/scan-sim-bad/broken.odb $(BUILD)/scan-sim-bad
+
+four-state:
+	tools/sim_four_state.sh
+
+# The whole sign-off on the final layout, then the project's own checks. Every
+# part runs even after a failure, and the target fails if any part did.
+signoff: finish
+	status=0; \
+	$(PIN) signoff run signoff/bam.toml -j 4 -D build=$(BUILD) --out $(BUILD)/signoff-full || status=1; \
+	$(MAKE) --no-print-directory check-floorplan scan-sim scan-sim-bad four-state || status=1; \
+	exit $$status
 
 signoff-early: place
 	rm -rf $(BUILD)/signoff-early
