@@ -106,14 +106,54 @@ needs a lockup latch. The chains are stitched by place and their lengths are
 reported by ``scripts/scan_chains.tcl``. Every scan flip-flop of the kit has
 only an inverting output, so each chain inverts once per stage.
 
-The tester must change ``scan_en`` at least two core periods before the next
-capture edge, because the functional constraints give the ``scan_en`` paths
-two periods.
+``scan_en`` is static in each mode, 0 in the functional constraints and 1 in
+the shift constraints, so the enable's own tree to every scan flip-flop and
+clock gate is timed in neither. The tester must change it only while the
+clocks are stopped or at least one scan period (10 ns) before the next clock
+edge, which is far longer than the tree's delay.
 
 Power
 -----
 
-The block has one supply, VDD and VSS, on M8 and M9 straps. For the static IR
-analysis the SRAMs count 1.5 mW for each 256x128 macro, 1.0 mW for each 256x64
-and 0.8 mW for each two-port macro, 29.9 mW in all. Figures that rest on these
-abstract models are estimates.
+The block has one supply, VDD and VSS, on M8 and M9 straps 1.6 um wide. The
+M9 straps run north-south at a pitch of 32.4 um, VDD at x = 7.2 um and VSS at
+x = 4.0 um plus multiples of the pitch. East of the notch they stop at its
+south edge. For the static IR analysis the SRAMs count 1.5 mW for each 256x128
+macro, 1.0 mW for each 256x64 and 0.8 mW for each two-port macro, 29.9 mW in
+all, and the cells take the power of the testbench's workload run. Figures
+that rest on these abstract models are estimates.
+
+The analysis assumes that the SoC feeds the block through bumps, not through
+whole straps. Each rail has a bump every 64.8 um in both directions, landing
+on every other M9 strap of its rail, and the VSS bumps sit half a pitch away
+from the VDD ones in both directions, so that the nearest VDD and VSS bumps
+are about 46 um apart. Each bump is taken as one feed point on its strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bumps at x (um)
+     - Bumps at y (um)
+     - Count
+   * - VDD
+     - 7.2, 72.0, 136.8, 201.6
+     - 16.2, 81.0, 145.8, 210.6
+     - 16
+   * - VDD, below the notch
+     - 266.4, 331.2
+     - 16.2, 81.0, 145.8
+     - 6
+   * - VSS
+     - 36.4, 101.2, 166.0
+     - 48.6, 113.4, 178.2, 243.0
+     - 12
+   * - VSS, below the notch
+     - 230.8, 295.6
+     - 48.6, 113.4
+     - 4
+
+The SoC's bump map must give the block at least these bumps. The block's own
+static drop from the bumps to its cells is limited to 3% on each rail. The
+SoC's drop down to the bumps comes on top of that and belongs to the SoC's
+budget.

@@ -1,9 +1,17 @@
 include = "signoff/bam.limits.toml"
 design = "design.json"
 
+# A run from another build folder: signoff run ... -D build=build/other
+[vars]
+build = "build"
+
+# The tools' time-outs are set for smaller blocks
+patience = 3
+
 [files]
-synth = "build/synth/bam.v"
-def = "build/3_place.def"
+synth = "$build/synth/bam.v"
+def = "$build/orfs/results/asap7/bam/base/6_final.def"
+gds = "$build/orfs/results/asap7/bam/base/6_final.gds"
 
 # Modes, the functional one first
 
@@ -30,12 +38,58 @@ model = ["sim/fakeram_256x64.v"]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]
 
-# Macro power for the IR-drop estimate, from the specification
+# Macro power for the IR-drop estimate, from the specification. The SoC feeds
+# the block through bumps on a 64.8 um grid for each rail, the VSS grid offset
+# by half a pitch in both directions, each landing on an M9 strap of its rail
+# (every other strap, 32.4 um apart) and taken as one feed point. East of the
+# notch the straps end at its south edge, and so do the bumps.
 
 [power]
 macro_mw.fakeram_256x128 = 1.5
 macro_mw.fakeram_256x64 = 1.0
 macro_mw.fakeregfile_64x64 = 0.8
+sources.VDD = [
+  ["M9", 7.2, 16.2],
+  ["M9", 7.2, 81.0],
+  ["M9", 7.2, 145.8],
+  ["M9", 7.2, 210.6],
+  ["M9", 72.0, 16.2],
+  ["M9", 72.0, 81.0],
+  ["M9", 72.0, 145.8],
+  ["M9", 72.0, 210.6],
+  ["M9", 136.8, 16.2],
+  ["M9", 136.8, 81.0],
+  ["M9", 136.8, 145.8],
+  ["M9", 136.8, 210.6],
+  ["M9", 201.6, 16.2],
+  ["M9", 201.6, 81.0],
+  ["M9", 201.6, 145.8],
+  ["M9", 201.6, 210.6],
+  ["M9", 266.4, 16.2],
+  ["M9", 266.4, 81.0],
+  ["M9", 266.4, 145.8],
+  ["M9", 331.2, 16.2],
+  ["M9", 331.2, 81.0],
+  ["M9", 331.2, 145.8],
+]
+sources.VSS = [
+  ["M9", 36.4, 48.6],
+  ["M9", 36.4, 113.4],
+  ["M9", 36.4, 178.2],
+  ["M9", 36.4, 243.0],
+  ["M9", 101.2, 48.6],
+  ["M9", 101.2, 113.4],
+  ["M9", 101.2, 178.2],
+  ["M9", 101.2, 243.0],
+  ["M9", 166.0, 48.6],
+  ["M9", 166.0, 113.4],
+  ["M9", 166.0, 178.2],
+  ["M9", 166.0, 243.0],
+  ["M9", 230.8, 48.6],
+  ["M9", 230.8, 113.4],
+  ["M9", 295.6, 48.6],
+  ["M9", 295.6, 113.4],
+]
 
 # Scan
 
