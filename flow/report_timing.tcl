@@ -14,7 +14,7 @@ read_db $::env(REPORT_DB)
 set platform $::env(FLOW_HOME)/platforms/asap7
 source $platform/setRC.tcl
 if {$::env(REPORT_PARASITICS) eq "extracted"} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
