@@ -91,6 +91,46 @@ sources.VSS = [
   ["M9", 295.6, 113.4],
 ]
 
+# Inputs that the logic never reads, each by the interface's own definition
+
+[[allow]]
+what = "unread_input"
+names = [
+  "apb_paddr[0]",
+  "apb_paddr[1]",
+  "apb_penable",
+  "rx_tuser[2]",
+  "rx_tuser[3]",
+  "rx_tuser[4]",
+  "txr_data[0]",
+  "txr_data[1]",
+  "txr_data[2]",
+  "txr_data[3]",
+  "txr_data[4]",
+  "txr_data[5]",
+  "txr_data[6]",
+  "txr_data[7]",
+  "txr_data[8]",
+  "txr_data[9]",
+  "txr_data[10]",
+  "txr_data[11]",
+  "txr_data[12]",
+  "txr_data[13]",
+  "txr_data[14]",
+  "txr_data[15]",
+  "txr_data[16]",
+  "txr_data[17]",
+  "txr_data[18]",
+  "txr_data[19]",
+  "txr_data[20]",
+  "txr_data[21]",
+  "txr_data[22]",
+  "txr_data[23]",
+  "txr_data[24]",
+  "txr_data[25]",
+]
+reason = "reserved fields (txr_data[25:0] of a transmit record, rx_tuser[4:2]), the byte address of word-wide APB registers, and PENABLE, since the APB slave starts a transfer on PSEL alone and ends it with PREADY"
+
 # Scan
 
 [[inserted]]
