@@ -8,10 +8,11 @@ that was not acknowledged back to the TX queue manager as a retry or drop
 record. It is one flat block, `bam`, in ASAP7 at 960 MHz, with 22 SRAM macros,
 signed off in a functional and a scan-shift mode.
 
-![Placed layout of bam: the L with the RX frame buffer's notch, banks in facing pairs along the south row and the north arm, M9 straps](doc/layout.png)
+![Final layout of bam: the L with the RX frame buffer's notch, banks in facing pairs along the south row and the north arm, M9 straps](doc/layout.png)
 
-The picture shows the placement of commit `64c7516` (`make place`), drawn by
-`scripts/picture.tcl`.
+The picture shows the final layout (`make finish`, with fill cells and the
+routing, which the picture leaves out at this size) of the flow at commit
+`2d79613`, drawn 700 pixels wide by `scripts/picture.tcl`.
 
 ## Status
 
