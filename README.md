@@ -12,7 +12,7 @@ signed off in a functional and a scan-shift mode.
 
 The picture shows the final layout (`make finish`, with fill cells and the
 routing, which the picture leaves out at this size) of the flow at commit
-`2d79613`, drawn 700 pixels wide by `scripts/picture.tcl`.
+`8b03616`, drawn 700 pixels wide by `scripts/picture.tcl`.
 
 ## Status
 
