@@ -1,20 +1,35 @@
-run,rtl,lanes,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,placement_overflow,drc,cells,cell_area_um2,record
-grid-1,scratch netlist,4,floorplan failed (pin width),,,,,,,,floorplan-grid.rst
-grid-2,scratch netlist,4,floorplan failed (macro overlap),,,,,,,,floorplan-grid.rst
-grid-3,scratch netlist,4,floorplan failed (grid channels),,,,,,,,floorplan-grid.rst
-grid-4,scratch netlist,4,place,-207.3,-284.7,2.8,0.100,not routed,57396,9167.8,floorplan-grid.rst
-grid-5,scratch netlist,4,place,37.6,0.0,-11.0,0.100,not routed,57292,9141.5,floorplan-grid.rst
-synth-4,d2c9521,4,synth,,,,,,104161,15522.3,first-synthesis.rst
-synth-3,d2c9521,3,synth,,,,,,98431,14759.8,first-synthesis.rst
-synth-5,d2c9521,5,synth,,,,,,106589,16056.1,first-synthesis.rst
-place-1,units before d2c9521,4,place,-32.8,-68.6,15.4,0.098,not routed,117735,18270.1,first-placement.rst
-place-2,units before d2c9521,4,place,-46.2,-508.6,15.8,0.099,not routed,118501,18387.8,first-placement.rst
-place-3,d2c9521,4,place,-20.3,-38.9,27.9,0.099,not routed,118759,18392.5,first-placement.rst
-place-4,d2c9521,4,place and timing repair,53.9,0.0,25.0,0.099,not routed,118108,18281.1,first-placement.rst (used barred cells)
-place-lanes3,d2c9521,3,place and timing repair,54.8,0.0,14.6,0.099,not routed,110548,17376.1,first-synthesis.rst (used barred cells)
-place-lanes5,d2c9521,5,place and timing repair,35.2,0.0,23.9,0.099,not routed,120493,18808.5,first-synthesis.rst (used barred cells)
-place-5,d2c9521,4,place and timing repair,35.5,0.0,12.7,0.099,not routed,118001,18537.3,first-placement.rst (used barred cells)
-cts-trial,d2c9521,4,clock tree (trial; outside make),39.1,0.0,9.1,0.099,not routed,119609,18778.7,first-placement.rst (used barred cells)
-place-6,d2c9521,4,place and timing repair,60.9,0.0,12.7,0.099,not routed,118634,18782.6,first-placement.rst
-place-lanes3b,d2c9521,3,place and timing repair,60.1,0.0,19.3,0.099,not routed,110691,17418.7,first-synthesis.rst
-place-lanes5b,d2c9521,5,place and timing repair,39.6,0.0,37.8,0.099,not routed,120782,18998.7,first-synthesis.rst
+run,rtl,lanes,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,placement_overflow,grt_overflow,drc,cells,cell_area_um2,record
+grid-1,scratch netlist,4,floorplan failed (pin width),,,,,,,,,floorplan-grid.rst
+grid-2,scratch netlist,4,floorplan failed (macro overlap),,,,,,,,,floorplan-grid.rst
+grid-3,scratch netlist,4,floorplan failed (grid channels),,,,,,,,,floorplan-grid.rst
+grid-4,scratch netlist,4,place,-207.3,-284.7,2.8,0.100,,not routed,57396,9167.8,floorplan-grid.rst
+grid-5,scratch netlist,4,place,37.6,0.0,-11.0,0.100,,not routed,57292,9141.5,floorplan-grid.rst
+synth-4,d2c9521,4,synth,,,,,,,104161,15522.3,first-synthesis.rst
+synth-3,d2c9521,3,synth,,,,,,,98431,14759.8,first-synthesis.rst
+synth-5,d2c9521,5,synth,,,,,,,106589,16056.1,first-synthesis.rst
+place-1,units before d2c9521,4,place,-32.8,-68.6,15.4,0.098,,not routed,117735,18270.1,first-placement.rst
+place-2,units before d2c9521,4,place,-46.2,-508.6,15.8,0.099,,not routed,118501,18387.8,first-placement.rst
+place-3,d2c9521,4,place,-20.3,-38.9,27.9,0.099,,not routed,118759,18392.5,first-placement.rst
+place-4,d2c9521,4,place and timing repair,53.9,0.0,25.0,0.099,,not routed,118108,18281.1,first-placement.rst (used barred cells)
+place-lanes3,d2c9521,3,place and timing repair,54.8,0.0,14.6,0.099,,not routed,110548,17376.1,first-synthesis.rst (used barred cells)
+place-lanes5,d2c9521,5,place and timing repair,35.2,0.0,23.9,0.099,,not routed,120493,18808.5,first-synthesis.rst (used barred cells)
+place-5,d2c9521,4,place and timing repair,35.5,0.0,12.7,0.099,,not routed,118001,18537.3,first-placement.rst (used barred cells)
+cts-trial,d2c9521,4,clock tree (trial; outside make),39.1,0.0,9.1,0.099,,not routed,119609,18778.7,first-placement.rst (used barred cells)
+place-6,d2c9521,4,place and timing repair,60.9,0.0,12.7,0.099,,not routed,118634,18782.6,first-placement.rst
+place-lanes3b,d2c9521,3,place and timing repair,60.1,0.0,19.3,0.099,,not routed,110691,17418.7,first-synthesis.rst
+place-lanes5b,d2c9521,5,place and timing repair,39.6,0.0,37.8,0.099,,not routed,120782,18998.7,first-synthesis.rst
+cts-1,4baef3d,4,clock tree,43.9,0.0,6.5,,,not routed,127040,19504.3,clock-tree.rst (SRAM lead -160 to +36 ps)
+cts-3,4baef3d,4,clock tree,23.9,0.0,6.7,,,not routed,127466,19589.0,clock-tree.rst
+cts-4,a87a7d5,3,clock tree,-3.0,-3.0,7.4,,,not routed,124019,19258.1,clock-tree.rst
+route-1,a87a7d5,3,"global route failed (GRT-0080, west pins at one point)",,,,,,,,,first-route.rst
+route-2,a87a7d5,3,"detailed route, not closing",15.4,0.0,8.4,,1099,1263,125188,19328.9,first-route.rst (global-route figures)
+route-3,a87a7d5,3,"global route, stopped on overflow",28.0,0.0,7.1,,347,not routed,,,first-route.rst
+route-4,a87a7d5,3,"global route, stopped on overflow",15.3,0.0,8.2,,61,not routed,,,first-route.rst
+route-5,a87a7d5,3,"global route, stopped on overflow",35.6,0.0,8.1,,39,not routed,,,first-route.rst
+route-6,a87a7d5,3,"global route, stopped on overflow",33.3,0.0,7.2,,9,not routed,,,first-route.rst
+route-7,a87a7d5,3,"global route, stopped on overflow",10.7,0.0,6.8,,6,not routed,,,first-route.rst
+route-8,a87a7d5,3,"detailed route, not closing",15.4,0.0,3.1,,7,314,,,first-route.rst (global-route figures)
+route-9,a87a7d5,3,"final, first sign-off run",17.7,0.0,7.9,,4,1,,,first-route.rst (global-route figures)
+route-10,a87a7d5,3,final,9.5,0.0,-7.1,,7,0,,,first-route.rst (global-route figures)
+route-11,a87a7d5,3,final,22.1,0.0,6.9,,6,0,132154,19966.2,first-route.rst (extracted after routing; global route +27.6 / +7.3)
+cts-7,a87a7d5,3,clock tree,3.5,0.0,7.4,,,not routed,127719,19514.2,clock-tree.rst
