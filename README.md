@@ -44,10 +44,12 @@ The test command is
 
 It runs the sign-off command's checks of the sources (lock, design, bench and
 mutants), the unit bench of the dispatcher and banks, synthesis and placement,
-the floorplan check, the early sign-off run on the placed DEF, equivalence of
-the placed netlist with the RTL, the scan shift simulation and the four-state
-simulation, each with a case that it must reject, and prints the number of
-passes and failures. `make signoff` rebuilds the layout and runs the whole
+the floorplan check, the early sign-off run on the placed DEF, the scan shift
+simulation and the four-state simulation, each with a case that it must
+reject, and prints the number of passes and failures. The equivalence of the
+placed netlist with the RTL (`make equiv`) is not part of it yet: on the full
+netlist the checker ended without an answer after its 30-minute budget, and
+the whole sign-off run's own equivalence checks stand in. `make signoff` rebuilds the layout and runs the whole
 sign-off, and `make model` runs the Murphi models.
 
 The project needs the installed `signoff` command, which is its sign-off, and
