@@ -5,9 +5,10 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells and macros, with the grid's top straps and the pins
+# Signal routing on M4 to M7 over the cells and macros, without the lower
+# layers and the top straps, which would cover everything at this size
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer {M1 M2 M3 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend options -display_option [list "Layers/$layer" false]
 }
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1400}]

@@ -8,11 +8,11 @@ that was not acknowledged back to the TX queue manager as a retry or drop
 record. It is one flat block, `bam`, in ASAP7 at 960 MHz, with 22 SRAM macros,
 signed off in a functional and a scan-shift mode.
 
-![Final layout of bam: the L with the RX frame buffer's notch, banks in facing pairs along the south row and the north arm, M9 straps](doc/layout.png)
+![Routed layout of bam: the L around the RX frame buffer's notch, with the signal routing on M4 to M7 over the banks of the south row and the north arm, and the pins on the west, south and notch edges](doc/layout.png)
 
-The picture shows the final layout (`make finish`, with fill cells and the
-routing, which the picture leaves out at this size) of the flow at commit
-`8b03616`, drawn 700 pixels wide by `scripts/picture.tcl`.
+The picture shows the routed layout of run route-11 (`make finish` at commit
+`9c9afc8`, RTL `a87a7d5`), drawn 700 pixels wide by `scripts/picture.tcl` with
+the routing on M4 to M7.
 
 ## Status
 
