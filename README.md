@@ -10,9 +10,9 @@ signed off in a functional and a scan-shift mode.
 
 ![Routed layout of bam: the L around the RX frame buffer's notch, with the signal routing on M4 to M7 over the banks of the south row and the north arm, and the pins on the west, south and notch edges](doc/layout.png)
 
-The picture shows the routed layout of run route-11 (`make finish` at commit
-`9c9afc8`, RTL `a87a7d5`), drawn 700 pixels wide by `scripts/picture.tcl` with
-the routing on M4 to M7.
+The picture shows the routed layout of run route-11 (`make finish` on the RTL
+of commit `a87a7d5`), drawn 700 pixels wide by `scripts/picture.tcl` with the
+routing on M4 to M7.
 
 ## Status
 
