@@ -29,7 +29,7 @@ signoff_sources() {
   rm -rf "$build/ci-signoff"
   signoff run signoff/bam.toml --only "$CI_SIGNOFF_CHECKS" --out "$build/ci-signoff"
 }
-CI_SIGNOFF_CHECKS=${CI_SIGNOFF_CHECKS:-lock,design,bench,mutants}
+CI_SIGNOFF_CHECKS=${CI_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}
 
 step signoff-sources signoff_sources
 step unit-bank-latency tests/unit/run_bank_latency.sh

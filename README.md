@@ -42,8 +42,8 @@ The test command is
 
     make ci
 
-It runs the sign-off command's checks of the sources (lock, design, bench and
-mutants), the unit bench of the dispatcher and banks, synthesis and placement,
+It runs the sign-off command's checks of the sources (lock, design, bench,
+coverage and mutants), the unit bench of the dispatcher and banks, synthesis and placement,
 the floorplan check, the early sign-off run on the placed DEF, the scan shift
 simulation and the four-state simulation, each with a case that it must
 reject, and prints the number of passes and failures. The equivalence of the
