@@ -115,3 +115,23 @@ Antennas
 ASAP7's technology LEF has no antenna rules, so the flow's repair after
 global and detailed routing found nothing, and there is nothing for it to
 find. The macros' LEFs state no antenna areas either.
+
+A rebuild from a clean checkout (clean-1)
+-----------------------------------------
+
+``make finish`` in a fresh clone of commit ``932895a``, with an empty build
+folder, rebuilt the layout from the RTL to the GDS in about 7 minutes at six
+threads. It came out close to route-11, which was built in place from the
+same flow:
+
+==========  ==========  ============  ============  ===========  ====
+Run         Setup (ps)  Hold SS (ps)  Hold FF (ps)  Cells        DRC
+==========  ==========  ============  ============  ===========  ====
+route-11    +22.1       +19.6         +6.9          132,154      0
+clean-1     +26.1       +22.4         +7.4          131,797      0
+==========  ==========  ============  ============  ===========  ====
+
+The global route of clean-1 left 5 tracks of overflow, under the limit of 10
+that the flow lets through to the detailed router, and the detailed router
+ended with no violation. The SRAM clock lead was 30.7 to 81.2 ps at SS and
+14.7 to 46.9 ps at FF. The whole sign-off run was not repeated on clean-1.

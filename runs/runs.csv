@@ -33,3 +33,4 @@ route-9,a87a7d5,3,"final, first sign-off run",17.7,0.0,7.9,,4,1,,,first-route.rs
 route-10,a87a7d5,3,final,9.5,0.0,-7.1,,7,0,,,first-route.rst (global-route figures)
 route-11,a87a7d5,3,final,22.1,0.0,6.9,,6,0,132154,19966.2,first-route.rst (extracted after routing; global route +27.6 / +7.3)
 cts-7,a87a7d5,3,clock tree,3.5,0.0,7.4,,,not routed,127719,19514.2,clock-tree.rst
+clean-1,a87a7d5,3,"final, make finish from a clean checkout of 932895a",26.1,0.0,7.4,,5,0,131797,19901.7,first-route.rst (extracted after routing; hold at FF)
