@@ -22,15 +22,16 @@ um2). Open items stand in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 31 ps uncertainty | 0 ps | +58.4 ps (placement, ideal clocks) | `make place`, commit `64c7516` |
-| Hold at SS and FF, 10 ps uncertainty | 0 ps | +15.6 ps SS, +3.6 ps FF (placement, ideal clocks) | same |
-| SLVT share of cells | 35% | 3.4% | same |
-| Starting utilization of the L | 50% | 49.8% at synthesis | `make synth`, commit `64c7516` |
-| Static IR drop per rail | 3% | not run | |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 31 ps uncertainty, both modes | 0 ps | met (slack 36 of 36 items) | whole sign-off run on route-11 |
+| Hold at SS and FF, 10 ps uncertainty | 0 ps | met; flow report +19.6 ps SS, +6.9 ps FF | same; route-11 |
+| Clock slew, skew at port registers, latency | sign-off's bars | met (clocks 16 of 16) | same |
+| SLVT share of cells | 35% | 1.6% | route-11 |
+| Starting utilization of the L | 50% | 49.9% at synthesis | `make synth`, RTL freeze `a87a7d5` |
+| Static IR drop per rail | 3% | 8.8% VDD, 11.1% VSS (missed) | whole sign-off run on route-11 |
+| Routing, DRC, LVS | clean | LVS 7 of 7; detailed route with no violation | same; route-11 and clean-1 |
 | Bank access latency, equal for all banks | 5 cycles | 3, spread 0 | bench `bank_latency`; unit bench of the dispatcher and banks |
-| 32-user Multi-STA BlockAck with 64 retries | 180 cycles | 170 | bench `workload` |
-| Cells as placed | about 48,000 | 115,194 | `make place`, commit `64c7516` |
-| DRC, LVS, antennas, routing | clean | not routed | |
+| 32-user Multi-STA BlockAck with 64 retries | 180 cycles | 170 (other hole patterns 182 and 193, missed) | bench `workload` |
+| Cells as placed | about 48,000 | 131,797 routed (missed) | clean-1 |
 
 Figures that rest on the typical-only SRAM models are estimates. The cell
 count is over twice the plan's estimate, and the run records say where the
