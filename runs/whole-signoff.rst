@@ -55,7 +55,7 @@ the east end of the south row, but the whole die is over the limit. Read in
 30 um tiles from the voltage report, VDD drops 14 to 37 mV (2 to 5%) over most
 of the die and 57 to 61 mV around the queue column. The feed model gives each
 bump one point on an M9 strap, on a 64.8 um grid for each rail, and the M8 and
-M9 straps are 1.6 um wide at a 32.4 um pitch. Both the grid and the feed
-model need rework: the kit's notes show that a bump fed as several points
-under its pad roughly halves the drop, and a denser top mesh takes it further.
-That is the next layout run, and the item stays open meanwhile.
+M9 straps are 1.6 um wide at a 32.4 um pitch. Both need rework: a bump fed
+as several points under its pad rather than one, and a denser or wider top
+mesh, are the two changes to try in the next layout run. The item stays open
+meanwhile.
