@@ -18,7 +18,10 @@ routing on M4 to M7.
 
 The block is **not signed off**. The RTL is frozen at commit `a87a7d5`, with
 the outline fixed at 362.988 um x 279.180 um (101,339.0 um2, the L 83,108.4
-um2). Open items stand in `signoff/pending`.
+um2). The first whole sign-off run on the routed layout (run record "Whole
+sign-off run on route-11", figures in `runs/signoff.csv`) passed 25 checks and
+failed the static IR drop and two DRC rules of the power grid's stacked vias.
+Every open item stands in `signoff/pending` with its figure and cause.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -28,7 +31,7 @@ um2). Open items stand in `signoff/pending`.
 | SLVT share of cells | 35% | 1.6% | route-11 |
 | Starting utilization of the L | 50% | 49.9% at synthesis | `make synth`, RTL freeze `a87a7d5` |
 | Static IR drop per rail | 3% | 8.8% VDD, 11.1% VSS (missed) | whole sign-off run on route-11 |
-| Routing, DRC, LVS | clean | LVS 7 of 7; detailed route with no violation | same; route-11 and clean-1 |
+| Routing, DRC, LVS | clean | routing 6 of 6, LVS 7 of 7; DRC fails two rules in the grid's stacked vias (missed) | whole sign-off run on route-11 |
 | Bank access latency, equal for all banks | 5 cycles | 3, spread 0 | bench `bank_latency`; unit bench of the dispatcher and banks |
 | 32-user Multi-STA BlockAck with 64 retries | 180 cycles | 170 (other hole patterns 182 and 193, missed) | bench `workload` |
 | Cells as placed | about 48,000 | 131,797 routed (missed) | clean-1 |
