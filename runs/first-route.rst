@@ -124,12 +124,12 @@ folder, rebuilt the layout from the RTL to the GDS in about 7 minutes at six
 threads. It came out close to route-11, which was built in place from the
 same flow:
 
-==========  ==========  ============  ============  ===========  ====
-Run         Setup (ps)  Hold SS (ps)  Hold FF (ps)  Cells        DRC
-==========  ==========  ============  ============  ===========  ====
+==========  ==========  ============  ============  ===========  ===================
+Run         Setup (ps)  Hold SS (ps)  Hold FF (ps)  Cells        Router violations
+==========  ==========  ============  ============  ===========  ===================
 route-11    +22.1       +19.6         +6.9          132,154      0
 clean-1     +26.1       +22.4         +7.4          131,797      0
-==========  ==========  ============  ============  ===========  ====
+==========  ==========  ============  ============  ===========  ===================
 
 The global route of clean-1 left 5 tracks of overflow, under the limit of 10
 that the flow lets through to the detailed router, and the detailed router
