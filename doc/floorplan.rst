@@ -102,6 +102,8 @@ M7.
 Power grid
 ----------
 
+Pitches are for one rail: each layer alternates VDD and VSS straps.
+
 .. list-table::
    :header-rows: 1
 
@@ -116,16 +118,33 @@ Power grid
    * - M5
      - 0.12 um
      - 5.4 um
-     - Straps, so that each channel meets a pair, and the macros' M4 pins
+     - Straps, so that each channel meets a pair
    * - M6
      - 0.288 um
      - 10.8 um
      - Straps
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - Straps, the widest that the layer allows
    * - M8, M9
-     - 1.6 um
-     - 32.4 um
-     - Top straps, where the SoC's supply connects
+     - 2.0 um
+     - 6.48 um
+     - Mesh that the SoC's bumps feed, 1.24 um between straps
+   * - M5, M6, M7 over an SRAM
+     - 0.312, 0.288, 0.544 um
+     - 2.7, 5.4, 5.4 um
+     - Macro grid from the M4 supply rails up to M8
+   * - M5, M6, M7 over a register file
+     - 0.312, 0.288, 0.544 um
+     - 1.35, 2.7, 2.7 um
+     - Closer macro grid for the retry queue's register files
 
-Signals route on M1 to M7, and M8 and M9 carry only power. The via arrays
-between M6 and M9 use a cut pitch of 0.114 um, because the default arrays
-break the V6 and V8 spacing rules of the kit.
+Signals route on M1 to M7, and M8 and M9 carry only power. Each pair of
+neighbouring layers is joined directly, so no via stack spans three layers.
+The via arrays between M6 and M7 and between M7 and M8 use a cut pitch of
+0.08 um, and those between M8 and M9 one of 0.114 um, because the default
+arrays break the kit's V6, V7 and V8 spacing rules. The first grid (route-11)
+joined M6 to M9 by stacked vias: their V6 cuts were too close and their M7
+landings wider than M7 may be, and its 1.6 um straps at 32.4 um let the
+static drop reach 11% (run record Power grid).

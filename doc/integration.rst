@@ -115,19 +115,29 @@ edge, which is far longer than the tree's delay.
 Power
 -----
 
-The block has one supply, VDD and VSS, on M8 and M9 straps 1.6 um wide. The
-M9 straps run north-south at a pitch of 32.4 um, VDD at x = 7.2 um and VSS at
-x = 4.0 um plus multiples of the pitch. East of the notch they stop at its
-south edge. For the static IR analysis the SRAMs count 1.5 mW for each 256x128
-macro, 1.0 mW for each 256x64 and 0.8 mW for each two-port macro, 29.9 mW in
-all, and the cells take the power of the testbench's workload run. Figures
-that rest on these abstract models are estimates.
+The block has one supply, VDD and VSS. Its top two layers form a mesh that
+the SoC's bumps feed: M8 (east-west) and M9 (north-south) straps 2.0 um wide,
+alternating VSS and VDD every 3.24 um, so that each rail has a strap every
+6.48 um on both layers. On M9 the VSS straps are centred at x = 2.0 um and the
+VDD straps at x = 5.24 um, plus multiples of 6.48 um; on M8 the same holds in
+y. East of the notch the M9 straps stop at its south edge. The block's pins
+are these M9 straps. For the static IR analysis the SRAMs count 1.5 mW for
+each 256x128 macro, 1.0 mW for each 256x64 and 0.8 mW for each two-port
+macro, 29.9 mW in all, on top of what their Liberty views give, and the cells
+take the power of the testbench's workload run. Figures that rest on these
+abstract models are estimates.
 
 The analysis assumes that the SoC feeds the block through bumps, not through
-whole straps. Each rail has a bump every 64.8 um in both directions, landing
-on every other M9 strap of its rail, and the VSS bumps sit half a pitch away
-from the VDD ones in both directions, so that the nearest VDD and VSS bumps
-are about 46 um apart. Each bump is taken as one feed point on its strap.
+whole straps. Each rail has a bump every 64.8 um in both directions, and the
+VSS bumps sit half a pitch away from the VDD ones in both directions, so that
+the nearest VDD and VSS bumps are about 46 um apart. The VDD lattice starts
+at (8.4, 8.0) um, which puts a VSS bump over the retry queue's register files
+at the east end of the south row, the block's densest load. Each bump has a
+16 um square pad that lands on every M9 strap of its rail lying wholly under
+it (two or three straps), and feeds each of them at five points 3.2 um apart
+along the strap. Only pads that lie wholly on the die and off the notch
+count. ``scripts/power_sources.py`` writes these points into the sign-off
+configuration and prints the table below with ``--table``.
 
 .. list-table::
    :header-rows: 1
@@ -137,20 +147,20 @@ are about 46 um apart. Each bump is taken as one feed point on its strap.
      - Bumps at y (um)
      - Count
    * - VDD
-     - 7.2, 72.0, 136.8, 201.6
-     - 16.2, 81.0, 145.8, 210.6
-     - 16
+     - 8.4, 73.2, 138.0, 202.8
+     - 8.0, 72.8, 137.6, 202.4, 267.2
+     - 20
    * - VDD, below the notch
-     - 266.4, 331.2
-     - 16.2, 81.0, 145.8
+     - 267.6, 332.4
+     - 8.0, 72.8, 137.6
      - 6
    * - VSS
-     - 36.4, 101.2, 166.0
-     - 48.6, 113.4, 178.2, 243.0
+     - 40.8, 105.6, 170.4
+     - 40.4, 105.2, 170.0, 234.8
      - 12
    * - VSS, below the notch
-     - 230.8, 295.6
-     - 48.6, 113.4
+     - 235.2, 300.0
+     - 40.4, 105.2
      - 4
 
 The SoC's bump map must give the block at least these bumps. The block's own
