@@ -139,10 +139,12 @@ four-state:
 	tools/sim_four_state.sh
 
 # The whole sign-off on the final layout, then the project's own checks. Every
-# part runs even after a failure, and the target fails if any part did.
+# part runs even after a failure, and the target fails if any part did. The
+# run's figures go into runs/signoff.csv (SIGNOFF_RECORD= leaves them out).
+SIGNOFF_RECORD ?= --record
 signoff: finish
 	status=0; \
-	$(PIN) signoff run signoff/bam.toml -j 4 -D build=$(BUILD) --out $(BUILD)/signoff-full || status=1; \
+	$(PIN) signoff run signoff/bam.toml -j 4 -D build=$(BUILD) $(SIGNOFF_RECORD) --out $(BUILD)/signoff-full || status=1; \
 	$(MAKE) --no-print-directory check-floorplan scan-sim scan-sim-bad four-state || status=1; \
 	exit $$status
 
