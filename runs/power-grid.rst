@@ -21,12 +21,12 @@ Whole sign-off run on route-11).
 Exploring candidate grids
 -------------------------
 
-Each candidate grid was built by pdngen on a copy of route-11's placed
-database, with the cells lifted while the grid went in, and its static drop
-was solved with OpenROAD's ``analyze_power_grid``: the instance power of the
+We built each candidate grid with pdngen on a copy of route-11's placed
+database, with the cells lifted while the grid went in, and solved its static
+drop with OpenROAD's ``analyze_power_grid``: the instance power of the
 route-11 sign-off run's power check plus the specification's macro power, the
 kit's sheet resistances, and feed points as block pins. That script was an
-exploration and is not in the repository. Its figures are estimates and do
+exploration and is not kept in the repository. Its figures are estimates and do
 not equal sign-off's: route-11 as built read 7.9% on VDD and 10.4% on VSS
 there, against sign-off's 8.85% and 11.1%.
 
@@ -48,8 +48,8 @@ The worst point was always one of the retry queue's register files, which
 draw about 6 mW each on 8.4 x 28 um. With every layer from M5 up made ideal
 the worst VSS point still read 10.8 mV, and with M4 made ideal 8.2 mV: most
 of what is left lies in the register files' own M4 supply rails, which the
-grid cannot change, so wider straps over them (G, H) gained nothing and F
-stands. Moving the bump lattice so that a VSS bump sits over the register
+grid cannot change, so wider straps over them (G, H) gained nothing and we
+kept F. Moving the bump lattice so that a VSS bump sits over the register
 files (VDD lattice from (8.4, 8.0) um instead of (16.58, 16.2) um, the same
 pitch) took VSS from 2.66% to 2.29%.
 
@@ -71,9 +71,9 @@ and 2.29% on VSS.
    VDD  Worstcase IR drop: 8.41e-03 V   Percentage drop  : 1.20 %
    VSS  Worstcase IR drop: 6.33e-03 V   Percentage drop  : 0.90 %
 
-So sign-off reads the new grid at 1.20% and 0.90%, under the limit of 3%. The
-DRC part was stopped after 66 of its 208 windows, to free the machine for the
-whole run; those windows held no marker of M7.W.2, V6.S.1-2-3, V7.S.1-2-3 or
+So sign-off reads the new grid at 1.20% and 0.90%, under the limit of 3%. We
+stopped the DRC part after 66 of its 208 windows, to free the machine for the
+whole run. Those windows held no marker of M7.W.2, V6.S.1-2-3, V7.S.1-2-3 or
 V8.S.1-2-3, and two of M6.W.5 on one router patch at (313.3, 131.1) um, whose
 M6 is 69 nm wide in the full GDS. That partial run is no verdict.
 

@@ -34,3 +34,6 @@ route-10,a87a7d5,3,final,9.5,0.0,-7.1,,7,0,,,first-route.rst (global-route figur
 route-11,a87a7d5,3,final,22.1,0.0,6.9,,6,0,132154,19966.2,first-route.rst (extracted after routing; global route +27.6 / +7.3)
 cts-7,a87a7d5,3,clock tree,3.5,0.0,7.4,,,not routed,127719,19514.2,clock-tree.rst
 clean-1,a87a7d5,3,"final, make finish from a clean checkout of 932895a",26.1,0.0,7.4,,5,0,131797,19901.7,first-route.rst (extracted after routing; hold at FF)
+pd4,a87a7d5,3,"final, new power grid",40.0,0.0,6.0,,10,0,131607,19902.7,power-grid.rst (extracted after routing; hold at FF)
+pd5,a87a7d5,3,"final, new power grid and SRAM lead retries",11.4,0.0,11.8,,3,0,135596,20086.9,power-grid.rst (extracted after routing; hold at FF)
+clean-2,a87a7d5,3,"final, make signoff from a clean checkout of 6833142",11.4,0.0,11.8,,3,0,135596,20086.9,signoff-clean-2.rst (flow report after routing; sign-off setup +15.0 / hold +11.3)

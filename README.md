@@ -10,31 +10,35 @@ signed off in a functional and a scan-shift mode.
 
 ![Routed layout of bam: the L around the RX frame buffer's notch, with the signal routing on M4 to M7 over the banks of the south row and the north arm, and the pins on the west, south and notch edges](doc/layout.png)
 
-The picture shows the routed layout of run route-11 (`make finish` on the RTL
-of commit `a87a7d5`), drawn 700 pixels wide by `scripts/picture.tcl` with the
-routing on M4 to M7.
+The picture shows the routed layout of run clean-2 (`make signoff` from a
+clean checkout of commit `6833142`, on the RTL of commit `a87a7d5`), drawn 700
+pixels wide by `scripts/picture.tcl` with the routing on M4 to M7.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit `a87a7d5`, with
-the outline fixed at 362.988 um x 279.180 um (101,339.0 um2, the L 83,108.4
-um2). The first whole sign-off run on the routed layout (run record "Whole
-sign-off run on route-11", figures in `runs/signoff.csv`) passed 25 checks and
-failed the static IR drop and two DRC rules of the power grid's stacked vias.
-Every open item stands in `signoff/pending` with its figure and cause.
+The RTL is frozen at commit `a87a7d5`, with the outline fixed at 362.988 um x
+279.180 um (101,339.0 um2, the L 83,108.4 um2). `make signoff` from a clean
+checkout (run record "Whole sign-off run from a clean checkout", figures in
+`runs/signoff.csv`) rebuilt the layout and ended in **SIGNOFF PASS**, with 27
+checks passed and six not applicable. In that run the clone had no locked
+limits beside it, so the lock was not compared there; the checkout passes
+`signoff run --only lock` on its own. DRC is judged on 208 of the die's 1,036
+windows, as the command samples a die of this size. The project's own open
+items stand in `signoff/pending` with their figures and causes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 31 ps uncertainty, both modes | 0 ps | met (slack 36 of 36 items) | whole sign-off run on route-11 |
-| Hold at SS and FF, 10 ps uncertainty | 0 ps | met; flow report +19.6 ps SS, +6.9 ps FF | same; route-11 |
-| Clock slew, skew at port registers, latency | sign-off's bars | met (clocks 16 of 16) | same |
-| SLVT share of cells | 35% | 1.6% | route-11 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 31 ps uncertainty, both modes | 0 ps | +15.0 ps (slack 36 of 36 items) | clean-2 |
+| Hold at SS and FF, 10 ps uncertainty | 0 ps | +11.3 ps | clean-2 |
+| Clock slew, skew at port registers, latency | sign-off's bars | met (clocks 16 of 16) | clean-2 |
+| SLVT share of cells | 35% | 3.4% placed, 3.2% routed | clean-2 |
 | Starting utilization of the L | 50% | 49.9% at synthesis | `make synth`, RTL freeze `a87a7d5` |
-| Static IR drop per rail | 3% | 8.8% VDD, 11.1% VSS (missed) | whole sign-off run on route-11 |
-| Routing, DRC, LVS | clean | routing 6 of 6, LVS 7 of 7; DRC fails two rules in the grid's stacked vias (missed) | whole sign-off run on route-11 |
+| Static IR drop per rail | 3% | 1.20% VDD, 0.90% VSS (estimate, typical-only SRAM models) | clean-2 |
+| Routing, DRC, LVS | clean | routing 6 of 6, DRC 3 of 3 on 208 windows, LVS 7 of 7 | clean-2 |
+| SRAM clock lead at SS | about 60 ps | 33.5 to 69.9 ps, four pins under 40 ps (open) | clean-2, flow report |
 | Bank access latency, equal for all banks | 5 cycles | 3, spread 0 | bench `bank_latency`; unit bench of the dispatcher and banks |
-| 32-user Multi-STA BlockAck with 64 retries | 180 cycles | 170 (other hole patterns 182 and 193, missed) | bench `workload` |
-| Cells as placed | about 48,000 | 131,797 routed (missed) | clean-1 |
+| 32-user Multi-STA BlockAck with 64 retries | 180 cycles | 170 (other hole patterns 182 and 193, open) | bench `workload` |
+| Cells as placed | about 48,000 | 135,596 routed (open) | clean-2 |
 
 Figures that rest on the typical-only SRAM models are estimates. The cell
 count is over twice the plan's estimate, and the run records say where the
