@@ -90,8 +90,11 @@ What this run did not cover
 
 The clone lay under ``/var/cache``, where the sign-off command finds no locked
 limits to compare, so ``lock`` was not applicable. The checkout itself passes
-``signoff run --only lock`` (2 of 2), and a second whole run from a clone that
-sits beside the locked limits was started to close this. DRC judged a sample
+``signoff run --only lock`` (2 of 2). A second ``make signoff`` from a fresh
+clone of the same commit beside the locked limits (clean-3, 81.5 minutes)
+ended in ``SIGNOFF PASS bam: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record``, with lock 2 of 2, the same recorded figures
+and the project's own checks passing again. DRC judged a sample
 of 208 windows, as the command does for a die of this size; the rest of the
 die was not checked. The SRAM clock lead, the throughput patterns over 180
 cycles and the other rows of ``signoff/pending`` stay open: they are the

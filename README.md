@@ -20,9 +20,9 @@ The RTL is frozen at commit `a87a7d5`, with the outline fixed at 362.988 um x
 279.180 um (101,339.0 um2, the L 83,108.4 um2). `make signoff` from a clean
 checkout (run record "Whole sign-off run from a clean checkout", figures in
 `runs/signoff.csv`) rebuilt the layout and ended in **SIGNOFF PASS**, with 27
-checks passed and six not applicable. In that run the clone had no locked
-limits beside it, so the lock was not compared there; the checkout passes
-`signoff run --only lock` on its own. DRC is judged on 208 of the die's 1,036
+checks passed and six not applicable. That clone had no locked limits beside
+it, so a second clean run (clean-3, a clone beside them) repeated it with the
+same figures and compared the lock too: SIGNOFF PASS, 28 passed. DRC is judged on 208 of the die's 1,036
 windows, as the command samples a die of this size. The project's own open
 items stand in `signoff/pending` with their figures and causes.
 
