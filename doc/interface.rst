@@ -204,6 +204,14 @@ with ``PSLVERR`` and has no effect.
      - 0
      - Transmit records of a reserved kind, and advances for an agreement that
        is not valid or does not match
+   * - 0x064
+     - ``FRAME_CYCLES``
+     - RO
+     - 0
+     - Bits 15:0: cycles of ``clk`` from the acceptance of the first beat of
+       the last BlockAck frame to the later of its last scoreboard write and
+       the last of its records written into the retry queue. It holds 65,535
+       past that count, and is written when the frame's last user has ended
 
 Counters wrap at 2^32. A write of any value clears a counter. An event in the
 same cycle as the clearing write is counted, so the counter reads 1 after it.
@@ -255,10 +263,11 @@ until the slot is free, and users behind it wait for the command.
      - agreement, with the word in bits 22:20
      - word read into ``DATA0`` to ``DATA3``
 
-``TEARDOWN`` does not wait for records of the agreement that are still in the
-retry queue, and a record carries only the agreement number. Software must not
-set the number up again for another station until the TX queue manager has
-taken the old agreement's records.
+``TEARDOWN`` ends only once the retry queue, its output register and the
+window FIFO are empty, so that every record of the agreement, which carries
+only its number, has left on ``rty_*`` before ``STATUS.busy`` falls. Software
+can then set the number up again for another station. While ``rty_ready`` is
+held low, the command stays busy.
 
 A write to ``COMMAND`` while ``busy`` is high, or with another opcode, ends
 with ``PSLVERR`` and has no effect. Writes to ``DATA0`` to ``DATA3`` while

@@ -52,7 +52,8 @@ Units
      - none
    * - Retry queue
      - ``bam_retry_queue``
-     - 64-entry FIFO of 152-bit records, output register to the retry port
+     - 64-entry FIFO of 152-bit records, 32-entry window FIFO, output register
+       to the retry port
      - three 64x64 two-port
    * - Register block
      - ``bam_apb``, ``bam_regs``
@@ -213,7 +214,7 @@ After the user, the context holds:
      - retry_count
    * - ``u1`` dropped at the retry limit
      - ``u2``
-     - 0
+     - 1 if the MPDU at ``u2`` was handed back as a retry in this user, else 0
    * - ``u1`` handed back as a retry
      - ``u1``
      - ``base + 1``
@@ -222,7 +223,9 @@ After the user, the context holds:
      - ``base``
 
 and ``outstanding`` is the number of set bits in the user's eight words after
-its clears and hand-backs. The window start never moves backwards, because
+its clears and hand-backs. After a drop at the limit, ``u2`` is the new window
+start, so its own hand-back in the same user is its first and counts 1, both in
+the context and in the retry record that holds it. The window start never moves backwards, because
 ``u1`` is never before ``s0`` and ``s0`` never before ``ws``.
 
 Example: window start 1,000, size 64, retry count 0. A compressed BlockAck
@@ -274,15 +277,56 @@ most 18. A record with no bits is never written.
      - New count of the window-start MPDU when the map holds it as a retry,
        the count it had reached (the limit) when the map holds it as a drop at
        the limit, else 0
-   * - 133:128
+   * - 133
+     - window
+     - 0 in a retry or drop record, 1 in a window record
+   * - 132:128
      - serial
-     - BlockAck serial number of the frame, modulo 64
+     - BlockAck serial number of the frame, modulo 32
    * - 127:0
      - map
      - Bit ``i`` is SN ``{block, i}``
 
 The agreement identifies the station and TID to the TX queue manager, which
 set the agreement up.
+
+Window record
+~~~~~~~~~~~~~
+
+The TX MAC learns the block's window start from window records on the retry
+port. When a user or an advance moves an agreement's window start, the
+collector writes a window notice as it writes the context, and the notice
+leaves on ``rty_*`` as a record with ``window`` set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Value in a window record
+   * - kind
+     - 0
+   * - agreement
+     - Agreement number
+   * - block
+     - ``SN[11:7]`` of the new window start
+   * - retry_count
+     - Retry count of the MPDU at the new window start, as the context holds it
+   * - serial
+     - BlockAck serial number of the frame, or of the last frame for an advance
+   * - map
+     - One bit, at ``SN[6:0]`` of the new window start
+
+Notices wait in a window FIFO of 32 entries beside the retry queue, and take
+no queue entry, so a frame's retries still have the whole queue. The port takes
+a record from the queue first and a notice when the queue has none ready, so a
+notice always leaves after the records that its own user wrote. The collector
+stops taking words while the window FIFO is full, as it does for a full queue,
+so no notice is lost. A user that leaves the window start where it was writes
+no notice.
+
+For example, agreement 37 at window start 1,000 gets a BlockAck that
+acknowledges 1,000 to 1,019. The context then holds 1,020, and a window record
+with block 7 and map bit 124 (SN 1,020) follows the user's own records.
 
 Transmit record
 ~~~~~~~~~~~~~~~
@@ -315,12 +359,14 @@ Transmit record
 A transmit record sets the bit of its SN with no window check. The TX MAC must
 send only SNs inside the agreement's window as the block keeps it
 (``window_start`` to ``window_start + size``), and retransmit an SN only after
-its retry record has left on the retry port. The block's window start can lag
-the TX MAC's own view of the window, because it stops one past the edge of the
-last bitmap. An SN sent past the block's window aliases onto a place of the
-old window, and a lagging BlockAck or an advance can then clear it. The block
-has no port that tells the TX MAC its window start, so this rule rests on the
-TX MAC, and it is listed as an open point of the design.
+its retry record has left on the retry port. An SN sent past the block's window
+aliases onto a place of the old window, where a lagging BlockAck or an advance
+can clear it. The TX MAC keeps this rule by taking each agreement's window
+start from the last window record that it has received, or from the context
+that software wrote at ``SETUP``. The block's window start never moves
+backwards and is never behind the last window record sent, so an SN inside the
+TX MAC's copy of the window is inside the block's window too, even at a size of
+1,024.
 
 Frame format
 ------------
@@ -486,9 +532,10 @@ These are the only ones in the design.
   B1, M2, RD, C4, the buffer, the judging register and the registered return),
   so two words a cycle need 18 credits, and 24 leave a margin. With 16 the
   lookup ran out of credits in the throughput case. The collector stops taking
-  words while a record cannot be written into a full retry queue, so a full
-  queue stops the lookup, then the parser and then ``rx_tready``. No record is
-  ever lost, and every hole behind the edge gets one.
+  words while a record cannot be written into a full retry queue, or a
+  window notice into a full window FIFO, so a full queue stops the lookup,
+  then the parser and then ``rx_tready``. No record is ever lost, and every
+  hole behind the edge gets one.
 - Second lookup word. The dispatcher sees the lookup's oldest waiting word and
   the one behind it. When both belong to one user, the first is held by its
   bank's history or by a higher source on its bank, and the second is not, the
