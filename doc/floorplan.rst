@@ -48,6 +48,15 @@ L's figure itself, and the floorplan check holds the placed design to it.
 
 The outline follows the synthesized area until RTL freeze, when it is fixed.
 
+The outline is sized from the measured cell area, not from the requirement's
+estimate of 48,000 cells. The planned size is corrected to about 100,000 cells
+at synthesis with ``LANES`` at 3 (Shoreline-BAM specification, Planned size),
+and the routed layout holds about 135,000 with the clock tree, repair and hold
+buffers. By unit, the banks (10,880 registers) and the dispatcher and lanes
+(1,578) match the plan, while the parser (3,352), the lookup (3,594) and the
+collector (5,891) hold 12,837 registers against 3,500 planned (run record
+"First synthesis").
+
 Macros
 ------
 

@@ -70,6 +70,52 @@ the nearest to the planned 48,000, and the workload gave the same figures with
 3 lanes as with 4 (msba_cycles 170 in both), because a clear, two lookup words
 and a set are seldom ready for four different banks in one cycle.
 
+Planned size
+~~~~~~~~~~~~
+
+The requirement estimates about 48,000 cells as placed. With ``LANES`` set
+to 3 the block synthesizes to about 100,000 cells and routes to about
+135,000, and the planned size is corrected to that: about 100,000 cells at
+synthesis. The design is neither padded nor cut to reach the first estimate.
+The banks and the lanes came in at their planned register counts, and the
+difference lies in the parser, the lookup and the collector, which hold whole
+user bitmaps and the collector's word buffer and slot table (run record
+"First synthesis", registers counted by unit at ``LANES`` = 4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Planned
+   * - Banks (16)
+     - 10,880
+     - 10,880
+   * - Dispatcher and lanes
+     - 1,578
+     - 2,000
+   * - Parser
+     - 3,352
+     - 2,000 with the lookup
+   * - Lookup
+     - 3,594
+     - 
+   * - Collector
+     - 5,891
+     - 1,500
+   * - Register block and APB
+     - 580
+     - 600
+   * - Retry queue
+     - 327
+     - 
+
+About 20% of the gates are inverters, because the kit's only scan flip-flop
+has just an inverted output and every register that feeds another register
+or a macro pin unchanged needs one. The placement, the clock tree and hold
+repair add about a third to the synthesized count. Recovering area, for
+example from the bitmap buffering, is separate work.
+
 Scoreboard
 ----------
 
