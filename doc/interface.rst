@@ -210,8 +210,10 @@ with ``PSLVERR`` and has no effect.
      - 0
      - Bits 15:0: cycles of ``clk`` from the acceptance of the first beat of
        the last BlockAck frame to the later of its last scoreboard write and
-       the last of its records written into the retry queue. It holds 65,535
-       past that count, and is written when the frame's last user has ended
+       the last of its records written into the retry queue. It is written
+       once every applied user of the frame has made its last scoreboard
+       write and written its last record, and holds 65,535 past that count. A
+       frame with no applied user leaves it unchanged
 
 Counters wrap at 2^32. A write of any value clears a counter. An event in the
 same cycle as the clearing write is counted, so the counter reads 1 after it.
@@ -263,11 +265,14 @@ until the slot is free, and users behind it wait for the command.
      - agreement, with the word in bits 22:20
      - word read into ``DATA0`` to ``DATA3``
 
-``TEARDOWN`` ends only once the retry queue, its output register and the
-window FIFO are empty, so that every record of the agreement, which carries
-only its number, has left on ``rty_*`` before ``STATUS.busy`` falls. Software
-can then set the number up again for another station. While ``rty_ready`` is
-held low, the command stays busy.
+``CONTEXT_WRITE``, ``SETUP`` and ``TEARDOWN`` start only once every record
+and window notice already written, from the collector's write to ``rty_data``,
+has left on ``rty_*``, and ``TEARDOWN`` ends only once that also holds for the
+records of the agreement's last user. A record carries only the agreement's
+number, so this keeps every record of an old agreement ahead of the new one.
+Software can set the number up again for another station as soon as
+``STATUS.busy`` falls. While ``rty_ready`` is held low, such a command stays
+busy.
 
 A write to ``COMMAND`` while ``busy`` is high, or with another opcode, ends
 with ``PSLVERR`` and has no effect. Writes to ``DATA0`` to ``DATA3`` while

@@ -270,8 +270,10 @@ After the user, the context holds:
 
 and ``outstanding`` is the number of set bits in the user's eight words after
 its clears and hand-backs. After a drop at the limit, ``u2`` is the new window
-start, so its own hand-back in the same user is its first and counts 1, both in
-the context and in the retry record that holds it. The window start never moves backwards, because
+start, so its hand-back in the same user is counted as 1, both in the context
+and in the retry record that holds it. The count covers only hand-backs made
+while an MPDU holds the window start. Hand-backs of ``u2`` while it was behind
+the start are the TX queue manager's to count, as for every other MPDU. The window start never moves backwards, because
 ``u1`` is never before ``s0`` and ``s0`` never before ``ws``.
 
 Example: window start 1,000, size 64, retry count 0. A compressed BlockAck
@@ -363,12 +365,19 @@ leaves on ``rty_*`` as a record with ``window`` set:
      - One bit, at ``SN[6:0]`` of the new window start
 
 Notices wait in a window FIFO of 32 entries beside the retry queue, and take
-no queue entry, so a frame's retries still have the whole queue. The port takes
-a record from the queue first and a notice when the queue has none ready, so a
-notice always leaves after the records that its own user wrote. The collector
-stops taking words while the window FIFO is full, as it does for a full queue,
-so no notice is lost. A user that leaves the window start where it was writes
-no notice.
+no queue entry, so a frame's retries still have the whole queue. A notice
+leaves only when no record is anywhere between the queue's write and
+``rty_data`` (queue, read stage and output register), so it always leaves
+after the records that its own user wrote. A steady stream of records can
+hold notices back, but then the FIFO fills, the collector stops and the queue
+drains. The collector stops taking words while a notice cannot be written into
+a full window FIFO, as it does for a full queue, so no notice is lost. A user
+that leaves the window start where it was writes no notice.
+
+Commands that write a context (``CONTEXT_WRITE``, ``SETUP`` and
+``TEARDOWN``) wait until the queue, its read stage, its output register and
+the window FIFO are empty, so no record or notice of the old context can leave
+after the new one is in place.
 
 For example, agreement 37 at window start 1,000 gets a BlockAck that
 acknowledges 1,000 to 1,019. The context then holds 1,020, and a window record
@@ -410,9 +419,15 @@ aliases onto a place of the old window, where a lagging BlockAck or an advance
 can clear it. The TX MAC keeps this rule by taking each agreement's window
 start from the last window record that it has received, or from the context
 that software wrote at ``SETUP``. The block's window start never moves
-backwards and is never behind the last window record sent, so an SN inside the
-TX MAC's copy of the window is inside the block's window too, even at a size of
-1,024.
+backwards and is never behind the last window record sent, so a new SN inside
+the TX MAC's copy of the window is inside the block's window too, even at a
+size of 1,024. A retransmission is different, because the block's start can
+pass a handed-back SN before the TX MAC sends it again (a later BlockAck whose
+SSN moved past it). The TX MAC must therefore drop a pending retransmission
+once a window record that it has received passes its SN. A retransmission
+already on its way when the block's start passes it, and before that window
+record has left, sets a place of the next window. This race is open, and the
+TX MAC narrows it by sending retransmissions promptly.
 
 Frame format
 ------------
