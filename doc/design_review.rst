@@ -285,3 +285,70 @@ the same way, from the requirements and the specification alone.
      - None. The lookup's two words a cycle set the throughput, and the size
        comes from the parser, lookup and collector. Listed open.
      - ``workload`` with 3 and 4 lanes; run record "First synthesis"
+
+Fourth review
+-------------
+
+The changes made after RTL freeze for the third review's open cases (window
+records and the window FIFO, the count of ``u2`` after a drop at the limit,
+``TEARDOWN`` waiting for the queue) and the ``FRAME_CYCLES`` register were
+reviewed from the requirements and the specification alone, before their RTL
+was merged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - SNs 0 and 1 are lost in every A-MPDU with a limit of 7. SN 1 is handed
+       back seven times beside SN 0 without a count, and again with count 1
+       once SN 0 is dropped, so calling that hand-back its first is wrong.
+     - medium
+     - The specification now says the count covers only hand-backs made while
+       an MPDU holds the window start, and the TX queue manager counts the
+       others, as it does for every MPDU behind the start.
+     - ``compressed`` (count after a drop at the limit)
+   * - 2
+     - With a notice for agreement 37 still in the window FIFO, ``SETUP`` of 37
+       with a new start lets the old notice leave afterwards, and the TX MAC
+       then sends past the new window.
+     - medium
+     - ``CONTEXT_WRITE``, ``SETUP`` and ``TEARDOWN`` wait until the queue, its
+       read stage, its output register and the window FIFO are empty.
+     - ``apb`` (commands with records and notices in flight)
+   * - 3
+     - A record written in the same cycle as its user's notice is still in the
+       queue's read stage when the port looks, so the notice could leave
+       first.
+     - low
+     - A notice leaves only when no record is anywhere from the queue's write
+       to ``rty_data``.
+     - ``window`` (TX MAC that follows window records)
+   * - 4
+     - A handed-back SN that a later BlockAck's SSN passes is retransmitted by
+       a TX MAC that has not yet seen the new window record, and its set lands
+       on a place of the next window.
+     - low
+     - The TX MAC drops a pending retransmission once a window record passes
+       it. A retransmission already sent in that gap remains possible and is
+       listed as an open race in the specification.
+     - not covered
+   * - 5
+     - ``TEARDOWN`` judged the queue empty while the last record was in the
+       read stage between the memories and the output register.
+     - low
+     - The wait covers every stage from the collector's write to
+       ``rty_data``.
+     - ``apb`` (teardown with records in flight)
+   * - 6
+     - ``FRAME_CYCLES`` had no stated value for a frame that ends in an unknown
+       user, or for a frame with no applied user.
+     - low
+     - It is written once every applied user has made its last write and
+       record, and a frame with no applied user leaves it unchanged.
+     - ``workload``
