@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Four-state check of the control outputs after reset, and the reset runs
-# from a random start state, both in Poppy.
+# Four-state check of the control outputs after reset, and the three reset
+# runs from random start states, both in Poppy.
 #   tools/sim_four_state.sh [extra plusargs for every run]
 # Seen to fail: +xcheck_early fails xcheck, +assert_on_edge=0 fails seed 1.
 set -u
@@ -42,9 +42,12 @@ run() {
 # Four states: no control output unknown from the end of reset on
 run xcheck --seed 1 +test=xcheck "$@"
 
-# Random start states for the reset runs
-for seed in 1 2 3; do
-  run reset_both_random_$seed --seed "$seed" --two-state=random:"$seed" --two-state-module bam +test=reset_both +seed="$seed" "$@"
+# Random start states for the reset runs, each of which begins with its
+# reset at the minimum length
+for test in reset_core reset_apb reset_both; do
+  for seed in 1 2 3; do
+    run ${test}_random_$seed --seed "$seed" --two-state=random:"$seed" --two-state-module bam +test=$test +seed="$seed" "$@"
+  done
 done
 
 exit $status
