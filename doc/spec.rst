@@ -640,7 +640,9 @@ running, with its configuration, agreements and counters unchanged. An access
 in flight when ``presetn`` falls is lost on the APB side. If its request had
 already reached the core, a write there takes effect and a read has no effect.
 The APB side starts its next request only after the acknowledge of the last
-one has fallen.
+one has fallen. An access that starts in the first ``pclk`` cycles after
+``presetn`` rises, while the synchronizer still holds the APB side in reset,
+waits with ``PREADY`` low and is then served like any other.
 
 An APB access to a core register while the core is in reset or in its sweep
 ends with ``PSLVERR`` and no side effect. An access whose request was in
