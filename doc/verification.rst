@@ -60,7 +60,9 @@ The top module therefore turns the design's assertions off at time 0
 (``$assertoff`` on ``dut``) and on again on the eighth ``clk`` edge after the
 bench drives ``rst_n`` low, which is four edges after the logic stage resets.
 The first reset lasts 8 ``pclk`` periods (about 77 ``clk`` periods), so the
-assertions are back on long before it ends. They stay on for the rest of
+assertions are back on long before it ends. In the three reset runs ``rst_n``
+may last only its minimum of 4 ``clk`` periods (see Resets), and the
+assertions then come back on early in the sweep. They stay on for the rest of
 every run, so every later reset, in mid-traffic or otherwise, is judged once it
 acts. The plusarg ``+assert_on_edge=N`` moves the edge, and 0 leaves the
 assertions on from time 0. Both simulators build and honour the two calls.
@@ -171,20 +173,163 @@ points, and every run checks the handshake rules at every edge.
        waiting for a user, ``MAP_WRITE`` while users of the row wait
      - Second review 3
    * - ``reset_core``
-     - Core reset in mid-frame with the TX MAC still sending, APB accesses
-       during the reset and the sweep, recovery
+     - Core reset in mid-frame with the TX MAC still sending, records held
+       in the queue and a command busy, APB reads and writes during the
+       reset and the sweep, what the sweep clears, every port offered a
+       transfer in the first cycle after a minimum reset, recovery
      - First review 7, second review 5
    * - ``reset_apb``
-     - APB reset during a write across the crossing, first access after it
+     - APB reset during a write across the crossing with core traffic
+       running, the first access after it, commands running through it
      -
    * - ``reset_both``
-     - Each reset alone and both together at minimum length, and each at
-       every fourth core cycle of a transfer across the crossing
+     - Each reset alone and both together at minimum length, and each reset
+       and both in every core cycle of a transfer across the crossing
      - First review 7
    * - ``random``
      - Constrained-random transmit records, BlockAcks and advances on 16
        agreements with random windows and retry-port patterns
      -
+
+Resets
+------
+
+The specification gives each domain its own reset and each reset a minimum
+length, 4 ``clk`` periods for ``rst_n`` and 4 ``pclk`` periods for
+``presetn`` (Shoreline-BAM specification, Resets and initialisation). The
+three reset runs hold the design to that section and to the reset rows of
+Meeting on one resource in the interface document. The monitor checks at every
+edge that ``rx_tready``, ``txr_ready`` and ``rty_valid`` are low from the
+fourth edge of a core reset until 256 edges after its end, and empties the
+model on that fourth edge, so every record that was queued or in flight must
+never leave.
+
+Each run begins with its own reset at the minimum length. In ``reset_core``
+``rst_n`` lasts 4 ``clk`` periods and ends while ``presetn`` is still low. In
+``reset_apb`` ``presetn`` lasts 4 ``pclk`` periods and ends into a core still
+in reset, so a ``CONFIG`` read right after it must end with ``PSLVERR`` and an
+``ID`` read must answer. In ``reset_both`` both last their minimum from time
+0. The netlist runs of sign-off and the four-state script start these runs
+from random states, so the minimum length is tried from a random start there.
+The bench's own runs on the RTL start from the simulator's default state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Case
+     - Run
+     - Outcome checked
+   * - Core reset in mid-frame (after 1, 12 and 30 beats), transmit records
+       still offered, retry ready random, open and held low
+     - ``reset_core``
+     - Ports low from the fourth edge through the sweep, queued records never
+       leave, counters, ``CONFIG``, ``COMMAND`` and ``DATA0`` to ``DATA3``
+       back to their reset values, contexts, two map rows and one agreement's
+       words read 0, sets taken after the sweep kept
+   * - ``TEARDOWN`` busy when the core reset comes
+     - ``reset_core``
+     - ``STATUS`` reads 1 (ready, not busy) after the sweep
+   * - APB reads of ``STATUS`` and writes of ``DATA0`` and ``DATA1`` during
+       the core reset and the sweep
+     - ``reset_core``
+     - ``PSLVERR`` for every access started in the reset or the sweep, and
+       the data registers read 0 afterwards
+   * - APB reset during a ``DATA1`` write, 4 to 8 ``pclk`` periods long and at
+       minimum length, with a frame and transmit records running
+     - ``reset_apb``
+     - ``DATA1`` holds the old or the new value, ``CONFIG``, contexts and
+       counters unchanged, every predicted record leaves, and the core ports
+       take transfers while ``presetn`` is low
+   * - ``SCOREBOARD_READ`` running when ``presetn`` falls, its ``COMMAND``
+       write finished or cut at a random point
+     - ``reset_apb``
+     - ``COMMAND`` reads the old or the new value, and when new, the command
+       finishes and ``DATA0`` to ``DATA3`` hold the word
+   * - Each reset alone and both together at minimum length, from a quiet
+       block
+     - ``reset_both``
+     - Register reset values, scoreboard, context and counters cleared by a
+       core reset and kept by an APB reset
+   * - ``rst_n`` alone, ``presetn`` alone and both, at minimum length, in
+       every ``clk`` cycle from 4 cycles before ``PSEL`` until 40 cycles
+       after an undisturbed ``PREADY`` (58 cycles), reads of ``CONFIG`` and
+       writes of ``DATA0`` alternating, 301 resets in all
+     - ``reset_both``
+     - No access lost in a core reset, ``PSLVERR`` for an access that begins
+       after a core reset, read data only as before the reset, ``DATA0``
+       after an APB reset either value and the new one for a finished write,
+       register values afterwards
+
+An access is also offered on every port in the first cycle after a reset
+ends. The bench drives the inputs so that they are seen on the first rising
+edge after the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Port
+     - After
+     - What happens, as checked
+   * - RX stream, a BlockAck with start of frame, alone or behind a two-beat
+       tail without it
+     - Minimum core reset
+     - ``rx_tready`` stays low through the sweep and rises 262 edges after
+       ``rst_n`` rises. The tail is then taken and discarded without a count,
+       and the frame counts in ``FRAMES`` and ``USERS_UNKNOWN``
+   * - RX stream, the rest of a frame that the reset cut
+     - Core reset in mid-frame
+     - Held through the sweep, then taken and discarded until the next start
+       of frame
+   * - Transmit record
+     - Minimum core reset
+     - ``txr_ready`` stays low through the sweep and rises with
+       ``rx_tready``. The record then sets its bit and counts in
+       ``TRANSMITS``
+   * - Retry port, ``rty_ready`` high
+     - Minimum core reset, and a reset with records in the queue
+     - ``rty_valid`` stays low, and no record leaves
+   * - APB write of ``CONFIG``, and reads and writes of core registers
+     - Core reset
+     - ``PSLVERR``, and ``CONFIG`` still reads 7 after the sweep
+   * - APB read of ``ID``, read of ``CONFIG`` or write of ``DATA3``
+     - APB reset, alone or in a transfer
+     - ``PREADY`` waits while the APB side is still in reset, then the access
+       is served with the right data and no ``PSLVERR``
+
+No reset case fails. Runs with seeds 8 to 10, 21 to 23 and 31 to 36 passed,
+and every new check was seen to fail once on a copy of the bench with its
+expectation inverted. While the cases were written, ``reset_both`` with seed
+21 failed with ``port open 5 edges into a core reset``. That reset began
+exactly on a ``clk`` edge, and the monitor counted the edge as one of the
+reset although the design had not seen it. The bench now moves ``rst_n`` 50 ps
+clear of a ``clk`` edge, because on the edge itself the order of the two is a
+race of the simulator.
+
+``signoff run signoff/bam.toml --only design,bench --out build/so-bench``
+passed all 16 items of the bench check. The run times below are the
+simulator's wall time in that run and, before the cases, in the same check on
+the bench of ``e0462ac``, with other work running beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - After
+   * - ``reset_core``
+     - 0.58 s, 52 us simulated
+     - 0.99 s, 81 us simulated
+   * - ``reset_apb``
+     - 0.12 s, 11 us simulated
+     - 0.23 s, 21 us simulated
+   * - ``reset_both``
+     - 0.62 s, 57 us simulated
+     - 2.76 s, 242 us simulated
+   * - All twelve runs
+     - 8.4 s
+     - 13.6 s
 
 Figures
 -------
@@ -375,14 +520,22 @@ What the bench does not check
 - ``rx_tkeep`` that is not contiguous, which the interface does not allow.
 - Reset pulses shorter than the minimum lengths, which the specification
   does not promise.
+- An APB access whose ``PSEL`` is raised while ``presetn`` is low. The bench's
+  master starts none then, and drops ``PSEL`` when ``presetn`` falls.
+- One domain reset from a random start while the other is never reset. Each
+  reset run holds the other reset low at the start, because the specification
+  does not say what a domain left in a random state does to the other.
+- The exact edge on which the ports open after the sweep. The bench demands
+  at least 256 edges and prints the count (262 in every run so far).
 - Scan and ``test_mode``, which are held at 0.
 - Random stimulus runs with one seed per run.
 
 Four-state and random-state runs
 --------------------------------
 
-``tools/sim_four_state.sh`` runs ``xcheck`` in four states and ``reset_both``
-from three random start states of ``bam``. The reset runs failed on seeds 1
+``tools/sim_four_state.sh`` runs ``xcheck`` in four states and each of
+``reset_core``, ``reset_apb`` and ``reset_both`` from three random start
+states of ``bam``. The reset runs failed on seeds 1
 and 2 although the bench printed ``BENCH PASS``, because the design's
 assertions fired on the random state at the first edges (0.521 ns for seed 1,
 1.563 ns for seed 2), before the reset had acted. Ten assertions of the
@@ -408,6 +561,12 @@ edge (see Design assertions), every run passes.
    * - ``reset_both_random_3``
      - PASS
      - PASS
+
+With the reset runs starting at minimum length, all ten runs of the script
+pass, ``reset_core``, ``reset_apb`` and ``reset_both`` each from seeds 1 to 3.
+With ``+assert_on_edge=0``, ``reset_core`` and ``reset_apb`` from seed 1 fail
+on ten assertions from 521 ps on, which shows that their start state is
+random.
 
 Extra plusargs given to the script go to every run, and two of them are seen
 to fail. ``+xcheck_early`` turns the unknown-output check on from time 0, and
