@@ -307,10 +307,11 @@ reset although the design had not seen it. The bench now moves ``rst_n`` 50 ps
 clear of a ``clk`` edge, because on the edge itself the order of the two is a
 race of the simulator.
 
-``signoff run signoff/bam.toml --only design,bench --out build/so-bench``
-passed all 16 items of the bench check. The run times below are the
-simulator's wall time in that run and, before the cases, in the same check on
-the bench of ``e0462ac``, with other work running beside them.
+``signoff run signoff/bam.toml --only design,bench --out build/so-bench`` on
+the bench of ``2cbe716`` passed all 16 items of the bench check in 39 s, the
+build included. The run times below are the simulator's wall time in that run
+and, before the cases, in the same check on the bench of ``e0462ac``, with
+other work running beside them.
 
 .. list-table::
    :header-rows: 1
@@ -320,16 +321,16 @@ the bench of ``e0462ac``, with other work running beside them.
      - After
    * - ``reset_core``
      - 0.58 s, 52 us simulated
-     - 0.99 s, 81 us simulated
+     - 1.23 s, 81 us simulated
    * - ``reset_apb``
      - 0.12 s, 11 us simulated
-     - 0.23 s, 21 us simulated
+     - 0.25 s, 21 us simulated
    * - ``reset_both``
      - 0.62 s, 57 us simulated
-     - 2.76 s, 242 us simulated
+     - 2.79 s, 242 us simulated
    * - All twelve runs
      - 8.4 s
-     - 13.6 s
+     - 12.3 s
 
 Figures
 -------
