@@ -697,3 +697,9 @@ synthesized cell area (``make synth``, 101,664 cells of 15,463.0 um2, with
 Shoreline-BAM floorplan derives these figures. After the freeze, a change to
 the RTL needs a reason from a report, a review or a failing test, and the
 commit that makes it says which.
+
+Changes made after the freeze:
+
+- After a drop at the retry limit, a hand-back of the MPDU at ``u2`` in the
+  same user counts 1 in the context and in its retry record, because ``u2`` is
+  then the window start (failing case ``limit_drop_next_count``).
