@@ -264,8 +264,10 @@ until the slot is free, and users behind it wait for the command.
      - word read into ``DATA0`` to ``DATA3``
 
 ``TEARDOWN`` ends only once the retry queue, its output register and the
-window FIFO are empty, so that every record of the agreement, which carries
-only its number, has left on ``rty_*`` before ``STATUS.busy`` falls. Software
+window FIFO are empty and no record waits in the collector, so that every
+record of the agreement, which carries only its number, has left on ``rty_*``
+before ``STATUS.busy`` falls. Records of users that come after the command
+also hold it, so under steady traffic the command can stay busy. Software
 can then set the number up again for another station. While ``rty_ready`` is
 held low, the command stays busy.
 

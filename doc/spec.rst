@@ -703,3 +703,6 @@ Changes made after the freeze:
 - After a drop at the retry limit, a hand-back of the MPDU at ``u2`` in the
   same user counts 1 in the context and in its retry record, because ``u2`` is
   then the window start (failing case ``limit_drop_next_count``).
+- ``TEARDOWN`` ends only once no record waits in the collector, the retry
+  queue or the port register, so that every record of the agreement has left
+  before software can reuse its number (failing case ``teardown_records``).
