@@ -312,17 +312,20 @@ leaves on ``rty_*`` as a record with ``window`` set:
    * - retry_count
      - Retry count of the MPDU at the new window start, as the context holds it
    * - serial
-     - BlockAck serial number of the frame, or of the last frame for an advance
+     - BlockAck serial number of the frame. For an advance, the serial number
+       of the last frame that reached its BA control field before the notice
+       was written, or 31 when none has since the core reset
    * - map
      - One bit, at ``SN[6:0]`` of the new window start
 
 Notices wait in a window FIFO of 32 entries beside the retry queue, and take
 no queue entry, so a frame's retries still have the whole queue. The port takes
 a record from the queue first and a notice when the queue has none ready, so a
-notice always leaves after the records that its own user wrote. The collector
-stops taking words while the window FIFO is full, as it does for a full queue,
-so no notice is lost. A user that leaves the window start where it was writes
-no notice.
+notice always leaves after the records that its own user wrote. A notice can
+leave before records of later users. The collector stops taking words, and
+holds its next context write, while the window FIFO has fewer than two free
+entries (one notice can be on its way to it), so no notice is lost. A user
+that leaves the window start where it was writes no notice.
 
 For example, agreement 37 at window start 1,000 gets a BlockAck that
 acknowledges 1,000 to 1,019. The context then holds 1,020, and a window record
@@ -532,8 +535,8 @@ These are the only ones in the design.
   B1, M2, RD, C4, the buffer, the judging register and the registered return),
   so two words a cycle need 18 credits, and 24 leave a margin. With 16 the
   lookup ran out of credits in the throughput case. The collector stops taking
-  words while a record cannot be written into a full retry queue, or a
-  window notice into a full window FIFO, so a full queue stops the lookup,
+  words while a record cannot be written into a full retry queue, or while
+  the window FIFO has fewer than two free entries, so a full queue stops the lookup,
   then the parser and then ``rx_tready``. No record is ever lost, and every
   hole behind the edge gets one.
 - Second lookup word. The dispatcher sees the lookup's oldest waiting word and
@@ -706,3 +709,7 @@ Changes made after the freeze:
 - ``TEARDOWN`` ends only once no record waits in the collector, the retry
   queue or the port register, so that every record of the agreement has left
   before software can reuse its number (failing case ``teardown_records``).
+- Bit 133 of a record is the ``window`` flag and the serial is bits 132:128,
+  modulo 32. Window notices wait in a 32-entry window FIFO and leave on the
+  retry port as window records, so the TX MAC can follow the block's window
+  start (goal ``tx_window_start``).
