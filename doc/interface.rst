@@ -210,11 +210,23 @@ with ``PSLVERR`` and has no effect.
      - 0
      - Bits 15:0: cycles of ``clk`` from the acceptance of the first beat of
        the last BlockAck frame to the later of its last scoreboard write and
-       the last of its records written into the retry queue. It holds 65,535
-       past that count, and is written when the frame's last user has ended
+       the last of its records written into the retry queue, at most 65,535
 
 Counters wrap at 2^32. A write of any value clears a counter. An event in the
 same cycle as the clearing write is counted, so the counter reads 1 after it.
+
+``FRAME_CYCLES`` follows the last frame that reached its BA control field. It
+counts from the edge that accepts the frame's first beat. Every scoreboard write
+of the frame's users writes the register: a word operation or a hand-back clear,
+each counted at the edge on which the bank writes it, three edges after it was
+issued at D0. So does every record of theirs, at the edge that writes it into
+the retry queue. The register therefore holds the frame's figure once its last
+user has ended, and a read while the frame is still inside gives the count so
+far. The figure is exact, and no bound from the slot release is used. Window
+notices and transmit sets are not counted. Once the next frame reaches its BA
+control field, writes of the earlier frame no longer count, and a frame with no
+applied user leaves the register as it was. A write to the register has no
+effect.
 
 Commands
 ~~~~~~~~

@@ -713,3 +713,7 @@ Changes made after the freeze:
   modulo 32. Window notices wait in a 32-entry window FIFO and leave on the
   retry port as window records, so the TX MAC can follow the block's window
   start (goal ``tx_window_start``).
+- The register ``FRAME_CYCLES`` gives the cycles from a frame's first beat to
+  its last scoreboard write or record written into the retry queue, because
+  the throughput figures are counted to the last scoreboard write and record
+  written into the queue, which only the block can see.
