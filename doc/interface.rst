@@ -70,7 +70,7 @@ Ports
      - out
      - 152
      - ``clk``
-     - Retry record
+     - Retry, drop or window record
    * - ``pclk``
      - in
      - 1
@@ -324,6 +324,10 @@ Meeting on one resource
        its words need collector credits, so ``txr_ready`` stays low until the
        queue drains. The TX side must therefore never make ``rty_ready``
        wait for ``txr_ready``
+   * - A window notice waiting while records are in the retry queue
+     - The records leave first. The notice leaves once the queue has no record
+       stored, being read or in the skid register, so under a steady stream of
+       records it waits, and it always leaves after its own user's records
    * - A core reset during an APB transfer across the crossing
      - The transfer ends with ``PSLVERR``, or completes normally if the APB
        side saw the core's acknowledge before the reset cleared it. The read
