@@ -539,6 +539,13 @@ These are the only ones in the design.
   the window FIFO has fewer than two free entries, so a full queue stops the lookup,
   then the parser and then ``rx_tready``. No record is ever lost, and every
   hole behind the edge gets one.
+- Record park. When the base count of a user is at the retry limit, the word
+  holding ``u2`` can return before the word holding ``u1``, because a user's
+  words can issue out of order (below). The retry record holding ``u2`` then
+  waits in a park register until ``u1`` has been judged, since its count
+  depends on whether ``u1`` was dropped. Other records of the same user pass
+  it, records of later users wait behind it, and the slot does not finish
+  while it waits.
 - Second lookup word. The dispatcher sees the lookup's oldest waiting word and
   the one behind it. When both belong to one user, the first is held by its
   bank's history or by a higher source on its bank, and the second is not, the
