@@ -70,7 +70,7 @@ Ports
      - out
      - 152
      - ``clk``
-     - Retry record
+     - Retry, drop or window record
    * - ``pclk``
      - in
      - 1
@@ -210,13 +210,23 @@ with ``PSLVERR`` and has no effect.
      - 0
      - Bits 15:0: cycles of ``clk`` from the acceptance of the first beat of
        the last BlockAck frame to the later of its last scoreboard write and
-       the last of its records written into the retry queue. It is written
-       once every applied user of the frame has made its last scoreboard
-       write and written its last record, and holds 65,535 past that count. A
-       frame with no applied user leaves it unchanged
+       the last of its records written into the retry queue, at most 65,535
 
 Counters wrap at 2^32. A write of any value clears a counter. An event in the
 same cycle as the clearing write is counted, so the counter reads 1 after it.
+
+``FRAME_CYCLES`` follows the last frame that reached its BA control field. It
+counts from the edge that accepts the frame's first beat. Every scoreboard write
+of the frame's users writes the register: a word operation or a hand-back clear,
+each counted at the edge on which the bank writes it, three edges after it was
+issued at D0. So does every record of theirs, at the edge that writes it into
+the retry queue. The register therefore holds the frame's figure once its last
+user has ended, and a read while the frame is still inside gives the count so
+far. The figure is exact, and no bound from the slot release is used. Window
+notices and transmit sets are not counted. Once the next frame reaches its BA
+control field, writes of the earlier frame no longer count, and a frame with no
+applied user leaves the register as it was. A write to the register has no
+effect.
 
 Commands
 ~~~~~~~~
@@ -265,14 +275,14 @@ until the slot is free, and users behind it wait for the command.
      - agreement, with the word in bits 22:20
      - word read into ``DATA0`` to ``DATA3``
 
-``CONTEXT_WRITE``, ``SETUP`` and ``TEARDOWN`` start only once every record
-and window notice already written, from the collector's write to ``rty_data``,
-has left on ``rty_*``, and ``TEARDOWN`` ends only once that also holds for the
-records of the agreement's last user. A record carries only the agreement's
-number, so this keeps every record of an old agreement ahead of the new one.
-Software can set the number up again for another station as soon as
-``STATUS.busy`` falls. While ``rty_ready`` is held low, such a command stays
-busy.
+``CONTEXT_WRITE``, ``SETUP`` and ``TEARDOWN`` end only once the retry
+queue, its output register and the window FIFO are empty and no record waits
+in the collector, so that every record and window notice of the agreement,
+which carry only its number, have left on ``rty_*`` before ``STATUS.busy``
+falls. Records of users that come after the command also hold it, so under
+steady traffic the command can stay busy. Software can then set the number up
+again for another station. While ``rty_ready`` is held low, such a command
+stays busy.
 
 A write to ``COMMAND`` while ``busy`` is high, or with another opcode, ends
 with ``PSLVERR`` and has no effect. Writes to ``DATA0`` to ``DATA3`` while
@@ -315,6 +325,10 @@ Meeting on one resource
        its words need collector credits, so ``txr_ready`` stays low until the
        queue drains. The TX side must therefore never make ``rty_ready``
        wait for ``txr_ready``
+   * - A window notice waiting while records are in the retry queue
+     - The records leave first. The notice leaves once the queue has no record
+       stored, being read or in the skid register, so under a steady stream of
+       records it waits, and it always leaves after its own user's records
    * - A core reset during an APB transfer across the crossing
      - The transfer ends with ``PSLVERR``, or completes normally if the APB
        side saw the core's acknowledge before the reset cleared it. The read

@@ -52,7 +52,7 @@ Units
      - none
    * - Retry queue
      - ``bam_retry_queue``
-     - 64-entry FIFO of 152-bit records, 32-entry window FIFO, output register
+     - 64-entry FIFO of 152-bit records, 36-entry window FIFO, output register
        to the retry port
      - three 64x64 two-port
    * - Register block
@@ -360,24 +360,28 @@ leaves on ``rty_*`` as a record with ``window`` set:
    * - retry_count
      - Retry count of the MPDU at the new window start, as the context holds it
    * - serial
-     - BlockAck serial number of the frame, or of the last frame for an advance
+     - BlockAck serial number of the frame. For an advance, the serial number
+       of the last frame that reached its BA control field before the notice
+       was written, or 31 when none has since the core reset
    * - map
      - One bit, at ``SN[6:0]`` of the new window start
 
-Notices wait in a window FIFO of 32 entries beside the retry queue, and take
+Notices wait in a window FIFO of 36 entries beside the retry queue, and take
 no queue entry, so a frame's retries still have the whole queue. A notice
-leaves only when no record is anywhere between the queue's write and
-``rty_data`` (queue, read stage and output register), so it always leaves
-after the records that its own user wrote. A steady stream of records can
-hold notices back, but then the FIFO fills, the collector stops and the queue
-drains. The collector stops taking words while a notice cannot be written into
-a full window FIFO, as it does for a full queue, so no notice is lost. A user
-that leaves the window start where it was writes no notice.
+leaves only when no record is stored in the queue, being read from it or held
+in its skid register, so it always leaves after the records that its own user
+wrote. It can leave before records of later users. A steady stream of records
+can hold notices back, but then the FIFO fills, the collector stops and the
+queue drains. The collector stops taking words, and holds its next context
+write, while the window FIFO has fewer than two free entries (one notice can
+be on its way to it), so no notice is lost. The FIFO holds 36 entries, so that
+a 32-user frame with ``rty_ready`` held low can move all 32 windows without a
+stall. A user that leaves the window start where it was writes no notice.
 
 Commands that write a context (``CONTEXT_WRITE``, ``SETUP`` and
-``TEARDOWN``) wait until the queue, its read stage, its output register and
+``TEARDOWN``) end only once the queue, its read stage, its output register and
 the window FIFO are empty, so no record or notice of the old context can leave
-after the new one is in place.
+after software has been told that the command is done.
 
 For example, agreement 37 at window start 1,000 gets a BlockAck that
 acknowledges 1,000 to 1,019. The context then holds 1,020, and a window record
@@ -593,10 +597,17 @@ These are the only ones in the design.
   B1, M2, RD, C4, the buffer, the judging register and the registered return),
   so two words a cycle need 18 credits, and 24 leave a margin. With 16 the
   lookup ran out of credits in the throughput case. The collector stops taking
-  words while a record cannot be written into a full retry queue, or a
-  window notice into a full window FIFO, so a full queue stops the lookup,
+  words while a record cannot be written into a full retry queue, or while
+  the window FIFO has fewer than two free entries, so a full queue stops the lookup,
   then the parser and then ``rx_tready``. No record is ever lost, and every
   hole behind the edge gets one.
+- Record park. When the base count of a user is at the retry limit, the word
+  holding ``u2`` can return before the word holding ``u1``, because a user's
+  words can issue out of order (below). The retry record holding ``u2`` then
+  waits in a park register until ``u1`` has been judged, since its count
+  depends on whether ``u1`` was dropped. Other records of the same user pass
+  it, records of later users wait behind it, and the slot does not finish
+  while it waits.
 - Second lookup word. The dispatcher sees the lookup's oldest waiting word and
   the one behind it. When both belong to one user, the first is held by its
   bank's history or by a higher source on its bank, and the second is not, the
@@ -760,3 +771,25 @@ synthesized cell area (``make synth``, 101,664 cells of 15,463.0 um2, with
 Shoreline-BAM floorplan derives these figures. After the freeze, a change to
 the RTL needs a reason from a report, a review or a failing test, and the
 commit that makes it says which.
+
+Changes made after the freeze:
+
+- After a drop at the retry limit, a hand-back of the MPDU at ``u2`` in the
+  same user counts 1 in the context and in its retry record, because ``u2`` is
+  then the window start (failing case ``limit_drop_next_count``).
+- ``TEARDOWN`` ends only once no record waits in the collector, the retry
+  queue or the port register, so that every record of the agreement has left
+  before software can reuse its number (failing case ``teardown_records``).
+  ``SETUP`` and ``CONTEXT_WRITE`` wait the same way, so that no window notice
+  of the old context leaves after them (fourth review, case 2).
+- The window FIFO holds 36 notices rather than 32, because its ready leaves
+  room for a notice in flight, and 32 entries stalled a 32-user frame with
+  ``rty_ready`` held low (fourth review, throughput case).
+- Bit 133 of a record is the ``window`` flag and the serial is bits 132:128,
+  modulo 32. Window notices wait in a window FIFO and leave on the
+  retry port as window records, so the TX MAC can follow the block's window
+  start (goal ``tx_window_start``).
+- The register ``FRAME_CYCLES`` gives the cycles from a frame's first beat to
+  its last scoreboard write or record written into the retry queue, because
+  the throughput figures are counted to the last scoreboard write and record
+  written into the queue, which only the block can see.
