@@ -38,10 +38,11 @@ step place make place
 step check-floorplan make check-floorplan
 step check-floorplan-bad make check-floorplan-bad
 step signoff-early make signoff-early
-# The equivalence of the placed netlist with the RTL (make equiv) is left out:
-# on the full netlist the checker ended without an answer after its 30-minute
-# budget. The whole sign-off run's equiv and rtl checks prove the final
-# netlist instead, and signoff/pending lists the miss.
+# The placed netlist against the synthesized one, and a swapped gate that the
+# check must find. The proof of synthesis against the RTL (make equiv-synth)
+# is left out, because it ends without an answer inside its 15-minute budget.
+step equiv-layout make equiv-layout
+step equiv-layout-bad make equiv-layout-bad
 step scan-shift make scan-sim
 step scan-shift-bad make scan-sim-bad
 step four-state tools/sim_four_state.sh

@@ -52,12 +52,13 @@ The test command is
 
 It runs the sign-off command's checks of the sources (lock, design, bench,
 coverage and mutants), the unit bench of the dispatcher and banks, synthesis and placement,
-the floorplan check, the early sign-off run on the placed DEF, the scan shift
+the floorplan check, the early sign-off run on the placed DEF, the
+equivalence of the placed netlist with the synthesized one, the scan shift
 simulation and the four-state simulation, each with a case that it must
-reject, and prints the number of passes and failures. The equivalence of the
-placed netlist with the RTL (`make equiv`) is not part of it yet: on the full
-netlist the checker ended without an answer after its 30-minute budget, and
-the whole sign-off run's own equivalence checks stand in. `make signoff` rebuilds the layout and runs the whole
+reject, and prints the number of passes and failures. The proof of the
+synthesized netlist against the RTL (`make equiv-synth`) is not part of it:
+it ends without an answer inside its 15-minute budget, and the whole sign-off
+run's own equivalence checks stand in. `make signoff` rebuilds the layout and runs the whole
 sign-off, and `make model` runs the Murphi models.
 
 The project needs the installed `signoff` command, which is its sign-off, and
