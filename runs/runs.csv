@@ -37,3 +37,10 @@ clean-1,a87a7d5,3,"final, make finish from a clean checkout of 932895a",26.1,0.0
 pd4,a87a7d5,3,"final, new power grid",40.0,0.0,6.0,,10,0,131607,19902.7,power-grid.rst (extracted after routing; hold at FF)
 pd5,a87a7d5,3,"final, new power grid and SRAM lead retries",11.4,0.0,11.8,,3,0,135596,20086.9,power-grid.rst (extracted after routing; hold at FF)
 clean-2,a87a7d5,3,"final, make signoff from a clean checkout of 6833142",11.4,0.0,11.8,,3,0,135596,20086.9,signoff-clean-2.rst (flow report after routing; sign-off setup +15.0 / hold +11.3)
+grt-1,a87a7d5,3,"global route from clean-2's clock tree",24.5,0.0,5.0,,3,not routed,,,global-route-overflow.rst
+grt-2,a87a7d5,3,"global route, stopped on overflow (reserve over the band)",18.7,0.0,2.1,,33,not routed,,,global-route-overflow.rst
+grt-3,a87a7d5,3,"global route (M2 reserve 12%)",22.4,0.0,7.6,,5,not routed,,,global-route-overflow.rst
+grt-4,a87a7d5,3,"global route (M4 to M7 reserve 0%)",19.9,0.0,5.5,,2,not routed,,,global-route-overflow.rst
+grt-5,a87a7d5,3,"global route, placer aimed at 90% of routing capacity",29.8,0.0,4.8,,1,not routed,,,global-route-overflow.rst (first route 0)
+grt-6,a87a7d5,3,"global route (grt-5 and a reserve under the notch)",25.0,0.0,7.2,,6,not routed,,,global-route-overflow.rst
+route-12,a87a7d5,3,"detailed route of grt-5",21.8,0.0,6.9,,1,0,132603,19955.7,global-route-overflow.rst (flow report after routing; hold at FF)
