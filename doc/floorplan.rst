@@ -90,6 +90,43 @@ record "First placement"), so no transport register is needed and the latency
 from D0 to RD stays 3 cycles for all sixteen banks. The fixed stages around it
 are in Shoreline-BAM interface.
 
+SRAM clock lead
+---------------
+
+The SRAM and register-file views are typical-only and ask for 50 ps of hold at
+every input. Rather than a hold buffer on each of the 2,894 macro inputs, each
+macro's clock pin is hung on the tree ahead of its unit's registers (the bank,
+the lookup or the retry queue). The lead is the mean clock arrival of the
+unit's flip-flops less the arrival at the macro's clock pin.
+
+The lead has a window for each macro rather than one value. Hold binds only at
+FF, where the lead must cover the macro's hold less the shortest path from a
+launching register to its pins. Setup into the macro binds at SS, where too
+much lead eats the input paths. With 10 ps of margin on both, clean-2 gave
+these windows (run record SRAM clock lead):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Lead at FF, at least
+     - Lead at SS, at most
+   * - Banks 0 to 15
+     - 0 to 33 ps
+     - 141 to 300 ps
+   * - Station map and context banks
+     - 15 to 35 ps
+     - 196 to 244 ps
+   * - Retry-queue register files
+     - 32 to 40 ps
+     - 90 to 138 ps
+
+The lead at FF is about 0.55 of that at SS (0.38 to 0.67), so the flow aims
+at 60 ps at SS, which puts most macros inside their window. A macro whose
+buffer finds no tree net early enough can fall under its floor at FF, and hold
+repair then pads its shortest inputs. The context banks also need about 10 ps
+of lead at SS for the setup of their read data.
+
 Pins
 ----
 
