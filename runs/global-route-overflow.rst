@@ -53,18 +53,18 @@ The "first route" is the route before timing repair; the "final" figure is
 the route of the repaired netlist that ``flow/post_grt.tcl`` judges. Setup
 and hold are the flow's own figures at global route.
 
-=======  ==========================================  =======  =======  ========  ========
-Run      Change from clean-2                         First    Final    Setup     Hold
-                                                     route    (tracks) (ps)      (ps)
-=======  ==========================================  =======  =======  ========  ========
-grt-1    none (clean-2's clock-tree database)        3        3        +24.5     +5.0
-grt-2    M4 and M6 reserve of 15% over the band      33       33       +18.7     +2.1
-grt-3    M2 reserve 12% instead of 18%               5        5        +22.4     +7.6
-grt-4    M4 to M7 reserve 0% instead of 4%           4        2        +19.9     +5.5
-grt-5    placer aimed at 90% of routing capacity     0        1        +29.8     +4.8
-grt-6    grt-5, and M4 and M6 reserve of 20% under   4        6        +25.0     +7.2
+=======  ==========================================  =======  ========  ========  ========
+Run      Change from clean-2                         First    Final     Setup     Hold
+                                                     route    (tracks)  (ps)      (ps)
+=======  ==========================================  =======  ========  ========  ========
+grt-1    none (clean-2's clock-tree database)        3        3         +24.5     +5.0
+grt-2    M4 and M6 reserve of 15% over the band      33       33        +18.7     +2.1
+grt-3    M2 reserve 12% instead of 18%               5        5         +22.4     +7.6
+grt-4    M4 to M7 reserve 0% instead of 4%           4        2         +19.9     +5.5
+grt-5    placer aimed at 90% of routing capacity     0        1         +29.8     +4.8
+grt-6    grt-5, and M4 and M6 reserve of 20% under   4        6         +25.0     +7.2
          the notch's bottom edge
-=======  ==========================================  =======  =======  ========  ========
+=======  ==========================================  =======  ========  ========  ========
 
 A larger reserve in the band (grt-2) only made its overflow worse, as the
 pin-bound nets could not leave. Giving the router more M2 or the upper layers
