@@ -35,7 +35,7 @@ items stand in `signoff/pending` with their figures and causes.
 | Starting utilization of the L | 50% | 49.9% at synthesis | `make synth`, RTL freeze `a87a7d5` |
 | Static IR drop per rail | 3% | 1.20% VDD, 0.90% VSS (estimate, typical-only SRAM models) | clean-2 |
 | Routing, DRC, LVS | clean | routing 6 of 6, DRC 3 of 3 on 208 windows, LVS 7 of 7 | clean-2 |
-| SRAM clock lead at SS | about 60 ps | 33.5 to 69.9 ps, four pins under 40 ps (open) | clean-2, flow report |
+| SRAM clock lead | each macro's window (floorplan, SRAM clock lead) | setup and hold met at all 22 macros (estimate); four under their floor at FF, with hold buffers | clean-2, run record SRAM clock lead |
 | Bank access latency, equal for all banks | 5 cycles | 3, spread 0 | bench `bank_latency`; unit bench of the dispatcher and banks |
 | 32-user Multi-STA BlockAck with 64 retries | 180 cycles | 170 (other hole patterns 182 and 193, open) | bench `workload` |
 | Cells as placed | about 48,000 (the requirement's estimate) | 135,596 routed; the planned size is corrected to about 100,000 at synthesis, because the parser, lookup and collector hold whole user bitmaps (specification, Planned size) | clean-2 |
@@ -50,12 +50,13 @@ The test command is
 
 It runs the sign-off command's checks of the sources (lock, design, bench,
 coverage and mutants), the unit bench of the dispatcher and banks, synthesis and placement,
-the floorplan check, the early sign-off run on the placed DEF, the scan shift
+the floorplan check, the early sign-off run on the placed DEF, the
+equivalence of the placed netlist with the synthesized one, the scan shift
 simulation and the four-state simulation, each with a case that it must
-reject, and prints the number of passes and failures. The equivalence of the
-placed netlist with the RTL (`make equiv`) is not part of it yet: on the full
-netlist the checker ended without an answer after its 30-minute budget, and
-the whole sign-off run's own equivalence checks stand in. `make signoff` rebuilds the layout and runs the whole
+reject, and prints the number of passes and failures. The proof of the
+synthesized netlist against the RTL (`make equiv-synth`) is not part of it:
+it ends without an answer inside its 15-minute budget, and the whole sign-off
+run's own equivalence checks stand in. `make signoff` rebuilds the layout and runs the whole
 sign-off, and `make model` runs the Murphi models.
 
 The project needs the installed `signoff` command, which is its sign-off, and
