@@ -211,7 +211,9 @@ with ``PSLVERR`` and has no effect.
      - Bits 15:0: cycles of ``clk`` from the acceptance of the first beat of
        the last BlockAck frame to the later of its last scoreboard write and
        the last of its records written into the retry queue. It holds 65,535
-       past that count, and is written when the frame's last user has ended
+       past that count, and is written when the frame's last user has ended.
+       The throughput limits of the specification hold this count, not the
+       cycle in which a record leaves on ``rty_*``
 
 Counters wrap at 2^32. A write of any value clears a counter. An event in the
 same cycle as the clearing write is counted, so the counter reads 1 after it.

@@ -586,6 +586,11 @@ last user give at most 9. Holes spread one to a word over the last eight
 users give 64 records, and at one a cycle into the queue these cannot all
 leave within 180 cycles.
 
+The limit of 180 cycles holds the count that ``FRAME_CYCLES`` gives, from the
+acceptance of the first beat to the later of the frame's last scoreboard write
+and the last of its records written into the retry queue, and not the cycle in
+which the last record leaves on ``rty_*``, which also depends on ``rty_ready``.
+
 Clocks and modes
 ----------------
 

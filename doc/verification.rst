@@ -79,7 +79,17 @@ the specification as transactions:
   window, applies the retry limit to the MPDU at ``u1``, and writes the
   records and the context.
 - Transmit records and advances are applied when the port accepts them.
-- Commands are applied when ``STATUS.busy`` falls.
+- A user or an advance that moves a window start gives a window record with
+  the new start and the count that the context then holds. An advance's record
+  carries the serial of the last frame. Where that serial is in doubt (no frame
+  yet since the core reset, a frame count still open, or a frame on the RX
+  stream within 400 cycles of the advance), the serial is left out of the
+  comparison.
+- After a drop at the retry limit, a hand-back of ``u2`` in the same user
+  carries count 1 in its retry record, and the context holds 1.
+- Commands are applied when ``STATUS.busy`` falls. When a ``TEARDOWN`` ends,
+  no record or window record of its agreement may still be expected.
+- ``FRAME_CYCLES`` is known to read 0 from a core reset until the first frame.
 - A core reset empties the model at the edge on which the logic behind the
   ports resets.
 
@@ -89,13 +99,20 @@ later user, because users, words and records keep their order through the
 lookup, the banks and the retry queue. A record that is not in the first
 waiting set fails the run, and so does a record of a later user while an
 earlier one still waits. Records are compared on all 152 bits. The serial
-number is predicted, not learned: the first frame that reaches its BA control
-field after a core reset takes 0. Frames whose count is in doubt (a bad first
-octet, a bad type, an FCS error) are settled from ``FRAMES`` before the next
-frame.
+number, modulo 32, is predicted, not learned: the first frame that reaches its
+BA control field after a core reset takes 0. Frames whose count is in doubt (a
+bad first octet, a bad type, an FCS error) are settled from ``FRAMES`` before
+the next frame.
 
-Beside the model, the bench counts every SN handed back on the retry port, so
-a case can demand that a hole leaves exactly once, independently of the model.
+Window records (bit 133 set) are kept apart. Those of one agreement leave in
+the model's order. A user's window record must leave after every record of its
+own user and of earlier users, and never ahead of the window record of an
+earlier user. Records of later users may pass it, because the port takes a
+record from the queue before a notice.
+
+Beside the model, the bench counts every SN handed back on the retry port
+(window records aside), so a case can demand that a hole leaves exactly once,
+independently of the model.
 
 The TX MAC side of the bench keeps the transmit rule of the specification
 (Shoreline-BAM specification, Transmit record): every SN sent for a valid
@@ -105,6 +122,15 @@ agreement, so the bench demands that the SN lies inside both windows, and
 fails the run with "bench broke the TX window rule" otherwise. Transmit
 records for agreements that are not valid are exempt, because the block sets
 their bits without a window check.
+
+Case ``tx_window_start`` puts a TX MAC model in front of two agreements with
+windows of 1,024. It knows each window start only from ``SETUP`` and from the
+window records that it receives, sends new SNs only inside its own copy of the
+window, and retransmits an SN only after a retry record for it. A recipient
+model loses some MPDUs and answers with its own SSN, which lags the start in
+about one BlockAck of three, and every third round sends a second BlockAck
+right behind the first. Every transmit record is held to the model's window
+as above, and at each quiet point the TX MAC's start must equal the block's.
 
 Two outcomes are order free in the interface document, and the bench allows
 for both: the outstanding count of an agreement whose sets meet a BlockAck in
@@ -128,7 +154,9 @@ points, and every run checks the handshake rules at every edge.
      - Design review and protocol models
    * - ``workload``
      - 32-user Multi-STA BlockAck with 1,024-bit bitmaps and transmit records
-       every other cycle, five hole distributions, throughput figures
+       every other cycle, five hole distributions, each with ``rty_ready``
+       high and held low until the frame has ended, ``FRAME_CYCLES`` against
+       the port, throughput figures
      - First review 8, second review 2 and 4
    * - ``bank_latency``
      - A compressed BlockAck with one hole in the first word issued, once for
@@ -137,13 +165,16 @@ points, and every run checks the handshake rules at every edge.
    * - ``compressed``
      - Every bitmap length at unaligned starts and lagging and leading SSNs,
        random window searches, the edge, the first gap and the second gap at
-       each of the 1,024 indices, window ends at every place of a word
+       each of the 1,024 indices, window ends at every place of a word, a TX
+       MAC that keeps its window from window records (``tx_window_start``)
      - Window search, limit drop at limit 0
    * - ``window``
      - Wrap modulo 4,096, lagging SSN, SSN ahead, short bitmaps, retry limit
        with interleaved BlockAcks, retransmission pending across BlockAcks,
        mixed bitmap lengths, advances, passed bit under a full window, the
-       TX window case, a limit drop beside retries in one frame
+       TX window case, a limit drop beside retries in one frame, count 1 for
+       ``u2`` handed back in the user that dropped ``u1`` at the limit
+       (``limit_drop_next_count``)
      - First review 2, 4, 5, second review 6, C1, C2
    * - ``collisions``
      - Sets into a word in use, sets behind an advance, two users of one
@@ -168,11 +199,13 @@ points, and every run checks the handshake rules at every edge.
    * - ``apb``
      - Registers after reset, unlisted addresses and opcodes, every command,
        counters, commands against traffic, a context write and a teardown
-       waiting for a user, ``MAP_WRITE`` while users of the row wait
+       waiting for a user, ``MAP_WRITE`` while users of the row wait, a
+       teardown with records in the queue behind a closed retry port and the
+       number set up again at once for another station (``teardown_records``)
      - Second review 3
    * - ``reset_core``
      - Core reset in mid-frame with the TX MAC still sending, APB accesses
-       during the reset and the sweep, recovery
+       during the reset and the sweep, ``FRAME_CYCLES`` back at 0, recovery
      - First review 7, second review 5
    * - ``reset_apb``
      - APB reset during a write across the crossing, first access after it
