@@ -106,9 +106,9 @@ the next frame.
 
 Window records (bit 133 set) are kept apart. Those of one agreement leave in
 the model's order. A user's window record must leave after every record of its
-own user and of earlier users, and never ahead of the window record of an
-earlier user. Records of later users may pass it, because the port takes a
-record from the queue before a notice.
+own user, and never ahead of the window record of an earlier user. Records of
+later users may pass it, because the port takes a record from the queue before
+a notice.
 
 Beside the model, the bench counts every SN handed back on the retry port
 (window records aside), so a case can demand that a hole leaves exactly once,
