@@ -185,7 +185,8 @@ points, and every run checks the handshake rules at every edge.
    * - ``queue_full``
      - Retry port held low through frames, transmit records still taken, a
        32-user frame with a hole in every word against a closed port, every
-       hole handed back exactly once
+       hole handed back exactly once, ``FRAME_CYCLES`` holding 65,535 after a
+       frame held up for 66,000 cycles
      - First review 6, second review 1
    * - ``errors``
      - No start of frame, unknown users, ack type 1, bad octet, type and
@@ -396,6 +397,9 @@ What the bench does not check
 
 - The cycle at which a record leaves, except the port-to-port count of
   ``bank_latency``. Throughput is printed as figures and judged by sign-off.
+- The exact value of ``FRAME_CYCLES``. The bench holds it between the last
+  beat and the read, demands the same value before and after the queue
+  drains, and demands 65,535 past that count.
 - The order of the records within one user.
 - Which waiting users a ``MAP_WRITE`` overtakes, beyond the prefix rule, and
   whether ``STATUS.busy`` stays high meanwhile. In the recorded run two of the
