@@ -223,26 +223,53 @@ points, and every run checks the handshake rules at every edge.
 Figures
 -------
 
+The throughput figures of ``workload`` are read from ``FRAME_CYCLES`` over APB
+after each frame has ended: the cycles from the acceptance of the first beat
+to the later of the frame's last scoreboard write and the last of its records
+written into the retry queue. This is the count that the specification's
+limit holds. Each hole distribution runs twice, once with ``rty_ready`` high
+and once with ``rty_ready`` held low until the frame has ended, and the figure
+is the larger count. With the port closed, the queue holds every record of the
+frame. The port is then opened and every record is checked. Beside each figure
+the bench prints the port count, from the acceptance of the first beat to the
+acceptance of the frame's last retry or drop record with ``rty_ready`` high
+(window records not counted), which was the figure before ``FRAME_CYCLES``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Count
+     - Port count (``msba_port_*``)
+     - ``FRAME_CYCLES``, ready high and held low
+     - Value
+   * - ``msba_cycles``
+     - The larger of the spread and the last-user hole distributions
+     - 170
+     - 163 and 177 (spread), 169 and 169 (last user)
+     - 177
+   * - ``msba_cycles_last_four``
+     - One hole in every half-word of the last four users
+     - 181
+     - 180 and 182
+     - 182
+   * - ``msba_cycles_last_eight``
+     - One hole in every word of the last eight users
+     - 196
+     - 195 and 198
+     - 198
+   * - ``msba_cycles_bank0_sets``
+     - Spread holes, with transmit records all into one word of bank 0
+     - 186
+     - 185 and 186
+     - 186
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Count
      - Value
-   * - ``msba_cycles``
-     - Cycles from the acceptance of the frame's first beat to the acceptance
-       of its last retry record, the larger of the spread and the last-user
-       hole distributions
-     - 170
-   * - ``msba_cycles_last_four``
-     - The same, with one hole in every half-word of the last four users
-     - 182
-   * - ``msba_cycles_last_eight``
-     - The same, with one hole in every word of the last eight users
-     - 193
-   * - ``msba_cycles_bank0_sets``
-     - The same, with transmit records all into one word of bank 0
-     - 193
    * - ``bank_latency``
      - The largest count over the sixteen banks from the acceptance of the
        last beat to the cycle in which ``rty_valid`` rises, less the 18 fixed
@@ -252,9 +279,17 @@ Figures
      - The largest less the smallest of those sixteen counts
      - 0
 
-The values are from the bench step of the mutant run at commit ``38162db``.
-Sign-off holds ``msba_cycles`` to 180, the bank latency to 5 and the spread to
-0. The bench itself prints the figures and does not fail on them.
+The values are from the bench step of ``signoff run signoff/bam.toml --only
+design,bench,coverage,mutants``, run on the RTL of commit ``b522504`` merged
+with ``287df2d`` in a scratch checkout. On the RTL of ``b522504`` alone the
+same bench gave 178, 184, 200 and 192 (ports 173, 183, 197 and 189). With the
+port held low the count was up to 14 cycles longer than with it high (177
+against 163 for the spread holes). We have not traced the cause. Sign-off
+holds ``msba_cycles`` and the three further patterns to 180, the bank latency
+to 5 and the spread to 0, so ``msba_cycles_last_eight`` and
+``msba_cycles_bank0_sets`` miss. The bench itself prints the figures and does
+not fail on them. It prints no ``msba_cycles`` figure when a ``FRAME_CYCLES``
+read failed its checks.
 
 Mutants
 -------
