@@ -41,6 +41,10 @@ reads it, the parser never saw ``rx_tuser`` change, and every run failed
 before a mutant was switched on. The copies change nothing at the rising
 edges, where the design samples.
 
+Between frames the RX driver leaves a beat that looks like the first beat of
+a frame (first octet 0x94, start-of-frame flag, full ``rx_tkeep``) on the
+stream with ``rx_tvalid`` low, which the block must ignore.
+
 A run passes when it ends with ``BENCH PASS``. Every check that fails prints
 ``ERROR`` and turns the last line into ``BENCH FAIL``. A watchdog ends a run
 that hangs.
@@ -156,7 +160,8 @@ points, and every run checks the handshake rules at every edge.
      - 32-user Multi-STA BlockAck with 1,024-bit bitmaps and transmit records
        every other cycle, five hole distributions, each with ``rty_ready``
        high and held low until the frame has ended, ``FRAME_CYCLES`` against
-       the port, throughput figures
+       the port (at most one cycle past the port count with ``rty_ready``
+       high, since the last user has holes), throughput figures
      - First review 8, second review 2 and 4
    * - ``bank_latency``
      - A compressed BlockAck with one hole in the first word issued, once for
@@ -165,8 +170,9 @@ points, and every run checks the handshake rules at every edge.
    * - ``compressed``
      - Every bitmap length at unaligned starts and lagging and leading SSNs,
        random window searches, the edge, the first gap and the second gap at
-       each of the 1,024 indices, window ends at every place of a word, a TX
-       MAC that keeps its window from window records (``tx_window_start``)
+       each of the 1,024 indices, window ends at every place of a word,
+       bitmaps of 1,024 ones against every window size, a TX MAC that keeps
+       its window from window records (``tx_window_start``)
      - Window search, limit drop at limit 0
    * - ``window``
      - Wrap modulo 4,096, lagging SSN, SSN ahead, short bitmaps, retry limit
@@ -433,8 +439,9 @@ What the bench does not check
 - The cycle at which a record leaves, except the port-to-port count of
   ``bank_latency``. Throughput is printed as figures and judged by sign-off.
 - The exact value of ``FRAME_CYCLES``. The bench holds it between the last
-  beat and the read, demands the same value before and after the queue
-  drains, and demands 65,535 past that count.
+  beat and the read and, in ``workload``, to at most one cycle past the port
+  count, demands the same value before and after the queue drains, and
+  demands 65,535 past that count.
 - The order of the records within one user.
 - Which waiting users a ``MAP_WRITE`` overtakes, beyond the prefix rule, and
   whether ``STATUS.busy`` stays high meanwhile. In the recorded run two of the
