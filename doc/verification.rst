@@ -322,6 +322,10 @@ design,bench,mutants --out build/tb2-mutants``.
      - 26 of 30 (bar 26)
      - 18 of 20 (bar 14)
      - Search sweeps, mutants check passes
+   * - ``b5c22b4``, RTL of ``b522504`` merged with ``287df2d``
+     - 24 of 30 (bar 26)
+     - 15 of 20 (bar 14)
+     - Window records, ``FRAME_CYCLES``. The all-logic bar is missed
 
 Before ``0a847ec`` no mutant could be judged, because every run failed on the
 RTL as Yosys reads it (see Structure).
@@ -392,6 +396,20 @@ in control logic.
 We found the port behaviour of each survivor by running the mutant and the
 design side by side on the same runs and comparing every output at every
 edge.
+
+The draw on the merged RTL left six survivors in all logic: 2 (lookup
+``range_below_high``, caught at ``38162db``), 6 (collector ``first_gone``),
+13 (dispatcher ``held_valid`` without its reset), 14 (the frame start of
+``FRAME_CYCLES`` taken without the RX handshake), 17 (APB ``launch``, as
+before) and 23 (collector skid sequence, as before). In control logic 97,
+99, 103, 105 and 108 survived. Mutant 14 moved ``FRAME_CYCLES`` by up to three
+cycles. It is now caught in ``workload`` (172 against a port count of 170),
+because the bench holds ``FRAME_CYCLES`` to the port count and leaves a
+first-beat pattern on the idle stream. Rebuilt with the later bench, mutants
+2, 6 and 13 still pass all twelve runs, also after the full-window sweep with
+lagging SSNs, which was meant for 2. The mutants check has not been run again
+with the later bench, so the all-logic count stands at 24 of 30, and at most
+25 with mutant 14.
 
 Coverage
 --------
@@ -508,16 +526,47 @@ the four-state script.
 What was run
 ------------
 
-The twelve runs were built and run with Verilator on the RTL at every commit
-of the bench. ``signoff run signoff/bam.toml --only design,bench --out
-build/tb3-bench`` on the bench of ``33a9c69`` passed all 16 items of the bench
-check, with the figures above unchanged. The coverage run above also passed
-its bench check with the bench of ``854ad8d``. Both runs took the working
-tree's sign-off configuration. The new cases add 1,257 cycles to ``errors``
-(37,543 before, 38,800 after). With the machine under a load of 9 to 13 other
-processes, the twelve runs took 12.97 s of processor time in sequence before
-the new cases and 12.85 s after them. Sign-off measured 14.7 s, against the
-15 s that ``design.json`` allows, so the margin is small while the machine is
-loaded. The four-state script was run as described above. The mutant run,
-gate-level simulation, the scan shift bench and the Murphi models were not
+The bench of ``4f7921b`` was run on three RTLs, each built with the sign-off's
+Verilator command. On the RTL of ``e0462ac``, which predates the window
+records, ``FRAME_CYCLES`` and the new ``TEARDOWN`` rule, ten of the twelve
+runs fail, mainly on window records that never leave (``bank_latency`` and
+``reset_both`` pass). Each new case fails there with its own message:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case, run
+     - First message on the RTL of ``e0462ac``
+   * - ``limit_drop_next_count``, ``window``
+     - ``limit drop, next count, context of agreement 212 is 91a42bd000000000,
+       expected 91a42bd000040000 (window start 701, expected 701; retry count
+       0, expected 1)``
+   * - ``teardown_records``, ``apb``
+     - ``teardown with records: STATUS.busy fell 1432 cycles before rty_ready
+       rose, with 9 of 9 records of agreement 151 not yet sent``, then
+       ``record of the old agreement left ... after its number was set up
+       again``
+   * - ``tx_window_start``, ``compressed``
+     - ``TX window round 0: the TX MAC holds window start 3967 for agreement
+       6, the block 3915``, then ``bench broke the TX window rule: agreement
+       7 SN 2684, window 1660 to 2683``
+   * - ``FRAME_CYCLES``, ``workload``, ``apb``, ``reset_core``
+     - ``PSLVERR on a read of 064``
+
+The ``compressed`` run meets its watchdog on that RTL before it reaches
+``tx_window_start``. The line above is from the same bench with the
+watchdog at 8,000 us and no cap on printed errors. On that RTL a retry record
+with a serial of 32 or more has bit 133 set, so the TX MAC model took retry
+records for window records and ran past the block's window.
+
+On the RTL of ``b522504``, and on it merged with ``287df2d`` in a scratch
+checkout, all twelve runs pass. ``signoff run signoff/bam.toml --only
+design,bench,coverage,mutants`` on the merged RTL with the bench of
+``b5c22b4`` passed design, bench (16 of 16) and coverage (3 of 3), and failed
+mutants on all logic as above. ``signoff run signoff/bam.toml --only
+design,bench`` on the merged RTL passed with the bench of ``6c08f64`` and again
+with that of ``4f7921b``. The twelve runs took 11.9 s and 14.9 s of
+simulation, against 10.1 s before the new cases and the 40 s that sign-off
+allows for all runs together. The machine carried other work meanwhile. Gate-level simulation,
+the four-state script, the scan shift bench and the Murphi models were not
 run for this work.
