@@ -211,9 +211,7 @@ with ``PSLVERR`` and has no effect.
      - Bits 15:0: cycles of ``clk`` from the acceptance of the first beat of
        the last BlockAck frame to the later of its last scoreboard write and
        the last of its records written into the retry queue. It holds 65,535
-       past that count, and is written when the frame's last user has ended.
-       The throughput limits of the specification hold this count, not the
-       cycle in which a record leaves on ``rty_*``
+       past that count, and is written when the frame's last user has ended
 
 Counters wrap at 2^32. A write of any value clears a counter. An event in the
 same cycle as the clearing write is counted, so the counter reads 1 after it.
@@ -355,3 +353,7 @@ The testbench takes ``bank_latency`` as the port-to-port count less these 18
 cycles. A bitmap that ends in the last octets of a beat costs the parser one
 more cycle, because it needs the next beat or ``rx_tlast`` to know where the
 frame ends. The frames of this run are 32 octets, one beat with ``rx_tlast``.
+
+The throughput limits of the specification hold the count of ``FRAME_CYCLES``,
+not the cycle in which a frame's last record leaves on ``rty_*``, which also
+depends on ``rty_ready``.

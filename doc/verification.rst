@@ -93,7 +93,8 @@ the specification as transactions:
   carries count 1 in its retry record, and the context holds 1.
 - Commands are applied when ``STATUS.busy`` falls. When a ``TEARDOWN`` ends,
   no record or window record of its agreement may still be expected.
-- ``FRAME_CYCLES`` is known to read 0 from a core reset until the first frame.
+- ``FRAME_CYCLES`` is known to read 0 from a core reset until the first frame,
+  and ``reset_core`` checks it after each reset.
 - A core reset empties the model at the edge on which the logic behind the
   ports resets.
 
@@ -212,7 +213,7 @@ points, and every run checks the handshake rules at every edge.
      - Second review 3
    * - ``reset_core``
      - Core reset in mid-frame with the TX MAC still sending, APB accesses
-       during the reset and the sweep, ``FRAME_CYCLES`` back at 0, recovery
+       during the reset and the sweep, recovery
      - First review 7, second review 5
    * - ``reset_apb``
      - APB reset during a write across the crossing, first access after it
