@@ -568,6 +568,9 @@ mutants on all logic as above. ``signoff run signoff/bam.toml --only
 design,bench`` on the merged RTL passed with the bench of ``6c08f64`` and again
 with that of ``4f7921b``. The twelve runs took 11.9 s and 14.9 s of
 simulation, against 10.1 s before the new cases and the 40 s that sign-off
-allows for all runs together. The machine carried other work meanwhile. Gate-level simulation,
+allows for all runs together. The machine carried other work meanwhile.
+Merged with the reset runs of ``2f8a205`` in a scratch checkout, on that
+commit's RTL, the bench passed the same command with the figures 178, 184,
+200 and 192 (ports 173, 183, 197 and 189), and the twelve runs took 15.8 s. Gate-level simulation,
 the four-state script, the scan shift bench and the Murphi models were not
 run for this work.
