@@ -372,3 +372,7 @@ The testbench takes ``bank_latency`` as the port-to-port count less these 18
 cycles. A bitmap that ends in the last octets of a beat costs the parser one
 more cycle, because it needs the next beat or ``rx_tlast`` to know where the
 frame ends. The frames of this run are 32 octets, one beat with ``rx_tlast``.
+
+The throughput limits of the specification hold the count of ``FRAME_CYCLES``,
+not the cycle in which a frame's last record leaves on ``rty_*``, which also
+depends on ``rty_ready``.

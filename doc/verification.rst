@@ -41,6 +41,10 @@ reads it, the parser never saw ``rx_tuser`` change, and every run failed
 before a mutant was switched on. The copies change nothing at the rising
 edges, where the design samples.
 
+Between frames the RX driver leaves a beat that looks like the first beat of
+a frame (first octet 0x94, start-of-frame flag, full ``rx_tkeep``) on the
+stream with ``rx_tvalid`` low, which the block must ignore.
+
 A run passes when it ends with ``BENCH PASS``. Every check that fails prints
 ``ERROR`` and turns the last line into ``BENCH FAIL``. A watchdog ends a run
 that hangs.
@@ -81,7 +85,18 @@ the specification as transactions:
   window, applies the retry limit to the MPDU at ``u1``, and writes the
   records and the context.
 - Transmit records and advances are applied when the port accepts them.
-- Commands are applied when ``STATUS.busy`` falls.
+- A user or an advance that moves a window start gives a window record with
+  the new start and the count that the context then holds. An advance's record
+  carries the serial of the last frame. Where that serial is in doubt (no frame
+  yet since the core reset, a frame count still open, or a frame on the RX
+  stream within 400 cycles of the advance), the serial is left out of the
+  comparison.
+- After a drop at the retry limit, a hand-back of ``u2`` in the same user
+  carries count 1 in its retry record, and the context holds 1.
+- Commands are applied when ``STATUS.busy`` falls. When a ``TEARDOWN`` ends,
+  no record or window record of its agreement may still be expected.
+- ``FRAME_CYCLES`` is known to read 0 from a core reset until the first frame,
+  and ``reset_core`` checks it after each reset.
 - A core reset empties the model at the edge on which the logic behind the
   ports resets.
 
@@ -91,13 +106,20 @@ later user, because users, words and records keep their order through the
 lookup, the banks and the retry queue. A record that is not in the first
 waiting set fails the run, and so does a record of a later user while an
 earlier one still waits. Records are compared on all 152 bits. The serial
-number is predicted, not learned: the first frame that reaches its BA control
-field after a core reset takes 0. Frames whose count is in doubt (a bad first
-octet, a bad type, an FCS error) are settled from ``FRAMES`` before the next
-frame.
+number, modulo 32, is predicted, not learned: the first frame that reaches its
+BA control field after a core reset takes 0. Frames whose count is in doubt (a
+bad first octet, a bad type, an FCS error) are settled from ``FRAMES`` before
+the next frame.
 
-Beside the model, the bench counts every SN handed back on the retry port, so
-a case can demand that a hole leaves exactly once, independently of the model.
+Window records (bit 133 set) are kept apart. Those of one agreement leave in
+the model's order. A user's window record must leave after every record of its
+own user, and never ahead of the window record of an earlier user. Records of
+later users may pass it, because the port takes a record from the queue before
+a notice.
+
+Beside the model, the bench counts every SN handed back on the retry port
+(window records aside), so a case can demand that a hole leaves exactly once,
+independently of the model.
 
 The TX MAC side of the bench keeps the transmit rule of the specification
 (Shoreline-BAM specification, Transmit record): every SN sent for a valid
@@ -107,6 +129,15 @@ agreement, so the bench demands that the SN lies inside both windows, and
 fails the run with "bench broke the TX window rule" otherwise. Transmit
 records for agreements that are not valid are exempt, because the block sets
 their bits without a window check.
+
+Case ``tx_window_start`` puts a TX MAC model in front of two agreements with
+windows of 1,024. It knows each window start only from ``SETUP`` and from the
+window records that it receives, sends new SNs only inside its own copy of the
+window, and retransmits an SN only after a retry record for it. A recipient
+model loses some MPDUs and answers with its own SSN, which lags the start in
+about one BlockAck of three, and every third round sends a second BlockAck
+right behind the first. Every transmit record is held to the model's window
+as above, and at each quiet point the TX MAC's start must equal the block's.
 
 Two outcomes are order free in the interface document, and the bench allows
 for both: the outstanding count of an agreement whose sets meet a BlockAck in
@@ -130,7 +161,10 @@ points, and every run checks the handshake rules at every edge.
      - Design review and protocol models
    * - ``workload``
      - 32-user Multi-STA BlockAck with 1,024-bit bitmaps and transmit records
-       every other cycle, five hole distributions, throughput figures
+       every other cycle, five hole distributions, each with ``rty_ready``
+       high and held low until the frame has ended, ``FRAME_CYCLES`` against
+       the port (at most one cycle past the port count with ``rty_ready``
+       high, since the last user has holes), throughput figures
      - First review 8, second review 2 and 4
    * - ``bank_latency``
      - A compressed BlockAck with one hole in the first word issued, once for
@@ -139,13 +173,17 @@ points, and every run checks the handshake rules at every edge.
    * - ``compressed``
      - Every bitmap length at unaligned starts and lagging and leading SSNs,
        random window searches, the edge, the first gap and the second gap at
-       each of the 1,024 indices, window ends at every place of a word
+       each of the 1,024 indices, window ends at every place of a word,
+       bitmaps of 1,024 ones against every window size, a TX MAC that keeps
+       its window from window records (``tx_window_start``)
      - Window search, limit drop at limit 0
    * - ``window``
      - Wrap modulo 4,096, lagging SSN, SSN ahead, short bitmaps, retry limit
        with interleaved BlockAcks, retransmission pending across BlockAcks,
        mixed bitmap lengths, advances, passed bit under a full window, the
-       TX window case, a limit drop beside retries in one frame
+       TX window case, a limit drop beside retries in one frame, count 1 for
+       ``u2`` handed back in the user that dropped ``u1`` at the limit
+       (``limit_drop_next_count``)
      - First review 2, 4, 5, second review 6, C1, C2
    * - ``collisions``
      - Sets into a word in use, sets behind an advance, two users of one
@@ -156,7 +194,8 @@ points, and every run checks the handshake rules at every edge.
    * - ``queue_full``
      - Retry port held low through frames, transmit records still taken, a
        32-user frame with a hole in every word against a closed port, every
-       hole handed back exactly once
+       hole handed back exactly once, ``FRAME_CYCLES`` holding 65,535 after a
+       frame held up for 66,000 cycles
      - First review 6, second review 1
    * - ``errors``
      - No start of frame, unknown users, ack type 1, bad octet, type and
@@ -170,7 +209,9 @@ points, and every run checks the handshake rules at every edge.
    * - ``apb``
      - Registers after reset, unlisted addresses and opcodes, every command,
        counters, commands against traffic, a context write and a teardown
-       waiting for a user, ``MAP_WRITE`` while users of the row wait
+       waiting for a user, ``MAP_WRITE`` while users of the row wait, a
+       teardown with records in the queue behind a closed retry port and the
+       number set up again at once for another station (``teardown_records``)
      - Second review 3
    * - ``reset_core``
      - Core reset in mid-frame with the TX MAC still sending, records held
@@ -335,26 +376,53 @@ other work running beside them.
 Figures
 -------
 
+The throughput figures of ``workload`` are read from ``FRAME_CYCLES`` over APB
+after each frame has ended: the cycles from the acceptance of the first beat
+to the later of the frame's last scoreboard write and the last of its records
+written into the retry queue. This is the count that the specification's
+limit holds. Each hole distribution runs twice, once with ``rty_ready`` high
+and once with ``rty_ready`` held low until the frame has ended, and the figure
+is the larger count. With the port closed, the queue holds every record of the
+frame. The port is then opened and every record is checked. Beside each figure
+the bench prints the port count, from the acceptance of the first beat to the
+acceptance of the frame's last retry or drop record with ``rty_ready`` high
+(window records not counted), which was the figure before ``FRAME_CYCLES``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Count
+     - Port count (``msba_port_*``)
+     - ``FRAME_CYCLES``, ready high and held low
+     - Value
+   * - ``msba_cycles``
+     - The larger of the spread and the last-user hole distributions
+     - 170
+     - 163 and 177 (spread), 169 and 169 (last user)
+     - 177
+   * - ``msba_cycles_last_four``
+     - One hole in every half-word of the last four users
+     - 181
+     - 180 and 182
+     - 182
+   * - ``msba_cycles_last_eight``
+     - One hole in every word of the last eight users
+     - 196
+     - 195 and 198
+     - 198
+   * - ``msba_cycles_bank0_sets``
+     - Spread holes, with transmit records all into one word of bank 0
+     - 186
+     - 185 and 186
+     - 186
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Count
      - Value
-   * - ``msba_cycles``
-     - Cycles from the acceptance of the frame's first beat to the acceptance
-       of its last retry record, the larger of the spread and the last-user
-       hole distributions
-     - 170
-   * - ``msba_cycles_last_four``
-     - The same, with one hole in every half-word of the last four users
-     - 182
-   * - ``msba_cycles_last_eight``
-     - The same, with one hole in every word of the last eight users
-     - 193
-   * - ``msba_cycles_bank0_sets``
-     - The same, with transmit records all into one word of bank 0
-     - 193
    * - ``bank_latency``
      - The largest count over the sixteen banks from the acceptance of the
        last beat to the cycle in which ``rty_valid`` rises, less the 18 fixed
@@ -364,9 +432,17 @@ Figures
      - The largest less the smallest of those sixteen counts
      - 0
 
-The values are from the bench step of the mutant run at commit ``38162db``.
-Sign-off holds ``msba_cycles`` to 180, the bank latency to 5 and the spread to
-0. The bench itself prints the figures and does not fail on them.
+The values are from the bench step of ``signoff run signoff/bam.toml --only
+design,bench,coverage,mutants``, run on the RTL of commit ``b522504`` merged
+with ``287df2d`` in a scratch checkout. On the RTL of ``b522504`` alone the
+same bench gave 178, 184, 200 and 192 (ports 173, 183, 197 and 189). With the
+port held low the count was up to 14 cycles longer than with it high (177
+against 163 for the spread holes). We have not traced the cause. Sign-off
+holds ``msba_cycles`` and the three further patterns to 180, the bank latency
+to 5 and the spread to 0, so ``msba_cycles_last_eight`` and
+``msba_cycles_bank0_sets`` miss. The bench itself prints the figures and does
+not fail on them. It prints no ``msba_cycles`` figure when a ``FRAME_CYCLES``
+read failed its checks.
 
 Mutants
 -------
@@ -393,6 +469,10 @@ design,bench,mutants --out build/tb2-mutants``.
      - 26 of 30 (bar 26)
      - 18 of 20 (bar 14)
      - Search sweeps, mutants check passes
+   * - ``b5c22b4``, RTL of ``b522504`` merged with ``287df2d``
+     - 24 of 30 (bar 26)
+     - 15 of 20 (bar 14)
+     - Window records, ``FRAME_CYCLES``. The all-logic bar is missed
 
 Before ``0a847ec`` no mutant could be judged, because every run failed on the
 RTL as Yosys reads it (see Structure).
@@ -464,6 +544,20 @@ We found the port behaviour of each survivor by running the mutant and the
 design side by side on the same runs and comparing every output at every
 edge.
 
+The draw on the merged RTL left six survivors in all logic: 2 (lookup
+``range_below_high``, caught at ``38162db``), 6 (collector ``first_gone``),
+13 (dispatcher ``held_valid`` without its reset), 14 (the frame start of
+``FRAME_CYCLES`` taken without the RX handshake), 17 (APB ``launch``, as
+before) and 23 (collector skid sequence, as before). In control logic 97,
+99, 103, 105 and 108 survived. Mutant 14 moved ``FRAME_CYCLES`` by up to three
+cycles. It is now caught in ``workload`` (172 against a port count of 170),
+because the bench holds ``FRAME_CYCLES`` to the port count and leaves a
+first-beat pattern on the idle stream. Rebuilt with the later bench, mutants
+2, 6 and 13 still pass all twelve runs, also after the full-window sweep with
+lagging SSNs, which was meant for 2. The mutants check has not been run again
+with the later bench, so the all-logic count stands at 24 of 30, and at most
+25 with mutant 14.
+
 Coverage
 --------
 
@@ -509,6 +603,10 @@ What the bench does not check
 
 - The cycle at which a record leaves, except the port-to-port count of
   ``bank_latency``. Throughput is printed as figures and judged by sign-off.
+- The exact value of ``FRAME_CYCLES``. The bench holds it between the last
+  beat and the read and, in ``workload``, to at most one cycle past the port
+  count, demands the same value before and after the queue drains, and
+  demands 65,535 past that count.
 - The order of the records within one user.
 - Which waiting users a ``MAP_WRITE`` overtakes, beyond the prefix rule, and
   whether ``STATUS.busy`` stays high meanwhile. In the recorded run two of the
@@ -589,16 +687,50 @@ the four-state script.
 What was run
 ------------
 
-The twelve runs were built and run with Verilator on the RTL at every commit
-of the bench. ``signoff run signoff/bam.toml --only design,bench --out
-build/tb3-bench`` on the bench of ``33a9c69`` passed all 16 items of the bench
-check, with the figures above unchanged. The coverage run above also passed
-its bench check with the bench of ``854ad8d``. Both runs took the working
-tree's sign-off configuration. The new cases add 1,257 cycles to ``errors``
-(37,543 before, 38,800 after). With the machine under a load of 9 to 13 other
-processes, the twelve runs took 12.97 s of processor time in sequence before
-the new cases and 12.85 s after them. Sign-off measured 14.7 s, against the
-15 s that ``design.json`` allows, so the margin is small while the machine is
-loaded. The four-state script was run as described above. The mutant run,
-gate-level simulation, the scan shift bench and the Murphi models were not
+The bench of ``4f7921b`` was run on three RTLs, each built with the sign-off's
+Verilator command. On the RTL of ``e0462ac``, which predates the window
+records, ``FRAME_CYCLES`` and the new ``TEARDOWN`` rule, ten of the twelve
+runs fail, mainly on window records that never leave (``bank_latency`` and
+``reset_both`` pass). Each new case fails there with its own message:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case, run
+     - First message on the RTL of ``e0462ac``
+   * - ``limit_drop_next_count``, ``window``
+     - ``limit drop, next count, context of agreement 212 is 91a42bd000000000,
+       expected 91a42bd000040000 (window start 701, expected 701; retry count
+       0, expected 1)``
+   * - ``teardown_records``, ``apb``
+     - ``teardown with records: STATUS.busy fell 1432 cycles before rty_ready
+       rose, with 9 of 9 records of agreement 151 not yet sent``, then
+       ``record of the old agreement left ... after its number was set up
+       again``
+   * - ``tx_window_start``, ``compressed``
+     - ``TX window round 0: the TX MAC holds window start 3967 for agreement
+       6, the block 3915``, then ``bench broke the TX window rule: agreement
+       7 SN 2684, window 1660 to 2683``
+   * - ``FRAME_CYCLES``, ``workload``, ``apb``, ``reset_core``
+     - ``PSLVERR on a read of 064``
+
+The ``compressed`` run meets its watchdog on that RTL before it reaches
+``tx_window_start``. The line above is from the same bench with the
+watchdog at 8,000 us and no cap on printed errors. On that RTL a retry record
+with a serial of 32 or more has bit 133 set, so the TX MAC model took retry
+records for window records and ran past the block's window.
+
+On the RTL of ``b522504``, and on it merged with ``287df2d`` in a scratch
+checkout, all twelve runs pass. ``signoff run signoff/bam.toml --only
+design,bench,coverage,mutants`` on the merged RTL with the bench of
+``b5c22b4`` passed design, bench (16 of 16) and coverage (3 of 3), and failed
+mutants on all logic as above. ``signoff run signoff/bam.toml --only
+design,bench`` on the merged RTL passed with the bench of ``6c08f64`` and again
+with that of ``4f7921b``. The twelve runs took 11.9 s and 14.9 s of
+simulation, against 10.1 s before the new cases and the 40 s that sign-off
+allows for all runs together. The machine carried other work meanwhile.
+Merged with the reset runs of ``2f8a205`` in a scratch checkout, on that
+commit's RTL, the bench passed the same command with the figures 178, 184,
+200 and 192 (ports 173, 183, 197 and 189), and the twelve runs took 15.8 s. Gate-level simulation,
+the four-state script, the scan shift bench and the Murphi models were not
 run for this work.
