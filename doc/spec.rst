@@ -459,7 +459,11 @@ Dispatcher sources
 
 Transmit records for one word are collected into one set mask while they wait,
 so that a run of records into one word costs one operation. A set waits while
-higher sources hold its bank. Its wait must stay shorter than the SIFS and
+higher sources hold its bank. It also waits while a lookup word for its bank
+waits in the lookup's queue or is being pushed into it. Issued then, the set
+would close the bank to other rows for the next cycle, just as that word
+reaches the head, and the lookup would lose a word. Records keep merging into
+the waiting set, and the wait ends once the lookup has no word for the bank. Its wait must stay shorter than the SIFS and
 BlockAck airtime before a BlockAck can acknowledge its MPDU, which is
 thousands of cycles. No hard bound on the wait has been derived or measured,
 so this is listed as an open point. Operations that
@@ -549,6 +553,8 @@ These are the only ones in the design.
   held word keeps its bank reserved against lower sources on another row, so a
   run of transmit sets cannot hold it for long. The last word of an advance or
   command counts as issued only once every word before it has issued.
+- Sets behind lookup words. A set does not issue to a bank that a word in
+  the lookup's queue, or a word being pushed into it, still needs (above).
 - Transmit stall after an advance. After a transmit record of the advance kind
   is accepted, ``txr_ready`` stays low until the advance's eight words have
   issued at D0, so no later set can be overtaken by its clears.
@@ -697,3 +703,8 @@ synthesized cell area (``make synth``, 101,664 cells of 15,463.0 um2, with
 Shoreline-BAM floorplan derives these figures. After the freeze, a change to
 the RTL needs a reason from a report, a review or a failing test, and the
 commit that makes it says which.
+
+Changes after the freeze:
+
+- A transmit set waits while a lookup word for its bank is queued, for
+  ``bench_msba_cycles_bank0_sets`` (193 against 180).

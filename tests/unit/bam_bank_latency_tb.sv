@@ -21,6 +21,7 @@ module bam_bank_latency_tb;
   logic [1:0] ba_valid = '0;
   word_op_t ba_op [2];
   logic [1:0] ba_accept;
+  logic [BANKS-1:0] ba_banks = '0;
   logic clear_valid = 1'b0;
   logic clear_ready;
   word_op_t clear_op;
@@ -48,6 +49,7 @@ module bam_bank_latency_tb;
     .ba_valid(ba_valid),
     .ba_op(ba_op),
     .ba_accept(ba_accept),
+    .ba_banks(ba_banks),
     .clear_valid(clear_valid),
     .clear_ready(clear_ready),
     .clear_op(clear_op),
