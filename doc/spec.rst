@@ -575,6 +575,14 @@ reaches the bank first.
 Fixed stages and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The lookup holds one user's bitmap for its range and select stages and a
+second for its word stage. The user behind them enters the front stage with
+its header alone, reads its map entry and context, and has its bitmap taken
+once the select stage has copied the one ahead. The parser holds the user
+until then. A context read that loses its bank to a context write then delays
+no word, because the user still reaches the select stage before the word
+stage is free. The stage counts are unchanged in an idle block.
+
 The stage counts of the parser, lookup and collector are filled in from the
 RTL in the interface document (Shoreline-BAM interface, latency). The bank
 latency figure of the testbench is the port-to-port count less those fixed
