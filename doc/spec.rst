@@ -594,11 +594,17 @@ starts 132 octets after the last, every 4.1 beats. It needs 256 BlockAck
 operations and about 70 sets in about 145 cycles, 2.3 a cycle against three
 lanes. The lookup sends two words a cycle, so it is busy for 128 of those
 cycles whatever ``LANES`` is, and the lane count sets the size far more than
-the throughput. A record covers a whole word, so even the four last users with
-a hole in every half-word give at most 32 records, and all 64 holes in the
-last user give at most 9. Holes spread one to a word over the last eight
-users give 64 records, and at one a cycle into the queue these cannot all
-leave within 180 cycles.
+the throughput. A record covers one aligned block of 128 SNs, and a window
+that does not start on a block boundary spans nine blocks, so the four last
+users with a hole in every half-word give up to 36 records (35 in the
+workload run), and all 64 holes in the last user give at most 9. Once a
+frame's records are written at one a cycle, the frame ends two cycles after
+its last record, when the hand-back clear of that word reaches its bank.
+Holes spread one to a word over the last eight users give 64 records. The
+first of them can be written only about 21 cycles after the beat that ends
+user 24, so these cannot all be written within 180 cycles (190 in the run
+record "Workload throughput: the last four, last eight and bank-0
+patterns").
 
 Clocks and modes
 ----------------

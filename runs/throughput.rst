@@ -1,0 +1,153 @@
+Workload throughput: the last four, last eight and bank-0 patterns
+==================================================================
+
+Three hole patterns of the testbench's workload run missed the 180 cycles
+that the requirements allow a 32-user Multi-STA BlockAck. We traced them
+cycle by cycle, changed the pipeline where the trace showed the time going,
+and brought two of the three under 180. The last eight users with one hole in
+every word stay over, limited by the retry queue's one write a cycle.
+
+How we counted
+--------------
+
+The count runs from the acceptance of the frame's first beat to the later of
+the frame's last scoreboard write and the last of its records written into
+the retry queue. The testbench cannot see inside the block, so we measured
+it with a private probe (not committed): a copy of the testbench with
+hierarchical references that prints, per cycle, the user taken by the lookup,
+the fetch and word stages, the lookup queue's fill and credits, the words
+held at the dispatcher, the operations in D0, the collector's buffer, each
+bank write (M2 valid with a return or a clear) and each record written into
+the queue. The probe ran the workload test with its own seed
+(``+verilator+seed+1``), so the holes are the same as in the sign-off run,
+once with ``rty_ready`` high and once with it held low from before the frame
+until 300 cycles after its last beat. Both gave the same records and the same
+counts in every case below, because no pattern queues more than 64 records.
+
+The testbench's own figure, from the first beat to the last record accepted
+at the retry port with ``rty_ready`` high, is given beside it from
+``signoff run signoff/bam.toml --only design,bench`` (``bench_msba_cycles_*``).
+
+Bank 0 with transmit sets
+-------------------------
+
+Every workload agreement is even, so every user has a word in bank 0, and in
+this pattern every transmit record sets a bit in word 0 of agreement 0, also
+in bank 0. The set issued whenever bank 0 was free. A bank that was issued
+an operation takes only the same row in the next cycle, so the set closed
+bank 0 just as the next user's bank-0 word reached the head of the lookup
+queue::
+
+    P 69 userwait F26 q3/c11 HOLD0(b0) HOLD1(b1) D0:b6 r11 W4   D1:b7 r11 W4   D2:b0 r0  S
+    P 75 userwait q3/c14 HOLD0(b0) HOLD1(b3) D0:b6 r12 W0   D1:b7 r12 W0   D2:b0 r0  S
+
+The lookup sends two words a cycle against users that arrive every 4.1
+beats, so each lost word stays lost. The parser backed up to ``rx_tready``
+and the last beat was taken at cycle 163 instead of 136.
+
+The lookup queue now tells the dispatcher which banks its waiting words and
+the words being pushed need (``ba_banks``, 16 bits), and a set keeps off
+those banks. Records go on merging into the waiting set. The user-24 word
+stage moved from cycle 139 to 124 and the last beat to 144.
+
+Last four users, one hole a half-word
+-------------------------------------
+
+Here the records (35) are written at one a cycle from the first one on, so the
+count is the first record's cycle plus 35, plus two for the last hand-back
+clear to reach its bank. The first record waited on the lookup. A user was
+taken only when the select stage copied the bitmap ahead, which left the map
+read, the context read, range and select exactly the four cycles of the word
+stage. The collector's context write takes context bank 0 from the lookup's
+early read (every agreement here is even), and the fetch stage then read
+again::
+
+    P 121 userwait fetchwait(ok0 pend0 slot1 rng1) q3/c12 HOLD1(b0) D0:b7 r25 W4 ...
+    P 122 userwait F54 q4/c13 HOLD1(b1) D0:b1 r25 W4   sets01 buf1 take1
+
+The lookup now takes a user's header into its front stage as soon as the
+stage is free and takes the bitmap later, once the bitmap register is free.
+The parser holds the user until then. The map and context reads of the next
+user run while the one ahead is still in range and select, so a repeated
+context read no longer delays a word. User 28 reached the word stage at 133
+instead of 135 and its first record was written at 143 instead of 145.
+
+Last eight users, one hole a word
+---------------------------------
+
+These 64 records are written at one a cycle from the first record of user 24
+to the last of user 31, with no gap after the first few::
+
+    P 125 userwait q4/c13 HOLD1(b7) D0:b3 r25 C  D1:b7 r26 W3   D2:b14 r52  S buf3 take0 emitbusy PUSH(a50 b27)
+    ...
+    P 188 q0/c24 D0:b5 r32 C  sets01 PUSH(a64 b29)
+
+The count is therefore the first record's cycle plus 64, plus two. User 24's
+last octet arrives in beat 103. In an idle block a user's last beat is 9
+cycles ahead of its word stage (user 0: beat 4, word stage 13) and the word
+stage is 12 cycles ahead of its first record, so the first record cannot be
+written before about cycle 124 and the last scoreboard write not before about
+190. After the lookup change user 24 reached its word stage at 113, one cycle
+behind the stream, and the count is 190. Reaching 180 needs ten cycles off
+that latency or two record writes a cycle into the retry queue, and the
+specification's throughput section already says that these 64 records cannot
+all leave within 180 cycles.
+
+We also tried offering words from C4 straight to the judging register when
+the collector's buffer is empty, one cycle less from the bank to the records.
+It gave 178 on the last four users but 190 on the last eight, 174 instead of
+163 on the spread pattern and 184 instead of 174 on bank 0, because the
+hand-back clears then reached the dispatcher a cycle earlier and took banks
+that lookup words needed. We did not keep it.
+
+Results
+-------
+
+Counts to the last scoreboard write or queue write, from the probe. They
+were the same with ``rty_ready`` high and held low. The testbench's count to
+the last record at the port (``rty_ready`` high) is in parentheses.
+
+==================================  ========  =========  ==========  ===========  ============
+RTL                                 Spread    Last user  Last four   Last eight   Bank 0 sets
+==================================  ========  =========  ==========  ===========  ============
+Before (``e0462ac``)                163       169 (170)  181 (182)   192 (193)    192 (193)
+Sets keep off queued banks          163       169 (170)  181 (182)   192 (193)    174 (175)
+Lookup reads ahead of the bitmap    163       167 (168)  179 (180)   190 (191)    174 (175)
+C4 offered at once (not kept)       174       166        178         190          184
+==================================  ========  =========  ==========  ===========  ============
+
+The testbench reports the larger of the first two columns as
+``bench_msba_cycles``. Every one of the twelve runs passed after each kept
+change, bank latency stayed 3 with spread 0 in the testbench, and the
+dispatcher and bank unit bench passed (545 checks, 0 failed).
+
+Cost
+----
+
+Synthesis of both RTL versions (``make synth``, ``LANES`` = 3):
+
+===========================  ===========  ==================  ===============
+RTL                          Cells        Area with macros    Setup (synth)
+===========================  ===========  ==================  ===============
+Before (``e0462ac``)         101,686      40,917.9 um2        -415 ps
+After both changes           101,310      40,904.8 um2        -278 ps
+===========================  ===========  ==================  ===============
+
+The additions are four flip-flops in the lookup and a 16-bit bank mask from
+the lookup queue, about a hundred gates, and the difference in the table is
+the run-to-run spread of synthesis. The synthesis slack is before placement
+and repair. Its worst 20 paths end in the parser's beat register before and
+in the lookup queue's entries after, both on logic that did not change, and
+none passes through the new mask or the intake flags.
+
+What was not checked
+--------------------
+
+Placement, routing and sign-off timing were not run on the changed RTL, so
+the 960 MHz figure rests on the synthesis report above. The bank mask adds
+a path from the lookup queue's entry and pointer registers into the
+dispatcher's set eligibility, and the intake adds the bitmap-register state
+to the fetch stage's go condition, so both should be looked at in the next
+placed run. Coverage and mutants were not run. The bound on a set's wait,
+an open point already, now also includes the lookup's words for its bank.
+The three other patterns were measured with the one seed of the sign-off run.
