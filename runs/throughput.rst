@@ -93,28 +93,40 @@ that latency or two record writes a cycle into the retry queue, and the
 specification's throughput section already says that these 64 records cannot
 all leave within 180 cycles.
 
-We also tried offering words from C4 straight to the judging register when
-the collector's buffer is empty, one cycle less from the bank to the records.
+We also tried two changes that we did not keep. The first offered words from
+C4 straight to the judging register when the collector's buffer is empty, one
+cycle less from the bank to the records.
 It gave 178 on the last four users but 190 on the last eight, 174 instead of
 163 on the spread pattern and 184 instead of 174 on bank 0, because the
 hand-back clears then reached the dispatcher a cycle earlier and took banks
-that lookup words needed. We did not keep it.
+that lookup words needed.
+
+The second let a user that follows another straight into the word stage start
+at a later pair when its first pair would meet the banks of the last pair
+ahead, since those two pairs reach the dispatcher in consecutive cycles. In
+an idle block a user still started at its window start, so the bank latency
+run would not change. It gave 177 on the last four users and 162 on the last
+user, but 191 on the last eight and 181 on bank 0, where the last beat came
+at 148 instead of 144. We did not keep it and did not look further into the
+bank-0 loss. This one was measured with ``rty_ready`` high only.
 
 Results
 -------
 
 Counts to the last scoreboard write or queue write, from the probe. They
-were the same with ``rty_ready`` high and held low. The testbench's count to
-the last record at the port (``rty_ready`` high) is in parentheses.
+were the same with ``rty_ready`` high and held low (the last row was run with
+it high only). The testbench's count to the last record at the port
+(``rty_ready`` high) is in parentheses.
 
-==================================  ========  =========  ==========  ===========  ============
-RTL                                 Spread    Last user  Last four   Last eight   Bank 0 sets
-==================================  ========  =========  ==========  ===========  ============
-Before (``e0462ac``)                163       169 (170)  181 (182)   192 (193)    192 (193)
-Sets keep off queued banks          163       169 (170)  181 (182)   192 (193)    174 (175)
-Lookup reads ahead of the bitmap    163       167 (168)  179 (180)   190 (191)    174 (175)
-C4 offered at once (not kept)       174       166        178         190          184
-==================================  ========  =========  ==========  ===========  ============
+==================================  ==========  ==========  ==========  ==========  ============
+RTL                                 Spread      Last user   Last four   Last eight  Bank 0 sets
+==================================  ==========  ==========  ==========  ==========  ============
+Before (``e0462ac``)                163 (164)   169 (170)   181 (182)   192 (193)   192 (193)
+Sets keep off queued banks          163 (164)   169 (170)   181 (182)   192 (193)   174 (175)
+Lookup reads ahead of the bitmap    163 (164)   167 (168)   179 (180)   190 (191)   174 (175)
+C4 offered at once (not kept)       174         166         178         190         184
+Later first pair (not kept)         163         162         177         191         181
+==================================  ==========  ==========  ==========  ==========  ============
 
 The testbench reports the larger of the first two columns as
 ``bench_msba_cycles``. Every one of the twelve runs passed after each kept
@@ -133,9 +145,11 @@ Before (``e0462ac``)         101,686      40,917.9 um2        -415 ps
 After both changes           101,310      40,904.8 um2        -278 ps
 ===========================  ===========  ==================  ===============
 
-The additions are four flip-flops in the lookup and a 16-bit bank mask from
-the lookup queue, about a hundred gates, and the difference in the table is
-the run-to-run spread of synthesis. The synthesis slack is before placement
+The additions are four flip-flops in the lookup (27,272 to 27,276 register
+instances in the netlist) and a 16-bit bank mask from the lookup queue, which
+we estimate at about a hundred gates. The total fell by 376 cells, so the
+additions are smaller than the differences that synthesis makes elsewhere
+between the two versions. The synthesis slack is before placement
 and repair. Its worst 20 paths end in the parser's beat register before and
 in the lookup queue's entries after, both on logic that did not change, and
 none passes through the new mask or the intake flags.
