@@ -459,14 +459,17 @@ Dispatcher sources
 
 Transmit records for one word are collected into one set mask while they wait,
 so that a run of records into one word costs one operation. A set waits while
-higher sources hold its bank. It also waits while a lookup word for its bank
-waits in the lookup's queue or is being pushed into it. Issued then, the set
-would close the bank to other rows for the next cycle, just as that word
-reaches the head, and the lookup would lose a word. Records keep merging into
-the waiting set, and the wait ends once the lookup has no word for the bank. Its wait must stay shorter than the SIFS and
-BlockAck airtime before a BlockAck can acknowledge its MPDU, which is
-thousands of cycles. No hard bound on the wait has been derived or measured,
-so this is listed as an open point. Operations that
+higher sources hold its bank. For up to 15 cycles from when it is placed, it
+also waits while a lookup word for its bank waits in the lookup's queue or is
+being pushed into it. Issued then, the set would close the bank to other rows
+for the next cycle, just as that word reaches the head, and the lookup would
+lose a word. Records keep merging into the waiting set meanwhile. A set's
+wait must stay shorter than the SIFS and BlockAck airtime before a BlockAck
+can acknowledge its MPDU, which is thousands of cycles. No hard bound on the
+wait has been derived, so this is listed as an open point. The longest wait
+measured in the workload run was 20 cycles, with every transmit record into
+one word of bank 0 beside a frame whose users all have a word there.
+Operations that
 meet on one word in one cycle are merged into one: the masks are ORed, and the
 merged operation returns its word when any of them asked for it. Two lookup
 words never meet on one word, and neither do a lookup word and a clear, because
@@ -553,8 +556,12 @@ These are the only ones in the design.
   held word keeps its bank reserved against lower sources on another row, so a
   run of transmit sets cannot hold it for long. The last word of an advance or
   command counts as issued only once every word before it has issued.
-- Sets behind lookup words. A set does not issue to a bank that a word in
-  the lookup's queue, or a word being pushed into it, still needs (above).
+- Bitmap register. A user whose header has entered the lookup waits in the
+  fetch stage, with its context read, until the select stage has copied the
+  bitmap ahead of it. The parser holds the user meanwhile.
+- Sets behind lookup words. For its first 15 cycles, a set does not issue to
+  a bank that a word in the lookup's queue, or a word being pushed into it,
+  still needs (above).
 - Transmit stall after an advance. After a transmit record of the advance kind
   is accepted, ``txr_ready`` stays low until the advance's eight words have
   issued at D0, so no later set can be overtaken by its clears.
@@ -722,3 +729,7 @@ Changes after the freeze:
 
 - A transmit set waits while a lookup word for its bank is queued, for
   ``bench_msba_cycles_bank0_sets`` (193 against 180).
+- The lookup reads the next user's map entry and context before taking its
+  bitmap, for ``bench_msba_cycles_last_four`` (182 against 180).
+- A set gives way to queued lookup words for at most 15 cycles, because the
+  wait added above had no bound (35 cycles in the workload run).
