@@ -50,6 +50,12 @@ the words being pushed need (``ba_banks``, 16 bits), and a set keeps off
 those banks. Records go on merging into the waiting set. The user-24 word
 stage moved from cycle 139 to 124 and the last beat to 144.
 
+The probe also printed the longest run of cycles in which a set buffer entry
+waited without issuing. In this pattern it grew from 7 to 35 cycles, and
+since every user has a word in each bank of its half, nothing bounded it.
+A set now gives way for at most 15 cycles from when it was placed. The
+longest wait became 20 cycles and the counts did not change.
+
 Last four users, one hole a half-word
 -------------------------------------
 
@@ -136,23 +142,26 @@ dispatcher and bank unit bench passed (545 checks, 0 failed).
 Cost
 ----
 
-Synthesis of both RTL versions (``make synth``, ``LANES`` = 3):
+Synthesis of the RTL before and after (``make synth``, ``LANES`` = 3):
 
-===========================  ===========  ==================  ===============
-RTL                          Cells        Area with macros    Setup (synth)
-===========================  ===========  ==================  ===============
-Before (``e0462ac``)         101,686      40,917.9 um2        -415 ps
-After both changes           101,310      40,904.8 um2        -278 ps
-===========================  ===========  ==================  ===============
+===============================  =========  ==========  ================  =============
+RTL                              Cells      Registers   Area with macros  Setup (synth)
+===============================  =========  ==========  ================  =============
+Before (``e0462ac``)             101,686    27,272      40,917.9 um2      -415 ps
+Sets and lookup (``02d43c2``)    101,310    27,276      40,904.8 um2      -278 ps
+With the 15-cycle limit          101,905    27,284      40,961.9 um2      -330 ps
+===============================  =========  ==========  ================  =============
 
-The additions are four flip-flops in the lookup (27,272 to 27,276 register
-instances in the netlist) and a 16-bit bank mask from the lookup queue, which
-we estimate at about a hundred gates. The total fell by 376 cells, so the
-additions are smaller than the differences that synthesis makes elsewhere
-between the two versions. The synthesis slack is before placement
-and repair. Its worst 20 paths end in the parser's beat register before and
-in the lookup queue's entries after, both on logic that did not change, and
-none passes through the new mask or the intake flags.
+The additions are four flip-flops in the lookup, two 4-bit wait counters in
+the dispatcher and a 16-bit bank mask from the lookup queue, which we
+estimate at about 150 cells. The totals move by several hundred cells either
+way, more than the additions, because synthesis maps unchanged logic
+differently between the versions, so the table bounds the cost at about 220 cells
+(0.2%) and 44 um2. The synthesis slack is before placement and repair. The
+worst 20 paths end in the parser's beat register in the first and last
+versions and in the lookup queue's entries in the middle one, all on logic
+that did not change, and none passes through the new mask, the wait counters
+or the intake flags.
 
 What was not checked
 --------------------
@@ -160,7 +169,8 @@ What was not checked
 Placement, routing and sign-off timing were not run on the changed RTL, so
 the 960 MHz figure rests on the synthesis report above. The bank mask adds
 a path from the lookup queue's entry and pointer registers into the
-dispatcher's set eligibility, and the intake adds the bitmap-register state
+dispatcher's set eligibility (the wait counters are registered and only
+gate it), and the intake adds the bitmap-register state
 to the fetch stage's go condition, so both should be looked at in the next
 placed run. Coverage and mutants were not run. The bound on a set's wait,
 an open point already, now also includes the lookup's words for its bank.
