@@ -54,7 +54,9 @@ The probe also printed the longest run of cycles in which a set buffer entry
 waited without issuing. In this pattern it grew from 7 to 35 cycles, and
 since every user has a word in each bank of its half, nothing bounded it.
 A set now gives way for at most 15 cycles from when it was placed. The
-longest wait became 20 cycles and the counts did not change.
+longest wait became 20 cycles and the counts did not change. In no frame, before
+or after, was a transmit record held at ``txr_ready`` (the probe counted
+``txr_valid`` without ``txr_ready`` over each frame).
 
 Last four users, one hole a half-word
 -------------------------------------
@@ -156,8 +158,8 @@ The additions are four flip-flops in the lookup, two 4-bit wait counters in
 the dispatcher and a 16-bit bank mask from the lookup queue, which we
 estimate at about 150 cells. The totals move by several hundred cells either
 way, more than the additions, because synthesis maps unchanged logic
-differently between the versions, so the table bounds the cost at about 220 cells
-(0.2%) and 44 um2. The synthesis slack is before placement and repair. The
+differently between the versions, so the table bounds the cost at about
+220 cells (0.2%) and 44 um2. The synthesis slack is before placement and repair. The
 worst 20 paths end in the parser's beat register in the first and last
 versions and in the lookup queue's entries in the middle one, all on logic
 that did not change, and none passes through the new mask, the wait counters
