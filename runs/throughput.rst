@@ -24,6 +24,15 @@ once with ``rty_ready`` high and once with it held low from before the frame
 until 300 cycles after its last beat. Both gave the same records and the same
 counts in every case below, because no pattern queues more than 64 records.
 
+A trace line gives the cycle counted from the first beat and then what
+happened in it: ``U`` a user's bitmap taken by the lookup, ``F`` its fetch
+stage going on, ``WS`` its entry into the word stage (by agreement),
+``q``/``c`` the lookup words waiting and the collector credits, ``HOLDn(bB)``
+the lookup's offered word ``n`` held on bank ``B``, ``Dk:bB rR`` lane ``k`` of
+D0 with a lookup word (``W`` and its slot), a hand-back clear (``C``) or a
+set (``S``), ``buf``/``take`` the collector's buffer fill and words taken into
+S1, and ``PUSH`` a record written into the queue (agreement and block).
+
 The testbench's own figure, from the first beat to the last record accepted
 at the retry port with ``rty_ready`` high, is given beside it from
 ``signoff run signoff/bam.toml --only design,bench`` (``bench_msba_cycles_*``).
@@ -132,6 +141,7 @@ RTL                                 Spread      Last user   Last four   Last eig
 Before (``e0462ac``)                163 (164)   169 (170)   181 (182)   192 (193)   192 (193)
 Sets keep off queued banks          163 (164)   169 (170)   181 (182)   192 (193)   174 (175)
 Lookup reads ahead of the bitmap    163 (164)   167 (168)   179 (180)   190 (191)   174 (175)
+Sets give way for 15 cycles        163 (164)   167 (168)   179 (180)   190 (191)   174 (175)
 C4 offered at once (not kept)       174         166         178         190         184
 Later first pair (not kept)         163         162         177         191         181
 ==================================  ==========  ==========  ==========  ==========  ============
