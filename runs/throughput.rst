@@ -141,7 +141,7 @@ RTL                                 Spread      Last user   Last four   Last eig
 Before (``e0462ac``)                163 (164)   169 (170)   181 (182)   192 (193)   192 (193)
 Sets keep off queued banks          163 (164)   169 (170)   181 (182)   192 (193)   174 (175)
 Lookup reads ahead of the bitmap    163 (164)   167 (168)   179 (180)   190 (191)   174 (175)
-Sets give way for 15 cycles        163 (164)   167 (168)   179 (180)   190 (191)   174 (175)
+Sets give way for 15 cycles         163 (164)   167 (168)   179 (180)   190 (191)   174 (175)
 C4 offered at once (not kept)       174         166         178         190         184
 Later first pair (not kept)         163         162         177         191         181
 ==================================  ==========  ==========  ==========  ==========  ============
