@@ -524,10 +524,17 @@ Dispatcher sources
 
 Transmit records for one word are collected into one set mask while they wait,
 so that a run of records into one word costs one operation. A set waits while
-higher sources hold its bank. Its wait must stay shorter than the SIFS and
-BlockAck airtime before a BlockAck can acknowledge its MPDU, which is
-thousands of cycles. No hard bound on the wait has been derived or measured,
-so this is listed as an open point. Operations that
+higher sources hold its bank. For up to 15 cycles from when it is placed, it
+also waits while a lookup word for its bank waits in the lookup's queue or is
+being pushed into it. Issued then, the set would close the bank to other rows
+for the next cycle, just as that word reaches the head, and the lookup would
+lose a word. Records keep merging into the waiting set meanwhile. A set's
+wait must stay shorter than the SIFS and BlockAck airtime before a BlockAck
+can acknowledge its MPDU, which is thousands of cycles. No hard bound on the
+wait has been derived, so this is listed as an open point. The longest wait
+measured in the workload run was 20 cycles, with every transmit record into
+one word of bank 0 beside a frame whose users all have a word there.
+Operations that
 meet on one word in one cycle are merged into one: the masks are ORed, and the
 merged operation returns its word when any of them asked for it. Two lookup
 words never meet on one word, and neither do a lookup word and a clear, because
@@ -621,6 +628,12 @@ These are the only ones in the design.
   held word keeps its bank reserved against lower sources on another row, so a
   run of transmit sets cannot hold it for long. The last word of an advance or
   command counts as issued only once every word before it has issued.
+- Bitmap register. A user whose header has entered the lookup waits in the
+  fetch stage, with its context read, until the select stage has copied the
+  bitmap ahead of it. The parser holds the user meanwhile.
+- Sets behind lookup words. For its first 15 cycles, a set does not issue to
+  a bank that a word in the lookup's queue, or a word being pushed into it,
+  still needs (above).
 - Transmit stall after an advance. After a transmit record of the advance kind
   is accepted, ``txr_ready`` stays low until the advance's eight words have
   issued at D0, so no later set can be overtaken by its clears.
@@ -641,6 +654,14 @@ reaches the bank first.
 Fixed stages and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The lookup holds one user's bitmap for its range and select stages and a
+second for its word stage. The user behind them enters the front stage with
+its header alone, reads its map entry and context, and has its bitmap taken
+once the select stage has copied the one ahead. The parser holds the user
+until then. A context read that loses its bank to a context write then delays
+no word, because the user still reaches the select stage before the word
+stage is free. The stage counts are unchanged in an idle block.
+
 The stage counts of the parser, lookup and collector are filled in from the
 RTL in the interface document (Shoreline-BAM interface, latency). The bank
 latency figure of the testbench is the port-to-port count less those fixed
@@ -652,11 +673,17 @@ starts 132 octets after the last, every 4.1 beats. It needs 256 BlockAck
 operations and about 70 sets in about 145 cycles, 2.3 a cycle against three
 lanes. The lookup sends two words a cycle, so it is busy for 128 of those
 cycles whatever ``LANES`` is, and the lane count sets the size far more than
-the throughput. A record covers a whole word, so even the four last users with
-a hole in every half-word give at most 32 records, and all 64 holes in the
-last user give at most 9. Holes spread one to a word over the last eight
-users give 64 records, and at one a cycle into the queue these cannot all
-leave within 180 cycles.
+the throughput. A record covers one aligned block of 128 SNs, and a window
+that does not start on a block boundary spans nine blocks, so the four last
+users with a hole in every half-word give up to 36 records (35 in the
+workload run), and all 64 holes in the last user give at most 9. Once a
+frame's records are written at one a cycle, the frame ends two cycles after
+its last record, when the hand-back clear of that word reaches its bank.
+Holes spread one to a word over the last eight users give 64 records. The
+first of them can be written only about 21 cycles after the beat that ends
+user 24, so these cannot all be written within 180 cycles (190 in the run
+record "Workload throughput: the last four, last eight and bank-0
+patterns").
 
 The limit of 180 cycles holds the count that ``FRAME_CYCLES`` gives, from the
 acceptance of the first beat to the later of the frame's last scoreboard write
@@ -798,3 +825,9 @@ Changes made after the freeze:
   its last scoreboard write or record written into the retry queue, because
   the throughput figures are counted to the last scoreboard write and record
   written into the queue, which only the block can see.
+- A transmit set waits while a lookup word for its bank is queued, for
+  ``bench_msba_cycles_bank0_sets`` (193 against 180).
+- The lookup reads the next user's map entry and context before taking its
+  bitmap, for ``bench_msba_cycles_last_four`` (182 against 180).
+- A set gives way to queued lookup words for at most 15 cycles, because the
+  wait added above had no bound (35 cycles in the workload run).
