@@ -233,9 +233,10 @@ the same way, from the requirements and the specification alone.
      - With a window of 1,024 the block moves its window start without telling
        the TX MAC, which then cannot keep inside the block's window.
      - high
-     - None in this design, which has no port for the window start and adds
-       none. The rule rests on the TX MAC and is listed open.
-     - Message model (C2), bench TX rule
+     - Fixed after freeze. Window records on the retry port carry the new
+       window start of every user or advance that moves it (specification,
+       Window record), and the TX MAC keeps to the last one received.
+     - ``compressed`` (TX MAC that follows window records, window of 1,024)
    * - 4
      - After a window advance, a full queue with ``rty_ready`` low also holds
        ``txr_ready`` low, because the advance's words need collector credits.
@@ -249,8 +250,9 @@ the same way, from the requirements and the specification alone.
      - A record of a torn-down agreement still in the queue leaves under the
        same agreement number after it is set up again for another station.
      - medium
-     - None in the RTL. The interface states the software rule. Listed open.
-     - not covered
+     - Fixed after freeze. ``TEARDOWN`` ends only once every record has left
+       on ``rty_*``.
+     - ``apb`` (teardown with records held in the queue)
    * - 6
      - A core reset right after the core acknowledges an APB access can clear
        the acknowledge before the APB side samples it.
@@ -263,9 +265,9 @@ the same way, from the requirements and the specification alone.
        handed back in the same user, the stored count is 0 although it was
        handed back once, so it gets one hand-back more than the limit allows.
      - medium
-     - None yet. Storing 1 in that case needs a flag for ``u2`` in the
-       collector. Listed open.
-     - not covered
+     - Fixed after freeze. The collector notes the hand-back of ``u2`` and
+       stores 1, in the context and in the record.
+     - ``window`` (count after a drop at the limit)
    * - 8
      - The bank rule read as every second cycle would allow a different word
        right after a forwarded run, and two accesses on the SRAM's one port.
@@ -312,7 +314,7 @@ was merged.
      - The specification now says the count covers only hand-backs made while
        an MPDU holds the window start, and the TX queue manager counts the
        others, as it does for every MPDU behind the start.
-     - ``compressed`` (count after a drop at the limit)
+     - ``window`` (count after a drop at the limit)
    * - 2
      - With a notice for agreement 37 still in the window FIFO, ``SETUP`` of 37
        with a new start lets the old notice leave afterwards, and the TX MAC
@@ -328,7 +330,7 @@ was merged.
      - low
      - A notice leaves only when no record is anywhere from the queue's write
        to ``rty_data``.
-     - ``window`` (TX MAC that follows window records)
+     - ``compressed`` (TX MAC that follows window records)
    * - 4
      - A handed-back SN that a later BlockAck's SSN passes is retransmitted by
        a TX MAC that has not yet seen the new window record, and its set lands
