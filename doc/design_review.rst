@@ -322,7 +322,8 @@ was merged.
      - medium
      - ``CONTEXT_WRITE``, ``SETUP`` and ``TEARDOWN`` wait until the queue, its
        read stage, its output register and the window FIFO are empty.
-     - ``apb`` (commands with records and notices in flight)
+     - ``apb`` covers ``TEARDOWN`` with records held in the queue; ``SETUP``
+       with a notice in flight is not covered
    * - 3
      - A record written in the same cycle as its user's notice is still in the
        queue's read stage when the port looks, so the notice could leave
@@ -353,4 +354,5 @@ was merged.
      - low
      - It is written once every applied user has made its last write and
        record, and a frame with no applied user leaves it unchanged.
-     - ``workload``
+     - ``workload`` and ``queue_full`` (frames whose last user has holes);
+       a frame that ends in an unknown user is not covered
