@@ -426,6 +426,53 @@ the first failure at 85 ns against 2 ns. Note that the Verilator build of
 sign-off has no ``--assert``, so the design's assertions are judged only in
 the four-state script.
 
+Planted faults
+--------------
+
+The hazards special to this design are listed as ``[[fault]]`` entries in the
+sign-off configuration. The faults check plants each one in a copy of the
+project and its build, and a fault counts as caught only when an item that
+passes on a clean copy fails. Patches and scripts lie in ``tests/faults/``,
+and each begins by saying that it is a deliberate test bug.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Fault
+     - Hazard
+     - Caught by
+   * - ``bank_late``
+     - Bank 13 a stage longer than the other fifteen
+     - The ``bank_latency`` run, because the collector loses the late word
+   * - ``bank_late_unit``
+     - The same patch
+     - The unit bench of the dispatcher and banks
+       (``tests/unit/run_bank_latency.sh``)
+   * - ``queue_full_wait``
+     - The collector no longer waits for room in the retry queue
+     - The ``queue_full`` run
+   * - ``scan_chain_broken``
+     - Chain 3 cut in the final database
+     - ``make scan-sim``
+   * - ``sram_lead_removed``
+     - The macro clock pins on the register tree, without their lead
+     - Hold at FF in the slack check, in release runs only
+   * - ``request_sync_one_stage``
+     - The core reads the APB request from the first synchronizer stage
+     - The crossings check
+   * - ``rx_pins_swapped``
+     - Two RX data pins swapped on the notch edge
+     - Not listed yet: it waits for the RX pin-order check
+
+Note that the bank latency spread is a goal, and the faults check does not
+accept a goal as the item that catches a fault. The bench itself does not
+fail on the spread, so a late bank that the collector did tolerate would be
+seen by the unit bench and by the spread goal of a whole run, and not by the
+faults check through the bench. The make targets inside a fault take
+``CPUS`` and ``THREADS`` from the environment. The run record Planted faults
+gives the lines that each fault failed with and the time it took.
+
 What was run
 ------------
 

@@ -1,0 +1,195 @@
+Planted faults
+==============
+
+The sign-off configuration now lists the design's own hazards as
+``[[fault]]`` entries. The faults check copies the project and its build,
+plants each fault in its copy, and demands that an item which passes on a
+clean copy fails on the damaged one. The RTL faults are patches, and the
+layout faults are scripts on the routed layout of the clean-2 build (the
+same synthesis, floorplan, placement, clock tree and route stamps as the
+current commit). Every script and patch lies in ``tests/faults/``.
+
+We ran, on two cores with ``CPUS=9-10 THREADS=2`` in the environment so that
+the make targets inside the faults keep to them::
+
+   signoff run signoff/bam.toml --only faults -j 2 --out build/so-faults
+
+which passed 5 of 5 items in 741 s and noted that one fault is planted only
+at a release. A release run cannot be narrowed with ``--only``, so the SRAM
+lead fault was tried from a copy of the configuration in the build folder
+without its ``release`` key, first alone and then beside the others.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 30 20
+
+   * - Fault
+     - Planted as
+     - Caught by
+     - Time
+   * - ``bank_late``
+     - Patch: bank 13 returns its word through one more register
+     - ``bench:run/test=bank_latency``
+     - 225 s
+   * - ``bank_late_unit``
+     - The same patch
+     - ``tests/unit/run_bank_latency.sh``, "FAIL bank 13 latency 4,
+       expected 3"
+     - 31 s
+   * - ``queue_full_wait``
+     - Patch: the collector loads its next record while the retry queue is
+       full (one line of ``bam_collector_emit``)
+     - ``bench:run/test=queue_full,seed=5``
+     - 150 s
+   * - ``scan_chain_broken``
+     - ``make scan-sim-bad`` cuts chain 3 after nine flip-flops, and its
+       database replaces the final one
+     - ``make scan-sim``, "SCAN FAIL chains"
+     - 32 s
+   * - ``sram_lead_removed``
+     - Script on the routed DEF: all 25 macro clock pins move from their
+       lead buffers to the leaf net of the nearest register of their unit
+     - ``slack:hold/func/FF``, -40.9 ps
+     - 1,199 s for the damaged copy, release runs only
+   * - ``request_sync_one_stage``
+     - Script on the routed DEF: the logic loads of the APB request
+       synchronizer's second stage move to its first
+     - ``crossings:synchroniser/u_apb.cdc_req``
+     - 235 s
+   * - ``rx_pins_swapped``
+     - Script on the routed DEF: ``rx_tdata[6]`` and ``rx_tdata[7]`` swap
+       their pin shapes
+     - not listed yet: the RX pin-order check is not in the project
+     -
+
+The times are from the timestamps of each fault's logs in that run, in
+which the faults ran two at a time on cores that the SRAM lead trial also
+used. The clean copy took another 82 s for the bench, 17 s for the scan
+target and 196 s for the crossings check. The SRAM lead time is the slack
+check on the damaged copy in its first trial, when it had the two cores to
+itself. The faults check then runs the same check on a clean copy, so that
+fault costs about 40 minutes of two cores.
+
+Bank 13 a stage late
+--------------------
+
+The bench catches the late bank, but not through its latency figures. The
+collector expects every bank's word in the same cycle and drops the late
+one. The record of that word never leaves, nor does that of any later
+frame, the RX stream stalls, and the watchdog ends the run at 400 us::
+
+   [6350.469 ns] bank 7 (agreement 214, SN 1928): 21 cycles from the last beat to rty_valid
+   [27239.443 ns] ERROR frame 9: 1 records never left
+   [27239.443 ns] bank 8 (agreement 201, SN 2056): -48 cycles from the last beat to rty_valid
+
+Ten of the twelve bench runs fail, one of them on the collector buffer's
+assertion ``lanes_at_most_two``. Our first entry named the goal
+``bench_max_bank_latency_spread`` as the catching item, and the faults check
+refused it ("fails = 'goals' is not a check that can catch a fault"). A
+late bank that the collector did tolerate would therefore be seen only by the
+spread goal of a whole run, and by the unit bench, which measures the issue
+register to read data for each of the sixteen banks.
+
+Queue-full wait removed
+-----------------------
+
+``queue_full`` fails first with "a full retry queue did not hold back the RX
+stream", then with records that left behind records of earlier users and
+with predicted records that never left. ``apb`` fails too. The patch changes
+line 89 of ``rtl/bam_collector_emit.sv`` from
+``record_room = !record_full || (record_valid && record_ready);`` to
+``record_room = !record_full || record_valid;``, and it must be made again
+whenever that line moves or changes.
+
+Scan chain cut
+--------------
+
+The build step runs the project's own ``make scan-sim-bad``, which already
+demands that the shift simulation of the cut chain, held to the clean chain
+lengths, fails (1,829 mismatches on chain 3 from cycle 1,813). The damaged
+database then takes the place of the final one, and the sign-off target
+``make scan-sim`` stops at its chain trace::
+
+   chain 3: broken after 9 flip-flops
+   SCAN CHAINS FAIL 1 broken
+   SCAN FAIL chains
+
+The make targets inside the fault take ``CPUS`` and ``THREADS`` from the
+environment, and otherwise pin the layout tool to cores 0 to 7.
+
+SRAM clock lead removed
+-----------------------
+
+The lead buffers stay in place with nothing to drive. Each macro's clock
+pins join the tree net that clocks the nearest register of its unit, so the
+macros arrive with the registers plus their own load. The leaf nets' routed
+wires do not reach the macro pins, so the extracted parasitics count the pin
+capacitance but no wire to it. Lines from the slack check of the damaged
+copy::
+
+   fail setup/func/SS: -0.022289 ns, u_lookup.g_context[0].u_context.u_macro/rd_out[37] to u_lookup.range[86]$_DFFE_PP_/D; 12 of 57256 endpoints miss
+   fail hold/func/SS: -0.052033 ns, u_parser.assembly_bitmap[725]$_DFFE_PP_/QN to u_parser.user[725]$_DFFE_PP_/SI; 29 of 57254 endpoints miss
+   fail hold/func/FF: -0.040921 ns, u_retry_queue.write_pointer[3]$_DFF_P_/QN to u_retry_queue.g_memory[2].u_memory.u_macro/waddr_in[3]; 805 of 57254 endpoints miss
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Clean layout (clean-2 whole run)
+     - Lead removed
+   * - ``hold/func/FF``
+     - +11.3 ps
+     - -40.9 ps, 805 endpoints
+   * - ``hold/func/SS``
+     - +34.8 ps
+     - -52.0 ps, 29 endpoints
+   * - ``setup/func/SS``
+     - +15.0 ps
+     - -22.3 ps, 12 endpoints
+
+The worst hold path at FF ends on the retry queue's register file, whose
+clock now arrives at 326 ps against 254 ps at the launching register, with
+the macro's 50 ps hold from the typical-only view. These figures rest on
+that view and are estimates. The SS hold miss at ``u_parser.user[725]`` is a
+register path whose leaf net took a macro's load.
+
+APB request through one stage
+-----------------------------
+
+The APB request and acknowledge of the register crossing each pass a
+two-stage synchronizer, and the data that they qualify is held while they
+cross.
+This fault is not among the general ones that the command was tried on, so
+it gets an entry. The script moves the two loads of the second stage
+of ``u_regs.u_request_sync`` onto the first stage's output of the same
+polarity, and leaves the scan path alone. The crossings check then fails::
+
+   fail synchroniser/u_apb.cdc_req: u_apb.cdc_req to u_regs.u_request_sync.stage1: stage 1 of 2 (u_regs.u_request_sync.stage1) must feed one flip-flop of its own clock and nothing else, and feeds u_regs.busy, u_regs.cdc_ack, u_regs.cdc_error and 470 more
+
+RX pins swapped
+---------------
+
+``tests/faults/rx_pins_swapped.tcl`` swaps the pin shapes of two adjacent
+RX data pins in the routed DEF. On the clean-2 DEF it moved ``rx_tdata[6]``
+from M4 at (217642, 166140) to M6 at (217642, 166544), and ``rx_tdata[7]``
+the other way (database units). The RX pin-order table and the check of the abstract against
+the DEF are not yet in the project, so the fault has no entry and nothing
+was run against it.
+
+The table will be written from the final layout database by the layout tool,
+which cannot read a database that ``openroad`` writes. A swap in the DEF alone
+would therefore be seen only by the check of the abstract against the DEF,
+as a disagreement between the views. To reach the table, the swap must be
+made in the database by the layout tool, through a make target, and the
+fault's build step must then remake the views, so that the rebuilt table
+differs from the committed one.
+
+What was not run
+----------------
+
+No whole release run was made, so ``sram_lead_removed`` has not been planted
+by the configuration as committed. Nothing else in sign-off was run beside
+the faults check.
