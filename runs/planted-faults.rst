@@ -17,7 +17,9 @@ the make targets inside the faults keep to them::
 which passed 5 of 5 items in 741 s and noted that one fault is planted only
 at a release. A release run cannot be narrowed with ``--only``, so the SRAM
 lead fault was tried from a copy of the configuration in the build folder
-without its ``release`` key, first alone and then beside the others.
+without its ``release`` key (``build/try-all.toml``), beside the others.
+That run passed all 5 of its items in 4,909 s, the slack check of the clean
+copy passing 36 of 36 items.
 
 Results
 -------
@@ -53,7 +55,7 @@ Results
      - Script on the routed DEF: all 25 macro clock pins move from their
        lead buffers to the leaf net of the nearest register of their unit
      - ``slack:hold/func/FF``, -40.9 ps
-     - 1,199 s for the damaged copy, release runs only
+     - 2,334 s for the damaged copy, release runs only
    * - ``request_sync_one_stage``
      - Script on the routed DEF: the logic loads of the APB request
        synchronizer's second stage move to its first
@@ -68,10 +70,10 @@ Results
 The times are from the timestamps of each fault's logs in that run, in
 which the faults ran two at a time on cores that the SRAM lead trial also
 used. The clean copy took another 82 s for the bench, 17 s for the scan
-target and 196 s for the crossings check. The SRAM lead time is the slack
-check on the damaged copy in its first trial, when it had the two cores to
-itself. The faults check then runs the same check on a clean copy, so that
-fault costs about 40 minutes of two cores.
+target and 196 s for the crossings check. The SRAM lead time is from the
+trial run, where the clean copy's slack check took another 2,264 s, so that
+fault costs over an hour of two cores. An earlier trial of it alone, stopped
+before its clean copy was judged, took 1,199 s for the damaged copy.
 
 Bank 13 a stage late
 --------------------
