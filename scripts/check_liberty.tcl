@@ -1,7 +1,8 @@
 # Timing model of bam against a full run of the timer on the routed layout at
 # one corner: setup and hold at every input and clock-to-output at every
-# output, grouped by interface. CHECK_LEFS, CHECK_LIBS, CHECK_DEF, CHECK_SPEF,
-# CHECK_SDC, CHECK_LIBERTY and CHECK_CORNER come from the environment.
+# output, grouped by interface. CHECK_LIBS, CHECK_DB (or CHECK_LEFS and
+# CHECK_DEF), CHECK_SPEF, CHECK_SDC, CHECK_LIBERTY and CHECK_CORNER come from
+# the environment.
 set tolerance 3.0
 set corner $::env(CHECK_CORNER)
 
@@ -134,14 +135,19 @@ proc model_value {pin kind load} {
   return [tcl::mathfunc::max {*}$values]
 }
 
-# The routed layout with the corner's parasitics
-foreach lef $::env(CHECK_LEFS) {
-  read_lef $lef
-}
+# The routed layout with the corner's parasitics, from the database or,
+# for a timer that cannot read it, from the DEF
 foreach lib $::env(CHECK_LIBS) {
   read_liberty $lib
 }
-read_def $::env(CHECK_DEF)
+if {[info exists ::env(CHECK_DB)]} {
+  read_db $::env(CHECK_DB)
+} else {
+  foreach lef $::env(CHECK_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(CHECK_DEF)
+}
 read_spef $::env(CHECK_SPEF)
 read_sdc $::env(CHECK_SDC)
 
@@ -193,8 +199,8 @@ foreach clock [all_clocks] {
 set inputs {}
 set outputs {}
 foreach port [lsort -dictionary [lmap object [get_ports *] { get_full_name $object }]] {
-  if {$port in $clock_ports} continue
   set object [get_ports $port]
+  if {$port in $clock_ports || [get_property $object direction] ni {input output}} continue
   set clock [lindex [group_of $port] 1]
   if {[get_property $object direction] eq "input"} {
     set_input_delay 0 -clock $clock $object
