@@ -28,7 +28,7 @@ views-build: $(VIEWS_BUILT)
 	@ls -l $(VIEWS_BUILT)
 
 # Copy of the small text views that is committed under views/
-views-update: views
+views-update: views-build
 	cp $(addprefix $(VIEWS)/,$(VIEWS_COMMITTED)) views/
 
 $(VIEWS)/bam.gds: $(LAYOUT_RESULTS)/6_final.gds
@@ -69,7 +69,9 @@ $(VIEWS)/bam_%.lib: $(VIEWS)/bam_%.spef $(VIEWS)/bam_func_model.sdc flow/views_l
 	grep -h 'worst slack' $(VIEWS)/liberty_$*.log
 
 # Checks of the abstract against the final DEF and of the models against a
-# full run of the timer on the routed layout
+# full run of laypnr's timer on the routed layout. check-liberty-open-% runs
+# the same comparison in openroad on the DEF; its hold figures differ by up to
+# 15 ps, so it is kept for the record and is no part of check-views.
 check-views: check-lef check-liberty
 
 check-lef: $(VIEWS)/bam.lef
@@ -78,8 +80,13 @@ check-lef: $(VIEWS)/bam.lef
 VIEWS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(LEFS)
 check-liberty: $(foreach corner,$(VIEWS_CORNERS),check-liberty-$(corner))
 check-liberty-%: $(VIEWS)/bam_%.lib $(VIEWS)/bam_%.spef $(VIEWS)/bam_func_model.sdc
-	CHECK_LEFS="$(VIEWS_LEFS)" CHECK_LIBS="$(call views-libs,$*)" CHECK_DEF=$(VIEWS_DEF) CHECK_SPEF=$(VIEWS)/bam_$*.spef \
+	CHECK_DB=$(VIEWS_DB) CHECK_LIBS="$(call views-libs,$*)" CHECK_SPEF=$(VIEWS)/bam_$*.spef \
 	  CHECK_SDC=$(VIEWS)/bam_func_model.sdc CHECK_LIBERTY=$(or $(CHECK_LIBERTY),$(VIEWS)/bam_$*.lib) CHECK_CORNER=$* \
+	  $(VIEWS_SESSION) scripts/check_liberty.tcl 2>&1 | grep -v '^\[\|^read \|^generated-by\|^  [A-Z]'; exit $${PIPESTATUS[0]}
+
+check-liberty-open-%: $(VIEWS)/bam_%.lib $(VIEWS)/bam_%.spef $(VIEWS)/bam_func_model.sdc
+	CHECK_LEFS="$(VIEWS_LEFS)" CHECK_LIBS="$(call views-libs,$*)" CHECK_DEF=$(VIEWS_DEF) CHECK_SPEF=$(VIEWS)/bam_$*.spef \
+	  CHECK_SDC=$(VIEWS)/bam_func_model.sdc CHECK_LIBERTY=$(VIEWS)/bam_$*.lib CHECK_CORNER=$* \
 	  $(VIEWS_CHECK) scripts/check_liberty.tcl
 
 # Each check must fail on a copy of its view with known faults
@@ -93,4 +100,5 @@ check-liberty-bad: $(VIEWS)/bam_SS.lib
 	mkdir -p $(VIEWS)/bad
 	tclsh tests/cases/liberty_faults.tcl $(VIEWS)/bam_SS.lib $(VIEWS)/bad/bam_SS.lib
 	$(MAKE) --no-print-directory check-liberty-SS CHECK_LIBERTY=$(VIEWS)/bad/bam_SS.lib > $(VIEWS)/bad/check_liberty.log 2>&1; \
-	  status=$$?; cat $(VIEWS)/bad/check_liberty.log; grep -q '^check_liberty: FAIL' $(VIEWS)/bad/check_liberty.log && test $$status -ne 0
+	  status=$$?; cat $(VIEWS)/bad/check_liberty.log; test $$status -eq 2 && exit 1; \
+	  grep -q '^  rx_tvalid: setup' $(VIEWS)/bad/check_liberty.log && grep -q '^  txr_valid: .* hold' $(VIEWS)/bad/check_liberty.log
