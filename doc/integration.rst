@@ -46,6 +46,193 @@ nearest the spine, so that the frame buffer's output register can sit right
 across the notch edge. Signal pins are on M4 to M7. M8 and M9 carry only the
 block's power straps.
 
+``views/bam_rx_pins.txt`` lists the 307 RX pins from north to south with the
+layer and the centre of each, read from the final layout by ``make views``.
+All of them sit at x = 217.642 um, 0.24 um deep and 20 nm short of the notch
+edge, and alternate between M4 and M6 (``rx_tdata[255]`` on M4 at
+y = 276.972 um down to ``rx_tready`` on M4 at y = 155.820 um). The frame
+buffer's pins must face them on the same layers.
+
+The abstract and the notch
+--------------------------
+
+``views/bam.lef`` is the abstract of the final layout. Its ``SIZE`` is the
+bounding box, 362.988 um x 279.180 um, and the notch is left open: no pin and
+no obstruction on any layer lies in the rectangle from (217.782, 153.630) um
+to the northeast corner. We do not describe the L with an ``OVERLAP``
+polygon, because the kit's technology LEF defines no overlap layer, so such a
+polygon could not be read against it. A floorplanner therefore sees the
+notch as free routing and placement space, and the frame buffer is placed in
+it as an instance whose box lies inside the block's box. Overlap checks that
+compare instance boxes alone must be told that the two may overlap there.
+
+Over the L, every layer from M1 to M9 carries obstructions. On each layer
+they are cut back from every pin shape of that layer by the layer's minimum
+spacing, so that the SoC's router can reach the pin. The 646 signal pins have
+one rectangle each. ``VDD`` and ``VSS`` are the M8 and M9 straps of the grid
+(198 rectangles in all), so the SoC's grid lands on them from above.
+
+Timing models and port budgets
+------------------------------
+
+``views/bam_SS.lib`` and ``views/bam_FF.lib`` are timing models of the
+functional mode, one cell ``bam``, written from the routed layout with the
+parasitics of their own corner, each in a session of its own. They are
+written from the functional SDC without ``set_driving_cell``, so no driver is
+counted into the arcs. Setup and hold are given against ``clk`` or ``pclk``
+for every input that the logic reads, and clock-to-output, late and early,
+for every output. The clock pins carry the clock tree's latency as
+``max_clock_tree_path`` and ``min_clock_tree_path``.
+
+The constraint tables already include the block's 5% OCV derate and leave
+clock uncertainty to the SoC. The delay arcs (clock-to-output and the tree
+latency) are nominal, so the SoC's own derate applies to them as to any cell.
+The figures below are the models' entries at zero slew on the clock and the
+data pin, with the outputs at the 5 fF of the budget.
+
+.. list-table:: Clock latency at the block's pins, from the models (ps)
+   :header-rows: 1
+
+   * - Clock
+     - SS, early
+     - SS, late
+     - FF, early
+     - FF, late
+   * - ``clk``
+     - 379.8
+     - 509.8
+     - 209.1
+     - 273.8
+   * - ``pclk``
+     - 156.5
+     - 165.1
+     - 87.4
+     - 94.3
+
+The port budgets of the table in the next section count from the mean clock
+arrival at the registers. In the standalone SDC that mean is a named register
+clock pin (``-reference_pin``), the one nearest the mean at both corners. The
+SoC's tree must bring ``clk`` to the block's pin so that the block's
+registers see it at the latency above.
+
+.. list-table:: Worst port figures of each group in the models (ps, against the clock pin)
+   :header-rows: 1
+
+   * - Group
+     - Setup SS
+     - Hold SS
+     - Clock-to-output SS, late / early
+     - Setup FF
+     - Hold FF
+     - Clock-to-output FF, late / early
+   * - ``rx_*``
+     - 35.7
+     - 365.3
+     - 698.3 / 647.4
+     - -6.7
+     - 201.8
+     - 377.3 / 337.5
+   * - ``txr_*``
+     - -111.5
+     - 384.3
+     - 794.4 / 744.8
+     - -51.0
+     - 193.6
+     - 441.4 / 405.8
+   * - ``rty_*``
+     - 27.7
+     - 331.6
+     - 840.2 / 577.5
+     - 25.4
+     - 183.7
+     - 464.8 / 309.0
+   * - ``apb_*`` (``pclk``)
+     - 752.1
+     - 117.5
+     - 428.3 / 297.3
+     - 329.9
+     - 68.0
+     - 212.8 / 154.8
+   * - Scan chains 0 to 14
+     - -62.6
+     - 359.9
+     - 858.5 / 602.1
+     - -45.1
+     - 205.7
+     - 457.0 / 322.6
+   * - ``rst_n``, ``presetn``
+     - -122.9
+     - none
+     - 
+     - -70.5
+     - none
+     - 
+
+These figures are from ``make check-liberty`` on the layout of the sign-off
+run that these views were first built from. They rest on the typical-only
+SRAM models under the SDC's 10% derate, so they are estimates.
+
+Views and how to read them
+--------------------------
+
+``make views`` builds every view into ``build/views/`` from the final layout
+in the flow's results folder and then runs both checks of the next section.
+``make views-update`` copies the text views into ``views/``, where sign-off
+compares them with the ones it builds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Read with
+   * - GDS, merged as sign-off reads it
+     - ``build/views/bam.gds``
+     - the SoC's stream-out, top cell ``bam``
+   * - Abstract
+     - ``views/bam.lef``
+     - ``read_lef`` after the kit's technology LEF
+   * - Timing models, SS and FF
+     - ``views/bam_SS.lib``, ``views/bam_FF.lib``
+     - ``read_liberty`` at the corner of each
+   * - Netlist, without and with supply pins
+     - ``build/views/bam.v``, ``build/views/bam_supply.v``
+     - ``read_verilog``, with the kit's cell and macro views
+   * - Parasitics, SS and FF
+     - ``build/views/bam_SS.spef``, ``build/views/bam_FF.spef``
+     - ``read_spef -path`` for the instance, with the netlist. ASAP7 has one
+       set of extraction rules, so both files hold the same values.
+   * - SDC, functional and scan shift mode
+     - ``views/bam_func.sdc``, ``views/bam_shift.sdc``
+     - ``read_sdc`` on the block's netlist. Each file is standalone: the
+       helper's values are written in and no other file is read.
+   * - RX pin order
+     - ``views/bam_rx_pins.txt``
+     - text, one pin a line from north to south
+
+Checks of the views
+-------------------
+
+``make check-lef`` compares the abstract with the final DEF: the size, the
+notch left open on every layer, obstructions that cover the L but for the
+pins' clearance, and the name, direction, layer and shape of every pin, the
+supply straps included. ``make check-lef-bad`` runs it on a copy with five
+planted faults and must see it fail.
+
+``make check-liberty`` times the routed layout with each corner's parasitics
+and compares setup, hold and both clock-to-output figures of every port with
+the model, to 3 ps. ``make check-liberty-bad`` plants a setup 20 ps short and
+a missing hold arc and must see both reported. Two outputs fail the good
+check at present: ``apb_prdata[0]`` and ``scan_out[0]`` end in a long wire
+after their last buffer, which the models leave out, so their clock-to-output
+is 37 and 112 ps short at SS (19 and 101 ps at FF). The SoC must allow for
+that until the layout is rebuilt.
+
+The same comparison run in ``openroad`` on the DEF (``make
+check-liberty-open-SS``) reads hold at the inputs up to 15 ps lower than the
+models, and setup at ``rty_ready`` 4 ps lower, because the two timers differ
+on minimum delays. The models are the more pessimistic of the two there.
+
 Timing at the boundary
 ----------------------
 
