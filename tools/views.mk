@@ -100,5 +100,5 @@ check-liberty-bad: $(VIEWS)/bam_SS.lib
 	mkdir -p $(VIEWS)/bad
 	tclsh tests/cases/liberty_faults.tcl $(VIEWS)/bam_SS.lib $(VIEWS)/bad/bam_SS.lib
 	$(MAKE) --no-print-directory check-liberty-SS CHECK_LIBERTY=$(VIEWS)/bad/bam_SS.lib > $(VIEWS)/bad/check_liberty.log 2>&1; \
-	  status=$$?; cat $(VIEWS)/bad/check_liberty.log; test $$status -eq 2 && exit 1; \
+	  status=$$?; cat $(VIEWS)/bad/check_liberty.log; test $$status -ne 0 || exit 1; grep -q '^check_liberty: ERROR' $(VIEWS)/bad/check_liberty.log && exit 1; \
 	  grep -q '^  rx_tvalid: setup' $(VIEWS)/bad/check_liberty.log && grep -q '^  txr_valid: .* hold' $(VIEWS)/bad/check_liberty.log
