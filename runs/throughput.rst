@@ -187,3 +187,90 @@ to the fetch stage's go condition, so both should be looked at in the next
 placed run. Coverage and mutants were not run. The bound on a set's wait,
 an open point already, now also includes the lookup's words for its bank.
 The three other patterns were measured with the one seed of the sign-off run.
+
+Workload figures after the window records and FRAME_CYCLES
+===========================================================
+
+With the window records, the record park, the drain wait and ``FRAME_CYCLES``
+merged beside the throughput changes (``748e361``), the workload run of
+``signoff run signoff/bam.toml --only design,bench`` gave 163 and 177 on the
+spread pattern, 169 and 169 on the last user, 180 and 182 on the last four,
+195 and 198 on the last eight and 185 and 186 on bank 0 (``rty_ready`` high,
+then held low). Against the table above this looked like a loss of 11 cycles
+on bank 0 and 5 on the last eight, and like a cost of up to 14 cycles for
+holding ``rty_ready`` low. We traced it and found that the RTL loses no cycle.
+The figures moved because the testbench draws other holes.
+
+How we compared
+---------------
+
+We used a private copy of the testbench again (not committed), with
+hierarchical references that print per cycle the collector's takes and
+stalls with their reason, each record written into the queue, window
+notices, the window FIFO fill, context writes, slot finishes and releases,
+``frame_write`` with the age it stores, the lookup's fetch waits, the three
+lanes of D0, ``rx_tready`` held low and the last beat. Two plusargs of the
+copy keep ``rty_ready`` high in the second pass of each pattern, or give the
+second pass the holes of the first. We ran it with the sign-off seed
+(``+verilator+seed+1``) on ``748e361``, once as the testbench runs and once
+with ``rty_ready`` high in the second pass, and built the same copy on the
+RTL of ``172303d`` (its ``FRAME_CYCLES`` reads are missing, so only the trace
+and the port counts are compared there).
+
+The testbench draws new holes for the pass with ``rty_ready`` held low, so its
+two columns compare different frames. With the second pass's holes and
+``rty_ready`` high, ``748e361`` gave exactly the held-low figures:
+
+====================  ==========  ==========  ==========  ==========  ============
+Second pass           Spread      Last user   Last four   Last eight  Bank 0 sets
+====================  ==========  ==========  ==========  ==========  ============
+``rty_ready`` low     177         169         182         198         186
+``rty_ready`` high    177         169         182         198         186
+====================  ==========  ==========  ==========  ==========  ============
+
+In all ten frames the trace lines of the three runs (``172303d``, and
+``748e361`` with the second pass high and low) agree in every cycle: the same
+words taken by the collector, the same D0 lanes, the same records written into
+the queue and context writes, and the same cycles of ``rx_tready`` low. For
+example, on bank 0 the last beat is taken at cycle 155 in each::
+
+    d=4 pass=0 152 take1 CTXW(a50) D0:b4 D1:b6 rxhold
+    d=4 pass=0 154 take2 PUSH(a54 D0:b4 D1:b1 D2:b2 LASTBEAT
+    d=4 pass=0 156 take1 CTXW(a52) D0:b4 D1:b5
+
+and on the spread pattern's second pass at cycle 148, eleven cycles later than
+in its first pass, with 16 cycles of ``rx_tready`` low against 5. The port
+counts of the first passes are the same on both versions (164, 170, 181,
+196 and 186). So the park register, the window FIFO's ready, the notice path
+and the drain wait never held the collector in this run. The window FIFO
+held at most two notices, the park register was never loaded, and every
+collector stall was the judging register waiting on the hand-back stage,
+as before. ``FRAME_CYCLES`` counts writes into the queue, not port
+transfers, since it reads the same with ``rty_ready`` high and low on one
+frame.
+
+We also gave the second pass the first pass's holes. The spread pattern then
+gave 186 with ``rty_ready`` high and low alike, so the cost follows the holes
+and the state of the contexts, not the retry port.
+
+What limits the frames over 180
+-------------------------------
+
+On bank 0 the parser held ``rx_tready`` low for 23 cycles and the last beat
+came at 155. In 21 cycles the lookup's fetch stage waited for the bitmap
+register (the select stage ahead of it not yet free) and in 9 it read its
+context again after a collector context write to the same bank. The last
+eight and last four are limited as described above, by the first record of
+user 24 (or 28) and one queue write a cycle. No change was made to the RTL,
+because the trace shows no cycle that the collector or retry queue changes
+cost. The earlier figures (174 on bank 0, 190 on the last eight) came from
+the holes that an earlier testbench drew with the same seed, so the table
+above and this section cannot be compared row by row.
+
+Not checked
+-----------
+
+Other seeds were not run. The comparison with ``172303d`` used the present
+testbench, whose window-record and ``FRAME_CYCLES`` checks fail on that RTL,
+so only its trace and port counts were read. Synthesis, the bank latency unit
+run and coverage were not run, since no RTL changed.
