@@ -243,9 +243,10 @@ in its first pass, with 16 cycles of ``rx_tready`` low against 5. The port
 counts of the first passes are the same on both versions (164, 170, 181,
 196 and 186). So the park register, the window FIFO's ready, the notice path
 and the drain wait never held the collector in this run. The window FIFO
-held at most two notices, the park register was never loaded, and every
-collector stall was the judging register waiting on the hand-back stage,
-as before. ``FRAME_CYCLES`` counts writes into the queue, not port
+held at most 8 notices with ``rty_ready`` high and 32 with it held low, below
+the 34 at which its ready falls, the park register was never loaded, and
+every one of the 138 collector stalls was the judging register waiting on the
+hand-back stage, with the window FIFO ready. ``FRAME_CYCLES`` counts writes into the queue, not port
 transfers, since it reads the same with ``rty_ready`` high and low on one
 frame.
 
