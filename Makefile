@@ -143,10 +143,10 @@ four-state:
 # part runs even after a failure, and the target fails if any part did. The
 # run's figures go into runs/signoff.csv (SIGNOFF_RECORD= leaves them out).
 SIGNOFF_RECORD ?= --record
-signoff: finish
+signoff: finish views-build
 	status=0; \
 	$(PIN) signoff run signoff/bam.toml -j 4 -D build=$(BUILD) $(SIGNOFF_RECORD) --out $(BUILD)/signoff-full || status=1; \
-	$(MAKE) --no-print-directory check-floorplan scan-sim scan-sim-bad four-state || status=1; \
+	$(MAKE) --no-print-directory -k check-floorplan scan-sim scan-sim-bad four-state check-views check-lef-bad check-liberty-bad || status=1; \
 	exit $$status
 
 signoff-early: place
