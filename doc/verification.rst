@@ -168,13 +168,16 @@ points, and every run checks the handshake rules at every edge.
      - First review 8, second review 2 and 4
    * - ``bank_latency``
      - A compressed BlockAck with one hole in the first word issued, once for
-       each of the sixteen banks, bank latency and spread
+       each of the sixteen banks, bank latency and spread, and transmit
+       records every other cycle into three words of each bank in an idle
+       block, taken at that rate
      - First review 9
    * - ``compressed``
      - Every bitmap length at unaligned starts and lagging and leading SSNs,
        random window searches, the edge, the first gap and the second gap at
        each of the 1,024 indices, window ends at every place of a word,
-       bitmaps of 1,024 ones against every window size, a TX MAC that keeps
+       bitmaps of 1,024 ones against every window size, ones just past the
+       window's end with the edge in an earlier word, a TX MAC that keeps
        its window from window records (``tx_window_start``)
      - Window search, limit drop at limit 0
    * - ``window``
@@ -183,7 +186,8 @@ points, and every run checks the handshake rules at every edge.
        mixed bitmap lengths, advances, passed bit under a full window, the
        TX window case, a limit drop beside retries in one frame, count 1 for
        ``u2`` handed back in the user that dropped ``u1`` at the limit
-       (``limit_drop_next_count``)
+       (``limit_drop_next_count``), limit drops at limit 0 with ``u2`` 1 to
+       400 SNs behind ``u1``
      - First review 2, 4, 5, second review 6, C1, C2
    * - ``collisions``
      - Sets into a word in use, sets behind an advance, two users of one
@@ -473,6 +477,11 @@ design,bench,mutants --out build/tb2-mutants``.
      - 24 of 30 (bar 26)
      - 15 of 20 (bar 14)
      - Window records, ``FRAME_CYCLES``. The all-logic bar is missed
+   * - ``f3f6268``, RTL of ``748e361``
+     - 27 of 30 (bar 26)
+     - 16 of 20 (bar 14)
+     - Set rate, window end sweep, limit drop gap sweep. Mutants check
+       passes
 
 Before ``0a847ec`` no mutant could be judged, because every run failed on the
 RTL as Yosys reads it (see Structure).
@@ -545,18 +554,67 @@ design side by side on the same runs and comparing every output at every
 edge.
 
 The draw on the merged RTL left six survivors in all logic: 2 (lookup
-``range_below_high``, caught at ``38162db``), 6 (collector ``first_gone``),
-13 (dispatcher ``held_valid`` without its reset), 14 (the frame start of
-``FRAME_CYCLES`` taken without the RX handshake), 17 (APB ``launch``, as
-before) and 23 (collector skid sequence, as before). In control logic 97,
-99, 103, 105 and 108 survived. Mutant 14 moved ``FRAME_CYCLES`` by up to three
-cycles. It is now caught in ``workload`` (172 against a port count of 170),
-because the bench holds ``FRAME_CYCLES`` to the port count and leaves a
-first-beat pattern on the idle stream. Rebuilt with the later bench, mutants
-2, 6 and 13 still pass all twelve runs, also after the full-window sweep with
-lagging SSNs, which was meant for 2. The mutants check has not been run again
-with the later bench, so the all-logic count stands at 24 of 30, and at most
-25 with mutant 14.
+``range_below_high``), 4 (the lookup queue's bank mask for waiting sets), 6
+(collector ``first_gone``), 13 (dispatcher ``held_valid`` without its reset),
+17 (APB ``launch``, as before) and 23 (collector skid sequence, as before). In
+control logic 97, 99, 103, 105 and 108 survived. This is the draw of
+``signoff run signoff/bam.toml --only design,bench,coverage,mutants --out
+build/so-mut`` on the RTL and bench of ``748e361`` (24 of 30, 15 of 20). Each
+new case below was first run against its mutant with the command in the
+mutant's ``.log.cmd`` file, on a bench rebuilt with the case, and against the
+RTL without a mutant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Survivor
+     - What it does at the ports
+     - Answer
+   * - 2, ``range[84]`` (bit 5 of the window's high end) stuck at 1 in
+       ``range_below_high``
+     - Up to 32 bitmap bits past the masking window's end count when the
+       lookup picks the word that holds the edge, so the edge and the retry
+       records move when the only acknowledged bit of the window lies in an
+       earlier word
+     - Ones just past the window's end, one acknowledged bit or none in the
+       window, the end at bits 0 to 31 of its word, every window size
+       (``compressed``). The mutant gives unexpected retry records
+   * - 4, bit 13 of the lookup queue's bank mask stuck at 1
+     - Every set to bank 13 gives way for 15 cycles, even in an idle block,
+       so ``txr_ready`` falls under records into three words of that bank
+     - Records every other cycle into three words of each bank in an idle
+       block must be taken at that rate, 24 within 54 cycles
+       (``bank_latency``). The mutant took 244 cycles for bank 13
+   * - 6, ``first_gone`` loaded when no judged word is loaded
+     - After a drop at the retry limit the retry record holding ``u2`` gets
+       the wrong count, or records leave out of user order
+     - Limit drops at limit 0 with ``u2`` 1 to 400 SNs behind ``u1`` and the
+       start near a word's end, 32 users a frame (``window``)
+   * - 97 (control), ``first_seen`` of the parked record stuck at 0
+     - The parked record of ``u2`` is released before ``u1`` has been judged
+     - The same sweep (``window``)
+   * - 13, reset of ``held_valid`` lost
+     - None under resets that the specification allows. The port register
+       closes ``txr_ready`` one edge before the logic resets, and ``txr_ready``
+       is high only when the held record will move into the set buffer at the
+       next edge, so the register is already 0 when the reset acts, and the
+       set buffer it moves into is reset
+     - none. Only a reset that reaches the dispatcher without the port stage
+       ahead of it could show it
+   * - 17, APB ``launch`` for ``cdc_wdata``
+     - As before, only ``PWDATA`` changing during a transfer
+     - none
+   * - 23, collector skid sequence
+     - As before, only the cycle at which a record leaves after a stall
+     - none
+
+With these cases ``signoff run signoff/bam.toml --only
+design,bench,coverage,mutants --out build/so-mut2`` on the bench of
+``f3f6268`` passed all four checks, and 13, 17 and 23 survived in all logic.
+Control survivors 99, 103, 105 and 108 were not answered in this step. The
+twelve runs took 21.7 s of simulation in that run's bench step, against 17.4 s
+before the new cases.
 
 Coverage
 --------
