@@ -278,10 +278,36 @@ rises, the block sweeps its memories for 256 cycles with its ready outputs low
 and then accepts traffic. A reset of the APB domain alone leaves the core
 running.
 
+The resets and their outcomes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it clears
+     - Ports meanwhile
+   * - ``rst_n``
+     - 4 ``clk`` periods
+     - Queued records, users in flight, counters, configuration, and through
+       the sweep every scoreboard word, map row and context
+     - ``rx_tready``, ``txr_ready`` and ``rty_valid`` low from the second
+       edge after the assertion until the sweep ends, about 262 edges after
+       the release. APB accesses to core registers end with ``PSLVERR``
+   * - ``presetn``
+     - 4 ``pclk`` periods
+     - The APB side of the crossing only. A write that had reached the core
+       takes effect
+     - The core's ports keep running. An APB access started while the
+       synchronizer still holds the APB side waits with ``PREADY`` low
+
 The TX MAC must keep its transmit records inside each agreement's window as
-the block keeps it (``window_start`` to ``window_start + size``, readable with
-``CONTEXT_READ``), and must retransmit an SN only after its retry record has
-left the block. The block does not check either rule.
+the block keeps it (``window_start`` to ``window_start + size``). It learns the
+window start from the window records on the retry port (bit 133 set) and from
+``SETUP``, and drops a pending retransmission once a window record passes its
+SN (Shoreline-BAM specification, Window record). It must retransmit an SN only
+after its retry record has left the block. The block does not check either
+rule.
 
 Test
 ----
