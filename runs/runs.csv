@@ -44,4 +44,4 @@ grt-4,a87a7d5,3,"global route (M4 to M7 reserve 0%)",19.9,0.0,5.5,,2,not routed,
 grt-5,a87a7d5,3,"global route, placer aimed at 90% of routing capacity",29.8,0.0,4.8,,1,not routed,,,global-route-overflow.rst (first route 0)
 grt-6,a87a7d5,3,"global route (grt-5 and a reserve under the notch)",25.0,0.0,7.2,,6,not routed,,,global-route-overflow.rst
 route-12,a87a7d5,3,"detailed route of grt-5",21.8,0.0,6.9,,1,0,132603,19955.7,global-route-overflow.rst (flow report after routing; hold at FF)
-closure-1,post-freeze RTL of this record,3,"final, post-freeze RTL on the fixed outline, output buffers beside their pins",26.4,0.0,12.1,,1,0,146334,21478.6,throughput.rst and signoff-closure.rst (flow report after routing; hold at FF)
+closure-1,748e361,3,"final, post-freeze RTL on the fixed outline, output buffers beside their pins",26.4,0.0,12.1,,1,0,146334,21478.6,throughput.rst and signoff-closure.rst (flow report after routing; hold at FF)
