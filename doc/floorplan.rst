@@ -46,7 +46,11 @@ L's figure itself, and the floorplan check holds the placed design to it.
      - 49.9%
      - after rounding
 
-The outline follows the synthesized area until RTL freeze, when it is fixed.
+The outline followed the synthesized area until RTL freeze, when it was
+fixed in ``flow/outline.tcl``. The RTL changes after the freeze (window FIFO,
+record park, ``FRAME_CYCLES`` and the throughput changes) raised the cell area
+at synthesis to 16,396.1 um2 (108,473 cells), so the same L now stands at
+51.0%, inside the floorplan check's band of 47% to 53%.
 
 The outline is sized from the measured cell area, not from the requirement's
 estimate of 48,000 cells. The planned size is corrected to about 100,000 cells
