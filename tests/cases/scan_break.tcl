@@ -1,7 +1,7 @@
 # Deliberately broken scan chain: the tenth flip-flop of chain 3 loses its
 # scan input, so the shift simulation must fail
 #   SCAN_DB=<database> SCAN_BROKEN_DB=<database out>, run by the layout tool
-# The chain is followed through the buffers and inverter pairs that repair
+# The chain is followed through the buffers, inverter pairs and hold buffers that repair
 # puts on scan paths.
 
 read_db $::env(SCAN_DB)
@@ -15,7 +15,7 @@ for {set stage 0} {$stage < 10} {incr stage} {
       if {![$iterm isInputSignal]} continue
       if {[[$iterm getMTerm] getName] eq "SI"} {
         set next $iterm
-      } elseif {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      } elseif {[regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
         set buffer_out [[[$iterm getInst] findITerm Y] getNet]
       }
     }
