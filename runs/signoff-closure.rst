@@ -1,0 +1,126 @@
+Closure runs: post-freeze RTL on the fixed outline
+==================================================
+
+The RTL changed after freeze for the throughput count, the three functional
+cases of the third review and the fourth review's findings (specification,
+RTL freeze). We rebuilt the layout on the outline fixed at freeze and ran
+``make signoff`` from clean checkouts beside the locked limits. The first run
+(clean-4) failed on slew and on one planted fault's build; both causes were
+fixed, and the second run (clean-5), which is the one recorded, failed only on
+the comparison of the committed views, with the three throughput goals open.
+
+Outline kept at freeze
+----------------------
+
+The first layout of the new RTL (``make finish`` in place, 748e361) came out
+367.146 um x 282.420 um, because ``flow/outline.tcl`` still sized the box from
+the synthesized area (108,473 cells, 16,396.1 um2). The box, notch and L are
+now fixed in that script at the freeze's values, and the utilization of the
+L follows the netlist: 51.0% at synthesis. The die area is 101,339.0 um2, as
+the limits ask.
+
+First whole run, clean-4 (commit c52a52e)
+-----------------------------------------
+
+Layout closure-1: setup +26.4 ps and hold +12.1 ps at FF in the flow's
+report after routing, 146,334 cells, 0 router violations, one track of
+global-route overflow left to the detailed router. ``make signoff`` took 116
+minutes, with other layout runs beside it. Verdict::
+
+    FAIL  electrical   11 of 13 items passed, 1551 s
+            fail slew/func/SS: 6 pins over; worst u_collector.u_buffer.g_entry[21].u_clock_gate.u_icg/SE 0.3329 ns (at most 0.32)
+    ERROR faults       4 of 5 items passed, 476 s
+            error scan_chain_broken: the fault's build failed, which is no catch
+    OPEN  goals        5 of 8 items passed, 0 s
+    SIGNOFF FAIL bam (not signed off): 27 passed; failed: electrical, faults; open: goals
+
+Slew. The pins over the limit are clock-gate SE pins on the scan-enable and
+test-mode trees. Both modes hold these inputs constant by case analysis, so
+the timer left the trees out of every repair in the flow, and the flow's own
+reports showed no pin over the limit. A first try, a 10% slew margin for the
+repair on global routes, did not reach them: an ``--only electrical,slack``
+run on that layout read 32 pins over, worst 0.353 ns at bank 10's clock gate.
+The fix lifts the case analysis for one design-rule repair of its own before
+global route (``flow/pre_grt.tcl``, ``repair_design -slew_margin 20``, which
+found 17 nets and inserted 16 buffers), and the routed repair works to a
+0.29 ns limit set in ``flow/post_drt.tcl`` only.
+
+Fault build. ``tests/cases/scan_break.tcl`` follows chain 3 to its tenth
+flip-flop through buffers and inverters. In this layout the chain passes a
+hold buffer (HB1xp67) at its fifth stage, so the script stopped and the
+fault's build failed, which the command counts as no catch. The script now
+follows hold buffers too, and ``make scan-sim-bad`` fails the shift
+simulation as it must (chain 3 mismatches from cycle 1,909 on).
+
+Throughput. The three further patterns stay over 180 cycles (182, 198 and
+186), as listed in ``signoff/pending`` with their causes (run record
+"Workload throughput: the last four, last eight and bank-0 patterns").
+
+Second whole run, clean-5 (commit fd1f89c)
+------------------------------------------
+
+Layout: setup +34.3 ps and hold +12.2 ps at FF in the flow's report after
+routing, 146,402 cells (4.9% SLVT), 0 router violations, two tracks of
+global-route overflow left to the detailed router. Sign-off's own timing:
+setup +46.5 ps (func, SS), hold +11.6 ps (FF), IR drop 1.21% on VDD and 0.91%
+on VSS (estimates, typical-only SRAM models). The lines of the report::
+
+    PASS  slack        36 of 36 items passed, 1352 s
+    PASS  electrical   13 of 13 items passed, 1343 s
+    PASS  ir           2 of 2 items passed, 2549 s
+    PASS  drc          3 of 3 items passed, 5606 s
+            note: the deck ran on 208 of the die's 1036 windows; --seed draws others
+    PASS  faults       5 of 5 items passed, 519 s
+    FAIL  rebuilt      2 of 6 items passed, 1 s
+            fail views/bam_SS.lib: 1 entries differ from build/views/bam_SS.lib: (its groups)
+            fail views/bam_func.sdc: differs from build/views/bam_func.sdc
+    OPEN  goals        5 of 8 items passed, 0 s
+            fail bench_msba_cycles_last_four: 182 (at most 180)
+            fail bench_msba_cycles_last_eight: 198 (at most 180)
+            fail bench_msba_cycles_bank0_sets: 186 (at most 180)
+    SIGNOFF FAIL bam (not signed off): 28 passed; failed: rebuilt; open: goals; not applicable: frozen, antenna, levels, record
+
+Rebuilt views. The views committed before the run came from the same
+commit's layout built in place, and clean-5 built a different one: the route
+stage, with the same inputs and stamps, did not repeat (the routed repair
+works within time budgets, and the machine was loaded). The SS and FF models
+and both SDC files then differed (the SDC names another register as the
+clock's reference pin), so ``rebuilt`` failed on 4 of 6. The committed views
+were replaced by clean-5's afterwards (7d0285e). A whole run that compares
+them was not made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - clean-2 (RTL a87a7d5)
+     - clean-4
+     - clean-5
+   * - Setup, sign-off (ps)
+     - +15.0
+     - +32.2
+     - +46.5
+   * - Hold, sign-off (ps)
+     - +11.3
+     - +11.5
+     - +11.6
+   * - Slew
+     - met
+     - 6 pins over
+     - met
+   * - Cells as placed
+     - 135,596
+     - 146,334
+     - 146,402
+   * - IR drop VDD / VSS
+     - 1.20% / 0.90%
+     - 1.21% / 0.91%
+     - 1.21% / 0.91%
+   * - Power (mW)
+     - 112.99
+     - 115.06
+     - 115.08
+
+Not checked: DRC beyond the 208 windows of the default seed on this layout
+(run record "DRC beyond the sampled windows"), and a repeat of the layout
+stage under no load.

@@ -10,37 +10,77 @@ signed off in a functional and a scan-shift mode.
 
 ![Routed layout of bam: the L around the RX frame buffer's notch, with the signal routing on M4 to M7 over the banks of the south row and the north arm, and the pins on the west, south and notch edges](doc/layout.png)
 
-The picture shows the routed layout of run clean-2 (`make signoff` from a
-clean checkout of commit `6833142`, on the RTL of commit `a87a7d5`), drawn 700
-pixels wide by `scripts/picture.tcl` with the routing on M4 to M7.
+The picture shows the routed layout of run clean-5 (`make signoff` from a
+clean checkout of commit `fd1f89c`), drawn 700 pixels wide by
+`scripts/picture.tcl` with the routing on M4 to M7.
 
 ## Status
 
-The RTL is frozen at commit `a87a7d5`, with the outline fixed at 362.988 um x
-279.180 um (101,339.0 um2, the L 83,108.4 um2). `make signoff` from a clean
-checkout (run record "Whole sign-off run from a clean checkout", figures in
-`runs/signoff.csv`) rebuilt the layout and ended in **SIGNOFF PASS**, with 27
-checks passed and six not applicable. That clone had no locked limits beside
-it, so a second clean run (clean-3, a clone beside them) repeated it with the
-same figures and compared the lock too: SIGNOFF PASS, 28 passed. DRC is judged on 208 of the die's 1,036
-windows, as the command samples a die of this size. The project's own open
-items stand in `signoff/pending` with their figures and causes.
+The RTL was frozen at commit `a87a7d5` with the outline fixed at 362.988 um x
+279.180 um (101,339.0 um2, the L 83,108.4 um2). It changed after the freeze
+for the throughput count, the window records that tell the TX MAC the
+block's window start, the retry count after a drop at the limit, the wait of
+context commands for the retry queue, and two throughput changes, each with
+its reason in the specification (RTL freeze). The last RTL change is in
+commit `748e361`. The outline stayed fixed, and the L now stands at 51.0%.
+
+`make signoff` from a clean checkout of `fd1f89c` beside the locked limits
+(run clean-5, run record "Closure runs", figures in `runs/signoff.csv`)
+ended in **SIGNOFF FAIL**, with 28 checks passed, one failed and one open. The three further throughput goals are
+open (182, 198 and 186 cycles against 180, listed in `signoff/pending`), and
+`rebuilt` failed on 4 of 6 views: the run's layout differed from the one that
+the committed views came from, because the route stage did not repeat, and
+the committed views were replaced by the run's own afterwards (run record
+"Closure runs"). The block is therefore not signed off.
+The project's own open items stand in `signoff/pending` with their figures
+and causes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 31 ps uncertainty, both modes | 0 ps | +15.0 ps (slack 36 of 36 items) | clean-2 |
-| Hold at SS and FF, 10 ps uncertainty | 0 ps | +11.3 ps | clean-2 |
-| Clock slew, skew at port registers, latency | sign-off's bars | met (clocks 16 of 16) | clean-2 |
-| SLVT share of cells | 35% | 3.4% placed, 3.2% routed | clean-2 |
-| Starting utilization of the L | 50% | 49.9% at synthesis | `make synth`, RTL freeze `a87a7d5` |
-| Static IR drop per rail | 3% | 1.20% VDD, 0.90% VSS (estimate, typical-only SRAM models) | clean-2 |
-| Routing, DRC, LVS | clean | routing 6 of 6, DRC 3 of 3 on 208 windows, LVS 7 of 7 | clean-2 |
-| SRAM clock lead | each macro's window (floorplan, SRAM clock lead) | setup and hold met at all 22 macros (estimate); four under their floor at FF, with hold buffers | clean-2, run record SRAM clock lead |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 31 ps uncertainty, both modes | 0 ps | +46.5 ps (slack 36 of 36 items) | clean-5 |
+| Hold at SS and FF, 10 ps uncertainty | 0 ps | +11.6 ps, at FF | clean-5 |
+| Slew, capacitance and fanout | Liberty's limits | met (electrical 13 of 13) | clean-5 |
+| Clock slew, skew at port registers, latency | sign-off's bars | met (clocks 16 of 16) | clean-5 |
+| SLVT share of cells | 35% | 4.9% of the routed cells | clean-5, flow report |
+| Starting utilization of the L | 50% | 49.9% at freeze, 51.0% with the post-freeze RTL on the fixed outline | `make synth` |
+| Die area, fixed at freeze | 101,338 to 101,340 um2 | 101,339.0 um2 | clean-5 |
+| Static IR drop per rail | 3% | 1.21% VDD, 0.91% VSS (estimate, typical-only SRAM models) | clean-5 |
+| Routing, DRC, LVS | clean | routing 6 of 6, DRC 3 of 3 on 208 windows (a second seed passed on 208 more of an earlier build of the same RTL), LVS 7 of 7 | clean-5 |
+| SRAM clock lead | each macro's window (floorplan, SRAM clock lead) | 37.8 to 79.9 ps at SS, 17.7 to 47.6 ps at FF; setup and hold met at every macro (estimate) | clean-5, flow report |
 | Bank access latency, equal for all banks | 5 cycles | 3, spread 0 | bench `bank_latency`; unit bench of the dispatcher and banks |
-| 32-user Multi-STA BlockAck with 64 retries | 180 cycles | 170 (other hole patterns 182 and 193, open) | bench `workload` |
-| Cells as placed | about 48,000 (the requirement's estimate) | 135,596 routed; the planned size is corrected to about 100,000 at synthesis, because the parser, lookup and collector hold whole user bitmaps (specification, Planned size) | clean-2 |
+| 32-user Multi-STA BlockAck with 64 retries, the two planned hole distributions | 180 cycles | 177 (`FRAME_CYCLES`, worse of `rty_ready` high and held low) | bench `workload`, clean-5 |
+| The same, last four users with a hole a half-word | 180 cycles | 182 (open) | bench `workload`, clean-5 |
+| The same, last eight users with a hole a word | 180 cycles | 198 (open) | bench `workload`, clean-5 |
+| The same, transmit records into one word of bank 0 | 180 cycles | 186 (open) | bench `workload`, clean-5 |
+| Cells as placed | about 48,000 (the requirement's estimate) | 146,402 routed; the planned size is corrected to about 100,000 at synthesis, because the parser, lookup and collector hold whole user bitmaps (specification, Planned size) | clean-5 |
 
-Figures that rest on the typical-only SRAM models are estimates.
+Figures that rest on the typical-only SRAM models are estimates. The
+throughput figures count from the frame's first beat to its last scoreboard
+write or record written into the retry queue, which the block reports in
+`FRAME_CYCLES`. The count to the last record at the port is printed beside
+each (170, 181, 196 and 186).
+
+## Release
+
+Release 1.0 is commit `fd1f89c` (its layout, figures and views; later commits add only records and views). Closed in it: the window records for the
+TX MAC, the count after a drop at the limit, the teardown that waits for the
+queue, the outline kept at freeze, the hand-off views with their own checks,
+the reset tests, the planted faults, and the corrected planned size. Open,
+with their figures in `signoff/pending`: the three throughput patterns above
+(182, 198 and 186 cycles against 180, after three changes each) and the proof
+of the synthesized netlist against the RTL, which ends without an answer (the
+sign-off run's own equivalence checks pass). For the release, `make signoff` ran from a clean checkout of `fd1f89c`
+(clean-5) and built every view on the way. `signoff run signoff/bam.toml
+--release` was not run: it needs about three hours here with the SRAM lead
+fault, and would fail while the rows above are open.
+
+The hand-off views are built by `make views` into `build/views/`: the GDS,
+the LEF abstract of the L with the notch left open, SS and FF timing models,
+netlists with and without supply pins, SPEF, standalone SDC for each mode and
+the RX pin order (integration notes, Views and how to read them). The LEF,
+the timing models, the SDC and the pin order are committed under `views/`,
+generated from the clean-5 layout, and sign-off compares them with the ones
+it builds.
 
 ## Building and testing
 
