@@ -124,3 +124,10 @@ them was not made.
 Not checked: DRC beyond the 208 windows of the default seed on this layout
 (run record "DRC beyond the sampled windows"), and a repeat of the layout
 stage under no load.
+
+The project's own checks in the same target (clean-5) passed: the floorplan
+check (utilization of the L 54.9% as placed), the scan shift simulation
+through 16 chains (longest 1,907) and its broken chain, the four-state and
+random-start runs, ``check-lef`` and ``check-liberty`` at SS and FF, and both
+checks' bad inputs, which they rejected (7 faults in the bad LEF, 2 in the bad
+model).
