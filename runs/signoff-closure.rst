@@ -86,8 +86,9 @@ stage, with the same inputs and stamps, did not repeat (the routed repair
 works within time budgets, and the machine was loaded). The SS and FF models
 and both SDC files then differed (the SDC names another register as the
 clock's reference pin), so ``rebuilt`` failed on 4 of 6. The committed views
-were replaced by clean-5's afterwards (7d0285e). A whole run that compares
-them was not made.
+were replaced by clean-5's afterwards (7d0285e). On the clean-5 clone brought
+up to 0cb57a6, ``signoff run signoff/bam.toml --only rebuilt`` then passed 6
+of 6. A whole run that compares them was not made.
 
 .. list-table::
    :header-rows: 1

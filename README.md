@@ -30,8 +30,9 @@ ended in **SIGNOFF FAIL**, with 28 checks passed, one failed and one open. The t
 open (182, 198 and 186 cycles against 180, listed in `signoff/pending`), and
 `rebuilt` failed on 4 of 6 views: the run's layout differed from the one that
 the committed views came from, because the route stage did not repeat, and
-the committed views were replaced by the run's own afterwards (run record
-"Closure runs"). The block is therefore not signed off.
+the committed views were replaced by the run's own afterwards, which a
+partial run on the same layout then found equal, 6 of 6 (run record "Closure
+runs"). The block is therefore not signed off.
 The project's own open items stand in `signoff/pending` with their figures
 and causes.
 
