@@ -102,3 +102,10 @@ check-liberty-bad: $(VIEWS)/bam_SS.lib
 	$(MAKE) --no-print-directory check-liberty-SS CHECK_LIBERTY=$(VIEWS)/bad/bam_SS.lib > $(VIEWS)/bad/check_liberty.log 2>&1; \
 	  status=$$?; cat $(VIEWS)/bad/check_liberty.log; test $$status -ne 0 || exit 1; grep -q '^check_liberty: ERROR' $(VIEWS)/bad/check_liberty.log && exit 1; \
 	  grep -q '^  rx_tvalid: setup' $(VIEWS)/bad/check_liberty.log && grep -q '^  txr_valid: .* hold' $(VIEWS)/bad/check_liberty.log
+
+# A project script of laypnr on the final database, such as a planted fault
+# that changes the layout before its views are made again
+.PHONY: views-script
+views-script:
+	test -n "$(SCRIPT)"
+	$(VIEWS_SESSION) $(SCRIPT)
