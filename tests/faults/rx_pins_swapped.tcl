@@ -1,22 +1,15 @@
 # deliberate test bug: rx_tdata[6] and rx_tdata[7] change places on the
 # notch's inner edge, so the RX pin order is no longer the team's
 
-# Routed layout
-set platform $::env(FLOW_HOME)/platforms/asap7/lef
-set def build/orfs/results/asap7/bam/base/6_final.def
-read_lef $platform/asap7_tech_1x_201209.lef
-foreach flavour {L R SL} {
-  read_lef $platform/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
-  read_lef $platform/$macro.lef
-}
-read_def $def
+# Routed database, changed in place
+set database build/orfs/results/asap7/bam/base/6_final.odb
+read_db $database
 set block [ord::get_db_block]
 
 # Pin shapes of both ports
 set names {rx_tdata[6] rx_tdata[7]}
 set shapes {}
+set status {}
 foreach name $names {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -24,6 +17,7 @@ foreach name $names {
   }
   set boxes {}
   foreach bpin [$bterm getBPins] {
+    set status [$bpin getPlacementStatus]
     foreach box [$bpin getBoxes] {
       lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
@@ -35,11 +29,11 @@ foreach name $names {
 # Each port takes the other's shapes
 foreach name $names boxes [lreverse $shapes] {
   set bpin [odb::dbBPin_create [$block findBTerm $name]]
-  $bpin setPlacementStatus FIXED
+  $bpin setPlacementStatus $status
   foreach box $boxes {
     odb::dbBox_create $bpin {*}$box
   }
   puts "$name now at [lrange [lindex $boxes 0] 1 end]"
 }
 
-write_def $def
+write_db $database
