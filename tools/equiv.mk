@@ -5,11 +5,14 @@
 .PHONY: equiv equiv-synth equiv-synth-bad equiv-layout equiv-layout-bad
 equiv: equiv-synth equiv-layout
 
+EQUIV_SYNTH_WORK ?= $(BUILD)/equiv-synth
 equiv-synth: synth
-	LANES=$(LANES) THREADS=$(THREADS) $(PIN) tools/equiv_synth.sh $(BUILD)/synth/bam.v $(BUILD)/synth/stages $(BUILD)/equiv-synth
+	LANES=$(LANES) THREADS=$(THREADS) $(PIN) tools/equiv_synth.sh $(BUILD)/synth/bam.v $(BUILD)/synth/stages $(EQUIV_SYNTH_WORK)
 
 equiv-synth-bad: synth
-	LANES=$(LANES) THREADS=$(THREADS) $(PIN) tools/equiv_synth.sh $(BUILD)/synth/bam.v $(BUILD)/synth/stages $(BUILD)/equiv-synth-bad --break; \
+	mkdir -p $(EQUIV_SYNTH_WORK)-bad
+	python3 tests/cases/equiv_synth_swap.py $(BUILD)/synth/bam.v $(EQUIV_SYNTH_WORK)-bad/broken.v > $(EQUIV_SYNTH_WORK)-bad/swap.log
+	LANES=$(LANES) THREADS=$(THREADS) $(PIN) tools/equiv_synth.sh $(EQUIV_SYNTH_WORK)-bad/broken.v $(BUILD)/synth/stages $(EQUIV_SYNTH_WORK)-bad/check; \
 	  test $$? -eq 1
 
 EQUIV_DB = $(abspath $(LAYOUT_RESULTS))/$(if $(wildcard $(STAMPS)/finish-$(FINISH_HASH)),6_final,3_place).odb

@@ -1,12 +1,11 @@
 #!/usr/bin/env bash
 # Synthesized netlist against the RTL, by eqcheck with the stages of gatesyn
-#   tools/equiv_synth.sh NETLIST STAGES WORK [--break]
+#   tools/equiv_synth.sh NETLIST STAGES WORK
 set -euo pipefail
 
 netlist=$(realpath "$1")
 stages=$(realpath "$2")
 work=$3
-broken=${4:-}
 root=$(cd "$(dirname "$0")/.." && pwd)
 lanes=${LANES:-3}
 threads=${THREADS:-4}
@@ -21,15 +20,12 @@ cd "$work"
 
 # The RTL ties the scan outputs low and synthesis keeps them, so they come off
 # the netlist as they come off the reference
-python3 - "$netlist" in/netlist.v "$broken" <<'PY'
+python3 - "$netlist" in/netlist.v <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 text, ports = re.subn(r',\s*scan_out\)', ')', text, count=1)
 text, outputs = re.subn(r'\n\s*output \[15:0\] scan_out;', '\n  wire [15:0] scan_out;', text, count=1)
 assert ports == 1 and outputs == 1, 'scan_out not found'
-if sys.argv[3] == '--break':
-    text, count = re.subn(r'\bNAND2x1_ASAP7_75t_R\b', 'NOR2x1_ASAP7_75t_R', text, count=1)
-    assert count == 1, 'no NAND2x1 to change'
 open(sys.argv[2], 'w').write(text)
 PY
 
@@ -53,6 +49,11 @@ cp -r "$stages" in/stages
 # Both clocks are listed, so the pulse guards are off, and scan_en holds the
 # flip-flops on their functional inputs. Both resets are held for their
 # minimum of four periods, from which the registers can be related.
+#
+# The reference holds x where the RTL reads past the end of an array (SV-276),
+# and synthesis may put any value there. Such an x is taken as don't care,
+# because under golden_x: free the netlist must match every value of it and
+# no relation between the registers is found.
 {
   echo "input_paths:"
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"
@@ -61,7 +62,7 @@ cp -r "$stages" in/stages
   echo "verilog_design2_top: 'bam'"
   echo "liberty_files: [$(echo $libs | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")]"
   echo "mode: replace"
-  echo "golden_x: free"
+  echo "golden_x: dont_care"
   echo "coarse_cells: true"
   echo "clock: ['clk', 'pclk']"
   echo "control_rule: off"
