@@ -38,9 +38,10 @@ step place make place
 step check-floorplan make check-floorplan
 step check-floorplan-bad make check-floorplan-bad
 step signoff-early make signoff-early
-# The placed netlist against the synthesized one, and a swapped gate that the
-# check must find. The proof of synthesis against the RTL (make equiv-synth)
-# is left out, because it ends without an answer inside its 15-minute budget.
+# Synthesis against the RTL, then the placed netlist against synthesis, each
+# with a changed gate that the check must find
+step equiv-synth make equiv-synth
+step equiv-synth-bad make equiv-synth-bad
 step equiv-layout make equiv-layout
 step equiv-layout-bad make equiv-layout-bad
 step scan-shift make scan-sim

@@ -92,12 +92,14 @@ The test command is
 It runs the sign-off command's checks of the sources (lock, design, bench,
 coverage and mutants), the unit bench of the dispatcher and banks, synthesis and placement,
 the floorplan check, the early sign-off run on the placed DEF, the
-equivalence of the placed netlist with the synthesized one, the scan shift
-simulation and the four-state simulation, each with a case that it must
-reject, and prints the number of passes and failures. The proof of the
-synthesized netlist against the RTL (`make equiv-synth`) is not part of it:
-it ends without an answer inside its 15-minute budget, and the whole sign-off
-run's own equivalence checks stand in. `make signoff` rebuilds the layout and runs the whole
+equivalence of the synthesized netlist with the RTL and of the placed
+netlist with the synthesized one, the scan shift simulation and the
+four-state simulation, each with a case that it must reject, and prints the
+number of passes and failures. The case that the proof against the RTL must
+reject changes a gate before an APB register. Changes deeper in the core
+ended without an answer within its budget, so the step fails then too but
+does not find the difference (run record "Equivalence in two steps").
+`make signoff` rebuilds the layout and runs the whole
 sign-off, and `make model` runs the Murphi models.
 
 The project needs the installed `signoff` command, which is its sign-off, and
