@@ -62,10 +62,11 @@ Results
      - ``crossings:synchroniser/u_apb.cdc_req``
      - 235 s
    * - ``rx_pins_swapped``
-     - Script on the routed DEF: ``rx_tdata[6]`` and ``rx_tdata[7]`` swap
-       their pin shapes
-     - not listed yet: the RX pin-order check is not in the project
-     -
+     - Script on the final database: ``rx_tdata[6]`` and ``rx_tdata[7]``
+       swap their pin shapes, and the abstract and pin order are written
+       again from it
+     - ``rebuilt:views/bam_rx_pins.txt`` (and ``views/bam.lef``)
+     - see below
 
 The times are from the timestamps of each fault's logs in that run, in
 which the faults ran two at a time on cores that the SRAM lead trial also
@@ -175,19 +176,24 @@ RX pins swapped
 ---------------
 
 ``tests/faults/rx_pins_swapped.tcl`` swaps the pin shapes of two adjacent
-RX data pins in the routed DEF. On the clean-2 DEF it moved ``rx_tdata[6]``
-from M4 at (217642, 166140) to M6 at (217642, 166544), and ``rx_tdata[7]``
-the other way (database units). The RX pin-order table and the check of the abstract against
-the DEF are not yet in the project, so the fault has no entry and nothing
-was run against it.
+RX data pins in the final database, keeping their placement status (FIRM).
+On the final layout of b53c065 it moved ``rx_tdata[6]`` to the M6 shape at
+y = 166.528 um and ``rx_tdata[7]`` to the M4 shape at y = 166.128 um. The
+fault's build runs the script through ``make views-script`` and then writes
+the abstract and the RX pin order again (``make
+build/views/bam_rx_pins.txt``), so the table comes from the damaged layout
+as it would at hand-off. ``rebuilt`` then fails::
 
-The table will be written from the final layout database by the layout tool,
-which cannot read a database that ``openroad`` writes. A swap in the DEF alone
-would therefore be seen only by the check of the abstract against the DEF,
-as a disagreement between the views. To reach the table, the swap must be
-made in the database by the layout tool, through a make target, and the
-fault's build step must then remake the views, so that the rebuilt table
-differs from the committed one.
+   FAIL  rebuilt      4 of 6 items passed, 1 s
+           fail views/bam.lef: differs from build/views/bam.lef
+           fail views/bam_rx_pins.txt: differs from build/views/bam_rx_pins.txt
+
+The first try stopped in its build, because the script gave the new pins
+the status FIXED, which the database refuses for a pin. The command counted
+that as no catch, as it must. With the status copied from the old pins, the
+run on the in-place build of b53c065 (``signoff run signoff/bam.toml --only
+faults``, three cores) passed 6 of 6 items in 503 s, and noted that one fault
+is planted only at a release.
 
 What was not run
 ----------------

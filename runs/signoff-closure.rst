@@ -6,8 +6,10 @@ cases of the third review and the fourth review's findings (specification,
 RTL freeze). We rebuilt the layout on the outline fixed at freeze and ran
 ``make signoff`` from clean checkouts beside the locked limits. The first run
 (clean-4) failed on slew and on one planted fault's build; both causes were
-fixed, and the second run (clean-5), which is the one recorded, failed only on
-the comparison of the committed views, with the three throughput goals open.
+fixed, and the second run (clean-5) failed only on the comparison of the
+committed views, with the three throughput goals open. The third run
+(clean-6), which is the one recorded, compared the views committed from
+clean-5 and ended in SIGNOFF OPEN with only the three throughput goals open.
 
 Outline kept at freeze
 ----------------------
@@ -81,9 +83,11 @@ on VSS (estimates, typical-only SRAM models). The lines of the report::
     SIGNOFF FAIL bam (not signed off): 28 passed; failed: rebuilt; open: goals; not applicable: frozen, antenna, levels, record
 
 Rebuilt views. The views committed before the run came from the same
-commit's layout built in place, and clean-5 built a different one: the route
-stage, with the same inputs and stamps, did not repeat (the routed repair
-works within time budgets, and the machine was loaded). The SS and FF models
+commit's layout built in place, and clean-5 built a different one. We took
+this then for a route stage that does not repeat under load, but clean-6
+below contradicts that: two builds of the same inputs on other cores and
+under other load gave one layout, equal to clean-5's. Why the earlier
+in-place build differed was not found, and its database no longer exists. The SS and FF models
 and both SDC files then differed (the SDC names another register as the
 clock's reference pin), so ``rebuilt`` failed on 4 of 6. The committed views
 were replaced by clean-5's afterwards (7d0285e). On the clean-5 clone brought
@@ -122,9 +126,8 @@ of 6. A whole run that compares them was not made.
      - 115.06
      - 115.08
 
-Not checked: DRC beyond the 208 windows of the default seed on this layout
-(run record "DRC beyond the sampled windows"), and a repeat of the layout
-stage under no load.
+Not checked on clean-5: DRC beyond the 208 windows of the default seed
+(run record "DRC beyond the sampled windows").
 
 The project's own checks in the same target (clean-5) passed: the floorplan
 check (utilization of the L 54.9% as placed), the scan shift simulation
@@ -132,3 +135,47 @@ through 16 chains (longest 1,907) and its broken chain, the four-state and
 random-start runs, ``check-lef`` and ``check-liberty`` at SS and FF, and both
 checks' bad inputs, which they rejected (7 faults in the bad LEF, 2 in the bad
 model).
+
+Third whole run, clean-6 (commit b53c065)
+-----------------------------------------
+
+Commit ``b53c065`` carries clean-5's views and no change to the RTL, the
+constraints or the layout scripts. On a new machine we built its layout in
+place (``make finish views-build``, eight threads on CPUs 0 to 7, 12 minutes)
+and, at the same time, ran ``make signoff`` from a clean clone with
+``CPUS=7-14`` (eight threads, 111 minutes). Both builds wrote the same final
+DEF byte for byte, and every one of the six committed views equalled the
+built one byte for byte, so the layout stage repeats at a fixed thread
+count. The flow's report after routing is clean-5's: setup +34.3 ps, hold
++12.2 ps at FF, 146,402 cells, two tracks of global-route overflow left to
+the detailed router, 0 router violations. The lines of the report::
+
+    PASS  rebuilt      6 of 6 items passed, 1 s
+    PASS  slack        36 of 36 items passed, 1482 s
+    PASS  electrical   13 of 13 items passed, 1477 s
+    PASS  ir           2 of 2 items passed, 2915 s
+    PASS  drc          3 of 3 items passed, 5115 s
+            note: the deck ran on 208 of the die's 1036 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed, 5212 s
+    PASS  faults       5 of 5 items passed, 527 s
+            note: 1 faults are planted only at a release
+    OPEN  goals        5 of 8 items passed, 0 s
+            fail bench_msba_cycles_last_four: 182 (at most 180)
+            fail bench_msba_cycles_last_eight: 198 (at most 180)
+            fail bench_msba_cycles_bank0_sets: 186 (at most 180)
+    SIGNOFF OPEN bam (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, record
+
+Every figure of ``runs/signoff.csv`` came out as in clean-5 (setup +46.5 ps
+at SS, hold +11.6 ps at FF, 115.08 mW, die 101,339.0 um2), so the file that
+the run wrote is unchanged. The three open goals are the rows of
+``signoff/pending``. The project's own checks in the same target passed as in
+clean-5: the floorplan check, the scan shift through 16 chains and its broken
+chain (chain 3 mismatches from cycle 1,907 on), the four-state and nine
+random-start reset runs, ``check-lef`` and ``check-liberty`` at SS and FF, and
+the bad LEF (7 faults) and bad model (2 faults), which both checks rejected.
+``make`` ended with exit 0.
+
+The mutant check passed with the survivors of earlier draws: 13, 17 and 23
+of the whole draw and 99, 103, 105 and 108 of the control draw (90% and 80%
+killed). The control survivors have no case yet (verification document,
+Mutants).

@@ -10,9 +10,10 @@ signed off in a functional and a scan-shift mode.
 
 ![Routed layout of bam: the L around the RX frame buffer's notch, with the signal routing on M4 to M7 over the banks of the south row and the north arm, and the pins on the west, south and notch edges](doc/layout.png)
 
-The picture shows the routed layout of run clean-5 (`make signoff` from a
-clean checkout of commit `fd1f89c`), drawn 700 pixels wide by
-`scripts/picture.tcl` with the routing on M4 to M7.
+The picture shows the routed layout of run clean-6 (`make signoff` from a
+clean checkout of commit `b53c065`), drawn 700 pixels wide by
+`scripts/picture.tcl` with the routing on M4 to M7. It is the same layout,
+byte for byte, as that of run clean-5 (`fd1f89c`).
 
 ## Status
 
@@ -24,36 +25,33 @@ context commands for the retry queue, and two throughput changes, each with
 its reason in the specification (RTL freeze). The last RTL change is in
 commit `748e361`. The outline stayed fixed, and the L now stands at 51.0%.
 
-`make signoff` from a clean checkout of `fd1f89c` beside the locked limits
-(run clean-5, run record "Closure runs", figures in `runs/signoff.csv`)
-ended in **SIGNOFF FAIL**, with 28 checks passed, one failed and one open. The three further throughput goals are
-open (182, 198 and 186 cycles against 180, listed in `signoff/pending`), and
-`rebuilt` failed on 4 of 6 views: the run's layout differed from the one that
-the committed views came from, because the route stage did not repeat, and
-the committed views were replaced by the run's own afterwards, which a
-partial run on the same layout then found equal, 6 of 6 (run record "Closure
-runs"). The block is therefore not signed off.
-The project's own open items stand in `signoff/pending` with their figures
-and causes.
+`make signoff` from a clean checkout of `b53c065` beside the locked limits
+(run clean-6, run record "Closure runs", figures in `runs/signoff.csv`)
+ended in **SIGNOFF OPEN**, with 29 checks passed and only the three further
+throughput goals open (182, 198 and 186 cycles against 180, after three
+changes each, listed in `signoff/pending` with their causes). The block is
+therefore not signed off. The run compared the committed views with the ones
+it built and found all six equal, and an in-place build on other cores gave
+the same layout, byte for byte.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 31 ps uncertainty, both modes | 0 ps | +46.5 ps (slack 36 of 36 items) | clean-5 |
-| Hold at SS and FF, 10 ps uncertainty | 0 ps | +11.6 ps, at FF | clean-5 |
-| Slew, capacitance and fanout | Liberty's limits | met (electrical 13 of 13) | clean-5 |
-| Clock slew, skew at port registers, latency | sign-off's bars | met (clocks 16 of 16) | clean-5 |
-| SLVT share of cells | 35% | 4.9% of the routed cells | clean-5, flow report |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 31 ps uncertainty, both modes | 0 ps | +46.5 ps (slack 36 of 36 items) | clean-6 |
+| Hold at SS and FF, 10 ps uncertainty | 0 ps | +11.6 ps, at FF | clean-6 |
+| Slew, capacitance and fanout | Liberty's limits | met (electrical 13 of 13) | clean-6 |
+| Clock slew, skew at port registers, latency | sign-off's bars | met (clocks 16 of 16) | clean-6 |
+| SLVT share of cells | 35% | 4.9% of the routed cells | clean-6, flow report |
 | Starting utilization of the L | 50% | 49.9% at freeze, 51.0% with the post-freeze RTL on the fixed outline | `make synth` |
-| Die area, fixed at freeze | 101,338 to 101,340 um2 | 101,339.0 um2 | clean-5 |
-| Static IR drop per rail | 3% | 1.21% VDD, 0.91% VSS (estimate, typical-only SRAM models) | clean-5 |
-| Routing, DRC, LVS | clean | routing 6 of 6, DRC 3 of 3 on 208 windows (a second seed passed on 208 more of an earlier build of the same RTL), LVS 7 of 7 | clean-5 |
-| SRAM clock lead | each macro's window (floorplan, SRAM clock lead) | 37.8 to 79.9 ps at SS, 17.7 to 47.6 ps at FF; setup and hold met at every macro (estimate) | clean-5, flow report |
+| Die area, fixed at freeze | 101,338 to 101,340 um2 | 101,339.0 um2 | clean-6 |
+| Static IR drop per rail | 3% | 1.21% VDD, 0.91% VSS (estimate, typical-only SRAM models) | clean-6 |
+| Routing, DRC, LVS | clean | routing 6 of 6, DRC 3 of 3 on 208 windows (a second seed passed on 208 more of an earlier build of the same RTL), LVS 7 of 7 | clean-6 |
+| SRAM clock lead | each macro's window (floorplan, SRAM clock lead) | 37.8 to 79.9 ps at SS, 17.7 to 47.6 ps at FF; setup and hold met at every macro (estimate) | clean-6, flow report |
 | Bank access latency, equal for all banks | 5 cycles | 3, spread 0 | bench `bank_latency`; unit bench of the dispatcher and banks |
-| 32-user Multi-STA BlockAck with 64 retries, the two planned hole distributions | 180 cycles | 177 (`FRAME_CYCLES`, worse of `rty_ready` high and held low) | bench `workload`, clean-5 |
-| The same, last four users with a hole a half-word | 180 cycles | 182 (open) | bench `workload`, clean-5 |
-| The same, last eight users with a hole a word | 180 cycles | 198 (open) | bench `workload`, clean-5 |
-| The same, transmit records into one word of bank 0 | 180 cycles | 186 (open) | bench `workload`, clean-5 |
-| Cells as placed | about 48,000 (the requirement's estimate) | 146,402 routed; the planned size is corrected to about 100,000 at synthesis, because the parser, lookup and collector hold whole user bitmaps (specification, Planned size) | clean-5 |
+| 32-user Multi-STA BlockAck with 64 retries, the two planned hole distributions | 180 cycles | 177 (`FRAME_CYCLES`, worse of `rty_ready` high and held low) | bench `workload`, clean-6 |
+| The same, last four users with a hole a half-word | 180 cycles | 182 (open) | bench `workload`, clean-6 |
+| The same, last eight users with a hole a word | 180 cycles | 198 (open) | bench `workload`, clean-6 |
+| The same, transmit records into one word of bank 0 | 180 cycles | 186 (open) | bench `workload`, clean-6 |
+| Cells as placed | about 48,000 (the requirement's estimate) | 146,402 routed; the planned size is corrected to about 100,000 at synthesis, because the parser, lookup and collector hold whole user bitmaps (specification, Planned size) | clean-6 |
 
 Figures that rest on the typical-only SRAM models are estimates. The
 throughput figures count from the frame's first beat to its last scoreboard
