@@ -170,7 +170,10 @@ points, and every run checks the handshake rules at every edge.
      - A compressed BlockAck with one hole in the first word issued, once for
        each of the sixteen banks, bank latency and spread, and transmit
        records every other cycle into three words of each bank in an idle
-       block, taken at that rate
+       block, taken at that rate, ``FRAME_CYCLES`` of each one-hole frame
+       against the rise of ``rty_valid``, and of frames that end in hand-back
+       clears beside transmit sets against the port count
+       (``frame_end_beside_sets``)
      - First review 9
    * - ``compressed``
      - Every bitmap length at unaligned starts and lagging and leading SSNs,
@@ -187,13 +190,16 @@ points, and every run checks the handshake rules at every edge.
        TX window case, a limit drop beside retries in one frame, count 1 for
        ``u2`` handed back in the user that dropped ``u1`` at the limit
        (``limit_drop_next_count``), limit drops at limit 0 with ``u2`` 1 to
-       400 SNs behind ``u1``
+       400 SNs behind ``u1``, a user of another agreement after a limit drop
+       in each word of a full window (``limit_drop_then_other_user``)
      - First review 2, 4, 5, second review 6, C1, C2
    * - ``collisions``
      - Sets into a word in use, sets behind an advance, two users of one
        agreement, a second BlockAck behind a backlog (slow and closed retry
        port), a set behind a busy dispatcher and then an advance past it, sent
-       at four points of the frame
+       at four points of the frame, an advance at 32 points behind a
+       hand-back clear on the bank of its seventh word
+       (``advance_behind_clear``)
      - First review 1 and 3, C3
    * - ``queue_full``
      - Retry port held low through frames, transmit records still taken, a
@@ -616,6 +622,102 @@ Control survivors 99, 103, 105 and 108 were not answered in this step. The
 twelve runs took 21.7 s of simulation in that run's bench step, against 17.4 s
 before the new cases.
 
+We then ran those four control survivors beside the design on all twelve
+runs, with the mutated model of that draw, and compared every output at every
+edge. All four now fail a case. Each case was added to the bench, the
+bench was rebuilt around the same mutated model, and the run that holds the
+case was repeated with the mutant's plusarg and without it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Survivor
+     - What it does at the ports
+     - Answer
+   * - 99 (control), ``clear_line`` of the frame count cleared in every cycle
+       but a reset or a new frame
+     - ``FRAME_CYCLES`` leaves out the bank writes of hand-back clears, so a
+       frame that ends in a clear reads 2 less (161 against 163 for the
+       spread holes of ``workload``). No other output changes in any run
+     - ``bank_latency``: the frame ends two cycles after its one record is
+       written, and the record is written three cycles before ``rty_valid``
+       rises, so ``FRAME_CYCLES`` must reach at least the count to that rise
+       less one. The design reads 21, the count to the rise, and the mutant
+       19 in all sixteen frames
+   * - 103 (control), ``dropped_next`` of slot 0 taken from return lane 0
+       whatever the word's slot
+     - After a drop at the retry limit whose MPDU lay in the seventh word
+       from the window start, the next user in an idle block, of another
+       agreement, moves its window start to its second gap and takes that
+       gap's count, and a window record leaves for it
+     - ``limit_drop_then_other_user`` (``window``): the dropped MPDU in each
+       of the eight words in turn, then a user whose first gap waits for its
+       retransmission and whose second gap is handed back, which must keep
+       its window start and count. The mutant fails at the seventh word with
+       ``context of agreement 301 is 92557d3000040000, expected
+       92557d0000000000 (window start 2003, expected 2000; retry count 1,
+       expected 0)``
+   * - 105 (control), ``record_blocked`` loaded with ``park_go`` in place of
+       ``!park_go``
+     - A record can be written into the retry queue before the hand-back
+       clear of its word has issued, so it leaves up to two cycles early and
+       ``FRAME_CYCLES`` ends a cycle past the port count. Records can also
+       leave later, and the spread holes of ``workload`` reached the port
+       after 173 cycles against 164. Every run still sees the same records,
+       contexts and scoreboard words
+     - ``frame_end_beside_sets`` (``bank_latency``): a clear issues no later
+       than the first record of its word is written and reaches its bank
+       three cycles later, while the record needs at least three cycles to
+       the port, so ``FRAME_CYCLES`` may not pass the port count. Over 16
+       starting points of the transmit sets the design reads the port count
+       less 1, the mutant reads 31 against a port count of 30 at 8 of them
+   * - 108 (control), ``advance_held`` not set when the last word of an
+       advance is taken alone
+     - An advance that meets a hand-back clear of another agreement on the
+       bank of its seventh word, at one or two points of the frame, never
+       counts as done, and ``txr_ready`` stays low for good
+     - ``advance_behind_clear`` (``collisions``): the advance at each of 32
+       cycles after the first beat, ``txr_ready`` back within 400 cycles of
+       each. The mutant fails at 11 cycles with ``txr_ready still low 400
+       cycles later``
+
+The two ``FRAME_CYCLES`` bounds each leave a cycle, because the documents
+differ by one cycle on where a frame ends. The specification (Shoreline-BAM
+specification, Fixed stages and throughput) has a frame end two cycles after
+its last record is written, when that word's hand-back clear reaches its bank.
+With the record written three cycles before ``rty_valid`` rises, as the
+latency table of the interface document gives, a one-hole frame of
+``bank_latency`` should read 20, one less than the count to the rise, but it
+reads 21. The lower bound therefore lies one cycle below the count to the
+rise and the upper bound at the port count, one cycle above it, so the design
+passes whichever document is a cycle off. Which of the two is right was not
+settled.
+
+Two of the new cases depend on timing. ``frame_end_beside_sets`` catches
+mutant 105 at 8 of its 16 starting points, and ``advance_behind_clear``
+catches 108 at one of its 32 offsets only (11 cycles after the first beat),
+so a change of the RX or lookup timing can move that collision out of the
+sweep.
+
+With the new cases the design passed all twelve runs, each of the four
+mutants failed exactly the run that holds its case, and 13, 17 and 23 still
+passed every run. ``signoff run signoff/bam.toml --only design,bench`` on the
+bench with these cases passed 16 of 16 items, and the twelve runs took 19.0 s
+of simulation in its bench step. ``bank_latency``, ``window`` and
+``collisions`` now simulate 25, 128 and 71 us, against 19, 121 and 66 us
+before.
+
+``signoff run signoff/bam.toml --only design,bench,coverage,mutants`` on the
+same bench then passed all four checks. The draw was the same, 27 of 30 were
+caught in all logic, where 13, 17 and 23 survive as before, and 20 of 20 in
+control logic. Coverage was 1,744 of 1,746 lines and 568 of 570 branches,
+and the two points left open are the same as in the whole sign-off run before
+these cases: a record whose word still waits for its clear in
+``bam_collector_emit``, and a follower that shares the lane of a leader in
+``bam_dispatch``. The twelve runs took 22.5 s of simulation in that run's
+bench step.
+
 Coverage
 --------
 
@@ -662,9 +764,11 @@ What the bench does not check
 - The cycle at which a record leaves, except the port-to-port count of
   ``bank_latency``. Throughput is printed as figures and judged by sign-off.
 - The exact value of ``FRAME_CYCLES``. The bench holds it between the last
-  beat and the read and, in ``workload``, to at most one cycle past the port
-  count, demands the same value before and after the queue drains, and
-  demands 65,535 past that count.
+  beat and the read, to at most one cycle past the port count in
+  ``workload``, to at most the port count in ``frame_end_beside_sets``, and
+  to at least the count to the rise of ``rty_valid`` less one for one-hole
+  frames in ``bank_latency``. It demands the same value before and after the
+  queue drains, and 65,535 past that count.
 - The order of the records within one user.
 - Which waiting users a ``MAP_WRITE`` overtakes, beyond the prefix rule, and
   whether ``STATUS.busy`` stays high meanwhile. In the recorded run two of the
