@@ -44,7 +44,7 @@ the same layout, byte for byte.
 | Starting utilization of the L | 50% | 49.9% at freeze, 51.0% with the post-freeze RTL on the fixed outline | `make synth` |
 | Die area, fixed at freeze | 101,338 to 101,340 um2 | 101,339.0 um2 | clean-6 |
 | Static IR drop per rail | 3% | 1.21% VDD, 0.91% VSS (estimate, typical-only SRAM models) | clean-6 |
-| Routing, DRC, LVS | clean | routing 6 of 6, DRC 3 of 3 on 208 windows (a second seed passed on 208 more of an earlier build of the same RTL), LVS 7 of 7 | clean-6 |
+| Routing, DRC, LVS | clean | routing 6 of 6, DRC 3 of 3 on 208 windows, LVS 7 of 7; four more DRC seeds on the same layout passed, 473 of the 1,036 windows judged in all (run record "DRC beyond the sampled windows") | clean-6 |
 | SRAM clock lead | each macro's window (floorplan, SRAM clock lead) | 37.8 to 79.9 ps at SS, 17.7 to 47.6 ps at FF; setup and hold met at every macro (estimate) | clean-6, flow report |
 | Bank access latency, equal for all banks | 5 cycles | 3, spread 0 | bench `bank_latency`; unit bench of the dispatcher and banks |
 | 32-user Multi-STA BlockAck with 64 retries, the two planned hole distributions | 180 cycles | 177 (`FRAME_CYCLES`, worse of `rty_ready` high and held low) | bench `workload`, clean-6 |
