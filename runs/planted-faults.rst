@@ -195,9 +195,25 @@ run on the in-place build of b53c065 (``signoff run signoff/bam.toml --only
 faults``, three cores) passed 6 of 6 items in 503 s, and noted that one fault
 is planted only at a release.
 
-What was not run
-----------------
+The release run
+---------------
 
-No whole release run was made, so ``sram_lead_removed`` has not been planted
-by the configuration as committed. Nothing else in sign-off was run beside
-the faults check.
+``signoff run signoff/bam.toml --release`` on the clean-6 checkout brought
+up to ``2917ed9`` planted all seven faults, ``sram_lead_removed`` among them,
+from the configuration as committed. The faults check passed 7 of 7 items
+in 5,452 s, and the run ended in SIGNOFF FAIL with 30 checks passed, because
+a release admits no open row and ``goals`` holds the three open throughput
+goals::
+
+   FAIL  goals        5 of 8 items passed, 0 s
+   PASS  faults       7 of 7 items passed, 5452 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF FAIL bam (not signed off): 30 passed; failed: goals; not applicable: frozen, antenna, levels
+
+The damaged copy of the SRAM
+lead fault failed slack at seven items, worst at FF::
+
+   fail hold/func/FF: -0.045337 ns (at least 0), g_bank[12].u_bank.m2_row[1]$_DFF_P_/QN to g_bank[12].u_bank.u_sram.u_macro/addr_in[1]; 1430 of 60074 endpoints miss, by 18.18 ns in all
+
+Its slack check took 2,677 s in that run, and the clean copy's about 48
+minutes more, which most of the run's 190 minutes waited for.

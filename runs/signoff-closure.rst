@@ -179,3 +179,14 @@ The mutant check passed with the survivors of earlier draws: 13, 17 and 23
 of the whole draw and 99, 103, 105 and 108 of the control draw (90% and 80%
 killed). The control survivors have no case yet (verification document,
 Mutants).
+
+Release run
+-----------
+
+The clean-6 checkout, brought up to ``2917ed9`` with its build kept (the
+later commits change no input of the layout or the views), then ran
+``signoff run signoff/bam.toml --release -j 4`` in 190 minutes. Every check
+but ``goals`` passed, 30 in all, with the same figures (``record`` 25 of 25)
+and all seven planted faults caught. A release admits no open row, so the
+verdict is SIGNOFF FAIL on the three throughput goals (run record "Planted
+faults").

@@ -61,25 +61,38 @@ each (170, 181, 196 and 186).
 
 ## Release
 
-Release 1.0 is commit `fd1f89c` (its layout, figures and views; later commits add only records and views). Closed in it: the window records for the
-TX MAC, the count after a drop at the limit, the teardown that waits for the
-queue, the outline kept at freeze, the hand-off views with their own checks,
-the reset tests, the planted faults, and the corrected planned size. Open,
-with their figures in `signoff/pending`: the three throughput patterns above
-(182, 198 and 186 cycles against 180, after three changes each) and the proof
-of the synthesized netlist against the RTL, which ends without an answer (the
-sign-off run's own equivalence checks pass). For the release, `make signoff` ran from a clean checkout of `fd1f89c`
-(clean-5) and built every view on the way. `signoff run signoff/bam.toml
---release` was not run: it needs about three hours here with the SRAM lead
-fault, and would fail while the rows above are open.
+Release 1.0 is commit `2917ed9`. Its RTL, constraints, layout scripts and
+views are those of `b53c065`, from which `make signoff` ran on a clean
+checkout (clean-6, SIGNOFF OPEN with the three throughput goals open) and
+built every view as `make views` does, with both of the views' own checks
+passing and the six committed views equal to the built ones byte for byte. It
+adds the RX pin fault and the proof of synthesis against the RTL in CI. The
+same checkout, brought up to `2917ed9` with its build kept, then ran `signoff
+run signoff/bam.toml --release`, which ended in **SIGNOFF FAIL** after 190 minutes, with 30 checks passed
+and only `goals` failed: a release admits no open row, and the three
+throughput goals are open (run record "Planted faults", The release run).
+Every planted fault was caught there, 7 of 7, the SRAM lead fault among
+them. Later commits add bench cases and
+records only.
+
+Closed in the release: the window records for the TX MAC, the count after a
+drop at the limit, the teardown that waits for the queue, the outline kept
+at freeze, the hand-off views with their own checks, the reset tests, the
+seven planted faults, the proof of synthesis against the RTL, and the
+corrected planned size. Open, with their figures in `signoff/pending`: the
+three throughput patterns above (182, 198 and 186 cycles against 180, after
+three changes each). Also open and not in `signoff/pending`: two tracks of
+global-route overflow that the detailed router clears, DRC of the 563
+windows that no run judged, and the weaknesses listed in the verification
+document.
 
 The hand-off views are built by `make views` into `build/views/`: the GDS,
 the LEF abstract of the L with the notch left open, SS and FF timing models,
 netlists with and without supply pins, SPEF, standalone SDC for each mode and
 the RX pin order (integration notes, Views and how to read them). The LEF,
 the timing models, the SDC and the pin order are committed under `views/`,
-generated from the clean-5 layout, and sign-off compares them with the ones
-it builds.
+generated from the clean-5 layout, which clean-6 built again byte for byte,
+and sign-off compares them with the ones it builds.
 
 ## Building and testing
 
