@@ -24,6 +24,7 @@ LAYOUT_VARS = DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
 include tools/flow.mk
 include tools/equiv.mk
 include tools/views.mk
+include tools/classes.mk
 -include model/model.mk
 
 # A stage runs again when the content of its inputs changes. Each stamp is
