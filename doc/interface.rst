@@ -355,18 +355,27 @@ every bank shares:
 
    * - Stage
      - Cycles
-   * - Parser, from the beat that completes the bitmap to the user
+   * - Parser, from the beat that completes the bitmap to the user offered
+       to the lookup
      - 3
-   * - Lookup, from taking the user to offering its first word
-     - 5
-   * - Dispatcher, from the accepted word to D0
+   * - Lookup, from the user offered to its first word offered (the user is
+       taken at the next edge)
+     - 6
+   * - Dispatcher, from the offered word to D0
      - 1
    * - Return, from RD to C4
      - 1
    * - Collector, from C4 to the record written into the queue
      - 5
    * - Retry queue, from the write to ``rty_valid``
-     - 3
+     - 2
+
+The record's hand-back clear is issued into D0 one cycle before the record is
+written, and its bank writes it two cycles after the record, at the edge on
+which ``rty_valid`` rises. A one-hole frame of this run therefore ends there,
+and its ``FRAME_CYCLES`` equals the count from the first beat to the rise of
+``rty_valid`` (21, the frames being one beat long). The edges were traced on
+the RTL of commit ``e25edc8`` in the same run.
 
 The testbench takes ``bank_latency`` as the port-to-port count less these 18
 cycles. A bitmap that ends in the last octets of a beat costs the parser one

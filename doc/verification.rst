@@ -641,10 +641,10 @@ case was repeated with the mutant's plusarg and without it.
        frame that ends in a clear reads 2 less (161 against 163 for the
        spread holes of ``workload``). No other output changes in any run
      - ``bank_latency``: the frame ends two cycles after its one record is
-       written, and the record is written three cycles before ``rty_valid``
-       rises, so ``FRAME_CYCLES`` must reach at least the count to that rise
-       less one. The design reads 21, the count to the rise, and the mutant
-       19 in all sixteen frames
+       written, at the edge on which ``rty_valid`` rises, and
+       ``FRAME_CYCLES`` must reach at least the count to that rise less one.
+       The design reads 21, the count to the rise, and the mutant 19 in all
+       sixteen frames
    * - 103 (control), ``dropped_next`` of slot 0 taken from return lane 0
        whatever the word's slot
      - After a drop at the retry limit whose MPDU lay in the seventh word
@@ -682,17 +682,28 @@ case was repeated with the mutant's plusarg and without it.
        each. The mutant fails at 11 cycles with ``txr_ready still low 400
        cycles later``
 
-The two ``FRAME_CYCLES`` bounds each leave a cycle, because the documents
-differ by one cycle on where a frame ends. The specification (Shoreline-BAM
-specification, Fixed stages and throughput) has a frame end two cycles after
-its last record is written, when that word's hand-back clear reaches its bank.
-With the record written three cycles before ``rty_valid`` rises, as the
-latency table of the interface document gives, a one-hole frame of
-``bank_latency`` should read 20, one less than the count to the rise, but it
-reads 21. The lower bound therefore lies one cycle below the count to the
-rise and the upper bound at the port count, one cycle above it, so the design
-passes whichever document is a cycle off. Which of the two is right was not
-settled.
+The two ``FRAME_CYCLES`` bounds each leave a cycle. They were set while the
+specification (Shoreline-BAM specification, Fixed stages and throughput) and
+the latency table of the interface document differed by one cycle on where a
+frame ends, and that is now settled in favour of the specification. A
+one-hole frame of ``bank_latency`` was followed edge by edge, in a simulation
+of that run on the RTL of ``e25edc8`` with a probe kept outside the
+repository. Counting from
+the edge that accepts the first beat, the hand-back clear is issued into D0
+at edge 18, the record is written into the retry queue at edge 19, and at
+edge 21 the bank writes the clear and ``rty_valid`` rises. The queue writes
+the record at one edge, reads its register files at the next and loads its
+output register at the third (``bam_retry_queue``), so it takes two cycles,
+not the three that the table gave. The frame therefore ends two cycles after
+its last record, and ``FRAME_CYCLES`` reads 21, the count to the rise. The
+table now gives 2 cycles for the queue and 6 for the lookup, whose count had
+left out the edge at which it takes the user, so the 18 fixed stages stand.
+
+The bench bounds stay as they are. The design meets the lower bound of
+``bank_latency`` with a cycle to spare and reads the port count less one
+against the upper bound of ``frame_end_beside_sets``. The comment above the
+check in ``bank_latency`` still gives three cycles for the queue, and the
+bench is left unchanged.
 
 Two of the new cases depend on timing. ``frame_end_beside_sets`` catches
 mutant 105 at 8 of its 16 starting points, and ``advance_behind_clear``
