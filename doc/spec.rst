@@ -492,6 +492,12 @@ it. Users completed before such a fault are still applied. Octets after a
 compressed BlockAck's bitmap are ignored. Every frame that reaches its BA
 control field takes the next BlockAck serial number.
 
+The parser's output register holds the first two quarters of the user that
+it offers. The last two quarters are read from the assembly buffer, which
+keeps them until the lookup takes the user, and quarters past the user's
+bitmap read as zero. A chunk of the next user for the third or fourth quarter
+waits until then.
+
 The parser hands on users at the rate of the stream. It discards beats until
 one carries the start-of-frame flag, and a start-of-frame flag in the middle of
 a frame ends the old one as bad and starts the new one.
@@ -831,3 +837,9 @@ Changes made after the freeze:
   bitmap, for ``bench_msba_cycles_last_four`` (182 against 180).
 - A set gives way to queued lookup words for at most 15 cycles, because the
   wait added above had no bound (35 cycles in the workload run).
+- The parser's output register copies only the first two quarters of a
+  user's bitmap (512 bits). The last two quarters stay in the assembly buffer
+  until the lookup takes the user, and the next user's chunks for them wait
+  until then. This recovers area and power for release 1.1 (run record "Area
+  and power recovery", 506 registers fewer at synthesis) with every workload
+  figure and the stage counts unchanged.
