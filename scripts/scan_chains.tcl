@@ -23,10 +23,10 @@ proc next_scan_input {net} {
         if {[string match SDFH* $master] && $pin eq "SI"} {
           return [list $iterm $inversions]
         }
-        if {[regexp {^(BUF|HB|INV)} $master kind]} {
+        if {[regexp {^(BUF|HB|INV|CKINV)} $master kind]} {
           foreach out [$inst getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-              lappend next [list [$out getNet] [expr {$inversions + ($kind eq "INV")}]]
+              lappend next [list [$out getNet] [expr {$inversions + ($kind in {INV CKINV})}]]
             }
           }
         }
@@ -52,10 +52,10 @@ proc reaches_port {net port} {
       foreach iterm [$current getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName] kind]} {
+        if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName] kind]} {
           foreach out [$inst getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-              lappend next [list [$out getNet] [expr {$inversions + ($kind eq "INV")}]]
+              lappend next [list [$out getNet] [expr {$inversions + ($kind in {INV CKINV})}]]
             }
           }
         }

@@ -15,7 +15,7 @@ for {set stage 0} {$stage < 10} {incr stage} {
       if {![$iterm isInputSignal]} continue
       if {[[$iterm getMTerm] getName] eq "SI"} {
         set next $iterm
-      } elseif {[regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
         set buffer_out [[[$iterm getInst] findITerm Y] getNet]
       }
     }
