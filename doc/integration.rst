@@ -315,8 +315,12 @@ Test
 In the scan shift mode ``scan_en`` and ``test_mode`` are both 1 and the 16
 chains shift at 100 MHz on both clocks. Chains 0 to 14 hold the ``clk``
 flip-flops and chain 15 the ``pclk`` ones, so no chain changes clock and none
-needs a lockup latch. The chains are stitched by place and their lengths are
-reported by ``scripts/scan_chains.tcl``. Every scan flip-flop of the kit has
+needs a lockup latch. The chains are stitched by place after global
+placement and stitched again along the clock tree once it is built, so that
+neighbours in a chain mostly share a clock leaf and the shift paths need
+almost no hold buffers. The core chains then hold 1,906 or 1,907 flip-flops
+each and chain 15 holds 79 (run record "Area and power recovery"). Their
+lengths are reported by ``scripts/scan_chains.tcl``. Every scan flip-flop of the kit has
 only an inverting output, so each chain inverts once per stage.
 
 ``scan_en`` is static in each mode, 0 in the functional constraints and 1 in

@@ -235,3 +235,69 @@ the RTL.
 46 s on two threads). The equivalence check of the netlist after the pass
 was not run, nor its bad case, nor the layout step, the scan shift
 simulation or any sign-off check. No layout was built.
+
+Scan chains ordered by the clock tree
+-------------------------------------
+
+The chains are still stitched by place after global placement, so the placed
+database and CI hold whole chains. Once the clock tree is built, and before
+hold repair, ``flow/scan_order.tcl`` takes them apart and stitches them again
+along the tree.
+
+We first kept each chain's flops and ordered them in steps of clock arrival,
+the latest first. With the timer's early arrival (both corners loaded), hold
+repair at the tree stage still placed 8,465 buffers against 12,017 in
+release 1.0. The early arrival missed the delay behind the clock gates, and a
+bank flop that it placed 6 ps after a dispatch flop was captured 45 ps later
+at FF. Arrivals read at FF in a session with the fast libraries alone gave
+8,167 buffers. A database saved just before hold repair showed why: 3,353
+scan inputs were within the 5 ps repair margin at FF, most of them by a few
+picoseconds. Two flops on different leaves lose the 5% derate on their
+unshared branches (about 12 ps at FF) on top of their skew, and a QN flop
+has only about 18 ps of hold to spare after its hold time and the 10 ps
+uncertainty.
+
+So the chains now follow the tree depth first. Flops of one leaf stay
+together, and the branches below a net go latest first by FF arrival. The
+core's 28,593 flops are cut in that order into chains 0 to 14 of 1,906 or
+1,907 flops, and chain 15 keeps the 79 ``pclk`` flops. Each chain keeps its
+``scan_in`` and ``scan_out`` port. Where a chain steps from one leaf to the
+next, the common branch takes most of the skew, and hold repair then placed
+only 28 buffers in front of scan inputs, so we used no lockup latch.
+
+Run scan-order-1 rebuilt the layout from the clock tree on, on the RTL of
+``e25edc8`` (frozen at ``748e361``, parser change not included), on
+eight threads. Class counts on its final database were made with ``make
+cell-classes``:
+
+=============================================  ==============  ==============
+Figure                                         Release 1.0     scan-order-1
+                                               (clean-6)
+=============================================  ==============  ==============
+Hold buffers placed at the tree stage          12,017          2,022
+Hold buffers placed after global route         4,042           1,827
+Hold buffers ending on a scan input (final)    16,963          28
+Hold buffers ending on D or logic (final)      2,518           3,769
+Hold buffers ending on a macro input (final)   167             322
+All hold buffers (final)                       19,770          4,119
+Global-route overflow left to detailed route   2 tracks        1 track
+Detailed-route violations                      0               0
+Setup WNS at SS, flow report (ps)              +34.3           +19.8
+Hold WNS at FF, flow report (ps)               +12.2           +11.7
+Standard cells                                 146,402         130,609
+Cell area (um2)                                21,499.5        20,275.9
+=============================================  ==============  ==============
+
+The scan shift simulation on scan-order-1's routed netlist (``make
+scan-sim``) shifted through all 16 chains end to end (``SCAN PASS 16
+chains, longest 1907``), and the broken-chain case failed as it must (1,924
+mismatches). The first attempt at that simulation reported chain 13 broken.
+Repair had sized an inverter on its way to ``scan_out[13]`` into
+``CKINVDCx20``, which the chain tracer did not follow, so the tracer now
+follows and counts those inverters too.
+
+The global route still leaves one gcell edge one track over its adjusted
+capacity, now near the south edge at (179, 7) um, where the detailed router
+clears it. That misses the target of no overflow. No sign-off run has been
+made on scan-order-1, so its slack, power and IR figures are not yet known,
+and the hold buffers that end on functional pins rose by 1,251.

@@ -47,3 +47,4 @@ route-12,a87a7d5,3,"detailed route of grt-5",21.8,0.0,6.9,,1,0,132603,19955.7,gl
 closure-1,748e361,3,"final, post-freeze RTL on the fixed outline, output buffers beside their pins",26.4,0.0,12.1,,1,0,146334,21478.6,throughput.rst and signoff-closure.rst (flow report after routing; hold at FF)
 closure-2,748e361,3,"final, make signoff from a clean checkout of fd1f89c (clean-5)",34.3,0.0,12.2,,2,0,146402,21499.5,signoff-closure.rst (flow report after routing; sign-off setup +46.5 / hold +11.6)
 closure-3,748e361,3,"final, make signoff from a clean checkout of b53c065 (clean-6), same DEF as an in-place build",34.3,0.0,12.2,,2,0,146402,21499.5,signoff-closure.rst (flow report after routing; sign-off setup +46.5 / hold +11.6)
+scan-order-1,748e361,3,"final, chains ordered by the clock tree after CTS (in-place build from the tree stage on)",19.8,0.0,11.7,,1,0,130609,20275.9,area-power-recovery.rst (flow report after routing; hold at FF; no sign-off run)
