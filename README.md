@@ -22,8 +22,10 @@ The RTL was frozen at commit `a87a7d5` with the outline fixed at 362.988 um x
 for the throughput count, the window records that tell the TX MAC the
 block's window start, the retry count after a drop at the limit, the wait of
 context commands for the retry queue, and two throughput changes, each with
-its reason in the specification (RTL freeze). The last RTL change is in
-commit `748e361`. The outline stayed fixed, and the L now stands at 51.0%.
+its reason in the specification (RTL freeze). Release 1.0 carries the RTL of
+commit `748e361`. The outline stayed fixed, and the L stood at 51.0% with that
+RTL. Since then the parser copies only half of a user's bitmap into its output
+register, for release 1.1 (below).
 
 `make signoff` from a clean checkout of `b53c065` beside the locked limits
 (run clean-6, run record "Closure runs", figures in `runs/signoff.csv`)
@@ -72,8 +74,12 @@ run signoff/bam.toml --release`, which ended in **SIGNOFF FAIL** after 190 minut
 and only `goals` failed: a release admits no open row, and the three
 throughput goals are open (run record "Planted faults", The release run).
 Every planted fault was caught there, 7 of 7, the SRAM lead fault among
-them. Later commits add bench cases and
-records only.
+them. Commits up to `e25edc8` add bench cases and records only.
+Release 1.0's layout is rebuilt beside the present lock by `make signoff`
+from a checkout of `e25edc8`, whose layout and view inputs equal those of
+`2917ed9`: `git diff 2917ed9 e25edc8` shows changes to the README, the
+verification document, run records, `scripts/drc_windows.py` and the bench's
+cases alone.
 
 Closed in the release: the window records for the TX MAC, the count after a
 drop at the limit, the teardown that waits for the queue, the outline kept
@@ -93,6 +99,30 @@ the RX pin order (integration notes, Views and how to read them). The LEF,
 the timing models, the SDC and the pin order are committed under `views/`,
 generated from the clean-5 layout, which clean-6 built again byte for byte,
 and sign-off compares them with the ones it builds.
+
+## Toward release 1.1
+
+Later commits change the RTL and the clock-tree stage for release 1.1, which
+recovers area and power on the same outline (run record "Area and power
+recovery"). No `make signoff` has run on them yet, so the figures above and
+the committed views still belong to release 1.0, and `rebuilt` will fail on
+these commits until the views are made again from their layout. So far:
+
+- The parser's output register copies half of a user's bitmap (506
+  registers and 782 cells fewer at synthesis, every workload figure
+  unchanged, the bench, coverage and mutants passing).
+- The scan chains are stitched again along the clock tree before hold
+  repair. Run scan-order-1 (release 1.0's RTL, layout rebuilt from the tree
+  stage on) has 28 hold buffers on scan inputs against 16,963.
+- Inverter pairs at the QN-only registers were not removed (the record gives
+  what was tried), and no spare cells are placed yet.
+
+| Target of release 1.1 | Release 1.0 (clean-6) | scan-order-1, flow report |
+|---|---|---|
+| Routed cells at most 130,000 | 146,402 | 130,609 |
+| Cell area at most 20,300 um2 | 21,499.5 | 20,275.9 |
+| Power below 115.08 mW (workload) | 115.08 mW | not measured |
+| No global-route overflow before detailed routing | 2 tracks | 1 track |
 
 ## Building and testing
 
