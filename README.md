@@ -8,12 +8,14 @@ that was not acknowledged back to the TX queue manager as a retry or drop
 record. It is one flat block, `bam`, in ASAP7 at 960 MHz, with 22 SRAM macros,
 signed off in a functional and a scan-shift mode.
 
-![Routed layout of bam: the L around the RX frame buffer's notch, with the signal routing on M4 to M7 over the banks of the south row and the north arm, and the pins on the west, south and notch edges](doc/layout.png)
+![Floorplan of bam: the L around the RX frame buffer's notch in the northeast corner, the banks' SRAM macros in a row along the south edge and in the north arm, each with its halo, and the standard-cell area between them](doc/layout.png)
 
-The picture shows the routed layout of run clean-6 (`make signoff` from a
-clean checkout of commit `b53c065`), drawn 700 pixels wide by
-`scripts/picture.tcl` with the routing on M4 to M7. It is the same layout,
-byte for byte, as that of run clean-5 (`fd1f89c`).
+The picture shows the floorplan of run clean-6 (`make signoff` from a clean
+checkout of commit `b53c065`, the layout of release 1.0), drawn 800 pixels
+wide by `scripts/picture.tcl` from its final DEF with M1 alone. The hatched
+bars are the SRAM macros with their halos in black, the blue is the
+standard-cell area, and the dark hatched square is the notch. The pins and
+the data flow are not drawn.
 
 ## Status
 
