@@ -98,12 +98,19 @@ proc box_list {box} {
   list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
-# The L: the die less the placement blockage at its corner, which the RX
-# frame buffer takes
+# The L: the die less the placement blockage at its northeast corner, which
+# the RX frame buffer takes. The small blockages round the notch's inner
+# corner keep cells back only and stay inside the L.
 set die_box [box_list $die]
-set notches [lmap blockage [$block getBlockages] { box_list [$blockage getBBox] }]
+set notches {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+    lappend notches [box_list $box]
+  }
+}
 if {[llength $notches] != 1} {
-  utl::error FLW 40 "expected one placement blockage for the notch, found [llength $notches]"
+  utl::error FLW 40 "expected one placement blockage at the die's northeast corner for the notch, found [llength $notches]"
 }
 set outline [region_rects [list $die_box] $notches]
 
