@@ -200,6 +200,9 @@ set hold_total 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set kind [master_kind $inst]
+  if {[string match spare_g* $name]} {
+    set kind spare
+  }
   switch $kind {
     register {
       regsub {[.].*} [string map {\\ {}} $name] {} unit
@@ -293,6 +296,7 @@ row $out "other buffer" "other buffer"
 row $out "inverter at a register" "inverter at register"
 row $out "other inverter" "other inverter"
 row $out "tie cell" tie
+row $out "spare cell (tie cells included)" spare
 row $out "other logic" logic
 
 # Total as the stage reports count it, without taps, fill, decap and macros
