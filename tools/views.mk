@@ -13,10 +13,10 @@ VIEWS_MODES = func shift
 # issue of the RVT SIMPLE cells
 views-libs = $(filter-out %_250407.lib.gz,$(call report-libs,$(1)))
 
-VIEWS_BUILT = $(VIEWS)/bam.gds $(VIEWS)/bam.lef $(VIEWS)/bam_rx_pins.txt $(VIEWS)/bam.v $(VIEWS)/bam_supply.v \
+VIEWS_BUILT = $(VIEWS)/bam.gds $(VIEWS)/bam.lef $(VIEWS)/bam_rx_pins.txt $(VIEWS)/bam_scan_chains.txt $(VIEWS)/bam.v $(VIEWS)/bam_supply.v \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/bam_$(corner).spef $(VIEWS)/bam_$(corner).lib) \
   $(foreach mode,$(VIEWS_MODES),$(VIEWS)/bam_$(mode).sdc)
-VIEWS_COMMITTED = bam.lef bam_rx_pins.txt bam_SS.lib bam_FF.lib bam_func.sdc bam_shift.sdc
+VIEWS_COMMITTED = bam.lef bam_rx_pins.txt bam_scan_chains.txt bam_SS.lib bam_FF.lib bam_func.sdc bam_shift.sdc
 
 .PHONY: views views-build views-update check-views check-lef check-lef-bad check-liberty check-liberty-bad
 
@@ -40,6 +40,12 @@ $(VIEWS)/bam.lef $(VIEWS)/bam_rx_pins.txt &: $(LAYOUT_RESULTS)/6_final.odb flow/
 	VIEWS_DB=$(VIEWS_DB) VIEWS_LEF=$(VIEWS)/bam.lef VIEWS_RX_PINS=$(VIEWS)/bam_rx_pins.txt \
 	  $(VIEWS_SESSION) flow/views_lef.tcl > $(VIEWS)/lef.log 2>&1 || { tail -20 $(VIEWS)/lef.log; exit 1; }
 	tail -2 $(VIEWS)/lef.log
+
+# The scan chains in shift order, the hand-off table to test
+$(VIEWS)/bam_scan_chains.txt: $(LAYOUT_RESULTS)/6_final.odb scripts/scan_chains.tcl
+	mkdir -p $(VIEWS)
+	SCAN_DB=$(VIEWS_DB) SCAN_ORDER=$@ $(VIEWS_SESSION) scripts/scan_chains.tcl > $(VIEWS)/scan_chains.log 2>&1 || { tail -20 $(VIEWS)/scan_chains.log; exit 1; }
+	tail -1 $(VIEWS)/scan_chains.log
 
 $(VIEWS)/bam.v $(VIEWS)/bam_supply.v &: $(LAYOUT_RESULTS)/6_final.odb flow/views_netlist.tcl
 	mkdir -p $(VIEWS)
