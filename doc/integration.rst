@@ -209,6 +209,10 @@ compares them with the ones it builds.
    * - RX pin order
      - ``views/bam_rx_pins.txt``
      - text, one pin a line from north to south
+   * - Scan chains in shift order
+     - ``views/bam_scan_chains.txt``
+     - text, one flip-flop a line: chain, position from ``scan_in``,
+       polarity at its SI, instance
 
 Checks of the views
 -------------------
@@ -318,16 +322,78 @@ flip-flops and chain 15 the ``pclk`` ones, so no chain changes clock and none
 needs a lockup latch. The chains are stitched by place after global
 placement and stitched again along the clock tree once it is built, so that
 neighbours in a chain mostly share a clock leaf and the shift paths need
-almost no hold buffers. The core chains then hold 1,906 or 1,907 flip-flops
-each and chain 15 holds 79 (run record "Area and power recovery"). Their
-lengths are reported by ``scripts/scan_chains.tcl``. Every scan flip-flop of the kit has
-only an inverting output, so each chain inverts once per stage.
+almost no hold buffers. The core chains then hold 1,872 or 1,873 flip-flops
+each and chain 15 holds 79 (run record "Area and power recovery"). The view
+``views/bam_scan_chains.txt`` gives each chain's length and its flip-flops in
+shift order, with the polarity at which a bit from ``scan_in`` reaches each
+one; ``scripts/scan_chains.tcl`` writes it from the final layout (``make
+views``). Every scan flip-flop of the kit has only an inverting output, so
+each chain inverts once per stage.
 
 ``scan_en`` is static in each mode, 0 in the functional constraints and 1 in
 the shift constraints, so the enable's own tree to every scan flip-flop and
 clock gate is timed in neither. The tester must change it only while the
 clocks are stopped or at least one scan period (10 ns) before the next clock
 edge, which is far longer than the tree's delay.
+
+Spare cells
+-----------
+
+The layout holds 1,353 spare cells for later metal-only changes, about 1% of
+its cells, made by ``flow/spares.tcl`` after global placement. They
+stand in 123 groups of 11 cells, each group within about 10 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells in a group
+     - Kinds (RVT)
+   * - 2
+     - ``INVx2``
+   * - 1 each
+     - ``BUFx2``, ``AND2x2``, ``OR2x2``, ``NAND2x1``, ``NOR2x1``, ``AO21x1``,
+       ``OA21x2``, ``AO22x1`` (with an inverter, also a 2:1 multiplexer)
+   * - 1
+     - ``TIELOx1``, which holds every input of the group low
+
+The kinds follow the functions that synthesis uses most: inverters are a
+quarter of its gates, and AND-OR and OR-AND gates most of the rest. Outputs
+are left open. Cells and tie nets are ``dont_touch``, so no repair sized or
+removed them, and the structure check of sign-off passes with them and no
+allowance, since no spare output drives a net.
+
+Places in the layout of release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Groups
+   * - Grid of 20 um over the lower arm's spine, y 84 to 153.6 um
+     - 71
+   * - Grid over the upper (west) arm, y above 153.6 um
+     - 34
+   * - Grid over the TX corridor at the south edge's east end
+     - 8
+   * - Along the west edge's pins (APB, clocks, resets, scan), 7 um in
+     - 3
+   * - Along the RX pins on the notch's inner edge, 7 um in
+     - 5
+   * - Along the TX pins on the south edge, 7 um in
+     - 2
+
+The channels between facing banks hold 8 um of cells and no group; a change
+there uses a group at the channel's mouth in the spine. Group N's cells are
+named ``spare_gNNN_<kind>_<i>``, its tie cell ``spare_gNNN_tie`` and its tie
+net ``spare_gNNN_lo``; their places are in the final DEF and GDS. To use a
+spare, disconnect the inputs that it needs from the tie net and connect its
+output; the rest of the group stays tied.
+
+There are no spare flip-flops. A flip-flop needs its clock pin on the tree,
+which a later metal-only change cannot move, and one whose clock is tied
+would be an unclocked register in timing and a register without a partner
+in both equivalence steps. A change that needs state takes a register of
+the design or waits for a new layout.
 
 Power
 -----
