@@ -43,7 +43,7 @@ STAMPS = $(BUILD)/stamps
 ci:
 	BUILD=$(BUILD) scripts/ci.sh
 
-.PHONY: synth floorplan place cts route finish signoff signoff-early check-floorplan check-floorplan-bad scan-sim scan-sim-bad four-state lanes ci-layout clean
+.PHONY: synth floorplan place cts route finish signoff signoff-early check-floorplan check-floorplan-bad picture scan-sim scan-sim-bad four-state lanes ci-layout clean
 .DELETE_ON_ERROR:
 
 # Synthesis
@@ -124,6 +124,12 @@ check-floorplan: place
 check-floorplan-bad:
 	! CHECK_DONT_USE='$(LAYOUT_DONT_USE)' CHECK_DEF=tests/cases/bad_floorplan.def CHECK_OUTLINE=tests/cases/bad_outline.mk CHECK_CONFIG=flow/config.mk CHECK_LEFS="$(CHECK_LEFS)" \
 	  $(PIN) openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+
+# Floorplan picture for the README, drawn from a final DEF
+PICTURE_DEF ?= $(BUILD)/6_final.def
+PYTHON_EXE ?= python3
+picture:
+	$(PIN) $(PYTHON_EXE) scripts/picture.py $(PICTURE_DEF) doc/layout.png $(CHECK_LEFS)
 
 # Scan shift through every chain, on the final database once it is built and
 # on the placed one before, and a chain broken on purpose that must fail
