@@ -8,14 +8,18 @@ that was not acknowledged back to the TX queue manager as a retry or drop
 record. It is one flat block, `bam`, in ASAP7 at 960 MHz, with 22 SRAM macros,
 signed off in a functional and a scan-shift mode.
 
-![Floorplan of bam: the L around the RX frame buffer's notch in the northeast corner, the banks' SRAM macros in a row along the south edge and in the north arm, each with its halo, and the standard-cell area between them](doc/layout.png)
+![Floorplan of bam: the L around the RX frame buffer's notch, the 22 SRAM macros with their halos, the signal pins by interface, and arrows from the RX pins through the parser, lookup, dispatcher, banks, collector and retry queue to the retry pins](doc/layout.png)
 
-The picture shows the floorplan of run clean-6 (`make signoff` from a clean
-checkout of commit `b53c065`, the layout of release 1.0), drawn 800 pixels
-wide by `scripts/picture.tcl` from its final DEF with M1 alone. The hatched
-bars are the SRAM macros with their halos in black, the blue is the
-standard-cell area, and the dark hatched square is the notch. The pins and
-the data flow are not drawn.
+The picture shows the floorplan of the layout of commit `2fd22f3` (the
+release 1.1 candidate), drawn 800 pixels wide from its final DEF by
+`scripts/picture.py` with KLayout and ImageMagick
+(`make picture PICTURE_DEF=...`). Banks 0 to 11 stand in the south row beside the retry
+queue's register files, and banks 12 to 15 in the north arm beside the
+station map and the context banks, each macro with its 2 um halo on the
+standard-cell area. The signal pins are drawn as ticks outside the block,
+coloured by interface. Each unit is marked at the centroid of its cells, and
+the arrows follow a BlockAck frame from the RX pins to the retry records.
+The routing and the path of the transmit records are not drawn.
 
 ## Status
 
