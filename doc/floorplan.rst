@@ -4,7 +4,10 @@ Shoreline-BAM floorplan
 The block is an L around the RX frame buffer, which takes the northeast corner
 of a 1.3:1 bounding box, 40% of its width and 45% of its height. The die is the
 bounding box, and the notch is a hard placement blockage and a routing
-obstruction on every layer, with no power strap over it. The floorplan is
+obstruction on every layer, with no power strap over it. Two small hard
+placement blockages, 6 um each way round the notch's inner corner, keep cells
+back from the gcell row that the notch's bottom edge halves, where global
+routing overflowed (run record "Area and power recovery"). The floorplan is
 written as Tcl hooks of the layout flow (``flow/outline.tcl``,
 ``flow/floorplan.tcl``, ``flow/macros.tcl``, ``flow/pins.tcl`` and
 ``flow/pdn.tcl``), which find the macros and ports by query.

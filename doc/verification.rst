@@ -802,6 +802,14 @@ What the bench does not check
 - Scan and ``test_mode``, which are held at 0.
 - Random stimulus runs with one seed per run.
 
+CI's own equivalence step compares only the placed database with the
+synthesized netlist, because CI stops at placement. A fault of the layout
+flow after placement is seen only by a whole layout run and sign-off. One
+such fault, in the reordering of the scan chains at the tree stage, handed
+functional loads to other flops and was found by sign-off's power check on
+the final netlist (run record "Area and power recovery", A fault at the
+chain ends).
+
 Four-state and random-state runs
 --------------------------------
 

@@ -301,3 +301,99 @@ capacity, now near the south edge at (179, 7) um, where the detailed router
 clears it. That misses the target of no overflow. No sign-off run has been
 made on scan-order-1, so its slack, power and IR figures are not yet known,
 and the hold buffers that end on functional pins rose by 1,251.
+
+Layout runs on the new RTL
+--------------------------
+
+Every run below is a whole layout on eight threads, with the parser change
+and the tree-ordered chains. rtl-1 started from synthesis, spare-1, spare-2
+and spare-3 from the floorplan, and fix-1 from the tree stage on spare-2's
+placement. Figures are the flow's own reports after routing (setup at SS,
+hold at FF) and the class count on the final database.
+
+========  ======================================  =======  ======  =========  ========  ===========
+Run       Change                                  Setup    Hold    Cells      Area      Global-route
+                                                  (ps)     (ps)               (um2)     overflow
+========  ======================================  =======  ======  =========  ========  ===========
+rtl-1     parser change, chains by the tree       +31.2    +12.6   128,809    20,002.5  1 track
+spare-1   rtl-1, 1,353 spare cells, a blockage    +24.3    +12.2   130,523    20,131.3  6 tracks
+          round the notch's inner corner
+spare-2   spare-1, delay cells for hold repair    +23.6    +12.2   129,352    20,044.3  4 tracks
+spare-3   spare-2, no spares low in the spine     +32.4    +12.0   130,528    20,152.0  5 tracks
+fix-1     spare-2, chain ends fixed               +27.6    +12.2   129,289    20,058.5  4 tracks
+========  ======================================  =======  ======  =========  ========  ===========
+
+rtl-1 to spare-3 carry the fault at the chain ends described below, so their
+netlists differ from synthesis. Their figures served to choose the changes;
+fix-1 is the layout that was kept.
+
+Spare cells
+~~~~~~~~~~~
+
+``flow/spares.tcl`` runs after global placement, from the same hook as the
+scan stitching. It puts 123 groups of eleven cells on a 20 um grid over the
+standard-cell area of both arms and along the three pin edges, 7 um in. Each
+group has two ``INVx2``, a ``BUFx2``, ``AND2x2``, ``OR2x2``, ``NAND2x1``,
+``NOR2x1``, ``AO21x1``, ``OA21x2`` and ``AO22x1``, with all inputs on one
+``TIELOx1``. Cells and tie nets are ``dont_touch``. The 1,353 cells take
+111.2 um2 and 0.14 uW of leakage. Sign-off's structure check passed on
+spare-2 with no allowance for them (``--only structure``, 7 of 7 items),
+because no spare output drives a net, so none was added. There are no spare
+flops (integration notes, Spare cells).
+
+Delay cells in hold repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the spares in, spare-1 came to 130,523 cells, over the target. Of its
+3,910 hold buffers, 2,124 drove another hold buffer, so most functional hold
+fixes were strings of ``BUFx2``. The flow bars every ``*xp*`` cell, which
+takes the kit's delay cells (``HB1xp67`` to ``HB4xp67``) away from repair as
+well. The hooks after the tree, before global route and after routing now
+release them for hold repair. spare-2 then placed 3,109 hold buffers, 1,137
+of them in strings, at equal slack, and came to 129,352 cells.
+
+spare-3 kept the spare groups out of the lowest 35 um of the spine over
+banks 4 to 7, where the run record "Global-route overflow" found the
+horizontal tracks 85 to 95% used. It left 5 tracks against spare-2's 4, so
+the groups there were not the cause. Its hold repair also padded 927 macro
+inputs, against 45 in spare-2 (which macros' clock leads moved was not
+looked into). It was not kept.
+
+A fault at the chain ends
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power check on spare-2 (``--only structure,power``) ran the
+workload on the final netlist and failed::
+
+    ERROR unexpected record at cycle 12871: retry agreement 12 block 24 (SN 3072) ...
+    BENCH FAIL
+
+The project's own gate-to-gate equivalence (``tools/equiv_layout.sh``) of
+rtl-1's final database against synthesis ended not equivalent, first at
+``u_collector.s1_word[1][208]``. The placed database of spare-3 was
+equivalent and its tree-stage database was not (16 differing points, among
+them ``u_parser.beat`` and the banks' ``rd_data``), so the fault lay in the
+tree stage. ``flow/scan_order.tcl`` moved each chain's old way out to the
+new last flop by taking the first buffer on the path to ``scan_out``. On the
+placed database that buffer also drove logic in seven of the sixteen chains
+(47 loads behind one of them), and moving it handed those loads another
+flop. The script now moves only the buffers that serve the port alone. On
+fix-1 the tree-stage and final databases are equivalent to synthesis.
+
+The CI equivalence step sees only the placed database, because CI stops at
+placement, so this fault passed CI. That gap stays open. The scan shift
+simulation could not see it either, since the chains themselves were whole.
+
+Global-route overflow
+~~~~~~~~~~~~~~~~~~~~~
+
+rtl-1 left one track at the notch's inner corner, (217.17, 153.33) um. A hard
+placement blockage of 6 um each way round that corner (``flow/floorplan.tcl``)
+cleared the corner in every later run, but the band above banks 4 to 7 came
+back with 4 to 6 tracks, on the via columns at x = 140.2, 172.7 and 183.5 um
+that the earlier record found. Keeping the spares out of the band did not
+help (spare-3). The detailed router cleared every one of them. Together with
+the tree-ordered chains, which took release 1.0's 2 tracks to 1 on the old
+RTL, these are the three attempts, and the target of no overflow is not met.
+The limit is the band itself: the pins of the lanes and read data sit in it,
+and the placer's routability target already holds it near capacity.
