@@ -1,5 +1,6 @@
 # Cell count, area and leakage of a layout database by class. CLASSES_DB,
-# CLASSES_LIBS, CLASSES_CORNER and CLASSES_OUT come from the environment.
+# CLASSES_LIBS, CLASSES_CORNER and CLASSES_OUT come from the environment, and
+# CLASSES_INSTANCES, if set, names a file for the class of every instance.
 proc fail {message} {
   puts stderr "cell_classes: ERROR $message"
   exit 1
@@ -197,6 +198,11 @@ array set area {}
 array set leakage {}
 set unit_indices [dict create]
 set hold_total 0
+
+# Class of every instance, for joining with a power report
+if {[info exists ::env(CLASSES_INSTANCES)]} {
+  set instances [open $::env(CLASSES_INSTANCES) w]
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set kind [master_kind $inst]
@@ -242,6 +248,9 @@ foreach inst [$block getInsts] {
     }
   }
   set master [$inst getMaster]
+  if {[info exists instances]} {
+    puts $instances "[string map {\\ {}} $name]\t$class"
+  }
   incr count($class)
   if {![info exists area($class)]} {
     set area($class) 0.0
@@ -252,6 +261,9 @@ foreach inst [$block getInsts] {
     set power [sta::instance_power [sta::db_inst_to_sta $inst] $scene]
     set leakage($class) [expr {$leakage($class) + [lindex $power 2]}]
   }
+}
+if {[info exists instances]} {
+  close $instances
 }
 set chained [array size hold_chained]
 
