@@ -397,3 +397,65 @@ the tree-ordered chains, which took release 1.0's 2 tracks to 1 on the old
 RTL, these are the three attempts, and the target of no overflow is not met.
 The limit is the band itself: the pins of the lanes and read data sit in it,
 and the placer's routability target already holds it near capacity.
+
+Release 1.1
+-----------
+
+Run clean-7 is ``make signoff`` from a clean checkout of ``2fd22f3``, on
+eight threads. Its layout equals fix-1's (the same flow report after routing
+and the same counts), so the class counts below were made on fix-1's final
+database with ``make cell-classes``.
+
+========================================  ==================  ==================
+Class                                     Release 1.0         Release 1.1
+                                          cells / um2         cells / um2
+========================================  ==================  ==================
+Registers, ``u_parser``                   3,348 / 1,220.4     2,842 / 1,035.9
+Registers, all other units                25,334 / 9,234.7    25,334 / 9,234.7
+Clock gates                               57 / 15.0           57 / 15.0
+Clock-tree buffers                        2,593 / 400.3       2,690 / 395.9
+Hold buffers, ending on a scan input      16,963 / 1,281.9    29 / 2.2
+Hold buffers, ending on D or logic        2,518 / 193.4       3,104 / 240.9
+Hold buffers, ending on a macro input     167 / 11.5          40 / 2.7
+Hold buffers, ending on scan and D        122 / 9.2           0 / 0.0
+Other buffers                             7,287 / 690.1       6,430 / 605.3
+Inverters at a register                   21,220 / 982.2      20,787 / 967.4
+Other inverters                           12,246 / 648.2      11,913 / 648.2
+Tie cells                                 255 / 11.2          255 / 11.2
+Spare cells, their tie cells included     0 / 0.0             1,353 / 111.2
+Other logic                               54,292 / 6,801.5    54,455 / 6,788.1
+**Standard cells**                        146,402 / 21,499.5  129,289 / 20,058.5
+========================================  ==================  ==================
+
+Power by class comes from sign-off's instance table of each run, summed over
+the classes of the same instances (``CLASSES_INSTANCES=<file> make
+cell-classes``, then ``scripts/power_by_class.py``). The macros' 29.90 mW
+that sign-off adds from the configured figures is the same in both and is
+left out of the rows, so both totals are estimates.
+
+===========================  ============  ============  ==========
+Class                        Release 1.0   Release 1.1   Saving
+                             (mW)          (mW)          (mW)
+===========================  ============  ============  ==========
+Macros (Liberty)             67.378        67.378        0.000
+Registers                    11.003        10.428        0.575
+Clock-tree buffers           6.516         6.142         0.374
+Other logic                  0.113         0.090         0.023
+Other buffers                0.067         0.050         0.017
+Inverters                    0.073         0.060         0.013
+Hold buffers                 0.008         0.002         0.006
+Clock gates, spares, ties    0.019         0.019         0.000
+Sum of the instances         85.178        84.167        1.011
+**Sign-off's total**         **115.078**   **114.07**    **1.01**
+===========================  ============  ============  ==========
+
+Nearly all the saving comes from the 506 parser registers and the clock
+tree that no longer reaches them. The 16,934 scan-path hold buffers that
+went away saved only 6 uW, because their inputs toggle with the functional
+data of one flop each and their load is a single scan input. Cell count and
+area fell by 17,113 cells and 1,441 um2, and the power by under 1%, because
+the macros take 85% of it.
+
+``scripts/power_by_class.py`` refuses a class file that lacks an instance of
+the power table (``345832 instances have no class``) and an empty one, and
+exits 1 on both.

@@ -48,3 +48,8 @@ closure-1,748e361,3,"final, post-freeze RTL on the fixed outline, output buffers
 closure-2,748e361,3,"final, make signoff from a clean checkout of fd1f89c (clean-5)",34.3,0.0,12.2,,2,0,146402,21499.5,signoff-closure.rst (flow report after routing; sign-off setup +46.5 / hold +11.6)
 closure-3,748e361,3,"final, make signoff from a clean checkout of b53c065 (clean-6), same DEF as an in-place build",34.3,0.0,12.2,,2,0,146402,21499.5,signoff-closure.rst (flow report after routing; sign-off setup +46.5 / hold +11.6)
 scan-order-1,748e361,3,"final, chains ordered by the clock tree after CTS (in-place build from the tree stage on)",19.8,0.0,11.7,,1,0,130609,20275.9,area-power-recovery.rst (flow report after routing; hold at FF; no sign-off run)
+rtl-1,3c9446f,3,"final, parser change and chains by the tree, from synthesis (netlist differs from synthesis at the chain ends)",31.2,0.0,12.6,,1,,128809,20002.5,area-power-recovery.rst (flow report after routing; hold at FF)
+spare-1,3c9446f,3,"final, rtl-1 with spare cells and the notch-corner blockage, from the floorplan (netlist differs from synthesis at the chain ends)",24.3,0.0,12.2,,6,,130523,20131.3,area-power-recovery.rst (flow report after routing; hold at FF)
+spare-2,3c9446f,3,"final, spare-1 with delay cells for hold repair (netlist differs from synthesis at the chain ends)",23.6,0.0,12.2,,4,,129352,20044.3,area-power-recovery.rst (flow report after routing; hold at FF)
+spare-3,3c9446f,3,"final, spare-2 with no spares low in the spine, not kept (netlist differs from synthesis at the chain ends)",32.4,0.0,12.0,,5,,130528,20152.0,area-power-recovery.rst (flow report after routing; hold at FF)
+fix-1,3c9446f,3,"final, spare-2 with the chain ends fixed, from the tree stage",27.6,0.0,12.2,,4,0,129289,20058.5,area-power-recovery.rst (flow report after routing; hold at FF; equivalent to synthesis gate to gate)
