@@ -37,7 +37,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # RX stream on clk
-set core_edge [list -clock clk -reference_pin [get_pins {g_bank[10].u_bank.b1_set[36]$_DFF_P_/CLK}]]
+set core_edge [list -clock clk -reference_pin [get_pins {g_bank[9].u_bank.m2_set[56]$_DFF_P_/CLK}]]
 set rx_inputs [get_ports {rx_tvalid rx_tdata[*] rx_tkeep[*] rx_tlast rx_tuser[*]}]
 set_input_delay {*}$core_edge -max 365 $rx_inputs
 set_input_delay {*}$core_edge -min 0 $rx_inputs

@@ -34,7 +34,7 @@ set_load 5 [all_outputs]
 
 # Core ports on clk, 40% of the period; the last scan chain holds the APB
 # flip-flops and is timed on pclk below
-set core_edge [list -clock clk -reference_pin [get_pins {g_bank[10].u_bank.b1_set[36]$_DFF_P_/CLK}]]
+set core_edge [list -clock clk -reference_pin [get_pins {g_bank[9].u_bank.m2_set[56]$_DFF_P_/CLK}]]
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 15} {incr chain} {
