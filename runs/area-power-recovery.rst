@@ -321,11 +321,13 @@ spare-1   rtl-1, 1,353 spare cells, a blockage    +24.3    +12.2   130,523    20
 spare-2   spare-1, delay cells for hold repair    +23.6    +12.2   129,352    20,044.3  4 tracks
 spare-3   spare-2, no spares low in the spine     +32.4    +12.0   130,528    20,152.0  5 tracks
 fix-1     spare-2, chain ends fixed               +27.6    +12.2   129,289    20,058.5  4 tracks
+fix-2     fix-1, port inverters kept              +32.3    +12.1   129,493    20,049.6  5 tracks
 ========  ======================================  =======  ======  =========  ========  ===========
 
 rtl-1 to spare-3 carry the fault at the chain ends described below, so their
-netlists differ from synthesis. Their figures served to choose the changes;
-fix-1 is the layout that was kept.
+netlists differ from synthesis. Their figures served to choose the changes.
+fix-2 is the layout of release 1.1, and detailed routing ended with no
+violation on it.
 
 Spare cells
 ~~~~~~~~~~~
@@ -398,13 +400,32 @@ RTL, these are the three attempts, and the target of no overflow is not met.
 The limit is the band itself: the pins of the lanes and read data sit in it,
 and the placer's routability target already holds it near capacity.
 
+Ports without a buffer
+~~~~~~~~~~~~~~~~~~~~~~
+
+Run clean-7, ``make signoff`` from a clean checkout of ``2fd22f3`` (fix-1's
+flow and views), built fix-1's layout again with the same report after
+routing and passed ``rebuilt`` 7 of 7. Its electrical check failed::
+
+    fail port_buffers: 3 ports meet logic with no buffer or pad between: apb_pwdata[10], apb_pwdata[3], apb_pwrite
+
+At placement these three ports drove an ``INVx1`` that repair had put there.
+The hook after the tree kept only buffers at the ports, so the repair that
+follows rebuilt the cones behind them with the inverters in them (an
+``AO22x1`` then sat on each port). Inverters and delay cells at a port are
+now kept as buffers were, and the hook reports a port that meets anything
+else. In fix-2 the three ports drive their inverters again. The hook reports
+only ``scan_en``, ``scan_in[2]`` and ``scan_in[6]``, which reach a flop's
+scan pins directly, as in release 1.0. clean-7 was stopped once the rtl
+check had passed, with 18 checks passed and that one failed, so that the
+next whole run could start. Its power check passed.
+
 Release 1.1
 -----------
 
-Run clean-7 is ``make signoff`` from a clean checkout of ``2fd22f3``, on
-eight threads. Its layout equals fix-1's (the same flow report after routing
-and the same counts), so the class counts below were made on fix-1's final
-database with ``make cell-classes``.
+Run clean-8 is ``make signoff`` from a clean checkout of ``663677d``, on
+eight threads. Its layout is fix-2's, and the class counts below were made on
+fix-2's final database with ``make cell-classes``.
 
 ========================================  ==================  ==================
 Class                                     Release 1.0         Release 1.1
@@ -414,17 +435,17 @@ Registers, ``u_parser``                   3,348 / 1,220.4     2,842 / 1,035.9
 Registers, all other units                25,334 / 9,234.7    25,334 / 9,234.7
 Clock gates                               57 / 15.0           57 / 15.0
 Clock-tree buffers                        2,593 / 400.3       2,690 / 395.9
-Hold buffers, ending on a scan input      16,963 / 1,281.9    29 / 2.2
-Hold buffers, ending on D or logic        2,518 / 193.4       3,104 / 240.9
-Hold buffers, ending on a macro input     167 / 11.5          40 / 2.7
+Hold buffers, ending on a scan input      16,963 / 1,281.9    23 / 1.7
+Hold buffers, ending on D or logic        2,518 / 193.4       3,183 / 247.5
+Hold buffers, ending on a macro input     167 / 11.5          59 / 4.1
 Hold buffers, ending on scan and D        122 / 9.2           0 / 0.0
-Other buffers                             7,287 / 690.1       6,430 / 605.3
-Inverters at a register                   21,220 / 982.2      20,787 / 967.4
-Other inverters                           12,246 / 648.2      11,913 / 648.2
+Other buffers                             7,287 / 690.1       6,505 / 603.6
+Inverters at a register                   21,220 / 982.2      20,763 / 965.5
+Other inverters                           12,246 / 648.2      11,979 / 644.9
 Tie cells                                 255 / 11.2          255 / 11.2
 Spare cells, their tie cells included     0 / 0.0             1,353 / 111.2
-Other logic                               54,292 / 6,801.5    54,455 / 6,788.1
-**Standard cells**                        146,402 / 21,499.5  129,289 / 20,058.5
+Other logic                               54,292 / 6,801.5    54,450 / 6,778.5
+**Standard cells**                        146,402 / 21,499.5  129,493 / 20,049.6
 ========================================  ==================  ==================
 
 Power by class comes from sign-off's instance table of each run, summed over
@@ -450,10 +471,10 @@ Sum of the instances         85.178        84.167        1.011
 ===========================  ============  ============  ==========
 
 Nearly all the saving comes from the 506 parser registers and the clock
-tree that no longer reaches them. The 16,934 scan-path hold buffers that
+tree that no longer reaches them. The 16,940 scan-path hold buffers that
 went away saved only 6 uW, because their inputs toggle with the functional
 data of one flop each and their load is a single scan input. Cell count and
-area fell by 17,113 cells and 1,441 um2, and the power by under 1%, because
+area fell by 16,909 cells and 1,450 um2, and the power by under 1%, because
 the macros take 85% of it.
 
 ``scripts/power_by_class.py`` refuses a class file that lacks an instance of
