@@ -169,11 +169,12 @@ def main(lef_path, def_path):
     size = (die[2] - die[0], die[3] - die[1])
     if abstract["size"] != size:
         faults.append(f"SIZE {abstract['size'][0] / dbu} x {abstract['size'][1] / dbu} um, DEF die {size[0] / dbu} x {size[1] / dbu} um")
-    if len(layout["notch"]) != 1:
-        faults.append(f"DEF has {len(layout['notch'])} placement blockages, expected the notch alone")
-    notch = layout["notch"][0] if layout["notch"] else (0, 0, 0, 0)
-    if notch[2:] != die[2:]:
-        faults.append(f"notch {microns(notch)} is not at the northeast corner of the die")
+    # The notch is the blockage at the northeast corner; the small ones round
+    # its inner corner lie inside the L and keep cells back only
+    corner = [box for box in layout["notch"] if tuple(box[2:]) == tuple(die[2:])]
+    if len(corner) != 1:
+        faults.append(f"DEF has {len(corner)} placement blockages at the die's northeast corner, expected the notch alone")
+    notch = corner[0] if corner else (0, 0, 0, 0)
     outline_area = area([die]) - area([notch])
 
     # Obstructions: on every layer that the layout uses, inside the L and
