@@ -226,11 +226,10 @@ planted faults and must see it fail.
 ``make check-liberty`` times the routed layout with each corner's parasitics
 and compares setup, hold and both clock-to-output figures of every port with
 the model, to 3 ps. ``make check-liberty-bad`` plants a setup 20 ps short and
-a missing hold arc and must see both reported. Two outputs fail the good
-check at present: ``apb_prdata[0]`` and ``scan_out[0]`` end in a long wire
-after their last buffer, which the models leave out, so their clock-to-output
-is 37 and 112 ps short at SS (19 and 101 ps at FF). The SoC must allow for
-that until the layout is rebuilt.
+a missing hold arc and must see both reported. On release 1.1's layout
+(run clean-8) every port agreed with the models at both corners. On release
+1.0's, ``apb_prdata[0]`` and ``scan_out[0]`` ended in a long wire after their
+last buffer and missed by up to 112 ps.
 
 The same comparison run in ``openroad`` on the DEF (``make
 check-liberty-open-SS``) reads hold at the inputs up to 15 ps lower than the

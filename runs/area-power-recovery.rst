@@ -424,8 +424,26 @@ Release 1.1
 -----------
 
 Run clean-8 is ``make signoff`` from a clean checkout of ``663677d``, on
-eight threads. Its layout is fix-2's, and the class counts below were made on
-fix-2's final database with ``make cell-classes``.
+eight threads. Its layout is fix-2's (the same flow report after routing),
+and the class counts below were made on fix-2's final database with ``make
+cell-classes``. Sign-off ended::
+
+    PASS  rebuilt      7 of 7 items passed, 2 s
+    PASS  electrical   13 of 13 items passed, 1307 s
+    PASS  slack        36 of 36 items passed, 1316 s
+    PASS  power        4 of 4 items passed, 2087 s
+    PASS  drc          3 of 3 items passed, 6221 s
+    OPEN  goals        5 of 8 items passed, 0 s
+    SIGNOFF OPEN bam (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, record
+
+Setup slack was +36.6 ps and hold +12.0 ps (at FF), the IR drop 1.20% on VDD
+and 0.90% on VSS, the workload power 114.08 mW. The project's checks that
+``make signoff`` runs after sign-off then failed in one place:
+``scripts/check_lef.py`` took a blockage round the notch's inner corner for a
+second notch and reported 48 faults. With the script corrected, the same
+build passed every one of those checks (the scan shift simulation of all 16
+chains, its broken-chain case, the four-state run, both view checks and
+their planted-fault cases).
 
 ========================================  ==================  ==================
 Class                                     Release 1.0         Release 1.1
@@ -461,16 +479,16 @@ Class                        Release 1.0   Release 1.1   Saving
 Macros (Liberty)             67.378        67.378        0.000
 Registers                    11.003        10.428        0.575
 Clock-tree buffers           6.516         6.142         0.374
-Other logic                  0.113         0.090         0.023
-Other buffers                0.067         0.050         0.017
-Inverters                    0.073         0.060         0.013
+Other logic                  0.113         0.094         0.019
+Other buffers                0.067         0.054         0.013
+Inverters                    0.073         0.062         0.011
 Hold buffers                 0.008         0.002         0.006
 Clock gates, spares, ties    0.019         0.019         0.000
-Sum of the instances         85.178        84.167        1.011
-**Sign-off's total**         **115.078**   **114.07**    **1.01**
+Sum of the instances         85.178        84.180        0.998
+**Sign-off's total**         **115.078**   **114.080**   **0.998**
 ===========================  ============  ============  ==========
 
-Nearly all the saving comes from the 506 parser registers and the clock
+The saving is given by class against release 1.0. Nearly all of it comes from the 506 parser registers and the clock
 tree that no longer reaches them. The 16,940 scan-path hold buffers that
 went away saved only 6 uW, because their inputs toggle with the functional
 data of one flop each and their load is a single scan input. Cell count and
