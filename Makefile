@@ -38,6 +38,30 @@ ROUTE_HASH := $(call hash,flow/route.mk flow/pre_grt.tcl flow/post_grt.tcl flow/
 FINISH_HASH := $(call hash,flow/final_rc.tcl <(echo $(ROUTE_HASH)))
 STAMPS = $(BUILD)/stamps
 
+# Release 1.2 is an ECO on release 1.1's routed database. Its RTL, bench and
+# model changes are patches in eco/, applied to a copy of the sources in the
+# build folder, which has its own design description. A patch that no longer
+# applies exactly stops the build.
+ECO = $(BUILD)/eco
+ECO_SRC = $(ECO)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_SOURCES = $(RTL) $(wildcard tb/*) $(wildcard model/*.m) design.json
+ECO_SRC_HASH := $(call hash,$(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_design.py)
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
+
+.PHONY: eco-src
+eco-src: $(STAMPS)/eco-src-$(ECO_SRC_HASH)
+$(STAMPS)/eco-src-$(ECO_SRC_HASH):
+	rm -rf $(ECO_SRC) $(STAMPS)/eco-src-*
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco-src: $$patch"; \
+	  patch -p1 -d $(ECO_SRC) --fuzz=0 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py $(ECO_SRC) > $(ECO)/design.json
+	mkdir -p $(STAMPS) && touch $@
+
 # The README's test command: every CI check, then the count of passes
 .PHONY: ci
 ci:
