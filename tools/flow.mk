@@ -19,10 +19,10 @@ SYNTH_MACRO_LIBS = $(foreach macro,$(MACROS),$(SYNTH_LIB_DIR)/$(macro).lib)
 # DFFHQx4 has no scan twin, and the flow's own bars stay
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# $(1) netlist, $(2) lanes, $(3) report folder
+# $(1) netlist, $(2) lanes, $(3) report folder, $(4) sources (default: the RTL)
 define synthesize
 	mkdir -p $(3) $(3)/stages
-	SYNTH_THREADS=$(THREADS) SYNTH_LANES=$(2) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FUNC_SDC) \
+	SYNTH_THREADS=$(THREADS) SYNTH_LANES=$(2) SYNTH_RTL="$(or $(4),$(RTL))" SYNTH_SDC=$(FUNC_SDC) \
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_NETLIST=$(1) SYNTH_REPORTS=$(3) SYNTH_STAGES=$(3)/stages \
 	$(PIN) $(GATESYN) tools/synth.tcl > $(3)/synth.log 2>&1 || { tail -30 $(3)/synth.log; exit 1; }

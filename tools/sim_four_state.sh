@@ -2,17 +2,20 @@
 # Four-state check of the control outputs after reset, and the three reset
 # runs from random start states, both in Poppy.
 #   tools/sim_four_state.sh [extra plusargs for every run]
+# FOUR_STATE_DESIGN names another design description (the patched copy's),
+# and FOUR_STATE_WORK its folder.
 # Seen to fail: +xcheck_early fails xcheck, +assert_on_edge=0 fails seed 1.
 set -u
 
 cd "$(dirname "$0")/.."
-work=build/four_state
+work=${FOUR_STATE_WORK:-build/four_state}
+design_file=${FOUR_STATE_DESIGN:-design.json}
 mkdir -p "$work"
 
 # Sources from design.json, with the macro models and the kit's clock gate
-python3 - > "$work/files.f" <<'EOF'
-import json
-design = json.load(open("design.json"))
+python3 - "$design_file" > "$work/files.f" <<'EOF'
+import json, sys
+design = json.load(open(sys.argv[1]))
 lines = ["+incdir+%s" % d for d in design["bench"]["inc"]]
 lines += design["files"]
 lines += ["sim/fakeram_256x128.v", "sim/fakeram_256x64.v", "sim/fakeregfile_64x64.v"]
@@ -20,7 +23,7 @@ lines += design["bench"]["files"]
 print("\n".join(lines))
 EOF
 cells="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design_file")
 status=0
 
 run() {
