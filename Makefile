@@ -62,6 +62,8 @@ $(STAMPS)/eco-src-$(ECO_SRC_HASH):
 	python3 scripts/eco_design.py $(ECO_SRC) > $(ECO)/design.json
 	mkdir -p $(STAMPS) && touch $@
 
+include tools/eco.mk
+
 # The README's test command: every CI check, then the count of passes
 .PHONY: ci
 ci:
@@ -170,14 +172,23 @@ scan-sim-bad: scan-sim
 four-state:
 	tools/sim_four_state.sh
 
-# The whole sign-off on the final layout, then the project's own checks. Every
-# part runs even after a failure, and the target fails if any part did. The
-# run's figures go into runs/signoff.csv (SIGNOFF_RECORD= leaves them out).
+# The whole sign-off of both releases, side by side on their own cores:
+# release 1.1 on its final layout and release 1.2 on the ECO database. Then
+# the project's own checks of both. Every part runs even after a failure, and
+# the target fails if any part did. The runs' figures go into
+# runs/signoff.csv (SIGNOFF_RECORD= leaves them out).
 SIGNOFF_RECORD ?= --record
-signoff: finish views-build
+SIGNOFF_CPUS ?= $(CPUS)
+SIGNOFF_ECO_CPUS ?= $(CPUS)
+signoff: finish views-build eco-route eco-views
 	status=0; \
-	$(PIN) signoff run signoff/bam.toml -j 4 -D build=$(BUILD) $(SIGNOFF_RECORD) --out $(BUILD)/signoff-full || status=1; \
-	$(MAKE) --no-print-directory -k check-floorplan scan-sim scan-sim-bad four-state check-views check-lef-bad check-liberty-bad || status=1; \
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/bam.toml -j 4 -D build=$(BUILD) $(SIGNOFF_RECORD) --out $(BUILD)/signoff-full \
+	  > $(BUILD)/signoff-full.log 2>&1 & release=$$!; \
+	taskset -c $(SIGNOFF_ECO_CPUS) signoff run signoff/bam_eco.toml -j 4 -D build=$(BUILD) $(SIGNOFF_RECORD) --out $(BUILD)/signoff-eco \
+	  > $(BUILD)/signoff-eco.log 2>&1 || status=1; \
+	wait $$release || status=1; \
+	cat $(BUILD)/signoff-full.log $(BUILD)/signoff-eco.log; \
+	$(MAKE) --no-print-directory -k check-floorplan scan-sim scan-sim-bad four-state check-views check-lef-bad check-liberty-bad eco-checks || status=1; \
 	exit $$status
 
 signoff-early: place

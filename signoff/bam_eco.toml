@@ -35,3 +35,46 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The nets whose connections the change touches (eco/retry_limit.tcl lists
+# them in the build folder's eco/touched_nets.txt); no other net is rerouted
+[[goal]]
+figure = "nets_rerouted"
+max = 19
+
+# Faults of the ECO, each planted in a copy of the project
+
+# Two inputs of the spare OA21 that gives the decremented limit's bit 1
+# swapped in the ECO's final layout
+[[fault]]
+name = "eco_spare_inputs_swapped"
+build = "openroad -exit -no_init -threads 2 tests/faults/eco_spare_inputs_swapped.tcl"
+fails = "equiv"
+needs = ["build/orfs/results/asap7/bam/eco/6_final.def"]
+
+# Hand-off views of release 1.2, committed under views/1.2 and built by
+# make eco-views
+
+[[rebuilt]]
+committed = "views/1.2/bam.lef"
+built = "$build/views-eco/bam.lef"
+
+[[rebuilt]]
+committed = "views/1.2/bam_*.lib"
+built = "$build/views-eco/bam_*.lib"
+
+[[rebuilt]]
+committed = "views/1.2/bam_func.sdc"
+built = "$build/views-eco/bam_func.sdc"
+
+[[rebuilt]]
+committed = "views/1.2/bam_shift.sdc"
+built = "$build/views-eco/bam_shift.sdc"
+
+[[rebuilt]]
+committed = "views/1.2/bam_rx_pins.txt"
+built = "$build/views-eco/bam_rx_pins.txt"
+
+[[rebuilt]]
+committed = "views/1.2/bam_scan_chains.txt"
+built = "$build/views-eco/bam_scan_chains.txt"
