@@ -52,15 +52,32 @@ ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
 .PHONY: eco-src
 eco-src: $(STAMPS)/eco-src-$(ECO_SRC_HASH)
 $(STAMPS)/eco-src-$(ECO_SRC_HASH):
-	rm -rf $(ECO_SRC) $(STAMPS)/eco-src-*
+	rm -rf $(ECO_SRC) $(ECO)/design.json $(STAMPS)/eco-src-*
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb model design.json $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do \
 	  echo "eco-src: $$patch"; \
-	  patch -p1 -d $(ECO_SRC) --fuzz=0 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	  patch -p1 -d $(ECO_SRC) --fuzz=0 --forward --no-backup-if-mismatch --quiet < $$patch || exit 1; \
 	done
 	python3 scripts/eco_design.py $(ECO_SRC) > $(ECO)/design.json
 	mkdir -p $(STAMPS) && touch $@
+
+# The copy must stop on a patch whose context no longer matches its source.
+# The RTL patch is given a changed context line and applied in a build folder
+# of its own, and the target passes only when patch itself refused it.
+ECO_BAD = $(BUILD)/eco-bad
+ECO_BAD_SED ?= tests/cases/eco_patch_moved.sed
+.PHONY: eco-src-bad
+eco-src-bad:
+	rm -rf $(ECO_BAD)
+	mkdir -p $(ECO_BAD)
+	sed -f $(ECO_BAD_SED) eco/retry_limit_rtl.patch > $(ECO_BAD)/moved.patch
+	! cmp -s eco/retry_limit_rtl.patch $(ECO_BAD)/moved.patch
+	! $(MAKE) --no-print-directory eco-src BUILD=$(ECO_BAD) \
+	  ECO_PATCHES="$(filter-out eco/retry_limit_rtl.patch,$(ECO_PATCHES)) $(ECO_BAD)/moved.patch" \
+	  > $(ECO_BAD)/eco-src.log 2>&1
+	grep -q 'FAILED' $(ECO_BAD)/eco-src.log
+	test ! -e $(ECO_BAD)/eco/design.json
 
 include tools/eco.mk
 

@@ -135,8 +135,9 @@ with ``PSLVERR`` and has no effect.
    * - 0x000
      - ``ID``
      - RO
-     - 0x0BA7_0001
-     - Block identifier, answered on the APB side
+     - 0x0BA7_0002
+     - Block identifier, answered on the APB side. Release 1.1 reads
+       0x0BA7_0001
    * - 0x004
      - ``STATUS``
      - RO
@@ -146,7 +147,7 @@ with ``PSLVERR`` and has no effect.
      - ``CONFIG``
      - RW
      - 0x7
-     - Bits 2:0 ``retry_limit``
+     - Bits 2:0 ``retry_limit``, transmissions of the window-start MPDU
    * - 0x010
      - ``COMMAND``
      - RW
@@ -211,6 +212,10 @@ with ``PSLVERR`` and has no effect.
      - Bits 15:0: cycles of ``clk`` from the acceptance of the first beat of
        the last BlockAck frame to the later of its last scoreboard write and
        the last of its records written into the retry queue, at most 65,535
+
+``ID`` tells the releases apart, because at limits 1 to 7 release 1.1 sends
+the window-start MPDU once more before it is dropped (Shoreline-BAM
+specification, BlockAck user and Release 1.2).
 
 Counters wrap at 2^32. A write of any value clears a counter. An event in the
 same cycle as the clearing write is counted, so the counter reads 1 after it.

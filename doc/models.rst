@@ -51,7 +51,7 @@ Every size is cut to the smallest value at which requests still collide.
      - acknowledge or miss everything out
    * - Retry limit
      - 7 after reset
-     - 1 (also run at 2)
+     - 2 (also run at 3), release 1.1 1 (also run at 2)
      - not modelled
    * - Retry queue
      - 64 records
@@ -156,8 +156,11 @@ The message model checks these properties:
 - No acknowledgement and no advance clears the bit of another SN (SN + window).
 - The window start never moves backwards and never passes a set bit.
 - The retry count equals the hand-backs of the window-start MPDU since the
-  start last moved, never exceeds the limit, and a drop at the limit comes only
-  after the MPDU has been retried as often as the limit allows.
+  start last moved and stays below the limit. That MPDU is handed back at most
+  ``limit`` times while it holds the start, and a drop at the limit comes only
+  after it has been retried at least ``limit - 1`` times. Release 1.1's model
+  let the count reach the limit, allowed ``limit + 1`` hand-backs and
+  demanded ``limit`` retries before the drop.
 - From every state the TX window can still drain with every record taken
   (Rumur liveness), and no state is stuck (deadlock detection).
 
@@ -179,8 +182,93 @@ The pipeline model checks these:
 - Deadlock. With no new input and the retry port stalled for at most one cycle
   in a row, the pipeline empties within 32 cycles.
 
-Two covers must be hit, or the run fails: a user's second word issues ahead of
-its first, and the credits run out while a user still has a word waiting.
+The message model of release 1.2 has two covers: a window-start MPDU retried
+``limit - 1`` times and still holding the start, and a drop at the limit
+waiting in the queue. The pipeline model has two as well: a user's second
+word issues ahead of its first, and the credits run out while a user still
+has a word waiting. A cover that is not hit fails the run.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 counts the retry limit in transmissions (Shoreline-BAM
+specification, BlockAck user). The message model of release 1.1 no longer
+runs under that rule. At its limit of 1 the window-start MPDU is dropped at
+its first hand-back, and the model's own check, which wanted ``limit``
+retries before a drop, stops the search in three steps. SN 0 is sent and
+lost, SN 1 is sent and received, and a BlockAck with SSN 0 hands SN 0 back as
+a drop. With only that check relaxed the model passes, but it then never
+retries a window-start MPDU, so the count and the limit checks have nothing to
+judge. An invariant that the retry count stays 0 held in that run.
+
+The model patch in ``eco/`` therefore runs at a limit of 2, which gives one
+retry and then a drop. It restates both checks for the new rule: a drop only
+after ``limit - 1`` retries of the MPDU, and at most ``limit`` hand-backs
+while it holds the start. The count's type ends at ``limit - 1``, so a count
+that reaches the limit is a range error, and two covers (above) make sure
+that the retry and the drop are both reached. The pipeline model has no retry
+limit and is unchanged.
+
+The first two runs are ``make eco-src``, then ``make model
+MODEL_DIR=build/eco/src/model/ MODEL_BUILD=build/model-eco`` on the patched
+copy. The others were run by hand on copies outside the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``messages``, window 4, limit 2
+     - 510,448
+     - 5,859,844
+     - 49 s
+     - pass, both covers hit
+   * - ``pipeline``
+     - 1,406,515
+     - 81,716,910
+     - 197 s
+     - pass
+   * - ``messages``, window 2, limit 2
+     - 1,908
+     - 11,996
+     - below 1 s
+     - pass
+   * - ``messages``, window 4, limit 3
+     - 1,292,684
+     - 14,911,152
+     - 133 s
+     - pass
+   * - Release 1.1 ``messages`` with the new drop rule
+     - 22
+     - 31
+     - below 1 s
+     - fail, "drop at the retry limit comes early"
+   * - The same with that check removed
+     - 80,112
+     - 883,536
+     - 7 s
+     - pass, retry count always 0
+   * - Release 1.2 ``messages`` with release 1.1's drop rule
+     - 1,273
+     - 5,100
+     - below 1 s
+     - fail, a count of 2 written into the count's range of 0 to 1
+   * - The same with release 1.1's count range
+     - 5,509
+     - 34,013
+     - 1 s
+     - fail, "window-start MPDU handed back past the retry limit"
+   * - Release 1.2 ``messages`` dropping at ``base + 2``, a hand-back early
+     - 22
+     - 31
+     - below 1 s
+     - fail, "drop at the retry limit comes early"
+
+The last three runs show that each restated check fails when the rule is off
+by one hand-back either way.
 
 Second lookup word
 ~~~~~~~~~~~~~~~~~~
@@ -298,10 +386,12 @@ stated.
   advance, because it was written before the advance took effect. The TX
   queue manager discards it.
 - A drop record for the window-start MPDU at the limit carries the count
-  reached, which is the limit. ``base + 1`` would not fit three bits at a
-  limit of 7.
+  reached, which is ``limit - 1`` in release 1.2 and the limit in release 1.1.
+  In release 1.1 ``base + 1`` would not fit three bits at a limit of 7.
 - An MPDU at ``u2`` that is retried in the user whose limit drop moves the
-  window onto it starts with a count of 0.
+  window onto it starts with a count of 0. The specification has since taken
+  a count of 1 for it (Shoreline-BAM specification, RTL freeze), and the
+  model was not changed, so it does not check that case.
 - A BlockAck is applied only when the queue has room for its records (message
   model). The pipeline model stops the collector on a full queue instead.
 - The waiting set mask holds one word. A transmit record for another word
@@ -411,7 +501,7 @@ Second BlockAck behind a record backlog. Send a Multi-STA BlockAck with a
 hole in every word of agreement 6, with ``rty_ready`` low, then a compressed
 BlockAck for agreement 6 right behind it. Expect no duplicate record.
 
-Retry limit across interleaved BlockAcks. With a limit of 2, lose SN 10 at the
-window start three times, sending a new A-MPDU and a BlockAck between each
-retransmission. Expect retries with counts 1 and 2, then a drop with count 2,
-and a window start past SN 10.
+Retry limit across interleaved BlockAcks. With a limit of 3 (release 1.1: 2),
+lose SN 10 at the window start three times, sending a new A-MPDU and a
+BlockAck between each retransmission. Expect retries with counts 1 and 2, then
+a drop with count 2, and a window start past SN 10.

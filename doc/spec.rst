@@ -246,9 +246,38 @@ The collector judges each set scoreboard bit after the merge. Bit position
 - the MPDU at ``u1``, when its bit is set and ``u1 <= e``, is the one that
   holds the window. Its hand-back raises the retry count to ``base + 1``,
   where ``base`` is ``c`` if ``u1 = ws`` and 0 otherwise. When ``base + 1``
-  exceeds the retry limit it is dropped instead, under its own SN, with
-  ``base`` as its count, and the window moves on to ``u2``;
+  reaches the retry limit (``CONFIG.retry_limit``) it is dropped instead,
+  under its own SN, with ``base`` as its count, and the window moves on to
+  ``u2``;
 - set bits outside both windows are left alone.
+
+The retry limit counts transmissions of the window-start MPDU, as the retry
+limits of 802.11 do (Release 1.2, below). A hand-back is retried while
+``base + 1`` stays below the limit, so the MPDU is sent at most ``limit``
+times. Limits 1 and 0 both drop it at its first hand-back, so it is sent once.
+Release 1.1 dropped it only when ``base + 1`` exceeded the limit, one
+transmission later. With the reset limit of 7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hand-back of the window-start MPDU
+     - Release 1.2
+     - Release 1.1
+   * - First to sixth
+     - Retry, count 1 to 6
+     - Retry, count 1 to 6
+   * - Seventh
+     - Drop, count 6
+     - Retry, count 7
+   * - Eighth
+     - None, dropped at the seventh
+     - Drop, count 7
+
+Each user takes the limit as the lookup hands the user to the collector, so a
+value written between two frames applies to the second. A limit lowered to or
+below an agreement's count drops its window-start MPDU at the next hand-back,
+and the drop record then carries the higher count that the MPDU had reached.
 
 After the user, the context holds:
 
@@ -258,7 +287,7 @@ After the user, the context holds:
    * - Case
      - window_start
      - retry_count
-   * - ``u1`` dropped at the retry limit
+   * - ``u1`` dropped at the retry limit (``base + 1`` at or past it)
      - ``u2``
      - 1 if the MPDU at ``u2`` was handed back as a retry in this user, else 0
    * - ``u1`` handed back as a retry
@@ -273,8 +302,18 @@ its clears and hand-backs. After a drop at the limit, ``u2`` is the new window
 start, so its hand-back in the same user is counted as 1, both in the context
 and in the retry record that holds it. The count covers only hand-backs made
 while an MPDU holds the window start. Hand-backs of ``u2`` while it was behind
-the start are the TX queue manager's to count, as for every other MPDU. The window start never moves backwards, because
-``u1`` is never before ``s0`` and ``s0`` never before ``ws``.
+the start are the TX queue manager's to count, as for every other MPDU. The
+window start never moves backwards, because ``u1`` is never before ``s0`` and
+``s0`` never before ``ws``.
+
+Note that this hand-back of ``u2`` is a retry at every limit. The lookup finds
+only two unacknowledged SNs in a user, so the collector cannot tell in the
+same user whether ``u2`` would itself reach the limit. At limits 1 and 0 the
+MPDU at ``u2`` is therefore retried once with count 1 and dropped at its next
+hand-back with count 1, which is one transmission more than the limit allows.
+Release 1.2 keeps this, because a search for further gaps would change the
+lookup and the collector's cells, which a metal-only change cannot do. At a
+limit of 2 or more the count of 1 is within the rule.
 
 Example: window start 1,000, size 64, retry count 0. A compressed BlockAck
 with SSN 1,000 and a 64-bit bitmap acknowledges 1,001 to 1,019. The edge is
@@ -323,8 +362,8 @@ most 18. A record with no bits is never written.
    * - 136:134
      - retry_count
      - New count of the window-start MPDU when the map holds it as a retry,
-       the count it had reached (the limit) when the map holds it as a drop at
-       the limit, else 0
+       the count ``base`` that it had reached when the map holds it as a drop
+       at the limit, else 0
    * - 133
      - window
      - 0 in a retry or drop record, 1 in a window record
@@ -337,6 +376,11 @@ most 18. A record with no bits is never written.
 
 The agreement identifies the station and TID to the TX queue manager, which
 set the agreement up.
+
+A drop at the limit normally carries ``limit - 1`` (0 at a limit of 0), the
+count of the MPDU's last retry. It carries more when the limit was lowered
+after that retry, and 1 for an MPDU at ``u2`` at limits 1 and 0 (BlockAck
+user). Release 1.1 gave the limit itself.
 
 Window record
 ~~~~~~~~~~~~~
@@ -614,13 +658,14 @@ These are the only ones in the design.
   the window FIFO has fewer than two free entries, so a full queue stops the lookup,
   then the parser and then ``rx_tready``. No record is ever lost, and every
   hole behind the edge gets one.
-- Record park. When the base count of a user is at the retry limit, the word
-  holding ``u2`` can return before the word holding ``u1``, because a user's
-  words can issue out of order (below). The retry record holding ``u2`` then
-  waits in a park register until ``u1`` has been judged, since its count
-  depends on whether ``u1`` was dropped. Other records of the same user pass
-  it, records of later users wait behind it, and the slot does not finish
-  while it waits.
+- Record park. When ``base + 1`` of a user is at or past the retry limit, so
+  that a set ``u1`` would be dropped (release 1.1: ``base`` at or past it),
+  the word holding ``u2`` can return before the word holding ``u1``, because
+  a user's words can issue out of order (below). The retry record holding
+  ``u2`` then waits in a park register until ``u1`` has been judged, since its
+  count depends on whether ``u1`` was dropped. Other records of the same user
+  pass it, records of later users wait behind it, and the slot does not
+  finish while it waits.
 - Second lookup word. The dispatcher sees the lookup's oldest waiting word and
   the one behind it. When both belong to one user, the first is held by its
   bank's history or by a higher source on its bank, and the second is not, the
@@ -843,3 +888,30 @@ Changes made after the freeze:
   until then. This recovers area and power for release 1.1 (run record "Area
   and power recovery", 506 registers fewer at synthesis) with every workload
   figure and the stage counts unchanged.
+
+Release 1.2
+-----------
+
+Release 1.1 is frozen. Release 1.2 changes it after release as a metal-only
+ECO on release 1.1's routed database, and both stay buildable. Its changes
+after release are these:
+
+- Retry limit. Release 1.1 drops the window-start MPDU when ``base + 1``
+  exceeds ``CONFIG.retry_limit``, release 1.2 when ``base + 1`` reaches it
+  (BlockAck user). In IEEE Std 802.11, Part 11: Wireless LAN Medium Access
+  Control (MAC) and Physical Layer (PHY) Specifications, the MIB attributes
+  ``dot11ShortRetryLimit`` and ``dot11LongRetryLimit`` give the number of
+  transmission attempts of a frame before its failure is indicated. A TX
+  queue manager that programs ``retry_limit`` from them got one transmission
+  too many from release 1.1 for every MPDU that reached the limit. With the
+  reset value of 7, an MPDU could be handed back seven times and so sent
+  eight times.
+- ``ID`` reads 0x0BA7_0002, against 0x0BA7_0001 in release 1.1, so that
+  software can tell the two rules apart. Software gets the same number of
+  transmissions from release 1.1 by setting ``retry_limit`` one below the
+  standard's limit.
+
+The drop record of such an MPDU carries ``limit - 1`` rather than the limit
+(Retry record), and the record park applies from ``base + 1`` at the limit
+(Stalls and bypasses). The retry of ``u2`` in the user that dropped ``u1`` is
+left as it was (BlockAck user).

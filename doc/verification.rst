@@ -191,7 +191,10 @@ points, and every run checks the handshake rules at every edge.
        ``u2`` handed back in the user that dropped ``u1`` at the limit
        (``limit_drop_next_count``), limit drops at limit 0 with ``u2`` 1 to
        400 SNs behind ``u1``, a user of another agreement after a limit drop
-       in each word of a full window (``limit_drop_then_other_user``)
+       in each word of a full window (``limit_drop_then_other_user``). In
+       release 1.2 also the last retry and the first drop at limits 0, 1, 2
+       and 7, ``u2`` after a drop at each, and a limit lowered below a count
+       (see Release 1.2)
      - First review 2, 4, 5, second review 6, C1, C2
    * - ``collisions``
      - Sets into a word in use, sets behind an advance, two users of one
@@ -199,7 +202,8 @@ points, and every run checks the handshake rules at every edge.
        port), a set behind a busy dispatcher and then an advance past it, sent
        at four points of the frame, an advance at 32 points behind a
        hand-back clear on the bank of its seventh word
-       (``advance_behind_clear``)
+       (``advance_behind_clear``). In release 1.2 also limit drops whose
+       ``u2`` record waits in the park (``limit_park_sweep``)
      - First review 1 and 3, C3
    * - ``queue_full``
      - Retry port held low through frames, transmit records still taken, a
@@ -962,3 +966,169 @@ commit's RTL, the bench passed the same command with the figures 178, 184,
 200 and 192 (ports 173, 183, 197 and 189), and the twelve runs took 15.8 s. Gate-level simulation,
 the four-state script, the scan shift bench and the Murphi models were not
 run for this work.
+
+Release 1.2
+-----------
+
+The bench of release 1.2 is the bench above with the bench patch of ``eco/``
+applied to a copy of the sources. ``make eco-src`` builds that copy with the
+RTL and model patches beside it, and the sign-off configuration ``bam-eco``
+runs the bench on the patched RTL. We wrote the patch from the specification
+as changed for release 1.2 (Shoreline-BAM specification, BlockAck user, Retry
+record, Stalls and bypasses and Release 1.2), not from the RTL patch.
+Sign-off allows twelve runs, so the new cases join ``window`` and
+``collisions``, and the run list in ``design.json`` is unchanged.
+
+The patch changes the bench in these places:
+
+- The reference model drops the MPDU at ``u1`` when ``base + 1`` reaches the
+  limit, and ``ID_VALUE`` is 0x0BA7_0002.
+- The monitor keeps the kind and count of the last record that left the port
+  for each SN. A case can then state them and check them without the model,
+  as it already does with the number of hand-backs. The records are still
+  held to the model on all 152 bits, and each case also holds the model's
+  window start and count to what it states.
+- Two cases of ``window`` that were written for release 1.1's rule run at a
+  limit of 3 instead of 2, which keeps their sequence. The retry limit across
+  interleaved BlockAcks still gives two retries and then a drop with count 2,
+  and in ``limit_drop_next_count`` a written count of 2 is still dropped and
+  ``u2`` is then retried with count 2.
+
+The new cases are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Case, run
+     - What is checked
+   * - ``limit_boundary``, ``window``
+     - The window-start MPDU is lost at every transmission, at limits 0, 1, 2
+       and 7. Hand-backs below the limit are retries with counts 1 to
+       ``limit - 1``, so the last retry at 7 carries 6. The hand-back that
+       reaches the limit, the first at limits 0 and 1, is a drop with count
+       ``limit - 1`` (0 at limits 0 and 1), and the window moves to the edge
+       plus one with count 0
+   * - ``limit_next_after_drop``, ``window``
+     - At the same limits the count is written one below the limit, and
+       ``u1`` and ``u2`` are both lost. ``u1`` is dropped with that count, and
+       ``u2`` is retried in the same user with count 1 and holds the start
+       with count 1. Its next hand-back drops it with count 1 at limits 0, 1
+       and 2, and retries it with count 2 at 7
+   * - ``limit_lowered``, ``window``
+     - Four agreements reach count 4 at limit 7, and between frames the limit
+       is lowered to 0, 2, 5 and 6 in turn. The next hand-back is a drop with
+       count 4 at 0, 2 and 5. At 6 it is a retry with count 5, and the one
+       after it a drop with count 5
+   * - ``limit_park_sweep``, ``collisions``
+     - Six frames of 32 users, two at each of limits 1, 2 and 7, on even
+       agreements whose windows all start near the end of one word, so that
+       each user's first word meets the clears of the users ahead on one
+       bank. ``u2`` lies 1 to 200 SNs behind ``u1``. Users whose count is one
+       below the limit drop ``u1``, and the record holding ``u2`` carries
+       count 1. Users two below retry ``u1`` with count ``limit - 1``, and the
+       record holding ``u2`` carries 0, or ``u1``'s count when it shares
+       ``u1``'s block. At limit 1 every user drops
+
+The park sweep was checked with a probe in a copy of the patched RTL, outside
+the repository. It parked 25 records of ``u2``, in every one of its six
+frames, and a parked record waited for an unjudged ``u1`` in 9 cycles.
+``limit_drop_gap_sweep`` parks one record in the whole ``window`` run and
+never waits. Its users' windows start in different words, so their first
+words seldom share a bank.
+
+On release 1.1's RTL the patched bench fails every new case at every limit
+where the two rules differ, for example ``limit 7, hand-back 7, ... the last record
+for SN 3037 of agreement 323 is a retry with count 7, expected a drop with
+count 6``. They agree at limit 0 and for the limit lowered to 0 and 2, and
+those parts pass there.
+
+The locked bench was also run on the patched RTL, as a check that the RTL
+patch changes what it should and nothing else (``make eco-src
+ECO_PATCHES=eco/retry_limit_rtl.patch BUILD=build/rtl-only``, then
+``signoff run signoff/bam_eco.toml -D build=build/rtl-only --only bench --out
+build/so-rtlonly-bench``). Six of its twelve runs fail, each for a reason the
+change explains:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Run
+     - First message
+     - Cause
+   * - ``apb``
+     - ``ID: register 000 reads 0ba70002, expected 0ba70001``
+     - The new ``ID``
+   * - ``reset_core``
+     - ``ID in the sweep: register 000 reads 0ba70002, expected 0ba70001``
+     - The new ``ID``
+   * - ``reset_apb``
+     - ``ID read after the first APB reset: done 1 error 0 value 0ba70002``
+     - The new ``ID``
+   * - ``reset_both``
+     - ``ID read in the first cycle after a minimum APB reset``
+     - The new ``ID``
+   * - ``window``
+     - ``unexpected record ...: drop agreement 24 block 0 (SN 0) count 1``
+       (map bit 10)
+     - The retry limit across interleaved BlockAcks at limit 2. The second
+       hand-back of SN 10 is now a drop with count 1, where release 1.1 gave
+       a retry with count 2. ``limit_drop_next_count`` fails the same way
+   * - ``compressed``
+     - ``unexpected record ...: drop agreement 240 block 23 (SN 2944) count
+       6``
+     - ``bit_search_sweep`` hands back every window start in each of its 64
+       rounds at limit 7, and the seventh hand-back is now a drop with count 6
+
+``workload``, ``bank_latency``, ``collisions``, ``queue_full``, ``errors`` and
+``random`` pass. ``random`` sets a limit of 1 to 4 halfway, but with seed 11
+no hand-back of a window-start MPDU in it had ``base + 1`` equal to the
+limit, where the two rules part.
+
+Results on the patched copy, with the RTL, bench and model patches applied
+(``make eco-src``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``signoff run signoff/bam_eco.toml --only design,bench --out
+       build/so-eco-bench``
+     - design 14 of 14, bench 16 of 16, 48 s
+   * - ``signoff run signoff/bam_eco.toml --only
+       design,bench,coverage,mutants --out build/so-eco-mut``
+     - All four pass in 10 min 50 s. Lines 1,755 of 1,757, branches 570 of
+       572. Mutants 27 of 30 in all logic (bar 26) and 20 of 20 in control
+       logic (bar 14)
+
+The two points that coverage leaves are the ones of release 1.1 (a follower
+that shares the lane of a leader in ``bam_dispatch``, and a record whose word
+still waits for its clear in ``bam_collector_emit``). The survivors are 13,
+17 and 23, as in release 1.1 (Mutants). No drawn mutant lay in the new limit
+compare. Mutant 6 (``first_gone``) and mutant 98 (``first_seen`` of the
+parked record stuck at 0) are now caught by ``collisions``, that is by the
+park sweep. We also changed the compare to ``==`` by hand, and ``window``
+then fails at limit 0.
+
+In the bench step of ``build/so-eco-bench``, ``window`` simulated 193 us and
+``collisions`` 150 us, against 128 us and 71 us for release 1.1's bench on
+release 1.1 (``signoff run signoff/bam.toml --only bench --out
+build/so-r11-bench``). The twelve runs took 30.8 s of wall time, against
+28.3 s, which is still inside the 40 s that sign-off allows. Other work ran
+on the machine meanwhile, so the wall times are rough.
+
+CI runs three steps for release 1.2 after the sign-off of the sources:
+``make eco-src``, the design and bench of ``bam-eco`` on the copy, and
+``make eco-src-bad``. The last gives the RTL patch a changed context line
+(``tests/cases/eco_patch_moved.sed``) and passes only when ``patch`` refuses
+it. With a copy that changes only the ``diff`` line, which ``patch`` does not
+read, the target failed, and with a moved copy of the RTL patch placed in
+``eco/`` the first two steps failed. The three steps took 1 s, 38 to 45 s and
+1 s, 39 to 47 s in all, so CI grows from about 21 to about 22 minutes.
+Coverage and mutants of the copy take about 11 minutes and stay out of CI.
+
+Not run for release 1.2: gate-level simulation, the four-state script, the
+scan shift bench, ``make model-as-specified`` on the patched model, and every
+layout and timing check of the ECO.
