@@ -52,6 +52,14 @@ build = "openroad -exit -no_init -threads 2 tests/faults/eco_spare_inputs_swappe
 fails = "equiv"
 needs = ["build/orfs/results/asap7/bam/eco/6_final.def"]
 
+# The RTL patch without its slots hunk: the copy keeps release 1.1's retry
+# rule, and the patched bench's boundary cases fail
+[[fault]]
+name = "eco_old_limit_rule"
+patch = "tests/faults/eco_old_limit_rule.patch"
+build = "make eco-src"
+fails = "bench:run/test=window,seed=3"
+
 # Hand-off views of release 1.2, committed under views/1.2 and built by
 # make eco-views
 
