@@ -80,6 +80,7 @@ eco-src-bad:
 	test ! -e $(ECO_BAD)/eco/design.json
 
 include tools/eco.mk
+include tools/eco_route.mk
 
 # The README's test command: every CI check, then the count of passes
 .PHONY: ci

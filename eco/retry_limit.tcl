@@ -4,14 +4,16 @@
 # change lose their wires here and are listed for the metal-only route.
 #
 # Slots. at_limit = base + 1 >= limit equals base >= max(limit - 1, 0), so the
-# comparator of release 1.1 stays and its limit inputs move to the limit
-# decremented and held at 0. The comparator reads the limit through two
-# inverters after each register (nl = ~limit), so the spares give the
-# complement of the decremented limit:
-#   n    = NOR2(l1, l0)
-#   nd2  = OR2(nl2, n)              ~d2, d2 = l2 & (l1 | l0)
+# comparator of release 1.1 stays and reads the limit decremented and held at
+# 0. Each limit register's QN (nl = ~limit) feeds two inverters in a row
+# before the comparator; the first now reads the decremented limit's
+# complement from the spares, and every wire after it stays:
+#   p    = AND2(nl1, nl0)
+#   nd2  = OR2(nl2, p)              ~d2, d2 = l2 & (l1 | l0)
+#   l0   = INV(nl0)
 #   nd0  = AO21(nl1, nl2, l0)       ~d0, d0 = ~l0 & (l1 | l2)
-#   q    = NAND2(l2, n)
+#   l2   = INV(nl2)
+#   q    = NAND2(l2, p)
 #   nd1  = OA21(nl1, nl0, q)        ~d1, d1 = l1 & l0 | l2 & ~l1 & ~l0
 #
 # APB. The ID is loaded into the read data register when the answer is local:
@@ -134,42 +136,38 @@ proc move_loads {loads from to} {
   return [llength $loads]
 }
 
-# Slots: each limit register drives, from QN, an inverter (limit) and the
-# scan chain; that inverter drives a second one (complement) alone, and the
-# second drives the comparator
-set comparator {}
+# Slots: each limit register drives, from QN, an inverter and the scan
+# chain. The inverter's input moves to the complement of the decremented
+# limit, so that the two inverters after it carry that value on their old
+# wires to the comparator.
+set inverters {}
 for {set bit 0} {$bit < 3} {incr bit} {
   set register [find_inst "u_collector.u_slots.retry_limit\[$bit\]\$_DFF_P_"]
-  set qn [pin_net $register QN]
+  set complement($bit) [pin_net $register QN]
   set first ""
-  foreach iterm [net_loads $qn] {
+  foreach iterm [net_loads $complement($bit)] {
     if {[[$iterm getMTerm] getName] eq "SI"} continue
     if {$first ne ""} { fail "retry_limit\[$bit\] has more than one functional load" }
-    set first [$iterm getInst]
+    set first $iterm
   }
-  if {$first eq "" || ![string match INV* [master_of $first]]} { fail "retry_limit\[$bit\] does not drive an inverter" }
-  set limit($bit) [pin_net $first Y]
-  set loads [net_loads $limit($bit)]
-  if {[llength $loads] != 1 || ![string match INV* [master_of [[lindex $loads 0] getInst]]]} {
-    fail "retry_limit\[$bit\]'s inverter does not drive one inverter alone"
-  }
-  set complement($bit) [pin_net [[lindex $loads 0] getInst] Y]
-  set comparator_loads($bit) [net_loads $complement($bit)]
-  foreach iterm $comparator_loads($bit) { lappend comparator [$iterm getInst] }
-  utl::info ECO 3 "retry_limit\[$bit\]: limit [$limit($bit) getName], complement [$complement($bit) getName] with [llength [net_loads $complement($bit)]] loads"
+  if {$first eq "" || ![string match INV* [master_of [$first getInst]]]} { fail "retry_limit\[$bit\] does not drive an inverter" }
+  set inverter_input($bit) $first
+  lappend inverters [$first getInst] $register
+  utl::info ECO 3 "retry_limit\[$bit\]: complement [$complement($bit) getName] into [[$first getInst] getName]"
 }
-if {[llength $comparator] == 0} { fail "the comparator has no cells" }
 
-set group [nearest_group {*}[centroid $comparator] {}]
+set group [nearest_group {*}[centroid $inverters] {}]
 set slots_group $group
-set n [use_spare $group nor2x1_0 [list A $limit(1) B $limit(0)] eco_limit_low_zero]
-set nd2 [use_spare $group or2x2_0 [list A $complement(2) B $n] eco_limit_dec_n2]
-set nd0 [use_spare $group ao21x1_0 [list A1 $complement(1) A2 $complement(2) B $limit(0)] eco_limit_dec_n0]
-set q [use_spare $group nand2x1_0 [list A $limit(2) B $n] eco_limit_dec_high]
+set both_low [use_spare $group and2x2_0 [list A $complement(1) B $complement(0)] eco_limit_low_zero]
+set nd2 [use_spare $group or2x2_0 [list A $complement(2) B $both_low] eco_limit_dec_n2]
+set limit0 [use_spare $group invx2_0 [list A $complement(0)] eco_limit0]
+set nd0 [use_spare $group ao21x1_0 [list A1 $complement(1) A2 $complement(2) B $limit0] eco_limit_dec_n0]
+set limit2 [use_spare $group invx2_1 [list A $complement(2)] eco_limit2]
+set q [use_spare $group nand2x1_0 [list A $limit2 B $both_low] eco_limit_dec_high]
 set nd1 [use_spare $group oa21x2_0 [list A1 $complement(1) A2 $complement(0) B $q] eco_limit_dec_n1]
 foreach bit {0 1 2} net [list $nd0 $nd1 $nd2] {
-  set moved [move_loads $comparator_loads($bit) $complement($bit) $net]
-  utl::info ECO 4 "comparator: $moved loads from [$complement($bit) getName] onto [$net getName]"
+  move_loads [list $inverter_input($bit)] $complement($bit) $net
+  utl::info ECO 4 "[[$inverter_input($bit) getInst] getName] now reads [$net getName]"
 }
 
 # APB: the local answer is the OA21 at the B1 input of bit 0's OA33, the

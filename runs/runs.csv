@@ -56,3 +56,5 @@ fix-1,3c9446f,3,"final, spare-2 with the chain ends fixed, from the tree stage",
 clean-7,3c9446f,3,"final, make signoff from a clean checkout of 2fd22f3 (fix-1's layout again), stopped after electrical failed at three APB ports",27.6,0.0,12.2,,4,0,129289,20058.5,area-power-recovery.rst (flow report after routing; 18 checks passed and electrical failed when stopped)
 fix-2,3c9446f,3,"final, fix-1 with the port inverters kept, from the tree stage",32.3,0.0,12.1,,5,0,129493,20049.6,area-power-recovery.rst (flow report after routing; hold at FF; equivalent to synthesis gate to gate)
 clean-8,3c9446f,3,"final, make signoff from a clean checkout of 663677d (release 1.1), fix-2's layout again",32.3,0.0,12.1,,5,0,129493,20049.6,area-power-recovery.rst (flow report after routing; sign-off setup +36.6 / hold +12.0; SIGNOFF OPEN with the three throughput goals)
+eco-case-1,3c9446f,3,"final, ECO route of a stand-in edit on release 1.1 (20 nets cut near spare group 68), every other wire held",32.3,0.0,12.1,,,0,129493,20049.6,eco-route.rst (flow report of the ECO database; hold at FF; sign-off frozen and routing passed)
+eco-case-2,3c9446f,3,"final, eco-case-1 with spare_g068_or2x2_0 wired into spare_g068_and2x2_0 (22 nets), every other wire held",32.3,0.0,12.1,,,0,129493,20049.6,eco-route.rst (flow report of the ECO database; hold at FF; sign-off frozen and routing passed)
