@@ -19,7 +19,6 @@ eco-cones: synth eco-synth
 
 # The change on release 1.1's final database: spare cells take the new
 # logic and the nets whose connections change lose their wires
-ECO_RESULTS = $(LAYOUT_WORK)/results/asap7/bam/eco
 ECO_EDIT_HASH := $(call hash,eco/retry_limit.tcl <(echo $(FINISH_HASH)))
 
 .PHONY: eco-edit eco-equiv eco-cones-bad
@@ -36,6 +35,9 @@ $(STAMPS)/eco-edit-$(ECO_EDIT_HASH): $(STAMPS)/finish-$(FINISH_HASH)
 # The final ECO database against the patched copy's synthesis, gate to gate
 eco-equiv: eco-synth eco-route
 	THREADS=$(THREADS) $(PIN) tools/equiv_layout.sh $(abspath $(ECO_RESULTS))/6_final.odb $(ECO)/synth/bam.v $(ECO)/equiv
+
+# The edited DEF and the net list are the route's inputs
+$(ECO)/edit.def $(ECO)/touched_nets.txt: $(STAMPS)/eco-edit-$(ECO_EDIT_HASH)
 
 # The same comparison of two equal netlists must fail
 eco-cones-bad: synth
