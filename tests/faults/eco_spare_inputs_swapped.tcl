@@ -15,9 +15,9 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
 read_def $def
 set block [ord::get_db_block]
 
-set spare [$block findInst spare_g072_oa21x2_0]
+set spare [$block findInst spare_g068_oa21x2_0]
 if {$spare eq "NULL"} {
-  error "no spare_g072_oa21x2_0"
+  error "no spare_g068_oa21x2_0"
 }
 set first [$spare findITerm A2]
 set second [$spare findITerm B]
@@ -28,6 +28,6 @@ $first disconnect
 $second disconnect
 $first connect $second_net
 $second connect $first_net
-puts "spare_g072_oa21x2_0: A2 on [$second_net getName], B on [$first_net getName]"
+puts "spare_g068_oa21x2_0: A2 on [$second_net getName], B on [$first_net getName]"
 
 write_def $def
