@@ -36,8 +36,8 @@ $(STAMPS)/eco-edit-$(ECO_EDIT_HASH): $(STAMPS)/finish-$(FINISH_HASH)
 eco-equiv: eco-synth eco-route
 	THREADS=$(THREADS) $(PIN) tools/equiv_layout.sh $(abspath $(ECO_RESULTS))/6_final.odb $(ECO)/synth/bam.v $(ECO)/equiv
 
-# The edited DEF and the net list are the route's inputs
-$(ECO)/edit.def $(ECO)/touched_nets.txt: $(STAMPS)/eco-edit-$(ECO_EDIT_HASH)
+# The route starts from the edited DEF and net list of the edit stage
+$(ECO)/route/routed.def: $(STAMPS)/eco-edit-$(ECO_EDIT_HASH)
 
 # The same comparison of two equal netlists must fail
 eco-cones-bad: synth
