@@ -36,9 +36,6 @@ $(STAMPS)/eco-edit-$(ECO_EDIT_HASH): $(STAMPS)/finish-$(FINISH_HASH)
 eco-equiv: eco-synth eco-route
 	THREADS=$(THREADS) $(PIN) tools/equiv_layout.sh $(abspath $(ECO_RESULTS))/6_final.odb $(ECO)/synth/bam.v $(ECO)/equiv
 
-# The route starts from the edited DEF and net list of the edit stage
-$(ECO)/route/routed.def: $(STAMPS)/eco-edit-$(ECO_EDIT_HASH)
-
 # The same comparison of two equal netlists must fail
 eco-cones-bad: synth
 	! THREADS=$(THREADS) $(PIN) tools/eco_cones.sh $(BUILD)/synth/bam.v $(BUILD)/synth/bam.v $(ECO)/cones-bad

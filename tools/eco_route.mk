@@ -9,38 +9,36 @@ ECO_VARIANT = eco
 ECO_RESULTS = $(LAYOUT_WORK)/results/asap7/bam/$(ECO_VARIANT)
 ECO_START = $(LAYOUT_RESULTS)
 ECO_LEFS = $(CHECK_LEFS)
-ECO_FINAL = $(addprefix $(ECO_RESULTS)/6_final.,odb def v spef sdc gds)
 
 .PHONY: eco-route eco-route-check eco-route-bad eco-cut-case
 
 # $(ECO)/edit.def, written from the edited database, and the changed nets in
-# $(ECO)/touched_nets.txt, one a line, to results/asap7/bam/eco/6_final.*
-eco-route: $(ECO_FINAL)
+# $(ECO)/touched_nets.txt, one a line, to results/asap7/bam/eco/6_final.*.
+# Like the flow's stages, the route runs again when the content of its
+# scripts or of the edit stage changes.
+ECO_ROUTE_HASH := $(call hash,eco/route.tcl scripts/eco_splice.py eco/load.tcl <(echo $(ECO_EDIT_HASH)))
+eco-route: $(STAMPS)/eco-route-$(ECO_ROUTE_HASH)
 	$(MAKE) --no-print-directory eco-route-check
 
-# The changed nets alone, in a session where every other net is special
-$(ECO_ROUTE)/routed.def: $(ECO_EDIT_DEF) $(ECO_NETS) eco/route.tcl
-	mkdir -p $(ECO_ROUTE)
-	ECO_LEFS="$(ECO_LEFS)" ECO_DEF=$(ECO_EDIT_DEF) ECO_NETS=$(ECO_NETS) ECO_ROUTED_DEF=$@ ECO_REPORTS=$(ECO_ROUTE) \
+$(STAMPS)/eco-route-$(ECO_ROUTE_HASH): $(STAMPS)/eco-edit-$(ECO_EDIT_HASH)
+	rm -f $(STAMPS)/eco-route-*
+	rm -rf $(ECO_ROUTE) $(ECO_RESULTS)
+	mkdir -p $(ECO_ROUTE) $(ECO_RESULTS)
+	@# The changed nets alone, in a session where every other net is special
+	ECO_LEFS="$(ECO_LEFS)" ECO_DEF=$(ECO_EDIT_DEF) ECO_NETS=$(ECO_NETS) ECO_ROUTED_DEF=$(ECO_ROUTE)/routed.def ECO_REPORTS=$(ECO_ROUTE) \
 	  $(LAYOUT_TCL) eco/route.tcl > $(ECO_ROUTE)/route.log 2>&1 || { grep -v GRT-0041 $(ECO_ROUTE)/route.log | tail -20; exit 1; }
 	grep -h 'FLW-006\|LPN-0001' $(ECO_ROUTE)/route.log
-
-$(ECO_ROUTE)/spliced.def: $(ECO_ROUTE)/routed.def scripts/eco_splice.py
-	python3 scripts/eco_splice.py $(ECO_EDIT_DEF) $< $(ECO_NETS) $@
-
-# The final report starts from 6_1_fill.odb with release 1.1's constraints.
-# Neither fill nor any repair runs, so every cell stays as placed.
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_ROUTE)/spliced.def eco/load.tcl $(ECO_START)/6_final.sdc
-	mkdir -p $(ECO_RESULTS)
-	ECO_LEFS="$(ECO_LEFS)" ECO_SPLICED_DEF=$< ECO_DB=$(abspath $@) \
+	python3 scripts/eco_splice.py $(ECO_EDIT_DEF) $(ECO_ROUTE)/routed.def $(ECO_NETS) $(ECO_ROUTE)/spliced.def
+	@# The final report starts from 6_1_fill.odb with release 1.1's constraints.
+	@# Neither fill nor any repair runs, so every cell stays as placed.
+	ECO_LEFS="$(ECO_LEFS)" ECO_SPLICED_DEF=$(ECO_ROUTE)/spliced.def ECO_DB=$(abspath $(ECO_RESULTS))/6_1_fill.odb \
 	  $(LAYOUT_TCL) eco/load.tcl > $(ECO_ROUTE)/load.log 2>&1 || { tail -20 $(ECO_ROUTE)/load.log; exit 1; }
 	grep -h 'FLW-0070' $(ECO_ROUTE)/load.log
 	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-
-$(ECO_FINAL) &: $(ECO_RESULTS)/6_1_fill.odb
 	$(LAYOUT_MAKE) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	$(call report-stage,$(abspath $(ECO_RESULTS))/6_final.odb,$(abspath $(BUILD))/reports/eco-final,1,extracted)
+	touch $@
 
 # Wires net by net against release 1.1, then design rules and antennas
 # against the same check on release 1.1's database
