@@ -385,14 +385,80 @@ The channels between facing banks hold 8 um of cells and no group; a change
 there uses a group at the channel's mouth in the spine. Group N's cells are
 named ``spare_gNNN_<kind>_<i>``, its tie cell ``spare_gNNN_tie`` and its tie
 net ``spare_gNNN_lo``; their places are in the final DEF and GDS. To use a
-spare, disconnect the inputs that it needs from the tie net and connect its
-output; the rest of the group stays tied.
+spare:
+
+1. Clear ``dont_touch`` on the spare and on its group's tie net, because the
+   database refuses to change the connections of either while it is set.
+2. Disconnect the inputs that it needs from the tie net and connect them.
+3. Connect its output and move the loads of the old logic onto it.
+4. Set ``dont_touch`` again on the spare and the tie net.
+
+The rest of the group stays tied. ``eco/retry_limit.tcl`` follows these steps
+for release 1.2.
 
 There are no spare flip-flops. A flip-flop needs its clock pin on the tree,
 which a later metal-only change cannot move, and one whose clock is tied
 would be an unclocked register in timing and a register without a partner
 in both equivalence steps. A change that needs state takes a register of
 the design or waits for a new layout.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with a metal-only change: the retry limit counts
+transmissions, and ``ID`` reads 0x0BA7_0002 (Shoreline-BAM specification,
+Release 1.2). Ports, pins, the outline, the abstract, the RX pin order and the
+scan chains are those of release 1.1, and so are every cell and its place.
+Its views are in ``views/1.2/``, built by ``make eco-views`` from the ECO
+database and compared by sign-off as release 1.1's are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View of release 1.2
+     - Against release 1.1
+   * - ``views/1.2/bam.lef``, ``bam_rx_pins.txt``, ``bam_scan_chains.txt``
+     - Equal
+   * - ``views/1.2/bam_SS.lib``, ``bam_FF.lib``
+     - Within 1.6 ps at SS and 0.8 ps at FF; the largest change is at the
+       APB inputs, whose read data now passes a spare gate
+   * - ``views/1.2/bam_func.sdc``, ``bam_shift.sdc``
+     - Equal
+   * - GDS, netlist and SPEF under ``build/views-eco/``
+     - The changed nets and spare connections only
+
+The change uses ten spare cells of two groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group and place
+     - Cells used
+     - Function
+   * - ``spare_g068``, at x = 126.7 to 128.4 um, y = 149.7 to 150.3 um
+     - ``and2x2_0``, ``or2x2_0``, ``invx2_0``, ``invx2_1``, ``ao21x1_0``,
+       ``nand2x1_0``, ``oa21x2_0``
+     - The retry limit decremented and held at 0, in complement, into the
+       first inverter after each ``u_collector.u_slots.retry_limit``
+       register, which feeds the limit comparator of release 1.1
+   * - ``spare_g082``, at x = 67.1 to 67.6 um, y = 170.0 to 170.5 um
+     - ``invx2_0``, ``and2x2_0``, ``or2x2_0``
+     - Bits 0 and 1 of the read data register loaded with the new ``ID``
+
+Eighteen nets change their connections: the three limit registers' outputs,
+the seven new nets of group 68, the answer and the two read data inputs of
+group 82 with its three new nets, and both groups' tie nets. They are routed
+again on M2 to M4, and every other wire and via is release 1.1's. The masks
+that change are M1 to M5 and the vias V1 to V4: the new wires and vias lie
+on M1 to M4 and V1 to V3, and the outputs of limit registers 0 and 2 reached
+their first inverter on M5, whose wires and V4 vias that route removes. The
+base layers, V5 and above, and M6 and above are unchanged (sign-off,
+``frozen``). The run record "Retry limit ECO" has the nets and figures.
+
+After release 1.2, 1,343 spare cells remain: all eleven cells of 121 groups,
+``bufx2_0``, ``nor2x1_0`` and ``ao22x1_0`` of group 68, and ``invx2_1``,
+``bufx2_0``, ``nand2x1_0``, ``nor2x1_0``, ``ao21x1_0``, ``oa21x2_0`` and
+``ao22x1_0`` of group 82, each group with its tie cell.
 
 Power
 -----
