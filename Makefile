@@ -198,7 +198,7 @@ four-state:
 SIGNOFF_RECORD ?= --record
 SIGNOFF_CPUS ?= $(CPUS)
 SIGNOFF_ECO_CPUS ?= $(CPUS)
-signoff: finish views-build eco-route eco-views
+signoff: finish views-build eco-synth eco-route eco-views
 	status=0; \
 	taskset -c $(SIGNOFF_CPUS) signoff run signoff/bam.toml -j 4 -D build=$(BUILD) $(SIGNOFF_RECORD) --out $(BUILD)/signoff-full \
 	  > $(BUILD)/signoff-full.log 2>&1 & release=$$!; \

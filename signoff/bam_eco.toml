@@ -51,7 +51,7 @@ max = 18
 name = "eco_spare_inputs_swapped"
 build = "openroad -exit -no_init -threads 2 tests/faults/eco_spare_inputs_swapped.tcl"
 fails = "equiv"
-needs = ["build/orfs/results/asap7/bam/eco/6_final.def"]
+needs = ["build/orfs/results/asap7/bam/eco/6_final.def", "build/eco/synth/bam.v"]
 
 # The RTL patch without its slots hunk: the copy keeps release 1.1's retry
 # rule, and the patched bench's boundary cases fail
