@@ -190,22 +190,17 @@ scan-sim-bad: scan-sim
 four-state:
 	tools/sim_four_state.sh
 
-# The whole sign-off of both releases, side by side on their own cores:
-# release 1.1 on its final layout and release 1.2 on the ECO database. Then
-# the project's own checks of both. Every part runs even after a failure, and
-# the target fails if any part did. The runs' figures go into
-# runs/signoff.csv (SIGNOFF_RECORD= leaves them out).
+# The whole sign-off of both releases, one after the other: release 1.1 on
+# its final layout and release 1.2 on the ECO database. Side by side they ran
+# out of memory, since each run's own process grows to about 14 GB. Then the
+# project's own checks of both. Every part runs even after a failure, and the
+# target fails if any part did. The runs' figures go into runs/signoff.csv
+# (SIGNOFF_RECORD= leaves them out).
 SIGNOFF_RECORD ?= --record
-SIGNOFF_CPUS ?= $(CPUS)
-SIGNOFF_ECO_CPUS ?= $(CPUS)
 signoff: finish views-build eco-synth eco-route eco-views
 	status=0; \
-	taskset -c $(SIGNOFF_CPUS) signoff run signoff/bam.toml -j 4 -D build=$(BUILD) $(SIGNOFF_RECORD) --out $(BUILD)/signoff-full \
-	  > $(BUILD)/signoff-full.log 2>&1 & release=$$!; \
-	taskset -c $(SIGNOFF_ECO_CPUS) signoff run signoff/bam_eco.toml -j 4 -D build=$(BUILD) $(SIGNOFF_RECORD) --out $(BUILD)/signoff-eco \
-	  > $(BUILD)/signoff-eco.log 2>&1 || status=1; \
-	wait $$release || status=1; \
-	cat $(BUILD)/signoff-full.log $(BUILD)/signoff-eco.log; \
+	$(PIN) signoff run signoff/bam.toml -j 4 -D build=$(BUILD) $(SIGNOFF_RECORD) --out $(BUILD)/signoff-full || status=1; \
+	$(PIN) signoff run signoff/bam_eco.toml -j 4 -D build=$(BUILD) $(SIGNOFF_RECORD) --out $(BUILD)/signoff-eco || status=1; \
 	$(MAKE) --no-print-directory -k check-floorplan scan-sim scan-sim-bad four-state check-views check-lef-bad check-liberty-bad eco-checks || status=1; \
 	exit $$status
 

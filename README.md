@@ -71,6 +71,29 @@ each (170, 181, 196 and 186).
 
 ## Release
 
+Release 1.2 is commit `@@REL12@@`. It changes release 1.1's function in two
+places, as a metal-only ECO on release 1.1's routed database (specification,
+Release 1.2; run record "Retry limit ECO"):
+
+- The retry limit counts transmissions, as the retry limits of IEEE Std
+  802.11 do: the window-start MPDU is dropped when `base + 1` reaches
+  `CONFIG.retry_limit`, one hand-back earlier than in release 1.1, and the
+  drop record carries `limit - 1`.
+- `ID` reads 0x0BA7_0002, so that software can tell the two rules apart.
+
+`make` builds both releases. The frozen RTL, constraints and flow files
+rebuild release 1.1's database unchanged. The RTL, bench and model changes
+are patches in `eco/`, which `make eco-src` applies to a copy in the build
+folder with its own design description. `eco/retry_limit.tcl` connects ten
+spare cells of groups 68 and 82 on release 1.1's final database, and `make
+eco-route` routes the 18 nets whose connections changed on M2 to M4 with
+every other wire held, then finishes the ECO database. Sign-off runs on
+`signoff/bam.toml` (release 1.1, `bam`) and `signoff/bam_eco.toml` (release
+1.2, `bam-eco`, with a `[frozen]` table that starts from release 1.1's
+layout). Release 1.2's views are committed under `views/1.2/`.
+
+@@REL12TABLE@@
+
 Release 1.1 is commit `663677d`, from which `make signoff` ran on a clean
 checkout (clean-8, SIGNOFF OPEN with only the three throughput goals open).
 It recovers area and power on release 1.0's outline (run record "Area and
