@@ -168,7 +168,76 @@ No repair ran, and none was needed.
 Sign-off of both releases
 -------------------------
 
-@@SIGNOFF@@
+``make signoff`` from a clean checkout of ``f64913c`` (run clean-9, eight
+threads for the layout) rebuilt release 1.1 from the frozen files, applied the
+ECO, and started both sign-offs side by side, release 1.1 on cores 0 to 6 and
+release 1.2 on cores 7 to 13. Sixteen minutes in, the kernel killed release
+1.2's run for lack of memory (its own process had reached 13.9 GB, beside
+release 1.1's at 12.6 GB). Release 1.1's run and every own check of both
+releases went on and passed, and ``make`` exited 1 for the killed run alone.
+We then ran ``signoff run signoff/bam_eco.toml -j 4 --record`` by hand on the
+same build (run clean-9-eco), with release 1.1's run still going. The next
+commit makes ``make signoff`` run the two one after the other; that recipe
+has not been run in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (``bam``, clean-9)
+     - Release 1.2 (``bam-eco``, clean-9-eco)
+   * - Verdict
+     - SIGNOFF OPEN, 29 passed, ``goals`` open
+     - SIGNOFF OPEN, 30 passed, ``goals`` open
+   * - Cells, area
+     - 129,493, 20,049.6 um2
+     - 129,493, 20,049.6 um2; 0 added, removed, resized or moved
+   * - Nets rerouted
+     -
+     - 18 (goal at most 18)
+   * - Layers changed
+     -
+     - M1 to M5 and V1 to V4; ``frozen`` holds M6 to M9 and V5 to V8 (15 of
+       15)
+   * - Setup, func, SS / TT / FF
+     - +36.6 / +185.9 / +244.6 ps
+     - +36.6 / +184.5 / +244.5 ps
+   * - Hold, func, SS / TT / FF
+     - +34.9 / +22.1 / +12.0 ps
+     - +34.9 / +22.1 / +12.0 ps
+   * - Setup, shift, SS / TT / FF
+     - +236.3 / +473.4 / +538.3 ps
+     - +236.2 / +473.4 / +538.3 ps
+   * - Hold, shift, SS / TT / FF
+     - +34.9 / +22.1 / +12.0 ps
+     - +34.9 / +22.1 / +12.0 ps
+   * - Power (workload, TT; estimate)
+     - 114.0795 mW
+     - 114.0796 mW
+   * - Workload, bank latency
+     - 177; 182, 198, 186; 3, spread 0
+     - 177; 182, 198, 186; 3, spread 0
+   * - ``equiv``, ``rtl``, ``frozen``
+     - pass, pass, not applicable
+     - pass, pass, pass
+   * - Wire length
+     - 1,762,040.6 um
+     - 1,762,168.9 um
+   * - DRC, LVS
+     - 3 of 3 on 208 windows, 7 of 7
+     - 3 of 3 on 208 windows, 7 of 7
+   * - Planted faults
+     - 6 of 6
+     - 2 of 2 (old rule's patch fails the bench; swapped spare inputs fail
+       ``equiv``)
+
+The hold slack at FF moved by 0.008 ps. Release 1.1's committed views equal
+the built ones (``rebuilt`` 7 of 7 in both runs). The own checks of clean-9
+passed: floorplan, scan shift of both databases (``SCAN PASS 16 chains,
+longest 1873``) and the broken chain, four-state of both copies, the views of
+both releases and their failing cases, the changed registers and their
+failing case, the ECO's wires (``ECO WIRES PASS``) and its equivalence with
+the patched copy's synthesis (exit 0).
 
 DRC of the changed windows
 --------------------------
@@ -176,16 +245,35 @@ DRC of the changed windows
 Sign-off's DRC judges 208 of the 1,036 windows of 10 um, drawn by a seed
 alike for ``bam`` and ``bam-eco``. ``scripts/drc_windows.py`` with
 ``--nets`` maps the windows that the 18 nets' wires cross: 11. The default
-draw judges 4 of them. A run with seed 7 (``signoff run
-signoff/bam_eco.toml --only drc --seed 7 -j 1``) draws 4 more:
+draw judges 4 of them, and clean-9-eco passed on those. Seed 7 (``signoff
+run signoff/bam_eco.toml --only drc --seed 7 -j 1``) draws 4 more of the
+others. No other seed was tried:
 
-@@DRC@@
+.. code-block:: text
+
+   11 windows crossed by the nets, 4 judged, 7 not judged
+     not judged: column 7, row 17 (x 68.7 to 78.5 um, y 169.5 to 179.5 um)
+     not judged: column 8, row 17 (x 78.5 to 88.3 um, y 169.5 to 179.5 um)
+     not judged: column 8, row 18 (x 78.5 to 88.3 um, y 179.5 to 189.4 um)
+     not judged: column 12, row 14 (x 117.7 to 127.5 um, y 139.6 to 149.6 um)
+     not judged: column 13, row 14 (x 127.5 to 137.3 um, y 139.6 to 149.6 um)
+     not judged: column 13, row 15 (x 127.5 to 137.3 um, y 149.6 to 159.5 um)
+     not judged: column 13, row 16 (x 127.5 to 137.3 um, y 159.5 to 169.5 um)
+
+The seed-7 run had judged 56 of its 208 windows on one shared core when we
+stopped it, to give clean-9's runs the memory, so it judged none of the
+changed windows that we count. The seven windows above are therefore not
+judged by sign-off's deck. The router's own check on the whole ECO database
+found no violation that release 1.1 lacks.
 
 What failed or went unchecked
 -----------------------------
 
 - M5 and V4 change on two nets (above). The target was M5 and up unchanged.
-- The three windows that no run judged (above).
+- The seven changed windows that no DRC run judged (above).
+- ``make signoff`` ran both sign-offs side by side and lost release 1.2's run
+  to memory; its recipe now runs them in turn, which has not run in full, so
+  no ``make signoff`` of the release commit has exited 0.
 - The hand-back of ``u2`` after a drop keeps release 1.1's count, so at
   limits 1 and 0 it is sent once more than the limit allows (specification,
   Release 1.2). Changing it needs new cells.

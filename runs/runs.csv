@@ -60,3 +60,4 @@ eco-case-1,3c9446f,3,"final, ECO route of a stand-in edit on release 1.1 (20 net
 eco-case-2,3c9446f,3,"final, eco-case-1 with spare_g068_or2x2_0 wired into spare_g068_and2x2_0 (22 nets), every other wire held",32.3,0.0,12.1,,,0,129493,20049.6,eco-route.rst (flow report of the ECO database; hold at FF; sign-off frozen and routing passed)
 eco-1,release 1.2 patch,3,"ECO edit on release 1.1's final database, comparator inputs moved onto spare group 72 (19 nets); stopped by the wire check: five changed nets had M5 wires",,,,,,,129493,20049.6,retry-limit-eco.rst
 eco-2,release 1.2 patch,3,"final, ECO edit re-driving the first inverter after each limit register from spare group 68, ID bits through group 82 (18 nets), routed on M2 to M4 with every other net held",32.3,0.0,12.1,,,0,129493,20049.6,retry-limit-eco.rst (flow report of the ECO database; hold at FF; two nets lose M5 wires and V4 vias)
+clean-9,3c9446f + release 1.2 patch,3,"final, make signoff from a clean checkout of f64913c: release 1.1 rebuilt and the ECO applied; release 1.2 sign-off killed for memory and run again by hand (clean-9-eco)",32.3,0.0,12.1,,5,0,129493,20049.6,"retry-limit-eco.rst (sign-off: bam and bam-eco SIGNOFF OPEN with the three throughput goals; setup +36.6, hold +12.0 / +12.0 ps)"
