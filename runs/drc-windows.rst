@@ -84,7 +84,10 @@ seeds, each on one core beside the release run::
 The command does not list the windows it draws, so ``scripts/drc_windows.py``
 places each clip that a run leaves (``window*.gds``) on the grid of 37 by 28
 windows from the extent of its vias, or of its short shapes where it has no
-via. It stops if two clips of one run land on the same window. Its map of
+via. It stops if vias place two clips of one run on the same window. A clip
+without vias (a lone cell at the notch's edge) that lands on a window that
+another clip of its run holds is set aside and judges no window: the clips of
+a seed-8 run, stopped once they were written, held one. Its map of
 the runs above, north at the top, gives the number of runs that judged each
 window, or a dot::
 

@@ -61,7 +61,8 @@ if crossed is None and 'def_path' in globals():
 
 # A clip holds the shapes that touch its window and a small halo. Vias are
 # short, so their extent marks the window; a clip with none (notch, macro
-# tops) falls back to the short shapes of every layer.
+# tops) falls back to the short shapes of every layer. Returns the window
+# and whether vias placed it.
 def window_of(path):
     layout = db.Layout()
     layout.read(path)
@@ -81,20 +82,31 @@ def window_of(path):
     if box.empty():
         raise SystemExit(f'drc_windows: no shape to place {path}')
     center = box.center()
-    return int(center.x // (width / COLUMNS)), int(center.y // (height / ROWS))
+    return (int(center.x // (width / COLUMNS)), int(center.y // (height / ROWS))), not vias.empty()
 
 
 counts = {}
 for folder in folders:
-    windows = set()
     clips = sorted(glob.glob(f'{folder}/window*.gds'))
     if not clips:
         raise SystemExit(f'drc_windows: no clips in {folder}')
+    placed = {}
     for clip in clips:
-        windows.add(window_of(clip))
-    if len(windows) != len(clips):
-        raise SystemExit(f'drc_windows: {len(clips)} clips in {folder} gave {len(windows)} windows')
-    print(f'{folder}: {len(windows)} windows')
+        placed[clip] = window_of(clip)
+    # Two clips placed by vias on one window mean a wrong grid: stop. A clip
+    # without vias (a lone cell at the notch's edge) that lands on a window
+    # that another clip holds is set aside: it judges no window here.
+    windows = set()
+    unplaced = []
+    for clip, (window, by_vias) in sorted(placed.items(), key=lambda item: not item[1][1]):
+        if window in windows:
+            if by_vias:
+                raise SystemExit(f'drc_windows: two clips in {folder} placed by vias on window {window}')
+            unplaced.append(clip)
+            continue
+        windows.add(window)
+    print(f'{folder}: {len(windows)} windows' +
+          (f', {len(unplaced)} clips without vias not placed: {" ".join(c.split("/")[-1] for c in unplaced)}' if unplaced else ''))
     for window in windows:
         counts[window] = counts.get(window, 0) + 1
 
