@@ -177,8 +177,22 @@ release 1.1's at 12.6 GB). Release 1.1's run and every own check of both
 releases went on and passed, and ``make`` exited 1 for the killed run alone.
 We then ran ``signoff run signoff/bam_eco.toml -j 4 --record`` by hand on the
 same build (run clean-9-eco), with release 1.1's run still going. The next
-commit makes ``make signoff`` run the two one after the other; that recipe
-has not been run in full.
+commit makes ``make signoff`` run the two one after the other.
+
+Run clean-10, ``make signoff`` from a clean checkout of ``ba0a2dc`` with that
+recipe, was lost: our DRC seed probes (below), started beside it, filled the
+disk for a few minutes, and release 1.1's sign-off crashed in ``drc`` with
+"No space left on device". We stopped it and freed the space.
+
+Run clean-11, ``make signoff`` from a clean checkout of ``be15060`` (eight
+threads for the layout, cores 0 to 11), whose design, patch and flow files
+equal ``f64913c``'s, exited 0 in 3 h 42 min. Its final DEFs of both releases
+equal clean-9's byte for byte, and ``--record`` wrote the same figures to
+``runs/signoff.csv`` for both configurations, so the table below, made from
+clean-9 and clean-9-eco, holds for clean-11 too. Release 1.1's run ended in
+SIGNOFF OPEN with 29 passed (106 minutes), release 1.2's in SIGNOFF OPEN with
+30 passed (88 minutes), each with only ``goals`` open, and every own check of
+both passed.
 
 .. list-table::
    :header-rows: 1
@@ -245,35 +259,52 @@ DRC of the changed windows
 Sign-off's DRC judges 208 of the 1,036 windows of 10 um, drawn by a seed
 alike for ``bam`` and ``bam-eco``. ``scripts/drc_windows.py`` with
 ``--nets`` maps the windows that the 18 nets' wires cross: 11. The default
-draw judges 4 of them, and clean-9-eco passed on those. Seed 7 (``signoff
-run signoff/bam_eco.toml --only drc --seed 7 -j 1``) draws 4 more of the
-others. No other seed was tried:
+draw judges 4 of them, and clean-9-eco passed on those. A drc run writes its
+208 clips within about four minutes and then judges them for two hours, so
+we started ``signoff run signoff/bam_eco.toml --only drc --seed N -j 1`` for
+seeds 8 to 29 on the ECO database, stopped each once its clips were written
+(none was judged), and placed the clips on the grid by their vias (windows
+below as column, row). Seed 17 draws 6 of the 7 other windows, and seed 29
+draws 5, among them the one that seed 17 leaves out, (13, 16), which of the
+22 seeds only 22 and 29 drew. Both then ran in full on clean-10's build,
+whose ECO DEF equals clean-9's (runs drc-17 and drc-29, one core each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Changed windows judged
+     - Result
+   * - clean-9-eco (default draw)
+     - 4: (6, 17), (7, 18), (12, 15), (14, 14)
+     - ``drc`` 3 of 3, 0 violations
+   * - drc-17 (``--seed 17``)
+     - 6: (7, 17), (8, 17), (8, 18), (12, 14), (13, 14), (13, 15)
+     - ``drc`` 3 of 3, 0 violations, 7,975 s
+   * - drc-29 (``--seed 29``)
+     - 5: (8, 17), (8, 18), (12, 14), (13, 14), (13, 16)
+     - ``drc`` 3 of 3, 0 violations, 7,676 s
+
+The map of the three runs (``scripts/drc_windows.py 362.988 279.18 --nets``
+on the ECO DEF and its touched nets, with the three runs' ``drc`` folders):
 
 .. code-block:: text
 
-   11 windows crossed by the nets, 4 judged, 7 not judged
-     not judged: column 7, row 17 (x 68.7 to 78.5 um, y 169.5 to 179.5 um)
-     not judged: column 8, row 17 (x 78.5 to 88.3 um, y 169.5 to 179.5 um)
-     not judged: column 8, row 18 (x 78.5 to 88.3 um, y 179.5 to 189.4 um)
-     not judged: column 12, row 14 (x 117.7 to 127.5 um, y 139.6 to 149.6 um)
-     not judged: column 13, row 14 (x 127.5 to 137.3 um, y 139.6 to 149.6 um)
-     not judged: column 13, row 15 (x 127.5 to 137.3 um, y 149.6 to 159.5 um)
-     not judged: column 13, row 16 (x 127.5 to 137.3 um, y 159.5 to 169.5 um)
+   377 of 1036 windows judged by at least one run
+   11 windows crossed by the nets, 11 judged, 0 not judged
 
-The seed-7 run had judged 56 of its 208 windows on one shared core when we
-stopped it, to give clean-9's runs the memory, so it judged none of the
-changed windows that we count. The seven windows above are therefore not
-judged by sign-off's deck. The router's own check on the whole ECO database
-found no violation that release 1.1 lacks.
+Every window that a changed net crosses is judged by the kit's deck through
+sign-off, with no violation. The other 659 windows of the die were judged by
+none of these three runs; release 1.1's runs judged some of them (run record
+DRC windows).
 
 What failed or went unchecked
 -----------------------------
 
 - M5 and V4 change on two nets (above). The target was M5 and up unchanged.
-- The seven changed windows that no DRC run judged (above).
-- ``make signoff`` ran both sign-offs side by side and lost release 1.2's run
-  to memory; its recipe now runs them in turn, which has not run in full, so
-  no ``make signoff`` of the release commit has exited 0.
+- ``make signoff`` of ``f64913c`` (clean-9) ran both sign-offs side by side
+  and lost release 1.2's run to memory, and clean-10 was lost to a full disk;
+  clean-11, with the sign-offs in turn, exited 0.
 - The hand-back of ``u2`` after a drop keeps release 1.1's count, so at
   limits 1 and 0 it is sent once more than the limit allows (specification,
   Release 1.2). Changing it needs new cells.

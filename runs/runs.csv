@@ -61,3 +61,7 @@ eco-case-2,3c9446f,3,"final, eco-case-1 with spare_g068_or2x2_0 wired into spare
 eco-1,release 1.2 patch,3,"ECO edit on release 1.1's final database, comparator inputs moved onto spare group 72 (19 nets); stopped by the wire check: five changed nets had M5 wires",,,,,,,129493,20049.6,retry-limit-eco.rst
 eco-2,release 1.2 patch,3,"final, ECO edit re-driving the first inverter after each limit register from spare group 68, ID bits through group 82 (18 nets), routed on M2 to M4 with every other net held",32.3,0.0,12.1,,,0,129493,20049.6,retry-limit-eco.rst (flow report of the ECO database; hold at FF; two nets lose M5 wires and V4 vias)
 clean-9,3c9446f + release 1.2 patch,3,"final, make signoff from a clean checkout of f64913c: release 1.1 rebuilt and the ECO applied; release 1.2 sign-off killed for memory and run again by hand (clean-9-eco)",32.3,0.0,12.1,,5,0,129493,20049.6,"retry-limit-eco.rst (sign-off: bam and bam-eco SIGNOFF OPEN with the three throughput goals; setup +36.6, hold +12.0 / +12.0 ps)"
+clean-10,3c9446f + release 1.2 patch,3,"stopped, make signoff from a clean checkout of ba0a2dc (sign-offs in turn): release 1.1's sign-off crashed in drc for lack of disk space, which our DRC seed probes had taken for a few minutes; stopped in release 1.2's sign-off",,,,,,,129493,20049.6,retry-limit-eco.rst
+drc-17,release 1.2 patch,3,"signoff run signoff/bam_eco.toml --only drc --seed 17 -j 1 on clean-10's ECO database: 6 of the 11 windows that the changed nets cross",,,,,,0,129493,20049.6,retry-limit-eco.rst (drc 3 of 3 in 7975 s)
+drc-29,release 1.2 patch,3,"signoff run signoff/bam_eco.toml --only drc --seed 29 -j 1 on clean-10's ECO database: 5 of the 11 windows that the changed nets cross",,,,,,0,129493,20049.6,retry-limit-eco.rst (drc 3 of 3 in 7676 s)
+clean-11,3c9446f + release 1.2 patch,3,"final, make signoff from a clean checkout of be15060 (release 1.2): release 1.1 rebuilt and the ECO applied, both sign-offs in turn, then every own check; exit 0 in 3 h 42 min; both final DEFs equal clean-9's",32.3,0.0,12.1,,5,0,129493,20049.6,"retry-limit-eco.rst (sign-off: bam SIGNOFF OPEN 29 passed, bam-eco SIGNOFF OPEN 30 passed, the three throughput goals open; figures in runs/signoff.csv equal clean-9's)"

@@ -33,38 +33,36 @@ parser's output register, which now copies half of a user's bitmap for
 release 1.1. Each change gives its reason in the specification (RTL freeze).
 The outline stayed fixed, and the L stands at 50.8% with the present RTL.
 
-`make signoff` from a clean checkout of `f64913c` (run clean-9, run record
+`make signoff` from a clean checkout of `be15060` (run clean-11, run record
 "Retry limit ECO", figures in `runs/signoff.csv`) rebuilt release 1.1 from
-the frozen files, applied release 1.2's ECO and ran the sign-off of both.
-Release 1.1 (`bam`) ended in **SIGNOFF OPEN** with 29 checks passed, the
-same figures as release 1.1's own run clean-8. Release 1.2's run (`bam-eco`),
-started beside it, was killed for lack of memory; run again by hand on the
-same build (clean-9-eco), it ended in **SIGNOFF OPEN** with 30 checks passed,
-`frozen`, `equiv` and `rtl` among them. In both only the three further
-throughput goals are open (182, 198 and 186 cycles against 180, after three
-changes each, listed in `signoff/pending` with their causes), so the block is
-not signed off. Every own check of both releases passed in clean-9, and
-`make` exited 1 for the killed run alone. `make signoff` now runs the two
-sign-offs one after the other; that recipe has not run in full.
+the frozen files, applied release 1.2's ECO, ran the sign-off of both, one
+after the other, and the own checks of both, and exited 0. Release 1.1
+(`bam`) ended in **SIGNOFF OPEN** with 29 checks passed, and release 1.2
+(`bam-eco`) in **SIGNOFF OPEN** with 30 checks passed, `frozen`, `equiv` and
+`rtl` among them. In both only the three further throughput goals are open
+(182, 198 and 186 cycles against 180, after three changes each, listed in
+`signoff/pending` with their causes), so the block is not signed off. Both
+final DEFs and every recorded figure equal those of clean-9, the earlier
+clean run of the same design files.
 
-| Target | Limit | Release 1.1 (clean-9) | Release 1.2 (clean-9-eco) | Run |
+| Target | Limit | Release 1.1 (clean-11) | Release 1.2 (clean-11) | Run |
 |---|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 31 ps uncertainty, both modes | 0 ps | +36.6 ps (slack 36 of 36 items) | +36.6 ps (slack 36 of 36 items) | clean-9 |
-| Hold at SS and FF, 10 ps uncertainty | 0 ps | +12.0 ps, at FF | +12.0 ps, at FF | clean-9 |
-| Slew, capacitance and fanout | Liberty's limits | met (electrical 13 of 13) | met (electrical 13 of 13) | clean-9 |
-| Clock slew, skew at port registers, latency | sign-off's bars | met (clocks 16 of 16) | met (clocks 16 of 16) | clean-9 |
-| SLVT share of cells | 35% | 3.3% of the routed cells | 3.3% of the routed cells | clean-9, flow report |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 31 ps uncertainty, both modes | 0 ps | +36.6 ps (slack 36 of 36 items) | +36.6 ps (slack 36 of 36 items) | clean-11 |
+| Hold at SS and FF, 10 ps uncertainty | 0 ps | +12.0 ps, at FF | +12.0 ps, at FF | clean-11 |
+| Slew, capacitance and fanout | Liberty's limits | met (electrical 13 of 13) | met (electrical 13 of 13) | clean-11 |
+| Clock slew, skew at port registers, latency | sign-off's bars | met (clocks 16 of 16) | met (clocks 16 of 16) | clean-11 |
+| SLVT share of cells | 35% | 3.3% of the routed cells | 3.3% of the routed cells | clean-11, flow report |
 | Starting utilization of the L | 50% | 49.9% at freeze, 50.8% with the present RTL on the fixed outline | 49.9% at freeze, 50.8% with the present RTL on the fixed outline | `make synth` |
-| Die area, fixed at freeze | 101,338 to 101,340 um2 | 101,339.0 um2 | 101,339.0 um2 | clean-9 |
-| Static IR drop per rail | 3% | 1.20% VDD, 0.90% VSS (estimate, typical-only SRAM models) | 1.20% VDD, 0.90% VSS (estimate, typical-only SRAM models) | clean-9 |
-| Routing, DRC, LVS | clean | routing 6 of 6, DRC 3 of 3 on 208 of the 1,036 windows, LVS 7 of 7 | routing 6 of 6, DRC 3 of 3 on 208 of the 1,036 windows, LVS 7 of 7; 7 of the 11 windows that the changed nets cross not judged | clean-9 |
-| SRAM clock lead | each macro's window (floorplan, SRAM clock lead) | 41.0 to 90.5 ps at SS, 18.2 to 49.8 ps at FF; setup and hold met at every macro (estimate) | 41.0 to 90.5 ps at SS, 18.2 to 49.8 ps at FF; setup and hold met at every macro (estimate) | clean-9, flow report |
-| Bank access latency, equal for all banks | 5 cycles | 3, spread 0 | 3, spread 0 | bench `bank_latency`, clean-9 |
-| 32-user Multi-STA BlockAck with 64 retries, the two planned hole distributions | 180 cycles | 177 (`FRAME_CYCLES`, worse of `rty_ready` high and held low) | 177 (`FRAME_CYCLES`, worse of `rty_ready` high and held low) | bench `workload`, clean-9 |
-| The same, last four users with a hole a half-word | 180 cycles | 182 (open) | 182 (open) | bench `workload`, clean-9 |
-| The same, last eight users with a hole a word | 180 cycles | 198 (open) | 198 (open) | bench `workload`, clean-9 |
-| The same, transmit records into one word of bank 0 | 180 cycles | 186 (open) | 186 (open) | bench `workload`, clean-9 |
-| Cells as placed | about 48,000 (the requirement's estimate) | 129,493 routed, 1,353 spare cells among them; the planned size is corrected to about 100,000 at synthesis, because the parser, lookup and collector hold whole user bitmaps (specification, Planned size) | 129,493, release 1.1's cells with 10 spare cells connected (0 added, removed, resized or moved) | clean-9 |
+| Die area, fixed at freeze | 101,338 to 101,340 um2 | 101,339.0 um2 | 101,339.0 um2 | clean-11 |
+| Static IR drop per rail | 3% | 1.20% VDD, 0.90% VSS (estimate, typical-only SRAM models) | 1.20% VDD, 0.90% VSS (estimate, typical-only SRAM models) | clean-11 |
+| Routing, DRC, LVS | clean | routing 6 of 6, DRC 3 of 3 on 208 of the 1,036 windows, LVS 7 of 7 | routing 6 of 6, DRC 3 of 3 on 208 of the 1,036 windows, LVS 7 of 7; the 11 windows that the changed nets cross all judged, with seeded runs drc-17 and drc-29 (0 violations) | clean-11 |
+| SRAM clock lead | each macro's window (floorplan, SRAM clock lead) | 41.0 to 90.5 ps at SS, 18.2 to 49.8 ps at FF; setup and hold met at every macro (estimate) | 41.0 to 90.5 ps at SS, 18.2 to 49.8 ps at FF; setup and hold met at every macro (estimate) | clean-11, flow report |
+| Bank access latency, equal for all banks | 5 cycles | 3, spread 0 | 3, spread 0 | bench `bank_latency`, clean-11 |
+| 32-user Multi-STA BlockAck with 64 retries, the two planned hole distributions | 180 cycles | 177 (`FRAME_CYCLES`, worse of `rty_ready` high and held low) | 177 (`FRAME_CYCLES`, worse of `rty_ready` high and held low) | bench `workload`, clean-11 |
+| The same, last four users with a hole a half-word | 180 cycles | 182 (open) | 182 (open) | bench `workload`, clean-11 |
+| The same, last eight users with a hole a word | 180 cycles | 198 (open) | 198 (open) | bench `workload`, clean-11 |
+| The same, transmit records into one word of bank 0 | 180 cycles | 186 (open) | 186 (open) | bench `workload`, clean-11 |
+| Cells as placed | about 48,000 (the requirement's estimate) | 129,493 routed, 1,353 spare cells among them; the planned size is corrected to about 100,000 at synthesis, because the parser, lookup and collector hold whole user bitmaps (specification, Planned size) | 129,493, release 1.1's cells with 10 spare cells connected (0 added, removed, resized or moved) | clean-11 |
 
 Figures that rest on the typical-only SRAM models are estimates. The
 throughput figures count from the frame's first beat to its last scoreboard
@@ -75,8 +73,11 @@ run, and equal release 1.1's.
 
 ## Release
 
-Release 1.2 is commit `f64913c`, whose layout clean-9 built from a clean
-checkout. It changes release 1.1's function in two
+Release 1.2 is commit `be15060`, whose own `make signoff` from a clean
+checkout exited 0 (clean-11). Its design, patch, flow and view files equal
+those of `f64913c` (clean-9); between the two only the `make signoff` recipe,
+which now runs the two sign-offs in turn, the DRC window map and the records
+changed. It changes release 1.1's function in two
 places, as a metal-only ECO on release 1.1's routed database (specification,
 Release 1.2; run record "Retry limit ECO"):
 
@@ -97,21 +98,20 @@ every other wire held, then finishes the ECO database. Sign-off runs on
 1.2, `bam-eco`, with a `[frozen]` table that starts from release 1.1's
 layout). Release 1.2's views are committed under `views/1.2/`.
 
-| Target of release 1.2 | Release 1.2 (clean-9-eco) |
+| Target of release 1.2 | Release 1.2 (clean-11) |
 |---|---|
 | Sign-off OPEN with at most the three throughput rows; `frozen`, `equiv` and `rtl` pass | met: 30 passed, only `goals` open |
-| Release 1.1 rebuilt unchanged | met: the committed views of `bam` equal the built ones (clean-9) |
+| Release 1.1 rebuilt unchanged | met: the committed views of `bam` equal the built ones (`rebuilt` 7 of 7), and the final DEF equals clean-9's |
 | No cell added, removed, resized or moved | met: 0, 0, 0, 0 |
 | Nets rerouted at most those the change touches | met: 18 of 18 |
 | M5 to M7 and the vias above V4 unchanged | not met: two changed nets lose 2 M5 wires and 4 V4 vias each; M6 and V5 up are unchanged |
 | Workload and bank latency equal to release 1.1's | met: 177; 182, 198, 186; latency 3, spread 0 |
 | Power within 0.1 mW of 114.08 mW | met: 114.08 mW (estimate) |
-| No routing, antenna or DRC violation | met on the judged windows; 7 of the 11 windows that the new wires cross were not judged; the kit has no antenna rules |
-| The release commit's own `make signoff` exits 0 | not met: clean-9 exited 1 because release 1.2's run was killed for memory; the sequential recipe has not run in full |
+| No routing, antenna or DRC violation | met: routing 6 of 6; DRC 0 violations on the default draw and on seeds 17 and 29 (runs drc-17, drc-29), which together judge all 11 windows that the new wires cross; the kit has no antenna rules |
+| The release commit's own `make signoff` exits 0 | met: clean-11 exited 0, with every own check of both releases passing (scan shift `SCAN PASS 16 chains, longest 1873`, `ECO WIRES PASS`, four-state, views, floorplan and their failing cases) |
 
-Open after release 1.2: the three throughput goals, the M5 target, the
-seven unjudged DRC windows, `make signoff` in full with the sequential
-recipe, and the hand-back of `u2` after a drop, which at limits 1 and 0 is
+Open after release 1.2: the three throughput goals, the M5 target, and the
+hand-back of `u2` after a drop, which at limits 1 and 0 is
 sent once more than the limit allows, because changing it needs new cells
 (specification, Release 1.2).
 
