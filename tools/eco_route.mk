@@ -1,6 +1,6 @@
-# Release 1.2 layout: the nets of the functional edit routed by laypnr with
-# every other wire held, then the flow's final report and GDS merge as the
-# variant eco
+# ECO layout: the nets of the functional edit routed by laypnr with every
+# other wire held, then the flow's final report and GDS merge as the variant
+# eco
 
 ECO_EDIT_DEF = $(ECO)/edit.def
 ECO_NETS = $(ECO)/touched_nets.txt
@@ -29,7 +29,7 @@ $(STAMPS)/eco-route-$(ECO_ROUTE_HASH): $(STAMPS)/eco-edit-$(ECO_EDIT_HASH)
 	  $(LAYOUT_TCL) eco/route.tcl > $(ECO_ROUTE)/route.log 2>&1 || { grep -v GRT-0041 $(ECO_ROUTE)/route.log | tail -20; exit 1; }
 	grep -h 'FLW-006\|LPN-0001' $(ECO_ROUTE)/route.log
 	python3 scripts/eco_splice.py $(ECO_EDIT_DEF) $(ECO_ROUTE)/routed.def $(ECO_NETS) $(ECO_ROUTE)/spliced.def
-	@# The final report starts from 6_1_fill.odb with release 1.1's constraints.
+	@# The final report starts from 6_1_fill.odb with the final database's constraints.
 	@# Neither fill nor any repair runs, so every cell stays as placed.
 	ECO_LEFS="$(ECO_LEFS)" ECO_SPLICED_DEF=$(ECO_ROUTE)/spliced.def ECO_DB=$(abspath $(ECO_RESULTS))/6_1_fill.odb \
 	  $(LAYOUT_TCL) eco/load.tcl > $(ECO_ROUTE)/load.log 2>&1 || { tail -20 $(ECO_ROUTE)/load.log; exit 1; }
@@ -40,15 +40,15 @@ $(STAMPS)/eco-route-$(ECO_ROUTE_HASH): $(STAMPS)/eco-edit-$(ECO_EDIT_HASH)
 	$(call report-stage,$(abspath $(ECO_RESULTS))/6_final.odb,$(abspath $(BUILD))/reports/eco-final,1,extracted)
 	touch $@
 
-# Wires net by net against release 1.1, then design rules and antennas
-# against the same check on release 1.1's database
+# Wires net by net against the start database, then design rules and
+# antennas against the same check on the start database
 $(ECO_ROUTE)/start-check/drc.rpt: $(ECO_START)/6_final.odb eco/check.tcl
 	ECO_DB=$(abspath $<) ECO_REPORTS=$(@D) \
 	  $(LAYOUT_TCL) eco/check.tcl > $(ECO_ROUTE)/start-check.log 2>&1 || { tail -20 $(ECO_ROUTE)/start-check.log; exit 1; }
 
-# Limit registers 0 and 2 reach their first inverter on M5, and that inverter
-# now reads the spares, so those two nets lose their M5 wires and V4 vias
-ECO_REMOVED_LAYERS = M5,VIA45
+# Layers from which a changed net may lose wires, for an edit whose nets
+# reached the cell it rewires on those layers (comma-separated)
+ECO_REMOVED_LAYERS ?=
 eco-route-check: $(ECO_ROUTE)/start-check/drc.rpt
 	python3 scripts/check_eco_wires.py $(ECO_START)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO_NETS) $(ECO_REMOVED_LAYERS)
 	ECO_DB=$(abspath $(ECO_RESULTS))/6_final.odb ECO_REPORTS=$(ECO_ROUTE)/check ECO_START_DRC=$< \
