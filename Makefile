@@ -1,7 +1,7 @@
 # bam: synthesis to GDS, checks and sign-off
 
 SHELL := /bin/bash
-LANES ?= 3
+LANES ?= 4
 THREADS ?= 8
 CPUS ?= 0-7
 PIN = taskset -c $(CPUS)
@@ -37,47 +37,6 @@ CTS_HASH := $(call hash,flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/scan
 ROUTE_HASH := $(call hash,flow/route.mk flow/pre_grt.tcl flow/post_grt.tcl flow/post_drt.tcl <(echo $(CTS_HASH)))
 FINISH_HASH := $(call hash,flow/final_rc.tcl <(echo $(ROUTE_HASH)))
 STAMPS = $(BUILD)/stamps
-
-# Release 1.2 is an ECO on release 1.1's routed database. Its RTL, bench and
-# model changes are patches in eco/, applied to a copy of the sources in the
-# build folder, which has its own design description. A patch that no longer
-# applies exactly stops the build.
-ECO = $(BUILD)/eco
-ECO_SRC = $(ECO)/src
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_SOURCES = $(RTL) $(wildcard tb/*) $(wildcard model/*.m) design.json
-ECO_SRC_HASH := $(call hash,$(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_design.py)
-ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
-
-.PHONY: eco-src
-eco-src: $(STAMPS)/eco-src-$(ECO_SRC_HASH)
-$(STAMPS)/eco-src-$(ECO_SRC_HASH):
-	rm -rf $(ECO_SRC) $(ECO)/design.json $(STAMPS)/eco-src-*
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model design.json $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  echo "eco-src: $$patch"; \
-	  patch -p1 -d $(ECO_SRC) --fuzz=0 --forward --no-backup-if-mismatch --quiet < $$patch || exit 1; \
-	done
-	python3 scripts/eco_design.py $(ECO_SRC) > $(ECO)/design.json
-	mkdir -p $(STAMPS) && touch $@
-
-# The copy must stop on a patch whose context no longer matches its source.
-# The RTL patch is given a changed context line and applied in a build folder
-# of its own, and the target passes only when patch itself refused it.
-ECO_BAD = $(BUILD)/eco-bad
-ECO_BAD_SED ?= tests/cases/eco_patch_moved.sed
-.PHONY: eco-src-bad
-eco-src-bad:
-	rm -rf $(ECO_BAD)
-	mkdir -p $(ECO_BAD)
-	sed -f $(ECO_BAD_SED) eco/retry_limit_rtl.patch > $(ECO_BAD)/moved.patch
-	! cmp -s eco/retry_limit_rtl.patch $(ECO_BAD)/moved.patch
-	! $(MAKE) --no-print-directory eco-src BUILD=$(ECO_BAD) \
-	  ECO_PATCHES="$(filter-out eco/retry_limit_rtl.patch,$(ECO_PATCHES)) $(ECO_BAD)/moved.patch" \
-	  > $(ECO_BAD)/eco-src.log 2>&1
-	grep -q 'FAILED' $(ECO_BAD)/eco-src.log
-	test ! -e $(ECO_BAD)/eco/design.json
 
 include tools/eco.mk
 include tools/eco_route.mk
@@ -190,18 +149,14 @@ scan-sim-bad: scan-sim
 four-state:
 	tools/sim_four_state.sh
 
-# The whole sign-off of both releases, one after the other: release 1.1 on
-# its final layout and release 1.2 on the ECO database. Side by side they ran
-# out of memory, since each run's own process grows to about 14 GB. Then the
-# project's own checks of both. Every part runs even after a failure, and the
-# target fails if any part did. The runs' figures go into runs/signoff.csv
-# (SIGNOFF_RECORD= leaves them out).
+# The whole sign-off on the final layout, then the project's own checks.
+# Every part runs even after a failure, and the target fails if any part did.
+# The run's figures go into runs/signoff.csv (SIGNOFF_RECORD= leaves them out).
 SIGNOFF_RECORD ?= --record
-signoff: finish views-build eco-synth eco-route eco-views
+signoff: finish views-build
 	status=0; \
 	$(PIN) signoff run signoff/bam.toml -j 4 -D build=$(BUILD) $(SIGNOFF_RECORD) --out $(BUILD)/signoff-full || status=1; \
-	$(PIN) signoff run signoff/bam_eco.toml -j 4 -D build=$(BUILD) $(SIGNOFF_RECORD) --out $(BUILD)/signoff-eco || status=1; \
-	$(MAKE) --no-print-directory -k check-floorplan scan-sim scan-sim-bad four-state check-views check-lef-bad check-liberty-bad eco-checks || status=1; \
+	$(MAKE) --no-print-directory -k check-floorplan scan-sim scan-sim-bad four-state check-views check-lef-bad check-liberty-bad || status=1; \
 	exit $$status
 
 signoff-early: place

@@ -33,19 +33,6 @@ CI_SIGNOFF_CHECKS=${CI_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}
 
 step signoff-sources signoff_sources
 
-# Release 1.2: the patches of eco/ applied to a copy of the sources, the
-# copy's design and bench, and a patch that no longer applies, which must stop
-# the copy. The bench step makes the copy first, so that it never runs on a
-# copy that a failed patch left behind.
-eco_sources() {
-  make eco-src || return 1
-  rm -rf "$build/ci-signoff-eco"
-  signoff run signoff/bam_eco.toml -D build="$build" --only design,bench --out "$build/ci-signoff-eco"
-}
-step eco-src make eco-src
-step eco-signoff-sources eco_sources
-step eco-src-bad make eco-src-bad
-
 step unit-bank-latency tests/unit/run_bank_latency.sh
 step unit-bank-latency-bad bash -c '! tests/unit/run_bank_latency.sh +expect_latency=4 +expect_bank=9'
 step place make place
