@@ -393,8 +393,10 @@ spare:
 3. Connect its output and move the loads of the old logic onto it.
 4. Set ``dont_touch`` again on the spare and the tie net.
 
-The rest of the group stays tied. ``eco/retry_limit.tcl`` follows these steps
-for release 1.2.
+The rest of the group stays tied. Release 1.2's edit followed these steps
+(``eco/retry_limit.tcl`` at its commit). On a later layout, ``make eco-edit
+ECO_EDIT=...`` runs such an edit on the final database and ``make eco-route``
+routes the changed nets with every other net held.
 
 There are no spare flip-flops. A flip-flop needs its clock pin on the tree,
 which a later metal-only change cannot move, and one whose clock is tied
@@ -409,8 +411,8 @@ Release 1.2 is release 1.1 with a metal-only change: the retry limit counts
 transmissions, and ``ID`` reads 0x0BA7_0002 (Shoreline-BAM specification,
 Release 1.2). Ports, pins, the outline, the abstract, the RX pin order and the
 scan chains are those of release 1.1, and so are every cell and its place.
-Its views are in ``views/1.2/``, built by ``make eco-views`` from the ECO
-database and compared by sign-off as release 1.1's are.
+Its views were in ``views/1.2/`` at its commit, built by ``make eco-views``
+from the ECO database and compared by sign-off as release 1.1's were.
 
 .. list-table::
    :header-rows: 1

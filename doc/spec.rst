@@ -892,9 +892,11 @@ Changes made after the freeze:
 Release 1.2
 -----------
 
-Release 1.1 is frozen. Release 1.2 changes it after release as a metal-only
-ECO on release 1.1's routed database, and both stay buildable. Its changes
-after release are these:
+Release 1.2 changed release 1.1 after release as a metal-only ECO on
+release 1.1's routed database. Each stays buildable from its own commit
+(README, Release). From release 2.0 on, the sources hold release 1.2's
+function, so its rules below are the block's rules and release 1.1's are
+history. The changes were these:
 
 - Retry limit. Release 1.1 drops the window-start MPDU when ``base + 1``
   exceeds ``CONFIG.retry_limit``, release 1.2 when ``base + 1`` reaches it

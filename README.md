@@ -73,6 +73,16 @@ run, and equal release 1.1's.
 
 ## Release
 
+Main carries release 2.0, a full-layer release of release 1.2's function
+whose work is in progress (specification, Release 2.0). Its sources hold
+release 1.2's function, and `make signoff` builds and signs off release 2.0
+alone. Release 1.2 and release 1.1 are rebuilt from release 1.2's commit,
+as run clean-11 did:
+
+    git clone <this repository> bam-1.2 && cd bam-1.2
+    git checkout be15060
+    make signoff THREADS=8 CPUS=0-11
+
 Release 1.2 is commit `be15060`, whose own `make signoff` from a clean
 checkout exited 0 (clean-11). Its design, patch, flow and view files equal
 those of `f64913c` (clean-9); between the two only the `make signoff` recipe,
