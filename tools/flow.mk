@@ -30,7 +30,7 @@ endef
 
 # The layout flow, OpenROAD-flow-scripts run by laypnr
 LAYOUT_MAKE = $(PIN) $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(LAYOUT_WORK) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(LAYOUT_WORK)) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) $(LAYOUT_VARS)
 
 # Database to DEF, for sign-off and the floorplan check
