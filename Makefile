@@ -31,7 +31,7 @@ include tools/classes.mk
 # named by the hash of those inputs and of the stage before it.
 hash = $(shell cat $(1) | sha256sum | cut -c1-16)
 SYNTH_HASH := $(call hash,$(RTL) tools/synth.tcl tools/flow.mk $(FUNC_SDC))-$(LANES)
-FLOORPLAN_HASH := $(call hash,flow/config.mk flow/dont_use.tcl flow/outline.tcl flow/pins.tcl flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl $(FUNC_SDC) <(echo $(SYNTH_HASH)))
+FLOORPLAN_HASH := $(call hash,flow/config.mk flow/dont_use.tcl flow/outline.tcl flow/pins.tcl flow/floorplan.tcl flow/macros.tcl flow/channel_density.tcl flow/pdn.tcl $(FUNC_SDC) <(echo $(SYNTH_HASH)))
 PLACE_HASH := $(call hash,flow/scan_stitch.tcl flow/spares.tcl <(echo $(FLOORPLAN_HASH)))
 CTS_HASH := $(call hash,flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/scan_arrivals.tcl <(echo $(PLACE_HASH)))
 ROUTE_HASH := $(call hash,flow/route.mk flow/pre_grt.tcl flow/post_grt.tcl flow/post_drt.tcl <(echo $(CTS_HASH)))
