@@ -2,7 +2,7 @@
 module bam_bank_latency_tb;
   import bam_pkg::*;
 
-  localparam int LANES = 3;
+  parameter int LANES = 4;
   localparam int LATENCY = 3;
 
   logic clk = 1'b0;
@@ -18,13 +18,13 @@ module bam_bank_latency_tb;
   logic advance_ready = 1'b1;
   advance_t advance;
   logic advance_busy = 1'b0;
-  logic [1:0] ba_valid = '0;
-  word_op_t ba_op [2];
-  logic [1:0] ba_accept;
+  logic [2:0] ba_valid = '0;
+  word_op_t ba_op [3];
+  logic [2:0] ba_accept;
   logic [BANKS-1:0] ba_banks = '0;
-  logic clear_valid = 1'b0;
-  logic clear_ready;
-  word_op_t clear_op;
+  logic [1:0] clear_valid = '0;
+  logic [1:0] clear_ready;
+  word_op_t clear_op [2];
   logic [LANES-1:0] lane_valid;
   word_op_t lane_op [LANES];
   events_t events;
@@ -84,6 +84,7 @@ module bam_bank_latency_tb;
     logic [WORD_BITS-1:0] word;
     int issued;
     logic [2:0] tag;
+    int lane;
   } expect_t;
 
   logic [WORD_BITS-1:0] model [BANKS][256];
@@ -134,7 +135,7 @@ module bam_bank_latency_tb;
           model[op.bank][op.row] = (model[op.bank][op.row] & ~op.clear) | op.set;
           issue_log.push_back('{cycle, op});
           if (op.ret) begin
-            pending[op.bank].push_back('{model[op.bank][op.row], cycle, op.tag});
+            pending[op.bank].push_back('{model[op.bank][op.row], cycle, op.tag, k});
           end
         end
       end
@@ -142,9 +143,70 @@ module bam_bank_latency_tb;
     last_banks = banks;
   end
 
+  // Rules of the two clears and the three lookup words, checked once the
+  // cycle's inputs have settled. A lookup word left waiting must have been
+  // held by its bank or by an earlier word, never by the lanes, as long as
+  // the older clear and the earlier words leave it one.
+  int second_clears = 0;
+  int second_clears_held = 0;
+  int first_clears_held = 0;
+
+  function automatic bit word_held(input int i);
+    word_op_t op;
+    bit held;
+    op = ba_op[i];
+    held = last_banks[op.bank] && last_rows[op.bank] != op.row;
+    held = held || (clear_valid[0] && clear_op[0].bank == op.bank && clear_op[0].row != op.row);
+    for (int j = 0; j < i; j++) begin
+      held = held || (ba_valid[j] && ba_op[j].bank == op.bank && ba_op[j].row != op.row);
+    end
+    if (i == 1) begin
+      held = held || (!ba_accept[0] && ba_op[0].tag != op.tag);
+    end
+    if (i == 2) begin
+      held = held || ba_accept[1:0] != 2'b11;
+    end
+    return held;
+  endfunction
+
+  always @(negedge clk) begin
+    #3;
+    if (rst_n && !sweep_active) begin
+      if (clear_ready[1]) begin
+        second_clears++;
+        check(clear_valid[0] && clear_ready[0], $sformatf("second clear without the first in cycle %0d", cycle));
+        check(!ba_banks[clear_op[1].bank],
+          $sformatf("second clear to bank %0d of a waiting lookup word in cycle %0d", clear_op[1].bank, cycle));
+        for (int i = 0; i < 3; i++) begin
+          if (ba_valid[i] && !ba_accept[i]) begin
+            check(word_held(i), $sformatf("second clear took the lane of lookup word %0d in cycle %0d", i, cycle));
+          end
+        end
+      end else if (clear_valid[1] && clear_ready[0]) begin
+        second_clears_held++;
+      end else if (clear_valid[1]) begin
+        first_clears_held++;
+      end
+      if (ba_accept[1] && !ba_accept[0]) begin
+        check(ba_op[0].tag == ba_op[1].tag, $sformatf("word of the next user passed a held word in cycle %0d", cycle));
+      end
+      if (ba_accept[2]) begin
+        check(ba_valid[2] && ba_accept[1:0] == 2'b11,
+          $sformatf("third word without the first two in cycle %0d", cycle));
+      end
+      for (int i = 0; i < 3 && i < LANES - 1; i++) begin
+        if (ba_valid[i] && !ba_accept[i]) begin
+          check(word_held(i), $sformatf("lookup word %0d lost its lane in cycle %0d", i, cycle));
+        end
+      end
+    end
+  end
+
   // Banks and their return monitors
   int measured [BANKS];
   logic [WORD_BITS-1:0] returned [BANKS];
+  int lane_returns [BANKS][LANES];
+  int lane_latency [BANKS][LANES];
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     bam_bank #(
@@ -177,6 +239,9 @@ module bam_bank_latency_tb;
                 $sformatf("bank %0d merged word", b));
               check(bank_ret[b][k].tag == head.tag && bank_ret[b][k].bank == 4'(b),
                 $sformatf("bank %0d tag and bank", b));
+              check(k == head.lane, $sformatf("bank %0d returned on lane %0d, issued on lane %0d", b, k, head.lane));
+              lane_returns[b][k]++;
+              lane_latency[b][k] = measured[b];
               check(measured[b] == expected_latency(b),
                 $sformatf("bank %0d latency %0d, expected %0d", b, measured[b], expected_latency(b)));
             end
@@ -212,7 +277,7 @@ module bam_bank_latency_tb;
   endfunction
 
   task automatic send_ba(input word_op_t op);
-    ba_valid = 2'b01;
+    ba_valid = 3'b001;
     ba_op[0] = op;
     #1;
     while (!ba_accept[0]) begin
@@ -220,7 +285,7 @@ module bam_bank_latency_tb;
       #1;
     end
     @(negedge clk);
-    ba_valid = 2'b00;
+    ba_valid = 3'b000;
   endtask
 
   task automatic send_txr(input logic [63:0] data);
@@ -275,6 +340,15 @@ module bam_bank_latency_tb;
     return found;
   endfunction
 
+  function automatic word_op_t op_to(input int bank, input int row);
+    foreach (issue_log[i]) begin
+      if (issue_log[i].op.bank == 4'(bank) && issue_log[i].op.row == 8'(row)) begin
+        return issue_log[i].op;
+      end
+    end
+    return '0;
+  endfunction
+
   // Agreement and SN of a bit, for transmit records
   function automatic int agreement_of(input int bank, input int row);
     return row * 2 + bank / 8;
@@ -284,6 +358,171 @@ module bam_bank_latency_tb;
     return (bank % 8) * 128 + bit_index;
   endfunction
 
+  // Random traffic on rows 200 to 207 of every bank, after their upper half
+  // is set. Lookup words clear bits 64 to 95, hand-back clears bits 96 to
+  // 127 and transmit records set bits 0 to 63, so the words must end the
+  // same whatever order the dispatcher chose. The lookup side behaves as its
+  // queue does: users of eight words, a new user never for an agreement
+  // still waiting, up to three waiting words offered, and the second taken
+  // alone only when the dispatcher says so.
+  localparam int STRESS_ROW = 200;
+  localparam int STRESS_ROWS = 8;
+
+  logic [WORD_BITS-1:0] source_model [BANKS][STRESS_ROWS];
+
+  function automatic bit word_waiting(input word_op_t list [$], input int bank, input int row);
+    foreach (list[i]) begin
+      if (list[i].bank == 4'(bank) && list[i].row == 8'(row)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit agreement_waiting(input word_op_t list [$], input int half, input int row);
+    foreach (list[i]) begin
+      if (list[i].bank[3] == 1'(half) && list[i].row == 8'(row)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic stress(input int cycles, input int user_odds);
+    word_op_t words [$];
+    word_op_t clears [$];
+    int users;
+    int words_taken;
+    int clears_taken;
+    int sets_taken;
+    int alone;
+    int three;
+    int third_held;
+    logic [2:0] word_accept;
+    logic [1:0] clear_accept;
+    logic set_accept;
+
+    for (int b = 0; b < BANKS; b++) begin
+      for (int r = 0; r < STRESS_ROWS; r++) begin
+        source_model[b][r] = model[b][STRESS_ROW + r] | {64'hffff_ffff_ffff_ffff, 64'h0};
+        send_ba(make_op(b, STRESS_ROW + r, '0, {64'hffff_ffff_ffff_ffff, 64'h0}, 1'b0, 3'd0));
+      end
+    end
+    idle(LATENCY + 3);
+
+    users = 0;
+    words_taken = 0;
+    clears_taken = 0;
+    sets_taken = 0;
+    alone = 0;
+    three = 0;
+    third_held = 0;
+    second_clears = 0;
+    second_clears_held = 0;
+    first_clears_held = 0;
+    for (int t = 0; t < cycles || words.size() > 0 || clears.size() > 0 || txr_valid; t++) begin
+      // New user, for an agreement with no word waiting
+      if (t < cycles && words.size() < 4 && $urandom_range(1, 100) <= user_odds) begin
+        int row;
+        int half;
+        int first;
+        row = STRESS_ROW + $urandom_range(0, STRESS_ROWS - 1);
+        half = $urandom_range(0, 1);
+        first = $urandom_range(0, 7);
+        if (!agreement_waiting(words, half, row)) begin
+          for (int w = 0; w < 8; w++) begin
+            words.push_back(make_op(half * 8 + (first + w) % 8, row, {32'h0, $urandom, 64'h0}, '0, 1'b1, 3'(users)));
+          end
+          users++;
+        end
+      end
+
+      // Up to two new hand-back clears, never for a word already waiting as
+      // a clear
+      repeat ($urandom_range(0, 2)) begin
+        int bank;
+        int row;
+        bank = $urandom_range(0, BANKS - 1);
+        row = STRESS_ROW + $urandom_range(0, STRESS_ROWS - 1);
+        if (t < cycles && clears.size() < 4 && !word_waiting(clears, bank, row)) begin
+          clears.push_back(make_op(bank, row, {$urandom, 96'h0}, '0, 1'b0, 3'd0));
+        end
+      end
+
+      // New transmit record once the last one is taken
+      if (t < cycles && !txr_valid && $urandom_range(0, 2) == 0) begin
+        int bank;
+        txr_valid = 1'b1;
+        bank = $urandom_range(0, BANKS - 1);
+        txr_data = make_txr(TXR_KIND_TRANSMIT, agreement_of(bank, STRESS_ROW + $urandom_range(0, STRESS_ROWS - 1)),
+          sn_of(bank, $urandom_range(0, 63)));
+      end
+
+      ba_valid = {words.size() > 2, words.size() > 1, words.size() > 0};
+      ba_op[0] = words.size() > 0 ? words[0] : '0;
+      ba_op[1] = words.size() > 1 ? words[1] : '0;
+      ba_op[2] = words.size() > 2 ? words[2] : '0;
+      ba_banks = '0;
+      foreach (words[i]) begin
+        ba_banks[words[i].bank] = 1'b1;
+      end
+      clear_valid = {clears.size() > 1, clears.size() > 0};
+      clear_op[0] = clears.size() > 0 ? clears[0] : '0;
+      clear_op[1] = clears.size() > 1 ? clears[1] : '0;
+      #1;
+      word_accept = ba_accept & ba_valid;
+      clear_accept = clear_ready & clear_valid;
+      set_accept = txr_valid & txr_ready;
+      @(negedge clk);
+
+      // Taken words leave their lists, and the source model follows them
+      for (int i = 2; i >= 0; i--) begin
+        if (word_accept[i]) begin
+          source_model[words[i].bank][words[i].row - STRESS_ROW] &= ~words[i].clear;
+          words.delete(i);
+          words_taken++;
+        end
+        if (i < 2 && clear_accept[i]) begin
+          source_model[clears[i].bank][clears[i].row - STRESS_ROW] &= ~clears[i].clear;
+          clears.delete(i);
+          clears_taken++;
+        end
+      end
+      alone += word_accept == 3'b010;
+      three += word_accept == 3'b111;
+      third_held += ba_valid[2] && word_accept == 3'b011;
+      if (set_accept) begin
+        int bank;
+        int row;
+        bank = {txr_data[TXR_AGR_LO], txr_data[TXR_SN_LO+9:TXR_SN_LO+7]};
+        row = txr_data[TXR_AGR_HI:TXR_AGR_LO+1];
+        source_model[bank][row - STRESS_ROW][txr_data[TXR_SN_LO+6:TXR_SN_LO]] = 1'b1;
+        txr_valid = 1'b0;
+        sets_taken++;
+      end
+    end
+    ba_valid = 3'b000;
+    ba_banks = '0;
+    clear_valid = 2'b00;
+
+    // Waiting sets drain, then every word must match the sources
+    idle(40);
+    for (int b = 0; b < BANKS; b++) begin
+      for (int r = 0; r < STRESS_ROWS; r++) begin
+        check(model[b][STRESS_ROW + r] == source_model[b][r],
+          $sformatf("bank %0d row %0d holds every operation of the random traffic", b, STRESS_ROW + r));
+      end
+    end
+    $display("random traffic, user odds %0d%%: %0d users, %0d lookup words, %0d clears, %0d sets",
+      user_odds, users, words_taken, clears_taken, sets_taken);
+    $display("random traffic: %0d second words alone, %0d three words together, %0d third words held",
+      alone, three, third_held);
+    $display("random traffic: %0d younger clears issued, %0d held beside an issued older one, %0d behind a held one",
+      second_clears, second_clears_held, first_clears_held);
+    check(second_clears > 0 && second_clears_held > 0 && first_clears_held > 0 && alone > 0 && third_held > 0
+      && (three > 0 || LANES < 4), "random traffic reached every rule");
+  endtask
+
   int first_latency;
   bit all_equal;
 
@@ -292,7 +531,9 @@ module bam_bank_latency_tb;
     void'($value$plusargs("expect_latency=%d", skew_latency));
     ba_op[0] = '0;
     ba_op[1] = '0;
-    clear_op = '0;
+    ba_op[2] = '0;
+    clear_op[0] = '0;
+    clear_op[1] = '0;
     foreach (model[b, r]) model[b][r] = '0;
 
     // Reset and init sweep
@@ -336,11 +577,11 @@ module bam_bank_latency_tb;
 
     // Different words of one bank, every second cycle
     issue_log.delete();
-    ba_valid = 2'b11;
+    ba_valid = 3'b011;
     ba_op[0] = make_op(9, 1, '0, 128'h10, 1'b1, 3'd1);
     ba_op[1] = make_op(9, 2, '0, 128'h20, 1'b1, 3'd2);
     #1;
-    check(ba_accept == 2'b01, "second word on a busy bank waits");
+    check(ba_accept == 3'b001, "second word on a busy bank waits");
     @(negedge clk);
     send_ba(make_op(9, 2, '0, 128'h20, 1'b1, 3'd2));
     idle(LATENCY + 3);
@@ -352,11 +593,11 @@ module bam_bank_latency_tb;
     // Second word of the same user alone past a first word held by its bank
     issue_log.delete();
     send_ba(make_op(10, 1, '0, 128'h10, 1'b1, 3'd1));
-    ba_valid = 2'b11;
+    ba_valid = 3'b011;
     ba_op[0] = make_op(10, 2, '0, 128'h20, 1'b1, 3'd2);
     ba_op[1] = make_op(5, 7, '0, 128'h40, 1'b1, 3'd2);
     #1;
-    check(ba_accept == 2'b10, "second word issues alone past a held first word");
+    check(ba_accept == 3'b010, "second word issues alone past a held first word");
     @(negedge clk);
     send_ba(make_op(10, 2, '0, 128'h20, 1'b1, 3'd2));
     idle(LATENCY + 3);
@@ -367,17 +608,97 @@ module bam_bank_latency_tb;
     // A word of the next user never passes a held word
     issue_log.delete();
     send_ba(make_op(10, 3, '0, 128'h10, 1'b1, 3'd1));
-    ba_valid = 2'b11;
+    ba_valid = 3'b011;
     ba_op[0] = make_op(10, 4, '0, 128'h20, 1'b1, 3'd1);
     ba_op[1] = make_op(5, 8, '0, 128'h40, 1'b1, 3'd4);
     #1;
-    check(ba_accept == 2'b00, "next user's word waits behind a held word");
+    check(ba_accept == 3'b000, "next user's word waits behind a held word");
     @(negedge clk);
     #1;
-    check(ba_accept == 2'b11, "both words issue once the bank is free");
+    check(ba_accept == 3'b011, "both words issue once the bank is free");
     @(negedge clk);
-    ba_valid = 2'b00;
+    ba_valid = 3'b000;
     idle(LATENCY + 3);
+
+    // Three words of one user in one cycle
+    issue_log.delete();
+    ba_valid = 3'b111;
+    ba_op[0] = make_op(1, 120, '0, 128'h1, 1'b1, 3'd5);
+    ba_op[1] = make_op(2, 120, '0, 128'h2, 1'b1, 3'd5);
+    ba_op[2] = make_op(3, 120, '0, 128'h4, 1'b1, 3'd5);
+    #1;
+    check(ba_accept == 3'b111, "three words issue together");
+    @(negedge clk);
+    ba_valid = 3'b000;
+    idle(LATENCY + 3);
+    check(issues_to(1, 120) == 1 && issues_to(2, 120) == 1 && issues_to(3, 120) == 1,
+      "each of the three words issues once");
+    check(first_issue(2, 120) == first_issue(1, 120) && first_issue(3, 120) == first_issue(1, 120),
+      "three words in one D0");
+    check(returned[1] == 128'h1 && returned[2] == 128'h2 && returned[3] == 128'h4, "three words merged and returned");
+
+    // The third word waits while the first is held, even for one user
+    issue_log.delete();
+    send_ba(make_op(4, 121, '0, 128'h1, 1'b1, 3'd6));
+    ba_valid = 3'b111;
+    ba_op[0] = make_op(4, 122, '0, 128'h2, 1'b1, 3'd6);
+    ba_op[1] = make_op(5, 122, '0, 128'h2, 1'b1, 3'd6);
+    ba_op[2] = make_op(6, 122, '0, 128'h2, 1'b1, 3'd6);
+    #1;
+    check(ba_accept == 3'b010, "third word waits while the first is held");
+    @(negedge clk);
+    ba_valid = 3'b011;
+    ba_op[1] = ba_op[2];
+    #1;
+    check(ba_accept == 3'b011, "first and third words follow together");
+    @(negedge clk);
+    ba_valid = 3'b000;
+    idle(LATENCY + 3);
+    check(first_issue(5, 122) - first_issue(4, 121) == 1 && first_issue(4, 122) - first_issue(4, 121) == 2
+      && first_issue(6, 122) == first_issue(4, 122), "third word issues beside the held first word");
+
+    // The third word waits while the second is held
+    issue_log.delete();
+    send_ba(make_op(7, 123, '0, 128'h1, 1'b1, 3'd1));
+    ba_valid = 3'b111;
+    ba_op[0] = make_op(8, 124, '0, 128'h2, 1'b1, 3'd1);
+    ba_op[1] = make_op(7, 124, '0, 128'h2, 1'b1, 3'd1);
+    ba_op[2] = make_op(9, 124, '0, 128'h2, 1'b1, 3'd1);
+    #1;
+    check(ba_accept == 3'b001, "third word waits while the second is held");
+    @(negedge clk);
+    ba_valid = 3'b011;
+    ba_op[0] = ba_op[1];
+    ba_op[1] = ba_op[2];
+    #1;
+    check(ba_accept == 3'b011, "second and third words follow together");
+    @(negedge clk);
+    ba_valid = 3'b000;
+    idle(LATENCY + 3);
+    check(first_issue(7, 124) - first_issue(8, 124) == 1 && first_issue(9, 124) == first_issue(7, 124),
+      "third word issues beside the held second word");
+
+    // The third word keeps off a bank that the second takes on another row
+    issue_log.delete();
+    ba_valid = 3'b111;
+    ba_op[0] = make_op(10, 125, '0, 128'h1, 1'b1, 3'd2);
+    ba_op[1] = make_op(11, 125, '0, 128'h1, 1'b1, 3'd2);
+    ba_op[2] = make_op(11, 126, '0, 128'h1, 1'b1, 3'd2);
+    #1;
+    check(ba_accept == 3'b011, "third word waits for a bank that the second takes");
+    @(negedge clk);
+    ba_valid = 3'b001;
+    ba_op[0] = ba_op[2];
+    #1;
+    check(ba_accept == 3'b000, "third word then waits for its bank's history");
+    @(negedge clk);
+    #1;
+    check(ba_accept == 3'b001, "third word issues two cycles after the second");
+    @(negedge clk);
+    ba_valid = 3'b000;
+    idle(LATENCY + 3);
+    check(first_issue(11, 126) - first_issue(11, 125) == 2 && issues_to(11, 126) == 1,
+      "one bank, two rows, two cycles apart");
 
     // Set wins over clear in one operation
     send_ba(make_op(11, 7, '0, '1, 1'b0, 3'd0));
@@ -391,12 +712,12 @@ module bam_bank_latency_tb;
     issue_log.delete();
     send_txr(make_txr(TXR_KIND_TRANSMIT, agreement_of(12, 20), sn_of(12, 3)));
     idle(1);
-    clear_valid = 1'b1;
-    clear_op = make_op(12, 20, 128'h3000, '0, 1'b0, 3'd0);
+    clear_valid = 2'b01;
+    clear_op[0] = make_op(12, 20, 128'h3000, '0, 1'b0, 3'd0);
     #1;
-    check(clear_ready, "clear taken");
+    check(clear_ready == 2'b01, "clear taken");
     @(negedge clk);
-    clear_valid = 1'b0;
+    clear_valid = 2'b00;
     idle(3);
     check(issues_to(12, 20) == 1 && issue_log[0].op.set == 128'h8 && issue_log[0].op.clear == 128'h3000,
       "clear and set merged into one operation");
@@ -415,13 +736,13 @@ module bam_bank_latency_tb;
 
     // Transmit sets collect into one mask while their bank is taken
     issue_log.delete();
-    clear_valid = 1'b1;
-    clear_op = make_op(14, 50, 128'h1, '0, 1'b0, 3'd0);
+    clear_valid = 2'b01;
+    clear_op[0] = make_op(14, 50, 128'h1, '0, 1'b0, 3'd0);
     for (int i = 0; i < 4; i++) begin
       send_txr(make_txr(TXR_KIND_TRANSMIT, agreement_of(14, 60), sn_of(14, 10 * i + 1)));
     end
     idle(2);
-    clear_valid = 1'b0;
+    clear_valid = 2'b00;
     idle(4);
     check(issues_to(14, 60) == 1, "four records into one word cost one operation");
     read_word(14, 60);
@@ -494,6 +815,186 @@ module bam_bank_latency_tb;
     join
     idle(4);
     check(issues_to(0, 2) == 0, "reserved kind sets no bit");
+
+    // Two clears in one cycle
+    issue_log.delete();
+    clear_valid = 2'b11;
+    clear_op[0] = make_op(1, 10, 128'h1, '0, 1'b0, 3'd0);
+    clear_op[1] = make_op(2, 11, 128'h2, '0, 1'b0, 3'd0);
+    #1;
+    check(clear_ready == 2'b11, "two clears issue together");
+    @(negedge clk);
+    clear_valid = 2'b00;
+    idle(1);
+    check(issues_to(1, 10) == 1 && issues_to(2, 11) == 1 && first_issue(1, 10) == first_issue(2, 11),
+      "both clears in one D0");
+
+    // The younger clear keeps off a bank that a waiting lookup word needs
+    issue_log.delete();
+    clear_valid = 2'b11;
+    clear_op[0] = make_op(1, 12, 128'h1, '0, 1'b0, 3'd0);
+    clear_op[1] = make_op(2, 13, 128'h2, '0, 1'b0, 3'd0);
+    ba_banks = 16'h1 << 2;
+    #1;
+    check(clear_ready == 2'b01, "younger clear waits while its bank is in ba_banks");
+    @(negedge clk);
+    clear_valid = 2'b01;
+    clear_op[0] = clear_op[1];
+    #1;
+    check(clear_ready == 2'b01, "older clear goes whatever ba_banks holds");
+    @(negedge clk);
+    clear_valid = 2'b00;
+    ba_banks = '0;
+    idle(1);
+    check(first_issue(2, 13) - first_issue(1, 12) == 1, "younger clear follows as the older one");
+
+    // The younger clear goes only beside the older one
+    issue_log.delete();
+    send_ba(make_op(4, 1, '0, '0, 1'b1, 3'd2));
+    clear_valid = 2'b11;
+    clear_op[0] = make_op(4, 2, 128'h4, '0, 1'b0, 3'd0);
+    clear_op[1] = make_op(5, 3, 128'h8, '0, 1'b0, 3'd0);
+    #1;
+    check(clear_ready == 2'b00, "younger clear waits while the older one is held by its bank");
+    @(negedge clk);
+    #1;
+    check(clear_ready == 2'b11, "both clears go once the older one's bank is free");
+    @(negedge clk);
+    clear_valid = 2'b00;
+    idle(1);
+    check(first_issue(4, 2) == first_issue(5, 3) && first_issue(4, 2) - first_issue(4, 1) == 2,
+      "held clears issue together a cycle later");
+
+    // The younger clear keeps its own bank's row rule
+    issue_log.delete();
+    send_ba(make_op(6, 1, '0, '0, 1'b1, 3'd2));
+    clear_valid = 2'b11;
+    clear_op[0] = make_op(7, 1, 128'h4, '0, 1'b0, 3'd0);
+    clear_op[1] = make_op(6, 2, 128'h8, '0, 1'b0, 3'd0);
+    #1;
+    check(clear_ready == 2'b01, "younger clear waits for its bank's history");
+    @(negedge clk);
+    clear_op[0] = make_op(7, 1, 128'h4, '0, 1'b0, 3'd0);
+    #1;
+    check(clear_ready == 2'b11, "younger clear goes the cycle after");
+    @(negedge clk);
+    clear_valid = 2'b00;
+    idle(LATENCY + 3);
+
+    // Lanes: the older clear, two lookup words, then the younger clear
+    issue_log.delete();
+    clear_valid = 2'b11;
+    clear_op[0] = make_op(8, 20, 128'h10, '0, 1'b0, 3'd0);
+    clear_op[1] = make_op(11, 20, 128'h10, '0, 1'b0, 3'd0);
+    ba_valid = 3'b011;
+    ba_op[0] = make_op(9, 20, '0, '0, 1'b1, 3'd3);
+    ba_op[1] = make_op(10, 20, '0, '0, 1'b1, 3'd3);
+    ba_banks = (16'h1 << 9) | (16'h1 << 10);
+    #1;
+    check(ba_accept == 3'b011, "both lookup words issue beside two clears");
+    check(clear_ready == (LANES >= 4 ? 2'b11 : 2'b01), "younger clear only in a lane that the lookup words leave");
+    @(negedge clk);
+    ba_valid = 3'b000;
+    ba_banks = '0;
+    clear_valid = 2'b00;
+    idle(LATENCY + 3);
+
+    // The third lookup word ranks above the younger clear
+    issue_log.delete();
+    clear_valid = 2'b11;
+    clear_op[0] = make_op(12, 127, 128'h10, '0, 1'b0, 3'd0);
+    clear_op[1] = make_op(13, 127, 128'h10, '0, 1'b0, 3'd0);
+    ba_valid = 3'b111;
+    ba_op[0] = make_op(14, 127, '0, '0, 1'b1, 3'd3);
+    ba_op[1] = make_op(15, 127, '0, '0, 1'b1, 3'd3);
+    ba_op[2] = make_op(0, 127, '0, '0, 1'b1, 3'd3);
+    ba_banks = (16'h1 << 14) | (16'h1 << 15) | 16'h1;
+    #1;
+    check(ba_accept == (LANES >= 4 ? 3'b111 : 3'b011) && clear_ready == 2'b01,
+      "third lookup word takes the last lane ahead of the younger clear");
+    @(negedge clk);
+    ba_valid = LANES >= 4 ? 3'b000 : 3'b001;
+    ba_op[0] = ba_op[2];
+    ba_banks = LANES >= 4 ? '0 : 16'h1;
+    clear_valid = 2'b01;
+    clear_op[0] = clear_op[1];
+    #1;
+    check(clear_ready == 2'b01 && ba_accept == ba_valid, "younger clear follows as the older one");
+    @(negedge clk);
+    ba_valid = 3'b000;
+    ba_banks = '0;
+    clear_valid = 2'b00;
+    idle(LATENCY + 3);
+    check(issues_to(13, 127) == 1 && first_issue(13, 127) - first_issue(12, 127) == 1
+      && first_issue(0, 127) - first_issue(14, 127) == (LANES >= 4 ? 0 : 1),
+      "younger clear a cycle after the third word");
+
+    // A waiting set merges into the younger clear on its word
+    issue_log.delete();
+    clear_valid = 2'b01;
+    clear_op[0] = make_op(12, 41, 128'h1, '0, 1'b0, 3'd0);
+    send_txr(make_txr(TXR_KIND_TRANSMIT, agreement_of(12, 40), sn_of(12, 9)));
+    idle(2);
+    check(issues_to(12, 40) == 0, "set waits behind a clear to another row");
+    clear_valid = 2'b11;
+    clear_op[0] = make_op(3, 41, 128'h1, '0, 1'b0, 3'd0);
+    clear_op[1] = make_op(12, 40, 128'h1 << 70, '0, 1'b0, 3'd0);
+    #1;
+    check(clear_ready == 2'b01, "younger clear waits for the row of bank 12");
+    @(negedge clk);
+    #1;
+    check(clear_ready == 2'b11, "younger clear goes with the set");
+    @(negedge clk);
+    clear_valid = 2'b00;
+    idle(3);
+    check(issues_to(12, 40) == 1 && op_to(12, 40).set == (128'h1 << 9) && op_to(12, 40).clear == (128'h1 << 70),
+      "set merged into the younger clear");
+
+    // Every bank on every lane. Clears ask for their word back here only to
+    // give the lanes of the two clears a return. The fourth lane takes the
+    // younger clear and the third lookup word in turn.
+    begin
+      int sources;
+      bit third;
+      sources = LANES < 4 ? LANES : 4;
+      foreach (lane_returns[b, k]) lane_returns[b][k] = 0;
+      for (int r = 0; r < BANKS; r++) begin
+        int bank [4];
+        for (int k = 0; k < 4; k++) begin
+          bank[k] = (r + 4 * k) % BANKS;
+        end
+        third = sources >= 4 && r % 2 == 1;
+        clear_valid = {sources >= 4 && !third, 1'b1};
+        clear_op[0] = make_op(bank[0], 60 + r, '0, 128'h1 << r, 1'b1, 3'd0);
+        ba_valid = {third, sources >= 3, sources >= 2};
+        ba_op[0] = make_op(bank[1], 60 + r, '0, 128'h1 << r, 1'b1, 3'd1);
+        ba_op[1] = make_op(bank[2], 60 + r, '0, 128'h1 << r, 1'b1, 3'd1);
+        ba_op[2] = make_op(bank[3], 60 + r, '0, 128'h1 << r, 1'b1, 3'd1);
+        clear_op[1] = make_op(bank[3], 60 + r, '0, 128'h1 << r, 1'b1, 3'd2);
+        ba_banks = (16'h1 << bank[1]) | (16'h1 << bank[2]) | (third ? 16'h1 << bank[3] : 16'h0);
+        #1;
+        check(clear_ready == clear_valid && ba_accept == ba_valid, "every source issues on its own lane");
+        @(negedge clk);
+      end
+      clear_valid = 2'b00;
+      ba_valid = 3'b000;
+      ba_banks = '0;
+      idle(LATENCY + 3);
+      for (int b = 0; b < BANKS; b++) begin
+        string line;
+        line = $sformatf("bank %2d latency by lane:", b);
+        for (int k = 0; k < sources; k++) begin
+          check(lane_returns[b][k] == 1, $sformatf("bank %0d answered once on lane %0d", b, k));
+          line = {line, $sformatf(" %0d", lane_latency[b][k])};
+        end
+        $display("%s", line);
+      end
+    end
+
+    // Random traffic from all three sources, with the lookup busy and then
+    // with it mostly idle, so that the younger clear finds free banks
+    stress(3000, 75);
+    stress(2000, 10);
 
     // Final read-back of every bank
     for (int b = 0; b < BANKS; b++) begin

@@ -1,12 +1,13 @@
 #!/bin/sh
-# Build and run the dispatcher and bank unit bench, extra arguments go to the bench
+# Build and run the dispatcher and bank unit bench, extra arguments go to the bench.
+# LANES sets the lane count (4 as built), JOBS the build's parallel jobs.
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit/bank_latency}
 mkdir -p "$build"
 
-verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-UNUSEDPARAM \
-  --timescale 1ns/1ps --top-module bam_bank_latency_tb -Mdir "$build" \
+verilator --binary --timing --assert -j "${JOBS:-2}" -Wno-fatal -Wno-UNUSEDPARAM \
+  --timescale 1ns/1ps --top-module bam_bank_latency_tb -Mdir "$build" -GLANES="${LANES:-4}" \
   "$root/rtl/bam_pkg.sv" \
   "$root/rtl/bam_clock_gate.sv" \
   "$root/rtl/bam_sram_256x128.sv" \
