@@ -458,6 +458,60 @@ to 5 and the spread to 0, so ``msba_cycles_last_eight`` and
 not fail on them. It prints no ``msba_cycles`` figure when a ``FRAME_CYCLES``
 read failed its checks.
 
+Throughput bench
+----------------
+
+The workload run draws its holes from one seed, so a distribution can meet
+180 cycles there and miss it on other holes. The run record "Workload
+throughput" shows such a frame: the spread distribution sent a second time
+with the holes of its first frame took 186 cycles, against 177 with fresh
+holes. A second bench of the top, ``bam_throughput_tb``, therefore sends the
+workload's frames on further seeds and fails on every count above 180.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tests/bench/bam_throughput_tb.sv``
+     - Top module, that of ``bam_tb`` with the extended environment
+   * - ``tests/bench/bam_throughput_pkg.sv``
+     - The environment class of ``bam_tb`` extended by the throughput frames
+
+The bench uses the reference model, frames, interface and environment of
+``bam_tb``, so its holes, record checks and ``FRAME_CYCLES`` reads are those
+of the workload run. Each run sets up the workload's 32 agreements and sends
+eleven 32-user frames with 1,024-bit bitmaps and transmit records every other
+cycle: the five hole distributions, each with ``rty_ready`` high and then held
+low until the frame has ended, and after the first spread frame one more with
+its holes, held low. Every record is held to the model on all 152 bits.
+After each frame the bench checks ``FRAME_CYCLES`` against the port counts as
+the workload run does, reads the contexts of the 32 agreements and the
+scoreboard words of the last user and of one other, and at the end the
+counters. Each frame prints a line such as::
+
+    FRAME spread_same_holes seed 1 FRAME_CYCLES 186
+
+with the port count added where ``rty_ready`` was high. A frame is named by
+its distribution and by ``rty_ready`` (``last_eight_low``). A count above 180
+fails the run. The plusarg ``+bound=N`` moves that limit for a trial, and
+sign-off runs without it.
+
+The runs are seeds 1 and 21 to 24, given as ``+seed=N`` under
+``[[extra_bench]]`` in the sign-off configuration, which runs the bench for
+coverage and mutants. Seed 1 starts from the random state of the workload run
+and sets up the agreements in the same order, so its first spread frame is
+the workload's own and the frame after it has its holes, as the frame of the
+run record had. On the RTL of release 1.2 as of ``17d5bce``, with three
+lanes, the two gave 163 (port 164) and 186 cycles. Every run failed there,
+with 25 of the 55 frames above 180 and the highest count 198
+(``last_eight_low``, seed 24). With ``+bound=1000`` all five runs passed, so
+every record, context, scoreboard word and counter agreed with the model. A record changed at the port in a
+scratch copy of the top module (map bit 0 of every retry record of agreement
+64) failed the run with ``unexpected record``. Each run simulates 201 us and
+took 2.6 to 3.4 s in Verilator, against 18.9 s for the twelve runs of
+``bam_tb`` on the same machine.
+
 Mutants
 -------
 

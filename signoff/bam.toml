@@ -10,6 +10,15 @@ synth = "$build/synth/bam.v"
 def = "$build/orfs/results/asap7/bam/base/6_final.def"
 gds = "$build/orfs/results/asap7/bam/base/6_final.gds"
 
+# Throughput frames on further seeds, and the spread frame whose second pass
+# gets the first pass's holes, each failing above 180 cycles
+[[extra_bench]]
+top = "bam_throughput_tb"
+files = ["tb/bam_ref_pkg.sv", "tb/bam_frame_pkg.sv", "tb/bam_tb_if.sv", "tb/bam_env_pkg.sv",
+         "tests/bench/bam_throughput_pkg.sv", "tests/bench/bam_throughput_tb.sv"]
+inc = ["tb"]
+plusargs = ["+seed=1", "+seed=21", "+seed=22", "+seed=23", "+seed=24"]
+
 # Faults of this design, each planted in a copy of the project
 
 # Scoreboard bank 13 a stage longer than the others
