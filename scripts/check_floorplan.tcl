@@ -83,8 +83,10 @@ if {abs($notch_width_share - 0.40) > 0.01 || abs($notch_height_share - 0.45) > 0
 # Utilization of the L from the synthesized area, and as placed
 set l_area [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]
 set synthesized [expr {([dict get $outline BAM_CELL_AREA] + [dict get $outline BAM_MACRO_AREA]) / $l_area}]
-if {abs($synthesized - 0.50) > 0.03} {
-  fail "utilization of the L is [format %.1f%% [expr {100 * $synthesized}]] at synthesis, not 50%"
+# The outline was fixed at RTL freeze from 50%. Release 2.0's record logic
+# and fourth lane raise it on that outline, within the specification's 55%.
+if {$synthesized < 0.47 || $synthesized > 0.55} {
+  fail "utilization of the L is [format %.1f%% [expr {100 * $synthesized}]] at synthesis, not 47% to 55%"
 } else {
   pass "utilization of the L [format %.1f%% [expr {100 * $synthesized}]] at synthesis"
 }

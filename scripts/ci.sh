@@ -35,6 +35,10 @@ step signoff-sources signoff_sources
 
 step unit-bank-latency tests/unit/run_bank_latency.sh
 step unit-bank-latency-bad bash -c '! tests/unit/run_bank_latency.sh +expect_latency=4 +expect_bank=9'
+step unit-retry-queue tests/unit/run_retry_queue.sh
+step unit-retry-queue-bad bash -c '! POSITIONS=2 tests/unit/run_retry_queue.sh +expect_fault=5000'
+step unit-collector tests/unit/run_collector.sh
+step unit-collector-bad bash -c '! tests/unit/run_collector.sh +expect_latency=6'
 step place make place
 step check-floorplan make check-floorplan
 step check-floorplan-bad make check-floorplan-bad
