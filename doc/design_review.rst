@@ -356,3 +356,62 @@ was merged.
        record, and a frame with no applied user leaves it unchanged.
      - ``workload`` and ``queue_full`` (frames whose last user has holes);
        a frame that ends in an unknown user is not covered
+
+Release 2.0 review
+------------------
+
+The change of release 2.0 (records in short and full form, two words judged
+and up to three queue words written a cycle, two hand-back clears a cycle,
+and the lookup's waits on bank 0) was reviewed in the same way before its
+RTL was written, from the requirements, the specification, the proposed
+change and the run record "Workload throughput".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - In the last eight users every agreement is even, so banks 0 to 7 carry
+       the frame at no more than four operations a cycle. Lookup words need
+       1.94 a cycle, clears 1.94 and sets 0.5. With two clears a cycle at the
+       top priority and three lanes, the lookup keeps one lane, about 1.5
+       words a cycle, and a word it loses is never made up.
+     - high
+     - The older clear keeps the top priority. The younger one issues only
+       beside it and only to a bank that no waiting lookup word needs, and it
+       ranks below the lookup words. ``LANES`` is 4, and the collector holds
+       32 words instead of 24 for the pairs that wait on their clears.
+     - The trace of the hole distributions before the RTL; the throughput
+       bench; unit bench of the dispatcher and banks (second clear rules)
+   * - 2
+     - The spread distribution sent again with the holes of its first frame
+       takes 186 cycles, with ``rty_ready`` high and low alike. The cause lies
+       in the lookup and the contexts, not in the record rate, and the one
+       seed of ``workload`` never draws the frame.
+     - high
+     - The trace before the RTL found that clears of the window-start MPDUs
+       took or closed the banks of the next users' words, and the lookup never
+       made up the lost words. The lookup now offers a third word, which
+       issues only beside the first two. A throughput bench of the top sends
+       that frame and the five distributions on seeds 1 and 21 to 24, fails
+       on any count above 180, and counts for coverage and mutants.
+     - The trace; the throughput bench (171 cycles for that frame on seed 1,
+       every frame at most 178)
+   * - 3
+     - Window start 1,024 with 1,024 to 1,151 set, and a BlockAck with SSN
+       1,034 that acknowledges only 1,097. Word 0 gives a drop record of 10
+       bits and a retry record of 63 bits, six queue words in full form,
+       against three a cycle. A word across two blocks gives up to four
+       records.
+     - medium
+     - Records that do not fit wait in order in the collector's spill, and
+       the records of later users wait behind them. A user's context write
+       and window notice wait until its records are in the queue.
+     - Collector unit bench (two full records with the next user's record
+       waiting in the spill, and four records from one word); ``window`` and
+       ``random``; pipeline model

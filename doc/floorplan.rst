@@ -52,8 +52,10 @@ L's figure itself, and the floorplan check holds the placed design to it.
 The outline followed the synthesized area until RTL freeze, when it was
 fixed in ``flow/outline.tcl``. The RTL changes after the freeze (window FIFO,
 record park, ``FRAME_CYCLES`` and the throughput changes) raised the cell area
-at synthesis to 16,396.1 um2 (108,473 cells), so the same L now stands at
-51.0%, inside the floorplan check's band of 47% to 53%.
+at synthesis to 16,396.1 um2 (108,473 cells), so the same L stood at 51.0%
+in release 1.1. Release 2.0's record logic and fourth lane raise it further
+on the same outline (Shoreline-BAM specification, Release 2.0), and the
+floorplan check holds it to 47% to 55% at synthesis.
 
 The outline is sized from the measured cell area, not from the requirement's
 estimate of 48,000 cells. The planned size is corrected to about 100,000 cells

@@ -117,6 +117,16 @@ happens on a rising edge of ``clk`` with valid and ready both high, and valid
 with its data is held until then. ``rty_valid`` never falls without a transfer,
 except at a core reset.
 
+Release 2.0 keeps every port and record layout of release 1.2. The retry
+queue still holds up to 64 records, and stops the collector when full, as
+before. Inside, a record whose map has one or two set bits is stored in a
+short form of one queue word, but that form never reaches the port. Every
+record leaves on ``rty_data`` as the 152-bit record of the specification
+(Shoreline-BAM specification, Retry record), at most one a cycle. The TX
+queue manager therefore sees only that the records of a frame's last users
+arrive sooner, because the block now writes them into the queue as fast as
+it finds them.
+
 Registers
 ---------
 
@@ -219,6 +229,10 @@ specification, BlockAck user and Release 1.2).
 
 Counters wrap at 2^32. A write of any value clears a counter. An event in the
 same cycle as the clearing write is counted, so the counter reads 1 after it.
+``RETRY_RECORDS`` and ``DROP_RECORDS`` count one record a cycle, while up to
+three records can be written into the queue in one cycle, so after a burst
+they can trail the queue by up to about 64 cycles. They catch up at one a
+cycle, so no record goes uncounted.
 
 ``FRAME_CYCLES`` follows the last frame that reached its BA control field. It
 counts from the edge that accepts the frame's first beat. Every scoreboard write
@@ -323,7 +337,7 @@ Meeting on one resource
    * - ``MAP_WRITE`` while users are in the lookup
      - Users ahead of the command in the lookup use the old row, users behind
        it the new one
-   * - The retry queue full
+   * - The retry queue full, with 64 records
      - The collector stops, and back-pressure reaches ``rx_tready`` through the
        lookup and the parser. No record is lost. Transmit records are still
        taken while the dispatcher has room, except after a window advance:
@@ -374,6 +388,9 @@ every bank shares:
      - 5
    * - Retry queue, from the write to ``rty_valid``
      - 2
+
+Release 2.0 keeps each of these counts, and the same run gave 3 for every
+bank on its RTL (commit ``2ce372b``).
 
 The record's hand-back clear is issued into D0 one cycle before the record is
 written, and its bank writes it two cycles after the record, at the edge on

@@ -47,13 +47,13 @@ Units
      - one 256x128 each
    * - Collector
      - ``bam_collector``
-     - Return lanes, hole search, retry and drop decisions, hand-back clears,
-       context write
+     - Return lanes, hole search, retry and drop decisions, record forms,
+       hand-back clears, context write
      - none
    * - Retry queue
      - ``bam_retry_queue``
-     - 64-entry FIFO of 152-bit records, 36-entry window FIFO, output register
-       to the retry port
+     - Ring of 192 words holding up to 64 records in short or full form,
+       36-entry window FIFO, output register to the retry port
      - three 64x64 two-port
    * - Register block
      - ``bam_apb``, ``bam_regs``
@@ -64,19 +64,21 @@ Units
 The memories, the clock gates and the synchronizers sit behind wrappers
 (``bam_sram_256x128``, ``bam_sram_256x64``, ``bam_rf_64x64``,
 ``bam_clock_gate``, ``bam_sync``, ``bam_reset_sync``). ``LANES`` is the one
-sizing parameter. It is 3 as built: the placed cell counts were 110,691,
-118,634 and 120,782 for 3, 4 and 5 lanes (run record "First synthesis"), 3 is
-the nearest to the planned 48,000, and the workload gave the same figures with
-3 lanes as with 4 (msba_cycles 170 in both), because a clear, two lookup words
-and a set are seldom ready for four different banks in one cycle.
+sizing parameter, and it is 4 as built. Up to release 1.2 it was 3. The placed
+cell counts were 110,691, 118,634 and 120,782 for 3, 4 and 5 lanes (run record
+"First synthesis"), 3 was the nearest to the planned 48,000, and the workload
+gave the same figures with 3 lanes as with 4 (msba_cycles 170 in both),
+because a clear, two lookup words and a set were seldom ready for four
+different banks in one cycle. Release 2.0 issues up to two clears and three
+lookup words a cycle and takes the fourth lane (Release 2.0).
 
 Planned size
 ~~~~~~~~~~~~
 
 The requirement estimates about 48,000 cells as placed. With ``LANES`` set
-to 3 the block synthesizes to about 100,000 cells and routes to about
-135,000, and the planned size is corrected to that: about 100,000 cells at
-synthesis. The design is neither padded nor cut to reach the first estimate.
+to 3, as up to release 1.2, the block synthesized to about 100,000 cells and
+routed to about 135,000, and the planned size was corrected to about 100,000
+cells at synthesis. The design is neither padded nor cut to reach the first estimate.
 The banks and the lanes came in at their planned register counts, and the
 difference lies in the parser, the lookup and the collector, which hold whole
 user bitmaps and the collector's word buffer and slot table (run record
@@ -115,6 +117,9 @@ has just an inverted output and every register that feeds another register
 or a macro pin unchanged needs one. The placement, the clock tree and hold
 repair add about a third to the synthesized count. Recovering area, for
 example from the bitmap buffering, is separate work.
+
+Release 2.0 is larger, with four lanes and its record logic (Release 2.0,
+Size).
 
 Scoreboard
 ----------
@@ -207,9 +212,9 @@ never two to one bank. Each bank reads its word, merges the operation, writes
 it back and returns the merged word. As each word returns, the collector finds
 the bits still set behind the acknowledged edge, writes the retry and drop
 records of that word into the retry queue, and sends the clear for those bits
-back to the dispatcher. When the user's last word has been handled it writes
-the user's context, and the agreement is free again once the user's last clear
-has issued.
+back to the dispatcher. Once the user's last clear has issued and its last
+record is in the queue, it writes the user's context, and the agreement is
+free again.
 
 BlockAck user
 ~~~~~~~~~~~~~
@@ -560,17 +565,30 @@ Dispatcher sources
      - Rate
      - Operation
    * - 1
-     - Hand-back clears, from the collector
+     - Older hand-back clear, from the collector
      - up to 1 a cycle
      - clear the bits handed back, no return
    * - 2
-     - BlockAck, advance and command words, from the lookup
-     - up to 2 a cycle
+     - BlockAck, advance and command words, from the lookup, oldest first
+     - up to 3 a cycle
      - clear or write masks, return the merged word
    * - 3
+     - Younger hand-back clear
+     - up to 1 a cycle
+     - as the older clear
+   * - 4
      - Transmit sets
      - up to 1 a cycle
      - set bits, no return
+
+The collector offers its two oldest clears, so up to two issue a cycle. The
+younger one issues only in a cycle in which the older one issues too, and
+never to a bank that a word in the lookup's queue, or a word being pushed into
+it, still needs. It keeps off such a bank for as long as the word waits,
+because lookup words held back fill the lookup's queue and stall its word
+stage. The lookup offers its three oldest waiting words. The third issues
+only beside the first two, so no word passes an earlier one except as the
+second lookup word allows (Stalls and bypasses).
 
 Transmit records for one word are collected into one set mask while they wait,
 so that a run of records into one word costs one operation. A set waits while
@@ -607,7 +625,7 @@ Bank pipeline and latency
    * - 1
      - B1, bank request register
      - spine, at the mouth of the bank's channel
-     - Operation after the ``LANES``:1 lane select
+     - Operation after the ``LANES``:1 lane select (4:1)
    * - 2
      - SRAM read captured, M2
      - channel
@@ -629,9 +647,10 @@ a bank only in a cycle after one in which that bank was issued nothing. An
 operation to the same word as the one issued to that bank in the previous cycle
 may follow at once, and so may a whole run of them. It skips the SRAM read and
 takes its old word from RD, so runs into one word stream at one a cycle. The
-dispatcher keeps this rule from its own issue history, and no busy signal
-returns from the banks. RD reaches the return lane of the operation through an
-AND-OR stage at the bank, so only ``LANES`` 128-bit return buses run along the
+dispatcher keeps this rule from its issue register D0, which holds what each
+bank was issued in the previous cycle, and no busy signal returns from the
+banks. RD reaches the return lane of the operation through an AND-OR stage at
+the bank, so only ``LANES`` 128-bit return buses, four as built, run along the
 spine.
 
 The limit of 5 cycles leaves two in reserve. If placed timing from D0 to the
@@ -644,20 +663,27 @@ Stalls and bypasses
 These are the only ones in the design.
 
 - Pending agreements. The lookup holds eight slots. A user, advance or command
-  takes a slot when it reads its context and gives it back once its context
-  has been written and its last hand-back clear has issued at D0. A record of
-  its last word may still wait for room in the queue by then. A later user, advance or agreement command for an agreement that
-  holds a slot waits in the lookup, and everything behind it waits too.
-- Collector credits. The collector holds up to 24 returned words. The lookup
-  sends a word only when the collector has room for it, counting words in
-  flight. A credit comes back about nine cycles after its word was taken (D0,
-  B1, M2, RD, C4, the buffer, the judging register and the registered return),
-  so two words a cycle need 18 credits, and 24 leave a margin. With 16 the
-  lookup ran out of credits in the throughput case. The collector stops taking
-  words while a record cannot be written into a full retry queue, or while
-  the window FIFO has fewer than two free entries, so a full queue stops the lookup,
-  then the parser and then ``rx_tready``. No record is ever lost, and every
-  hole behind the edge gets one.
+  takes a slot when it reads its context. The collector writes the context
+  only once the user's last hand-back clear has issued at D0 and its last
+  record is in the queue, and the slot is given back after that write. A
+  later user, advance or agreement command for an agreement that holds a slot
+  waits in the lookup, and everything behind it waits too.
+- Collector credits. The collector holds up to 32 returned words
+  (``COLLECTOR_CREDITS``) and takes up to four a cycle from the return lanes.
+  The lookup sends a word only when the collector has room for it, counting
+  words in flight. A credit comes back about nine cycles after its word was
+  taken (D0, B1, M2, RD, C4, the buffer, the judging register and the
+  registered return), so two words a cycle need 18 credits. A pair of words
+  enters the hand-back stage only when the clear queue has room for both its
+  clears, so words also wait in the buffer while clears wait for a lane, and
+  the 24 credits of release 1.2 gain about eight words for them. With 16 the
+  lookup ran out of credits in the throughput case, and with 24 in the last
+  eight users of release 1.2. While the retry queue is full, records wait in
+  the collector's spill, and once the spill is full the collector stops
+  taking words. It also stops while the window FIFO has fewer than two free
+  entries. A full queue therefore stops the lookup, then the parser and then
+  ``rx_tready``. No record is ever lost, and every hole behind the edge gets
+  one.
 - Record park. When ``base + 1`` of a user is at or past the retry limit, so
   that a set ``u1`` would be dropped (release 1.1: ``base`` at or past it),
   the word holding ``u2`` can return before the word holding ``u1``, because
@@ -666,8 +692,8 @@ These are the only ones in the design.
   count depends on whether ``u1`` was dropped. Other records of the same user
   pass it, records of later users wait behind it, and the slot does not
   finish while it waits.
-- Second lookup word. The dispatcher sees the lookup's oldest waiting word and
-  the one behind it. When both belong to one user, the first is held by its
+- Second lookup word. The dispatcher sees the lookup's three oldest waiting
+  words. When the first two belong to one user, the first is held by its
   bank's history or by a higher source on its bank, and the second is not, the
   second issues alone and the first follows in a later cycle. A bank shared by
   the last words of one user and the first words of the next then costs one
@@ -679,6 +705,11 @@ These are the only ones in the design.
   held word keeps its bank reserved against lower sources on another row, so a
   run of transmit sets cannot hold it for long. The last word of an advance or
   command counts as issued only once every word before it has issued.
+- Third lookup word. The lookup offers a third word only while three words
+  wait and the collector has credits for all three, and it issues only beside
+  the first two. The word stage still pushes two words a cycle, so the third
+  lets the queue catch up on a word that its bank held back. It ranks above
+  the younger clear.
 - Bitmap register. A user whose header has entered the lookup waits in the
   fetch stage, with its context read, until the select stage has copied the
   bitmap ahead of it. The parser holds the user meanwhile.
@@ -693,14 +724,20 @@ These are the only ones in the design.
   for an SN that the advance passes could merge with the advance's clear and
   win, and the bit would stay set for an MPDU that the TX MAC has given up.
 - Context port. A context write from the collector takes the context bank's
-  port, and a lookup read of the same bank waits one cycle.
+  port, and a lookup read of that bank in the same cycle waits one cycle. The
+  fetch stage holds the context that it has read in a register, so a later
+  write to another agreement of the bank costs it nothing. Only a write to
+  the fetch stage's own agreement makes it read again, and the pending check
+  keeps that from happening.
 - Bank forwarding. A same-word operation right behind another takes its old
   word from RD, as above.
 
 A hand-back clear is issued no later than the cycle in which the first record
-of its word is written into the queue. The retransmission's transmit record can
-only arrive after that record has left on ``rty_*``, so the clear always
-reaches the bank first.
+of its word is written into the queue. Each record carries the sequence number
+of its word's clear, and the collector offers no record to the queue before
+that clear has issued. The retransmission's transmit record can only arrive
+after that record has left on ``rty_*``, so the clear always reaches the bank
+first.
 
 Fixed stages and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -721,20 +758,55 @@ stages.
 The throughput case is a 32-user Multi-STA BlockAck with 1,024-bit bitmaps,
 4,246 octets or 133 beats, with transmit records every other cycle. Each user
 starts 132 octets after the last, every 4.1 beats. It needs 256 BlockAck
-operations and about 70 sets in about 145 cycles, 2.3 a cycle against three
-lanes. The lookup sends two words a cycle, so it is busy for 128 of those
-cycles whatever ``LANES`` is, and the lane count sets the size far more than
-the throughput. A record covers one aligned block of 128 SNs, and a window
-that does not start on a block boundary spans nine blocks, so the four last
-users with a hole in every half-word give up to 36 records (35 in the
-workload run), and all 64 holes in the last user give at most 9. Once a
-frame's records are written at one a cycle, the frame ends two cycles after
-its last record, when the hand-back clear of that word reaches its bank.
-Holes spread one to a word over the last eight users give 64 records. The
-first of them can be written only about 21 cycles after the beat that ends
-user 24, so these cannot all be written within 180 cycles (190 in the run
-record "Workload throughput: the last four, last eight and bank-0
-patterns").
+operations, about 70 sets and a hand-back clear for each word with holes in
+about 145 cycles, on four lanes. The lookup's word stage pushes two words
+a cycle against the 1.94 that one user every 4.1 beats needs, so a word held
+back by its bank delays the frame unless the third lookup word makes it up.
+
+Records are written at the rate at which they are found. The collector judges
+two returned words a cycle, writes up to three queue words a cycle and sends
+up to two clears a cycle. A record covers one aligned block of 128 SNs, and a
+window that does not start on a block boundary spans nine blocks, so the four
+last users with a hole in every half-word give up to 36 records (35 in the
+workload run), and all 64 holes in the last user give at most 9. Holes spread
+one to a word over the last eight users give 64 records, the first of them
+about 21 cycles after the beat that ends user 24. A record with one or two
+set bits takes one queue word, and only records of many holes, such as those
+of the last user with 64, take three (Release 2.0). A frame ends at its last
+record written into the queue or its last scoreboard write, whichever is
+later, and a clear writes its bank three edges after it issues.
+
+The testbench's figures (Shoreline-BAM verification, Figures) were these on
+release 2.0's RTL, against release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 2.0
+     - Release 2.0, port count
+   * - ``msba_cycles``
+     - 177
+     - 167
+     - 164
+   * - ``msba_cycles_last_four``
+     - 182
+     - 165
+     - 175
+   * - ``msba_cycles_last_eight``
+     - 198
+     - 176
+     - 189
+   * - ``msba_cycles_bank0_sets``
+     - 186
+     - 178
+     - 175
+
+The bank latency stays 3 for every bank, with a spread of 0. The throughput
+bench sends these frames on further seeds, and the spread frame a second time
+with the holes of its first frame, and every one of its frames took at most
+178 cycles (Shoreline-BAM verification, Throughput bench).
 
 The limit of 180 cycles holds the count that ``FRAME_CYCLES`` gives, from the
 acceptance of the first beat to the later of the frame's last scoreboard write
@@ -855,6 +927,13 @@ Shoreline-BAM floorplan derives these figures. After the freeze, a change to
 the RTL needs a reason from a report, a review or a failing test, and the
 commit that makes it says which.
 
+The outline stays as fixed here, so a later change of the RTL moves the
+utilization of the L. The floorplan check holds it at synthesis between 47%
+and 55%. Release 2.0's record logic and fourth lane raise it from the 50% of
+the freeze. At commit ``2ce372b``, which still had a third bitmap register
+that was removed before release, synthesis gave about 54% (54.3%). The
+figure of the release commit is in the run record "Record rate".
+
 Changes made after the freeze:
 
 - After a drop at the retry limit, a hand-back of the MPDU at ``u2`` in the
@@ -917,3 +996,201 @@ The drop record of such an MPDU carries ``limit - 1`` rather than the limit
 (Retry record), and the record park applies from ``base + 1`` at the limit
 (Stalls and bypasses). The retry of ``u2`` in the user that dropped ``u1`` is
 left as it was (BlockAck user).
+
+Release 2.0
+-----------
+
+Release 2.0 is a full-layer release of release 1.2's function that writes
+retry records at the rate at which the collector finds them, so that every
+hole distribution of the testbench meets 180 cycles (Fixed stages and
+throughput). Ports, the record layouts, the register map and ``ID``, the
+ordering rules, ``FRAME_CYCLES``, the queue's capacity of 64 records and the
+stage counts of an idle block (18 fixed stages and a bank latency of 3) are
+those of release 1.2.
+
+We traced release 1.2's frames over 180 cycle by cycle before the change.
+They lost their cycles in three ways:
+
+- With one hole in every word of the last eight users (198), each of the 64
+  words has one record and one clear, and both left at one a cycle, so both
+  rates bound together. The collector's buffer then filled and the lookup ran
+  out of credits.
+- With a hole in every half-word of the last four users (182), 34 records
+  were written at one a cycle.
+- The spread frame sent again with the holes of its first frame (186) and the
+  bank-0 frame (186) lost lookup words. The dispatcher refused them mostly
+  because a hand-back clear had taken or closed their bank. An earlier frame
+  leaves each window start at its first hole, so the clear of a user's
+  window-start MPDU issues 8 or 9 cycles after its word, onto the banks that
+  the next two users are issuing. The lookup pushes two words a cycle against
+  the 1.94 needed, so a lost word was never made up. The fetch stage's waits
+  for the bitmap register and for a context read fell while the word stage
+  was full anyway.
+
+Retry queue
+~~~~~~~~~~~
+
+The queue is a ring of 192 words of 64 bits over its three two-port macros.
+Word ``i`` lies in macro ``i mod 3`` at row ``i div 3``, so any three
+consecutive words lie in three macros and can be written or read in one
+cycle. A record whose map holds at most ``SHORT_POSITIONS`` set bits (``K``,
+2 as built) is stored in a short form of one word, which lists the positions
+of those bits. Any other record is stored in a full form of three words. The
+collector writes up to three words a cycle, which hold up to three short
+records or one full one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - Short
+     - 63:41
+     - Header with kind (63), agreement (62:54), block (53:49),
+       retry_count (48:46) and serial (45:41)
+   * - Short
+     - 40
+     - Form, 1
+   * - Short
+     - 39:37
+     - Count of positions, 1 to ``K``
+   * - Short
+     - 36:30
+     - Position 1, zero when the count is 1
+   * - Short
+     - 29:23
+     - Position 0, the lowest set bit of the map
+   * - Short
+     - 22:0
+     - Zero
+   * - Full, first
+     - 63:41
+     - Header, as in the short form
+   * - Full, first
+     - 40
+     - Form, 0
+   * - Full, first
+     - 39:0
+     - ``map[127:88]``
+   * - Full, second
+     - 63:0
+     - ``map[87:24]``
+   * - Full, third
+     - 63:40
+     - ``map[23:0]``
+   * - Full, third
+     - 39:0
+     - Zero
+
+The ``window`` flag is not stored, because window records never enter the
+ring. With a larger ``K`` the positions take seven bits each from bit 36
+down, and the format has room for up to 5.
+
+The queue holds at most 64 records of either form, counted as records, so
+its capacity and its full rule are those of release 1.1, and 192 words always
+suffice. It takes a group of words only when the records that the group
+starts still fit. A flag in flip-flops for each word marks the start of a
+short record. The head always lies on the start of a record, so its flag sets
+the step of one or three words without waiting for read data. A read takes
+the three words at the head, except that a short record reads only its own
+macro, because the words behind it may be written in the same cycle and the
+macro gives undefined data for a read of the row being written. A short
+record is expanded to 152 bits through ``K`` decoders of 7 to 128 bits ahead
+of the output register, so records still leave on ``rty_*`` at one a cycle.
+The idle latency from the write to ``rty_valid`` is unchanged.
+
+``K`` is 2. Of the 287 records of the six traced frames, 236 had one set bit,
+42 two, 2 three and 9 from 7 to 10, and those nine all came from the last
+user with 64 holes. ``K`` = 2 leaves those nine in full form, and 3 to 5
+would still leave seven. Two positions need only the first and the last set
+bit and a count up to two, which is the cheapest and shallowest encoder in
+the collector and decoder in the queue.
+
+Collector
+~~~~~~~~~
+
+The collector still judges two returned words a cycle. Its hand-back stage
+keeps, for each word of the pair, the next record and the part of the word
+that it covers, and encodes one record of each word a cycle, so two records
+a cycle are encoded. Every encoded record enters a spill of three entries in
+order, and the offer register to the queue takes whole records from its
+front, one full record or up to three short ones. Records that do not fit,
+such as two full records of one word or the four records of a word that spans
+two blocks, wait there in order, and the records of later users wait behind
+them. The next pair is encoded only while two spill entries are free.
+
+Each word with holes still has one hand-back clear, shared by its records.
+Clears wait in order in a clear queue of four entries, and the dispatcher
+sees the oldest two. A pair enters the hand-back stage only when the clear
+queue has room for both its clears, which are sent as it enters. A record is
+offered to the queue only once its word's clear has issued, so a clear still
+issues no later than the first record of its word. A user's context write
+and window notice wait until its clears have issued and its records are in
+the queue, so they follow its records as before. The collector's stage counts
+in an idle block are those of release 1.2 (Shoreline-BAM interface,
+Latency).
+
+The collector buffer grows from 24 to 32 words (``COLLECTOR_CREDITS``), and
+the lookup's credits with it, because words wait there while the clears
+ahead of them wait for a lane (Stalls and bypasses). The buffer takes up to
+four returns a cycle, one a lane.
+
+The counters ``RETRY_RECORDS`` and ``DROP_RECORDS`` take one event a cycle,
+so the collector counts records written together over the following cycles
+(Shoreline-BAM interface, Registers).
+
+Dispatcher and lanes
+~~~~~~~~~~~~~~~~~~~~
+
+The dispatcher issues the older clear first, then up to three lookup words,
+then the younger clear, then the sets (Dispatcher sources). The older clear
+keeps the top priority, because clears that wait fill the clear queue, which
+stops the collector's hand-back stage and then the lookup's credits. The
+younger clear ranks below the lookup words and keeps off their banks, because
+the review of the change showed that two clears a cycle at the top would
+leave the lookup one lane of three in the last eight users (Shoreline-BAM
+design review, Release 2.0 review). The third lookup word makes up the words
+that clears take from the lookup, as above.
+
+``LANES`` goes to 4, the planned value. Two clears and two lookup words, or
+a clear and three words, then each get a lane. The dispatcher reads the bank
+rule from D0 itself instead of a 16-entry history register, which keeps the
+same behaviour with 144 flip-flops fewer.
+
+Lookup
+~~~~~~
+
+The lookup offers the dispatcher a third word (Stalls and bypasses), while
+its word stage still pushes two a cycle. The fetch stage holds
+the context that it has read, so a collector write to another agreement of
+the same context bank no longer makes it read again, as it did in release
+1.2. The trace showed that wait hidden behind a full word stage, so this
+changed no count of the testbench's frames.
+
+The lookup keeps two bitmap registers, as in release 1.2. A third was built
+and measured. It gave the same figures in the testbench and left the worst
+frame of the throughput bench at 178 cycles, so its 1,024 registers were
+removed. The wait of the fetch stage for the bitmap register stays (Stalls
+and bypasses).
+
+Judging at the retry limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When ``base + 1`` is at or past the retry limit, the MPDU at ``u1`` is
+dropped, and its place cleared, only when its bit is set (BlockAck user).
+Releases 1.1 and 1.2 put the place of ``u1`` into the drop record's map and
+into the clear even when the bit was clear, that is while its retransmission
+was pending. The drop record then carried an extra map bit, and the clear
+could erase the set of the retransmission. Release 1.2 showed it at a limit
+of 1, where the testbench's ``random`` run failed on 17 of the seeds 1 to
+100 (Shoreline-BAM verification, Random run over 100 seeds). Release 1.1
+reaches the case only at a limit of 0, which that run never writes, so it
+passes those seeds. Release 2.0 passes all 100.
+
+Size
+~~~~
+
+At commit ``2ce372b``, with four lanes, ``K`` = 2 and the third bitmap
+register, synthesis gave about 128,000 cells and 31,956 registers. The
+utilization of the L on the fixed outline is given under RTL freeze.

@@ -454,9 +454,15 @@ port held low the count was up to 14 cycles longer than with it high (177
 against 163 for the spread holes). We have not traced the cause. Sign-off
 holds ``msba_cycles`` and the three further patterns to 180, the bank latency
 to 5 and the spread to 0, so ``msba_cycles_last_eight`` and
-``msba_cycles_bank0_sets`` miss. The bench itself prints the figures and does
-not fail on them. It prints no ``msba_cycles`` figure when a ``FRAME_CYCLES``
-read failed its checks.
+``msba_cycles_bank0_sets`` missed there. The bench itself prints the figures
+and does not fail on them. It prints no ``msba_cycles`` figure when a
+``FRAME_CYCLES`` read failed its checks.
+
+On release 2.0's RTL, ``signoff run signoff/bam.toml --only design,bench`` at
+commit ``2ce372b`` passed all twelve runs, and the lookup of the release (two
+bitmap registers) gave the same figures. Every limit holds there. The
+specification lists them beside release 1.2's (Shoreline-BAM specification,
+Fixed stages and throughput).
 
 Throughput bench
 ----------------
@@ -511,6 +517,84 @@ scratch copy of the top module (map bit 0 of every retry record of agreement
 64) failed the run with ``unexpected record``. Each run simulates 201 us and
 took 2.6 to 3.4 s in Verilator, against 18.9 s for the twelve runs of
 ``bam_tb`` on the same machine.
+
+On release 2.0's RTL all five runs pass. At commit ``2ce372b`` every frame
+took at most 178 cycles. With the third bitmap register removed, as released
+in ``8d39f8b``, 52 of the 55 frames gave the same count, the highest was 178
+(``last_eight_high``, seed 1), and the frame with the first spread frame's
+holes took 171 cycles on seed 1, against 186 on release 1.2. These figures
+come from the bench's five runs on those two RTLs.
+
+Unit benches
+------------
+
+Three unit benches check the units that release 2.0 changed most, each
+against a model of its own. Each script builds its bench with Verilator and
+passes when the run ends with ``0 failed``. CI runs each script as built and
+once more with a plusarg that makes the bench expect a wrong value, and that
+second run must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Script
+     - Cases
+     - Must fail with
+   * - ``tests/unit/run_retry_queue.sh``
+     - Built for ``K`` of 2, 3, 4 and 5. Idle latency of each form at each
+       phase of the ring, 3 cycles from the cycle in which the queue takes
+       the record to the cycle in which ``rty_valid`` is high, as in release
+       1.2. Every position value in every slot, three short records a cycle.
+       Full records alone and mixed with short ones. The queue filled to 64
+       records of both forms with ``rty_ready`` low, with groups of one to
+       three records taken at 64 and refused past it. Window records behind
+       records with the window FIFO full. Random traffic with resets and
+       stalls of 2,000 cycles. A reset with records stored and a write in the
+       first cycle after it
+     - ``+expect_fault=N`` (one map bit of record ``N`` changed in the model)
+   * - ``tests/unit/run_collector.sh``
+     - Idle latency of a retry, a drop and a full record, 5 cycles from C4 to
+       the record and 4 to its clear at D0. Two full records from one word
+       with the next user's record waiting in the spill, the third case of
+       the release 2.0 review (Shoreline-BAM design review), and a word
+       across two blocks that gives four records. The record park. A pair
+       of words across two users. Six rounds of 120 random users and
+       advances with the queue, the clears and the window FIFO refusing at
+       times. Two words a cycle with one hole each. The record counters
+       after a burst
+     - ``+expect_latency=6``
+   * - ``tests/unit/run_bank_latency.sh``
+     - Four lanes. D0 to RD of 3 cycles for all sixteen banks on every lane.
+       The younger clear only beside the older one, never on a bank that a
+       waiting lookup word needs, under its own bank's row rule, and never in
+       the lane of a lookup word. The third word only with the first two,
+       held while either is held, kept off a bank that the second takes on
+       another row, and ranked above the younger clear. Same-word merges and
+       forwarding, sets, advances and random traffic from every source
+     - ``+expect_latency=4 +expect_bank=9``
+
+The collector bench predicts every record, clear, context write, window
+notice and slot release from the hand-back rules of the specification, bit by
+bit, and checks that no record is written before its word's clear has issued.
+The queue bench holds every record to its model on all 152 bits, and
+``queue_ready``, ``rty_valid``, ``empty`` and ``notice_ready`` in every cycle.
+All three pass on the RTL of ``2ce372b``, which the release commit changed
+only in the lookup, and the dispatcher and bank bench made 40,099 checks
+there.
+
+Random run over 100 seeds
+-------------------------
+
+We ran the testbench's ``random`` run on seeds 1 to 100 (``+seed=N``), beside
+the one seed that sign-off runs. On release 1.2's RTL 17 seeds failed (1, 9,
+18, 24, 25, 32, 42, 51, 58, 64, 65, 74, 81, 83, 91, 92 and 96), each on a
+drop record at a retry limit of 1 whose map held one bit more than the
+model's. That bit was the place of a window-start MPDU whose bit was clear,
+because its retransmission was pending (Shoreline-BAM specification, Release
+2.0). Release 1.1's RTL passes those seeds, because its rule reaches that
+case only at a limit of 0, which the run never writes. With the fix all 100
+seeds pass.
 
 Mutants
 -------
