@@ -462,6 +462,46 @@ After release 1.2, 1,343 spare cells remain: all eleven cells of 121 groups,
 ``bufx2_0``, ``nand2x1_0``, ``nor2x1_0``, ``ao21x1_0``, ``oa21x2_0`` and
 ``ao22x1_0`` of group 82, each group with its tie cell.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of release 1.2's function in which retry records
+and hand-back clears leave at the rate at which they are found
+(Shoreline-BAM specification, Release 2.0). Nothing changes at the ports:
+the pins, their order, the outline, the abstract and the register map are
+those of release 1.2, and ``ID`` still reads 0x0BA7_0002. The TX queue
+manager sees retry records sooner after a BlockAck, because the collector
+writes up to three queue words a cycle. The queue still holds 64 records and
+sends one a cycle, so ``rty_ready`` works as before.
+
+One fault of releases 1.1 and 1.2 is gone. At the retry limit, a
+window-start MPDU whose bit was clear (its retransmission still pending)
+was put into a drop record of the same block and into the word's hand-back
+clear. Release 1.2 showed it whenever the limit was 1 and the block already
+held MPDUs passed by the window; release 1.1 only at a limit of 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View of release 2.0
+     - Against release 1.2
+   * - ``views/bam.lef``, ``bam_rx_pins.txt``
+     - Equal
+   * - ``views/bam_scan_chains.txt``
+     - New chains of the new layout, 16 as before
+   * - ``views/bam_SS.lib``, ``bam_FF.lib``
+     - New timing models of the new layout
+   * - ``views/bam_func.sdc``, ``bam_shift.sdc``
+     - Equal but for the register whose clock pin gives the core edge
+   * - GDS, netlists and SPEF under ``build/views/``
+     - New
+
+The layout again holds 1,353 spare cells in 123 groups, placed by the same
+rules as release 1.1's (Spare cells above), 113 on the grid and 10 along the
+pin edges. Their places are in the final DEF. A metal-only change on this
+layout uses ``make eco-edit ECO_EDIT=...`` and ``make eco-route`` with the
+procedure above.
+
 Power
 -----
 
