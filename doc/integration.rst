@@ -492,7 +492,8 @@ held MPDUs passed by the window; release 1.1 only at a limit of 0.
    * - ``views/bam_SS.lib``, ``bam_FF.lib``
      - New timing models of the new layout
    * - ``views/bam_func.sdc``, ``bam_shift.sdc``
-     - Equal but for the register whose clock pin gives the core edge
+     - Equal but for the two registers whose clock pins give the core and APB
+       edges
    * - GDS, netlists and SPEF under ``build/views/``
      - New
 
