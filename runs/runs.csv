@@ -65,7 +65,7 @@ clean-10,3c9446f + release 1.2 patch,3,"stopped, make signoff from a clean check
 drc-17,release 1.2 patch,3,"signoff run signoff/bam_eco.toml --only drc --seed 17 -j 1 on clean-10's ECO database: 6 of the 11 windows that the changed nets cross",,,,,,0,129493,20049.6,retry-limit-eco.rst (drc 3 of 3 in 7975 s)
 drc-29,release 1.2 patch,3,"signoff run signoff/bam_eco.toml --only drc --seed 29 -j 1 on clean-10's ECO database: 5 of the 11 windows that the changed nets cross",,,,,,0,129493,20049.6,retry-limit-eco.rst (drc 3 of 3 in 7676 s)
 clean-11,3c9446f + release 1.2 patch,3,"final, make signoff from a clean checkout of be15060 (release 1.2): release 1.1 rebuilt and the ECO applied, both sign-offs in turn, then every own check; exit 0 in 3 h 42 min; both final DEFs equal clean-9's",32.3,0.0,12.1,,5,0,129493,20049.6,"retry-limit-eco.rst (sign-off: bam SIGNOFF OPEN 29 passed, bam-eco SIGNOFF OPEN 30 passed, the three throughput goals open; figures in runs/signoff.csv equal clean-9's)"
-fp-3,d3fb931 (release 1.2's sources),3,"global route, flow probe of the fourth lane: the three-lane baseline at seven threads on cores 0 to 5 (6 threads)",20.0,0.0,10.1,,0,,130714,20190.5,record-rate.rst
+fp-3,d3fb931 (release 1.2's sources),3,"global route, flow probe of the fourth lane at six threads: the three-lane baseline",20.0,0.0,10.1,,0,,130714,20190.5,record-rate.rst
 fp-4,d3fb931 (release 1.2's sources),4,"global route, the same at four lanes: 9 tracks on M6 over bank 6, bank slices pulled out of their channels",4.6,0.0,10.9,,9,,136481,20991.0,record-rate.rst
 pv-1,2ce372b (with the third bitmap register),4,"final, make finish at eight threads with the channel floors; its sign-off ran as a preview",15.1,0.0,11.6,,4,0,154677,23719.2,record-rate.rst
 r20-1,8d39f8b,4,"final, make finish at seven threads (the release commit's layout); global route 15 tracks one a gcell edge above banks 4 to 7, detailed route 0 violations; views committed from it",31.7,0.0,11.9,,15,0,154034,23484.2,record-rate.rst
