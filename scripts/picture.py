@@ -109,7 +109,9 @@ for line in open(arguments.def_file):
         pin = None
 
     elif section == "BLOCKAGES" and words[1] == "PLACEMENT":
-        box = db.DBox(float(words[4]) / dbu, float(words[5]) / dbu, float(words[8]) / dbu, float(words[9]) / dbu)
+        # Partial blockages carry their density before the rectangle
+        at = words.index("RECT")
+        box = db.DBox(float(words[at + 2]) / dbu, float(words[at + 3]) / dbu, float(words[at + 6]) / dbu, float(words[at + 7]) / dbu)
         if box.right == die.right and box.top == die.top:
             notch = box
 
