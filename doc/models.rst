@@ -40,7 +40,7 @@ Every size is cut to the smallest value at which requests still collide.
    * - Scoreboard of an agreement
      - 1,024 bits, eight words of 128
      - 4 bits, two words of 2
-     - 2 bits, two words of 1
+     - 4 bits, two words of 2
    * - Window size
      - 64 to 1,024
      - 4 (also run at 2)
@@ -54,19 +54,47 @@ Every size is cut to the smallest value at which requests still collide.
      - 2 (also run at 3), release 1.1 1 (also run at 2)
      - not modelled
    * - Retry queue
-     - 64 records
+     - 64 records in 192 words
      - 4 records
-     - 1 record
+     - 2 records in 6 words
+   * - Set bits of a short-form record (``K``)
+     - 2
+     - none
+     - 1
+   * - Records encoded a cycle
+     - 2, one of each word of a pair
+     - none
+     - 2, one of each word of a pair
+   * - Spill
+     - 3 records
+     - none
+     - 3 records
+   * - Queue words written a cycle
+     - 3
+     - none
+     - 3
+   * - Clear queue
+     - 4 clears
+     - none
+     - 2 clears
+   * - Hand-back clears a cycle
+     - 2
+     - none
+     - 2
+   * - Window FIFO
+     - 36 notices
+     - none
+     - 1 notice
    * - Lanes, banks
      - 4, 16
      - none
      - 2, 2
    * - Collector credits
-     - 24 words
+     - 32 words (24 before release 2.0)
      - none
      - 3 words
    * - Lookup words offered to the dispatcher
-     - 2
+     - 3 (2 before release 2.0)
      - none
      - 2, the whole user
    * - Retry port stall
@@ -78,12 +106,26 @@ The SN space keeps the ratio of the real one to the scoreboard (4,096 to
 1,024), so an SN and SN + window alias on one bit and "later" still covers
 half the space.
 
+The pipeline model's words have two bits, so that a word can give either
+form of record. Agreement 0's window start is aligned. Its word 0 takes two
+MPDUs at once and gives one full-form record, and its word 1 takes one MPDU
+and gives a short-form record. Agreement 1's window start is not aligned, so
+each of its words spans two blocks, and its word 0 gives two short-form
+records, one for each MPDU. With ``K`` at 1 a map of one bit is short and a
+map of two bits is full. The queue needs 2 records so that the three-word
+limit can hold a record while the queue still has room (a full record behind
+a short one).
+
 The pipeline model needs 3 credits for the second lookup word to matter. The
 second word is offered alone only with room for both words, and a hand-back
 clear that holds the first word on its bank still has its own word in the
 collector, so with 2 credits a clear could never hold the first word while the
 second went ahead. At 3 the credits can also run out while a user still has a
-word waiting, which a cover checks.
+word waiting, which a cover checks. Release 2.0 grows the block's buffer
+from 24 to 32 words, because words wait there while the clears ahead of them
+wait for a lane. That would scale to 4, but at 4 the four words of two users
+always fit, so the credits never run out and the younger clear's rule never
+acts (run by hand, below). The model keeps 3.
 
 Results
 -------
@@ -122,25 +164,30 @@ Results
      - below 1 s
      - fail, case C2
    * - ``pipeline``
-     - 1,406,515
-     - 81,716,910
-     - 203 s
-     - pass
+     - 838,932
+     - 20,986,320
+     - 190 s
+     - pass, all eight covers hit
    * - ``pipeline`` as specified
-     - 7,903
-     - 118,200
-     - 1 s
+     - 17,013
+     - 130,580
+     - 2 s
      - fail, case C3
-   * - ``pipeline`` with the advance's hold ended by its last word alone, run
-       by hand
-     - 1,418,533
-     - 82,414,290
-     - 192 s
-     - pass
+   * - ``pipeline`` with 4 credits, run by hand
+     - 566,659
+     - 14,476,780
+     - 142 s
+     - no error, three covers not hit
 
-Every run used four threads. Before the second lookup word was added, with 2
-credits, the pipeline model reached 1,052,793 states in 122 s. No new
-counterexample was found.
+Every run used four threads. The pipeline rows are release 2.0's model. The
+first two are ``make model MODELS=pipeline`` and ``make model-as-specified
+MODELS=pipeline`` with ``MODEL_BUILD`` outside the repository. Every pipeline
+run of release 2.0 was pinned to two cores, so its times are longer than on
+four. Release 1.2's pipeline model reached 1,406,515
+states in 203 s (7,903 as specified), and 1,418,533 with the advance's hold
+ended by its last word alone. Before the second lookup word was added, with 2
+credits, it reached 1,052,793 states in 122 s. No new counterexample was
+found.
 
 The message model checks these properties:
 
@@ -174,19 +221,49 @@ The pipeline model checks these:
 - Order. No hand-back clear issues after a later set of its bit, no set
   issues after an advance that passed it, and no advance clear issues after a
   later set of its bit.
+- Clear before record. A record is written into the queue only once the
+  hand-back clear of its word has issued. The one clear of a word covers all
+  of its records.
+- Record order. The records of an agreement leave on the retry port in the
+  order in which they were encoded, also when some have waited in the spill,
+  and a window notice leaves only after every record of its own user. Each
+  record carries the number of records of its agreement ahead of it, which
+  falls as they leave and must be 0 when it leaves. A notice carries the
+  number of its user's records still to leave, those not yet encoded
+  included.
+- Records. A record is written and leaves only for MPDUs that are handed back,
+  so none is sent twice, and every handed-back MPDU has a record in the
+  hand-back stage, the spill or the queue until that record leaves, so none
+  is lost.
+- Capacity. The queue never holds more than 2 records or 6 words, and at most
+  3 words are written a cycle. Words in flight and in the buffer never exceed
+  the credits.
 - Ownership. A word is handed back only for an MPDU that is out, so a second
-  user never sees the first user's holes. Every record names MPDUs that were
-  handed back. While an agreement holds no slot, none of its words is waiting,
-  in a bank or in the collector, so the slot is released only after every word
-  of the user has issued and returned and its clears have issued.
-- Deadlock. With no new input and the retry port stalled for at most one cycle
-  in a row, the pipeline empties within 32 cycles.
+  user never sees the first user's holes. While an agreement holds no slot,
+  none of its words is waiting, in a bank or in the collector, none of its
+  clears waits and none of its records is in the hand-back stage or the
+  spill. The slot, the context write and the window notice therefore come
+  only after every word of the user has returned, its clears have issued and
+  its records are in the queue.
+- Drain. With no new input and the retry port stalled for at most one cycle
+  in a row, something moves on at least every second cycle (an operation, a
+  word, a record, a notice, a user or a context write) until the pipeline is
+  empty and every handed-back MPDU's record has left. Each move uses up work
+  that does not grow without input, so every frame's words, clears and
+  records end. This replaces the bound of 32 cycles of release 1.2, whose
+  counter made the states grow. An earlier version of this model passed
+  1,620,000 states in 860 s with that bound and was still growing, and
+  finished at 1,236,611 with the new rule.
 
 The message model of release 1.2 has two covers: a window-start MPDU retried
 ``limit - 1`` times and still holding the start, and a drop at the limit
-waiting in the queue. The pipeline model has two as well: a user's second
-word issues ahead of its first, and the credits run out while a user still
-has a word waiting. A cover that is not hit fails the run.
+waiting in the queue. The pipeline model has eight: a user's second word
+issues ahead of its first, the credits run out while a user still has a word
+waiting, two hand-back clears issue in one cycle, a younger clear is held off
+the bank of a waiting lookup word, a word's records are written in two
+cycles, a record is held by the three-word limit, records are held by the
+queue's capacity, and a context write waits for its user's records. A cover
+that is not hit fails the run.
 
 Release 1.2
 ~~~~~~~~~~~
@@ -293,6 +370,125 @@ same bank and row, so it sees the same history and the same clear, and it can
 only issue together with that word (the set wins in the merge) or after it.
 The model keeps the rule of the specification.
 
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 writes records at the rate at which they are found
+(Shoreline-BAM specification, Release 2.0), and the pipeline model follows its
+collector and dispatcher. A pair of returned words enters the hand-back stage
+when the clear queue has room for both of its clears, which are sent as it
+enters. In each cycle in which two spill entries are free, one record of each
+word of the pair is encoded into the spill, the lower block first for a word
+that spans two. From the spill's front, the records whose clear has issued go
+to the queue as a group of up to three queue words, which the queue takes
+only when all of them fit. The older clear has priority 1. The younger one
+issues after the lookup words, only beside the older one, and never to a bank
+that a waiting word of the current user needs. A user's context write and
+window notice wait until its clears have issued and its records are in the
+queue, and the notice leaves only when the queue is empty.
+
+Each new check was shown to fail on a copy with one rule broken, run by hand
+outside the repository with the same commands. The length counts the clock
+cycles of the counterexample. With four threads a failing search stops after
+a number of states that differs from run to run (17,013 to 21,432 in five
+runs of the model as specified, always five cycles), so the states of a
+failing row only show its size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Broken rule
+     - First failure
+     - Cycles
+     - States
+   * - Records written before their word's clear
+     - "record written before the hand-back clear of its word"
+     - 14
+     - 153,908
+   * - The same, with the checks on records and clears relaxed
+     - "reference follows the MPDUs" (a record leaves while its bit is set)
+     - 14
+     - 116,751
+   * - A group written into the queue in reverse order
+     - "records of an agreement leave out of order"
+     - 15
+     - 245,171
+   * - Capacity counted in queue words (6) instead of records
+     - "record written into a full queue"
+     - 17
+     - 533,509
+   * - A record behind a written one is lost
+     - "every handed-back MPDU has a record"
+     - 9
+     - 255,658
+   * - The same, without that invariant
+     - "pipeline stands still"
+     - 20
+     - 338,256
+   * - A written record also stays in the spill
+     - "records of an agreement leave out of order"
+     - 10
+     - 344,853
+   * - A notice may leave ahead of queued records
+     - "window notice leaves ahead of its user's records"
+     - 10
+     - 135,391
+   * - Context write and notice once the user's clears have issued
+     - ownership invariant
+     - 7
+     - 86,660
+   * - The same, without the records in that invariant
+     - "window notice leaves ahead of its user's records"
+     - 9
+     - 109,441
+   * - A held record lets a later one that fits pass
+     - none
+     -
+     - 838,932
+   * - The same, with the younger clear allowed alone
+     - none
+     -
+     - 840,252
+   * - Only a record of another agreement passes a held one
+     - none
+     -
+     - 838,932
+   * - Capacity checked only against a full queue
+     - none
+     -
+     - 838,932
+   * - The younger clear takes any free bank
+     - none
+     -
+     - 840,183
+   * - Both clears give way to a waiting lookup word
+     - none
+     -
+     - 793,709
+
+The notice variant shows why the context write waits for the records as well
+as the clears. Agreement 0 sends two MPDUs in word 0 and a user misses both.
+In cycle 8 the pair enters the hand-back stage and its one clear issues at
+once, so every clear of the user has issued. The notice written then leaves in
+cycle 9, with the queue empty, while the record of word 0 is only being
+encoded. The case "Window notice behind a record" below makes it a test.
+
+The variants that pass show what the model cannot reach at this size. Clears
+issue in order, and a record is encoded at least a cycle after its clear was
+sent, so a record that waits for its clear holds only records that wait for
+theirs too. No record that fits is ever behind a held one, and letting it
+pass changes no state, even with the younger clear allowed alone. The order
+check therefore fails only when the spill or the queue reorders records
+itself. A group of two records never meets a queue that holds one, so a full
+rule alone keeps the capacity here, and a rule that counts words is needed to
+overrun it. A record of a later user never waits behind a held record of an
+earlier one. Clears that give way to lookup words found no deadlock, because
+with two agreements at most one waiting clear can need a bank that the
+current user still needs. The younger clear's rule keeps lookup words at
+their rate, and no check depends on it. With 4 credits the covers of the
+younger clear's rule, of the credits and of a later user's record behind a
+held one were not hit.
+
 Counterexamples
 ---------------
 
@@ -393,14 +589,22 @@ stated.
   a count of 1 for it (Shoreline-BAM specification, RTL freeze), and the
   model was not changed, so it does not check that case.
 - A BlockAck is applied only when the queue has room for its records (message
-  model). The pipeline model stops the collector on a full queue instead.
+  model). The pipeline model holds records in the spill on a full queue
+  instead, and the collector stops judging while the spill has no room for the
+  next word's records or the window FIFO is full.
 - The waiting set mask holds one word. A transmit record for another word
   waits with ``txr_ready`` low until that set has issued.
 - The lookup takes a waiting advance ahead of the parser's next user.
-- The collector writes a record in the cycle that its hand-back clear issues,
-  and holds the word while the clear cannot issue. This meets "no later than
-  the cycle in which the first record of its word is written", and the order
-  check never fires.
+- A pair enters the hand-back stage in the cycle after its words reach the
+  buffer at the earliest, and its clears may issue in that cycle. Its records
+  are encoded from the next cycle and may be written into the queue in the
+  cycle in which they are encoded. The offer register is folded into the
+  spill's front.
+- A record written in one cycle leaves on the retry port in the next cycle at
+  the earliest, and the queue's capacity is counted after the record of that
+  cycle has left.
+- Every user and every advance writes a window notice, as if it moved the
+  window. The collector writes one context a cycle, agreement 0 first.
 - The second lookup word is offered alone only when the collector has room
   for both words, as the lookup queue of the RTL does. The specification only
   says that a word is sent when the collector has room for it.
@@ -421,24 +625,34 @@ two SNs. AID and TID checks, unknown agreements, reserved kinds and serial
 numbers are not modelled.
 
 The pipeline model folds B1 into D0, since it delays every bank alike. Users
-acknowledge or miss every MPDU that is out in their agreement, and each word
-gives one record. Only one user issues words at a time, and the slots are kept
-per agreement, so the limit of eight slots is not reached. A later user's word
-therefore never waits behind a held word, and neither the rule that it never
-passes one nor the order of records between users is checked. With two words
-a user, at most one word passes a held one. The collector takes one word a
-cycle. The RTL's dispatcher also reserves a held word's bank against lower
-sources on another row, which the specification does not state, so the model
-lets a set take that bank. Context contents
-are not modelled, only the port conflict. Words are one bit wide, and transmit
-records are offered for word 0 of both agreements and word 1 of agreement 0
-only, so transmit records are never merged within a word. The parser, APB,
-commands, the init sweep and resets are not modelled.
+acknowledge or miss every MPDU that is out in their agreement. Only agreement
+0 has acknowledging users and only agreement 1 takes advances, which keeps
+the search within five minutes, and each rule is still exercised on one
+agreement. Record kinds and the record park are not modelled, so a word gives
+at most two records rather than four. Only three words can have holes, so the
+clear queue's room never holds a pair back. A user has two words, so the
+third lookup word is not modelled. Only one user issues words at a time,
+and the slots are kept per agreement, so the limit of eight slots is not
+reached. A later user's word therefore never waits behind a held word, and
+the rule that it never passes one is not checked. With two words a user, at
+most one word passes a held one. The lookup's queue holds only the current
+user, so the younger clear's rule sees only that user's waiting words. The
+RTL's dispatcher also reserves a held word's bank against lower sources on
+another row, which the specification does not state, so the model lets a set
+take that bank. Context contents are not modelled, only the port conflict.
+Transmit records are offered for word 0 of both agreements and word 1 of
+agreement 0 only, and each sets all of its word's MPDUs at once, so transmit
+records are never merged within a word. The parser, APB, commands, the init
+sweep and resets are not modelled.
 
-Two larger pipeline runs were stopped. With two-bit words and transmit records
-on every bit the search passed 2,000,000 states in five minutes. With Rumur's
-liveness check in place of the drain bound, the search itself finished but the
-liveness pass did not, so deadlock is checked as the bounded drain above.
+Larger pipeline runs were stopped. In release 1.1, with two-bit words and
+transmit records on every bit, the search passed 2,000,000 states in five
+minutes. In release 2.0, an earlier version of the model with
+acknowledgements and advances on both agreements gave 1,470,149 states in
+480 s on two cores, and with a retry port free to stall for any number of
+cycles it passed 2,130,000 states in 15 minutes. With Rumur's liveness
+check in place of the drain rule, the search itself finished but the liveness
+pass did not, so deadlock is checked as the drain rule above.
 
 Changes to the specification
 ----------------------------
@@ -459,6 +673,11 @@ still open:
   reserves its bank against lower sources on another row, as the RTL does.
   Without the reservation a run of sets into one word of another row can keep
   the held word waiting for as long as the sets last.
+- Retry record: state in the interface document that the records of one
+  agreement leave in the order in which they were encoded, and a window notice
+  after every record of its own user. The spill also keeps the order between
+  agreements, but no check of the model depends on it, so that order may be
+  stated as free.
 
 Cases for the testbench
 -----------------------
@@ -500,6 +719,12 @@ BlockAck with one hole per word arrives. ``rx_tready`` must fall, and after
 Second BlockAck behind a record backlog. Send a Multi-STA BlockAck with a
 hole in every word of agreement 6, with ``rty_ready`` low, then a compressed
 BlockAck for agreement 6 right behind it. Expect no duplicate record.
+
+Window notice behind a record. In an idle block with ``rty_ready`` high, set
+up agreement 3 at window start 1,000 with size 64 and send SNs 1,000 to 1,019.
+Send a compressed BlockAck with SSN 1,000 and a 64-bit bitmap that
+acknowledges every SN but 1,001. The window start moves to 1,001, and the
+retry record for SN 1,001 must leave before the window record for 1,001.
 
 Retry limit across interleaved BlockAcks. With a limit of 3 (release 1.1: 2),
 lose SN 10 at the window start three times, sending a new A-MPDU and a

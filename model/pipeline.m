@@ -3,12 +3,21 @@
 const
   AGREEMENTS : 2;
   WORDS : 2;
-  WIDTH : 1;
+  WIDTH : 2;
   LANES : 2;
   CREDITS : 3;
-  QUEUE : 1;
+  CLEARS : 2;
+  QUEUE : 2;
+  SHORT_BITS : 1;
+  FULL_WORDS : 3;
+  WRITE_WORDS : 3;
+  SPILL : 3;
+  NOTICES : 1;
   STALL : 1;
-  DRAIN : 32;
+  STILL : 2;
+
+  -- the window of this agreement is not aligned, so each of its words spans two blocks
+  SPLIT : 1;
 
   -- false: an advance may pass a set that still waits, as the specification allows
   AMENDED : true;
@@ -21,6 +30,8 @@ type
   words_t : array [word_t] of mask_t;
   fill_t : 0..CREDITS;
   stall_t : 0..STALL;
+  spill_t : 0..SPILL-1;
+  count_t : 0..SPILL+QUEUE;
 
   -- bank b holds word b of every agreement, at row a
   operation_t : record
@@ -49,10 +60,31 @@ type
     holes : mask_t;
   end;
 
+  -- a word in the hand-back stage, with the part not yet encoded
+  stage_t : record
+    valid : boolean;
+    agreement : agreement_t;
+    word : word_t;
+    left : mask_t;
+  end;
+
+  clear_t : record
+    agreement : agreement_t;
+    word : word_t;
+    mask : mask_t;
+  end;
+
+  -- rank: records of the same agreement that must leave ahead of this one
   record_t : record
     agreement : agreement_t;
     word : word_t;
     map : mask_t;
+    rank : count_t;
+  end;
+
+  notice_t : record
+    agreement : agreement_t;
+    rank : count_t;
   end;
 
   -- TX side of one MPDU (one bit)
@@ -81,15 +113,22 @@ var
   handled : array [agreement_t] of 0..WORDS;
   in_flight : 0..CREDITS;
 
-  -- collector: returned words
+  -- collector: returned words, the pair being encoded, waiting clears, records in order
   returned : array [0..CREDITS-1] of returned_t;
   fill : fill_t;
+  pair : array [0..1] of stage_t;
+  clears : array [0..CLEARS-1] of clear_t;
+  clearing : 0..CLEARS;
+  spill : array [spill_t] of record_t;
+  spilled : 0..SPILL;
 
-  -- retry queue and port
+  -- retry queue, window notices and port
   queue : array [0..QUEUE-1] of record_t;
   queued : 0..QUEUE;
+  notice : array [0..NOTICES-1] of notice_t;
+  notices : 0..NOTICES;
   stalled : stall_t;
-  quiet : 0..DRAIN;
+  quiet : 0..STILL;
 
   -- reference and TX side
   reference : array [agreement_t] of words_t;
@@ -112,6 +151,73 @@ var m : mask_t;
 begin
   for i : bit_t do m[i] := old[i] & !erase[i] | set[i]; endfor;
   return m;
+end;
+
+-- queue words of a record: short form up to SHORT_BITS positions, else full form
+function size(m : mask_t) : 1..FULL_WORDS;
+var n : 0..WIDTH;
+begin
+  n := 0;
+  for i : bit_t do
+    if m[i] then n := n + 1; endif;
+  endfor;
+  if n <= SHORT_BITS then return 1; endif;
+  return FULL_WORDS;
+end;
+
+function queue_words() : 0..FULL_WORDS*QUEUE;
+var n : 0..FULL_WORDS*QUEUE;
+begin
+  n := 0;
+  for k : 0..QUEUE-1 do
+    if k < queued then n := n + size(queue[k].map); endif;
+  endfor;
+  return n;
+end;
+
+function outstanding(a : agreement_t) : count_t;
+var n : count_t;
+begin
+  n := 0;
+  for k : spill_t do
+    if k < spilled & spill[k].agreement = a then n := n + 1; endif;
+  endfor;
+  for k : 0..QUEUE-1 do
+    if k < queued & queue[k].agreement = a then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+-- records of agreement a still to leave, counting those not yet encoded
+function pending(a : agreement_t) : count_t;
+var n : count_t;
+begin
+  n := outstanding(a);
+  for s : 0..1 do
+    if pair[s].valid & pair[s].agreement = a then
+      if a = SPLIT then
+        for i : bit_t do
+          if pair[s].left[i] then n := n + 1; endif;
+        endfor;
+      else
+        n := n + 1;
+      endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+function clear_waits(a : agreement_t; w : word_t) : boolean;
+begin
+  return exists k : 0..CLEARS-1 do
+           k < clearing & clears[k].agreement = a & clears[k].word = w
+         endexists;
+end;
+
+function unwritten(a : agreement_t) : boolean;
+begin
+  return exists s : 0..1 do pair[s].valid & pair[s].agreement = a endexists
+         | exists k : spill_t do k < spilled & spill[k].agreement = a endexists;
 end;
 
 procedure idle_operation(var op : operation_t);
@@ -186,34 +292,96 @@ begin
   issued[w] := true;
 end;
 
+-- the one clear of a word, shared by its records
+procedure issue_clear(var chosen : array [word_t] of operation_t; var lanes : 0..LANES;
+                      var handing : array [word_t] of mask_t; c : 0..CLEARS-1);
+var
+  a : agreement_t;
+  w : word_t;
+  m : mask_t;
+begin
+  a := clears[c].agreement;
+  w := clears[c].word;
+  m := clears[c].mask;
+  for i : bit_t do
+    if m[i] then
+      if mpdu[a][w][i] != Out then error "hand-back of an MPDU that is not out"; endif;
+      mpdu[a][w][i] := Queued;
+    endif;
+  endfor;
+  add_operation(chosen, lanes, w, a, m, empty_mask(), false, empty_mask());
+  handing[w] := m;
+  handled[a] := handled[a] + 1;
+end;
+
+procedure add_record(a : agreement_t; w : word_t; m : mask_t);
+begin
+  assert spilled < SPILL "collector spill overrun";
+  spill[spilled].agreement := a;
+  spill[spilled].word := w;
+  spill[spilled].map := m;
+  spill[spilled].rank := outstanding(a);
+  spilled := spilled + 1;
+end;
+
+procedure write_record(k : spill_t);
+begin
+  assert queued < QUEUE "record written into a full queue";
+  for i : bit_t do
+    if spill[k].map[i] & mpdu[spill[k].agreement][spill[k].word][i] != Queued then
+      error "record written before the hand-back clear of its word";
+    endif;
+  endfor;
+  queue[queued] := spill[k];
+  queued := queued + 1;
+end;
+
+-- a record of agreement a has left: the rest of a move up
+procedure ranks_down(a : agreement_t);
+begin
+  for k : spill_t do
+    if k < spilled & spill[k].agreement = a then
+      if spill[k].rank = 0 then error "records of an agreement leave out of order"; endif;
+      spill[k].rank := spill[k].rank - 1;
+    endif;
+  endfor;
+  for k : 0..QUEUE-1 do
+    if k < queued & queue[k].agreement = a then
+      if queue[k].rank = 0 then error "records of an agreement leave out of order"; endif;
+      queue[k].rank := queue[k].rank - 1;
+    endif;
+  endfor;
+  for k : 0..NOTICES-1 do
+    if k < notices & notice[k].agreement = a & notice[k].rank > 0 then
+      notice[k].rank := notice[k].rank - 1;
+    endif;
+  endfor;
+end;
+
 function all_issued() : boolean;
 begin
   return forall k : word_t do issued[k] endforall;
 end;
 
-procedure push_record(a : agreement_t; w : word_t; m : mask_t);
-begin
-  assert queued < QUEUE "record written into a full queue";
-  queue[queued].agreement := a;
-  queue[queued].word := w;
-  queue[queued].map := m;
-  queued := queued + 1;
-end;
-
 function drained() : boolean;
 begin
-  return !current.valid & !parser.valid & !advance.valid & !set_valid & fill = 0 & queued = 0
+  return !current.valid & !parser.valid & !advance.valid & !set_valid & fill = 0
+         & !pair[0].valid & !pair[1].valid & clearing = 0
+         & spilled = 0 & queued = 0 & notices = 0
+         & forall a : agreement_t do forall k : word_t do forall i : bit_t do
+             mpdu[a][k][i] != Queued
+           endforall endforall endforall
          & forall k : word_t do !issue[k].valid & !merge[k].valid & !result[k].valid endforall;
 end;
 
 -- one clock edge, with the inputs of this cycle
 ruleset offer_transmit : 0..AGREEMENTS+1;
-        offer_advance : 0..AGREEMENTS;
-        offer_user : 0..AGREEMENTS*2;
+        offer_advance : 0..1;
+        offer_user : 0..3;
         port_ready : boolean do
 rule "clock"
   (offer_transmit = 0 | offer_advance = 0)
-  & (port_ready | stalled < STALL)
+  & (port_ready | (queued > 0 | notices > 0) & stalled < STALL)
 ==>
 var
   chosen : array [word_t] of operation_t;
@@ -223,21 +391,32 @@ var
   candidate : user_t;
   chose_advance : boolean;
   head : returned_t;
-  popped : boolean;
   hand_back : mask_t;
+  single : mask_t;
+  found : boolean;
+  taken_words : 0..2;
+  need : 0..2;
+  clear_done : array [0..1] of boolean;
+  group : 0..SPILL;
   offered : array [0..1] of word_t;
   waiting : 0..2;
+  writing : boolean;
+  written_words : 0..WRITE_WORDS;
+  taken : array [spill_t] of boolean;
+  kept : 0..SPILL;
   w : word_t;
   a : agreement_t;
-  b : bit_t;
   user_done : boolean;
   done_agreement : agreement_t;
   context_busy : boolean;
   txr_ready : boolean;
   transmit_ok : boolean;
+  sending : mask_t;
   new_merge : array [word_t] of operation_t;
   new_result : array [word_t] of operation_t;
+  moved : boolean;
 begin
+  moved := false;
   for k : word_t do
     idle_operation(chosen[k]);
     handing[k] := empty_mask();
@@ -247,37 +426,113 @@ begin
   context_busy := false;
   user_done := false;
 
-  -- collector head: hand-back clear, priority 1
-  popped := false;
-  if fill > 0 then
-    head := returned[0];
-    for i : bit_t do hand_back[i] := head.data[i] & head.holes[i]; endfor;
-    if any(hand_back) then
-      if queued < QUEUE & can_issue(chosen, lanes, head.word, head.agreement) then
-        for i : bit_t do
-          if hand_back[i] then
-            if mpdu[head.agreement][head.word][i] != Out then
-              error "hand-back of an MPDU that is not out";
-            endif;
-            mpdu[head.agreement][head.word][i] := Queued;
+  -- retry port: records first, a notice only when the queue is empty
+  if queued = 0 & notices = 0 then
+    stalled := 0;
+  elsif port_ready then
+    stalled := 0;
+    moved := true;
+  else
+    stalled := stalled + 1;
+  endif;
+  if port_ready then
+    if queued > 0 then
+      if queue[0].rank != 0 then error "records of an agreement leave out of order"; endif;
+      for i : bit_t do
+        if queue[0].map[i] then
+          if mpdu[queue[0].agreement][queue[0].word][i] != Queued then
+            error "record for an MPDU that is not handed back";
           endif;
-        endfor;
-        add_operation(chosen, lanes, head.word, head.agreement, hand_back, empty_mask(), false, empty_mask());
-        handing[head.word] := hand_back;
-        push_record(head.agreement, head.word, hand_back);
-        popped := true;
-      endif;
-    else
-      popped := true;
+          mpdu[queue[0].agreement][queue[0].word][i] := Retry;
+        endif;
+      endfor;
+      a := queue[0].agreement;
+      for k : 0..QUEUE-2 do
+        if k + 1 < queued then queue[k] := queue[k + 1]; endif;
+      endfor;
+      queued := queued - 1;
+      undefine queue[queued];
+      ranks_down(a);
+    elsif notices > 0 then
+      if notice[0].rank != 0 then error "window notice leaves ahead of its user's records"; endif;
+      for k : 0..NOTICES-1 do
+        if k + 1 < notices then notice[k] := notice[k + 1]; endif;
+      endfor;
+      notices := notices - 1;
+      undefine notice[notices];
     endif;
-    if popped then
-      handled[head.agreement] := handled[head.agreement] + 1;
-      if handled[head.agreement] = WORDS then
-        handled[head.agreement] := 0;
-        context_busy := true;
-        user_done := true;
-        done_agreement := head.agreement;
+  endif;
+
+  -- collector: one record of each word of the pair a cycle, while two spill entries are free
+  if (pair[0].valid | pair[1].valid) & SPILL - spilled >= 2 then
+    moved := true;
+    for n : 0..1 do
+      if pair[n].valid then
+        if pair[n].agreement = SPLIT then
+          -- one record for each block that the word spans, lowest first
+          single := empty_mask();
+          found := false;
+          for i : bit_t do
+            if pair[n].left[i] & !found then
+              single[i] := true;
+              found := true;
+            endif;
+          endfor;
+        else
+          single := pair[n].left;
+        endif;
+        add_record(pair[n].agreement, pair[n].word, single);
+        for i : bit_t do pair[n].left[i] := pair[n].left[i] & !single[i]; endfor;
+        if !any(pair[n].left) then
+          undefine pair[n];
+          pair[n].valid := false;
+        endif;
       endif;
+    endfor;
+  endif;
+
+  -- next pair, with room for both of its clears, which are sent as it enters
+  taken_words := 0;
+  if !pair[0].valid & !pair[1].valid & fill > 0 & notices < NOTICES then
+    need := 0;
+    for n : 0..1 do
+      if n < fill then
+        if exists i : bit_t do returned[n].data[i] & returned[n].holes[i] endexists then
+          need := need + 1;
+        endif;
+      endif;
+    endfor;
+    if clearing + need <= CLEARS then
+      moved := true;
+      for n : 0..1 do
+        if n < fill then
+          head := returned[n];
+          taken_words := taken_words + 1;
+          for i : bit_t do hand_back[i] := head.data[i] & head.holes[i]; endfor;
+          if any(hand_back) then
+            clears[clearing].agreement := head.agreement;
+            clears[clearing].word := head.word;
+            clears[clearing].mask := hand_back;
+            clearing := clearing + 1;
+            pair[n].valid := true;
+            pair[n].agreement := head.agreement;
+            pair[n].word := head.word;
+            pair[n].left := hand_back;
+          else
+            handled[head.agreement] := handled[head.agreement] + 1;
+          endif;
+        endif;
+      endfor;
+    endif;
+  endif;
+
+  -- older clear, priority 1
+  clear_done[0] := false;
+  clear_done[1] := false;
+  if clearing > 0 then
+    if can_issue(chosen, lanes, clears[0].word, clears[0].agreement) then
+      issue_clear(chosen, lanes, handing, 0);
+      clear_done[0] := true;
     endif;
   endif;
 
@@ -308,7 +563,37 @@ begin
     endif;
   endif;
 
-  -- transmit sets, priority 3
+  -- Younger clear, priority 3. It issues only beside the older one, and never to a bank that a
+  -- waiting lookup word needs, because a lookup word that loses its bank is never made up.
+  if clear_done[0] & clearing > 1 then
+    w := clears[1].word;
+    if can_issue(chosen, lanes, w, clears[1].agreement) then
+      if current.valid & !issued[w] then
+        cover "younger clear held off a lookup word's bank" true;
+      else
+        issue_clear(chosen, lanes, handing, 1);
+        clear_done[1] := true;
+      endif;
+    endif;
+  endif;
+  cover "two hand-back clears in one cycle" clear_done[1];
+  for k : 0..CLEARS-1 do
+    if clear_done[1] then
+      if k + 2 < clearing then clears[k] := clears[k + 2]; endif;
+    elsif clear_done[0] then
+      if k + 1 < clearing then clears[k] := clears[k + 1]; endif;
+    endif;
+  endfor;
+  if clear_done[1] then
+    clearing := clearing - 2;
+  elsif clear_done[0] then
+    clearing := clearing - 1;
+  endif;
+  for k : 0..CLEARS-1 do
+    if k >= clearing then undefine clears[k]; endif;
+  endfor;
+
+  -- transmit sets, priority 4
   if set_valid then
     if can_issue(chosen, lanes, set_word, set_agreement) then
       add_operation(chosen, lanes, set_word, set_agreement, empty_mask(), set_mask, false, empty_mask());
@@ -321,9 +606,73 @@ begin
 
   -- D0: checks and the reference, in issue order
   for k : word_t do
+    if chosen[k].valid | issue[k].valid | merge[k].valid | result[k].valid then moved := true; endif;
     if chosen[k].valid then
       issue_checks(k, chosen[k], handing[k], looked_up[k], current.valid & current.advance);
       reference[chosen[k].row][k] := apply(reference[chosen[k].row][k], chosen[k].erase, chosen[k].set);
+    endif;
+  endfor;
+
+  -- records into the queue from the spill's front: one full record or up to three short ones,
+  -- each behind its word's clear, taken only when all of them fit
+  writing := true;
+  written_words := 0;
+  group := 0;
+  for k : spill_t do
+    taken[k] := false;
+    if writing & k < spilled then
+      if !clear_waits(spill[k].agreement, spill[k].word)
+         & written_words + size(spill[k].map) <= WRITE_WORDS then
+        written_words := written_words + size(spill[k].map);
+        taken[k] := true;
+        group := group + 1;
+      else
+        cover "record held by the queue word limit" !clear_waits(spill[k].agreement, spill[k].word);
+        writing := false;
+      endif;
+    endif;
+  endfor;
+  if queued + group > QUEUE then
+    cover "records held by the queue's capacity" true;
+    for k : spill_t do taken[k] := false; endfor;
+  endif;
+  for k : spill_t do
+    if taken[k] then
+      cover "a word's records written in two cycles"
+        exists j : spill_t do j < spilled & !taken[j] & spill[j].agreement = spill[k].agreement
+                              & spill[j].word = spill[k].word endexists
+        | exists n : 0..1 do pair[n].valid & pair[n].agreement = spill[k].agreement
+                             & pair[n].word = spill[k].word endexists;
+      write_record(k);
+      moved := true;
+    endif;
+  endfor;
+  kept := 0;
+  for k : spill_t do
+    if k < spilled & !taken[k] then
+      if kept != k then spill[kept] := spill[k]; endif;
+      kept := kept + 1;
+    endif;
+  endfor;
+  spilled := kept;
+  for k : spill_t do
+    if k >= spilled then undefine spill[k]; endif;
+  endfor;
+
+  -- user end: context write and window notice, behind every record of the user
+  for n : agreement_t do
+    if !user_done & owned[n] & handled[n] = WORDS then
+      cover "context write waits for the user's records" unwritten(n);
+      if notices < NOTICES & !unwritten(n) then
+        user_done := true;
+        moved := true;
+        done_agreement := n;
+        context_busy := true;
+        handled[n] := 0;
+        notice[notices].agreement := n;
+        notice[notices].rank := pending(n);
+        notices := notices + 1;
+      endif;
     endif;
   endfor;
 
@@ -353,13 +702,13 @@ begin
   endfor;
 
   -- return lanes into the collector
-  if popped then
-    for k : 0..CREDITS-2 do
-      if k + 1 < fill then returned[k] := returned[k + 1]; endif;
-    endfor;
-    fill := fill - 1;
-    undefine returned[fill];
-  endif;
+  for k : 0..CREDITS-1 do
+    if k + taken_words < fill then returned[k] := returned[k + taken_words]; endif;
+  endfor;
+  fill := fill - taken_words;
+  for k : 0..CREDITS-1 do
+    if k >= fill then undefine returned[k]; endif;
+  endfor;
   for k : word_t do
     if result[k].valid & result[k].back then
       assert fill < CREDITS "collector overrun";
@@ -377,8 +726,10 @@ begin
     issue[k] := chosen[k];
   endfor;
 
-  -- user end: context write, slot freed
-  if user_done then owned[done_agreement] := false; endif;
+  -- slot freed
+  if user_done then
+    owned[done_agreement] := false;
+  endif;
   if current.valid & all_issued() then
     if current.advance then advance_hold := false; endif;
     undefine current;
@@ -409,6 +760,7 @@ begin
         endfor;
       endfor;
       owned[a] := true;
+      moved := true;
       for k : word_t do issued[k] := false; endfor;
       if chose_advance then
         undefine advance;
@@ -423,64 +775,57 @@ begin
   -- transmit port
   txr_ready := !advance_hold;
   if txr_ready & offer_transmit > 0 then
-    -- word 0 of each agreement, and word 1 of agreement 0
+    -- word 0 of each agreement takes two MPDUs at once, word 1 of agreement 0 one
     a := (offer_transmit - 1) % AGREEMENTS;
     w := (offer_transmit - 1) / AGREEMENTS;
-    b := 0;
+    for i : bit_t do sending[i] := w = 0 | i = 0; endfor;
     -- An Expired bit can also take a new SN, the one of the advanced window at its passed place.
-    transmit_ok := (mpdu[a][w][b] = Idle | mpdu[a][w][b] = Retry | mpdu[a][w][b] = Expired)
+    transmit_ok := (forall i : bit_t do
+                      sending[i] -> mpdu[a][w][i] = Idle | mpdu[a][w][i] = Retry | mpdu[a][w][i] = Expired
+                    endforall)
                    & (!set_valid | set_agreement = a & set_word = w);
     if transmit_ok then
-      mpdu[a][w][b] := Waiting;
       if !set_valid then
         set_valid := true;
         set_agreement := a;
         set_word := w;
         set_mask := empty_mask();
       endif;
-      set_mask[b] := true;
+      for i : bit_t do
+        if sending[i] then
+          mpdu[a][w][i] := Waiting;
+          set_mask[i] := true;
+        endif;
+      endfor;
     endif;
   endif;
+  -- advances for agreement 1 only
   if txr_ready & offer_advance > 0 & !advance.valid then
     advance.valid := true;
     advance.advance := true;
-    advance.agreement := offer_advance - 1;
+    advance.agreement := AGREEMENTS - 1;
     undefine advance.erase;
     undefine advance.holes;
     advance_hold := true;
   endif;
 
-  -- parser: one user a cycle, acknowledging or missing what is out
+  -- parser: one user a cycle, acknowledging what is out in agreement 0, or missing it
   if offer_user > 0 & !parser.valid then
     parser.valid := true;
     parser.advance := false;
-    parser.agreement := (offer_user - 1) / 2;
+    parser.agreement := offer_user / 3;
     for k : word_t do
       for i : bit_t do
-        parser.erase[k][i] := (offer_user - 1) % 2 = 0;
+        parser.erase[k][i] := offer_user = 1;
         parser.holes[k][i] := !parser.erase[k][i];
       endfor;
     endfor;
   endif;
 
-  -- retry port
-  if queued > 0 & port_ready then
-    for i : bit_t do
-      if queue[0].map[i] then
-        if mpdu[queue[0].agreement][queue[0].word][i] != Queued then
-          error "record for an MPDU that is not handed back";
-        endif;
-        mpdu[queue[0].agreement][queue[0].word][i] := Retry;
-      endif;
-    endfor;
-    queued := queued - 1;
-    undefine queue[0];
-  endif;
-  if port_ready | queued = 0 then stalled := 0; else stalled := stalled + 1; endif;
-
-  -- with no new input the pipeline must empty within DRAIN cycles
-  if offer_transmit = 0 & offer_advance = 0 & offer_user = 0 & !drained() then
-    if quiet = DRAIN - 1 then error "pipeline does not drain"; endif;
+  -- With no new input every cycle must move something on, within STILL cycles, until the
+  -- pipeline is empty. Every move is forward and the work is finite, so the pipeline drains.
+  if offer_transmit = 0 & offer_advance = 0 & offer_user = 0 & !moved & !drained() then
+    if quiet = STILL - 1 then error "pipeline stands still"; endif;
     quiet := quiet + 1;
   else
     quiet := 0;
@@ -515,8 +860,17 @@ begin
   in_flight := 0;
   undefine returned;
   fill := 0;
+  undefine pair;
+  pair[0].valid := false;
+  pair[1].valid := false;
+  undefine clears;
+  clearing := 0;
+  undefine spill;
+  spilled := 0;
   undefine queue;
   queued := 0;
+  undefine notice;
+  notices := 0;
   stalled := 0;
   quiet := 0;
 end;
@@ -533,7 +887,7 @@ invariant "banks equal the reference when idle"
     -> forall a : agreement_t do sram[k][a] = reference[a][k] endforall
   endforall;
 
-invariant "words and clears of an agreement only while it holds its slot"
+invariant "words, clears and records of an agreement only while it holds its slot"
   forall a : agreement_t do
     !owned[a]
     -> !(current.valid & current.agreement = a)
@@ -544,10 +898,33 @@ invariant "words and clears of an agreement only while it holds its slot"
            & !(result[k].valid & result[k].back & result[k].row = a)
          endforall
        & forall n : 0..CREDITS-1 do n < fill -> returned[n].agreement != a endforall
+       & !unwritten(a)
+       & forall n : 0..CLEARS-1 do n < clearing -> clears[n].agreement != a endforall
   endforall;
+
+invariant "every handed-back MPDU has a record"
+  forall a : agreement_t do forall k : word_t do forall i : bit_t do
+    mpdu[a][k][i] = Queued
+    -> exists n : 0..1 do
+         pair[n].valid & pair[n].agreement = a & pair[n].word = k & pair[n].left[i]
+       endexists
+       | exists n : spill_t do
+           n < spilled & spill[n].agreement = a & spill[n].word = k & spill[n].map[i]
+         endexists
+       | exists n : 0..QUEUE-1 do
+           n < queued & queue[n].agreement = a & queue[n].word = k & queue[n].map[i]
+         endexists
+  endforall endforall endforall;
+
+invariant "queue within its capacity and its ring"
+  queued <= QUEUE & queue_words() <= FULL_WORDS * QUEUE;
+
+invariant "collector credits cover its words"
+  in_flight + fill <= CREDITS;
 
 cover "second word issues ahead of the first"
   current.valid & !issued[current.agreement % WORDS] & issued[(current.agreement + 1) % WORDS];
 
 cover "collector credits run out with a word waiting"
   current.valid & in_flight + fill = CREDITS & !all_issued();
+
