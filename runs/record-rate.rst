@@ -183,8 +183,7 @@ expected 3,000 to 6,000 cells for the records and several thousand for the
 fourth lane. The L's utilization at synthesis rose from 50.8% to 54.1% on the
 fixed outline, so the floorplan check now holds it to 55%.
 
-Layout (run r20-1, ``make finish`` at seven threads, the layout of the
-release commit):
+Layout (run r20-1, ``make finish`` at seven threads):
 
 =====================  ===========  ==========  =========  ============
 Stage                  Cells        Area um2    Setup ps   Hold ps
@@ -207,6 +206,21 @@ south row on M6 and overflowed over bank 6 (9 tracks at global route on
 release 1.2's RTL); the channel floors (``flow/channel_density.tcl``, the
 lower 38 um of the six south channels held to 20% density) took that to 1 or
 2 tracks on three placement seeds.
+
+The clean run of that layout (clean-12, ``make signoff`` from a clean
+checkout of ``4ee5a20`` at seven threads) rebuilt r20-1's final DEF byte for
+byte. Its sign-off failed ``electrical`` on ``port_buffers``: fifteen APB
+write-data inputs met an AO22 gate with no buffer between, because the
+timing repair after placement had remapped their input buffers into the
+logic. Every other check that had ended by then passed (lock, rebuilt,
+design, size, placement, structure, grid, equiv, bench, lvs, crossings,
+parasitics, slack 36 of 36, corners, rtl, power, macros and coverage). We
+stopped it there. The flow now gives any input whose net has no buffer left a
+new buffer at its pin after the clock tree (``flow/post_cts.tcl``), and the
+layout was built again from the tree on (run r20-2): the fifteen APB inputs
+and two scan inputs got one each, setup ends at +28.2 ps and hold at +11.4 ps
+at FF, 154,091 cells of 23,470.5 um2, 11 tracks of global-route overflow and
+no violation after detailed routing.
 
 What was not checked
 --------------------
