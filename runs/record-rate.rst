@@ -217,8 +217,8 @@ design, size, placement, structure, grid, equiv, bench, lvs, crossings,
 parasitics, slack 36 of 36, corners, rtl, power, macros and coverage). We
 stopped it there. The flow now gives any input whose net has no buffer left a
 new buffer at its pin after the clock tree (``flow/post_cts.tcl``), and the
-layout was built again from the tree on (run r20-2): the fifteen APB inputs
-and two scan inputs got one each, setup ends at +28.2 ps and hold at +11.4 ps
+layout was built again from the tree on (run r20-2): eighteen APB write-data
+inputs and three scan inputs got one each, setup ends at +28.2 ps and hold at +11.4 ps
 at FF, 154,091 cells of 23,470.5 um2, 11 tracks of global-route overflow and
 no violation after detailed routing.
 
