@@ -222,6 +222,20 @@ inputs and three scan inputs got one each, setup ends at +28.2 ps and hold at +1
 at FF, 154,091 cells of 23,470.5 um2, 11 tracks of global-route overflow and
 no violation after detailed routing.
 
+The project's own checks on r20-2 then failed the timing-model check at SS
+and FF: the output delays of ``rty_data[0]`` and ``scan_out[0]`` were 7 and
+10 ps later as timed than in the model. Their last buffers stood 12 and 43 um
+from their pins, because the legalization after the new input buffers ran
+again after the output buffers had been moved to their pins, and the wire
+after the last buffer of an output is left out of the model. The input
+buffers now go in before the output buffers move, with one legalization for
+both. Run r20-3 rebuilt the layout from the tree on: both buffers stand at
+their pins, setup ends at +5.6 ps and hold at +12.9 ps at FF, 152,389 cells of
+23,324.0 um2, 11 tracks of global-route overflow and no violation after
+detailed routing, and every own check passes (floorplan, scan shift of all
+16 chains, four-state, LEF, the timing models at SS and FF, and each failing
+case). Its views are committed.
+
 What was not checked
 --------------------
 
