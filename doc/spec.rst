@@ -930,9 +930,7 @@ commit that makes it says which.
 The outline stays as fixed here, so a later change of the RTL moves the
 utilization of the L. The floorplan check holds it at synthesis between 47%
 and 55%. Release 2.0's record logic and fourth lane raise it from the 50% of
-the freeze. At commit ``2ce372b``, which still had a third bitmap register
-that was removed before release, synthesis gave about 54% (54.3%). The
-figure of the release commit is in the run record "Record rate".
+the freeze to 54.1% at synthesis (run record "Record rate").
 
 Changes made after the freeze:
 
