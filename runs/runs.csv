@@ -72,3 +72,5 @@ r20-1,8d39f8b,4,"final, make finish at seven threads (the release commit's layou
 clean-12,8d39f8b,4,"stopped, make signoff from a clean checkout of 4ee5a20 at seven threads: final DEF equal to r20-1's; sign-off failed electrical (port_buffers, 15 APB write-data inputs) with every check that had ended passing, then stopped",31.7,0.0,11.9,,15,0,154034,23484.2,record-rate.rst
 r20-2,8d39f8b,4,"final, r20-1 rebuilt from the clock tree on with a buffer at each input whose net had none (18 APB write-data and 3 scan inputs at the tree); views committed from it",28.2,0.0,11.4,,11,0,154091,23470.5,record-rate.rst
 r20-3,8d39f8b,4,"final, r20-2's flow with the input buffers inserted before the output buffers' move, rebuilt from the tree on at seven threads; every own check passes (floorplan, scan shift of 16 chains, four-state, LEF, timing models at SS and FF, and their failing cases); views committed from it; no whole sign-off yet",5.6,0.0,12.9,,11,0,152389,23324.0,record-rate.rst
+r20-2s,8d39f8b,4,"stopped, make signoff on r20-2's build folder (whole sign-off and own checks); not ended, no result used",,,,,,,154091,23470.5,record-rate.rst
+r20-3s,8d39f8b,4,"signoff run --only slack,electrical,clocks on r20-3: slack 36 of 36, electrical 13 of 13, clocks not ended",9.5,0.0,12.3,,11,0,152389,23324.0,record-rate.rst

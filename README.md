@@ -10,8 +10,7 @@ signed off in a functional and a scan-shift mode.
 
 ![Floorplan of bam: the L around the RX frame buffer's notch, the 22 SRAM macros with their halos, the signal pins by interface, and arrows from the RX pins through the parser, lookup, dispatcher, banks, collector and retry queue to the retry pins](doc/layout.png)
 
-The picture shows the floorplan of release 1.1's layout (run clean-8 below),
-which release 1.2 keeps,
+The picture shows the floorplan of release 2.0's layout (run r20-1),
 drawn 800 pixels wide from its final DEF by `scripts/picture.py` with KLayout
 and ImageMagick (`make picture PICTURE_DEF=...`). Banks 0 to 11 stand in the
 south row beside the retry queue's register files, and banks 12 to 15 in the
@@ -26,153 +25,136 @@ drawn.
 
 The RTL was frozen at commit `a87a7d5` with the outline fixed at 362.988 um x
 279.180 um (101,339.0 um2, the L 83,108.4 um2). It changed after the freeze
-for the throughput count, the window records that tell the TX MAC the
-block's window start, the retry count after a drop at the limit, the wait of
-context commands for the retry queue, two throughput changes, and the
-parser's output register, which now copies half of a user's bitmap for
-release 1.1. Each change gives its reason in the specification (RTL freeze).
-The outline stayed fixed, and the L stands at 50.8% with the present RTL.
+for the throughput count, the window records, the retry count after a drop
+at the limit, the wait of context commands for the retry queue, the
+throughput changes of release 1.0, the parser's output register of release
+1.1, and release 2.0's record rate. Each change gives its reason in the
+specification (RTL freeze, Release 2.0). The outline stayed fixed, and with
+release 2.0 the L stands at 54.1% at synthesis.
 
-`make signoff` from a clean checkout of `be15060` (run clean-11, run record
-"Retry limit ECO", figures in `runs/signoff.csv`) rebuilt release 1.1 from
-the frozen files, applied release 1.2's ECO, ran the sign-off of both, one
-after the other, and the own checks of both, and exited 0. Release 1.1
-(`bam`) ended in **SIGNOFF OPEN** with 29 checks passed, and release 1.2
-(`bam-eco`) in **SIGNOFF OPEN** with 30 checks passed, `frozen`, `equiv` and
-`rtl` among them. In both only the three further throughput goals are open
-(182, 198 and 186 cycles against 180, after three changes each, listed in
-`signoff/pending` with their causes), so the block is not signed off. Both
-final DEFs and every recorded figure equal those of clean-9, the earlier
-clean run of the same design files.
+Release 2.0's design, flow and view files are those of commit `8c14ec2`.
+Its layout (run r20-3) was built by `make` at seven threads, and every own
+check of the project passes on it (floorplan, scan shift of all 16 chains,
+four-state, LEF, timing models at SS and FF, and their failing cases).
+`signoff run --only slack,electrical,clocks` on it (run r20-3s) passed
+`slack` (36 of 36) and `electrical` (13 of 13). Its `clocks` check did not end in that run. A whole
+sign-off of the release layout and a `make signoff` from a clean checkout of
+the release commit have not run yet, so release 2.0 is not signed off.
+A whole sign-off of r20-2, the layout before the output-buffer fix, did not end either, and none of its results is used. The clean run of r20-1 (clean-12) rebuilt its final DEF byte for
+byte at the same thread count, and every check of its sign-off that ended
+passed but `electrical`, which the port buffers of r20-2 and r20-3 mend
+(run record "Record rate").
 
-| Target | Limit | Release 1.1 (clean-11) | Release 1.2 (clean-11) | Run |
-|---|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 31 ps uncertainty, both modes | 0 ps | +36.6 ps (slack 36 of 36 items) | +36.6 ps (slack 36 of 36 items) | clean-11 |
-| Hold at SS and FF, 10 ps uncertainty | 0 ps | +12.0 ps, at FF | +12.0 ps, at FF | clean-11 |
-| Slew, capacitance and fanout | Liberty's limits | met (electrical 13 of 13) | met (electrical 13 of 13) | clean-11 |
-| Clock slew, skew at port registers, latency | sign-off's bars | met (clocks 16 of 16) | met (clocks 16 of 16) | clean-11 |
-| SLVT share of cells | 35% | 3.3% of the routed cells | 3.3% of the routed cells | clean-11, flow report |
-| Starting utilization of the L | 50% | 49.9% at freeze, 50.8% with the present RTL on the fixed outline | 49.9% at freeze, 50.8% with the present RTL on the fixed outline | `make synth` |
-| Die area, fixed at freeze | 101,338 to 101,340 um2 | 101,339.0 um2 | 101,339.0 um2 | clean-11 |
-| Static IR drop per rail | 3% | 1.20% VDD, 0.90% VSS (estimate, typical-only SRAM models) | 1.20% VDD, 0.90% VSS (estimate, typical-only SRAM models) | clean-11 |
-| Routing, DRC, LVS | clean | routing 6 of 6, DRC 3 of 3 on 208 of the 1,036 windows, LVS 7 of 7 | routing 6 of 6, DRC 3 of 3 on 208 of the 1,036 windows, LVS 7 of 7; the 11 windows that the changed nets cross all judged, with seeded runs drc-17 and drc-29 (0 violations) | clean-11 |
-| SRAM clock lead | each macro's window (floorplan, SRAM clock lead) | 41.0 to 90.5 ps at SS, 18.2 to 49.8 ps at FF; setup and hold met at every macro (estimate) | 41.0 to 90.5 ps at SS, 18.2 to 49.8 ps at FF; setup and hold met at every macro (estimate) | clean-11, flow report |
-| Bank access latency, equal for all banks | 5 cycles | 3, spread 0 | 3, spread 0 | bench `bank_latency`, clean-11 |
-| 32-user Multi-STA BlockAck with 64 retries, the two planned hole distributions | 180 cycles | 177 (`FRAME_CYCLES`, worse of `rty_ready` high and held low) | 177 (`FRAME_CYCLES`, worse of `rty_ready` high and held low) | bench `workload`, clean-11 |
-| The same, last four users with a hole a half-word | 180 cycles | 182 (open) | 182 (open) | bench `workload`, clean-11 |
-| The same, last eight users with a hole a word | 180 cycles | 198 (open) | 198 (open) | bench `workload`, clean-11 |
-| The same, transmit records into one word of bank 0 | 180 cycles | 186 (open) | 186 (open) | bench `workload`, clean-11 |
-| Cells as placed | about 48,000 (the requirement's estimate) | 129,493 routed, 1,353 spare cells among them; the planned size is corrected to about 100,000 at synthesis, because the parser, lookup and collector hold whole user bitmaps (specification, Planned size) | 129,493, release 1.1's cells with 10 spare cells connected (0 added, removed, resized or moved) | clean-11 |
+| Target | Limit | Release 1.2 (clean-11) | Release 2.0 (r20-3, r20-3s; clean-12 where marked) |
+|---|---|---|---|
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 31 ps uncertainty, both modes | 0 ps | +36.6 ps | +9.5 ps (slack 36 of 36, r20-3s) |
+| Hold at SS and FF, 10 ps uncertainty | 0 ps | +12.0 ps, at FF | +12.3 ps, at FF (r20-3s) |
+| Slew, capacitance, fanout and port buffers | Liberty's limits, sign-off's bars | met (electrical 13 of 13) | met (electrical 13 of 13, r20-3s) |
+| Clock slew, skew at port registers, latency | sign-off's bars | met (clocks 16 of 16) | not judged on r20-3 (its `clocks` check did not end) |
+| SLVT share of cells | 35% | 3.3% of the routed cells | 4.0% of the routed cells (r20-3, flow report) |
+| Starting utilization of the L | 50% at freeze | 49.9% at freeze, 50.8% with release 1.1's RTL | 49.9% at freeze, 54.1% with release 2.0's RTL on the fixed outline (the specification allows 55%) |
+| Die area, fixed at freeze | 101,338 to 101,340 um2 | 101,339.0 um2 | 101,339.0 um2 (outline unchanged; `placement` 4 of 4 in clean-12) |
+| Static IR drop per rail | 3% | 1.20% VDD, 0.90% VSS (estimate) | not judged on r20-3 (`power` 4 of 4 in clean-12; estimate) |
+| Routing, DRC, LVS | clean | routing 6 of 6, DRC 3 of 3 on 208 of the 1,036 windows, LVS 7 of 7 | detailed router 0 violations (r20-3); LVS 7 of 7 in clean-12; DRC not judged on release 2.0 |
+| SRAM clock lead | each macro's window (floorplan, SRAM clock lead) | 41.0 to 90.5 ps at SS, 18.2 to 49.8 ps at FF (estimate) | 17.7 to 104.2 ps at SS, 13.1 to 55.6 ps at FF, setup and hold met at every macro (estimate; flow report and `slack`) |
+| Bank access latency, equal for all banks | 5 cycles | 3, spread 0 | 3, spread 0 |
+| 32-user Multi-STA BlockAck with 64 retries, the two planned hole distributions | 180 cycles | 177 | 167 (13 cycles left) |
+| The same, last four users with a hole a half-word | 180 cycles | 182 (open) | 165 (15 left) |
+| The same, last eight users with a hole a word | 180 cycles | 198 (open) | 176 (4 left) |
+| The same, transmit records into one word of bank 0 | 180 cycles | 186 (open) | 178 (2 left) |
+| Every frame of the throughput bench (seeds 1 and 21 to 24) | 180 cycles | 198, 25 of 55 frames over | 178 (2 left), none over |
+| Power, workload at TT | none | 114.08 mW (estimate) | not measured on r20-3 (`power` passed in clean-12) |
+| Cells as placed | about 48,000 (the requirement's estimate) | 129,493 | 152,389 routed in r20-3, 1,353 spare cells among them (127,484 at synthesis) |
 
 Figures that rest on the typical-only SRAM models are estimates. The
 throughput figures count from the frame's first beat to its last scoreboard
 write or record written into the retry queue, which the block reports in
-`FRAME_CYCLES`. The count to the last record at the port is printed beside
-each (170, 181, 196 and 186). Release 1.2's figures are those of its own
-run, and equal release 1.1's.
+`FRAME_CYCLES`, as the worse of `rty_ready` high and held low, from the
+locked testbench's workload run (`signoff run signoff/bam.toml --only
+design,bench` on the RTL of `8d39f8b`; `bench` also passed 16 of 16 in
+clean-12 and in CI). The count to the last record at
+the port is printed beside each (164, 175, 189 and 175). The throughput
+bench (`tests/bench`) sends the five distributions and the spread frame with
+the first pass's holes on further seeds (verification document, Throughput
+bench).
 
 ## Release
 
-Main carries release 2.0, a full-layer release of release 1.2's function
-whose work is in progress (specification, Release 2.0). Its sources hold
-release 1.2's function, and `make signoff` builds and signs off release 2.0
-alone. Release 1.2 and release 1.1 are rebuilt from release 1.2's commit,
-as run clean-11 did:
+Release 2.0 is a new layout of release 1.2's function on the same outline,
+pins and grid, in which retry records and hand-back clears leave at the rate
+at which they are found (specification, Release 2.0; run record "Record
+rate"):
+
+- The retry queue stores a record in one word when its map holds at most
+  two set bits and in three otherwise, in a ring of 192 words over its three
+  register files, so that up to three records are written a cycle. It still
+  holds 64 records and sends one a cycle.
+- The collector encodes two records and issues up to two hand-back clears a
+  cycle, with records that do not fit waiting in order.
+- The dispatcher issues a second clear only into a lane and bank that no
+  waiting lookup word can use, and takes a third lookup word to make up
+  refused ones. `LANES` is 4.
+- The lookup keeps a context it has read when the collector writes another
+  agreement of the same bank.
+- At the retry limit, the window-start MPDU is dropped and cleared only when
+  its bit is set. Releases 1.1 and 1.2 also put it into a drop record and the
+  clear when its bit was clear (verification document, Random run over 100
+  seeds).
+
+Ports, the register map, `ID` (0x0BA7_0002), the record layouts and the
+idle stage counts are those of release 1.2. The LEF and the RX pin order
+equal release 1.2's, and the timing models, scan chains and SDC views are
+new (integration notes, Release 2.0).
+
+| Target of release 2.0 | Release 2.0 |
+|---|---|
+| `msba_cycles`, `_last_four`, `_last_eight`, `_bank0_sets` at most 180 | met: 167, 165, 176, 178 (`--only design,bench` on the RTL of `8d39f8b`) |
+| Every frame of the throughput bench at most 180 | met: at most 178 on seeds 1 and 21 to 24 |
+| Bank latency 3, spread 0 | met (same run) |
+| Locked testbench unchanged, 12 runs passing | met: `bench` 16 of 16 (clean-12 and CI), `lock` 3 of 3 |
+| SIGNOFF PASS at `bam` | not met yet: no whole sign-off of the release layout |
+| No global-route overflow | not met: 11 tracks on r20-2 and r20-3, one track a gcell edge above banks 4 to 7, which the detailed router cleared (0 violations) |
+| `make signoff` from a clean checkout of the release commit exits 0 | not yet run (clean-12 ran on r20-1 and was stopped after `electrical` failed) |
+
+Release 1.2 and release 1.1 are rebuilt from release 1.2's commit, as run
+clean-11 did:
 
     git clone <this repository> bam-1.2 && cd bam-1.2
     git checkout be15060
     make signoff THREADS=8 CPUS=0-11
 
 Release 1.2 is commit `be15060`, whose own `make signoff` from a clean
-checkout exited 0 (clean-11). Its design, patch, flow and view files equal
-those of `f64913c` (clean-9); between the two only the `make signoff` recipe,
-which now runs the two sign-offs in turn, the DRC window map and the records
-changed. It changes release 1.1's function in two
-places, as a metal-only ECO on release 1.1's routed database (specification,
-Release 1.2; run record "Retry limit ECO"):
+checkout exited 0 (clean-11, release 1.1 `bam` and release 1.2 `bam-eco`
+both SIGNOFF OPEN with only the three throughput goals open). It changed
+release 1.1's function in two places, as a metal-only ECO on release 1.1's
+routed database (specification, Release 1.2; run record "Retry limit ECO"):
+the retry limit counts transmissions, as the retry limits of IEEE Std
+802.11 do, and `ID` reads 0x0BA7_0002. Its M5 target was not met (two
+changed nets lost M5 wires), and the hand-back of `u2` after a drop, which
+at limits 1 and 0 is sent once more than the limit allows, stays as release
+1.2 left it in release 2.0.
 
-- The retry limit counts transmissions, as the retry limits of IEEE Std
-  802.11 do: the window-start MPDU is dropped when `base + 1` reaches
-  `CONFIG.retry_limit`, one hand-back earlier than in release 1.1, and the
-  drop record carries `limit - 1`.
-- `ID` reads 0x0BA7_0002, so that software can tell the two rules apart.
+Release 1.1 is commit `663677d` (clean-8). It recovered area and power on
+release 1.0's outline (run record "Area and power recovery"): the parser's
+output register copies half of a user's bitmap, the scan chains follow the
+clock tree, hold repair may use delay cells, and 1,353 spare cells stand in
+123 groups. It routed 129,493 cells of 20,049.6 um2 at 114.08 mW. Release
+1.0 is commit `2917ed9` (clean-6). Both are rebuilt from their commits.
 
-`make` builds both releases. The frozen RTL, constraints and flow files
-rebuild release 1.1's database unchanged. The RTL, bench and model changes
-are patches in `eco/`, which `make eco-src` applies to a copy in the build
-folder with its own design description. `eco/retry_limit.tcl` connects ten
-spare cells of groups 68 and 82 on release 1.1's final database, and `make
-eco-route` routes the 18 nets whose connections changed on M2 to M4 with
-every other wire held, then finishes the ECO database. Sign-off runs on
-`signoff/bam.toml` (release 1.1, `bam`) and `signoff/bam_eco.toml` (release
-1.2, `bam-eco`, with a `[frozen]` table that starts from release 1.1's
-layout). Release 1.2's views are committed under `views/1.2/`.
+The general ECO tools stay for release 2.0's layout: `make eco-edit
+ECO_EDIT=...` runs an edit of spare cells on the final database, `make
+eco-route` routes the changed nets with every other net held, `make
+eco-route-check` compares the wires net by net, and `scripts/drc_windows.py`
+maps the DRC windows that changed nets cross (integration notes, Spare
+cells).
 
-| Target of release 1.2 | Release 1.2 (clean-11) |
-|---|---|
-| Sign-off OPEN with at most the three throughput rows; `frozen`, `equiv` and `rtl` pass | met: 30 passed, only `goals` open |
-| Release 1.1 rebuilt unchanged | met: the committed views of `bam` equal the built ones (`rebuilt` 7 of 7), and the final DEF equals clean-9's |
-| No cell added, removed, resized or moved | met: 0, 0, 0, 0 |
-| Nets rerouted at most those the change touches | met: 18 of 18 |
-| M5 to M7 and the vias above V4 unchanged | not met: two changed nets lose 2 M5 wires and 4 V4 vias each; M6 and V5 up are unchanged |
-| Workload and bank latency equal to release 1.1's | met: 177; 182, 198, 186; latency 3, spread 0 |
-| Power within 0.1 mW of 114.08 mW | met: 114.08 mW (estimate) |
-| No routing, antenna or DRC violation | met: routing 6 of 6; DRC 0 violations on the default draw and on seeds 17 and 29 (runs drc-17, drc-29), which together judge all 11 windows that the new wires cross; the kit has no antenna rules |
-| The release commit's own `make signoff` exits 0 | met: clean-11 exited 0, with every own check of both releases passing (scan shift `SCAN PASS 16 chains, longest 1873`, `ECO WIRES PASS`, four-state, views, floorplan and their failing cases) |
-
-Open after release 1.2: the three throughput goals, the M5 target, and the
-hand-back of `u2` after a drop, which at limits 1 and 0 is
-sent once more than the limit allows, because changing it needs new cells
-(specification, Release 1.2).
-
-Release 1.1 is commit `663677d`, from which `make signoff` ran on a clean
-checkout (clean-8, SIGNOFF OPEN with only the three throughput goals open).
-It recovers area and power on release 1.0's outline (run record "Area and
-power recovery"):
-
-- The parser's output register copies half of a user's bitmap (506
-  registers fewer, every workload figure unchanged).
-- The scan chains are stitched again along the clock tree before hold
-  repair, so hold buffers on scan inputs fall from 16,963 to 23. The chains'
-  order is a committed view, `views/bam_scan_chains.txt`.
-- Hold repair may use the kit's delay cells in place of strings of buffers.
-- 1,353 spare cells in 123 groups stand over both arms and along the pin
-  edges for metal-only changes (integration notes, Spare cells).
-- Inverter pairs at the QN-only registers were not removed. The record gives
-  what was tried and why it was not kept.
-
-| Target of release 1.1 | Release 1.0 (clean-6) | Release 1.1 (clean-8) |
-|---|---|---|
-| Routed cells at most 130,000, spare cells included | 146,402 | 129,493 (met) |
-| Cell area at most 20,300 um2 | 21,499.5 | 20,049.6 (met) |
-| Power below 115.08 mW (workload, TT) | 115.08 mW | 114.08 mW (met, estimate), registers -0.58 and clock tree -0.37 mW by class |
-| No global-route overflow before detailed routing | 2 tracks | 5 tracks (not met) |
-
-The global-route overflow target is not met after three attempts: the
-tree-ordered chains (1 track on release 1.0's RTL), a blockage round the
-notch's inner corner, which cleared the corner, and spare cells kept out of
-the band above banks 4 to 7. The tracks left lie in that band, on the via
-columns at x = 140.2 and 172.7 um, where the pins of the lanes and the read
-data sit and the placer already holds the routing near capacity. The
-detailed router clears them, with no violation left.
-
-Release 1.0 is commit `2917ed9`, whose layout `make signoff` built from a
-clean checkout of `b53c065` (clean-6, SIGNOFF OPEN with the same three goals
-open). The same checkout, brought up to `2917ed9`, then ran `signoff run
-signoff/bam.toml --release`, which failed only on `goals`, since a release
-admits no open row (run record "Planted faults", The release run). Release
-1.0's layout is rebuilt beside the present lock by `make signoff` from a
-checkout of `e25edc8`, whose layout and view inputs equal those of
-`2917ed9`: `git diff 2917ed9 e25edc8` shows changes to the README, the
-verification document, run records, `scripts/drc_windows.py` and the bench's
-cases alone.
-
-Open, with their figures in `signoff/pending`: the three throughput patterns
-above. Also open and not in `signoff/pending`: the global-route overflow
-above, CI's equivalence of the placed database alone (a fault of the flow
-after placement is seen only by a whole layout and sign-off run), DRC of the
-windows that no run judged, and the weaknesses listed in the verification
-document.
+Open: the whole sign-off and a clean `make signoff` of the release
+commit, the global-route overflow (11 tracks), the collector's size (about
+13,800 cells over release 1.2, the L at 54.1%), the margins of
+`_bank0_sets` (2 cycles) and `_last_eight` (4), throughput seeds beyond 1 and
+21 to 24, the `u2` case after a drop, the message model's `u2` count, the
+record counters that may trail a burst, and the weaknesses listed in the
+verification document.
 
 The hand-off views are built by `make views` into `build/views/`: the GDS,
 the LEF abstract of the L with the notch left open, SS and FF timing models,
@@ -180,8 +162,7 @@ netlists with and without supply pins, SPEF, standalone SDC for each mode,
 the RX pin order and the scan chains in shift order (integration notes,
 Views and how to read them). The LEF, the timing models, the SDC, the pin
 order and the scan chain table are committed under `views/`, generated from
-fix-2, the layout that clean-8 built again, and sign-off compares them with
-the ones it builds.
+run r20-3, and sign-off compares them with the ones it builds.
 
 ## Building and testing
 
@@ -190,7 +171,8 @@ The test command is
     make ci
 
 It runs the sign-off command's checks of the sources (lock, design, bench,
-coverage and mutants), the unit bench of the dispatcher and banks, synthesis and placement,
+coverage and mutants), the unit benches of the dispatcher and banks, the
+retry queue and the collector, synthesis and placement,
 the floorplan check, the early sign-off run on the placed DEF, the
 equivalence of the synthesized netlist with the RTL and of the placed
 netlist with the synthesized one, the scan shift simulation and the
