@@ -132,7 +132,8 @@ Registers
 
 Registers are 32 bits wide. Every register but ``ID`` lives in the core domain
 and is reached through the crossing. An access to an address not listed ends
-with ``PSLVERR`` and has no effect.
+with ``PSLVERR`` and has no effect. A write to ``ID``, ``STATUS`` or
+``FRAME_CYCLES`` ends with OKAY and has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -157,13 +158,15 @@ with ``PSLVERR`` and has no effect.
      - ``CONFIG``
      - RW
      - 0x7
-     - Bits 2:0 ``retry_limit``, transmissions of the window-start MPDU
+     - Bits 2:0 ``retry_limit``, transmissions of the window-start MPDU.
+       Bits 31:3 read as zero
    * - 0x010
      - ``COMMAND``
      - RW
      - 0
      - Bits 3:0 opcode, bits 16:8 index, bits 22:20 word. Writing starts the
-       command. Reading returns the last command written
+       command. Reading returns the opcode, index and word of the last
+       command written, other bits zero
    * - 0x020 to 0x02C
      - ``DATA0`` to ``DATA3``
      - RW
@@ -244,8 +247,7 @@ user has ended, and a read while the frame is still inside gives the count so
 far. The figure is exact, and no bound from the slot release is used. Window
 notices and transmit sets are not counted. Once the next frame reaches its BA
 control field, writes of the earlier frame no longer count, and a frame with no
-applied user leaves the register as it was. A write to the register has no
-effect.
+applied user leaves the register as it was.
 
 Commands
 ~~~~~~~~
@@ -266,16 +268,17 @@ until the slot is free, and users behind it wait for the command.
      - Data
    * - 1
      - ``MAP_READ``
-     - map row, ``AID[7:0]``
+     - map row ``AID[7:0]`` in index bits 7:0, bit 8 ignored
      - row read into ``DATA0`` to ``DATA3``
    * - 2
      - ``MAP_WRITE``
-     - map row
+     - map row in index bits 7:0, bit 8 ignored
      - row from ``DATA0`` to ``DATA3``
    * - 3
      - ``CONTEXT_READ``
      - agreement
-     - context read into ``DATA0`` (bits 31:0) and ``DATA1``
+     - context read into ``DATA0`` (bits 31:0) and ``DATA1``, ``DATA2`` and
+       ``DATA3`` cleared
    * - 4
      - ``CONTEXT_WRITE``
      - agreement
@@ -288,7 +291,7 @@ until the slot is free, and users behind it wait for the command.
    * - 6
      - ``TEARDOWN``
      - agreement
-     - context made invalid, and the eight words cleared
+     - context written as zero, and the eight words cleared
    * - 7
      - ``SCOREBOARD_READ``
      - agreement, with the word in bits 22:20
@@ -357,7 +360,8 @@ Meeting on one resource
    * - An APB reset during a transfer across the crossing
      - The APB side forgets the transfer. A write that the core had already
        taken takes effect, a read has no effect
-   * - An APB access while the core is in reset or in its sweep
+   * - An APB access to a core register while the core is in reset or in its
+       sweep, and for up to three ``pclk`` cycles after the ports open
      - ``PSLVERR``, no effect
 
 Latency
@@ -374,8 +378,9 @@ every bank shares:
 
    * - Stage
      - Cycles
-   * - Parser, from the beat that completes the bitmap to the user offered
-       to the lookup
+   * - Parser, from the acceptance of the beat after the one in which the
+       bitmap's last 32 octets start (all of a shorter bitmap), or of that
+       beat when it carries ``rx_tlast``, to the user offered to the lookup
      - 3
    * - Lookup, from the user offered to its first word offered (the user is
        taken at the next edge)
@@ -400,9 +405,21 @@ and its ``FRAME_CYCLES`` equals the count from the first beat to the rise of
 the RTL of commit ``e25edc8`` in the same run.
 
 The testbench takes ``bank_latency`` as the port-to-port count less these 18
-cycles. A bitmap that ends in the last octets of a beat costs the parser one
-more cycle, because it needs the next beat or ``rx_tlast`` to know where the
-frame ends. The frames of this run are 32 octets, one beat with ``rx_tlast``.
+cycles. The frames of this run are 32 octets, one beat with ``rx_tlast``.
+
+The parser takes a beat in only once the next beat has been accepted or the
+beat carries ``rx_tlast``. A compressed BlockAck of 40 octets with a 64-bit
+bitmap and one hole therefore gives its record 22 cycles after its first
+beat when the second beat follows at once. A bitmap whose last 32 octets
+start at octet 30 of a beat costs one beat more, because the four octets
+that must follow it end in the beat after next.
+
+The stage counts above are for a compressed BlockAck and for the first user
+of a Multi-STA BlockAck. A later user of a Multi-STA frame can reach the
+lookup later, because the parser reads at most one user header and one
+bitmap chunk of up to 32 octets a cycle, and offers a user only once the
+lookup has taken the one ahead. The lookup pushes each user's eight words at
+two a cycle, so it takes a run of users at about one every four cycles.
 
 The throughput limits of the specification hold the count of ``FRAME_CYCLES``,
 not the cycle in which a frame's last record leaves on ``rty_*``, which also
