@@ -410,8 +410,12 @@ leaves on ``rty_*`` as a record with ``window`` set:
      - Retry count of the MPDU at the new window start, as the context holds it
    * - serial
      - BlockAck serial number of the frame. For an advance, the serial number
-       of the last frame that reached its BA control field before the notice
-       was written, or 31 when none has since the core reset
+       of the last frame that reached its BA control field at least two edges
+       before the notice was written, or 31 when none has since the core
+       reset. A frame reaches that field on the edge on which the parser takes
+       in its first beat. In an idle parser this is the edge after the
+       frame's second beat is accepted, or after the first beat when it
+       carries ``rx_tlast``
    * - map
      - One bit, at ``SN[6:0]`` of the new window start
 
@@ -515,7 +519,12 @@ octets: fragment number in bits 3:0, SSN in bits 15:4) and the bitmap. A
 Multi-STA BlockAck's is a list of users, each a per-AID TID info field (AID in
 bits 10:0, ack type in bit 11, TID in bits 15:12), then, for ack type 0, the
 starting sequence control and the bitmap. A user with ack type 1 has no more
-fields and is skipped. The fragment number gives the bitmap length:
+fields and is skipped without a lookup, so it counts in neither ``USERS`` nor
+``USERS_UNKNOWN``. Users with AID 2045, whose fields IEEE Std 802.11ax lays
+out differently to carry an unassociated station's RA, must not be sent. The
+parser reads such a user like any other, so the outcome of that user and of
+the users after it in the frame is free. The fragment number gives the
+bitmap length:
 
 .. list-table::
    :header-rows: 1
@@ -539,7 +548,10 @@ Other values make the frame bad. The parser applies every user whose fields
 end before the FCS, and counts the frame as bad when a user's fields run into
 it. Users completed before such a fault are still applied. Octets after a
 compressed BlockAck's bitmap are ignored. Every frame that reaches its BA
-control field takes the next BlockAck serial number.
+control field takes the next BlockAck serial number. A frame reaches its BA
+control field when it has no FCS error, its first octet is 0x94 and it has at
+least 22 octets, so that the field ends before the FCS. Only such a frame
+counts in ``FRAMES``. The first frame after a core reset takes serial 0.
 
 The parser's output register holds the first two quarters of the user that
 it offers. The last two quarters are read from the assembly buffer, which
@@ -547,9 +559,13 @@ keeps them until the lookup takes the user, and quarters past the user's
 bitmap read as zero. A chunk of the next user for the third or fourth quarter
 waits until then.
 
-The parser hands on users at the rate of the stream. It discards beats until
-one carries the start-of-frame flag, and a start-of-frame flag in the middle of
-a frame ends the old one as bad and starts the new one.
+The parser reads at most one user header a cycle, skipped users included. It
+holds up to three beats and keeps ``rx_tready`` low while it holds three, so
+a frame of many short users (ack type 1 users take two octets each) is taken
+at about one user a cycle rather than at the rate of the stream. It discards
+beats until one carries the start-of-frame flag, and a start-of-frame flag in
+the middle of a frame ends the old one as bad and starts the new one. The cut
+frame is judged as if its last four octets were its FCS.
 
 Pipeline
 --------
@@ -808,10 +824,11 @@ bench sends these frames on further seeds, and the spread frame a second time
 with the holes of its first frame, and every one of its frames took at most
 178 cycles (Shoreline-BAM verification, Throughput bench).
 
-The limit of 180 cycles holds the count that ``FRAME_CYCLES`` gives, from the
-acceptance of the first beat to the later of the frame's last scoreboard write
-and the last of its records written into the retry queue, and not the cycle in
-which the last record leaves on ``rty_*``, which also depends on ``rty_ready``.
+At ``LANES`` = 4, the delivered value, the limit of 180 cycles holds the count
+that ``FRAME_CYCLES`` gives, from the acceptance of the first beat to the later
+of the frame's last scoreboard write and the last of its records written into
+the retry queue, and not the cycle in which the last record leaves on
+``rty_*``, which also depends on ``rty_ready``.
 
 Clocks and modes
 ----------------
@@ -891,10 +908,13 @@ effect before the reset cleared it).
      - 4 ``pclk`` periods
      - The same for the APB synchronizer
 
-A reset's effect arrives two to three edges after it is asserted, while the
-synchronizer and the port stage pass it on, and then holds for as long as the
-reset stays low. Shorter pulses of one to three periods were seen to work in
-the register block's own tests, but are not promised.
+The ports close on the third ``clk`` edge after ``rst_n`` falls, while the
+synchronizer and the port stage pass the reset on. The logic behind them is
+held in reset from the fourth edge and takes its reset values on the fifth.
+The APB side takes its reset values on the third ``pclk`` edge after
+``presetn`` falls. Each reset then holds for as long as it stays low. Shorter
+pulses of one to three periods were seen to work in the register block's own
+tests, but are not promised.
 
 The core's ready status reaches the APB side through a synchronizer, and the
 sweep keeps it low for over 256 ``clk`` periods, far longer than that
