@@ -171,16 +171,17 @@ The test command is
     make ci
 
 It runs the sign-off command's checks of the sources (lock, design, bench,
-coverage and mutants), the unit benches of the dispatcher and banks, the
-retry queue and the collector, synthesis and placement,
-the floorplan check, the early sign-off run on the placed DEF, the
-equivalence of the synthesized netlist with the RTL and of the placed
-netlist with the synthesized one, the scan shift simulation and the
-four-state simulation, each with a case that it must reject, and prints the
-number of passes and failures. The case that the proof against the RTL must
-reject changes a gate before an APB register. Changes deeper in the core
-ended without an answer within its budget, so the step fails then too but
-does not find the difference (run record "Equivalence in two steps").
+coverage and mutants), synthesis and placement, the early sign-off run on
+the placed DEF, and the four-state simulation with its reset runs from
+random start states. The unit benches of the dispatcher and banks, the retry
+queue and the collector, the floorplan check, the equivalence of the
+synthesized netlist with the RTL and of the placed netlist with the
+synthesized one, and the scan shift simulation each run with a case that
+they must reject. It then prints the number of passes and failures. The case
+that the proof against the RTL must reject changes a gate before an APB
+register. Changes deeper in the core ended without an answer within its
+budget, so the step fails then too but does not find the difference (run
+record "Equivalence in two steps").
 `make signoff` rebuilds the layout and runs the whole
 sign-off, and `make model` runs the Murphi models.
 
