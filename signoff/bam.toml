@@ -10,8 +10,9 @@ synth = "$build/synth/bam.v"
 def = "$build/orfs/results/asap7/bam/base/6_final.def"
 gds = "$build/orfs/results/asap7/bam/base/6_final.gds"
 
-# Throughput frames on further seeds, and the spread frame whose second pass
-# gets the first pass's holes, each failing above 180 cycles
+# Throughput frames on further seeds, the spread frame whose second pass
+# gets the first pass's holes, and frames whose agreements are all even with
+# window starts off the block boundaries, each failing above 180 cycles
 [[extra_bench]]
 top = "bam_throughput_tb"
 files = ["tb/bam_ref_pkg.sv", "tb/bam_frame_pkg.sv", "tb/bam_tb_if.sv", "tb/bam_env_pkg.sv",
