@@ -494,7 +494,48 @@ its holes, held low. Every record is held to the model on all 152 bits.
 After each frame the bench checks ``FRAME_CYCLES`` against the port counts as
 the workload run does, reads the contexts of the 32 agreements and the
 scoreboard words of the last user and of one other, and at the end the
-counters. Each frame prints a line such as::
+counters.
+
+Each run then sends eighteen frames whose 32 users are all even agreements.
+Those users share context bank 0 and scoreboard banks 0 to 7, and these frames
+are slower than the workload's. Every window start lies off the 128-SN
+boundaries, so each window spans nine blocks, and the transmit records every
+other cycle belong to a 33rd even agreement with its window at 0 and take SNs
+0, 1, 2 and on, so all of them go into its word 0 in bank 0. The agreements
+come from 66 up, so the workload's agreements are left as they were, and each
+has a map row of its own (``AID[7:0]`` equal to ``a[8:1]``). Before each frame
+the bench sets every agreement up again, which clears its scoreboard, and
+sends transmit records for the holes and for four other SNs of each window.
+The records, contexts, scoreboard words and ``FRAME_CYCLES`` are then checked
+as for the frames above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Frame
+     - Contents
+   * - ``parity_fixed``
+     - The fixed configuration of the package (agreements, window starts
+       and holes in ``FIXED_USERS``, ``FIXED_STARTS`` and ``FIXED_HOLES``),
+       with one hole in each word of users 24 to 31, agreement 86 for the
+       transmit records, ``rty_ready`` high, and the first record taken in
+       the cycle after the first beat
+   * - ``parity_fixed_first_beat``
+     - The same, with the first record taken beside the first beat
+   * - ``parity_a_high_N``, ``parity_a_low_N``
+     - Drawn agreements and window starts, one hole drawn in each word of
+       users 24 to 31, ``rty_ready`` high or held low until the frame has
+       ended
+   * - ``parity_b_high_N``, ``parity_b_low_N``
+     - The same with two holes drawn in every user
+
+``N`` counts the rounds of four drawn frames, four by default. The plusarg
+``+even_rounds=N`` changes the number. Each drawn frame starts its records
+beside the first beat or a cycle after it, drawn per frame, and the bench
+checks that phase at the port.
+
+Each frame prints a line such as::
 
     FRAME spread_same_holes seed 1 FRAME_CYCLES 186
 
@@ -518,12 +559,62 @@ scratch copy of the top module (map bit 0 of every retry record of agreement
 took 2.6 to 3.4 s in Verilator, against 18.9 s for the twelve runs of
 ``bam_tb`` on the same machine.
 
-On release 2.0's RTL all five runs pass. At commit ``2ce372b`` every frame
-took at most 178 cycles. With the third bitmap register removed, as released
-in ``8d39f8b``, 52 of the 55 frames gave the same count, the highest was 178
-(``last_eight_high``, seed 1), and the frame with the first spread frame's
-holes took 171 cycles on seed 1, against 186 on release 1.2. These figures
-come from the bench's five runs on those two RTLs.
+Without the even-agreement frames, all five runs pass on release 2.0's RTL. At
+commit ``2ce372b`` every frame took at most 178 cycles. With the third bitmap
+register removed, as released in ``8d39f8b``, 52 of the 55 frames gave the
+same count, the highest was 178 (``last_eight_high``, seed 1), and the frame
+with the first spread frame's holes took 171 cycles on seed 1, against 186 on
+release 1.2. These figures come from the bench's five runs on those two RTLs.
+
+With the even-agreement frames every run fails on release 2.0's RTL as of
+``8d39f8b``. The two fixed frames are over 180 on every seed, and of the 80
+drawn frames only one is. Each run simulates 750 us and took 14.6 to 18.1 s
+in Verilator. With ``+bound=1000`` all five runs pass, so every record,
+context, scoreboard word and counter still agrees with the model and only
+the cycle counts fail. The frames of the workload's agreements gave the same
+counts as before on all five seeds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - ``parity_fixed``
+     - ``parity_fixed_first_beat``
+     - Drawn frames above 180
+     - Highest drawn frame
+   * - 1
+     - 186
+     - 185
+     - none
+     - 178
+   * - 21
+     - 186
+     - 185
+     - none
+     - 179
+   * - 22
+     - 186
+     - 185
+     - none
+     - 180
+   * - 23
+     - 186
+     - 185
+     - none
+     - 179
+   * - 24
+     - 186
+     - 185
+     - ``parity_b_high_1``, 185 (port 186)
+     - 185
+
+The count of the fixed frame follows its window starts in user order. In
+trials with those starts, agreement 86 and the records a cycle after the first
+beat, every frame with a hole in each word of users 24 to 31 took 186 cycles,
+whatever agreements and holes were drawn. With the fixed agreements and the
+starts shuffled, or with drawn starts and the fixed hole offsets, the frames
+stayed near the drawn ones. Drawn starts therefore seldom find the slow case,
+and the fixed frames are what makes every seed fail.
 
 Unit benches
 ------------

@@ -183,13 +183,12 @@ package bam_throughput_pkg;
   // ------------------------------------------------------------------
   // Even agreements
 
-  // Every user of these frames is an even agreement, so all of their
-  // contexts share context bank 0, and every window start lies off the
-  // 128-SN boundaries, so each window spans nine blocks. A 33rd even
-  // agreement with its window at 0 takes the transmit records, which all
-  // fall into its word 0 in bank 0. Agreements 0 to 64 stay with the
-  // frames above. Each even agreement from 66 on gets its own map row
-  // (AID[7:0] = a[8:1]).
+  // Every user here is an even agreement, so the users share context bank 0
+  // and scoreboard banks 0 to 7, and every window start lies off the block
+  // boundaries. A 33rd even agreement with its window at 0 takes the
+  // transmit records, all into its word 0 in bank 0. Agreements 0 to 64 are
+  // left to the frames above, and each even agreement from 66 up has a map
+  // row of its own (AID[7:0] = a[8:1]).
   int sets_agreement;
   bit mapped [512];
 
@@ -286,13 +285,12 @@ package bam_throughput_pkg;
     txr_gap_mode = 1;
     rty_mode = ready ? 0 : 2;
     sets_first_cycle = -1;
-    if (late)
+    if (late) begin
       id = send_multi(list);
-    for (int i = 0; i < 96; i++) begin
-      if (late && i == 0)
-        @(posedge vif.clk);
-      transmit(sets_agreement, 12'(i));
+      @(posedge vif.clk);
     end
+    for (int i = 0; i < 96; i++)
+      transmit(sets_agreement, 12'(i));
     if (!late)
       id = send_multi(list);
     judge_frame(id, d, ready, name);
