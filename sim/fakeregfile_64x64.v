@@ -1,5 +1,6 @@
 // Behavioural model of the 64x64 two-port register file, with the pins of
-// its abstract: masked write on wclk, registered read on rclk
+// its abstract: masked write on wclk, registered read on rclk, read data
+// unknown after every rclk edge with the read not enabled
 module fakeregfile_64x64 (
   input  wire        wclk,
   input  wire        rclk,
@@ -13,6 +14,7 @@ module fakeregfile_64x64 (
 );
 
   reg [63:0] mem [0:63];
+  reg [63:0] idle_noise;
 
   always @(posedge wclk) begin
     if (wen_in)
@@ -20,8 +22,14 @@ module fakeregfile_64x64 (
   end
 
   always @(posedge rclk) begin
-    if (ren_in)
+    if (ren_in) begin
       rdata_out <= mem[raddr_in];
+    end else begin
+      // A two-state simulator turns 'x into one constant for the whole run,
+      // so the noise makes the value change on every idle edge there too
+      idle_noise <= {idle_noise[62:0], idle_noise[63]} + 64'h9e3779b97f4a7c15;
+      rdata_out <= {64{1'bx}} ^ idle_noise;
+    end
   end
 
 endmodule
