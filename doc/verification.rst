@@ -84,15 +84,23 @@ the specification as transactions:
   ``ws + q`` when ``q = (p - ws) mod 1024 < min(j, n)``), then in the masking
   window, applies the retry limit to the MPDU at ``u1``, and writes the
   records and the context.
-- Transmit records and advances are applied when the port accepts them.
+- Transmit records and advances are applied when the port accepts them. A
+  transmit record of a valid agreement whose SN lies before the window start
+  (the start is later than the SN, modulo 4,096) sets no place, and is still
+  counted in ``TRANSMITS``.
 - A user or an advance that moves a window start gives a window record with
   the new start and the count that the context then holds. An advance's record
   carries the serial of the last frame. Where that serial is in doubt (no frame
   yet since the core reset, a frame count still open, or a frame on the RX
   stream within 400 cycles of the advance), the serial is left out of the
   comparison.
-- After a drop at the retry limit, a hand-back of ``u2`` in the same user
-  carries count 1 in its retry record, and the context holds 1.
+- After a drop at a retry limit of 2 or more, a hand-back of ``u2`` in the
+  same user carries count 1 in its retry record, and the context holds 1.
+- At retry limits 0 and 1 nothing is retried. Every hand-back in ``[u1, e]``
+  is a drop, in the drop record of its block. The drop record that holds
+  ``u1`` carries ``base`` and every other drop record carries 0. When the
+  user has an edge and ``u1 <= e``, the window moves to ``e + 1`` with count
+  0, whether or not the place of ``u1`` was set.
 - Commands are applied when ``STATUS.busy`` falls. When a ``TEARDOWN`` ends,
   no record or window record of its agreement may still be expected.
 - ``FRAME_CYCLES`` is known to read 0 from a core reset until the first frame,
