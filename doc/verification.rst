@@ -533,6 +533,260 @@ in ``8d39f8b``, 52 of the 55 frames gave the same count, the highest was 178
 holes took 171 cycles on seed 1, against 186 on release 1.2. These figures
 come from the bench's five runs on those two RTLs.
 
+Directed bench
+--------------
+
+A third bench of the top, ``bam_directed_tb``, runs short directed cases on
+the environment of ``bam_tb``, one case a run, chosen with ``+test=NAME``.
+They cover three rules that the RTL of ``346d3a5`` does not yet follow: the
+retry limit at 0 and 1, a retransmission that the window start has already
+passed, and users that wait in the lookup's front stage while its fetch stage
+is busy. Each run starts with the reset of ``bam_tb``, sets up its own
+agreements and ends with the counters read back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tests/bench/bam_directed_tb.sv``
+     - Top module, that of ``bam_tb`` with the extended environment and a
+       second source for the transmit port
+   * - ``tests/bench/bam_directed_pkg.sv``
+     - The environment class of ``bam_tb`` extended by the directed cases
+
+Every record is held to the model on all 152 bits, as in ``bam_tb``. Each
+case also states its outcome and checks it at the ports, so that a model
+that agrees with a wrong design is caught too. The bench checks the kind and
+count of the last record that held each SN, the number of hand-backs of each
+SN, the change of ``RETRY_RECORDS`` and ``DROP_RECORDS``, the window start of
+the last window record, and the contexts and scoreboard words read over APB.
+Where the model's window start or count differs from the stated one, the run
+fails as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - Run
+     - Case
+     - Outcome checked
+   * - ``limit_one``
+     - Retry limit 1. Agreement 112 at window start 2,969 with 128 SNs and
+       count 0, SNs 2,969 to 2,973 sent, then a compressed BlockAck with SSN
+       2,969 and a 64-bit bitmap with bits 1, 2 and 4 set
+     - One drop record of block 23 with map bits 25 and 28 (SNs 2,969 and
+       2,972) and count 0, no retry record, window start 2,974 with count 0,
+       and a window record for 2,974
+   * - ``limit_zero``
+     - Limit 0, two agreements of 64 SNs in one Multi-STA frame, with counts
+       0 and 3 written while the limit was 7. Each loses ``u1`` (its window
+       start), ``u2`` three SNs later and a third SN, all in one block
+     - One drop record each with the three SNs and count 0 or 3, no retry
+       record, window start 20 SNs on with count 0
+   * - ``limit_one_pending``
+     - At limit 7 ``u1`` is retried (count 1). The limit is then lowered to
+       1, and before its retransmission a BlockAck misses ``u1`` (place
+       clear) and two new SNs
+     - The two new SNs in one drop record with count 0, ``u1`` handed back
+       once only, window start one past the edge with count 0
+   * - ``limit_one_blocks``
+     - Limit 1, one frame. Agreement 115 starts at 1,020 with count 2 and
+       loses 1,020, 1,023, 1,030 and 1,041. Agreement 116 starts at 1,000,
+       its SSN of 1,010 passes ten sent SNs, and it loses 1,012, 1,015 and
+       1,030
+     - For 115 a drop record of block 7 with count 2 and one of block 8 with
+       count 0. For 116 the ten passed SNs, 1,012 and 1,015 in one drop
+       record of block 7, and 1,030 in one of block 8, all with count 0. Both
+       windows one past the edge with count 0, no retry record
+   * - ``limit_two``
+     - The case of ``limit_one`` at limit 2, and the same BlockAck again after
+       both SNs were sent again
+     - Unchanged rule: a retry record of both with count 1, then a drop of
+       2,969 with count 1 and a retry of 2,972 with count 1, window start
+       2,972 with count 1
+   * - ``map_wait``
+     - 24 agreements in 17 map rows, nine of them in rows 16 and 17, four rounds of Multi-STA frames of 32-
+       to 1,024-bit users with transmit records before them. A second user
+       of every sixth agreement follows its first at once, so the user
+       behind it waits in the front stage. The last round sends two frames
+       against a closed retry port, whose window notices fill the window FIFO
+     - Every record, context and counter
+   * - ``late_retransmission``
+     - Window start 3,500 of 1,024 SNs. 3,502 is retried and its record
+       leaves, ``rty_ready`` is held low, and a BlockAck with SSN 3,502
+       moves the start to 3,510, whose window record waits. 150 cycles later
+       3,502 is sent again, and ``rty_ready`` rises 100 cycles after that
+     - The place of 3,502 (word 3, bit 46) reads clear, a user with an
+       empty bitmap counts 0 outstanding, a BlockAck with SSN 434 drops
+       nothing for 430 (3,510 + 1,016), and an SN sent at the new start 434
+       sets its place
+
+``limit_two`` passes on the RTL of ``346d3a5`` and is there to show that
+limits of 2 and more keep their rule.
+
+Late transmit records
+~~~~~~~~~~~~~~~~~~~~~
+
+The monitor of ``bam_tb`` holds every transmit record to the window as the
+block keeps it and fails the run on any other ("bench broke the TX window
+rule"). A retransmission that is already on its way when the block's start
+passes it breaks that rule by design (Shoreline-BAM specification, Transmit
+record), so the top module can also drive the transmit port from the
+environment's ``late_valid`` and ``late_data``. The extended monitor applies
+such a record to the model when the port takes it, and the monitor of
+``bam_tb`` never sees it. The driver's own queue is empty meanwhile. Only
+``late_retransmission`` uses it.
+
+Each case enters all its agreements in the station map before one
+``MAP_WRITE`` per row. Verilator evaluates both arms of the select in the
+environment's ``map_agreement``, and the read of a row that is not pending
+creates it empty, so a second flush of one row drops the entries that the
+first one wrote. The model and the design get the same row, so the runs of
+``bam_tb`` still agree, but an agreement so dropped is unknown from then on.
+In ``window``, ``limit_drop_next_count`` drops 208 to 211 from row 26 in this
+way, and no later case uses them.
+
+Retry limits 0 and 1
+~~~~~~~~~~~~~~~~~~~~
+
+The model follows the rule of the reference model section at limits 0 and
+1, and these cases of ``bam_tb`` changed with it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Case, run
+     - Expectation now
+   * - ``limit_next_after_drop``, ``window``
+     - At limits 0 and 1 ``u2`` leaves in ``u1``'s drop record with ``u1``'s
+       count, which is 0 at both, and the window moves 20 SNs on with count
+       0. The second part, the next hand-back of ``u2``, now runs at limits 2
+       and 7 only, since a dropped SN is not sent again. Limits 2 and 7 are
+       unchanged
+   * - ``limit_drop_then_other_user``, ``window``
+     - At limit 0 the other agreement drops its second gap with count 0 and
+       moves its window past its edge (11 SNs on) with count 0. Its SNs
+       follow its window start, so each of the eight rounds hands back a new
+       SN once, where it sent SN 2,003 again in every round before
+   * - ``limit_park_sweep``, ``collisions``
+     - At limit 1 the record holding ``u2`` is a drop with count 0, and the
+       window moves one past the edge with count 0. Nothing parks at that
+       limit
+   * - ``limit_drop_gap_sweep``, ``window``
+     - Outcome from the model alone: at limit 0 ``u2`` is dropped beside
+       ``u1`` and the window moves past the edge
+   * - ``second_gap_sweep``, ``compressed``
+     - Outcome from the model alone, as above
+
+Two of these lose what they were written for. ``second_gap_sweep`` no
+longer shows where the lookup finds ``u2``, because at limit 0 the window
+moves past the edge whatever ``u2`` is, and ``limit_drop_gap_sweep`` no
+longer parks a record, since no retry record is written at limit 0. The park
+is still reached at limits 2 and 7 by ``limit_park_sweep``, but the
+second-gap search at every bitmap index is now checked by no run. Moving the
+sweep to a limit of 2 with count 1 would need a context write for each user.
+
+Memory models
+~~~~~~~~~~~~~
+
+The kit's model of the 256x128 macro drives its read data unknown on every
+clock edge with ``ce_in`` low. The three models in ``sim/`` now do the same,
+the register file on every read-clock edge with ``ren_in`` low. A two-state
+simulator turns ``'x`` into one constant for the whole run (Verilator with
+``--x-assign unique`` picks it once at the start), which a design that keeps
+read data across idle edges could mistake for held data. The unknown value is
+therefore XORed with a pattern that changes on every idle edge, so two-state
+runs see new data each time and four-state runs see ``x``. A trial in the
+four-state simulator gave ``x`` on every idle edge, and new values on each in
+its two-state random mode.
+
+Results on the RTL of ``346d3a5``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The directed runs with the new memory models. Each simulates 7 to 86 us and
+takes under 2.5 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Run
+     - Result
+     - First stated outcome that fails
+   * - ``limit_one``
+     - FAIL
+     - ``1 retry and 1 drop records, expected 0 and 1``, window start 2,972
+       with count 1, expected 2,974 with 0
+   * - ``limit_zero``
+     - FAIL
+     - ``the last record for SN 703 of agreement 113 is a retry with count 1,
+       expected a drop with count 0``
+   * - ``limit_one_pending``
+     - FAIL
+     - ``the last record for SN 1510 of agreement 114 is a retry with count
+       0, expected a drop with count 0``, window start 1,500, expected 1,514
+   * - ``limit_one_blocks``
+     - FAIL
+     - ``4 retry and 2 drop records, expected 0 and 4``
+   * - ``limit_two``
+     - PASS
+     -
+   * - ``map_wait``
+     - FAIL
+     - ``predicted records never left the block``, then contexts that no
+       user updated, for the user behind each second user. With the old
+       memory models it passes
+   * - ``late_retransmission``
+     - FAIL
+     - ``the place of SN 3502 (word 3, bit 46) is set``, ``outstanding count
+       of agreement 118 is 1, expected 0 to 0`` and a drop record for SN 430
+
+With the new memory models and the model and expectations of ``346d3a5``,
+the unit benches of the dispatcher and banks, the collector and the retry
+queue pass, and so do the ten runs of the four-state script. Five of the
+twelve runs of ``bam_tb`` fail, each with users that the lookup did not find
+or matched to the wrong row:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - First messages
+   * - ``compressed``
+     - ``USERS`` reads 8,783 against 8,786 and ``USERS_UNKNOWN`` 3 against 0
+   * - ``collisions``
+     - A record of agreement 15 leaves while one of an earlier user is
+       missing, then ``USERS`` 267 against 270
+   * - ``errors``
+     - Window records of agreement 83 with another frame's serial and start
+       (serial 10 and map bit 8 where serial 9 and bit 5 were expected),
+       ``USERS`` 121 against 216 after the last-beat lengths
+   * - ``apb``
+     - ``MAP_WRITE in the lookup``: a retry of SN 30 where SN 20 was
+       expected, and an unexpected drop record
+   * - ``random``
+     - A record of agreement 491 ahead of a missing one, the context of
+       agreement 287 at window start 1,369 against 1,389
+
+``workload``, ``bank_latency``, ``window``, ``queue_full``, ``reset_core``,
+``reset_apb`` and ``reset_both`` pass there.
+
+With the changed model and expectations, three runs of ``bam_tb`` fail on
+that RTL with the old memory models, each where the old limit rule differs
+from the new one: ``compressed`` (``second_gap_sweep``, window records at
+``u2`` where the model has the edge plus one, and the run then meets its
+watchdog), ``window`` (``limit_drop_gap_sweep`` first, a retry of ``u2``
+with count 1 where the model has one drop record, then
+``limit_drop_then_other_user`` and ``limit_next_after_drop``) and
+``collisions`` (``limit_park_sweep`` at limit 1). In a scratch copy of the
+bench that prints every error, none of the three said "bench broke the TX
+window rule". With the new memory models ``errors``, ``apb`` and
+``random`` fail as well, as above. The throughput bench passes with seed 1
+with either set of models, with the same frame counts as before (at most 178).
+
 Unit benches
 ------------
 

@@ -19,6 +19,16 @@ files = ["tb/bam_ref_pkg.sv", "tb/bam_frame_pkg.sv", "tb/bam_tb_if.sv", "tb/bam_
 inc = ["tb"]
 plusargs = ["+seed=1", "+seed=21", "+seed=22", "+seed=23", "+seed=24"]
 
+# Directed cases: retry limits 0 to 2, users waiting in the lookup's front
+# stage, and a retransmission that the window start has already passed
+[[extra_bench]]
+top = "bam_directed_tb"
+files = ["tb/bam_ref_pkg.sv", "tb/bam_frame_pkg.sv", "tb/bam_tb_if.sv", "tb/bam_env_pkg.sv",
+         "tests/bench/bam_directed_pkg.sv", "tests/bench/bam_directed_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=limit_one", "+test=limit_zero", "+test=limit_one_pending", "+test=limit_one_blocks",
+            "+test=limit_two", "+test=map_wait", "+test=late_retransmission"]
+
 # Faults of this design, each planted in a copy of the project
 
 # Scoreboard bank 13 a stage longer than the others

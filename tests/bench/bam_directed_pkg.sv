@@ -1,0 +1,489 @@
+// Directed cases of the extra testbench on the top-level environment
+`timescale 1ns/1ps
+
+package bam_directed_pkg;
+  import bam_ref_pkg::*;
+  import bam_frame_pkg::*;
+  import bam_env_pkg::*;
+
+  class bam_directed_env extends bam_env;
+
+  function new(virtual bam_tb_if bus, real clk_period_ns);
+    super.new(bus, clk_period_ns);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Late transmit records
+
+  // The top module puts this record on the transmit port beside the driver.
+  // The monitor then does not hold it to the bench's window rule, which a
+  // retransmission on its way while the block's start passes it breaks by
+  // design (Shoreline-BAM specification, Transmit record).
+  bit late_valid = 1'b0;
+  bit [63:0] late_data;
+
+  // The top module copies late_valid onto the port at the falling edge, and
+  // it only changes just after a rising edge, so at this edge the port holds it
+  function void monitor_clk();
+    if (late_valid && vif.txr_ready === 1'b1 && vif.rst_n) begin
+      txr_accepted++;
+      model.transmit_record(late_data);
+      late_valid = 1'b0;
+    end
+    super.monitor_clk();
+  endfunction
+
+  task transmit_late(int a, bit [11:0] sn);
+    int waited;
+    wait_txr_idle();
+    @(posedge vif.clk);
+    #(drive_delay_ns);
+    late_data = transmit_record(a, sn);
+    late_valid = 1'b1;
+    waited = 0;
+    while (late_valid && waited < 1000) begin
+      @(posedge vif.clk);
+      waited++;
+    end
+    if (late_valid) begin
+      fail($sformatf("late transmit record for SN %0d of agreement %0d never taken", sn, a));
+      late_valid = 1'b0;
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Checks stated by the cases
+
+  task read_record_counts(output int retries, output int drops);
+    bit [31:0] value;
+    reg_read(REG_COUNTER0 + 12'(4 * RETRY_RECORDS), value);
+    retries = int'(value);
+    reg_read(REG_COUNTER0 + 12'(4 * DROP_RECORDS), value);
+    drops = int'(value);
+  endtask
+
+  task expect_record_counts(int retries_before, int drops_before, int retries, int drops, string what);
+    int retries_now;
+    int drops_now;
+    read_record_counts(retries_now, drops_now);
+    if (retries_now - retries_before != retries || drops_now - drops_before != drops)
+      fail($sformatf("%s %0d retry and %0d drop records, expected %0d and %0d", what,
+                     retries_now - retries_before, drops_now - drops_before, retries, drops));
+  endtask
+
+  // The window start as the TX MAC knows it, from SETUP and window records
+  function void expect_window_record(int a, bit [11:0] ws, string what);
+    if (tx_start[a] != ws)
+      fail($sformatf("%s the last window record of agreement %0d gave %0d, expected %0d", what, a, tx_start[a], ws));
+  endfunction
+
+  function bit [1023:0] bits_at(int positions [$]);
+    bit [1023:0] bitmap;
+    bitmap = '0;
+    foreach (positions[i])
+      bitmap[positions[i]] = 1'b1;
+    return bitmap;
+  endfunction
+
+  // Every agreement of a case goes into the map before one flush. Verilator
+  // evaluates both arms of the select in map_agreement, so a row that is not
+  // pending reads as empty there, and a second flush of one row would drop
+  // the entries of the first.
+  task setup_tracked(int list [$], bit [11:0] starts [$], bit [3:0] size_code);
+    foreach (list[i])
+      map_agreement(list[i], default_aid(list[i]), 4'(list[i] & 7));
+    flush_map();
+    foreach (list[i]) begin
+      setup_context(list[i], starts[i], size_code);
+      tx_tracked[list[i]] = 1'b1;
+      tx_retransmit[list[i]].delete();
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Retry limits 0 and 1: every hand-back is a drop
+
+  // Agreement 112 at window start 2,969 (block 23, bit 25), 128 SNs, count 0.
+  // SNs 2,969 to 2,973 are sent and 2,970, 2,971 and 2,973 acknowledged, so
+  // 2,969 and 2,972 leave in one drop record with count 0, and the window
+  // moves to 2,974.
+  task test_limit_one();
+    int retries;
+    int drops;
+    string what;
+
+    what = "limit 1, u1 and u2 lost,";
+    config_write(3'd1);
+    setup_tracked('{112}, '{12'd2969}, 4'd1);
+    handed_back.delete();
+    transmit_range(112, 12'd2969, 5);
+    read_record_counts(retries, drops);
+    blockack_and_check(112, 12'd2969, 64, bits_at('{1, 2, 4}), what);
+    expect_record_counts(retries, drops, 0, 1, what);
+    expect_hand_back(112, 12'd2969, 1, what);
+    expect_hand_back(112, 12'd2972, 1, what);
+    expect_record(112, 12'd2969, 1'b1, 3'd0, what);
+    expect_record(112, 12'd2972, 1'b1, 3'd0, what);
+    expect_window(112, 12'd2974, 3'd0, what);
+    expect_window_record(112, 12'd2974, what);
+    check_scoreboard(112, what);
+  endtask
+
+  // Limit 0, once with count 0 and once with a count of 3 written while the
+  // limit was higher. The holes at u1, u2 and a third SN all leave in one drop
+  // record, which carries the count that u1 had reached.
+  task test_limit_zero();
+    int list [$];
+    bit [2:0] count [2];
+    ba_user_t users [$];
+    int retries;
+    int drops;
+    bit [11:0] ws;
+    string what;
+
+    list = '{113, 121};
+    count = '{3'd0, 3'd3};
+    setup_tracked(list, '{12'd700, 12'd1700}, 4'd0);
+    foreach (list[i]) begin
+      transmit_range(list[i], 12'(700 + 1000 * i), 20);
+      write_count(list[i], count[i]);
+    end
+    config_write(3'd0);
+    handed_back.delete();
+    read_record_counts(retries, drops);
+    foreach (list[i]) begin
+      ws = model.window_start(list[i]);
+      users.push_back(agreement_user(list[i], ws, 64, ack_range(ws, ws + 12'd1, ws + 12'd19) & ~bits_at('{3, 10})));
+    end
+    void'(send_multi(users));
+    quiesce(60);
+    expect_record_counts(retries, drops, 0, 2, "limit 0,");
+    foreach (list[i]) begin
+      ws = 12'(700 + 1000 * i);
+      what = $sformatf("limit 0, count %0d,", count[i]);
+      expect_record(list[i], ws, 1'b1, count[i], what);
+      expect_record(list[i], ws + 12'd3, 1'b1, count[i], what);
+      expect_record(list[i], ws + 12'd10, 1'b1, count[i], what);
+      expect_window(list[i], ws + 12'd20, 3'd0, what);
+      expect_window_record(list[i], ws + 12'd20, what);
+      check_scoreboard(list[i], what);
+    end
+  endtask
+
+  // u1 handed back as a retry at limit 7 and its retransmission still
+  // pending when the limit is lowered to 1. The next BlockAck misses u1 and
+  // two new SNs. Those two leave in a drop record with count 0, since the
+  // record does not hold u1, and the window moves past the edge with count 0.
+  task test_limit_one_pending();
+    int retries;
+    int drops;
+    string what;
+
+    what = "limit 1, u1 pending,";
+    setup_tracked('{114}, '{12'd1500}, 4'd0);
+    handed_back.delete();
+    transmit_range(114, 12'd1500, 10);
+    blockack_and_check(114, 12'd1500, 64, ack_range(12'd1500, 12'd1501, 12'd1509), "limit 7, u1 lost,");
+    expect_record(114, 12'd1500, 1'b0, 3'd1, "limit 7, u1 lost,");
+    expect_window(114, 12'd1500, 3'd1, "limit 7, u1 lost,");
+
+    config_write(3'd1);
+    transmit_range(114, 12'd1510, 4);
+    read_record_counts(retries, drops);
+    blockack_and_check(114, 12'd1500, 64, ack_range(12'd1500, 12'd1501, 12'd1509) | bits_at('{11, 13}), what);
+    expect_record_counts(retries, drops, 0, 1, what);
+    expect_hand_back(114, 12'd1500, 1, what);
+    expect_record(114, 12'd1510, 1'b1, 3'd0, what);
+    expect_record(114, 12'd1512, 1'b1, 3'd0, what);
+    expect_window(114, 12'd1514, 3'd0, what);
+    expect_window_record(114, 12'd1514, what);
+    check_scoreboard(114, what);
+  endtask
+
+  // Holes in two blocks at limit 1, in one frame. Agreement 115 starts at
+  // 1,020 (bit 124 of block 7) with a count of 2, and loses 1,020, 1,023,
+  // 1,030 and 1,041: block 7 gives a drop record with count 2 and block 8 one
+  // with count 0. Agreement 116 starts at 1,000 and its SSN of 1,010 passes
+  // ten SNs, which are dropped from the old window as before. Its holes at
+  // 1,012 and 1,015 share that drop record, and 1,030 leaves in block 8.
+  task test_limit_one_blocks();
+    ba_user_t users [$];
+    bit [1023:0] bitmap;
+    int retries;
+    int drops;
+    string what;
+
+    config_write(3'd1);
+    setup_tracked('{115, 116}, '{12'd1020, 12'd1000}, 4'd15);
+    transmit_range(115, 12'd1020, 31);
+    transmit_range(116, 12'd1000, 41);
+    write_count(115, 3'd2);
+    handed_back.delete();
+    read_record_counts(retries, drops);
+    bitmap = ack_range(12'd1020, 12'd1021, 12'd1050) & ~bits_at('{3, 10, 21});
+    users.push_back(agreement_user(115, 12'd1020, 64, bitmap));
+    bitmap = ack_range(12'd1010, 12'd1010, 12'd1040) & ~bits_at('{2, 5, 20});
+    users.push_back(agreement_user(116, 12'd1010, 64, bitmap));
+    void'(send_multi(users));
+    quiesce(60);
+    expect_record_counts(retries, drops, 0, 4, "limit 1, two blocks,");
+
+    what = "limit 1, two blocks, start 1,020,";
+    expect_record(115, 12'd1020, 1'b1, 3'd2, what);
+    expect_record(115, 12'd1023, 1'b1, 3'd2, what);
+    expect_record(115, 12'd1030, 1'b1, 3'd0, what);
+    expect_record(115, 12'd1041, 1'b1, 3'd0, what);
+    expect_window(115, 12'd1051, 3'd0, what);
+    expect_window_record(115, 12'd1051, what);
+    check_scoreboard(115, what);
+
+    what = "limit 1, two blocks, SSN past the start,";
+    for (int sn = 1000; sn < 1010; sn++)
+      expect_record(116, 12'(sn), 1'b1, 3'd0, what);
+    expect_record(116, 12'd1012, 1'b1, 3'd0, what);
+    expect_record(116, 12'd1015, 1'b1, 3'd0, what);
+    expect_record(116, 12'd1030, 1'b1, 3'd0, what);
+    expect_window(116, 12'd1041, 3'd0, what);
+    expect_window_record(116, 12'd1041, what);
+    check_scoreboard(116, what);
+  endtask
+
+  // The case of limit_one at limit 2, where nothing changes: the first
+  // BlockAck retries 2,969 and 2,972 with count 1, and the second drops
+  // 2,969 with count 1, moves the window to 2,972 and retries it with count 1.
+  task test_limit_two();
+    int retries;
+    int drops;
+    string what;
+
+    config_write(3'd2);
+    setup_tracked('{117}, '{12'd2969}, 4'd1);
+    handed_back.delete();
+    transmit_range(117, 12'd2969, 5);
+
+    what = "limit 2, first BlockAck,";
+    read_record_counts(retries, drops);
+    blockack_and_check(117, 12'd2969, 64, bits_at('{1, 2, 4}), what);
+    expect_record_counts(retries, drops, 1, 0, what);
+    expect_record(117, 12'd2969, 1'b0, 3'd1, what);
+    expect_record(117, 12'd2972, 1'b0, 3'd1, what);
+    expect_window(117, 12'd2969, 3'd1, what);
+    expect_window_record(117, 12'd2969, what);
+
+    what = "limit 2, second BlockAck,";
+    transmit(117, 12'd2969);
+    transmit(117, 12'd2972);
+    wait_txr_idle();
+    read_record_counts(retries, drops);
+    blockack_and_check(117, 12'd2969, 64, bits_at('{1, 2, 4}), what);
+    expect_record_counts(retries, drops, 1, 1, what);
+    expect_hand_back(117, 12'd2969, 2, what);
+    expect_hand_back(117, 12'd2972, 2, what);
+    expect_record(117, 12'd2969, 1'b1, 3'd1, what);
+    expect_record(117, 12'd2972, 1'b0, 3'd1, what);
+    expect_window(117, 12'd2972, 3'd1, what);
+    expect_window_record(117, 12'd2972, what);
+    check_scoreboard(117, what);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Users that wait in the lookup's front stage
+
+  // Multi-STA frames of short bitmaps arrive faster than the lookup issues
+  // eight words a user, so each user's header waits in the front stage, with
+  // its map entry read, while the fetch stage holds the user ahead. Users
+  // share map rows, and the fetch stage is held in turn by a second user of
+  // one agreement waiting for the first one's slot, by a long bitmap ahead of
+  // short ones, and by window notices that fill the window FIFO while the
+  // retry port is closed.
+  function ba_user_t map_wait_user(int a, int bits);
+    bit [1023:0] bitmap;
+    bitmap = ones(bits);
+    bitmap[$urandom_range(1, 30)] = 1'b0;
+    bitmap[$urandom_range(1, 30)] = 1'b0;
+    return agreement_user(a, model.window_start(a), bits, bitmap);
+  endfunction
+
+  task test_map_wait();
+    int list [$];
+    ba_user_t users [$];
+    ba_user_t again [$];
+    bit [11:0] ws;
+    int lengths [4];
+    int a;
+    int n;
+
+    for (int i = 0; i < 24; i++) begin
+      a = (i < 8) ? 130 + i : 16 * i + i % 8;
+      list.push_back(a);
+      map_agreement(a, default_aid(a), 4'(a & 7));
+    end
+    flush_map();
+    foreach (list[i])
+      setup_context(list[i], 12'(150 * i + 17), 4'(i % 4));
+    lengths = '{32, 64, 128, 1024};
+    rty_mode = 1;
+    txr_gap_mode = 1;
+
+    for (int round = 0; round < 4; round++) begin
+      foreach (list[i]) begin
+        a = list[i];
+        ws = model.window_start(a);
+        n = model.window_size(a);
+        for (int k = 0; k < 40 && k < n; k++)
+          if (!model.scoreboard[a][10'(ws + 12'(k))] && $urandom_range(3) != 0)
+            transmit(a, ws + 12'(k));
+      end
+      wait_txr_idle();
+
+      // Each user's bitmap is drawn when its frame is queued, from the
+      // window start that the frames ahead leave
+      users.delete();
+      again.delete();
+      foreach (list[i]) begin
+        a = list[i];
+        case (round % 3)
+          0: n = (i % 2) ? 32 : 64;
+          1: n = lengths[i % 4];
+          default: n = (i == 0) ? 1024 : 32;
+        endcase
+        users.push_back(map_wait_user(a, n));
+        if (i % 6 == 0)
+          users.push_back(agreement_user(a, model.window_start(a) + 12'd2, 32, ones(32)));
+      end
+      if (round == 3) begin
+        rty_mode = 2;
+        void'(send_multi(users));
+        wait_rx_idle();
+        foreach (list[i])
+          again.push_back(agreement_user(list[i], model.window_start(list[i]), 32, ones(32)));
+        void'(send_multi(again));
+        repeat (1500) @(posedge vif.clk);
+        rty_mode = 1;
+      end else begin
+        void'(send_multi(users));
+      end
+      quiesce(60);
+      check_agreements(list, $sformatf("map wait round %0d,", round), 1'b0);
+    end
+    check_agreements(list[0:2], "map wait");
+  endtask
+
+  // ------------------------------------------------------------------
+  // A retransmission that the window start has passed
+
+  // Window start 3,500 of 1,024 SNs. 3,502 is handed back and its retry
+  // record leaves, then rty_ready is held low and a BlockAck moves the start
+  // to 3,510, whose window record waits in the block. The retransmission of
+  // 3,502 arrives meanwhile and must set no place: the place of 3,502 is
+  // that of 430 (3,510 + 1,016) in the new window. A later BlockAck with
+  // SSN 434 must then drop nothing for 430.
+  task test_late_retransmission();
+    bit [127:0] word;
+    bit [11:0] start;
+    bit [11:0] late;
+    bit [11:0] alias_sn;
+    int retries;
+    int drops;
+    int a;
+    string what;
+
+    a = 118;
+    start = 12'd3500;
+    late = start + 12'd2;
+    alias_sn = start + 12'd1026;
+    setup_tracked('{a}, '{start}, 4'd15);
+    handed_back.delete();
+    rty_mode = 0;
+    transmit_range(a, start, 10);
+    blockack_and_check(a, start, 64, ack_range(start, start, start + 12'd9) & ~bits_at('{2}), "late, first BlockAck,");
+    expect_record(a, late, 1'b0, 3'd1, "late, first BlockAck,");
+    expect_window_record(a, late, "late, first BlockAck,");
+
+    rty_mode = 2;
+    repeat (4) @(posedge vif.clk);
+    void'(send_compressed(a, late, 64, ack_range(late, late, start + 12'd9)));
+    wait_rx_idle();
+    repeat (150) @(posedge vif.clk);
+    if (vif.rty_valid !== 1'b1)
+      fail("late: no window record waits at the closed retry port");
+    transmit_late(a, late);
+    repeat (100) @(posedge vif.clk);
+    rty_mode = 0;
+    quiesce(40);
+
+    what = "late retransmission,";
+    expect_window(a, start + 12'd10, 3'd0, what);
+    expect_window_record(a, start + 12'd10, what);
+    run_command(SCOREBOARD_READ, a, int'(late[9:7]));
+    read_data(word);
+    if (word[late[6:0]])
+      fail($sformatf("%s the place of SN %0d (word %0d, bit %0d) is set", what, late, late[9:7], late[6:0]));
+    check_scoreboard(a, what);
+    check_counters(what);
+
+    // Outstanding, counted by a user with an empty bitmap
+    what = "late retransmission, empty BlockAck,";
+    blockack_and_check(a, start + 12'd10, 64, '0, what);
+    if (model.context_word[a][31:21] != 0)
+      fail($sformatf("%s the model counts %0d outstanding", what, model.context_word[a][31:21]));
+
+    // SSN past the alias of the place
+    what = "late retransmission, SSN past its place,";
+    read_record_counts(retries, drops);
+    blockack_and_check(a, alias_sn + 12'd4, 64, '0, what);
+    expect_record_counts(retries, drops, 0, 0, what);
+    expect_hand_back(a, alias_sn, 0, what);
+    expect_window(a, alias_sn + 12'd4, 3'd0, what);
+    expect_window_record(a, alias_sn + 12'd4, what);
+
+    // An SN at the window start itself is not late
+    what = "transmit at the window start,";
+    transmit_range(a, alias_sn + 12'd4, 1);
+    check_scoreboard(a, what);
+    if (!model.scoreboard[a][10'(alias_sn + 12'd4)])
+      fail($sformatf("%s the model leaves the place clear", what));
+  endtask
+
+  // ------------------------------------------------------------------
+  // The run
+
+  task run_directed();
+    test_name = "limit_one";
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    trace = $test$plusargs("trace");
+    fork
+      watchdog();
+      rx_driver();
+      txr_driver();
+      rty_driver();
+    join_none
+    #1;
+    note($sformatf("run %s, seed %0d, clk %0.5f ns", test_name, seed, period_ns));
+    initial_reset();
+    case (test_name)
+      "limit_one": test_limit_one();
+      "limit_zero": test_limit_zero();
+      "limit_one_pending": test_limit_one_pending();
+      "limit_one_blocks": test_limit_one_blocks();
+      "limit_two": test_limit_two();
+      "map_wait": test_map_wait();
+      "late_retransmission": test_late_retransmission();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+    quiesce();
+    if (records_expected() != 0)
+      fail("records still expected at the end");
+    check_counters(test_name);
+    note($sformatf("%0d transmit records and %0d beats taken, %0d cycles", txr_accepted, rx_accepted, cycle));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  endclass
+
+endpackage
