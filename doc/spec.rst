@@ -565,7 +565,7 @@ Dispatcher sources
      - Rate
      - Operation
    * - 1
-     - Older hand-back clear, from the collector
+     - Oldest hand-back clear, from the collector
      - up to 1 a cycle
      - clear the bits handed back, no return
    * - 2
@@ -573,22 +573,29 @@ Dispatcher sources
      - up to 3 a cycle
      - clear or write masks, return the merged word
    * - 3
-     - Younger hand-back clear
-     - up to 1 a cycle
-     - as the older clear
+     - Younger hand-back clears, in any order
+     - up to 3 a cycle
+     - as the oldest clear
    * - 4
      - Transmit sets
      - up to 1 a cycle
      - set bits, no return
 
-The collector offers its two oldest clears, so up to two issue a cycle. The
-younger one issues only in a cycle in which the older one issues too, and
-never to a bank that a word in the lookup's queue, or a word being pushed into
-it, still needs. It keeps off such a bank for as long as the word waits,
-because lookup words held back fill the lookup's queue and stall its word
-stage. The lookup offers its three oldest waiting words. The third issues
-only beside the first two, so no word passes an earlier one except as the
-second lookup word allows (Stalls and bypasses).
+The collector offers every clear in its queue of four that has not issued,
+and any of them may issue, so up to four issue a cycle. The younger clears
+never go to a bank of a lookup word offered in the same cycle. The oldest
+clear goes first, except that while it is the only clear waiting it gives way
+to an offered lookup word on its bank for up to two cycles, and meanwhile does
+not hold its bank against the words. A clear issued to the bank of a waiting
+lookup word takes the bank in that cycle and closes it to other rows in the
+next, and the lookup never makes up a word that it loses. With more clears
+waiting, the oldest goes at once, because the collector stops once its clear
+queue is full. For example, in a frame whose agreements are all even, every
+word and clear falls in banks 0 to 7, and a clear in a bank beside the
+lookup's words would cost a word each time. The lookup offers its three oldest
+waiting words. The third issues only beside the first two, so no word passes
+an earlier one except as the second lookup word allows (Stalls and
+bypasses).
 
 Transmit records for one word are collected into one set mask while they wait,
 so that a run of records into one word costs one operation. A set waits while
@@ -1120,10 +1127,13 @@ them. The next pair is encoded only while two spill entries are free.
 
 Each word with holes still has one hand-back clear, shared by its records.
 Clears wait in order in a clear queue of four entries, and the dispatcher
-sees the oldest two. A pair enters the hand-back stage only when the clear
+sees every one that has not issued. A clear that issues ahead of an older
+one keeps its entry until the older ones have issued, and entries leave the
+queue from its head. A pair enters the hand-back stage only when the clear
 queue has room for both its clears, which are sent as it enters. A record is
-offered to the queue only once its word's clear has issued, so a clear still
-issues no later than the first record of its word. A user's context write
+offered to the queue only once its word's clear has left the clear queue, so
+a clear still issues no later than the first record of its word, and records
+and users finish in the order of their clears. A user's context write
 and window notice wait until its clears have issued and its records are in
 the queue, so they follow its records as before. The collector's stage counts
 in an idle block are those of release 1.2 (Shoreline-BAM interface,
@@ -1141,15 +1151,22 @@ so the collector counts records written together over the following cycles
 Dispatcher and lanes
 ~~~~~~~~~~~~~~~~~~~~
 
-The dispatcher issues the older clear first, then up to three lookup words,
-then the younger clear, then the sets (Dispatcher sources). The older clear
-keeps the top priority, because clears that wait fill the clear queue, which
-stops the collector's hand-back stage and then the lookup's credits. The
-younger clear ranks below the lookup words and keeps off their banks, because
-the review of the change showed that two clears a cycle at the top would
-leave the lookup one lane of three in the last eight users (Shoreline-BAM
-design review, Release 2.0 review). The third lookup word makes up the words
-that clears take from the lookup, as above.
+The dispatcher issues the oldest clear first, then up to three lookup words,
+then the younger clears in any order, then the sets (Dispatcher sources). The
+oldest clear keeps the top priority while other clears wait, because clears
+that wait fill the clear queue, which stops the collector's hand-back stage
+and then the lookup's credits. The younger clears rank below the lookup words
+and keep off their banks, because the review of the change showed that two
+clears a cycle at the top would leave the lookup one lane of three in the
+last eight users (Shoreline-BAM design review, Release 2.0 review). The third
+lookup word makes up the words that clears take from the lookup, as above.
+
+With every agreement of one parity, all words and clears meet in banks 0 to
+7. With one hole in each word of the last eight users, the clears then need
+about half the bank time beside the lookup, so they are taken in any order,
+up to four a cycle, wherever the lookup leaves a bank. With few holes spread
+over every user, a clear that waits alone gives way for up to two cycles
+rather than take the bank of the lookup's next word.
 
 ``LANES`` goes to 4, the planned value. Two clears and two lookup words, or
 a clear and three words, then each get a lane. The dispatcher reads the bank

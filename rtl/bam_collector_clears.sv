@@ -1,10 +1,12 @@
-// Collector hand-back clears: four clears in order, the oldest two offered
+// Collector hand-back clears: four clears in order, each offered until issued
 //
 // The clears of a pair of words enter together, in word order, and only while
 // the queue has two free entries before this cycle's acceptances, so what
-// enters never waits for clear_ready. The dispatcher takes the oldest, or the
-// oldest two, and the rest move down. Every clear gets a sequence number
-// modulo 8, and a record whose word's clear still waits is held back.
+// enters never waits for clear_ready. The dispatcher takes any of the waiting
+// clears, and issued ones leave from the head in order, so a clear issued
+// early keeps its entry until every older one has issued. Every clear gets a
+// sequence number modulo 8, and a record whose word's clear still holds an
+// entry is held back.
 module bam_collector_clears
   import bam_pkg::*;
 (
@@ -22,9 +24,9 @@ module bam_collector_clears
   output logic [2:0]       tail,
 
   // Dispatcher
-  output logic [1:0]       clear_valid,
-  input  logic [1:0]       clear_ready,
-  output word_op_t         clear_op [2],
+  output logic [CLEAR_OFFERS-1:0] clear_valid,
+  input  logic [CLEAR_OFFERS-1:0] clear_ready,
+  output word_op_t         clear_op [CLEAR_OFFERS],
 
   // Clears sent before this cycle and still held after this edge, as the
   // sequence numbers held_head to held_head + held_count. Clears sent in this
@@ -51,12 +53,25 @@ module bam_collector_clears
   clear_t send [2];
   logic [2:0] count;
   logic [2:0] head;
-  logic [1:0] accepted;
+  logic [2:0] accepted;
+  logic [DEPTH-1:0] issued;
+  logic [DEPTH-1:0] issued_now;
   logic [1:0] sent;
   logic [2:0] count_next;
 
   always_comb begin
-    accepted = 2'(clear_valid[0] && clear_ready[0]) + 2'(clear_valid[1] && clear_ready[1] && clear_ready[0]);
+    issued_now = issued;
+    for (int k = 0; k < CLEAR_OFFERS; k++) begin
+      if (clear_valid[k] && clear_ready[k]) begin
+        issued_now[k] = 1'b1;
+      end
+    end
+    accepted = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      if (3'(k) < count && issued_now[k] && accepted == 3'(k)) begin
+        accepted = 3'(k + 1);
+      end
+    end
     sent = 2'(send_valid[0]) + 2'(send_valid[1]);
     count_next = count - 3'(accepted) + 3'(sent);
     free = 3'(DEPTH) - count;
@@ -106,21 +121,35 @@ module bam_collector_clears
     entry <= entry_next;
   end
 
+  // Issued entries wait for the older ones, so the held range and the
+  // slots' order stay as with clears taken in order
+  logic [DEPTH-1:0] issued_next;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      automatic logic [2:0] from = 3'(i) + 3'(accepted);
+      issued_next[i] = from < count ? issued_now[from[1:0]] : 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
       head <= '0;
+      issued <= '0;
       clear_valid <= '0;
     end else begin
       count <= count_next;
       head <= head + 3'(accepted);
-      clear_valid[0] <= count_next != '0;
-      clear_valid[1] <= count_next > 3'd1;
+      issued <= issued_next;
+      for (int k = 0; k < CLEAR_OFFERS; k++) begin
+        clear_valid[k] <= count_next > 3'(k) && !issued_next[k];
+      end
     end
   end
 
   always_comb begin
-    for (int k = 0; k < 2; k++) begin
+    for (int k = 0; k < CLEAR_OFFERS; k++) begin
       clear_op[k].bank = entry[k].bank;
       clear_op[k].row = entry[k].row;
       clear_op[k].clear = entry[k].mask;
@@ -140,8 +169,8 @@ module bam_collector_clears
   sends_fit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     3'(sent) <= free);
 
-  younger_with_older: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(clear_valid[1] && clear_ready[1]) || (clear_valid[0] && clear_ready[0]));
+  offers_unissued: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (clear_valid & issued[CLEAR_OFFERS-1:0]) == '0);
 
   two_clears_two_words: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !clear_valid[1] || clear_op[0].bank != clear_op[1].bank || clear_op[0].row != clear_op[1].row);
