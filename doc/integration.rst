@@ -304,13 +304,30 @@ The resets and their outcomes:
      - The core's ports keep running. An APB access started while the
        synchronizer still holds the APB side waits with ``PREADY`` low
 
+TX MAC
+------
+
 The TX MAC must keep its transmit records inside each agreement's window as
 the block keeps it (``window_start`` to ``window_start + size``). It learns the
 window start from the window records on the retry port (bit 133 set) and from
 ``SETUP``, and drops a pending retransmission once a window record passes its
 SN (Shoreline-BAM specification, Window record). It must retransmit an SN only
-after its retry record has left the block. The block does not check either
-rule.
+after its retry record has left the block.
+
+The block drops a transmit record that a window move has passed before the
+TX MAC took the move's window record on ``rty_*`` (Shoreline-BAM
+specification, Transmit record). A transmit record taken at the same edge as
+the window record is still checked against it. One taken at any later edge
+is not, so the TX MAC must apply a window record to every transmit record
+that it offers after taking it. A TX MAC that holds its next record in a
+pipeline register ahead of ``txr_valid`` must drop a passed retransmission
+from that register too. The block checks nothing else of these rules.
+
+A transmit record of an agreement with a user, advance or command in flight
+waits inside the block until that agreement's slot is given back, and
+``txr_ready`` falls once a second record is behind it. That slot can wait for
+the retry queue, so the TX side must never make ``rty_ready`` wait for
+``txr_ready``. Back to back, the port takes two records in three cycles.
 
 Test
 ----
@@ -472,7 +489,9 @@ the pins, their order, the outline, the abstract and the register map are
 those of release 1.2, and ``ID`` still reads 0x0BA7_0002. The TX queue
 manager sees retry records sooner after a BlockAck, because the collector
 writes up to three queue words a cycle. The queue still holds 64 records and
-sends one a cycle, so ``rty_ready`` works as before.
+sends one a cycle, so ``rty_ready`` works as before. On the transmit port a
+retransmission that a window move has passed is dropped, and records can wait
+for a user of their agreement (TX MAC).
 
 One fault of releases 1.1 and 1.2 is gone. At the retry limit, a
 window-start MPDU whose bit was clear (its retransmission still pending)

@@ -117,6 +117,14 @@ happens on a rising edge of ``clk`` with valid and ready both high, and valid
 with its data is held until then. ``rty_valid`` never falls without a transfer,
 except at a core reset.
 
+``txr_ready`` is driven from registers. The block takes a transmit record
+whenever its input register will be free at the next edge, which keeps up
+with one record every other cycle and takes two in three cycles back to back.
+``txr_ready`` is low after a window advance until its clears have issued, and
+while the input register and the held stage behind it are both full, which
+happens when a record waits for a user of its agreement or for room in the
+set buffer (Meeting on one resource).
+
 Release 2.0 keeps every port and record layout of release 1.2. The retry
 queue still holds up to 64 records, and stops the collector when full, as
 before. Inside, a record whose map has one or two set bits is stored in a
@@ -125,7 +133,10 @@ record leaves on ``rty_data`` as the 152-bit record of the specification
 (Shoreline-BAM specification, Retry record), at most one a cycle. The TX
 queue manager therefore sees only that the records of a frame's last users
 arrive sooner, because the block now writes them into the queue as fast as
-it finds them.
+it finds them. On the transmit port, release 2.0 takes records at two in
+three cycles back to back, holds a record while a user of its agreement is in
+flight, and drops a retransmission that a window move has passed (Meeting on
+one resource).
 
 Registers
 ---------
@@ -203,7 +214,8 @@ with ``PSLVERR`` and has no effect.
      - ``TRANSMITS``
      - RO, write clears
      - 0
-     - Transmit records of the transmit kind
+     - Transmit records of the transmit kind, also those dropped because a
+       window move passed them
    * - 0x05C
      - ``ADVANCES``
      - RO, write clears
@@ -323,6 +335,25 @@ Meeting on one resource
      - Order free: the record may land before or after the clear. The TX MAC
        must not send such a record, because it retransmits only after a retry
        record
+   * - A transmit record and a user, advance or command of its agreement in
+       flight (holding a lookup slot, or a user or advance in the lookup's
+       fetch stage about to take one)
+     - The record waits in the dispatcher's held stage until the slot is
+       free. One more record can be taken behind it, and ``txr_ready`` is low
+       after that
+   * - A transmit record whose SN a window move has passed, taken no later
+       than the edge at which the move's window record is taken on ``rty_*``
+     - Dropped: it sets no bit and is counted in ``TRANSMITS``. The move to
+       the new start ``m`` passes SN ``s`` when ``(m - s) mod 4096`` is 1 to
+       2,048 (Shoreline-BAM specification, Transmit record)
+   * - The same record taken at a later edge than the window record
+     - Not checked. The TX MAC must not send it, because it drops a pending
+       retransmission once a window record passes it
+   * - A user or advance, and a transmit set of its agreement that entered
+       the dispatcher's set buffer before the user took its slot
+     - The user waits in the lookup's fetch stage until the set has issued,
+       so the set lands before the user's words and the user judges the bit
+       with the set applied
    * - A transmit record right behind a window advance
      - ``txr_ready`` stays low until the advance's clears have issued, so the
        set lands after them
@@ -340,10 +371,11 @@ Meeting on one resource
    * - The retry queue full, with 64 records
      - The collector stops, and back-pressure reaches ``rx_tready`` through the
        lookup and the parser. No record is lost. Transmit records are still
-       taken while the dispatcher has room, except after a window advance:
-       its words need collector credits, so ``txr_ready`` stays low until the
-       queue drains. The TX side must therefore never make ``rty_ready``
-       wait for ``txr_ready``
+       taken while the dispatcher has room, except after a window advance,
+       whose words need collector credits, and behind a record whose
+       agreement has a user in flight. In both cases ``txr_ready`` can stay
+       low until the queue drains. The TX side must therefore never make
+       ``rty_ready`` wait for ``txr_ready``
    * - A window notice waiting while records are in the retry queue
      - The records leave first. The notice leaves once the queue has no record
        stored, being read or in the skid register, so under a steady stream of

@@ -464,23 +464,69 @@ Transmit record
      - reserved
      - Ignored
 
-A transmit record sets the bit of its SN with no window check. The TX MAC must
-send only SNs inside the agreement's window as the block keeps it
-(``window_start`` to ``window_start + size``), and retransmit an SN only after
-its retry record has left on the retry port. An SN sent past the block's window
-aliases onto a place of the old window, where a lagging BlockAck or an advance
-can clear it. The TX MAC keeps this rule by taking each agreement's window
-start from the last window record that it has received, or from the context
-that software wrote at ``SETUP``. The block's window start never moves
-backwards and is never behind the last window record sent, so a new SN inside
-the TX MAC's copy of the window is inside the block's window too, even at a
-size of 1,024. A retransmission is different, because the block's start can
-pass a handed-back SN before the TX MAC sends it again (a later BlockAck whose
-SSN moved past it). The TX MAC must therefore drop a pending retransmission
-once a window record that it has received passes its SN. A retransmission
-already on its way when the block's start passes it, and before that window
-record has left, sets a place of the next window. This race is open, and the
-TX MAC narrows it by sending retransmissions promptly.
+The TX MAC must send only SNs inside the agreement's window as the block keeps
+it (``window_start`` to ``window_start + size``), and retransmit an SN only
+after its retry record has left on the retry port. An SN sent past the block's
+window aliases onto a place of the old window, where a lagging BlockAck or an
+advance can clear it. The TX MAC keeps this rule by taking each agreement's
+window start from the last window record that it has received, or from the
+context that software wrote at ``SETUP``, and by dropping a pending
+retransmission once a window record that it has received passes its SN. The
+block's window start never moves backwards and is never behind the last
+window record sent, so a new SN inside the TX MAC's copy of the window is
+inside the block's window too, even at a size of 1,024.
+
+A retransmission can still fall behind the block's window start, because the
+start can pass a handed-back SN (a later BlockAck whose SSN moved past it)
+before the window record of that move reaches the TX MAC. The block therefore
+drops a transmit record that a window move of its agreement has passed while
+the TX MAC has not yet taken that move's window record. Such a move is held in
+one of four places:
+
+- the collector's notice register, written with the context,
+- the window FIFO,
+- the retry queue's port register, as a window record waiting on ``rty_*``,
+- a register that keeps the window record taken on ``rty_*`` at the last
+  edge, because a transmit record taken at the same edge was sent without it.
+
+A move to the new start ``m`` passes SN ``s`` when ``(m - s) mod 4096`` lies
+between 1 and 2,048, that is when ``s`` lies in the 2,048 SNs before ``m``.
+This differs from ``later(s, m)`` only at a distance of exactly 2,048. Such
+an SN lies outside the window from ``m`` and its place is the place of ``m``
+itself, so dropping its record is right too, and the test becomes bit 11 of
+``s - m``, which needs no adder. A dropped record sets nothing and is counted
+in ``TRANSMITS`` like any other.
+
+The dispatcher checks a record in two registers ahead of its set buffer. The
+input register compares the record with all four places in every cycle that
+it holds it, and keeps the result. The record then moves to the held stage.
+The held stage waits while a user, advance or command of the same agreement
+holds a lookup slot, or a user or advance of it waits in the lookup's fetch
+stage to take one. The
+collector gives a slot back one cycle after it writes the slot's notice, so
+the move of that user is in the notice register or beyond by the time the
+record can leave. While it waits, the held stage compares the record with the
+notice register only, because a new move can appear nowhere else. The record
+leaves for the set buffer once its agreement is free and the set buffer has
+room, and it sets its bit only if no move has passed it. A record that has
+been passed leaves at once. In turn, a user or advance takes no slot while a
+set of its agreement waits in the set buffer, so every set that entered the
+set buffer before the user took its slot reaches the banks ahead of the
+user's words, and the user judges the bit as it finds it.
+
+A transmit record taken at a later edge than a window record is not compared
+with it. From that edge on, the TX MAC must apply the window record itself
+(Shoreline-BAM integration notes, TX MAC).
+
+For example, agreement 37 has window start 1,000 and size code 15, and SNs
+1,000 to 1,009 are set. A compressed BlockAck with SSN 1,000 acknowledges all
+but 1,002, and the retry record of 1,002 leaves. With ``rty_ready`` low, a
+BlockAck with SSN 1,002 acknowledges 1,002 to 1,009 and moves the start to
+1,010, and its window record waits in the block. A retransmission of 1,002
+that the TX MAC sends now is dropped. Had it set its bit, the place would
+stand for SN 2,026 of the window from 1,010, which was never sent:
+``outstanding`` would count it, and a BlockAck whose SSN passes 2,026 would
+hand back a drop record for it.
 
 Frame format
 ------------
@@ -590,7 +636,11 @@ stage. The lookup offers its three oldest waiting words. The third issues
 only beside the first two, so no word passes an earlier one except as the
 second lookup word allows (Stalls and bypasses).
 
-Transmit records for one word are collected into one set mask while they wait,
+A transmit record passes the input register and the held stage (Transmit
+record) and then enters a set buffer of two entries. The port takes a record
+whenever the input register will be free at the next edge, which keeps up
+with one record every other cycle and takes two in three cycles back to
+back. Records for one word are collected into one set mask while they wait,
 so that a run of records into one word costs one operation. A set waits while
 higher sources hold its bank. For up to 15 cycles from when it is placed, it
 also waits while a lookup word for its bank waits in the lookup's queue or is
@@ -719,10 +769,20 @@ These are the only ones in the design.
 - Transmit stall after an advance. After a transmit record of the advance kind
   is accepted, ``txr_ready`` stays low until the advance's eight words have
   issued at D0, so no later set can be overtaken by its clears.
+- Transmit records behind users in flight. A transmit record waits in the
+  held stage while a user, advance or command of its agreement holds a slot,
+  or a user or advance of it waits in the fetch stage (Transmit record). A
+  record behind it waits in the input register, and ``txr_ready`` is low
+  while both are full.
+- Users behind transmit sets. A user or advance in the fetch stage takes no
+  slot while a transmit set of its agreement waits in the set buffer, and
+  everything behind it in the lookup waits too (Transmit record). The set
+  issues as any other set does.
 - Advance behind waiting sets. The dispatcher hands an advance to the lookup
-  only once every set accepted before it has issued. Otherwise a waiting set
-  for an SN that the advance passes could merge with the advance's clear and
-  win, and the bit would stay set for an MPDU that the TX MAC has given up.
+  only once every transmit record accepted before it has issued its set or
+  been dropped. Otherwise a waiting set for an SN that the advance passes
+  could merge with the advance's clear and win, and the bit would stay set
+  for an MPDU that the TX MAC has given up.
 - Context port. A context write from the collector takes the context bank's
   port, and a lookup read of that bank in the same cycle waits one cycle. The
   fetch stage holds the context that it has read in a register, so a later
@@ -1001,10 +1061,12 @@ Release 2.0
 Release 2.0 is a full-layer release of release 1.2's function that writes
 retry records at the rate at which the collector finds them, so that every
 hole distribution of the testbench meets 180 cycles (Fixed stages and
-throughput). Ports, the record layouts, the register map and ``ID``, the
-ordering rules, ``FRAME_CYCLES``, the queue's capacity of 64 records and the
-stage counts of an idle block (18 fixed stages and a bank latency of 3) are
-those of release 1.2.
+throughput). Ports, the record layouts, the register map and ``ID``,
+``FRAME_CYCLES``, the queue's capacity of 64 records and the stage counts of
+an idle block (18 fixed stages and a bank latency of 3) are those of release
+1.2. So are the ordering rules, except that a transmit record is dropped once
+a window move that the TX MAC has not yet taken passes it, and waits for a
+user of its agreement in flight (Transmit record).
 
 We traced release 1.2's frames over 180 cycle by cycle before the change.
 They lost their cycles in three ways:
