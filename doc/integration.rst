@@ -480,6 +480,15 @@ was put into a drop record of the same block and into the word's hand-back
 clear. Release 1.2 showed it whenever the limit was 1 and the block already
 held MPDUs passed by the window; release 1.1 only at a limit of 0.
 
+At retry limits 1 and 0 release 2.0 retries nothing. Every MPDU behind the
+acknowledged edge that is handed back leaves in a drop record, and the window
+moves past the edge with a retry count of 0. Release 1.2 dropped the
+window-start MPDU and retried the next unacknowledged one (``u2``) in the
+same user, which sent that MPDU once more than the limit allows. The TX MAC
+drops a retransmission still pending behind the new window start when the
+window record arrives, as it does after any move of the window. ``ID`` is
+unchanged, so software cannot tell the two releases apart by it.
+
 .. list-table::
    :header-rows: 1
 

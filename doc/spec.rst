@@ -247,7 +247,8 @@ The collector judges each set scoreboard bit after the merge. Bit position
   first matters for a window of 1,024, where the same place also stands for
   SN ``ws + q + 1024`` of the masking window, which the TX MAC cannot have sent
   yet;
-- otherwise a retry, when its SN ``s0 + o`` lies in ``[u1, e]``;
+- otherwise a retry, when its SN ``s0 + o`` lies in ``[u1, e]``, except at
+  retry limits 1 and 0 (below);
 - the MPDU at ``u1``, when its bit is set and ``u1 <= e``, is the one that
   holds the window. Its hand-back raises the retry count to ``base + 1``,
   where ``base`` is ``c`` if ``u1 = ws`` and 0 otherwise. When ``base + 1``
@@ -279,6 +280,16 @@ transmission later. With the reset limit of 7:
      - None, dropped at the seventh
      - Drop, count 7
 
+At limits 1 and 0 no hand-back is retried, because every MPDU handed back
+has already been sent once. Each set bit that would be a retry (SNs in
+``[u1, e]``) is handed back as a drop instead, in the drop record of its
+block. The drop record that holds ``u1`` carries ``base`` as above, and any
+other carries 0. When the user has an edge and ``u1 <= e``, the window moves
+to ``e + 1`` with a retry count of 0, whether the bit of ``u1`` was set or
+not. A retransmission still pending for an SN behind ``e + 1`` would exceed
+the limit, and the TX MAC drops it once the window record arrives (Transmit
+record).
+
 Each user takes the limit as the lookup hands the user to the collector, so a
 value written between two frames applies to the second. A limit lowered to or
 below an agreement's count drops its window-start MPDU at the next hand-back,
@@ -292,9 +303,13 @@ After the user, the context holds:
    * - Case
      - window_start
      - retry_count
-   * - ``u1`` dropped at the retry limit (``base + 1`` at or past it)
+   * - ``u1`` dropped at a retry limit of 2 or more (``base + 1`` at or past
+       it)
      - ``u2``
      - 1 if the MPDU at ``u2`` was handed back as a retry in this user, else 0
+   * - Retry limit 1 or 0, with an edge and ``u1 <= e``
+     - ``e + 1``
+     - 0
    * - ``u1`` handed back as a retry
      - ``u1``
      - ``base + 1``
@@ -303,22 +318,14 @@ After the user, the context holds:
      - ``base``
 
 and ``outstanding`` is the number of set bits in the user's eight words after
-its clears and hand-backs. After a drop at the limit, ``u2`` is the new window
-start, so its hand-back in the same user is counted as 1, both in the context
-and in the retry record that holds it. The count covers only hand-backs made
-while an MPDU holds the window start. Hand-backs of ``u2`` while it was behind
-the start are the TX queue manager's to count, as for every other MPDU. The
-window start never moves backwards, because ``u1`` is never before ``s0`` and
+its clears and hand-backs. After a drop at a limit of 2 or more, ``u2`` is
+the new window start, so its hand-back in the same user is counted as 1, both
+in the context and in the retry record that holds it. That count is within
+the limit. The count covers only hand-backs made while an MPDU holds the
+window start. Hand-backs of ``u2`` while it was behind the start are the TX
+queue manager's to count, as for every other MPDU. The window start never
+moves backwards, because ``u1`` and ``e + 1`` are never before ``s0`` and
 ``s0`` never before ``ws``.
-
-Note that this hand-back of ``u2`` is a retry at every limit. The lookup finds
-only two unacknowledged SNs in a user, so the collector cannot tell in the
-same user whether ``u2`` would itself reach the limit. At limits 1 and 0 the
-MPDU at ``u2`` is therefore retried once with count 1 and dropped at its next
-hand-back with count 1, which is one transmission more than the limit allows.
-Release 1.2 keeps this, because a search for further gaps would change the
-lookup and the collector's cells, which a metal-only change cannot do. At a
-limit of 2 or more the count of 1 is within the rule.
 
 Example: window start 1,000, size 64, retry count 0. A compressed BlockAck
 with SSN 1,000 and a 64-bit bitmap acknowledges 1,001 to 1,019. The edge is
@@ -326,6 +333,14 @@ with SSN 1,000 and a 64-bit bitmap acknowledges 1,001 to 1,019. The edge is
 back in a retry record with count 1, and the window stays at 1,000. If it is
 clear (its retransmission is pending), nothing is handed back, the count holds,
 and the window still stays at 1,000.
+
+At a limit of 1, take agreement 112 with window start 2,969, size 128 and
+retry count 0, and SNs 2,969 to 2,973 sent. A compressed BlockAck with SSN
+2,969 acknowledges 2,970, 2,971 and 2,973, so ``e`` is 2,973 and ``u1`` is
+2,969. Both 2,969 and 2,972 are handed back in one drop record of block 23
+(map bits 25 and 28) with count 0, no retry record is written, and the
+context then holds window start 2,974 with count 0, which a window record
+announces.
 
 Window advance
 ~~~~~~~~~~~~~~
@@ -384,8 +399,7 @@ set the agreement up.
 
 A drop at the limit normally carries ``limit - 1`` (0 at a limit of 0), the
 count of the MPDU's last retry. It carries more when the limit was lowered
-after that retry, and 1 for an MPDU at ``u2`` at limits 1 and 0 (BlockAck
-user). Release 1.1 gave the limit itself.
+after that retry. Release 1.1 gave the limit itself.
 
 Window record
 ~~~~~~~~~~~~~
@@ -684,14 +698,14 @@ These are the only ones in the design.
   entries. A full queue therefore stops the lookup, then the parser and then
   ``rx_tready``. No record is ever lost, and every hole behind the edge gets
   one.
-- Record park. When ``base + 1`` of a user is at or past the retry limit, so
-  that a set ``u1`` would be dropped (release 1.1: ``base`` at or past it),
-  the word holding ``u2`` can return before the word holding ``u1``, because
-  a user's words can issue out of order (below). The retry record holding
-  ``u2`` then waits in a park register until ``u1`` has been judged, since its
-  count depends on whether ``u1`` was dropped. Other records of the same user
-  pass it, records of later users wait behind it, and the slot does not
-  finish while it waits.
+- Record park. When ``base + 1`` of a user is at or past a retry limit of 2
+  or more, so that a set ``u1`` would be dropped (release 1.1: ``base`` at or
+  past it), the word holding ``u2`` can return before the word holding
+  ``u1``, because a user's words can issue out of order (below). The retry
+  record holding ``u2`` then waits in a park register until ``u1`` has been
+  judged, since its count depends on whether ``u1`` was dropped. Other records
+  of the same user pass it, records of later users wait behind it, and the
+  slot does not finish while it waits.
 - Second lookup word. The dispatcher sees the lookup's three oldest waiting
   words. When the first two belong to one user, the first is held by its
   bank's history or by a higher source on its bank, and the second is not, the
@@ -972,7 +986,8 @@ Release 1.2
 Release 1.2 changed release 1.1 after release as a metal-only ECO on
 release 1.1's routed database. Each stays buildable from its own commit
 (README, Release). From release 2.0 on, the sources hold release 1.2's
-function, so its rules below are the block's rules and release 1.1's are
+function but for retry limits 1 and 0 (Release 2.0, Judging at the retry
+limit), so its rules below are the block's rules and release 1.1's are
 history. The changes were these:
 
 - Retry limit. Release 1.1 drops the window-start MPDU when ``base + 1``
@@ -992,8 +1007,8 @@ history. The changes were these:
 
 The drop record of such an MPDU carries ``limit - 1`` rather than the limit
 (Retry record), and the record park applies from ``base + 1`` at the limit
-(Stalls and bypasses). The retry of ``u2`` in the user that dropped ``u1`` is
-left as it was (BlockAck user).
+(Stalls and bypasses). Release 1.2 left the retry of ``u2`` in the user that
+dropped ``u1`` as it was, at every limit.
 
 Release 2.0
 -----------
@@ -1004,7 +1019,8 @@ hole distribution of the testbench meets 180 cycles (Fixed stages and
 throughput). Ports, the record layouts, the register map and ``ID``, the
 ordering rules, ``FRAME_CYCLES``, the queue's capacity of 64 records and the
 stage counts of an idle block (18 fixed stages and a bank latency of 3) are
-those of release 1.2.
+those of release 1.2. Its function differs from release 1.2's only at the
+retry limit (Judging at the retry limit).
 
 We traced release 1.2's frames over 180 cycle by cycle before the change.
 They lost their cycles in three ways:
@@ -1185,6 +1201,18 @@ of 1, where the testbench's ``random`` run failed on 17 of the seeds 1 to
 100 (Shoreline-BAM verification, Random run over 100 seeds). Release 1.1
 reaches the case only at a limit of 0, which that run never writes, so it
 passes those seeds. Release 2.0 passes all 100.
+
+At limits 1 and 0 release 2.0 retries nothing (BlockAck user). Release 1.2
+dropped ``u1`` and then retried the MPDU at ``u2`` in the same user with count
+1, so that MPDU was sent once more than the limit allows, and the window
+moved only as far as ``u2``. The slot table keeps ``e + 1`` in place of
+``u2`` at these limits, and the finish stage writes it as the window start.
+The judge moves the whole retry range into the drop bits, which the records
+place by the old window's blocks. That is exact while ``u1`` lies less than 1,024 SNs
+past ``ws``, because every SN of the range that is not read as passed then
+lies in ``[ws, ws + 1024)``. When ``u1`` lies further on, no SN of the range
+can share a block with a passed SN, so the range keeps the blocks of the
+retry records and those records are written as drops.
 
 Size
 ~~~~

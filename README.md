@@ -100,6 +100,9 @@ rate"):
   its bit is set. Releases 1.1 and 1.2 also put it into a drop record and the
   clear when its bit was clear (verification document, Random run over 100
   seeds).
+- At retry limits 1 and 0 nothing is retried. The MPDUs behind the edge are
+  dropped and the window moves past the edge, where release 1.2 retried the
+  MPDU at `u2` after dropping `u1`.
 
 Ports, the register map, `ID` (0x0BA7_0002), the record layouts and the
 idle stage counts are those of release 1.2. The LEF and the RX pin order
@@ -130,9 +133,8 @@ release 1.1's function in two places, as a metal-only ECO on release 1.1's
 routed database (specification, Release 1.2; run record "Retry limit ECO"):
 the retry limit counts transmissions, as the retry limits of IEEE Std
 802.11 do, and `ID` reads 0x0BA7_0002. Its M5 target was not met (two
-changed nets lost M5 wires), and the hand-back of `u2` after a drop, which
-at limits 1 and 0 is sent once more than the limit allows, stays as release
-1.2 left it in release 2.0.
+changed nets lost M5 wires), and at limits 1 and 0 it retries the MPDU at
+`u2` after a drop, which sends that MPDU once more than the limit allows.
 
 Release 1.1 is commit `663677d` (clean-8). It recovered area and power on
 release 1.0's outline (run record "Area and power recovery"): the parser's
@@ -152,9 +154,8 @@ Open: the whole sign-off and a clean `make signoff` of the release
 commit, the global-route overflow (11 tracks), the collector's size (about
 13,800 cells over release 1.2, the L at 54.1%), the margins of
 `_bank0_sets` (2 cycles) and `_last_eight` (4), throughput seeds beyond 1 and
-21 to 24, the `u2` case after a drop, the message model's `u2` count, the
-record counters that may trail a burst, and the weaknesses listed in the
-verification document.
+21 to 24, the message model's `u2` count, the record counters that may trail
+a burst, and the weaknesses listed in the verification document.
 
 The hand-off views are built by `make views` into `build/views/`: the GDS,
 the LEF abstract of the L with the notch left open, SS and FF timing models,
