@@ -1182,6 +1182,13 @@ the same context bank no longer makes it read again, as it did in release
 1.2. The trace showed that wait hidden behind a full word stage, so this
 changed no count of the testbench's frames.
 
+The front stage likewise holds the hit and the agreement of the station map
+entry that it has read. The map macro's read data is good only in the cycle
+after the read (the kit's model drives it unknown on every edge without a
+read), and a user waits in the front stage while the fetch stage is busy.
+Release 1.2 decoded the entry from the macro's output in every cycle, so a
+user that waited there took whatever the output held when it moved on.
+
 The lookup keeps two bitmap registers, as in release 1.2. A third was built
 and measured. It gave the same figures in the testbench and left the worst
 frame of the throughput bench at 178 cycles, so its 1,024 registers were
