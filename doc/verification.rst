@@ -559,19 +559,28 @@ second run must fail.
        with the next user's record waiting in the spill, the third case of
        the release 2.0 review (Shoreline-BAM design review), and a word
        across two blocks that gives four records. The record park. A pair
-       of words across two users. Six rounds of 120 random users and
+       of words across two users. Eight rounds of 120 random users and
        advances with the queue, the clears and the window FIFO refusing at
-       times. Two words a cycle with one hole each. The record counters
-       after a burst
+       times, one of them with the oldest clear mostly refused and one with
+       every clear taken in one cycle of five. A model of the clear queue
+       checks each offer in its place, clears taken in any order and retired
+       from the head, the held range and held slots, and that no record or
+       context write comes before its clear has left the queue. Two words a
+       cycle with one hole each. The record counters after a burst
      - ``+expect_latency=6``
    * - ``tests/unit/run_bank_latency.sh``
      - Four lanes. D0 to RD of 3 cycles for all sixteen banks on every lane.
-       The younger clear only beside the older one, never on a bank that a
-       waiting lookup word needs, under its own bank's row rule, and never in
-       the lane of a lookup word. The third word only with the first two,
-       held while either is held, kept off a bank that the second takes on
-       another row, and ranked above the younger clear. Same-word merges and
-       forwarding, sets, advances and random traffic from every source
+       Four clears in one cycle. The younger clears in any order and past
+       the oldest, never on the bank of an offered lookup word (the word's
+       own row included), under their own banks' row rule, never in the lane
+       of a lookup word, and waiting only for a bank or a lane. The oldest
+       clear at once while other clears wait, and, while alone, giving way to
+       an offered word on its bank for at most two cycles without holding the
+       bank. The third word only with the first two, held while either is
+       held, kept off a bank that the second takes on another row, and
+       ranked above the younger clears. Same-word merges and forwarding,
+       sets, advances and random traffic from every source, with the clears
+       offered as the collector's clear queue offers them
      - ``+expect_latency=4 +expect_bank=9``
 
 The collector bench predicts every record, clear, context write, window

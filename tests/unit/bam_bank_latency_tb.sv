@@ -4,6 +4,7 @@ module bam_bank_latency_tb;
 
   parameter int LANES = 4;
   localparam int LATENCY = 3;
+  localparam int CLEAR_LANES = LANES < CLEAR_OFFERS ? LANES : CLEAR_OFFERS;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -22,9 +23,9 @@ module bam_bank_latency_tb;
   word_op_t ba_op [3];
   logic [2:0] ba_accept;
   logic [BANKS-1:0] ba_banks = '0;
-  logic [1:0] clear_valid = '0;
-  logic [1:0] clear_ready;
-  word_op_t clear_op [2];
+  logic [CLEAR_OFFERS-1:0] clear_valid = '0;
+  logic [CLEAR_OFFERS-1:0] clear_ready;
+  word_op_t clear_op [CLEAR_OFFERS];
   logic [LANES-1:0] lane_valid;
   word_op_t lane_op [LANES];
   events_t events;
@@ -143,20 +144,47 @@ module bam_bank_latency_tb;
     last_banks = banks;
   end
 
-  // Rules of the two clears and the three lookup words, checked once the
-  // cycle's inputs have settled. A lookup word left waiting must have been
-  // held by its bank or by an earlier word, never by the lanes, as long as
-  // the older clear and the earlier words leave it one.
-  int second_clears = 0;
-  int second_clears_held = 0;
-  int first_clears_held = 0;
+  // Rules of the clears and the three lookup words, checked once the cycle's
+  // inputs have settled. A lookup word left waiting must have been held by
+  // its bank, by an earlier word or by the oldest clear, never by the lanes,
+  // as long as the oldest clear and the earlier words leave it one.
+  int oldest_waited = 0;
+  int younger_issued = 0;
+  int younger_passed = 0;
+  int younger_kept_off = 0;
+  int younger_off_word = 0;
+  int three_clears = 0;
+  int four_clears = 0;
+  int oldest_gave_way = 0;
+  int oldest_went_late = 0;
+  int oldest_went_first = 0;
+  int oldest_alone_by_gap = 0;
+
+  function automatic bit row_open(input word_op_t op);
+    return !last_banks[op.bank] || last_rows[op.bank] == op.row;
+  endfunction
+
+  function automatic bit offered(input logic [3:0] bank);
+    for (int i = 0; i < 3; i++) begin
+      if (ba_valid[i] && ba_op[i].bank == bank) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // The oldest clear gives way while no other clear is offered beside it, for
+  // its first two waiting cycles
+  function automatic bit oldest_may_wait();
+    return clear_valid[0] && !clear_valid[1] && offered(clear_op[0].bank) && oldest_waited < 2;
+  endfunction
 
   function automatic bit word_held(input int i);
     word_op_t op;
     bit held;
     op = ba_op[i];
-    held = last_banks[op.bank] && last_rows[op.bank] != op.row;
-    held = held || (clear_valid[0] && clear_op[0].bank == op.bank && clear_op[0].row != op.row);
+    held = !row_open(op);
+    held = held || (clear_valid[0] && !oldest_may_wait() && clear_op[0].bank == op.bank && clear_op[0].row != op.row);
     for (int j = 0; j < i; j++) begin
       held = held || (ba_valid[j] && ba_op[j].bank == op.bank && ba_op[j].row != op.row);
     end
@@ -169,24 +197,87 @@ module bam_bank_latency_tb;
     return held;
   endfunction
 
+  // Banks and lanes taken by the clears and words issued this cycle
+  function automatic logic [BANKS-1:0] banks_taken();
+    logic [BANKS-1:0] banks;
+    banks = '0;
+    for (int k = 0; k < CLEAR_OFFERS; k++) begin
+      if (clear_ready[k]) begin
+        banks[clear_op[k].bank] = 1'b1;
+      end
+    end
+    for (int i = 0; i < 3; i++) begin
+      if (ba_accept[i]) begin
+        banks[ba_op[i].bank] = 1'b1;
+      end
+    end
+    return banks;
+  endfunction
+
+  // A younger clear waits only for an offered word on its bank, its bank's
+  // history, the oldest clear on its bank, another clear ahead of it on its
+  // bank, a bank already taken this cycle, or a lack of lanes
+  function automatic bit younger_held(input int k);
+    word_op_t op;
+    logic [BANKS-1:0] taken;
+    bit held;
+    op = clear_op[k];
+    taken = banks_taken();
+    held = offered(op.bank) || !row_open(op) || taken[op.bank] || $countones(taken) >= LANES;
+    held = held || (clear_valid[0] && !oldest_may_wait() && clear_op[0].bank == op.bank);
+    for (int j = 1; j < k; j++) begin
+      held = held || (clear_valid[j] && clear_op[j].bank == op.bank && clear_op[j].row != op.row);
+    end
+    return held;
+  endfunction
+
   always @(negedge clk) begin
     #3;
     if (rst_n && !sweep_active) begin
-      if (clear_ready[1]) begin
-        second_clears++;
-        check(clear_valid[0] && clear_ready[0], $sformatf("second clear without the first in cycle %0d", cycle));
-        check(!ba_banks[clear_op[1].bank],
-          $sformatf("second clear to bank %0d of a waiting lookup word in cycle %0d", clear_op[1].bank, cycle));
-        for (int i = 0; i < 3; i++) begin
-          if (ba_valid[i] && !ba_accept[i]) begin
-            check(word_held(i), $sformatf("second clear took the lane of lookup word %0d in cycle %0d", i, cycle));
-          end
-        end
-      end else if (clear_valid[1] && clear_ready[0]) begin
-        second_clears_held++;
-      end else if (clear_valid[1]) begin
-        first_clears_held++;
+      check((clear_ready & ~clear_valid) == '0, $sformatf("clear taken without an offer in cycle %0d", cycle));
+
+      // Oldest clear
+      if (clear_valid[0] && !clear_ready[0] && row_open(clear_op[0])) begin
+        oldest_gave_way++;
+        oldest_alone_by_gap += clear_valid[CLEAR_OFFERS-1:2] != '0;
+        check(!clear_valid[1], $sformatf("oldest clear waited beside another clear in cycle %0d", cycle));
+        check(offered(clear_op[0].bank),
+          $sformatf("oldest clear waited with no word offered on bank %0d in cycle %0d", clear_op[0].bank, cycle));
+        check(oldest_waited < 2, $sformatf("oldest clear gave way for a third cycle in cycle %0d", cycle));
       end
+      if (oldest_may_wait()) begin
+        check(!clear_ready[0],
+          $sformatf("lone oldest clear took bank %0d of an offered word in cycle %0d", clear_op[0].bank, cycle));
+      end
+      if (clear_ready[0] && offered(clear_op[0].bank)) begin
+        oldest_went_first += clear_valid[1];
+        oldest_went_late += !clear_valid[1] && oldest_waited == 2;
+      end
+
+      // Younger clears
+      for (int k = 1; k < CLEAR_OFFERS; k++) begin
+        if (clear_ready[k]) begin
+          younger_issued++;
+          younger_passed += clear_valid[0] && !clear_ready[0];
+          check(!offered(clear_op[k].bank),
+            $sformatf("younger clear %0d to bank %0d of an offered word in cycle %0d", k, clear_op[k].bank, cycle));
+          for (int i = 0; i < 3; i++) begin
+            if (ba_valid[i] && !ba_accept[i]) begin
+              check(word_held(i), $sformatf("younger clear %0d took the lane of lookup word %0d in cycle %0d", k, i, cycle));
+            end
+          end
+        end else if (clear_valid[k]) begin
+          younger_kept_off += offered(clear_op[k].bank) && row_open(clear_op[k]);
+          for (int i = 0; i < 3; i++) begin
+            younger_off_word += ba_accept[i] && ba_op[i].bank == clear_op[k].bank && ba_op[i].row == clear_op[k].row;
+          end
+          check(younger_held(k), $sformatf("younger clear %0d waited for nothing in cycle %0d", k, cycle));
+        end
+      end
+      three_clears += $countones(clear_ready) >= 3;
+      four_clears += clear_ready == '1;
+
+      // Lookup words
       if (ba_accept[1] && !ba_accept[0]) begin
         check(ba_op[0].tag == ba_op[1].tag, $sformatf("word of the next user passed a held word in cycle %0d", cycle));
       end
@@ -200,6 +291,7 @@ module bam_bank_latency_tb;
         end
       end
     end
+    oldest_waited = rst_n && clear_valid[0] && !clear_ready[0] ? oldest_waited + 1 : 0;
   end
 
   // Banks and their return monitors
@@ -364,15 +456,23 @@ module bam_bank_latency_tb;
   // same whatever order the dispatcher chose. The lookup side behaves as its
   // queue does: users of eight words, a new user never for an agreement
   // still waiting, up to three waiting words offered, and the second taken
-  // alone only when the dispatcher says so.
+  // alone only when the dispatcher says so. The clear side behaves as the
+  // collector's clear queue: four entries, up to two sent a cycle while two
+  // are free, every entry that has not issued offered, and issued entries
+  // kept until every older one has issued.
   localparam int STRESS_ROW = 200;
   localparam int STRESS_ROWS = 8;
 
   logic [WORD_BITS-1:0] source_model [BANKS][STRESS_ROWS];
 
-  function automatic bit word_waiting(input word_op_t list [$], input int bank, input int row);
+  typedef struct {
+    word_op_t op;
+    bit issued;
+  } queued_clear_t;
+
+  function automatic bit clear_queued(input queued_clear_t list [$], input int bank, input int row);
     foreach (list[i]) begin
-      if (list[i].bank == 4'(bank) && list[i].row == 8'(row)) begin
+      if (list[i].op.bank == 4'(bank) && list[i].op.row == 8'(row)) begin
         return 1'b1;
       end
     end
@@ -388,9 +488,9 @@ module bam_bank_latency_tb;
     return 1'b0;
   endfunction
 
-  task automatic stress(input int cycles, input int user_odds);
+  task automatic stress(input int cycles, input int user_odds, input int clear_odds);
     word_op_t words [$];
-    word_op_t clears [$];
+    queued_clear_t clears [$];
     int users;
     int words_taken;
     int clears_taken;
@@ -399,7 +499,7 @@ module bam_bank_latency_tb;
     int three;
     int third_held;
     logic [2:0] word_accept;
-    logic [1:0] clear_accept;
+    logic [CLEAR_OFFERS-1:0] clear_accept;
     logic set_accept;
 
     for (int b = 0; b < BANKS; b++) begin
@@ -417,9 +517,6 @@ module bam_bank_latency_tb;
     alone = 0;
     three = 0;
     third_held = 0;
-    second_clears = 0;
-    second_clears_held = 0;
-    first_clears_held = 0;
     for (int t = 0; t < cycles || words.size() > 0 || clears.size() > 0 || txr_valid; t++) begin
       // New user, for an agreement with no word waiting
       if (t < cycles && words.size() < 4 && $urandom_range(1, 100) <= user_odds) begin
@@ -437,15 +534,17 @@ module bam_bank_latency_tb;
         end
       end
 
-      // Up to two new hand-back clears, never for a word already waiting as
-      // a clear
-      repeat ($urandom_range(0, 2)) begin
-        int bank;
-        int row;
-        bank = $urandom_range(0, BANKS - 1);
-        row = STRESS_ROW + $urandom_range(0, STRESS_ROWS - 1);
-        if (t < cycles && clears.size() < 4 && !word_waiting(clears, bank, row)) begin
-          clears.push_back(make_op(bank, row, {$urandom, 96'h0}, '0, 1'b0, 3'd0));
+      // One or two new hand-back clears while two entries are free, never
+      // for a word that the queue still holds
+      if (t < cycles && clears.size() <= CLEAR_OFFERS - 2 && $urandom_range(1, 100) <= clear_odds) begin
+        repeat ($urandom_range(1, 2)) begin
+          int bank;
+          int row;
+          bank = $urandom_range(0, BANKS - 1);
+          row = STRESS_ROW + $urandom_range(0, STRESS_ROWS - 1);
+          if (!clear_queued(clears, bank, row)) begin
+            clears.push_back('{make_op(bank, row, {$urandom, 96'h0}, '0, 1'b0, 3'd0), 1'b0});
+          end
         end
       end
 
@@ -466,27 +565,34 @@ module bam_bank_latency_tb;
       foreach (words[i]) begin
         ba_banks[words[i].bank] = 1'b1;
       end
-      clear_valid = {clears.size() > 1, clears.size() > 0};
-      clear_op[0] = clears.size() > 0 ? clears[0] : '0;
-      clear_op[1] = clears.size() > 1 ? clears[1] : '0;
+      for (int k = 0; k < CLEAR_OFFERS; k++) begin
+        clear_valid[k] = k < clears.size() && !clears[k].issued;
+        clear_op[k] = k < clears.size() ? clears[k].op : '0;
+      end
       #1;
       word_accept = ba_accept & ba_valid;
       clear_accept = clear_ready & clear_valid;
       set_accept = txr_valid & txr_ready;
       @(negedge clk);
 
-      // Taken words leave their lists, and the source model follows them
+      // Taken words leave their lists, issued clears leave from the head, and
+      // the source model follows them
       for (int i = 2; i >= 0; i--) begin
         if (word_accept[i]) begin
           source_model[words[i].bank][words[i].row - STRESS_ROW] &= ~words[i].clear;
           words.delete(i);
           words_taken++;
         end
-        if (i < 2 && clear_accept[i]) begin
-          source_model[clears[i].bank][clears[i].row - STRESS_ROW] &= ~clears[i].clear;
-          clears.delete(i);
+      end
+      for (int k = 0; k < CLEAR_OFFERS; k++) begin
+        if (clear_accept[k]) begin
+          source_model[clears[k].op.bank][clears[k].op.row - STRESS_ROW] &= ~clears[k].op.clear;
+          clears[k].issued = 1'b1;
           clears_taken++;
         end
+      end
+      while (clears.size() > 0 && clears[0].issued) begin
+        void'(clears.pop_front());
       end
       alone += word_accept == 3'b010;
       three += word_accept == 3'b111;
@@ -503,7 +609,7 @@ module bam_bank_latency_tb;
     end
     ba_valid = 3'b000;
     ba_banks = '0;
-    clear_valid = 2'b00;
+    clear_valid = '0;
 
     // Waiting sets drain, then every word must match the sources
     idle(40);
@@ -513,14 +619,11 @@ module bam_bank_latency_tb;
           $sformatf("bank %0d row %0d holds every operation of the random traffic", b, STRESS_ROW + r));
       end
     end
-    $display("random traffic, user odds %0d%%: %0d users, %0d lookup words, %0d clears, %0d sets",
-      user_odds, users, words_taken, clears_taken, sets_taken);
+    $display("random traffic, user odds %0d%%, clear odds %0d%%: %0d users, %0d lookup words, %0d clears, %0d sets",
+      user_odds, clear_odds, users, words_taken, clears_taken, sets_taken);
     $display("random traffic: %0d second words alone, %0d three words together, %0d third words held",
       alone, three, third_held);
-    $display("random traffic: %0d younger clears issued, %0d held beside an issued older one, %0d behind a held one",
-      second_clears, second_clears_held, first_clears_held);
-    check(second_clears > 0 && second_clears_held > 0 && first_clears_held > 0 && alone > 0 && third_held > 0
-      && (three > 0 || LANES < 4), "random traffic reached every rule");
+    check(alone > 0 && third_held > 0 && (three > 0 || LANES < 4), "random traffic reached every rule of the words");
   endtask
 
   int first_latency;
@@ -532,8 +635,7 @@ module bam_bank_latency_tb;
     ba_op[0] = '0;
     ba_op[1] = '0;
     ba_op[2] = '0;
-    clear_op[0] = '0;
-    clear_op[1] = '0;
+    foreach (clear_op[k]) clear_op[k] = '0;
     foreach (model[b, r]) model[b][r] = '0;
 
     // Reset and init sweep
@@ -712,12 +814,12 @@ module bam_bank_latency_tb;
     issue_log.delete();
     send_txr(make_txr(TXR_KIND_TRANSMIT, agreement_of(12, 20), sn_of(12, 3)));
     idle(1);
-    clear_valid = 2'b01;
+    clear_valid = 4'b0001;
     clear_op[0] = make_op(12, 20, 128'h3000, '0, 1'b0, 3'd0);
     #1;
-    check(clear_ready == 2'b01, "clear taken");
+    check(clear_ready == 4'b0001, "clear taken");
     @(negedge clk);
-    clear_valid = 2'b00;
+    clear_valid = '0;
     idle(3);
     check(issues_to(12, 20) == 1 && issue_log[0].op.set == 128'h8 && issue_log[0].op.clear == 128'h3000,
       "clear and set merged into one operation");
@@ -736,13 +838,13 @@ module bam_bank_latency_tb;
 
     // Transmit sets collect into one mask while their bank is taken
     issue_log.delete();
-    clear_valid = 2'b01;
+    clear_valid = 4'b0001;
     clear_op[0] = make_op(14, 50, 128'h1, '0, 1'b0, 3'd0);
     for (int i = 0; i < 4; i++) begin
       send_txr(make_txr(TXR_KIND_TRANSMIT, agreement_of(14, 60), sn_of(14, 10 * i + 1)));
     end
     idle(2);
-    clear_valid = 2'b00;
+    clear_valid = '0;
     idle(4);
     check(issues_to(14, 60) == 1, "four records into one word cost one operation");
     read_word(14, 60);
@@ -816,92 +918,223 @@ module bam_bank_latency_tb;
     idle(4);
     check(issues_to(0, 2) == 0, "reserved kind sets no bit");
 
-    // Two clears in one cycle
+    // Four clears in one cycle
     issue_log.delete();
-    clear_valid = 2'b11;
-    clear_op[0] = make_op(1, 10, 128'h1, '0, 1'b0, 3'd0);
-    clear_op[1] = make_op(2, 11, 128'h2, '0, 1'b0, 3'd0);
+    clear_valid = '1;
+    for (int k = 0; k < CLEAR_OFFERS; k++) begin
+      clear_op[k] = make_op(1 + k, 10, 128'h1 << k, '0, 1'b0, 3'd0);
+    end
     #1;
-    check(clear_ready == 2'b11, "two clears issue together");
+    check(clear_ready == CLEAR_OFFERS'((1 << CLEAR_LANES) - 1), "four clears issue together");
     @(negedge clk);
-    clear_valid = 2'b00;
+    clear_valid = '0;
     idle(1);
-    check(issues_to(1, 10) == 1 && issues_to(2, 11) == 1 && first_issue(1, 10) == first_issue(2, 11),
-      "both clears in one D0");
+    check(issues_to(1, 10) == 1 && issues_to(2, 10) == 1 && issues_to(3, 10) == (LANES >= 3)
+      && issues_to(4, 10) == (LANES >= 4) && first_issue(2, 10) == first_issue(1, 10)
+      && (LANES < 4 || first_issue(4, 10) == first_issue(1, 10)), "every clear in one D0");
 
-    // The younger clear keeps off a bank that a waiting lookup word needs
+    // A younger clear takes a bank in ba_banks while no word is offered there
     issue_log.delete();
-    clear_valid = 2'b11;
+    clear_valid = 4'b0011;
     clear_op[0] = make_op(1, 12, 128'h1, '0, 1'b0, 3'd0);
     clear_op[1] = make_op(2, 13, 128'h2, '0, 1'b0, 3'd0);
     ba_banks = 16'h1 << 2;
     #1;
-    check(clear_ready == 2'b01, "younger clear waits while its bank is in ba_banks");
+    check(clear_ready == 4'b0011, "younger clear goes to a bank in ba_banks with no word offered there");
     @(negedge clk);
-    clear_valid = 2'b01;
-    clear_op[0] = clear_op[1];
-    #1;
-    check(clear_ready == 2'b01, "older clear goes whatever ba_banks holds");
-    @(negedge clk);
-    clear_valid = 2'b00;
+    clear_valid = '0;
     ba_banks = '0;
     idle(1);
-    check(first_issue(2, 13) - first_issue(1, 12) == 1, "younger clear follows as the older one");
 
-    // The younger clear goes only beside the older one
+    // Younger clears keep off the bank of an offered word even while it is
+    // held, and a younger clear passes another one. The word on bank 5 is of
+    // the next user, so it waits behind the first word, held by bank 4.
     issue_log.delete();
     send_ba(make_op(4, 1, '0, '0, 1'b1, 3'd2));
-    clear_valid = 2'b11;
-    clear_op[0] = make_op(4, 2, 128'h4, '0, 1'b0, 3'd0);
-    clear_op[1] = make_op(5, 3, 128'h8, '0, 1'b0, 3'd0);
+    clear_valid = 4'b0111;
+    clear_op[0] = make_op(7, 14, 128'h1, '0, 1'b0, 3'd0);
+    clear_op[1] = make_op(5, 14, 128'h2, '0, 1'b0, 3'd0);
+    clear_op[2] = make_op(8, 14, 128'h4, '0, 1'b0, 3'd0);
+    ba_valid = 3'b011;
+    ba_op[0] = make_op(4, 2, '0, '0, 1'b1, 3'd3);
+    ba_op[1] = make_op(5, 2, '0, '0, 1'b1, 3'd4);
     #1;
-    check(clear_ready == 2'b00, "younger clear waits while the older one is held by its bank");
+    check(ba_accept == 3'b000 && clear_ready == 4'b0101, "younger clear keeps off the bank of a held word, the next one passes it");
+    @(negedge clk);
+    // As the collector then offers it: the oldest left, the third issued
+    // behind the second, which is now the oldest and alone
+    clear_valid = 4'b0001;
+    clear_op[0] = clear_op[1];
+    #1;
+    check(ba_accept == 3'b011 && clear_ready == 4'b0000, "lone oldest clear gives way to the word on its bank");
+    @(negedge clk);
+    ba_valid = 3'b000;
+    #1;
+    check(clear_ready == 4'b0000, "then waits for its bank's history");
     @(negedge clk);
     #1;
-    check(clear_ready == 2'b11, "both clears go once the older one's bank is free");
+    check(clear_ready == 4'b0001, "and goes in its third cycle");
     @(negedge clk);
-    clear_valid = 2'b00;
+    clear_valid = '0;
     idle(1);
-    check(first_issue(4, 2) == first_issue(5, 3) && first_issue(4, 2) - first_issue(4, 1) == 2,
-      "held clears issue together a cycle later");
+    check(first_issue(8, 14) == first_issue(7, 14) && first_issue(5, 2) - first_issue(7, 14) == 1
+      && first_issue(5, 14) - first_issue(5, 2) == 2, "younger clears in any order, the held one two cycles after the word");
 
-    // The younger clear keeps its own bank's row rule
+    // A younger clear on the word of an offered lookup word waits rather
+    // than share its lane. Every other lower candidate is already kept off
+    // that bank by the word's own reservation, so only this case shows the
+    // rule.
+    issue_log.delete();
+    clear_valid = 4'b0011;
+    clear_op[0] = make_op(1, 70, 128'h1, '0, 1'b0, 3'd0);
+    clear_op[1] = make_op(10, 70, 128'h1 << 100, '0, 1'b0, 3'd0);
+    ba_valid = 3'b001;
+    ba_op[0] = make_op(10, 70, '0, 128'h1 << 100, 1'b1, 3'd6);
+    #1;
+    check(clear_ready == 4'b0001 && ba_accept == 3'b001, "younger clear keeps off the word of an offered word");
+    @(negedge clk);
+    ba_valid = 3'b000;
+    clear_valid = 4'b0001;
+    clear_op[0] = clear_op[1];
+    #1;
+    check(clear_ready == 4'b0001, "and follows on the same row");
+    @(negedge clk);
+    clear_valid = '0;
+    idle(LATENCY + 3);
+    check(issues_to(10, 70) == 2 && last_issue(10, 70) - first_issue(10, 70) == 1 && op_to(10, 70).clear == '0,
+      "word and clear in two operations");
+    check(returned[10] == (128'h1 << 100), "word returned before the clear");
+    read_word(10, 70);
+    check(returned[10] == '0, "clear applied after the word");
+
+    // A younger clear passes the oldest, held by its bank
     issue_log.delete();
     send_ba(make_op(6, 1, '0, '0, 1'b1, 3'd2));
-    clear_valid = 2'b11;
+    clear_valid = 4'b0011;
+    clear_op[0] = make_op(6, 2, 128'h4, '0, 1'b0, 3'd0);
+    clear_op[1] = make_op(9, 2, 128'h8, '0, 1'b0, 3'd0);
+    #1;
+    check(clear_ready == 4'b0010, "younger clear passes the oldest held by its bank");
+    @(negedge clk);
+    clear_valid = 4'b0001;
+    #1;
+    check(clear_ready == 4'b0001, "oldest clear follows once its bank is free");
+    @(negedge clk);
+    clear_valid = '0;
+    idle(1);
+    check(first_issue(9, 2) - first_issue(6, 1) == 1 && first_issue(6, 2) - first_issue(6, 1) == 2,
+      "younger clear one cycle ahead of the oldest");
+
+    // A younger clear keeps its own bank's row rule
+    issue_log.delete();
+    ba_valid = 3'b011;
+    ba_op[0] = make_op(6, 1, '0, '0, 1'b1, 3'd2);
+    ba_op[1] = make_op(7, 0, '0, '0, 1'b1, 3'd2);
+    #1;
+    check(ba_accept == 3'b011, "two words of one user open the history of banks 6 and 7");
+    @(negedge clk);
+    ba_valid = 3'b000;
+    clear_valid = 4'b0111;
     clear_op[0] = make_op(7, 1, 128'h4, '0, 1'b0, 3'd0);
     clear_op[1] = make_op(6, 2, 128'h8, '0, 1'b0, 3'd0);
+    clear_op[2] = make_op(8, 1, 128'h8, '0, 1'b0, 3'd0);
     #1;
-    check(clear_ready == 2'b01, "younger clear waits for its bank's history");
+    check(clear_ready == 4'b0100, "clears wait for their banks' history while a third one goes");
     @(negedge clk);
-    clear_op[0] = make_op(7, 1, 128'h4, '0, 1'b0, 3'd0);
+    clear_valid = 4'b0011;
     #1;
-    check(clear_ready == 2'b11, "younger clear goes the cycle after");
+    check(clear_ready == 4'b0011, "both go the cycle after");
     @(negedge clk);
-    clear_valid = 2'b00;
+    clear_valid = '0;
     idle(LATENCY + 3);
 
-    // Lanes: the older clear, two lookup words, then the younger clear
+    // The oldest clear with another clear waiting goes at once, ahead of the
+    // word on its bank. Left alone, it then gives way to that word.
     issue_log.delete();
-    clear_valid = 2'b11;
+    clear_valid = 4'b0011;
+    clear_op[0] = make_op(6, 50, 128'h10, '0, 1'b0, 3'd0);
+    clear_op[1] = make_op(6, 52, 128'h10, '0, 1'b0, 3'd0);
+    ba_valid = 3'b001;
+    ba_op[0] = make_op(6, 51, '0, '0, 1'b1, 3'd5);
+    #1;
+    check(clear_ready == 4'b0001 && ba_accept == 3'b000, "oldest clear goes at once beside a waiting clear");
+    @(negedge clk);
+    clear_valid = 4'b0001;
+    clear_op[0] = clear_op[1];
+    #1;
+    check(clear_ready == 4'b0000 && ba_accept == 3'b000, "word and the now lone clear wait for their bank");
+    @(negedge clk);
+    #1;
+    check(clear_ready == 4'b0000 && ba_accept == 3'b001, "lone clear gives way to the word on its bank");
+    @(negedge clk);
+    ba_valid = 3'b000;
+    #1;
+    check(clear_ready == 4'b0000, "then waits for the word's row to pass");
+    @(negedge clk);
+    #1;
+    check(clear_ready == 4'b0001, "and goes");
+    @(negedge clk);
+    clear_valid = '0;
+    idle(LATENCY + 3);
+    check(first_issue(6, 51) - first_issue(6, 50) == 2 && first_issue(6, 52) - first_issue(6, 51) == 2,
+      "word two cycles after the oldest clear, the next clear two after the word");
+
+    // A lone oldest clear gives way twice to a word on its bank, which is
+    // held behind a word of another user, then goes in its third cycle
+    issue_log.delete();
+    send_ba(make_op(9, 1, '0, '0, 1'b1, 3'd1));
+    clear_valid = 4'b0001;
+    clear_op[0] = make_op(6, 30, 128'h1, '0, 1'b0, 3'd0);
+    ba_valid = 3'b011;
+    ba_op[0] = make_op(9, 2, '0, '0, 1'b1, 3'd1);
+    ba_op[1] = make_op(6, 30, '0, 128'h1, 1'b1, 3'd2);
+    #1;
+    check(clear_ready == 4'b0000 && ba_accept == 3'b000, "lone oldest clear gives way to a held word on its bank");
+    @(negedge clk);
+    #1;
+    check(clear_ready == 4'b0000 && ba_accept == 3'b011, "and gives way a second cycle");
+    @(negedge clk);
+    ba_valid = 3'b001;
+    ba_op[0] = make_op(6, 31, '0, 128'h1, 1'b1, 3'd3);
+    #1;
+    check(clear_ready == 4'b0001 && ba_accept == 3'b000, "then goes in its third cycle, ahead of the next word");
+    @(negedge clk);
+    clear_valid = '0;
+    #1;
+    check(ba_accept == 3'b000, "next word waits for the clear's row");
+    @(negedge clk);
+    #1;
+    check(ba_accept == 3'b001, "and issues two cycles after the clear");
+    @(negedge clk);
+    ba_valid = 3'b000;
+    idle(LATENCY + 3);
+    check(issues_to(6, 30) == 2 && last_issue(6, 30) - first_issue(6, 30) == 1
+      && first_issue(6, 31) - last_issue(6, 30) == 2, "word, clear and next word on bank 6 in turn");
+    read_word(6, 30);
+    check(returned[6] == '0, "clear after the word takes back the word's set bit");
+
+    // Lanes: the oldest clear, two lookup words, then one younger clear
+    issue_log.delete();
+    clear_valid = '1;
     clear_op[0] = make_op(8, 20, 128'h10, '0, 1'b0, 3'd0);
     clear_op[1] = make_op(11, 20, 128'h10, '0, 1'b0, 3'd0);
+    clear_op[2] = make_op(12, 20, 128'h10, '0, 1'b0, 3'd0);
+    clear_op[3] = make_op(13, 20, 128'h10, '0, 1'b0, 3'd0);
     ba_valid = 3'b011;
     ba_op[0] = make_op(9, 20, '0, '0, 1'b1, 3'd3);
     ba_op[1] = make_op(10, 20, '0, '0, 1'b1, 3'd3);
-    ba_banks = (16'h1 << 9) | (16'h1 << 10);
     #1;
-    check(ba_accept == 3'b011, "both lookup words issue beside two clears");
-    check(clear_ready == (LANES >= 4 ? 2'b11 : 2'b01), "younger clear only in a lane that the lookup words leave");
+    check(ba_accept == 3'b011, "both lookup words issue beside the clears");
+    check(clear_ready[0] && $countones(clear_ready[CLEAR_OFFERS-1:1]) == (LANES > 3 ? LANES - 3 : 0),
+      "younger clears only in the lanes that the lookup words leave");
     @(negedge clk);
     ba_valid = 3'b000;
-    ba_banks = '0;
-    clear_valid = 2'b00;
+    clear_valid = '0;
     idle(LATENCY + 3);
 
     // The third lookup word ranks above the younger clear
     issue_log.delete();
-    clear_valid = 2'b11;
+    clear_valid = 4'b0011;
     clear_op[0] = make_op(12, 127, 128'h10, '0, 1'b0, 3'd0);
     clear_op[1] = make_op(13, 127, 128'h10, '0, 1'b0, 3'd0);
     ba_valid = 3'b111;
@@ -910,48 +1143,51 @@ module bam_bank_latency_tb;
     ba_op[2] = make_op(0, 127, '0, '0, 1'b1, 3'd3);
     ba_banks = (16'h1 << 14) | (16'h1 << 15) | 16'h1;
     #1;
-    check(ba_accept == (LANES >= 4 ? 3'b111 : 3'b011) && clear_ready == 2'b01,
+    check(ba_accept == (LANES >= 4 ? 3'b111 : 3'b011) && clear_ready == (LANES >= 5 ? 4'b0011 : 4'b0001),
       "third lookup word takes the last lane ahead of the younger clear");
     @(negedge clk);
     ba_valid = LANES >= 4 ? 3'b000 : 3'b001;
     ba_op[0] = ba_op[2];
     ba_banks = LANES >= 4 ? '0 : 16'h1;
-    clear_valid = 2'b01;
+    clear_valid = LANES >= 5 ? 4'b0000 : 4'b0001;
     clear_op[0] = clear_op[1];
     #1;
-    check(clear_ready == 2'b01 && ba_accept == ba_valid, "younger clear follows as the older one");
+    check(clear_ready == clear_valid && ba_accept == ba_valid, "younger clear follows as the oldest");
     @(negedge clk);
     ba_valid = 3'b000;
     ba_banks = '0;
-    clear_valid = 2'b00;
+    clear_valid = '0;
     idle(LATENCY + 3);
-    check(issues_to(13, 127) == 1 && first_issue(13, 127) - first_issue(12, 127) == 1
+    check(issues_to(13, 127) == 1 && first_issue(13, 127) - first_issue(12, 127) == (LANES >= 5 ? 0 : 1)
       && first_issue(0, 127) - first_issue(14, 127) == (LANES >= 4 ? 0 : 1),
       "younger clear a cycle after the third word");
 
-    // A waiting set merges into the younger clear on its word
+    // A waiting set merges into a younger clear on its word. The clear on
+    // row 41 is offered again while the record comes in, to keep the set off
+    // bank 12.
     issue_log.delete();
-    clear_valid = 2'b01;
+    clear_valid = 4'b0001;
     clear_op[0] = make_op(12, 41, 128'h1, '0, 1'b0, 3'd0);
     send_txr(make_txr(TXR_KIND_TRANSMIT, agreement_of(12, 40), sn_of(12, 9)));
     idle(2);
     check(issues_to(12, 40) == 0, "set waits behind a clear to another row");
-    clear_valid = 2'b11;
+    clear_valid = 4'b0011;
     clear_op[0] = make_op(3, 41, 128'h1, '0, 1'b0, 3'd0);
     clear_op[1] = make_op(12, 40, 128'h1 << 70, '0, 1'b0, 3'd0);
     #1;
-    check(clear_ready == 2'b01, "younger clear waits for the row of bank 12");
+    check(clear_ready == 4'b0001, "younger clear waits for the row of bank 12");
     @(negedge clk);
+    clear_op[0] = make_op(4, 41, 128'h1, '0, 1'b0, 3'd0);
     #1;
-    check(clear_ready == 2'b11, "younger clear goes with the set");
+    check(clear_ready == 4'b0011, "younger clear goes with the set");
     @(negedge clk);
-    clear_valid = 2'b00;
+    clear_valid = '0;
     idle(3);
     check(issues_to(12, 40) == 1 && op_to(12, 40).set == (128'h1 << 9) && op_to(12, 40).clear == (128'h1 << 70),
       "set merged into the younger clear");
 
     // Every bank on every lane. Clears ask for their word back here only to
-    // give the lanes of the two clears a return. The fourth lane takes the
+    // give the lanes of the clears a return. The fourth lane takes the
     // younger clear and the third lookup word in turn.
     begin
       int sources;
@@ -964,7 +1200,7 @@ module bam_bank_latency_tb;
           bank[k] = (r + 4 * k) % BANKS;
         end
         third = sources >= 4 && r % 2 == 1;
-        clear_valid = {sources >= 4 && !third, 1'b1};
+        clear_valid = {2'b00, sources >= 4 && !third, 1'b1};
         clear_op[0] = make_op(bank[0], 60 + r, '0, 128'h1 << r, 1'b1, 3'd0);
         ba_valid = {third, sources >= 3, sources >= 2};
         ba_op[0] = make_op(bank[1], 60 + r, '0, 128'h1 << r, 1'b1, 3'd1);
@@ -976,7 +1212,7 @@ module bam_bank_latency_tb;
         check(clear_ready == clear_valid && ba_accept == ba_valid, "every source issues on its own lane");
         @(negedge clk);
       end
-      clear_valid = 2'b00;
+      clear_valid = '0;
       ba_valid = 3'b000;
       ba_banks = '0;
       idle(LATENCY + 3);
@@ -991,10 +1227,29 @@ module bam_bank_latency_tb;
       end
     end
 
-    // Random traffic from all three sources, with the lookup busy and then
-    // with it mostly idle, so that the younger clear finds free banks
-    stress(3000, 75);
-    stress(2000, 10);
+    // Random traffic from all three sources: the lookup busy, the lookup
+    // mostly idle so that younger clears find free banks, and sparse clears
+    // beside a busy lookup so that the oldest one often waits alone
+    younger_issued = 0;
+    younger_passed = 0;
+    younger_kept_off = 0;
+    younger_off_word = 0;
+    three_clears = 0;
+    four_clears = 0;
+    oldest_gave_way = 0;
+    oldest_went_late = 0;
+    oldest_went_first = 0;
+    oldest_alone_by_gap = 0;
+    stress(3000, 75, 67);
+    stress(2000, 10, 67);
+    stress(2000, 75, 8);
+    $display("random traffic: %0d younger clears issued, %0d past a waiting oldest one, %0d kept off an offered bank (%0d off an issued word on their row), %0d cycles with three clears or more, %0d with four",
+      younger_issued, younger_passed, younger_kept_off, younger_off_word, three_clears, four_clears);
+    $display("random traffic: oldest clear gave way %0d times (%0d with a younger clear offered past an issued one), went %0d times in its third cycle and %0d times ahead of a word on its bank",
+      oldest_gave_way, oldest_alone_by_gap, oldest_went_late, oldest_went_first);
+    check(younger_issued > 0 && younger_passed > 0 && younger_kept_off > 0 && younger_off_word > 0
+      && (three_clears > 0 || LANES < 3)
+      && oldest_gave_way > 0 && oldest_went_late > 0 && oldest_went_first > 0, "random traffic reached every rule of the clears");
 
     // Final read-back of every bank
     for (int b = 0; b < BANKS; b++) begin

@@ -22,9 +22,9 @@ module bam_collector_tb;
   logic slot_release;
   logic [2:0] slot_release_index;
   logic [1:0] credit_return;
-  logic [1:0] clear_valid;
-  logic [1:0] clear_ready = '0;
-  word_op_t clear_op [2];
+  logic [CLEAR_OFFERS-1:0] clear_valid;
+  logic [CLEAR_OFFERS-1:0] clear_ready = '0;
+  word_op_t clear_op [CLEAR_OFFERS];
   logic [QUEUE_WRITES-1:0] queue_valid;
   logic [QUEUE_WRITES-1:0] queue_start;
   logic [63:0] queue_word [QUEUE_WRITES];
@@ -129,6 +129,7 @@ module bam_collector_tb;
     record_t records [$];
     logic [WORD_BITS-1:0] clear_mask [8];
     int clear_edge [8];
+    int clear_left [8];
     int record_words [8];
     int records_left;
     int last_record_edge;
@@ -152,8 +153,18 @@ module bam_collector_tb;
         data[w] = '0;
         clear_mask[w] = '0;
         clear_edge[w] = -1;
+        clear_left[w] = -1;
         record_words[w] = 0;
       end
+    endfunction
+
+    function bit has_clears();
+      foreach (clear_mask[w]) begin
+        if (clear_mask[w] != '0) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
     endfunction
 
     // Records, clears and context from the hand-back rules of the
@@ -291,6 +302,7 @@ module bam_collector_tb;
   // Traffic settings
   int ready_percent = 100;
   int clear_percent [2] = '{100, 100};
+  int clear_every = 0;
   int notice_percent = 100;
   int pair_percent = 100;
   bit shuffle_words = 1'b1;
@@ -351,9 +363,12 @@ module bam_collector_tb;
     if (!found) begin
       return;
     end
-    // The word's clear issued no later than this record
+    // The word's clear issued no later than this record, and left the clear
+    // queue before it
     check(user.clear_edge[head.block[2:0]] >= 0 && user.clear_edge[head.block[2:0]] <= cycle,
       $sformatf("clear of user %0d word %0d before its record", user.id, head.block[2:0]));
+    check(user.clear_left[head.block[2:0]] >= 0 && user.clear_left[head.block[2:0]] < cycle,
+      $sformatf("clear of user %0d word %0d left the clear queue before its record", user.id, head.block[2:0]));
     user.records_left--;
     user.last_record_edge = cycle;
     if (head.kind == RECORD_RETRY) begin
@@ -443,8 +458,11 @@ module bam_collector_tb;
   // What the cases reach inside the unit
   int spill_most = 0;
   int spill_full_cycles = 0;
-  int two_clear_cycles = 0;
-  int refused_second = 0;
+  int taken_together = 0;
+  int four_taken = 0;
+  int passed_oldest = 0;
+  int refused_younger = 0;
+  int issued_waiting = 0;
   int parked = 0;
   int blocked_offers = 0;
 
@@ -454,8 +472,10 @@ module bam_collector_tb;
         spill_most = int'(dut.u_spill.count);
       end
       spill_full_cycles += int'(dut.u_spill.count == 2'd3);
-      two_clear_cycles += int'(clear_valid == 2'b11 && clear_ready == 2'b11);
-      refused_second += int'(clear_valid == 2'b11 && clear_ready == 2'b01);
+      taken_together += int'($countones(clear_valid & clear_ready) >= 2);
+      four_taken += int'((clear_valid & clear_ready) == '1);
+      passed_oldest += int'(clear_valid[0] && !clear_ready[0] && (clear_valid[CLEAR_OFFERS-1:1] & clear_ready[CLEAR_OFFERS-1:1]) != '0);
+      refused_younger += int'((clear_valid[CLEAR_OFFERS-1:1] & ~clear_ready[CLEAR_OFFERS-1:1]) != '0);
       parked += int'(dut.u_emit.park_load);
       blocked_offers += int'(dut.u_spill.offer_held != '0 && dut.u_spill.queue_valid == '0);
     end
@@ -464,9 +484,9 @@ module bam_collector_tb;
   // Clears at D0
   always @(posedge clk) begin
     if (rst_n) begin
-      check(!clear_valid[1] || clear_valid[0], "younger clear only beside the older");
-      for (int k = 0; k < 2; k++) begin
-        if (clear_valid[k] && clear_ready[k] && clear_ready[0]) begin
+      check(clear_valid == '0 || clear_valid[0], "the oldest clear is offered whenever any is");
+      for (int k = 0; k < CLEAR_OFFERS; k++) begin
+        if (clear_valid[k] && clear_ready[k]) begin
           user_c user;
           int w;
           user = by_slot[clear_op[k].tag];
@@ -488,9 +508,92 @@ module bam_collector_tb;
           end
         end
       end
-      if (clear_valid == 2'b11) begin
-        check(clear_op[0].bank != clear_op[1].bank || clear_op[0].row != clear_op[1].row, "two clears, two words");
+      for (int j = 0; j < CLEAR_OFFERS; j++) begin
+        for (int k = j + 1; k < CLEAR_OFFERS; k++) begin
+          if (clear_valid[j] && clear_valid[k]) begin
+            check(clear_op[j].bank != clear_op[k].bank || clear_op[j].row != clear_op[k].row, "offered clears, distinct words");
+          end
+        end
       end
+    end
+  end
+
+  // Clear queue model. Every entry that has not issued is offered in its own
+  // place, issued entries wait until the older ones have issued, and the held
+  // range and slots are those of clears taken in order. New clears are read
+  // from the hand-back stage's sends.
+  typedef struct {
+    logic [3:0] bank;
+    logic [7:0] row;
+    logic [WORD_BITS-1:0] mask;
+    logic [2:0] tag;
+    user_c user;
+    bit issued;
+  } queued_clear_t;
+
+  queued_clear_t clear_queue [$];
+  logic [2:0] clear_head = '0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      clear_queue.delete();
+      clear_head = '0;
+    end else begin
+      logic [SLOTS-1:0] slots;
+      bit older_waiting;
+
+      // Offers
+      for (int k = 0; k < CLEAR_OFFERS; k++) begin
+        bit expected;
+        expected = k < clear_queue.size() && !clear_queue[k].issued;
+        check(clear_valid[k] == expected, $sformatf("entry %0d offered while it waits, and only then", k));
+        if (expected && clear_valid[k]) begin
+          check(clear_op[k].bank == clear_queue[k].bank && clear_op[k].row == clear_queue[k].row
+            && clear_op[k].clear == clear_queue[k].mask && clear_op[k].tag == clear_queue[k].tag,
+            $sformatf("entry %0d keeps its place", k));
+        end
+      end
+      slots = '0;
+      foreach (clear_queue[i]) begin
+        slots[clear_queue[i].tag] = 1'b1;
+      end
+      check(dut.u_clears.held_slots == slots, "held slots are those of every entry");
+
+      // Acceptance in any order, retirement from the head
+      for (int k = 0; k < CLEAR_OFFERS && k < clear_queue.size(); k++) begin
+        if (clear_valid[k] && clear_ready[k]) begin
+          clear_queue[k].issued = 1'b1;
+        end
+      end
+      older_waiting = 1'b0;
+      foreach (clear_queue[i]) begin
+        issued_waiting += int'(older_waiting && clear_queue[i].issued);
+        older_waiting = older_waiting || !clear_queue[i].issued;
+      end
+      while (clear_queue.size() > 0 && clear_queue[0].issued) begin
+        if (clear_queue[0].user != null) begin
+          clear_queue[0].user.clear_left[clear_queue[0].bank[2:0]] = cycle;
+        end
+        void'(clear_queue.pop_front());
+        clear_head++;
+      end
+      check(dut.u_clears.held_head == clear_head && int'(dut.u_clears.held_count) == clear_queue.size(),
+        "held range as with clears taken in order");
+
+      // Sends of the hand-back stage
+      for (int s = 0; s < 2; s++) begin
+        if (dut.u_clears.send_valid[s]) begin
+          queued_clear_t entry;
+          entry.bank = dut.u_clears.send_op[s].bank;
+          entry.row = dut.u_clears.send_op[s].row;
+          entry.mask = dut.u_clears.send_op[s].clear;
+          entry.tag = dut.u_clears.send_op[s].tag;
+          entry.user = by_slot[entry.tag];
+          entry.issued = 1'b0;
+          clear_queue.push_back(entry);
+        end
+      end
+      check(clear_queue.size() <= CLEAR_OFFERS, "clear queue within its four entries");
     end
   end
 
@@ -512,6 +615,16 @@ module bam_collector_tb;
           check(context_write_data == user.context_after,
             $sformatf("context of user %0d: %h, expected %h", user.id, context_write_data, user.context_after));
           check(user.records_left == 0, $sformatf("user %0d wrote its records before its context", user.id));
+          for (int w = 0; w < 8; w++) begin
+            check(user.clear_mask[w] == '0 || (user.clear_left[w] >= 0 && user.clear_left[w] < cycle),
+              $sformatf("user %0d word %0d left the clear queue before its context", user.id, w));
+          end
+          foreach (clear_queue[i]) begin
+            if (user.has_clears() && clear_queue[i].user != null && clear_queue[i].user.id < user.id) begin
+              check(1'b0, $sformatf("context of user %0d written while user %0d still holds a clear", user.id,
+                clear_queue[i].user.id));
+            end
+          end
           for (int w = 0; w < 8; w++) begin
             check(user.clear_mask[w] == '0 || (user.clear_edge[w] >= 0 && user.clear_edge[w] < cycle),
               $sformatf("user %0d word %0d cleared before its context", user.id, w));
@@ -559,9 +672,13 @@ module bam_collector_tb;
 
   // Dispatcher, queue and window FIFO readiness, driven on the falling edge
   always @(negedge clk) begin
-    logic ready0;
-    ready0 = $urandom_range(99) < clear_percent[0];
-    clear_ready <= {ready0 && $urandom_range(99) < clear_percent[1], ready0};
+    for (int k = 0; k < CLEAR_OFFERS; k++) begin
+      if (clear_every > 0) begin
+        clear_ready[k] <= cycle % clear_every == 0;
+      end else begin
+        clear_ready[k] <= $urandom_range(99) < clear_percent[k == 0 ? 0 : 1];
+      end
+    end
     queue_ready <= rst_n && $urandom_range(99) < ready_percent;
     notice_ready <= $urandom_range(99) < notice_percent;
   end
@@ -805,6 +922,7 @@ module bam_collector_tb;
   task automatic settle();
     ready_percent = 100;
     clear_percent = '{100, 100};
+    clear_every = 0;
     notice_percent = 100;
     pair_percent = 100;
     shuffle_words = 1'b1;
@@ -946,8 +1064,10 @@ module bam_collector_tb;
     drain("pair across two users");
 
     // Random users: sparse, mixed and dense words, the queue, the clears and
-    // the window FIFO refusing at times
-    for (int round = 0; round < 6; round++) begin
+    // the window FIFO refusing at times. Round 6 refuses the oldest clear
+    // most of the time, so the younger ones pass it, and round 7 takes every
+    // clear at once in one cycle of five.
+    for (int round = 0; round < 8; round++) begin
       settle();
       case (round)
         0: begin
@@ -969,10 +1089,17 @@ module bam_collector_tb;
           ready_percent = 95;
           clear_percent = '{95, 80};
         end
-        default: begin
+        5: begin
           ready_percent = 40;
           clear_percent = '{60, 60};
           notice_percent = 90;
+        end
+        6: begin
+          ready_percent = 80;
+          clear_percent = '{25, 90};
+        end
+        default: begin
+          clear_every = 5;
         end
       endcase
       for (int u = 0; u < 120; u++) begin
@@ -1020,10 +1147,14 @@ module bam_collector_tb;
         drops_written));
     $display("records written: %0d short, %0d full, %0d groups of three short records, %0d users",
       short_records, full_records, three_short_groups, users.size());
-    $display("spill held up to %0d records (full for %0d cycles), %0d cycles with two clears, %0d with the second refused, %0d parked, %0d offers waiting for a clear",
-      spill_most, spill_full_cycles, two_clear_cycles, refused_second, parked, blocked_offers);
-    check(spill_most == 3 && three_short_groups > 0 && frame_checks > 0 && two_clear_cycles > 0 && refused_second > 0 && parked > 0
-      && blocked_offers > 0, "the cases reach a full spill, three short records, two clears, a refused clear, the park, a waiting offer and frame_write");
+    $display("spill held up to %0d records (full for %0d cycles), %0d parked, %0d offers waiting for a clear",
+      spill_most, spill_full_cycles, parked, blocked_offers);
+    $display("clears: %0d cycles with two or more taken, %0d with four, %0d with the oldest passed, %0d with a younger one refused, %0d entry cycles issued behind an older one",
+      taken_together, four_taken, passed_oldest, refused_younger, issued_waiting);
+    check(spill_most == 3 && three_short_groups > 0 && frame_checks > 0 && parked > 0 && blocked_offers > 0,
+      "the cases reach a full spill, three short records, the park, a waiting offer and frame_write");
+    check(taken_together > 0 && four_taken > 0 && passed_oldest > 0 && refused_younger > 0 && issued_waiting > 0,
+      "the cases reach clears taken together, four at once, past the oldest, refused, and issued behind an older one");
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
