@@ -43,6 +43,16 @@ module bam_bank_latency_tb;
     .txr_valid(txr_valid),
     .txr_ready(txr_ready),
     .txr_data(txr_data),
+    .check_agreement(),
+    .check_sn(),
+    .check_passed(1'b0),
+    .notice_valid(1'b0),
+    .notice('0),
+    .pending_valid('0),
+    .pending_agreement('0),
+    .taking_valid(1'b0),
+    .taking_agreement('0),
+    .sets_waiting(),
     .advance_valid(advance_valid),
     .advance_ready(advance_ready),
     .advance(advance),
@@ -813,7 +823,7 @@ module bam_bank_latency_tb;
     idle(3);
     issue_log.delete();
     send_txr(make_txr(TXR_KIND_TRANSMIT, agreement_of(12, 20), sn_of(12, 3)));
-    idle(1);
+    idle(2);
     clear_valid = 4'b0001;
     clear_op[0] = make_op(12, 20, 128'h3000, '0, 1'b0, 3'd0);
     #1;
@@ -829,7 +839,7 @@ module bam_bank_latency_tb;
     // BlockAck word and transmit set meet on one word
     issue_log.delete();
     send_txr(make_txr(TXR_KIND_TRANSMIT, agreement_of(13, 30), sn_of(13, 77)));
-    idle(1);
+    idle(2);
     send_ba(make_op(13, 30, 128'h1, 128'h0, 1'b1, 3'd5));
     idle(LATENCY + 3);
     check(issues_to(13, 30) == 1 && issue_log[0].op.ret && issue_log[0].op.tag == 3'd5
