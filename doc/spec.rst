@@ -660,9 +660,9 @@ Dispatcher sources
 The collector offers every clear in its queue of four that has not issued,
 and any of them may issue, so up to four issue a cycle. The younger clears
 never go to a bank of a lookup word offered in the same cycle. The oldest
-clear goes first, except that while it is the only clear waiting it gives way
-to an offered lookup word on its bank for up to two cycles, and meanwhile does
-not hold its bank against the words. A clear issued to the bank of a waiting
+clear goes first, except that while the entry behind it holds no clear that
+still waits, it gives way to an offered lookup word on its bank for up to two
+cycles, and meanwhile does not hold its bank against the words. A clear issued to the bank of a waiting
 lookup word takes the bank in that cycle and closes it to other rows in the
 next, and the lookup never makes up a word that it loses. With more clears
 waiting, the oldest goes at once, because the collector stops once its clear
@@ -1230,10 +1230,11 @@ one keeps its entry until the older ones have issued, and entries leave the
 queue from its head. A pair enters the hand-back stage only when the clear
 queue has room for both its clears, which are sent as it enters. A record is
 offered to the queue only once its word's clear has left the clear queue, so
-a clear still issues no later than the first record of its word, and records
-and users finish in the order of their clears. A user's context write
-and window notice wait until its clears have issued and its records are in
-the queue, so they follow its records as before. The collector's stage counts
+a clear still issues no later than the first record of its word, and
+records leave in the order of their clears. A user's context write and window
+notice wait until its clears have left the clear queue and its records are in
+the queue, so they follow its records as before, and no user with clears
+writes its context while an older user still has a clear in the queue. The collector's stage counts
 in an idle block are those of release 1.2 (Shoreline-BAM interface,
 Latency).
 
