@@ -25,6 +25,7 @@ module bam_collector_clears
 
   // Dispatcher
   output logic [CLEAR_OFFERS-1:0] clear_valid,
+  output logic             clear_alone,
   input  logic [CLEAR_OFFERS-1:0] clear_ready,
   output word_op_t         clear_op [CLEAR_OFFERS],
 
@@ -138,10 +139,12 @@ module bam_collector_clears
       head <= '0;
       issued <= '0;
       clear_valid <= '0;
+      clear_alone <= 1'b0;
     end else begin
       count <= count_next;
       head <= head + 3'(accepted);
       issued <= issued_next;
+      clear_alone <= count_next == 3'd1;
       for (int k = 0; k < CLEAR_OFFERS; k++) begin
         clear_valid[k] <= count_next > 3'(k) && !issued_next[k];
       end
