@@ -316,16 +316,19 @@ after its retry record has left the block.
 
 The block drops a transmit record that a window move has passed before the
 TX MAC took the move's window record on ``rty_*`` (Shoreline-BAM
-specification, Transmit record). A transmit record taken at the same edge as
-the window record is still checked against it. One taken at any later edge
-is not, so the TX MAC must apply a window record to every transmit record
-that it offers after taking it. A TX MAC that holds its next record in a
-pipeline register ahead of ``txr_valid`` must drop a passed retransmission
+specification, Transmit record). A transmit record offered on ``txr_*``
+before the window record is taken, or at the same edge, is still checked
+against it, however long it waits for ``txr_ready``. One first offered after
+that edge is not, so the TX MAC must apply a window record to every transmit
+record that it offers after taking it. A TX MAC that holds its next record in
+a pipeline register ahead of ``txr_valid`` must drop a passed retransmission
 from that register too. The block checks nothing else of these rules.
 
 A transmit record of an agreement with a user, advance or command in flight
 waits inside the block until that agreement's slot is given back, and
-``txr_ready`` falls once a second record is behind it. That slot can wait for
+``txr_ready`` falls once a second record is behind it. A user or advance of
+an agreement with a transmit record waiting inside the block also closes
+``txr_ready`` until that record has issued its set. That slot can wait for
 the retry queue, so the TX side must never make ``rty_ready`` wait for
 ``txr_ready``. Back to back, the port takes two records in three cycles.
 

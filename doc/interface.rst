@@ -123,7 +123,8 @@ with one record every other cycle and takes two in three cycles back to back.
 ``txr_ready`` is low after a window advance until its clears have issued, and
 while the input register and the held stage behind it are both full, which
 happens when a record waits for a user of its agreement or for room in the
-set buffer (Meeting on one resource).
+set buffer, and while a user in the lookup waits for a record of its own
+agreement inside the block (Meeting on one resource).
 
 Release 2.0 keeps every port and record layout of release 1.2. The retry
 queue still holds up to 64 records, and stops the collector when full, as
@@ -131,12 +132,14 @@ before. Inside, a record whose map has one or two set bits is stored in a
 short form of one queue word, but that form never reaches the port. Every
 record leaves on ``rty_data`` as the 152-bit record of the specification
 (Shoreline-BAM specification, Retry record), at most one a cycle. The TX
-queue manager therefore sees only that the records of a frame's last users
-arrive sooner, because the block now writes them into the queue as fast as
-it finds them. On the transmit port, release 2.0 takes records at two in
+queue manager sees the records of a frame's last users arrive sooner,
+because the block now writes them into the queue as fast as it finds them.
+At retry limits 0 and 1 it gets drop records where release 1.2 retried the
+MPDUs behind the window start, and the window moves past the acknowledged
+edge (Shoreline-BAM specification, BlockAck user). On the transmit port, release 2.0 takes records at two in
 three cycles back to back, holds a record while a user of its agreement is in
-flight, and drops a retransmission that a window move has passed (Meeting on
-one resource).
+flight, closes while a user waits for a record of its agreement, and drops a
+retransmission that a window move has passed (Meeting on one resource).
 
 Registers
 ---------
@@ -338,25 +341,27 @@ Meeting on one resource
      - Order free: the record may land before or after the clear. The TX MAC
        must not send such a record, because it retransmits only after a retry
        record
-   * - A transmit record and a user, advance or command of its agreement in
-       flight (holding a lookup slot, or a user or advance in the lookup's
-       fetch stage about to take one)
+   * - A transmit record and a user, advance or command of its agreement
+       holding a lookup slot
      - The record waits in the dispatcher's held stage until the slot is
        free. One more record can be taken behind it, and ``txr_ready`` is low
        after that
-   * - A transmit record whose SN a window move has passed, taken no later
-       than the edge at which the move's window record is taken on ``rty_*``
+   * - A transmit record whose SN a window move has passed, offered on
+       ``txr_*`` no later than the edge at which the move's window record is
+       taken on ``rty_*``, however long it then waits for ``txr_ready``
      - Dropped: it sets no bit and is counted in ``TRANSMITS``. The move to
        the new start ``m`` passes SN ``s`` when ``(m - s) mod 4096`` is 1 to
        2,048 (Shoreline-BAM specification, Transmit record)
-   * - The same record taken at a later edge than the window record
+   * - The same record first offered after the edge that took the window
+       record
      - Not checked. The TX MAC must not send it, because it drops a pending
        retransmission once a window record passes it
-   * - A user or advance, and a transmit set of its agreement that entered
-       the dispatcher's set buffer before the user took its slot
-     - The user waits in the lookup's fetch stage until the set has issued,
-       so the set lands before the user's words and the user judges the bit
-       with the set applied
+   * - A user or advance, and a transmit record of its agreement taken
+       before the user took its slot
+     - The user waits in the lookup's fetch stage until the record has
+       issued its set or been dropped, so the set lands before the user's
+       words and the user judges the bit with the set applied. ``txr_ready``
+       is low while the user waits
    * - A transmit record right behind a window advance
      - ``txr_ready`` stays low until the advance's clears have issued, so the
        set lands after them

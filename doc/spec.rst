@@ -507,30 +507,36 @@ one of four places:
 - a register that keeps the window record taken on ``rty_*`` at the last
   edge, because a transmit record taken at the same edge was sent without it.
 
+A record that waits on ``txr_*`` with ``txr_ready`` low was offered before
+any window record taken meanwhile, and the TX MAC cannot take it back. The
+port therefore compares the offered record with each window record taken
+while it waits, and the input register starts from that result.
+
 A move to the new start ``m`` passes SN ``s`` when ``(m - s) mod 4096`` lies
 between 1 and 2,048, that is when ``s`` lies in the 2,048 SNs before ``m``.
 This differs from ``later(s, m)`` only at a distance of exactly 2,048. Such
 an SN lies outside the window from ``m`` and its place is the place of ``m``
 itself, so dropping its record is right too, and the test becomes bit 11 of
-``s - m``, which needs no adder. A dropped record sets nothing and is counted
+``s - m``. A dropped record sets nothing and is counted
 in ``TRANSMITS`` like any other.
 
 The dispatcher checks a record in two registers ahead of its set buffer. The
 input register compares the record with all four places in every cycle that
 it holds it, and keeps the result. The record then moves to the held stage.
 The held stage waits while a user, advance or command of the same agreement
-holds a lookup slot, or a user or advance of it waits in the lookup's fetch
-stage to take one. The
-collector gives a slot back one cycle after it writes the slot's notice, so
+holds a lookup slot. The collector gives a slot back one cycle after it writes the slot's notice, so
 the move of that user is in the notice register or beyond by the time the
 record can leave. While it waits, the held stage compares the record with the
 notice register only, because a new move can appear nowhere else. The record
 leaves for the set buffer once its agreement is free and the set buffer has
 room, and it sets its bit only if no move has passed it. A record that has
 been passed leaves at once. In turn, a user or advance takes no slot while a
-set of its agreement waits in the set buffer, so every set that entered the
-set buffer before the user took its slot reaches the banks ahead of the
-user's words, and the user judges the bit as it finds it.
+record of its agreement waits in the input register, the held stage or the
+set buffer, so every record taken before the user took its slot reaches the
+banks ahead of the user's words, and the user judges the bit as it finds it.
+While such a user waits, ``txr_ready`` is low, so that a stream of records
+cannot keep it out, and its agreement's sets in the set buffer no longer give
+way to lookup words.
 
 A transmit record taken at a later edge than a window record is not compared
 with it. From that edge on, the TX MAC must apply the window record itself
@@ -807,14 +813,14 @@ These are the only ones in the design.
   is accepted, ``txr_ready`` stays low until the advance's eight words have
   issued at D0, so no later set can be overtaken by its clears.
 - Transmit records behind users in flight. A transmit record waits in the
-  held stage while a user, advance or command of its agreement holds a slot,
-  or a user or advance of it waits in the fetch stage (Transmit record). A
-  record behind it waits in the input register, and ``txr_ready`` is low
-  while both are full.
-- Users behind transmit sets. A user or advance in the fetch stage takes no
-  slot while a transmit set of its agreement waits in the set buffer, and
-  everything behind it in the lookup waits too (Transmit record). The set
-  issues as any other set does.
+  held stage while a user, advance or command of its agreement holds a slot
+  (Transmit record). A record behind it waits in the input register, and
+  ``txr_ready`` is low while both are full.
+- Users behind transmit records. A user or advance in the fetch stage takes
+  no slot while a transmit record of its agreement waits in the input
+  register, the held stage or the set buffer, and everything behind it in the
+  lookup waits too (Transmit record). ``txr_ready`` is low meanwhile, and the
+  agreement's sets stop giving way to lookup words.
 - Advance behind waiting sets. The dispatcher hands an advance to the lookup
   only once every transmit record accepted before it has issued its set or
   been dropped. Otherwise a waiting set for an SN that the advance passes
@@ -1231,7 +1237,8 @@ queue from its head. A pair enters the hand-back stage only when the clear
 queue has room for both its clears, which are sent as it enters. A record is
 offered to the queue only once its word's clear has left the clear queue, so
 a clear still issues no later than the first record of its word, and
-records leave in the order of their clears. A user's context write and window
+records leave in the order of their clears, except that a parked record
+lets the later records of its own user pass it (Stalls and bypasses). A user's context write and window
 notice wait until its clears have left the clear queue and its records are in
 the queue, so they follow its records as before, and no user with clears
 writes its context while an older user still has a clear in the queue. The collector's stage counts
