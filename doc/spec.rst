@@ -666,13 +666,13 @@ Dispatcher sources
 The collector offers every clear in its queue of four that has not issued,
 and any of them may issue, so up to four issue a cycle. The younger clears
 never go to a bank of a lookup word offered in the same cycle. The oldest
-clear goes first, except that while the entry behind it holds no clear that
-still waits, it gives way to an offered lookup word on its bank for up to two
-cycles, and meanwhile does not hold its bank against the words. A clear issued to the bank of a waiting
+clear goes first, except that while it is alone in the clear queue, it gives
+way to an offered lookup word on its bank for up to two cycles, and meanwhile
+does not hold its bank against the words. A clear issued to the bank of a waiting
 lookup word takes the bank in that cycle and closes it to other rows in the
 next, and the lookup never makes up a word that it loses. With more clears
-waiting, the oldest goes at once, because the collector stops once its clear
-queue is full. For example, in a frame whose agreements are all even, every
+in the queue, the oldest goes at once, because the collector stops once its
+clear queue is full. For example, in a frame whose agreements are all even, every
 word and clear falls in banks 0 to 7, and a clear in a bank beside the
 lookup's words would cost a word each time. The lookup offers its three oldest
 waiting words. The third issues only beside the first two, so no word passes
@@ -1271,7 +1271,7 @@ With every agreement of one parity, all words and clears meet in banks 0 to
 7. With one hole in each word of the last eight users, the clears then need
 about half the bank time beside the lookup, so they are taken in any order,
 up to four a cycle, wherever the lookup leaves a bank. With few holes spread
-over every user, a clear that waits alone gives way for up to two cycles
+over every user, a clear alone in the clear queue gives way for up to two cycles
 rather than take the bank of the lookup's next word.
 
 ``LANES`` goes to 4, the planned value. Two clears and two lookup words, or
