@@ -382,12 +382,18 @@ change and the run record "Workload throughput".
        top priority and three lanes, the lookup keeps one lane, about 1.5
        words a cycle, and a word it loses is never made up.
      - high
-     - The older clear keeps the top priority. The younger one issues only
-       beside it and only to a bank that no waiting lookup word needs, and it
-       ranks below the lookup words. ``LANES`` is 4, and the collector holds
-       32 words instead of 24 for the pairs that wait on their clears.
+     - The oldest clear keeps the top priority, except that while it is
+       alone in the clear queue it gives way to an offered lookup word for up
+       to two cycles. The three younger clears issue in any order, rank below
+       the lookup words and keep off their banks. ``LANES`` is 4, and the
+       collector holds 32 words instead of 24 for the pairs that wait on
+       their clears. With the younger clear taken only beside the older one,
+       frames of even agreements with window starts off the 128-SN
+       boundaries still took up to 186 cycles (run record "One-parity
+       frames: hand-back clears in any order").
      - The trace of the hole distributions before the RTL; the throughput
-       bench; unit bench of the dispatcher and banks (second clear rules)
+       bench, its one-parity frames included (at most 176); unit bench of
+       the dispatcher and banks (clear rules)
    * - 2
      - The spread distribution sent again with the holes of its first frame
        takes 186 cycles, with ``rty_ready`` high and low alike. The cause lies
@@ -415,3 +421,78 @@ change and the run record "Workload throughput".
      - Collector unit bench (two full records with the next user's record
        waiting in the spill, and four records from one word); ``window`` and
        ``random``; pipeline model
+
+Review of the release 2.0 mends
+-------------------------------
+
+Four rules of release 2.0 changed after its layout: the drops at retry limits
+0 and 1, the hand-back clears in any order, the station map's held read, and
+the transmit record's window check with the waits that order it against
+users. The change was reviewed in the same way from the requirements, the
+specification and the interface notes, before the final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - A retransmission offered on ``txr_*`` while ``txr_ready`` is low waits
+       while its window record is taken on ``rty_*``, and is taken one edge
+       later. The input register compares it only with the window record
+       taken at the last edge, so it sets the place that stands for the SN
+       1,024 on.
+     - high
+     - The port compares a record that waits on it with each window record
+       taken meanwhile, and the input register starts from that result.
+     - Directed bench (the waiting retransmission)
+   * - 2
+     - A stream of transmit records for the agreement of a user in flight
+       holds the whole transmit port for as long as the user holds its slot,
+       and a user waits in the fetch stage while a set of its agreement gives
+       way to lookup words for up to 15 cycles.
+     - high
+     - The sets of a waiting user's agreement no longer give way. The port
+       still closes behind a record whose agreement holds a slot, because
+       letting records pass a held one would need an ordering per agreement;
+       the frames of the throughput bench send their records to other
+       agreements, and frames whose records go to their own users are not
+       measured (listed).
+     - Throughput bench (other agreements only)
+   * - 3
+     - With ``rty_ready`` low, user U1 of agreement A keeps its slot, a
+       record for a new SN of A waits in the held stage, and user U2 of A,
+       which acknowledges that SN, waits in the fetch stage. The held stage
+       gave way to U2, which cleared the SN before the record set it, so an
+       acknowledged MPDU stayed set.
+     - medium
+     - The held stage waits only for slot holders. A user or advance waits
+       while any record of its agreement is in the input register, the held
+       stage or the set buffer, and ``txr_ready`` is low while it waits.
+     - Directed bench (a user behind a record of its agreement)
+   * - 4
+     - The clear queue holds the oldest clear waiting and three issued ones
+       behind it, so the hand-back stage is stopped, yet the oldest clear
+       still gives way, by the rule that looked only at the next entry.
+     - low
+     - The oldest clear gives way only while it is alone in the queue.
+     - Unit bench of the dispatcher and banks
+   * - 5
+     - "Records leave in the order of their clears" is false for a parked
+       record, which lets the later records of its own user pass.
+     - low
+     - The specification states the exception.
+     - Document only
+   * - 6
+     - The interface says the TX queue manager sees only earlier records, but
+       at limits 0 and 1 it gets drops where release 1.2 retried, and the
+       window moves past the edge. The specification also called the bit-11
+       test free of an adder, which it is not.
+     - low
+     - Both texts corrected.
+     - Document only
+
