@@ -78,9 +78,9 @@ Every size is cut to the smallest value at which requests still collide.
      - none
      - 2 clears
    * - Hand-back clears a cycle
-     - 2
+     - up to 4, in any order
      - none
-     - 2
+     - 2, in order
    * - Window FIFO
      - 36 notices
      - none
@@ -584,10 +584,13 @@ stated.
 - A drop record for the window-start MPDU at the limit carries the count
   reached, which is ``limit - 1`` in release 1.2 and the limit in release 1.1.
   In release 1.1 ``base + 1`` would not fit three bits at a limit of 7.
-- An MPDU at ``u2`` that is retried in the user whose limit drop moves the
-  window onto it starts with a count of 0. The specification has since taken
-  a count of 1 for it (Shoreline-BAM specification, RTL freeze), and the
-  model was not changed, so it does not check that case.
+- At a retry limit of 2 or more, an MPDU at ``u2`` that is retried in the
+  user whose limit drop moves the window onto it starts with a count of 0.
+  The specification gives it a count of 1 (Shoreline-BAM specification,
+  BlockAck user), so the model does not check that count. At limits 1 and 0
+  the specification retries nothing: every hand-back in ``[u1, e]`` is a
+  drop, and the window moves to ``e + 1``. The message model runs at limits
+  of 2 and 3 (Release 1.2), so it does not check that rule either.
 - A BlockAck is applied only when the queue has room for its records (message
   model). The pipeline model holds records in the spill on a full queue
   instead, and the collector stops judging while the spill has no room for the
@@ -644,6 +647,17 @@ Transmit records are offered for word 0 of both agreements and word 1 of
 agreement 0 only, and each sets all of its word's MPDUs at once, so transmit
 records are never merged within a word. The parser, APB, commands, the init
 sweep and resets are not modelled.
+
+The pipeline model also stops short of release 2.0's dispatcher and transmit
+port as built. It takes the hand-back clears in order, the younger only
+beside the older. The block offers all four entries of its clear queue, takes
+them in any order, and lets a clear alone in the queue give way to lookup
+words for up to two cycles. In the model a transmit record goes straight into
+the set mask. The input register and held stage in front of it, the check of
+a record against window moves that the TX MAC has not yet taken, and the user
+that waits in the fetch stage for a record of its agreement are not modelled,
+so no check of the model covers them (Shoreline-BAM specification, Transmit
+record).
 
 Larger pipeline runs were stopped. In release 1.1, with two-bit words and
 transmit records on every bit, the search passed 2,000,000 states in five

@@ -7,7 +7,12 @@ specification, Shoreline-BAM interface) and not from the RTL. The bench reads
 only the ports of ``bam`` and the field positions of ``bam_pkg``. It drives
 the RX stream, the transmit records, the retry port and APB, predicts every
 retry record, counter and table entry with a reference model, and prints the
-throughput and bank-latency figures that sign-off reads.
+throughput and bank-latency figures that sign-off reads. Two more tops extend
+its environment: ``bam_throughput_tb`` sends the workload's frames on further
+seeds and frames of even agreements (Throughput bench), and
+``bam_directed_tb`` runs short directed cases (Directed bench). Unit benches
+check the retry queue, the collector, and the dispatcher with the banks, each
+on its own (Unit benches).
 
 Structure
 ---------
@@ -147,11 +152,14 @@ about one BlockAck of three, and every third round sends a second BlockAck
 right behind the first. Every transmit record is held to the model's window
 as above, and at each quiet point the TX MAC's start must equal the block's.
 
-Two outcomes are order free in the interface document, and the bench allows
-for both: the outstanding count of an agreement whose sets meet a BlockAck in
-flight may include them or not, within a stated slack, and a ``MAP_WRITE``
-splits waiting users into those ahead, which use the old row, and those
-behind, which use the new one, at a point that the design chooses.
+Two outcomes follow from where a user stands inside the lookup, which the
+ports do not show, and the bench allows for both. A transmit set lands ahead
+of a user of its agreement when its record was taken before the user took
+its lookup slot, and after the user otherwise (Shoreline-BAM interface,
+Meeting on one resource), so the outstanding count of an agreement whose sets
+meet a BlockAck in flight may include them or not, within a stated slack. A
+``MAP_WRITE`` splits waiting users into those ahead, which use the old row,
+and those behind, which use the new one.
 
 Runs
 ----
@@ -185,8 +193,9 @@ points, and every run checks the handshake rules at every edge.
      - First review 9
    * - ``compressed``
      - Every bitmap length at unaligned starts and lagging and leading SSNs,
-       random window searches, the edge, the first gap and the second gap at
-       each of the 1,024 indices, window ends at every place of a word,
+       random window searches, the edge and the first gap at each of the
+       1,024 indices, drops at limit 0 with the second gap at each index
+       (``second_gap_sweep``), window ends at every place of a word,
        bitmaps of 1,024 ones against every window size, ones just past the
        window's end with the edge in an earlier word, a TX MAC that keeps
        its window from window records (``tx_window_start``)
@@ -196,13 +205,14 @@ points, and every run checks the handshake rules at every edge.
        with interleaved BlockAcks, retransmission pending across BlockAcks,
        mixed bitmap lengths, advances, passed bit under a full window, the
        TX window case, a limit drop beside retries in one frame, count 1 for
-       ``u2`` handed back in the user that dropped ``u1`` at the limit
-       (``limit_drop_next_count``), limit drops at limit 0 with ``u2`` 1 to
-       400 SNs behind ``u1``, a user of another agreement after a limit drop
-       in each word of a full window (``limit_drop_then_other_user``). In
-       release 1.2 also the last retry and the first drop at limits 0, 1, 2
-       and 7, ``u2`` after a drop at each, and a limit lowered below a count
-       (see Release 1.2)
+       ``u2`` handed back in the user that dropped ``u1`` at limit 3
+       (``limit_drop_next_count``), drops at limit 0 with ``u2`` 1 to 400
+       SNs behind ``u1`` (``limit_drop_gap_sweep``), a user of another
+       agreement after a limit drop in each word of a full window
+       (``limit_drop_then_other_user``), the last retry and the first drop
+       at limits 0, 1, 2 and 7 (``limit_boundary``), ``u2`` after a drop at
+       each (``limit_next_after_drop``), and a limit lowered below a count
+       (``limit_lowered``)
      - First review 2, 4, 5, second review 6, C1, C2
    * - ``collisions``
      - Sets into a word in use, sets behind an advance, two users of one
@@ -210,14 +220,15 @@ points, and every run checks the handshake rules at every edge.
        port), a set behind a busy dispatcher and then an advance past it, sent
        at four points of the frame, an advance at 32 points behind a
        hand-back clear on the bank of its seventh word
-       (``advance_behind_clear``). In release 1.2 also limit drops whose
-       ``u2`` record waits in the park (``limit_park_sweep``)
+       (``advance_behind_clear``), limit drops at limits 1, 2 and 7 whose
+       ``u2`` record waits in the park at 2 and 7 (``limit_park_sweep``)
      - First review 1 and 3, C3
    * - ``queue_full``
-     - Retry port held low through frames, transmit records still taken, a
-       32-user frame with a hole in every word against a closed port, every
-       hole handed back exactly once, ``FRAME_CYCLES`` holding 65,535 after a
-       frame held up for 66,000 cycles
+     - Retry port held low through frames, transmit records of other
+       agreements still taken, a 32-user frame with a hole in every word
+       against a closed port, every hole handed back exactly once,
+       ``FRAME_CYCLES`` holding 65,535 after a frame held up for 66,000
+       cycles
      - First review 6, second review 1
    * - ``errors``
      - No start of frame, unknown users, ack type 1, bad octet, type and
@@ -253,6 +264,59 @@ points, and every run checks the handshake rules at every edge.
      - Constrained-random transmit records, BlockAcks and advances on 16
        agreements with random windows and retry-port patterns
      -
+
+Retry limits 0 and 1
+~~~~~~~~~~~~~~~~~~~~
+
+At limits 0 and 1 the model writes no retry record (Reference model). These
+cases run at those limits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Case, run
+     - What is checked at limits 0 and 1
+   * - ``limit_boundary``, ``window``
+     - The first hand-back of the window-start MPDU is a drop with count 0,
+       and the window moves to the edge plus one (20 SNs on) with count 0
+   * - ``limit_next_after_drop``, ``window``
+     - ``u1`` and ``u2`` both lost. ``u2`` leaves in ``u1``'s drop record
+       with ``u1``'s count, which is 0 at both limits, and the window moves
+       20 SNs on with count 0. The next hand-back of ``u2`` is tried at
+       limits 2 and 7 only, since a dropped SN is not sent again
+   * - ``limit_lowered``, ``window``
+     - A count of 4 written at limit 7, then the limit lowered to 0. The next
+       hand-back is a drop with count 4
+   * - ``limit_drop_then_other_user``, ``window``
+     - At limit 0, after a limit drop in each word of a full window, a user
+       of another agreement whose first gap waits for its retransmission
+       drops its second gap with count 0 and moves its window past its edge
+       (11 SNs on) with count 0. Its SNs follow its window start, so each of
+       the eight rounds hands back a new SN once
+   * - ``limit_park_sweep``, ``collisions``
+     - At limit 1 the record that holds ``u2`` is a drop with count 0, the
+       window moves one past the edge with count 0, and nothing parks
+   * - ``limit_drop_gap_sweep``, ``window``
+     - At limit 0, ``u2`` 1 to 400 SNs behind ``u1``. The outcome comes from
+       the model alone: ``u2`` is dropped beside ``u1`` and the window moves
+       past the edge
+   * - ``second_gap_sweep``, ``compressed``
+     - At limit 0, the second gap at every index. The outcome comes from the
+       model alone, as above
+
+``random`` also sets a limit of 1 to 4 halfway through.
+
+The RTL of ``346d3a5`` retried ``u2`` at limits 0 and 1. There the bench of
+``c2d418d``, with memory models that keep their read data across idle edges,
+fails three runs in these cases. ``compressed`` fails in
+``second_gap_sweep`` with window records at ``u2`` where the model has the
+edge plus one, and then meets its watchdog. ``window`` fails in
+``limit_drop_gap_sweep`` with a retry of ``u2`` with count 1 where the model
+has one drop record, then in ``limit_drop_then_other_user`` and
+``limit_next_after_drop``. ``collisions`` fails in ``limit_park_sweep`` at
+limit 1. In a scratch copy of the bench that prints every error, none of the
+three said "bench broke the TX window rule".
 
 Resets
 ------
@@ -420,24 +484,24 @@ acceptance of the frame's last retry or drop record with ``rty_ready`` high
      - Value
    * - ``msba_cycles``
      - The larger of the spread and the last-user hole distributions
-     - 170
-     - 163 and 177 (spread), 169 and 169 (last user)
-     - 177
+     - 164
+     - 154 and 158 (spread), 161 and 161 (last user)
+     - 161
    * - ``msba_cycles_last_four``
      - One hole in every half-word of the last four users
-     - 181
-     - 180 and 182
-     - 182
+     - 175
+     - 164 and 165
+     - 165
    * - ``msba_cycles_last_eight``
      - One hole in every word of the last eight users
-     - 196
-     - 195 and 198
-     - 198
+     - 189
+     - 168 and 167
+     - 168
    * - ``msba_cycles_bank0_sets``
      - Spread holes, with transmit records all into one word of bank 0
-     - 186
-     - 185 and 186
-     - 186
+     - 167
+     - 166 and 164
+     - 166
 
 .. list-table::
    :header-rows: 1
@@ -455,22 +519,15 @@ acceptance of the frame's last retry or drop record with ``rty_ready`` high
      - 0
 
 The values are from the bench step of ``signoff run signoff/bam.toml --only
-design,bench,coverage,mutants``, run on the RTL of commit ``b522504`` merged
-with ``287df2d`` in a scratch checkout. On the RTL of ``b522504`` alone the
-same bench gave 178, 184, 200 and 192 (ports 173, 183, 197 and 189). With the
-port held low the count was up to 14 cycles longer than with it high (177
-against 163 for the spread holes). We have not traced the cause. Sign-off
-holds ``msba_cycles`` and the three further patterns to 180, the bank latency
-to 5 and the spread to 0, so ``msba_cycles_last_eight`` and
-``msba_cycles_bank0_sets`` missed there. The bench itself prints the figures
-and does not fail on them. It prints no ``msba_cycles`` figure when a
-``FRAME_CYCLES`` read failed its checks.
-
-On release 2.0's RTL, ``signoff run signoff/bam.toml --only design,bench`` at
-commit ``2ce372b`` passed all twelve runs, and the lookup of the release (two
-bitmap registers) gave the same figures. Every limit holds there. The
-specification lists them beside release 1.2's (Shoreline-BAM specification,
-Fixed stages and throughput).
+design,bench`` on the RTL and bench of commit ``7dbbdd7``, which passed all
+twelve runs. Sign-off holds ``msba_cycles`` and the three further patterns to
+180, the bank latency to 5 and the spread to 0, and every figure meets its
+limit. The port count of the last eight users exceeds 180, which the limit
+allows, because it also counts the records that wait for the port after the
+frame has ended. The bench itself prints the figures and does not fail on
+them. It prints no ``msba_cycles`` figure when a ``FRAME_CYCLES`` read failed
+its checks. The specification compares release 2.0's figures with release
+1.2's (Shoreline-BAM specification, Fixed stages and throughput).
 
 Throughput bench
 ----------------
@@ -480,7 +537,8 @@ The workload run draws its holes from one seed, so a distribution can meet
 throughput" shows such a frame: the spread distribution sent a second time
 with the holes of its first frame took 186 cycles, against 177 with fresh
 holes. A second bench of the top, ``bam_throughput_tb``, therefore sends the
-workload's frames on further seeds and fails on every count above 180.
+workload's frames on further seeds, and frames whose agreements are all even,
+and fails on every count above 180.
 
 .. list-table::
    :header-rows: 1
@@ -545,7 +603,7 @@ checks that phase at the port.
 
 Each frame prints a line such as::
 
-    FRAME spread_same_holes seed 1 FRAME_CYCLES 186
+    FRAME spread_same_holes seed 1 FRAME_CYCLES 160
 
 with the port count added where ``rty_ready`` was high. A frame is named by
 its distribution and by ``rty_ready`` (``last_eight_low``). A count above 180
@@ -557,30 +615,12 @@ The runs are seeds 1 and 21 to 24, given as ``+seed=N`` under
 coverage and mutants. Seed 1 starts from the random state of the workload run
 and sets up the agreements in the same order, so its first spread frame is
 the workload's own and the frame after it has its holes, as the frame of the
-run record had. On the RTL of release 1.2 as of ``17d5bce``, with three
-lanes, the two gave 163 (port 164) and 186 cycles. Every run failed there,
-with 25 of the 55 frames above 180 and the highest count 198
-(``last_eight_low``, seed 24). With ``+bound=1000`` all five runs passed, so
-every record, context, scoreboard word and counter agreed with the model. A record changed at the port in a
-scratch copy of the top module (map bit 0 of every retry record of agreement
-64) failed the run with ``unexpected record``. Each run simulates 201 us and
-took 2.6 to 3.4 s in Verilator, against 18.9 s for the twelve runs of
-``bam_tb`` on the same machine.
+run record had.
 
-Without the even-agreement frames, all five runs pass on release 2.0's RTL. At
-commit ``2ce372b`` every frame took at most 178 cycles. With the third bitmap
-register removed, as released in ``8d39f8b``, 52 of the 55 frames gave the
-same count, the highest was 178 (``last_eight_high``, seed 1), and the frame
-with the first spread frame's holes took 171 cycles on seed 1, against 186 on
-release 1.2. These figures come from the bench's five runs on those two RTLs.
-
-With the even-agreement frames every run fails on release 2.0's RTL as of
-``8d39f8b``. The two fixed frames are over 180 on every seed, and of the 80
-drawn frames only one is. Each run simulates 750 us and took 14.6 to 18.1 s
-in Verilator. With ``+bound=1000`` all five runs pass, so every record,
-context, scoreboard word and counter still agrees with the model and only
-the cycle counts fail. The frames of the workload's agreements gave the same
-counts as before on all five seeds.
+On the RTL of ``7dbbdd7`` all five runs pass, and no frame takes more than
+176 cycles. The frame with the first spread frame's holes takes 160 cycles on
+seed 1. Each run simulates 752 us and took 14 to 19 s in Verilator, with the
+five runs side by side on a loaded machine.
 
 .. list-table::
    :header-rows: 1
@@ -588,52 +628,68 @@ counts as before on all five seeds.
    * - Seed
      - ``parity_fixed``
      - ``parity_fixed_first_beat``
-     - Drawn frames above 180
      - Highest drawn frame
+     - Highest frame of the workload's agreements
    * - 1
-     - 186
-     - 185
-     - none
-     - 178
+     - 175
+     - 176
+     - 173
+     - 170
    * - 21
-     - 186
-     - 185
-     - none
-     - 179
+     - 175
+     - 176
+     - 173
+     - 170
    * - 22
-     - 186
-     - 185
-     - none
-     - 180
+     - 175
+     - 176
+     - 173
+     - 169
    * - 23
-     - 186
-     - 185
-     - none
-     - 179
+     - 175
+     - 176
+     - 176
+     - 170
    * - 24
-     - 186
-     - 185
-     - ``parity_b_high_1``, 185 (port 186)
-     - 185
+     - 175
+     - 176
+     - 175
+     - 167
 
-The count of the fixed frame follows its window starts in user order. In
-trials with those starts, agreement 86 and the records a cycle after the first
-beat, every frame with a hole in each word of users 24 to 31 took 186 cycles,
-whatever agreements and holes were drawn. With the fixed agreements and the
-starts shuffled, or with drawn starts and the fixed hole offsets, the frames
-stayed near the drawn ones. Drawn starts therefore seldom find the slow case,
-and the fixed frames are what makes every seed fail.
+On slower RTL the bench fails on the counts alone. On release 1.2's RTL
+as of ``17d5bce``, with three lanes, 25 of the 55 frames of the workload's
+agreements were above 180, the highest 198 (``last_eight_low``, seed 24), and
+on seed 1 the first spread frame took 163 cycles (port 164) and the frame
+with its holes 186. On release 2.0 as released in ``8d39f8b``, those frames
+took at most 178 cycles, but the two fixed even-agreement frames took 186
+and 185 on every seed, and of the 80 drawn ones only ``parity_b_high_1`` on
+seed 24 was above 180 (185, port 186). With ``+bound=1000`` all five runs
+passed on both RTLs, so every record, context, scoreboard word and counter
+agreed with the model. A record changed at the port in a scratch copy of the
+top module (map bit 0 of every retry record of agreement 64) failed the run
+with ``unexpected record``. The run record "One-parity frames: hand-back
+clears in any order" traces the slow frames of ``8d39f8b``.
+
+The fixed frame is there because drawn window starts seldom find the slow
+case. On the RTL of ``8d39f8b``, every frame with the fixed starts in user
+order, agreement 86, the records a cycle after the first beat and a hole in
+each word of users 24 to 31 took 186 cycles, whatever agreements and holes
+were drawn for it. With the fixed agreements and the starts shuffled, or
+with drawn starts and the fixed hole offsets, the frames stayed near the
+drawn ones.
 
 Directed bench
 --------------
 
 A third bench of the top, ``bam_directed_tb``, runs short directed cases on
 the environment of ``bam_tb``, one case a run, chosen with ``+test=NAME``.
-They cover three rules that the RTL of ``346d3a5`` does not yet follow: the
-retry limit at 0 and 1, a retransmission that the window start has already
-passed, and users that wait in the lookup's front stage while its fetch stage
-is busy. Each run starts with the reset of ``bam_tb``, sets up its own
-agreements and ends with the counters read back.
+The cases cover the retry limit at 0 and 1, a retransmission that the
+window start has already passed, and users that wait in the lookup's front
+stage while its fetch stage is busy. The runs are the seven ``+test=NAME``
+plusargs under the second ``[[extra_bench]]`` of the sign-off configuration,
+which runs the bench for coverage and mutants. Each run starts with the reset
+of ``bam_tb``, sets up its own agreements and ends with the counters read
+back.
 
 .. list-table::
    :header-rows: 1
@@ -693,15 +749,15 @@ fails as well.
    * - ``limit_two``
      - The case of ``limit_one`` at limit 2, and the same BlockAck again after
        both SNs were sent again
-     - Unchanged rule: a retry record of both with count 1, then a drop of
-       2,969 with count 1 and a retry of 2,972 with count 1, window start
-       2,972 with count 1
+     - A retry record of both with count 1, then a drop of 2,969 with count
+       1 and a retry of 2,972 with count 1, window start 2,972 with count 1
    * - ``map_wait``
-     - 24 agreements in 17 map rows, nine of them in rows 16 and 17, four rounds of Multi-STA frames of 32-
-       to 1,024-bit users with transmit records before them. A second user
-       of every sixth agreement follows its first at once, so the user
-       behind it waits in the front stage. The last round sends two frames
-       against a closed retry port, whose window notices fill the window FIFO
+     - 24 agreements in 17 map rows, nine of them in rows 16 and 17, four
+       rounds of Multi-STA frames of 32- to 1,024-bit users with transmit
+       records before them. A second user of every sixth agreement follows
+       its first at once, so the user behind it waits in the front stage.
+       The last round sends two frames against a closed retry port, whose
+       window notices fill the window FIFO
      - Every record, context and counter
    * - ``late_retransmission``
      - Window start 3,500 of 1,024 SNs. 3,502 is retried and its record
@@ -713,8 +769,18 @@ fails as well.
        nothing for 430 (3,510 + 1,016), and an SN sent at the new start 434
        sets its place
 
-``limit_two`` passes on the RTL of ``346d3a5`` and is there to show that
-limits of 2 and more keep their rule.
+``limit_two`` holds limits of 2 and more to the rule of the specification,
+in which ``u2`` is retried after a drop of ``u1`` (Shoreline-BAM
+specification, BlockAck user).
+
+Each case enters all its agreements in the station map before one
+``MAP_WRITE`` per row. Verilator evaluates both arms of the select in the
+environment's ``map_agreement``, and the read of a row that is not pending
+creates it empty, so a second flush of one row drops the entries that the
+first one wrote. The model and the design get the same row, so the runs of
+``bam_tb`` still agree, but an agreement so dropped is unknown from then on.
+In ``window``, ``limit_drop_next_count`` drops 208 to 211 from row 26 in this
+way, and no later case uses them.
 
 Late transmit records
 ~~~~~~~~~~~~~~~~~~~~~
@@ -729,123 +795,68 @@ such a record to the model when the port takes it, and the monitor of
 ``bam_tb`` never sees it. The driver's own queue is empty meanwhile. Only
 ``late_retransmission`` uses it.
 
-Each case enters all its agreements in the station map before one
-``MAP_WRITE`` per row. Verilator evaluates both arms of the select in the
-environment's ``map_agreement``, and the read of a row that is not pending
-creates it empty, so a second flush of one row drops the entries that the
-first one wrote. The model and the design get the same row, so the runs of
-``bam_tb`` still agree, but an agreement so dropped is unknown from then on.
-In ``window``, ``limit_drop_next_count`` drops 208 to 211 from row 26 in this
-way, and no later case uses them.
+Results
+~~~~~~~
 
-Retry limits 0 and 1
-~~~~~~~~~~~~~~~~~~~~
+On the RTL of ``7dbbdd7`` all seven runs pass. Each simulates 6 to 61 us and
+took under 2.5 s in Verilator.
 
-The model follows the rule of the reference model section at limits 0 and
-1, and these cases of ``bam_tb`` changed with it:
+On the RTL of ``346d3a5``, which retried ``u2`` at limits 0 and 1, let a
+passed retransmission set its place and decoded the station map entry from
+the macro's output in every cycle (Memory models), every case but
+``limit_two`` fails:
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
-
-   * - Case, run
-     - Expectation now
-   * - ``limit_next_after_drop``, ``window``
-     - At limits 0 and 1 ``u2`` leaves in ``u1``'s drop record with ``u1``'s
-       count, which is 0 at both, and the window moves 20 SNs on with count
-       0. The second part, the next hand-back of ``u2``, now runs at limits 2
-       and 7 only, since a dropped SN is not sent again. Limits 2 and 7 are
-       unchanged
-   * - ``limit_drop_then_other_user``, ``window``
-     - At limit 0 the other agreement drops its second gap with count 0 and
-       moves its window past its edge (11 SNs on) with count 0. Its SNs
-       follow its window start, so each of the eight rounds hands back a new
-       SN once, where it sent SN 2,003 again in every round before
-   * - ``limit_park_sweep``, ``collisions``
-     - At limit 1 the record holding ``u2`` is a drop with count 0, and the
-       window moves one past the edge with count 0. Nothing parks at that
-       limit
-   * - ``limit_drop_gap_sweep``, ``window``
-     - Outcome from the model alone: at limit 0 ``u2`` is dropped beside
-       ``u1`` and the window moves past the edge
-   * - ``second_gap_sweep``, ``compressed``
-     - Outcome from the model alone, as above
-
-Two of these lose what they were written for. ``second_gap_sweep`` no
-longer shows where the lookup finds ``u2``, because at limit 0 the window
-moves past the edge whatever ``u2`` is, and ``limit_drop_gap_sweep`` no
-longer parks a record, since no retry record is written at limit 0. The park
-is still reached at limits 2 and 7 by ``limit_park_sweep``, but the
-second-gap search at every bitmap index is now checked by no run. Moving the
-sweep to a limit of 2 with count 1 would need a context write for each user.
-
-Memory models
-~~~~~~~~~~~~~
-
-The kit's model of the 256x128 macro drives its read data unknown on every
-clock edge with ``ce_in`` low. The three models in ``sim/`` now do the same,
-the register file on every read-clock edge with ``ren_in`` low. A two-state
-simulator turns ``'x`` into one constant for the whole run (Verilator with
-``--x-assign unique`` picks it once at the start), which a design that keeps
-read data across idle edges could mistake for held data. The unknown value is
-therefore XORed with a pattern that changes on every idle edge, so two-state
-runs see new data each time and four-state runs see ``x``. A trial in the
-four-state simulator gave ``x`` on every idle edge, and new values on each in
-its two-state random mode.
-
-Results on the RTL of ``346d3a5``
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The directed runs with the new memory models. Each simulates 7 to 86 us and
-takes under 2.5 s.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 12 66
+   :widths: 22 78
 
    * - Run
-     - Result
-     - First stated outcome that fails
+     - First stated outcome that fails on the RTL of ``346d3a5``
    * - ``limit_one``
-     - FAIL
      - ``1 retry and 1 drop records, expected 0 and 1``, window start 2,972
        with count 1, expected 2,974 with 0
    * - ``limit_zero``
-     - FAIL
      - ``the last record for SN 703 of agreement 113 is a retry with count 1,
        expected a drop with count 0``
    * - ``limit_one_pending``
-     - FAIL
      - ``the last record for SN 1510 of agreement 114 is a retry with count
        0, expected a drop with count 0``, window start 1,500, expected 1,514
    * - ``limit_one_blocks``
-     - FAIL
      - ``4 retry and 2 drop records, expected 0 and 4``
-   * - ``limit_two``
-     - PASS
-     -
    * - ``map_wait``
-     - FAIL
      - ``predicted records never left the block``, then contexts that no
-       user updated, for the user behind each second user. With the old
-       memory models it passes
+       user updated, for the user behind each second user. With memory
+       models that keep their read data it passes
    * - ``late_retransmission``
-     - FAIL
      - ``the place of SN 3502 (word 3, bit 46) is set``, ``outstanding count
        of agreement 118 is 1, expected 0 to 0`` and a drop record for SN 430
 
-With the new memory models and the model and expectations of ``346d3a5``,
-the unit benches of the dispatcher and banks, the collector and the retry
-queue pass, and so do the ten runs of the four-state script. Five of the
-twelve runs of ``bam_tb`` fail, each with users that the lookup did not find
-or matched to the wrong row:
+Memory models
+-------------
+
+The kit's model of the 256x128 macro drives its read data unknown on every
+clock edge with ``ce_in`` low, and the three models in ``sim/`` do the same,
+the register file on every read-clock edge with ``ren_in`` low. A two-state
+simulator turns ``'x`` into one constant for the whole run (Verilator with
+``--x-assign unique`` picks it once at the start), which a design that keeps
+read data across idle edges could mistake for held data. Our models therefore
+XOR the unknown value with a pattern that changes on every idle edge, so
+two-state runs see new data each time and four-state runs see ``x``. A trial
+in the four-state simulator gave ``x`` on every idle edge, and new values on
+each in its two-state random mode.
+
+The lookup's front stage holds the station map entry from the cycle of its
+read, and a user can wait there while the fetch stage is busy. The RTL of
+``346d3a5`` decoded the entry from the macro's output in every cycle, and with
+these models five of the twelve runs of that commit's ``bam_tb`` fail there,
+each with users that the lookup did not find or matched to the wrong row:
 
 .. list-table::
    :header-rows: 1
    :widths: 20 80
 
    * - Run
-     - First messages
+     - First messages on the RTL of ``346d3a5``
    * - ``compressed``
      - ``USERS`` reads 8,783 against 8,786 and ``USERS_UNKNOWN`` 3 against 0
    * - ``collisions``
@@ -862,21 +873,9 @@ or matched to the wrong row:
      - A record of agreement 491 ahead of a missing one, the context of
        agreement 287 at window start 1,369 against 1,389
 
-``workload``, ``bank_latency``, ``window``, ``queue_full``, ``reset_core``,
-``reset_apb`` and ``reset_both`` pass there.
-
-With the changed model and expectations, three runs of ``bam_tb`` fail on
-that RTL with the old memory models, each where the old limit rule differs
-from the new one: ``compressed`` (``second_gap_sweep``, window records at
-``u2`` where the model has the edge plus one, and the run then meets its
-watchdog), ``window`` (``limit_drop_gap_sweep`` first, a retry of ``u2``
-with count 1 where the model has one drop record, then
-``limit_drop_then_other_user`` and ``limit_next_after_drop``) and
-``collisions`` (``limit_park_sweep`` at limit 1). In a scratch copy of the
-bench that prints every error, none of the three said "bench broke the TX
-window rule". With the new memory models ``errors``, ``apb`` and
-``random`` fail as well, as above. The throughput bench passes with seed 1
-with either set of models, with the same frame counts as before (at most 178).
+The directed case ``map_wait`` fails there too (Directed bench). The unit
+benches and the ten runs of the four-state script, as of ``346d3a5``, pass
+there with these models.
 
 Unit benches
 ------------
@@ -938,25 +937,31 @@ second run must fail.
 
 The collector bench predicts every record, clear, context write, window
 notice and slot release from the hand-back rules of the specification, bit by
-bit, and checks that no record is written before its word's clear has issued.
+bit, and checks that no record is written before its word's clear has left
+the clear queue, which it does only once every older clear has issued too.
 The queue bench holds every record to its model on all 152 bits, and
 ``queue_ready``, ``rty_valid``, ``empty`` and ``notice_ready`` in every cycle.
-All three pass on the RTL of ``2ce372b``, which the release commit changed
-only in the lookup, and the dispatcher and bank bench made 40,099 checks
-there.
+On commit ``4764850`` the bank-latency bench passed 77,732 checks, and the
+retry queue bench passed 404 checks over its four builds for ``K`` of 2 to 5.
+
+.. Collector bench count, to be filled in: "The collector bench passed N
+   checks on commit C."
 
 Random run over 100 seeds
 -------------------------
 
 We ran the testbench's ``random`` run on seeds 1 to 100 (``+seed=N``), beside
-the one seed that sign-off runs. On release 1.2's RTL 17 seeds failed (1, 9,
-18, 24, 25, 32, 42, 51, 58, 64, 65, 74, 81, 83, 91, 92 and 96), each on a
-drop record at a retry limit of 1 whose map held one bit more than the
-model's. That bit was the place of a window-start MPDU whose bit was clear,
-because its retransmission was pending (Shoreline-BAM specification, Release
-2.0). Release 1.1's RTL passes those seeds, because its rule reaches that
-case only at a limit of 0, which the run never writes. With the fix all 100
-seeds pass.
+the one seed that sign-off runs. On the RTL of ``4764850`` all 100 seeds
+pass.
+
+Against a reference model that, like release 1.2, retries ``u2`` at a limit
+of 1, release 1.2's RTL failed 17 of these seeds (1, 9, 18, 24, 25, 32, 42,
+51, 58, 64, 65, 74, 81, 83, 91, 92 and 96), each on a drop record at a retry
+limit of 1 whose map held one bit more than the model's. That bit was the
+place of a window-start MPDU whose bit was clear, because its retransmission
+was pending (Shoreline-BAM specification, Release 2.0). Release 1.1's RTL
+passed those seeds, because its rule reaches that case only at a limit of 0,
+which the run never writes.
 
 Mutants
 -------
@@ -1019,11 +1024,16 @@ in control logic.
      - The second gap ``u2`` is found too late or too early, so a limit drop
        moves the window start to the wrong SN
      - Second-gap sweep at limit 0 with a follow-up user that drops the SN at
-       the new start (``compressed``)
+       the new start (``compressed``). Measured on the RTL of ``38162db``,
+       where the window start moved to ``u2`` at limit 0. The present
+       sweep moves it past the edge, and the mutant run of the next sign-off
+       replaces this row
      - caught
    * - 11, lookup ``u_zero_bit`` two-zero node
      - The same, when both gaps lie in one half of a subtree
-     - Neighbouring gaps at every index (``compressed``)
+     - Neighbouring gaps at every index (``compressed``). Measured on the
+       RTL of ``38162db``, as for 2 and 23, and replaced by the mutant run
+       of the next sign-off
      - caught
    * - 24, lookup ``select_below_high``
      - No difference found at the ports in any run, including the bound and
@@ -1100,16 +1110,24 @@ RTL without a mutant.
      - After a drop at the retry limit the retry record holding ``u2`` gets
        the wrong count, or records leave out of user order
      - Limit drops at limit 0 with ``u2`` 1 to 400 SNs behind ``u1`` and the
-       start near a word's end, 32 users a frame (``window``)
+       start near a word's end, 32 users a frame (``window``). Measured on
+       the RTL of ``748e361``, which retried ``u2`` at limit 0. The present
+       sweep drops it, and the mutant run of the next sign-off replaces this
+       row
    * - 97 (control), ``first_seen`` of the parked record stuck at 0
      - The parked record of ``u2`` is released before ``u1`` has been judged
-     - The same sweep (``window``)
+     - The same sweep (``window``), measured on the RTL of ``748e361`` as
+       for 6, and replaced by the mutant run of the next sign-off
    * - 13, reset of ``held_valid`` lost
-     - None under resets that the specification allows. The port register
-       closes ``txr_ready`` one edge before the logic resets, and ``txr_ready``
-       is high only when the held record will move into the set buffer at the
-       next edge, so the register is already 0 when the reset acts, and the
-       set buffer it moves into is reset
+     - On the RTL of ``748e361``, none under resets that the specification
+       allows. The port register closes ``txr_ready`` one edge before the
+       logic resets, and ``txr_ready`` was high only when the held record
+       would move into the set buffer at the next edge, so the register was
+       already 0 when the reset acted, and the set buffer it moved into was
+       reset. In the present dispatcher ``txr_ready`` follows the input
+       register, and a record can wait in the held stage across that edge,
+       so this reasoning does not carry over, and the mutant run of the next
+       sign-off replaces this row
      - none. Only a reset that reaches the dispatcher without the port stage
        ahead of it could show it
    * - 17, APB ``launch`` for ``cdc_wdata``
@@ -1161,7 +1179,10 @@ case was repeated with the mutant's plusarg and without it.
        its window start and count. The mutant fails at the seventh word with
        ``context of agreement 301 is 92557d3000040000, expected
        92557d0000000000 (window start 2003, expected 2000; retry count 1,
-       expected 0)``
+       expected 0)``. Measured on the RTL of ``748e361``. At limit 0 the
+       present case expects that user to drop its second gap and move its
+       window past its edge (Retry limits 0 and 1), and the mutant run of the
+       next sign-off replaces this row
    * - 105 (control), ``record_blocked`` loaded with ``park_go`` in place of
        ``!park_go``
      - A record can be written into the retry queue before the hand-back
@@ -1211,9 +1232,10 @@ bench is left unchanged.
 
 Two of the new cases depend on timing. ``frame_end_beside_sets`` catches
 mutant 105 at 8 of its 16 starting points, and ``advance_behind_clear``
-catches 108 at one of its 32 offsets only (11 cycles after the first beat),
-so a change of the RX or lookup timing can move that collision out of the
-sweep.
+catches 108 at one of its 32 offsets only (11 cycles after the first beat).
+Both counts are from the RTL of ``748e361``, whose dispatcher took the
+hand-back clears in order, and a change of the RX, lookup or dispatcher
+timing can move these collisions out of the sweeps.
 
 With the new cases the design passed all twelve runs, each of the four
 mutants failed exactly the run that holds its case, and 13, 17 and 23 still
@@ -1285,6 +1307,19 @@ What the bench does not check
   frames in ``bank_latency``. It demands the same value before and after the
   queue drains, and 65,535 past that count.
 - The order of the records within one user.
+- The cycles in which ``txr_ready`` is low, beyond three checks: the port is
+  closed through a core reset and its sweep, records every other cycle into
+  an idle block are taken at that rate (``bank_latency``), and the port opens
+  again after an advance (``advance_behind_clear``). The rate of two records
+  in three cycles back to back, and the port closing behind a record or a
+  user of one agreement (Shoreline-BAM interface, Ports), are
+  not checked.
+- The lookup's search for ``u2`` at every bitmap index. ``second_gap_sweep``
+  and ``limit_drop_gap_sweep`` run at limit 0, where the window moves past
+  the edge whatever ``u2`` is, and ``limit_drop_gap_sweep`` parks no record
+  there. The park is reached at limits 2 and 7 by ``limit_park_sweep``.
+  Moving the sweeps to a limit of 2 with count 1 would need a context write
+  for each user.
 - Which waiting users a ``MAP_WRITE`` overtakes, beyond the prefix rule, and
   whether ``STATUS.busy`` stays high meanwhile. In the recorded run two of the
   four waiting users used the old row and the command did not wait.
@@ -1348,6 +1383,8 @@ edge (see Design assertions), every run passes.
 
 With the reset runs starting at minimum length, all ten runs of the script
 pass, ``reset_core``, ``reset_apb`` and ``reset_both`` each from seeds 1 to 3.
+They pass on the RTL of ``7dbbdd7`` too, with the memory models of ``sim/``
+(Memory models).
 With ``+assert_on_edge=0``, ``reset_core`` and ``reset_apb`` from seed 1 fail
 on ten assertions from 521 ps on, which shows that their start state is
 random.
@@ -1470,12 +1507,16 @@ run for this work.
 Release 1.2
 -----------
 
-The bench of release 1.2 is the bench above with the bench patch of ``eco/``
-applied to a copy of the sources. ``make eco-src`` builds that copy with the
-RTL and model patches beside it, and the sign-off configuration ``bam-eco``
-runs the bench on the patched RTL. We wrote the patch from the specification
-as changed for release 1.2 (Shoreline-BAM specification, BlockAck user, Retry
-record, Stalls and bypasses and Release 1.2), not from the RTL patch.
+Release 1.2 is built from its own commit, ``be15060`` (README, Release), and
+this section describes the bench of that commit. There the bench of release
+1.2 is release 1.1's bench with the bench patch of ``eco/`` applied to a copy
+of the sources. ``make eco-src`` builds that copy with the RTL and model
+patches beside it, and the sign-off configuration ``bam-eco`` runs the bench
+on the patched RTL. The present sources hold these bench changes, with the
+expectations of Retry limits 0 and 1 above at those limits. We wrote the
+patch from the specification as changed for release 1.2 (Shoreline-BAM
+specification, BlockAck user, Retry record, Stalls and bypasses and Release
+1.2), not from the RTL patch.
 Sign-off allows twelve runs, so the new cases join ``window`` and
 ``collisions``, and the run list in ``design.json`` is unchanged.
 
@@ -1619,14 +1660,15 @@ build/so-r11-bench``). The twelve runs took 30.8 s of wall time, against
 28.3 s, which is still inside the 40 s that sign-off allows. Other work ran
 on the machine meanwhile, so the wall times are rough.
 
-CI runs three steps for release 1.2 after the sign-off of the sources:
-``make eco-src``, the design and bench of ``bam-eco`` on the copy, and
-``make eco-src-bad``. The last gives the RTL patch a changed context line
-(``tests/cases/eco_patch_moved.sed``) and passes only when ``patch`` refuses
-it. With a copy that changes only the ``diff`` line, which ``patch`` does not
-read, the target failed, and with a moved copy of the RTL patch placed in
-``eco/`` the first two steps failed. The three steps took 1 s, 38 to 45 s and
-1 s, 39 to 47 s in all, so CI grows from about 21 to about 22 minutes.
+The CI of ``be15060`` runs three steps for release 1.2 after the sign-off of
+the sources: ``make eco-src``, the design and bench of ``bam-eco`` on the
+copy, and ``make eco-src-bad``. The last gives the RTL patch a changed
+context line (``tests/cases/eco_patch_moved.sed``) and passes only when
+``patch`` refuses it. With a copy that changes only the ``diff`` line, which
+``patch`` does not read, the target failed, and with a moved copy of the RTL
+patch placed in ``eco/`` the first two steps failed. The three steps took
+1 s, 38 to 45 s and 1 s, 39 to 47 s in all, so that CI grew from about 21 to
+about 22 minutes.
 Coverage and mutants of the copy take about 11 minutes and stay out of CI.
 
 Not run for release 1.2: gate-level simulation, the four-state script, the
