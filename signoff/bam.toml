@@ -21,14 +21,17 @@ inc = ["tb"]
 plusargs = ["+seed=1", "+seed=21", "+seed=22", "+seed=23", "+seed=24"]
 
 # Directed cases: retry limits 0 to 2, users waiting in the lookup's front
-# stage, and a retransmission that the window start has already passed
+# stage, a retransmission that the window start has already passed, also
+# while it waits on the transmit port, and a user behind a record of its
+# agreement
 [[extra_bench]]
 top = "bam_directed_tb"
 files = ["tb/bam_ref_pkg.sv", "tb/bam_frame_pkg.sv", "tb/bam_tb_if.sv", "tb/bam_env_pkg.sv",
          "tests/bench/bam_directed_pkg.sv", "tests/bench/bam_directed_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=limit_one", "+test=limit_zero", "+test=limit_one_pending", "+test=limit_one_blocks",
-            "+test=limit_two", "+test=map_wait", "+test=late_retransmission"]
+            "+test=limit_two", "+test=map_wait", "+test=late_retransmission", "+test=late_on_port",
+            "+test=user_behind_record"]
 
 # Faults of this design, each planted in a copy of the project
 

@@ -15,30 +15,56 @@ package bam_directed_pkg;
   // ------------------------------------------------------------------
   // Late transmit records
 
-  // The top module puts this record on the transmit port beside the driver.
-  // The monitor then does not hold it to the bench's window rule, which a
-  // retransmission on its way while the block's start passes it breaks by
-  // design (Shoreline-BAM specification, Transmit record).
+  // The top module puts these records on the transmit port beside the driver.
+  // The monitor then does not hold the late ones to the bench's window rule,
+  // which a retransmission on its way while the block's start passes it
+  // breaks by design (Shoreline-BAM specification, Transmit record).
   bit late_valid = 1'b0;
   bit [63:0] late_data;
+  bit [63:0] late_queue [$];
+  bit late_checked [$];
+
+  // The top module takes the window record of window_agreement on rty_* at
+  // the first edge on which the record wait_data waits with txr_ready low
+  bit pop_armed = 1'b0;
+  bit [63:0] wait_data;
+  int window_agreement = -1;
+  longint wait_offered_cycle = -1;
+  longint window_taken_cycle = -1;
+  longint wait_taken_cycle = -1;
 
   // The top module copies late_valid onto the port at the falling edge, and
   // it only changes just after a rising edge, so at this edge the port holds it
   function void monitor_clk();
+    if (vif.rty_valid && vif.rty_ready && vif.rst_n && vif.rty_data[133]
+        && int'(vif.rty_data[150:142]) == window_agreement)
+      window_taken_cycle = cycle;
+    if (late_valid && late_data == wait_data && wait_offered_cycle < 0)
+      wait_offered_cycle = cycle;
     if (late_valid && vif.txr_ready === 1'b1 && vif.rst_n) begin
       txr_accepted++;
+      if (late_checked[0])
+        check_window_rule(late_data);
       model.transmit_record(late_data);
-      late_valid = 1'b0;
+      if (late_data == wait_data)
+        wait_taken_cycle = cycle;
+      void'(late_queue.pop_front());
+      void'(late_checked.pop_front());
+      late_valid = late_queue.size() != 0;
+      if (late_valid)
+        late_data = late_queue[0];
     end
     super.monitor_clk();
   endfunction
 
-  task transmit_late(int a, bit [11:0] sn);
+  task drive_late(bit [63:0] records [$], bit checked [$]);
     int waited;
     wait_txr_idle();
     @(posedge vif.clk);
     #(drive_delay_ns);
-    late_data = transmit_record(a, sn);
+    late_queue = records;
+    late_checked = checked;
+    late_data = late_queue[0];
     late_valid = 1'b1;
     waited = 0;
     while (late_valid && waited < 1000) begin
@@ -46,9 +72,15 @@ package bam_directed_pkg;
       waited++;
     end
     if (late_valid) begin
-      fail($sformatf("late transmit record for SN %0d of agreement %0d never taken", sn, a));
+      fail($sformatf("%0d transmit records on the port beside the driver never taken", late_queue.size()));
+      late_queue.delete();
+      late_checked.delete();
       late_valid = 1'b0;
     end
+  endtask
+
+  task transmit_late(int a, bit [11:0] sn);
+    drive_late('{transmit_record(a, sn)}, '{1'b0});
   endtask
 
   // ------------------------------------------------------------------
@@ -379,19 +411,13 @@ package bam_directed_pkg;
   // that of 430 (3,510 + 1,016) in the new window. A later BlockAck with
   // SSN 434 must then drop nothing for 430.
   task test_late_retransmission();
-    bit [127:0] word;
     bit [11:0] start;
     bit [11:0] late;
-    bit [11:0] alias_sn;
-    int retries;
-    int drops;
     int a;
-    string what;
 
     a = 118;
     start = 12'd3500;
     late = start + 12'd2;
-    alias_sn = start + 12'd1026;
     setup_tracked('{a}, '{start}, 4'd15);
     handed_back.delete();
     rty_mode = 0;
@@ -412,7 +438,20 @@ package bam_directed_pkg;
     rty_mode = 0;
     quiesce(40);
 
-    what = "late retransmission,";
+    check_late_place(a, start, late, "late retransmission");
+  endtask
+
+  // What the late record of 3,502 must leave behind, once the window start
+  // stands at 3,510
+  task check_late_place(int a, bit [11:0] start, bit [11:0] late, string name);
+    bit [127:0] word;
+    bit [11:0] alias_sn;
+    int retries;
+    int drops;
+    string what;
+
+    alias_sn = start + 12'd1026;
+    what = {name, ","};
     expect_window(a, start + 12'd10, 3'd0, what);
     expect_window_record(a, start + 12'd10, what);
     run_command(SCOREBOARD_READ, a, int'(late[9:7]));
@@ -423,13 +462,13 @@ package bam_directed_pkg;
     check_counters(what);
 
     // Outstanding, counted by a user with an empty bitmap
-    what = "late retransmission, empty BlockAck,";
+    what = {name, ", empty BlockAck,"};
     blockack_and_check(a, start + 12'd10, 64, '0, what);
     if (model.context_word[a][31:21] != 0)
       fail($sformatf("%s the model counts %0d outstanding", what, model.context_word[a][31:21]));
 
     // SSN past the alias of the place
-    what = "late retransmission, SSN past its place,";
+    what = {name, ", SSN past its place,"};
     read_record_counts(retries, drops);
     blockack_and_check(a, alias_sn + 12'd4, 64, '0, what);
     expect_record_counts(retries, drops, 0, 0, what);
@@ -438,11 +477,160 @@ package bam_directed_pkg;
     expect_window_record(a, alias_sn + 12'd4, what);
 
     // An SN at the window start itself is not late
-    what = "transmit at the window start,";
+    what = {name, ", transmit at the window start,"};
     transmit_range(a, alias_sn + 12'd4, 1);
     check_scoreboard(a, what);
     if (!model.scoreboard[a][10'(alias_sn + 12'd4)])
       fail($sformatf("%s the model leaves the place clear", what));
+  endtask
+
+  // The case of late_retransmission, with the retransmission of 3,502
+  // offered behind two records of agreement 122 taken back to back, so that
+  // it waits with txr_ready low. The top module takes the window record of
+  // 3,510 at that edge, and the record is taken an edge or more later. The
+  // TX MAC offered it before it knew of the move, so it must set no place.
+  task test_late_on_port();
+    bit [63:0] records [$];
+    bit [11:0] start;
+    bit [11:0] late;
+    int a;
+    int b;
+
+    a = 118;
+    b = 122;
+    start = 12'd3500;
+    late = start + 12'd2;
+    setup_tracked('{a, b}, '{start, 12'd600}, 4'd15);
+    handed_back.delete();
+    rty_mode = 0;
+    transmit_range(a, start, 10);
+    blockack_and_check(a, start, 64, ack_range(start, start, start + 12'd9) & ~bits_at('{2}), "late on port, first BlockAck,");
+    expect_record(a, late, 1'b0, 3'd1, "late on port, first BlockAck,");
+    expect_window_record(a, late, "late on port, first BlockAck,");
+
+    rty_mode = 2;
+    repeat (4) @(posedge vif.clk);
+    void'(send_compressed(a, late, 64, ack_range(late, late, start + 12'd9)));
+    wait_rx_idle();
+    repeat (150) @(posedge vif.clk);
+    if (vif.rty_valid !== 1'b1)
+      fail("late on port: no window record waits at the closed retry port");
+
+    records = '{transmit_record(b, 12'd600), transmit_record(b, 12'd601), transmit_record(a, late)};
+    wait_data = records[2];
+    window_agreement = a;
+    pop_armed = 1'b1;
+    drive_late(records, '{1'b1, 1'b1, 1'b0});
+    if (pop_armed)
+      fail("late on port: the retransmission never waited with txr_ready low");
+    pop_armed = 1'b0;
+    note($sformatf("late on port: offered at edge %0d, window record taken at edge %0d, record taken at edge %0d",
+                   wait_offered_cycle, window_taken_cycle, wait_taken_cycle));
+    // Offered at the edge of the window record's transfer still counts as
+    // before it, because the TX MAC raised txr_valid without knowing of it
+    if (!(wait_offered_cycle >= 0 && wait_offered_cycle <= window_taken_cycle && window_taken_cycle < wait_taken_cycle))
+      fail("late on port: the record was not offered by the window record's transfer and taken after it");
+    repeat (20) @(posedge vif.clk);
+    rty_mode = 0;
+    quiesce(40);
+
+    check_late_place(a, start, late, "late on port");
+    check_scoreboard(b, "late on port, agreement 122,");
+  endtask
+
+  // ------------------------------------------------------------------
+  // A user behind a record of its agreement
+
+  // Agreements 160 to 171 lose three SNs in each of their eight words. Their
+  // 96 retry records fill the queue and the collector behind it against a
+  // closed retry port, while the last fillers and u1 still find slots. Three
+  // holes keep each record out of the short form, which would leave room in
+  // the queue's ring. User u1 of agreement 119 (start 2,000) follows with a
+  // hole in every word and keeps its slot. The record for the new SN 2,010
+  // then waits in the held stage, and a BlockAck user u2 acknowledging 2,010
+  // arrives behind it. Once the port opens, 2,010 must end acknowledged.
+  task test_user_behind_record();
+    int list [$];
+    bit [11:0] starts [$];
+    ba_user_t users [$];
+    bit [1023:0] bitmap;
+    bit [127:0] word;
+    bit [11:0] start;
+    bit [11:0] fresh;
+    bit [11:0] ws;
+    longint record_cycle;
+    longint taken;
+    int frame;
+    int a;
+    string what;
+
+    a = 119;
+    start = 12'd2000;
+    fresh = start + 12'd10;
+    for (int i = 0; i < 12; i++) begin
+      list.push_back(160 + i);
+      starts.push_back(12'(40 + 150 * i));
+    end
+    list.push_back(a);
+    starts.push_back(start);
+    setup_tracked(list, starts, 4'd15);
+
+    // Holes of u1 and the fillers
+    for (int i = 0; i < 12; i++)
+      for (int w = 0; w < 8; w++)
+        for (int k = 5; k < 8; k++)
+          transmit(list[i], starts[i] + 12'(128 * w + k));
+    for (int w = 1; w < 8; w++)
+      transmit(a, start + 12'(128 * w + 3));
+    transmit_range(a, start, 10);
+    for (int i = 0; i < 12; i++) begin
+      bitmap = ones(1024);
+      for (int w = 0; w < 8; w++)
+        bitmap[128 * w + 5 +: 3] = 3'b000;
+      users.push_back(agreement_user(list[i], starts[i], 1024, bitmap));
+    end
+    users.push_back(agreement_user(a, start, 1024, ack_range(start, start, start + 12'd9) & ~bits_at('{2})));
+
+    handed_back.delete();
+    rty_mode = 2;
+    repeat (4) @(posedge vif.clk);
+    void'(send_multi(users));
+    repeat (1000) @(posedge vif.clk);
+    if (vif.rty_valid !== 1'b1)
+      fail("user behind record: no record waits at the closed retry port");
+    if (records_expected() < 100)
+      fail($sformatf("user behind record: only %0d records predicted, too few to keep u1 in its slot", records_expected()));
+
+    // The record, then u2
+    taken = txr_accepted;
+    transmit(a, fresh);
+    wait_txr_idle();
+    if (txr_accepted != taken + 1)
+      fail("user behind record: the record for the new SN was not taken");
+    record_cycle = cycle;
+    frame = send_compressed(a, start + 12'd2, 64, ack_range(start + 12'd2, start + 12'd3, fresh));
+    wait_rx_idle();
+    repeat (100) @(posedge vif.clk);
+    if (!frame_first_cycle.exists(frame) || frame_first_cycle[frame] < record_cycle)
+      fail("user behind record: u2 did not arrive after the record was taken");
+    rty_mode = 0;
+    quiesce(60);
+
+    what = "user behind record,";
+    ws = model.window_start(a);
+    if (model.scoreboard[a][fresh[9:0]])
+      fail($sformatf("%s the model leaves SN %0d set", what, fresh));
+    run_command(SCOREBOARD_READ, a, int'(fresh[9:7]));
+    read_data(word);
+    if (word[fresh[6:0]])
+      fail($sformatf("%s the place of SN %0d (word %0d, bit %0d) is set", what, fresh, fresh[9:7], fresh[6:0]));
+    check_agreements('{list[0], list[11], a}, what);
+    check_counters(what);
+
+    // Outstanding, counted by a user with an empty bitmap
+    what = "user behind record, empty BlockAck,";
+    blockack_and_check(a, ws, 64, '0, what);
+    check_scoreboard(a, what);
   endtask
 
   // ------------------------------------------------------------------
@@ -470,6 +658,8 @@ package bam_directed_pkg;
       "limit_two": test_limit_two();
       "map_wait": test_map_wait();
       "late_retransmission": test_late_retransmission();
+      "late_on_port": test_late_on_port();
+      "user_behind_record": test_user_behind_record();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     quiesce();

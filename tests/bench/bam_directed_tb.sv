@@ -34,12 +34,23 @@ module bam_directed_tb;
     rx_tuser <= bus.rx_tuser;
     txr_valid <= bus.txr_valid;
     txr_data <= bus.txr_data;
-    // Late retransmission of the environment, which the monitor must not see
+    // Late transmit records of the environment, which the monitor must not see
     if (env != null && env.late_valid) begin
       txr_valid <= 1'b1;
       txr_data <= env.late_data;
     end
     rty_ready <= bus.rty_ready;
+
+    // Window record taken while the chosen record waits on the port. The
+    // bench copy of rty_ready is raised too, so that the monitor sees the
+    // transfer.
+    if (env != null && env.pop_armed && env.late_valid && env.late_data == env.wait_data
+        && bus.txr_ready === 1'b0 && bus.rty_valid === 1'b1 && bus.rty_data[133]
+        && int'(bus.rty_data[150:142]) == env.window_agreement) begin
+      rty_ready <= 1'b1;
+      bus.rty_ready <= 1'b1;
+      env.pop_armed = 1'b0;
+    end
   end
 
   always @(negedge bus.pclk) begin

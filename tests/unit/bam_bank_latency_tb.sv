@@ -26,6 +26,7 @@ module bam_bank_latency_tb;
   logic [CLEAR_OFFERS-1:0] clear_valid = '0;
   logic [CLEAR_OFFERS-1:0] clear_ready;
   word_op_t clear_op [CLEAR_OFFERS];
+  logic clear_alone;
   logic [LANES-1:0] lane_valid;
   word_op_t lane_op [LANES];
   events_t events;
@@ -33,6 +34,15 @@ module bam_bank_latency_tb;
   word_ret_t bank_ret [BANKS][LANES];
 
   always #5 clk = ~clk;
+
+  // Entries of the collector's clear queue. The random traffic counts its
+  // own queue. A directed case offers every entry that has not issued and
+  // names the issued ones still kept behind the oldest.
+  int clear_entries = -1;
+  int clears_issued_behind = 0;
+
+  assign clear_alone = clear_entries >= 0 ? clear_entries == 1
+                     : clear_valid == CLEAR_OFFERS'(1) && clears_issued_behind == 0;
 
   bam_dispatch #(
     .LANES(LANES)
@@ -46,6 +56,9 @@ module bam_bank_latency_tb;
     .check_agreement(),
     .check_sn(),
     .check_passed(1'b0),
+    .popped_valid(1'b0),
+    .popped_agreement('0),
+    .popped_start('0),
     .notice_valid(1'b0),
     .notice('0),
     .pending_valid('0),
@@ -62,6 +75,7 @@ module bam_bank_latency_tb;
     .ba_accept(ba_accept),
     .ba_banks(ba_banks),
     .clear_valid(clear_valid),
+    .clear_alone(clear_alone),
     .clear_ready(clear_ready),
     .clear_op(clear_op),
     .lane_valid(lane_valid),
@@ -168,7 +182,7 @@ module bam_bank_latency_tb;
   int oldest_gave_way = 0;
   int oldest_went_late = 0;
   int oldest_went_first = 0;
-  int oldest_alone_by_gap = 0;
+  int oldest_past_issued = 0;
 
   function automatic bit row_open(input word_op_t op);
     return !last_banks[op.bank] || last_rows[op.bank] == op.row;
@@ -183,10 +197,10 @@ module bam_bank_latency_tb;
     return 1'b0;
   endfunction
 
-  // The oldest clear gives way while no other clear is offered beside it, for
-  // its first two waiting cycles
+  // The oldest clear gives way while it is alone in its queue, for its first
+  // two waiting cycles
   function automatic bit oldest_may_wait();
-    return clear_valid[0] && !clear_valid[1] && offered(clear_op[0].bank) && oldest_waited < 2;
+    return clear_valid[0] && clear_alone && offered(clear_op[0].bank) && oldest_waited < 2;
   endfunction
 
   function automatic bit word_held(input int i);
@@ -249,8 +263,7 @@ module bam_bank_latency_tb;
       // Oldest clear
       if (clear_valid[0] && !clear_ready[0] && row_open(clear_op[0])) begin
         oldest_gave_way++;
-        oldest_alone_by_gap += clear_valid[CLEAR_OFFERS-1:2] != '0;
-        check(!clear_valid[1], $sformatf("oldest clear waited beside another clear in cycle %0d", cycle));
+        check(clear_alone, $sformatf("oldest clear waited with another entry in its queue in cycle %0d", cycle));
         check(offered(clear_op[0].bank),
           $sformatf("oldest clear waited with no word offered on bank %0d in cycle %0d", clear_op[0].bank, cycle));
         check(oldest_waited < 2, $sformatf("oldest clear gave way for a third cycle in cycle %0d", cycle));
@@ -260,8 +273,9 @@ module bam_bank_latency_tb;
           $sformatf("lone oldest clear took bank %0d of an offered word in cycle %0d", clear_op[0].bank, cycle));
       end
       if (clear_ready[0] && offered(clear_op[0].bank)) begin
-        oldest_went_first += clear_valid[1];
-        oldest_went_late += !clear_valid[1] && oldest_waited == 2;
+        oldest_went_first += !clear_alone;
+        oldest_went_late += clear_alone && oldest_waited == 2;
+        oldest_past_issued += !clear_alone && !clear_valid[1];
       end
 
       // Younger clears
@@ -579,6 +593,7 @@ module bam_bank_latency_tb;
         clear_valid[k] = k < clears.size() && !clears[k].issued;
         clear_op[k] = k < clears.size() ? clears[k].op : '0;
       end
+      clear_entries = clears.size();
       #1;
       word_accept = ba_accept & ba_valid;
       clear_accept = clear_ready & clear_valid;
@@ -620,6 +635,7 @@ module bam_bank_latency_tb;
     ba_valid = 3'b000;
     ba_banks = '0;
     clear_valid = '0;
+    clear_entries = -1;
 
     // Waiting sets drain, then every word must match the sources
     idle(40);
@@ -971,24 +987,29 @@ module bam_bank_latency_tb;
     #1;
     check(ba_accept == 3'b000 && clear_ready == 4'b0101, "younger clear keeps off the bank of a held word, the next one passes it");
     @(negedge clk);
-    // As the collector then offers it: the oldest left, the third issued
-    // behind the second, which is now the oldest and alone
+    // As the collector then offers it: the oldest left, and the third, issued,
+    // stays in the queue behind the second. The second is now the oldest but
+    // not alone, so it goes at once and the word on bank 5 waits.
     clear_valid = 4'b0001;
     clear_op[0] = clear_op[1];
+    clears_issued_behind = 1;
     #1;
-    check(ba_accept == 3'b011 && clear_ready == 4'b0000, "lone oldest clear gives way to the word on its bank");
-    @(negedge clk);
-    ba_valid = 3'b000;
-    #1;
-    check(clear_ready == 4'b0000, "then waits for its bank's history");
-    @(negedge clk);
-    #1;
-    check(clear_ready == 4'b0001, "and goes in its third cycle");
+    check(ba_accept == 3'b001 && clear_ready == 4'b0001, "oldest clear with an issued one behind it goes ahead of the word on its bank");
     @(negedge clk);
     clear_valid = '0;
+    clears_issued_behind = 0;
+    ba_valid = 3'b001;
+    ba_op[0] = ba_op[1];
+    #1;
+    check(ba_accept == 3'b000, "word waits for its bank's history");
+    @(negedge clk);
+    #1;
+    check(ba_accept == 3'b001, "and goes two cycles after the clear");
+    @(negedge clk);
+    ba_valid = 3'b000;
     idle(1);
-    check(first_issue(8, 14) == first_issue(7, 14) && first_issue(5, 2) - first_issue(7, 14) == 1
-      && first_issue(5, 14) - first_issue(5, 2) == 2, "younger clears in any order, the held one two cycles after the word");
+    check(first_issue(8, 14) == first_issue(7, 14) && first_issue(5, 14) - first_issue(7, 14) == 1
+      && first_issue(5, 2) - first_issue(5, 14) == 2, "younger clears in any order, the word two cycles after the held one");
 
     // A younger clear on the word of an offered lookup word waits rather
     // than share its lane. Every other lower candidate is already kept off
@@ -1027,10 +1048,12 @@ module bam_bank_latency_tb;
     check(clear_ready == 4'b0010, "younger clear passes the oldest held by its bank");
     @(negedge clk);
     clear_valid = 4'b0001;
+    clears_issued_behind = 1;
     #1;
     check(clear_ready == 4'b0001, "oldest clear follows once its bank is free");
     @(negedge clk);
     clear_valid = '0;
+    clears_issued_behind = 0;
     idle(1);
     check(first_issue(9, 2) - first_issue(6, 1) == 1 && first_issue(6, 2) - first_issue(6, 1) == 2,
       "younger clear one cycle ahead of the oldest");
@@ -1249,17 +1272,18 @@ module bam_bank_latency_tb;
     oldest_gave_way = 0;
     oldest_went_late = 0;
     oldest_went_first = 0;
-    oldest_alone_by_gap = 0;
+    oldest_past_issued = 0;
     stress(3000, 75, 67);
     stress(2000, 10, 67);
     stress(2000, 75, 8);
     $display("random traffic: %0d younger clears issued, %0d past a waiting oldest one, %0d kept off an offered bank (%0d off an issued word on their row), %0d cycles with three clears or more, %0d with four",
       younger_issued, younger_passed, younger_kept_off, younger_off_word, three_clears, four_clears);
-    $display("random traffic: oldest clear gave way %0d times (%0d with a younger clear offered past an issued one), went %0d times in its third cycle and %0d times ahead of a word on its bank",
-      oldest_gave_way, oldest_alone_by_gap, oldest_went_late, oldest_went_first);
+    $display("random traffic: oldest clear gave way %0d times, went %0d times in its third cycle and %0d times ahead of a word on its bank (%0d with only issued clears behind it)",
+      oldest_gave_way, oldest_went_late, oldest_went_first, oldest_past_issued);
     check(younger_issued > 0 && younger_passed > 0 && younger_kept_off > 0 && younger_off_word > 0
       && (three_clears > 0 || LANES < 3)
-      && oldest_gave_way > 0 && oldest_went_late > 0 && oldest_went_first > 0, "random traffic reached every rule of the clears");
+      && oldest_gave_way > 0 && oldest_went_late > 0 && oldest_went_first > 0 && oldest_past_issued > 0,
+      "random traffic reached every rule of the clears");
 
     // Final read-back of every bank
     for (int b = 0; b < BANKS; b++) begin
