@@ -910,11 +910,17 @@ second run must fail.
        the record and 4 to its clear at D0. Two full records from one word
        with the next user's record waiting in the spill, the third case of
        the release 2.0 review (Shoreline-BAM design review), and a word
-       across two blocks that gives four records. The record park. A pair
-       of words across two users. Eight rounds of 120 random users and
-       advances with the queue, the clears and the window FIFO refusing at
-       times, one of them with the oldest clear mostly refused and one with
-       every clear taken in one cycle of five. A model of the clear queue
+       across two blocks that gives three records at limits 0 and 2. The
+       record park at limit 2. At limits 0 and 1, the example of the
+       specification with ``u1`` set and clear, no hole set, holes in two
+       blocks of one word with a count only in the record holding ``u1``,
+       passed SNs in the drop record of the hand-backs, hand-backs apart from
+       the old window's blocks and the park layout, then limit 2 on the same
+       example. A pair of words across two users. Nine rounds of 120 random
+       users and advances with the queue, the clears and the window FIFO
+       refusing at times, one of them with the oldest clear mostly refused,
+       one with every clear taken in one cycle of five and one with most
+       users at limits 0 to 2. A model of the clear queue
        checks each offer in its place, clears taken in any order and retired
        from the head, the held range and held slots, and that no record or
        context write comes before its clear has left the queue. Two words a

@@ -97,6 +97,19 @@ module bam_collector_tb;
     cycle <= cycle + 1;
   end
 
+  // A user that never leaves holds its agreement, and the next start on that
+  // agreement would wait for good, so the run is cut off well past its
+  // normal length of about 7,000 cycles
+  localparam int RUN_LIMIT = 50000;
+
+  always @(posedge clk) begin
+    if (cycle == RUN_LIMIT) begin
+      check(1'b0, $sformatf("the run ends within %0d cycles", RUN_LIMIT));
+      $display("%0d passed, %0d failed", passed, failed);
+      $finish;
+    end
+  end
+
   // Settings, some changed by plusargs to show a failure
   int expect_latency = LATENCY;
   int expect_positions = SHORT_POSITIONS;
@@ -179,6 +192,7 @@ module bam_collector_tb;
       int u2;
       int base;
       bit at_limit;
+      bit limit_drops;
       bit blockack;
       bit retry_range;
       bit u1_retried;
@@ -195,6 +209,7 @@ module bam_collector_tb;
       blockack = info.kind == SLOT_BLOCKACK;
       base = u1 == ws ? int'(info.retry_count) : 0;
       at_limit = base + 1 >= int'(info.retry_limit);
+      limit_drops = info.retry_limit < 3'd2;
       retry_range = blockack && info.edge_valid && sn_mod(u1 - s0) <= sn_mod(e - s0);
       u1_retried = 1'b0;
       u1_dropped = 1'b0;
@@ -217,7 +232,7 @@ module bam_collector_tb;
             end else begin
               sn = sn_mod(s0 + ((p - s0) & 1023));
               if (retry_range && sn_mod(sn - u1) <= sn_mod(e - u1)) begin
-                kind = sn == u1 && at_limit ? RECORD_DROP : RECORD_RETRY;
+                kind = limit_drops || (sn == u1 && at_limit) ? RECORD_DROP : RECORD_RETRY;
                 if (sn == u1) begin
                   u1_retried = !at_limit;
                   u1_dropped = at_limit;
@@ -252,7 +267,8 @@ module bam_collector_tb;
       end
 
       // Counts: the MPDU at u1 carries the new count, or base when dropped,
-      // and a retry of u2 after that drop counts 1
+      // and a retry of u2 after that drop counts 1. At limits 0 and 1 there
+      // is no retry, and only the drop record holding u1 carries base.
       foreach (records[r]) begin
         bit holds_u1;
         bit holds_u2;
@@ -272,7 +288,10 @@ module bam_collector_tb;
       context_after = info.context_base;
       context_after.outstanding = 11'(kept);
       context_after.reserved = '0;
-      if (u1_dropped) begin
+      if (limit_drops && retry_range) begin
+        context_after.window_start = 12'(sn_mod(e + 1));
+        context_after.retry_count = '0;
+      end else if (u1_dropped) begin
         context_after.window_start = 12'(u2);
         context_after.retry_count = {2'b00, u2_retried};
       end else begin
@@ -305,6 +324,7 @@ module bam_collector_tb;
   int clear_every = 0;
   int notice_percent = 100;
   int pair_percent = 100;
+  int low_limit_percent = 0;
   bit shuffle_words = 1'b1;
 
   // Queue side: assemble records from queue words
@@ -822,6 +842,27 @@ module bam_collector_tb;
     user.data[(sn >> 7) & 7][sn & 127] = 1'b1;
   endfunction
 
+  // Expected record and window of a directed case
+  function automatic bit has_record(input user_c user, input logic kind, input int block, input int count,
+                                    input int sns [$]);
+    logic [WORD_BITS-1:0] map;
+    map = '0;
+    foreach (sns[i]) begin
+      map[sns[i] & 127] = 1'b1;
+    end
+    foreach (user.records[r]) begin
+      if (user.records[r].kind == kind && user.records[r].block == 5'(block)) begin
+        return user.records[r].map == map && int'(user.records[r].retry_count) == count;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit has_window(input user_c user, input int start, input int count, input int outstanding);
+    return int'(user.context_after.window_start) == start && int'(user.context_after.retry_count) == count
+      && user.outstanding == outstanding && user.moved == (start != int'(user.info.window_start));
+  endfunction
+
   // A random user: window, acknowledgments and set bits drawn at random,
   // with sparse or dense words
   function automatic user_c random_user(input int agreement, input int density);
@@ -864,6 +905,11 @@ module bam_collector_tb;
     end
     user = window_user(agreement, ws, size_code, s0, edge_valid, e, u1, u2, $urandom_range(7),
       $urandom_range(99) < 70 ? 7 : $urandom_range(7));
+    if (low_limit_percent > 0) begin
+      if ($urandom_range(99) < low_limit_percent) begin
+        user.info.retry_limit = 3'($urandom_range(2));
+      end
+    end
     for (int w = 0; w < 8; w++) begin
       case (density)
         0: user.data[w] = '0;
@@ -925,6 +971,7 @@ module bam_collector_tb;
     clear_every = 0;
     notice_percent = 100;
     pair_percent = 100;
+    low_limit_percent = 0;
     shuffle_words = 1'b1;
   endtask
 
@@ -958,6 +1005,7 @@ module bam_collector_tb;
 
   initial begin
     user_c user;
+    int parked_before;
     void'($value$plusargs("expect_latency=%d", expect_latency));
     void'($value$plusargs("expect_positions=%d", expect_positions));
     void'($value$plusargs("seed=%d", seed));
@@ -1006,33 +1054,46 @@ module bam_collector_tb;
     ready_percent = 50;
     drain("finding 25, two full records");
 
-    // A word across two blocks gives four records: drops in blocks 3 and
-    // 11, the window-start MPDU dropped alone in block 19, and retries in
-    // block 19, one of them u2 after that drop. Its neighbour in the pair
-    // adds a fifth.
-    settle();
-    user = window_user(30, 499, 14, 2495, 1'b1, 2536, 2495, 2496, 1, 0);
-    set_sn(user, 505);
-    set_sn(user, 509);
-    for (int sn = 1410; sn < 1416; sn++) begin
-      set_sn(user, sn);
+    // A word across two blocks: drops in blocks 3 and 11 of the old window
+    // and the hand-backs of block 19. The place of 2,560 in the neighbouring
+    // word is read first in the old window, as a drop of SN 512. At limit 2
+    // the MPDU at u1 is retried with count 1, and at limit 0 everything is
+    // dropped.
+    for (int limit = 0; limit <= 2; limit += 2) begin
+      settle();
+      user = window_user(30, 499, 14, 2495, 1'b1, 2536, 2495, 2496, 1, limit);
+      set_sn(user, 505);
+      set_sn(user, 509);
+      for (int sn = 1410; sn < 1416; sn++) begin
+        set_sn(user, sn);
+      end
+      set_sn(user, 2495);
+      set_sn(user, 2496);
+      set_sn(user, 2530);
+      set_sn(user, 2560);
+      start_user(user, 0, 3);
+      check(user.records.size() == 4 && user.record_words[3] == 3
+        && has_record(user, RECORD_DROP, 3, 0, '{505, 509})
+        && has_record(user, RECORD_DROP, 11, 0, '{1410, 1411, 1412, 1413, 1414, 1415})
+        && has_record(user, RECORD_DROP, 4, 0, '{512})
+        && (limit == 0 ? has_record(user, RECORD_DROP, 19, 0, '{2495, 2496, 2530}) && has_window(user, 2537, 0, 0)
+                       : has_record(user, RECORD_RETRY, 19, 1, '{2495, 2496, 2530}) && has_window(user, 2495, 1, 0)),
+        $sformatf("word across two blocks at limit %0d: three records from word 3", limit));
+      drain($sformatf("word across two blocks, limit %0d", limit));
     end
-    set_sn(user, 2495);
-    set_sn(user, 2496);
-    set_sn(user, 2530);
-    set_sn(user, 2560);
-    start_user(user, 0, 3);
-    check(user.records.size() == 5 && user.record_words[3] == 4, "a word across two blocks gives four records");
-    drain("four records from one word");
 
-    // Park: u1 at the limit in a word that returns after the one holding u2
+    // Park: u1 dropped at limit 2 in a word that returns after the one
+    // holding u2, so the retry of u2 waits to learn its count
     settle();
     shuffle_words = 1'b0;
-    user = window_user(40, 600, 15, 600, 1'b1, 700, 620, 690, 0, 1);
+    parked_before = parked;
+    user = window_user(40, 620, 15, 620, 1'b1, 700, 620, 690, 1, 2);
     set_sn(user, 620);
     set_sn(user, 690);
     set_sn(user, 650);
     start_user(user, 0, (690 >> 7) & 7);
+    check(has_record(user, RECORD_DROP, 4, 1, '{620}) && has_record(user, RECORD_RETRY, 5, 1, '{650, 690})
+      && has_window(user, 690, 1, 0), "park: u1 dropped with count 1, u2 retried with count 1");
     // The word holding u2 first, the word holding u1 well later
     for (int w = 0; w < 8; w++) begin
       if (returns[returns.size() - 8 + w].word == ((620 >> 7) & 7)) begin
@@ -1043,6 +1104,133 @@ module bam_collector_tb;
     set_sn(user, 3);
     start_user(user, 0, 0);
     drain("park");
+    check(parked > parked_before, "park: the retry of u2 is parked");
+
+    // Limits 0 and 1. Take agreement 112 with window start 2,969, size 128,
+    // SNs 2,969 to 2,973 sent and 2,970, 2,971 and 2,973 acknowledged, so e
+    // is 2,973, u1 2,969 and u2 2,972. With u1 set or clear, the holes left
+    // go in one drop record of block 23 and the window moves to 2,974.
+    for (int limit = 0; limit <= 1; limit++) begin
+      settle();
+      user = window_user(112, 2969, 1, 2969, 1'b1, 2973, 2969, 2972, 0, limit);
+      set_sn(user, 2969);
+      set_sn(user, 2972);
+      start_user(user, 0, 0);
+      check(user.records.size() == 1 && has_record(user, RECORD_DROP, 23, 0, '{2969, 2972})
+        && has_window(user, 2974, 0, 0), $sformatf("limit %0d, u1 set: one drop record with count 0", limit));
+      drain($sformatf("limit %0d, u1 set", limit));
+
+      user = window_user(112, 2969, 1, 2969, 1'b1, 2973, 2969, 2972, 0, limit);
+      set_sn(user, 2972);
+      set_sn(user, 2980);
+      start_user(user, 0, 0);
+      check(user.records.size() == 1 && has_record(user, RECORD_DROP, 23, 0, '{2972})
+        && has_window(user, 2974, 0, 1), $sformatf("limit %0d, u1 clear: the window still moves past e", limit));
+      drain($sformatf("limit %0d, u1 clear", limit));
+
+      // Nothing handed back, and the window moves all the same
+      user = window_user(112, 2969, 1, 2969, 1'b1, 2973, 2969, 2972, 2, limit);
+      set_sn(user, 2975);
+      start_user(user, 0, 0);
+      check(user.records.size() == 0 && has_window(user, 2974, 0, 1),
+        $sformatf("limit %0d, no hole set: no record, window to e + 1", limit));
+      drain($sformatf("limit %0d, no hole set", limit));
+
+      // u1 at the window start with count 4. Word 7 holds SNs 1,000 and
+      // 1,010 of block 7 and 1,950 of block 15, and word 0 holds 1,100 of
+      // block 8. Only the record holding u1 carries 4.
+      user = window_user(113, 1000, 15, 1000, 1'b1, 2000, 1000, 1005, 4, limit);
+      set_sn(user, 1000);
+      set_sn(user, 1010);
+      set_sn(user, 1950);
+      set_sn(user, 1100);
+      set_sn(user, 2001);
+      start_user(user, 0, 7);
+      check(user.records.size() == 3 && user.record_words[7] == 2
+        && has_record(user, RECORD_DROP, 7, 4, '{1000, 1010}) && has_record(user, RECORD_DROP, 15, 0, '{1950})
+        && has_record(user, RECORD_DROP, 8, 0, '{1100}) && has_window(user, 2001, 0, 1),
+        $sformatf("limit %0d, holes in two blocks of one word: count 4 only with u1", limit));
+      drain($sformatf("limit %0d, holes in two blocks", limit));
+
+      // Passed SNs 105 and 110 share the drop record of block 0 with the
+      // hand-backs 125 and 127, and 128 and 200 go in block 1
+      user = window_user(114, 100, 15, 120, 1'b1, 300, 125, 130, 2, limit);
+      set_sn(user, 105);
+      set_sn(user, 110);
+      set_sn(user, 125);
+      set_sn(user, 127);
+      set_sn(user, 128);
+      set_sn(user, 200);
+      set_sn(user, 300);
+      set_sn(user, 301);
+      start_user(user, 0, 0);
+      check(user.records.size() == 3 && has_record(user, RECORD_DROP, 0, 0, '{105, 110, 125, 127})
+        && has_record(user, RECORD_DROP, 1, 0, '{128, 200}) && has_record(user, RECORD_DROP, 2, 0, '{300})
+        && has_window(user, 301, 0, 1), $sformatf("limit %0d, passed SNs and hand-backs in one block", limit));
+      drain($sformatf("limit %0d, passed SNs and hand-backs", limit));
+
+      // The start 1,500 SNs past a window of 256, so the hand-backs lie in
+      // other blocks than the old window's
+      user = window_user(115, 0, 3, 1500, 1'b1, 1600, 1500, 1501, 5, limit);
+      set_sn(user, 10);
+      set_sn(user, 1500);
+      set_sn(user, 1550);
+      set_sn(user, 1600);
+      start_user(user, 0, 0);
+      check(user.records.size() == 3 && has_record(user, RECORD_DROP, 0, 0, '{10})
+        && has_record(user, RECORD_DROP, 11, 0, '{1500}) && has_record(user, RECORD_DROP, 12, 0, '{1550, 1600})
+        && has_window(user, 1601, 0, 0), $sformatf("limit %0d, hand-backs apart from the old window", limit));
+      drain($sformatf("limit %0d, hand-backs apart from the old window", limit));
+
+      // The park layout: u1 returns 30 cycles after the word holding u2
+      settle();
+      shuffle_words = 1'b0;
+      user = window_user(42, 600, 15, 600, 1'b1, 700, 620, 690, 0, limit);
+      set_sn(user, 620);
+      set_sn(user, 690);
+      set_sn(user, 650);
+      start_user(user, 0, (690 >> 7) & 7);
+      check(user.records.size() == 2 && has_record(user, RECORD_DROP, 4, 0, '{620})
+        && has_record(user, RECORD_DROP, 5, 0, '{650, 690}) && has_window(user, 701, 0, 0),
+        $sformatf("limit %0d, word of u1 late: drops only", limit));
+      for (int w = 0; w < 8; w++) begin
+        if (returns[returns.size() - 8 + w].word == ((620 >> 7) & 7)) begin
+          returns[returns.size() - 8 + w].earliest = cycle + 30;
+        end
+      end
+      user = window_user(43, 0, 15, 0, 1'b1, 50, 3, 4, 0, limit);
+      set_sn(user, 3);
+      start_user(user, 0, 0);
+      drain($sformatf("limit %0d, word of u1 late", limit));
+    end
+
+    // Limit 2 on the same layout as agreement 112: u1 at the window start
+    // with count 1 is dropped and u2 retried with count 1, and away from
+    // the window start u1 is retried with count 1
+    settle();
+    user = window_user(112, 2969, 1, 2969, 1'b1, 2973, 2969, 2972, 1, 2);
+    set_sn(user, 2969);
+    set_sn(user, 2972);
+    start_user(user, 0, 0);
+    check(user.records.size() == 2 && has_record(user, RECORD_DROP, 23, 1, '{2969})
+      && has_record(user, RECORD_RETRY, 23, 1, '{2972}) && has_window(user, 2972, 1, 0),
+      "limit 2, u1 at the window start: dropped, u2 retried with count 1");
+    drain("limit 2, u1 at the window start");
+    user = window_user(112, 2960, 1, 2969, 1'b1, 2973, 2969, 2972, 1, 2);
+    set_sn(user, 2965);
+    set_sn(user, 2969);
+    set_sn(user, 2972);
+    start_user(user, 0, 0);
+    check(user.records.size() == 2 && has_record(user, RECORD_DROP, 23, 0, '{2965})
+      && has_record(user, RECORD_RETRY, 23, 1, '{2969, 2972}) && has_window(user, 2969, 1, 0),
+      "limit 2, u1 past the window start: retried with count 1");
+    drain("limit 2, u1 past the window start");
+    user = window_user(112, 2969, 1, 2969, 1'b1, 2973, 2969, 2972, 1, 2);
+    set_sn(user, 2972);
+    start_user(user, 0, 0);
+    check(user.records.size() == 1 && has_record(user, RECORD_RETRY, 23, 0, '{2972}) && has_window(user, 2969, 1, 0),
+      "limit 2, u1 clear: the window holds");
+    drain("limit 2, u1 clear");
 
     // A pair across two users: the last word of the first gives a retry and a
     // drop, and the record of the second user waits for both
@@ -1065,9 +1253,10 @@ module bam_collector_tb;
 
     // Random users: sparse, mixed and dense words, the queue, the clears and
     // the window FIFO refusing at times. Round 6 refuses the oldest clear
-    // most of the time, so the younger ones pass it, and round 7 takes every
-    // clear at once in one cycle of five.
-    for (int round = 0; round < 8; round++) begin
+    // most of the time, so the younger ones pass it, round 7 takes every
+    // clear at once in one cycle of five, and round 8 gives most users a
+    // retry limit of 0, 1 or 2.
+    for (int round = 0; round < 9; round++) begin
       settle();
       case (round)
         0: begin
@@ -1098,8 +1287,13 @@ module bam_collector_tb;
           ready_percent = 80;
           clear_percent = '{25, 90};
         end
-        default: begin
+        7: begin
           clear_every = 5;
+        end
+        default: begin
+          ready_percent = 70;
+          clear_percent = '{80, 60};
+          low_limit_percent = 70;
         end
       endcase
       for (int u = 0; u < 120; u++) begin
@@ -1147,6 +1341,18 @@ module bam_collector_tb;
         drops_written));
     $display("records written: %0d short, %0d full, %0d groups of three short records, %0d users",
       short_records, full_records, three_short_groups, users.size());
+    begin
+      int low_limit_users;
+      low_limit_users = 0;
+      foreach (users[u]) begin
+        low_limit_users += int'(users[u].info.kind == SLOT_BLOCKACK && users[u].info.retry_limit < 3'd2
+          && users[u].info.edge_valid
+          && sn_mod(int'(users[u].info.first_unacked) - int'(users[u].info.start))
+             <= sn_mod(int'(users[u].info.edge_sn) - int'(users[u].info.start)));
+      end
+      $display("%0d users with a retry range at limit 0 or 1", low_limit_users);
+      check(low_limit_users > 60, "the random rounds reach limits 0 and 1");
+    end
     $display("spill held up to %0d records (full for %0d cycles), %0d parked, %0d offers waiting for a clear",
       spill_most, spill_full_cycles, parked, blocked_offers);
     $display("clears: %0d cycles with two or more taken, %0d with four, %0d with the oldest passed, %0d with a younger one refused, %0d entry cycles issued behind an older one",
