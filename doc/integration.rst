@@ -341,9 +341,9 @@ flip-flops and chain 15 the ``pclk`` ones, so no chain changes clock and none
 needs a lockup latch. The chains are stitched by place after global
 placement and stitched again along the clock tree once it is built, so that
 neighbours in a chain mostly share a clock leaf and the shift paths need
-almost no hold buffers. In release 2.0's layout, chains 0 to 3, 5 to 8 and
-10 to 13 hold 2,056 flip-flops each, chains 4, 9 and 14 hold 2,057 and chain
-15 holds 79. The view
+almost no hold buffers. In release 2.0's layout, the even chains 0 to 12
+hold 2,064 flip-flops each, the odd chains 1 to 13 and chain 14 hold 2,065,
+and chain 15 holds 79. The view
 ``views/bam_scan_chains.txt`` gives each chain's length and its flip-flops in
 shift order, with the polarity at which a bit from ``scan_in`` reaches each
 one; ``scripts/scan_chains.tcl`` writes it from the final layout (``make
