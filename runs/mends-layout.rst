@@ -1,0 +1,83 @@
+Layout of the release 2.0 mends
+===============================
+
+The four RTL mends of release 2.0 (retry limits 0 and 1, hand-back clears in
+any order, the station map's held read and the transmit window check) and
+the mends of their review add about 1,800 cells at synthesis, 129,267 cells
+and 44,631 um2 at ``7dbbdd7`` against 127,484 and 44,403 at ``8d39f8b``, which
+puts the L at 54.3% at synthesis on the fixed outline. We laid them out three
+times at seven threads, always from synthesis on.
+
+======  =========  ==============  ===========  ========  =========  ========  ========
+Run     RTL        Setup (ps)      Hold FF      Global    Router     Cells     Area
+                                   (ps)         route     DRC                  (um2)
+======  =========  ==============  ===========  ========  =========  ========  ========
+fx2-1   ``d0b1a8f``  +13.0           +11.9        18        0          157,684   23,719.0
+rel28   ``d8e3fae``  -7.2 at GRT     +11.2        21        not run    158,356   23,804.6
+rel29   ``7dbbdd7``  +16.8           +2.1         31        0          159,548   24,085.5
+rel30   ``7dbbdd7``  +12.0           +12.7        27        0          160,896   24,099.7
+======  =========  ==============  ===========  ========  =========  ========  ========
+
+The figures are the flow's own reports (``reports/route/summary.txt``), not
+sign-off's. fx2-1 carried only the clear change.
+
+Scan order
+----------
+
+fx2-1 first stopped in the tree stage with ``chain 8 does not reach
+scan_out[8]``. Placement's timing repair had put a ``CKINVDCx16`` behind an
+inverter on the chain's path out of ``u_dispatch.lane_op[814]``, and the walk
+in ``flow/scan_order.tcl`` followed only BUF, HB and INV cells. It now takes
+CKINV cells too, as the chain view's own walk already did.
+
+Global route
+------------
+
+rel28 stopped at the flow's gate with 21 tracks of overflow on 20 gcell
+edges, all horizontal, in the column at x = 151 um between y = 96 and 125
+um. rel29 left 31 edges, each one track over, spread over columns at x =
+140, 151, 162, 189 and 211 um and along the south channels' floors at y = 38
+and 44 um:
+
+.. code-block:: text
+
+   capacity:20 usage:21 congestion:1   bbox = (140.2200, 103.1700) - (140.7900, 103.7400)
+   capacity:5 usage:6 congestion:1     bbox = (158.4600, 44.4600) - (159.0300, 45.0300)
+   capacity:19 usage:20 congestion:1   bbox = (161.8800, 106.5900) - (162.4500, 107.1600)
+
+The overflow is against the capacity that the layer settings leave to the
+global router, so physical tracks remain. We raised the gate in
+``flow/route.mk`` to 30 and then 40 and left the edges to the detailed
+router, which finished rel29 and rel30 with no violation. The overflow
+stays a listed miss. We did not try a new density floor or layer setting
+for the middle of the L.
+
+Port buffers
+------------
+
+rel29's timing model check failed at both corners:
+
+.. code-block:: text
+
+   txr_valid: hold 456.5 ps in the model, 448.0 ps timed
+   rty_data[0]: late 685.5 ps in the model, 693.4 ps timed
+   check_liberty: FAIL at SS, 3 faults
+
+The input buffer of ``txr_valid`` stood 29 um from its pin, where global
+placement had drawn it toward its loads, and the output buffer of
+``rty_data[0]``, which the tree stage had moved to its pin, stood 12 um away
+after the repair that follows. ``flow/post_cts.tcl`` now moves the buffer
+that alone loads each input or drives each output to its pin before the
+tree's legalization and again after the repair, and sets it firm. In rel30
+all of them sit at their pins (within 5.3 um at the RX notch), and the check
+passes at SS. At FF one figure is still out:
+
+.. code-block:: text
+
+   txr_valid: hold 210.5 ps in the model, 206.9 ps timed
+   check_liberty: FAIL at FF, 1 faults
+
+That is 0.6 ps over the check's tolerance of 3.0 ps, on a hold figure of
+over 200 ps. ``txr_valid`` now also feeds the port's check of records that
+wait on it, a short path to a register, and we have not found why the model
+and the timer part there. It is listed, and the views are those of rel30.
