@@ -74,7 +74,7 @@ r20-2,8d39f8b,4,"final, r20-1 rebuilt from the clock tree on with a buffer at ea
 r20-3,8d39f8b,4,"final, r20-2's flow with the input buffers inserted before the output buffers' move, rebuilt from the tree on at seven threads; every own check passes (floorplan, scan shift of 16 chains, four-state, LEF, timing models at SS and FF, and their failing cases); views committed from it; no whole sign-off yet",5.6,0.0,12.9,,11,0,152389,23324.0,record-rate.rst
 r20-2s,8d39f8b,4,"stopped, make signoff on r20-2's build folder (whole sign-off and own checks); not ended, no result used",,,,,,,154091,23470.5,record-rate.rst
 r20-3s,8d39f8b,4,"signoff run --only slack,electrical,clocks on r20-3: slack 36 of 36, electrical 13 of 13, clocks not ended",9.5,0.0,12.3,,11,0,152389,23324.0,record-rate.rst
-fx2-1,d0b1a8f (hand-back clears in any order only),4,"final, trial layout of the clear change at six threads; scan order first stopped at chain 8 (a CKINVDCx16 on the chain, mended in 510cc22)",13.0,0.0,11.9,,18,0,157684,23719.0,one-parity-clears.rst
+fx2-1,6b4ec2a (hand-back clears in any order only),4,"final, trial layout of the clear change at six threads; scan order first stopped at chain 8 (a CKINVDCx16 on the chain, mended in 510cc22)",13.0,0.0,11.9,,18,0,157684,23719.0,one-parity-clears.rst
 rel28,d8e3fae,4,"stopped at global route, 21 tracks over the gate of 20",-7.2,-9.2,11.2,,21,,158356,23804.6,mends-layout.rst
 rel29,7dbbdd7,4,"final, gate raised to 40 after 31 tracks; timing model check failed at SS and FF (port buffers 12 and 29 um from rty_data[0] and txr_valid)",16.8,0.0,2.1,,31,0,159548,24085.5,mends-layout.rst
 rel30,7dbbdd7,4,"final, port buffers at their pins and firm; views committed from it (394d5f9); floorplan, scan shift, four-state, LEF and SS model checks pass, FF model check fails at txr_valid by 0.6 ps over its tolerance",12.0,0.0,12.7,,27,0,160896,24099.7,mends-layout.rst
