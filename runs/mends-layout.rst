@@ -8,15 +8,49 @@ and 44,631 um2 at ``7dbbdd7`` against 127,484 and 44,403 at ``8d39f8b``, which
 puts the L at 54.3% at synthesis on the fixed outline. We laid them out three
 times at seven threads, always from synthesis on.
 
-======  =========  ==============  ===========  ========  =========  ========  ========
-Run     RTL        Setup (ps)      Hold FF      Global    Router     Cells     Area
-                                   (ps)         route     DRC                  (um2)
-======  =========  ==============  ===========  ========  =========  ========  ========
-fx2-1   ``6b4ec2a``  +13.0           +11.9        18        0          157,684   23,719.0
-rel28   ``d8e3fae``  -7.2 at GRT     +11.2        21        not run    158,356   23,804.6
-rel29   ``7dbbdd7``  +16.8           +2.1         31        0          159,548   24,085.5
-rel30   ``7dbbdd7``  +12.0           +12.7        27        0          160,896   24,099.7
-======  =========  ==============  ===========  ========  =========  ========  ========
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Setup (ps)
+     - Hold at FF (ps)
+     - Global route overflow
+     - Router DRC
+     - Cells
+     - Area (um2)
+   * - fx2-1
+     - ``6b4ec2a``
+     - +13.0
+     - +11.9
+     - 18
+     - 0
+     - 157,684
+     - 23,719.0
+   * - rel28
+     - ``d8e3fae``
+     - -7.2 at global route
+     - +11.2
+     - 21
+     - not run
+     - 158,356
+     - 23,804.6
+   * - rel29
+     - ``7dbbdd7``
+     - +16.8
+     - +2.1
+     - 31
+     - 0
+     - 159,548
+     - 24,085.5
+   * - rel30
+     - ``7dbbdd7``
+     - +12.0
+     - +12.7
+     - 27
+     - 0
+     - 160,896
+     - 24,099.7
 
 The figures are the flow's own reports (``reports/route/summary.txt``), not
 sign-off's. fx2-1 carried only the clear change.

@@ -50,16 +50,30 @@ cycles and does not hold the bank meanwhile.
 
 We tried other rules on the way, each measured on the throughput bench:
 
-============================================================  ==============  ==========================
-Rule                                                          ``parity_fixed``  Worst frame, seeds 1/22/24
-============================================================  ==============  ==========================
-``346d3a5``                                                   186             186
-Four clears offered, taken in order                           186             186
-Clears in order, oldest gives way to the next 3 to 5 words     180 to 239      190 to 248
-Four clears in any order, younger ones off offered banks      172 to 176      185 (``parity_b_high_1``)
-The same, oldest gives way while the queue is not full        176 to 178      185 (case a, ``rty_ready`` high)
-The same, oldest gives way only while alone (as built)        176             177
-============================================================  ==============  ==========================
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - ``parity_fixed``
+     - Worst frame, seeds 1, 22 and 24
+   * - ``346d3a5``
+     - 186
+     - 186
+   * - Four clears offered, taken in order
+     - 186
+     - 186
+   * - Clears in order, oldest gives way to the next 3 to 5 words
+     - 180 to 239
+     - 190 to 248
+   * - Four clears in any order, younger ones off offered banks
+     - 172 to 176
+     - 185 (``parity_b_high_1``)
+   * - The same, oldest gives way while the queue is not full
+     - 176 to 178
+     - 185 (case a, ``rty_ready`` high)
+   * - The same, oldest gives way only while alone (as built)
+     - 176
+     - 177
 
 A clear that gives way keeps the collector waiting, and once its queue is
 full the collector stops, so a rule that makes clears wait often loses more
