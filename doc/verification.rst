@@ -684,12 +684,13 @@ Directed bench
 A third bench of the top, ``bam_directed_tb``, runs short directed cases on
 the environment of ``bam_tb``, one case a run, chosen with ``+test=NAME``.
 The cases cover the retry limit at 0 and 1, a retransmission that the
-window start has already passed, and users that wait in the lookup's front
-stage while its fetch stage is busy. The runs are the seven ``+test=NAME``
-plusargs under the second ``[[extra_bench]]`` of the sign-off configuration,
-which runs the bench for coverage and mutants. Each run starts with the reset
-of ``bam_tb``, sets up its own agreements and ends with the counters read
-back.
+window start has already passed, users that wait in the lookup's front
+stage while its fetch stage is busy, the second unacknowledged SN that the
+window moves to when the first is dropped, and an SSN past the window start.
+The runs are the twelve ``+test=NAME`` plusargs under the second
+``[[extra_bench]]`` of the sign-off configuration, which runs the bench for
+coverage and mutants. Each run starts with the reset of ``bam_tb``, sets up
+its own agreements and ends with the counters read back.
 
 .. list-table::
    :header-rows: 1
@@ -768,6 +769,30 @@ fails as well.
        empty bitmap counts 0 outstanding, a BlockAck with SSN 434 drops
        nothing for 430 (3,510 + 1,016), and an SN sent at the new start 434
        sets its place
+   * - ``second_hole``
+     - Limit 2. Agreement 123 at window start 2,048 with count 1, SNs 2,048
+       to 2,293 sent, and a 256-bit BlockAck that misses only 2,048 and
+       2,289 (word 1, bit 113). Then 32 agreements at limit 2 and count 1,
+       each with 12 SNs sent and a BlockAck whose SSN lies 4j SNs behind the
+       window start, missing the start and the SN after it (bits 4j and
+       4j + 1 of the bitmap, j from 0 to 31)
+     - A drop of the start with count 1, a retry of the second lost SN with
+       count 1, and window start and window record at that SN with count 1
+   * - ``drop_range_end``
+     - Limit 7. Three agreements at window start 1,000 with SSNs 1,009, 1,033
+       and 1,161, so that the passed SNs end at bit 112 of block 7 and at bit
+       8 of blocks 8 and 9. The SSN and the next four SNs are lost
+     - A drop with count 0 of every passed SN, retries of the five lost SNs
+       with count 1, window start at the SSN with count 1
+   * - ``late_behind_notices``
+     - As ``late_retransmission`` at window start 500, but a window record of
+       agreement 128 holds the closed port, and the three window records of
+       127 (510, 520 and 525) wait in the window FIFO behind it. SN 530 is
+       sent after the late 502. Then two rounds of 33 BlockAcks, each moving
+       the start by two, fill the FIFO while a new SN is sent
+     - The place of 502 reads clear and those of 530 and of each new SN set,
+       window start 525 and then 66 SNs on per round, every scoreboard word
+       equal to the model
 
 ``limit_two`` holds limits of 2 and more to the rule of the specification,
 in which ``u2`` is retried after a drop of ``u1`` (Shoreline-BAM
@@ -793,13 +818,39 @@ record), so the top module can also drive the transmit port from the
 environment's ``late_valid`` and ``late_data``. The extended monitor applies
 such a record to the model when the port takes it, and the monitor of
 ``bam_tb`` never sees it. The driver's own queue is empty meanwhile. Only
-``late_retransmission`` uses it.
+``late_retransmission``, ``late_on_port`` and ``late_behind_notices`` use it.
 
 Results
 ~~~~~~~
 
 On the RTL of ``7dbbdd7`` all seven runs pass. Each simulates 6 to 61 us and
 took under 2.5 s in Verilator.
+
+On the RTL of ``2762950`` all twelve runs pass. The last three were written
+for mutants of the "all" draw that the other benches left alive, and with
+them the mutant check catches 27 of 30 there (23 before):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - Mutants caught
+   * - ``second_hole``
+     - 5 and 28 (first set bit of ``u_lookup.u_next_bit`` at bit 113, and
+       the node of bits 88 to 95), 14 (a ``level_two`` node of
+       ``u_lookup.u_zero_bit``, caught at j = 29)
+   * - ``late_behind_notices``
+     - 18 (window check of one window FIFO entry inverted)
+   * - ``drop_range_end``
+     - None. Mutant 15 sits in the second judge of the collector. The
+       passed range ends in the word of the SSN, which the lookup sends first
+       in its pair, so in these runs that word always reached the first judge
+
+Mutants 13 (a group tally of the short form) and 22 (``cdc_wdata`` loaded
+on every edge but the launch) still survive. The APB master holds
+``PWDATA`` through the access phase, which reloads the value before the
+request crosses, so we expect no legal transfer to catch 22.
 
 On the RTL of ``346d3a5``, which retried ``u2`` at limits 0 and 1, let a
 passed retransmission set its place and decoded the station map entry from

@@ -22,8 +22,9 @@ plusargs = ["+seed=1", "+seed=21", "+seed=22", "+seed=23", "+seed=24"]
 
 # Directed cases: retry limits 0 to 2, users waiting in the lookup's front
 # stage, a retransmission that the window start has already passed, also
-# while it waits on the transmit port, and a user behind a record of its
-# agreement
+# while it waits on the transmit port or behind queued window records, a
+# user behind a record of its agreement, the second unacknowledged SN, and
+# an SSN past the window start
 [[extra_bench]]
 top = "bam_directed_tb"
 files = ["tb/bam_ref_pkg.sv", "tb/bam_frame_pkg.sv", "tb/bam_tb_if.sv", "tb/bam_env_pkg.sv",
@@ -31,7 +32,8 @@ files = ["tb/bam_ref_pkg.sv", "tb/bam_frame_pkg.sv", "tb/bam_tb_if.sv", "tb/bam_
 inc = ["tb"]
 plusargs = ["+test=limit_one", "+test=limit_zero", "+test=limit_one_pending", "+test=limit_one_blocks",
             "+test=limit_two", "+test=map_wait", "+test=late_retransmission", "+test=late_on_port",
-            "+test=user_behind_record"]
+            "+test=user_behind_record", "+test=second_hole", "+test=drop_range_end",
+            "+test=late_behind_notices"]
 
 # Faults of this design, each planted in a copy of the project
 

@@ -634,6 +634,199 @@ package bam_directed_pkg;
   endtask
 
   // ------------------------------------------------------------------
+  // Second unacknowledged SN in a later word
+
+  // Limit 2, agreement 123 at window start 2,048 with count 1, so the word
+  // order of the bitmap and of the scoreboard agree. SNs 2,048 to 2,293 are
+  // sent and a 256-bit BlockAck acknowledges all but 2,048 and 2,289 (word 1,
+  // bit 113). 2,048 is dropped with count 1 and the window moves to 2,289,
+  // which is retried with count 1. Every SN of word 0 after the first is
+  // acknowledged, so the second SN must be found in the next word. Then 32
+  // agreements at limit 2 and count 1 each get a BlockAck whose SSN lies 4j
+  // SNs behind the window start, so that the window start and the SN after
+  // it, both lost, sit at bits 4j and 4j + 1 of the bitmap. The start is
+  // dropped and the window moves to the next SN, which is retried.
+  task test_second_hole();
+    int list [$];
+    bit [11:0] starts [$];
+    bit [11:0] start;
+    bit [11:0] second;
+    int retries;
+    int drops;
+    string what;
+
+    what = "second hole in word 1,";
+    start = 12'd2048;
+    second = start + 12'd241;
+    config_write(3'd2);
+    setup_tracked('{123}, '{start}, 4'd15);
+    transmit_range(123, start, 246);
+    write_count(123, 3'd1);
+    handed_back.delete();
+    read_record_counts(retries, drops);
+    blockack_and_check(123, start, 256, ack_range(start, start + 12'd1, start + 12'd245) & ~bits_at('{241}), what);
+    expect_record_counts(retries, drops, 1, 1, what);
+    expect_hand_back(123, start, 1, what);
+    expect_hand_back(123, second, 1, what);
+    expect_record(123, start, 1'b1, 3'd1, what);
+    expect_record(123, second, 1'b0, 3'd1, what);
+    expect_window(123, second, 3'd1, what);
+    expect_window_record(123, second, what);
+    check_scoreboard(123, what);
+
+    // Both holes in the first word, at bitmap bits 4j and 4j + 1
+    for (int j = 0; j < 32; j++) begin
+      list.push_back(200 + j);
+      starts.push_back(12'(3000 + 40 * j));
+    end
+    setup_tracked(list, starts, 4'd15);
+    foreach (list[j]) begin
+      start = starts[j];
+      what = $sformatf("holes at bits %0d and %0d,", 4 * j, 4 * j + 1);
+      transmit_range(list[j], start, 12);
+      write_count(list[j], 3'd1);
+      blockack_and_check(list[j], start - 12'(4 * j), 256, ack_range(start - 12'(4 * j), start + 12'd2, start + 12'd11), what);
+      expect_record(list[j], start, 1'b1, 3'd1, what);
+      expect_record(list[j], start + 12'd1, 1'b0, 3'd1, what);
+      expect_window(list[j], start + 12'd1, 3'd1, what);
+      expect_window_record(list[j], start + 12'd1, what);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // SSN past the window start, with the SSN itself lost
+
+  // Limit 7, window start 1,000 (block 7, bit 104). Each agreement's SSN
+  // passes the start, so the SNs before it are dropped, and the SSN and the
+  // four SNs after it are lost and retried. The passed range ends at bit 112
+  // of block 7, at bit 8 of block 8 and at bit 8 of block 9, each just below
+  // a lost SN of the same word.
+  task test_drop_range_end();
+    int list [$];
+    bit [11:0] ssn [$];
+    int retries;
+    int drops;
+    string what;
+
+    list = '{124, 125, 126};
+    ssn = '{12'd1009, 12'd1033, 12'd1161};
+    config_write(3'd7);
+    setup_tracked(list, '{12'd1000, 12'd1000, 12'd1000}, 4'd15);
+    foreach (list[i])
+      transmit_range(list[i], 12'd1000, int'(ssn[i]) - 1000 + 12);
+    handed_back.delete();
+
+    foreach (list[i]) begin
+      what = $sformatf("SSN %0d past start 1,000,", ssn[i]);
+      read_record_counts(retries, drops);
+      blockack_and_check(list[i], ssn[i], 64, ack_range(ssn[i], ssn[i] + 12'd5, ssn[i] + 12'd11), what);
+      for (int sn = 1000; sn < int'(ssn[i]); sn++)
+        expect_record(list[i], 12'(sn), 1'b1, 3'd0, what);
+      for (int k = 0; k < 5; k++)
+        expect_record(list[i], ssn[i] + 12'(k), 1'b0, 3'd1, what);
+      expect_hand_back(list[i], ssn[i] + 12'd5, 0, what);
+      expect_window(list[i], ssn[i], 3'd1, what);
+      expect_window_record(list[i], ssn[i], what);
+      check_scoreboard(list[i], what);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Window records queued behind another agreement's
+
+  // Agreement 127 starts at 500 and 502 is retried. With rty_ready low, a
+  // BlockAck of agreement 128 puts its window record on the port, and three
+  // BlockAcks of 127 move its start to 510, 520 and 525, whose window
+  // records wait in the window FIFO behind it. The retransmission of 502
+  // then arrives and must set no place, and SN 530, inside every one of
+  // those windows, must set its place. Two rounds of 33 BlockAcks, each
+  // moving the start of 127 by two, then fill the FIFO while a new SN is
+  // sent, so that every FIFO entry holds a window record of 127 in one of
+  // the rounds.
+  task test_late_behind_notices();
+    bit [127:0] word;
+    bit [11:0] late;
+    bit [11:0] fresh;
+    bit [11:0] ws;
+    int a;
+    int b;
+    string what;
+
+    a = 127;
+    b = 128;
+    late = 12'd502;
+    fresh = 12'd530;
+    setup_tracked('{a, b}, '{12'd500, 12'd800}, 4'd15);
+    handed_back.delete();
+    rty_mode = 0;
+    transmit_range(a, 12'd500, 10);
+    transmit_range(b, 12'd800, 5);
+    what = "late behind notices, first BlockAck,";
+    blockack_and_check(a, 12'd500, 64, ack_range(12'd500, 12'd500, 12'd509) & ~bits_at('{2}), what);
+    expect_record(a, late, 1'b0, 3'd1, what);
+    expect_window_record(a, late, what);
+    transmit_range(a, 12'd510, 20);
+
+    rty_mode = 2;
+    repeat (4) @(posedge vif.clk);
+    void'(send_compressed(b, 12'd800, 64, ack_range(12'd800, 12'd800, 12'd804)));
+    wait_rx_idle();
+    repeat (100) @(posedge vif.clk);
+    void'(send_compressed(a, late, 64, ack_range(late, late, 12'd509)));
+    void'(send_compressed(a, 12'd510, 64, ack_range(12'd510, 12'd510, 12'd519)));
+    void'(send_compressed(a, 12'd520, 64, ack_range(12'd520, 12'd520, 12'd524)));
+    wait_rx_idle();
+    repeat (150) @(posedge vif.clk);
+    if (vif.rty_valid !== 1'b1 || int'(vif.rty_data[150:142]) != b)
+      fail("late behind notices: the window record of agreement 128 does not wait at the closed retry port");
+
+    transmit_late(a, late);
+    transmit(a, fresh);
+    wait_txr_idle();
+    repeat (20) @(posedge vif.clk);
+    rty_mode = 0;
+    quiesce(40);
+
+    what = "late behind notices,";
+    expect_window(a, 12'd525, 3'd0, what);
+    expect_window_record(a, 12'd525, what);
+    expect_window(b, 12'd805, 3'd0, what);
+    run_command(SCOREBOARD_READ, a, int'(late[9:7]));
+    read_data(word);
+    if (word[late[6:0]])
+      fail($sformatf("%s the place of SN %0d (word %0d, bit %0d) is set", what, late, late[9:7], late[6:0]));
+    run_command(SCOREBOARD_READ, a, int'(fresh[9:7]));
+    read_data(word);
+    if (!word[fresh[6:0]])
+      fail($sformatf("%s the place of SN %0d (word %0d, bit %0d) is clear", what, fresh, fresh[9:7], fresh[6:0]));
+    check_scoreboard(a, what);
+    check_scoreboard(b, what);
+
+    // Full window FIFO
+    for (int round = 0; round < 2; round++) begin
+      what = $sformatf("late behind notices, full FIFO round %0d,", round);
+      ws = model.window_start(a);
+      rty_mode = 2;
+      repeat (4) @(posedge vif.clk);
+      for (int k = 1; k <= 33; k++)
+        void'(send_compressed(a, ws + 12'(2 * k), 64, '0));
+      wait_rx_idle();
+      repeat (200) @(posedge vif.clk);
+      fresh = ws + 12'd100;
+      transmit(a, fresh);
+      wait_txr_idle();
+      rty_mode = 0;
+      quiesce(40);
+      expect_window(a, ws + 12'd66, 3'd0, what);
+      expect_window_record(a, ws + 12'd66, what);
+      if (!model.scoreboard[a][fresh[9:0]])
+        fail($sformatf("%s the model leaves SN %0d clear", what, fresh));
+      check_scoreboard(a, what);
+    end
+    check_counters("late behind notices,");
+  endtask
+
+  // ------------------------------------------------------------------
   // The run
 
   task run_directed();
@@ -660,6 +853,9 @@ package bam_directed_pkg;
       "late_retransmission": test_late_retransmission();
       "late_on_port": test_late_on_port();
       "user_behind_record": test_user_behind_record();
+      "second_hole": test_second_hole();
+      "drop_range_end": test_drop_range_end();
+      "late_behind_notices": test_late_behind_notices();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     quiesce();
