@@ -868,7 +868,8 @@ back by its bank delays the frame unless the third lookup word makes it up.
 
 Records are written at the rate at which they are found. The collector judges
 two returned words a cycle, writes up to three queue words a cycle and sends
-up to two clears a cycle. A record covers one aligned block of 128 SNs, and a
+up to two clears a cycle into its clear queue, from which up to four issue a
+cycle. A record covers one aligned block of 128 SNs, and a
 window that does not start on a block boundary spans nine blocks, so the four
 last users with a hole in every half-word give up to 36 records (35 in the
 workload run), and all 64 holes in the last user give at most 9. Holes spread
@@ -880,7 +881,7 @@ record written into the queue or its last scoreboard write, whichever is
 later, and a clear writes its bank three edges after it issues.
 
 The testbench's figures (Shoreline-BAM verification, Figures) were these on
-release 2.0's RTL, against release 1.2:
+release 2.0's RTL of ``7dbbdd7``, against release 1.2:
 
 .. list-table::
    :header-rows: 1
@@ -891,7 +892,7 @@ release 2.0's RTL, against release 1.2:
      - Release 2.0, port count
    * - ``msba_cycles``
      - 177
-     - 167
+     - 161
      - 164
    * - ``msba_cycles_last_four``
      - 182
@@ -899,17 +900,19 @@ release 2.0's RTL, against release 1.2:
      - 175
    * - ``msba_cycles_last_eight``
      - 198
-     - 176
+     - 168
      - 189
    * - ``msba_cycles_bank0_sets``
      - 186
-     - 178
-     - 175
+     - 166
+     - 167
 
 The bank latency stays 3 for every bank, with a spread of 0. The throughput
-bench sends these frames on further seeds, and the spread frame a second time
-with the holes of its first frame, and every one of its frames took at most
-178 cycles (Shoreline-BAM verification, Throughput bench).
+bench sends these frames on further seeds, the spread frame a second time
+with the holes of its first frame, and frames whose agreements are all even
+with window starts off the 128-SN boundaries, and every one of its frames
+took at most 176 cycles on the RTL of ``7dbbdd7`` (Shoreline-BAM
+verification, Throughput bench).
 
 At ``LANES`` = 4, the delivered value, the limit of 180 cycles holds the count
 that ``FRAME_CYCLES`` gives, from the acceptance of the first beat to the later
@@ -1036,8 +1039,9 @@ commit that makes it says which.
 
 The outline stays as fixed here, so a later change of the RTL moves the
 utilization of the L. The floorplan check holds it at synthesis between 47%
-and 55%. Release 2.0's record logic and fourth lane raise it from the 50% of
-the freeze to 54.1% at synthesis (run record "Record rate").
+and 55%. Release 2.0's record logic, fourth lane and later mends raise it
+from the 50% of the freeze to 54.3% at synthesis (run records "Record rate"
+and "Layout of the release 2.0 mends").
 
 Changes made after the freeze:
 
