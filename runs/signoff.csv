@@ -1,27 +1,27 @@
 name,figure,value
 bam,bench_bank_latency,3
 bam,bench_bank_latency_spread,0
-bam,bench_msba_cycles,177
-bam,bench_msba_cycles_bank0_sets,186
-bam,bench_msba_cycles_last_eight,198
-bam,bench_msba_cycles_last_four,182
-bam,bench_msba_port_cycles,170
-bam,bench_msba_port_cycles_bank0_sets,186
-bam,bench_msba_port_cycles_last_eight,196
-bam,bench_msba_port_cycles_last_four,181
-bam,cell_area_um2,20049.6
+bam,bench_msba_cycles,161
+bam,bench_msba_cycles_bank0_sets,166
+bam,bench_msba_cycles_last_eight,168
+bam,bench_msba_cycles_last_four,165
+bam,bench_msba_port_cycles,164
+bam,bench_msba_port_cycles_bank0_sets,167
+bam,bench_msba_port_cycles_last_eight,189
+bam,bench_msba_port_cycles_last_four,175
+bam,cell_area_um2,24099.7
 bam,core_area_um2,101339
 bam,die_area_um2,101339
 bam,excepted_endpoints,2036
 bam,exceptions,15
-bam,hold_slack_ns,0.012025
+bam,hold_slack_ns,0.012236
 bam,max_delays_ns,1.5
 bam,period_ns,1.04167
-bam,power_mw,114.08
-bam,setup_slack_ns,0.036629
-bam,synth_cells,107691
-bam,timed_endpoints,118537
-bam,wire_length_um,1.76204e+06
+bam,power_mw,129.043
+bam,setup_slack_ns,0.007174
+bam,synth_cells,129245
+bam,timed_endpoints,130115
+bam,wire_length_um,2.14177e+06
 bam-eco,bench_bank_latency,3
 bam-eco,bench_bank_latency_spread,0
 bam-eco,bench_msba_cycles,177

@@ -10,7 +10,7 @@ signed off in a functional and a scan-shift mode.
 
 ![Floorplan of bam: the L around the RX frame buffer's notch, the 22 SRAM macros with their halos, the signal pins by interface, and arrows from the RX pins through the parser, lookup, dispatcher, banks, collector and retry queue to the retry pins](doc/layout.png)
 
-The picture shows the floorplan of release 2.0's layout (run r20-1),
+The picture shows the floorplan of release 2.0's layout (run rel30),
 drawn 800 pixels wide from its final DEF by `scripts/picture.py` with KLayout
 and ImageMagick (`make picture PICTURE_DEF=...`). Banks 0 to 11 stand in the
 south row beside the retry queue's register files, and banks 12 to 15 in the
@@ -28,96 +28,107 @@ The RTL was frozen at commit `a87a7d5` with the outline fixed at 362.988 um x
 for the throughput count, the window records, the retry count after a drop
 at the limit, the wait of context commands for the retry queue, the
 throughput changes of release 1.0, the parser's output register of release
-1.1, and release 2.0's record rate. Each change gives its reason in the
-specification (RTL freeze, Release 2.0). The outline stayed fixed, and with
-release 2.0 the L stands at 54.1% at synthesis.
+1.1, release 2.0's record rate, and the four mends of release 2.0 below. Each
+change gives its reason in the specification (RTL freeze, Release 2.0). The
+outline stayed fixed, and the L stands at 54.3% at synthesis.
 
-Release 2.0's design, flow and view files are those of commit `8c14ec2`.
-Its layout (run r20-3) was built by `make` at seven threads, and every own
-check of the project passes on it (floorplan, scan shift of all 16 chains,
-four-state, LEF, timing models at SS and FF, and their failing cases).
-`signoff run --only slack,electrical,clocks` on it (run r20-3s) passed
-`slack` (36 of 36) and `electrical` (13 of 13). Its `clocks` check did not end in that run. A whole
-sign-off of the release layout and a `make signoff` from a clean checkout of
-the release commit have not run yet, so release 2.0 is not signed off.
-A whole sign-off of r20-2, the layout before the output-buffer fix, did not end either, and none of its results is used. The clean run of r20-1 (clean-12) rebuilt its final DEF byte for
-byte at the same thread count, and every check of its sign-off that ended
-passed but `electrical`, which the port buffers of r20-2 and r20-3 mend
-(run record "Record rate").
+Release 2.0's RTL is that of commit `7dbbdd7`, and its layout and views are
+those of run rel30 (commit `394d5f9`), built by `make` at seven threads.
+`make signoff` from a clean checkout of commit `ba9093c` (run clean-14) gave
+**SIGNOFF PASS** at `bam`, 30 checks passed and frozen, antenna, levels and
+record not applicable. It reused, by the content of their inputs, the layout
+stages that run clean-13 had rebuilt from a clean checkout of `394d5f9` at
+seven threads, whose views equal the committed ones (`rebuilt` 7 of 7 in
+both). Its own checks then passed (floorplan, scan shift of all 16 chains and
+its failing case, four-state, LEF, timing model at SS, and the failing cases
+of the view checks) except the timing model check at FF, which fails on one
+figure, so the command exited 2 and release 2.0 is not signed off in full.
+Later commits change only documents and records.
 
-| Target | Limit | Release 1.2 (clean-11) | Release 2.0 (r20-3, r20-3s; clean-12 where marked) |
+| Target | Limit | Release 1.2 (clean-11) | Release 2.0 (clean-14) |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 31 ps uncertainty, both modes | 0 ps | +36.6 ps | +9.5 ps (slack 36 of 36, r20-3s) |
-| Hold at SS and FF, 10 ps uncertainty | 0 ps | +12.0 ps, at FF | +12.3 ps, at FF (r20-3s) |
-| Slew, capacitance, fanout and port buffers | Liberty's limits, sign-off's bars | met (electrical 13 of 13) | met (electrical 13 of 13, r20-3s) |
-| Clock slew, skew at port registers, latency | sign-off's bars | met (clocks 16 of 16) | not judged on r20-3 (its `clocks` check did not end) |
-| SLVT share of cells | 35% | 3.3% of the routed cells | 4.0% of the routed cells (r20-3, flow report) |
-| Starting utilization of the L | 50% at freeze | 49.9% at freeze, 50.8% with release 1.1's RTL | 49.9% at freeze, 54.1% with release 2.0's RTL on the fixed outline (the specification allows 55%) |
-| Die area, fixed at freeze | 101,338 to 101,340 um2 | 101,339.0 um2 | 101,339.0 um2 (outline unchanged; `placement` 4 of 4 in clean-12) |
-| Static IR drop per rail | 3% | 1.20% VDD, 0.90% VSS (estimate) | not judged on r20-3 (`power` 4 of 4 in clean-12; estimate) |
-| Routing, DRC, LVS | clean | routing 6 of 6, DRC 3 of 3 on 208 of the 1,036 windows, LVS 7 of 7 | detailed router 0 violations (r20-3); LVS 7 of 7 in clean-12; DRC not judged on release 2.0 |
-| SRAM clock lead | each macro's window (floorplan, SRAM clock lead) | 41.0 to 90.5 ps at SS, 18.2 to 49.8 ps at FF (estimate) | 17.7 to 104.2 ps at SS, 13.1 to 55.6 ps at FF, setup and hold met at every macro (estimate; flow report and `slack`) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 31 ps uncertainty, both modes | 0 ps | +36.6 ps | +7.2 ps (slack 36 of 36) |
+| Hold at SS and FF, 10 ps uncertainty | 0 ps | +12.0 ps, at FF | +12.2 ps, at FF |
+| Slew, capacitance, fanout and port buffers | Liberty's limits, sign-off's bars | met (electrical 13 of 13) | met (electrical 13 of 13) |
+| Clock slew, skew at port registers, latency | sign-off's bars | met (clocks 16 of 16) | met (clocks 16 of 16) |
+| SLVT share of cells | 35% | 3.3% of the routed cells | 10.5% of the routed cells (rel30, flow report) |
+| Starting utilization of the L | 50% at freeze | 49.9% at freeze, 50.8% with release 1.1's RTL | 49.9% at freeze, 54.3% with release 2.0's RTL on the fixed outline (the specification allows 55%) |
+| Die area, fixed at freeze | 101,338 to 101,340 um2 | 101,339.0 um2 | 101,339.0 um2 (`placement` 4 of 4) |
+| Static IR drop per rail | 3% | 1.20% VDD, 0.90% VSS (estimate) | 1.71% VDD, 0.95% VSS (`ir` 2 of 2; estimate) |
+| Routing, DRC, LVS | clean | routing 6 of 6, DRC 3 of 3 on 208 of the 1,036 windows, LVS 7 of 7 | routing 6 of 6, DRC 3 of 3 on 208 of the 1,036 windows, LVS 7 of 7 |
 | Bank access latency, equal for all banks | 5 cycles | 3, spread 0 | 3, spread 0 |
-| 32-user Multi-STA BlockAck with 64 retries, the two planned hole distributions | 180 cycles | 177 | 167 (13 cycles left) |
+| 32-user Multi-STA BlockAck with 64 retries, the two planned hole distributions | 180 cycles | 177 | 161 (19 cycles left) |
 | The same, last four users with a hole a half-word | 180 cycles | 182 (open) | 165 (15 left) |
-| The same, last eight users with a hole a word | 180 cycles | 198 (open) | 176 (4 left) |
-| The same, transmit records into one word of bank 0 | 180 cycles | 186 (open) | 178 (2 left) |
-| Every frame of the throughput bench (seeds 1 and 21 to 24) | 180 cycles | 198, 25 of 55 frames over | 178 (2 left), none over |
-| Power, workload at TT | none | 114.08 mW (estimate) | not measured on r20-3 (`power` passed in clean-12) |
-| Cells as placed | about 48,000 (the requirement's estimate) | 129,493 | 152,389 routed in r20-3, 1,353 spare cells among them (127,484 at synthesis) |
+| The same, last eight users with a hole a word | 180 cycles | 198 (open) | 168 (12 left) |
+| The same, transmit records into one word of bank 0 | 180 cycles | 186 (open) | 166 (14 left) |
+| Every frame of the throughput bench, even agreements included (seeds 1 and 21 to 24) | 180 cycles | 198, 25 of 55 frames over | 176 (4 left), none over |
+| Power, workload at TT | none | 114.08 mW (estimate) | 129.04 mW (estimate) |
+| Cells as placed | about 48,000 (the requirement's estimate) | 129,493 | 160,896 routed in rel30, 1,353 spare cells among them (129,267 at synthesis) |
 
 Figures that rest on the typical-only SRAM models are estimates. The
 throughput figures count from the frame's first beat to its last scoreboard
 write or record written into the retry queue, which the block reports in
 `FRAME_CYCLES`, as the worse of `rty_ready` high and held low, from the
-locked testbench's workload run (`signoff run signoff/bam.toml --only
-design,bench` on the RTL of `8d39f8b`; `bench` also passed 16 of 16 in
-clean-12 and in CI). The count to the last record at
-the port is printed beside each (164, 175, 189 and 175). The throughput
-bench (`tests/bench`) sends the five distributions and the spread frame with
-the first pass's holes on further seeds (verification document, Throughput
-bench).
+locked testbench's workload run on the RTL of `7dbbdd7` (our Verilator runs
+of the bench, and `bench` in clean-14). The count to the last
+record at the port is printed beside each (164, 175, 189 and 167). The
+throughput bench (`tests/bench`) sends the five distributions, the spread
+frame with the first pass's holes, and frames whose agreements are all even
+with window starts off the 128-SN boundaries, on seeds 1 and 21 to 24
+(verification document, Throughput bench).
 
 ## Release
 
 Release 2.0 is a new layout of release 1.2's function on the same outline,
 pins and grid, in which retry records and hand-back clears leave at the rate
-at which they are found (specification, Release 2.0; run record "Record
-rate"):
+at which they are found (specification, Release 2.0; run records "Record
+rate", "One-parity frames: hand-back clears in any order" and "Layout of the
+release 2.0 mends"):
 
 - The retry queue stores a record in one word when its map holds at most
   two set bits and in three otherwise, in a ring of 192 words over its three
   register files, so that up to three records are written a cycle. It still
   holds 64 records and sends one a cycle.
-- The collector encodes two records and issues up to two hand-back clears a
-  cycle, with records that do not fit waiting in order.
-- The dispatcher issues a second clear only into a lane and bank that no
-  waiting lookup word can use, and takes a third lookup word to make up
-  refused ones. `LANES` is 4.
+- The collector encodes two records a cycle and offers the dispatcher every
+  hand-back clear of its queue of four, which may issue in any order, up to
+  four a cycle. Records that do not fit wait in order.
+- The dispatcher takes the younger clears only into lanes and banks that the
+  offered lookup words leave, lets the oldest clear give way for up to two
+  cycles while it is alone in its queue, and takes a third lookup word to make
+  up refused ones. `LANES` is 4. With every agreement even, frames of the
+  throughput bench took up to 186 cycles before this (run record
+  "One-parity frames").
 - The lookup keeps a context it has read when the collector writes another
-  agreement of the same bank.
+  agreement of the same bank, and holds the station map's entry from the
+  cycle of its read, since the macro's read data are unknown once it is not
+  enabled.
 - At the retry limit, the window-start MPDU is dropped and cleared only when
-  its bit is set. Releases 1.1 and 1.2 also put it into a drop record and the
-  clear when its bit was clear (verification document, Random run over 100
-  seeds).
-- At retry limits 1 and 0 nothing is retried. The MPDUs behind the edge are
-  dropped and the window moves past the edge, where release 1.2 retried the
+  its bit is set (verification document, Random run over 100 seeds).
+- At retry limits 1 and 0 nothing is retried. Every hand-back in `[u1, e]`
+  is a drop, and the window moves to `e + 1`, where release 1.2 retried the
   MPDU at `u2` after dropping `u1`.
+- A transmit record whose SN a window move has passed, offered before the TX
+  MAC took that move's window record, sets no place. A record waits while a
+  user of its agreement holds a lookup slot, and a user waits for every
+  record of its agreement already taken. The transmit port takes two records
+  in three cycles back to back (integration notes, TX MAC).
 
 Ports, the register map, `ID` (0x0BA7_0002), the record layouts and the
 idle stage counts are those of release 1.2. The LEF and the RX pin order
 equal release 1.2's, and the timing models, scan chains and SDC views are
-new (integration notes, Release 2.0).
+new (integration notes, Release 2.0). `ID` does not tell release 2.0's
+behaviour at limits 0 and 1 from release 1.2's.
 
 | Target of release 2.0 | Release 2.0 |
 |---|---|
-| `msba_cycles`, `_last_four`, `_last_eight`, `_bank0_sets` at most 180 | met: 167, 165, 176, 178 (`--only design,bench` on the RTL of `8d39f8b`) |
-| Every frame of the throughput bench at most 180 | met: at most 178 on seeds 1 and 21 to 24 |
-| Bank latency 3, spread 0 | met (same run) |
-| Locked testbench unchanged, 12 runs passing | met: `bench` 16 of 16 (clean-12 and CI), `lock` 3 of 3 |
-| SIGNOFF PASS at `bam` | not met yet: no whole sign-off of the release layout |
-| No global-route overflow | not met: 11 tracks on r20-2 and r20-3, one track a gcell edge above banks 4 to 7, which the detailed router cleared (0 violations) |
-| `make signoff` from a clean checkout of the release commit exits 0 | not yet run (clean-12 ran on r20-1 and was stopped after `electrical` failed) |
+| `msba_cycles`, `_last_four`, `_last_eight`, `_bank0_sets` at most 180 | met: 161, 165, 168, 166 |
+| Every frame of the throughput bench at most 180, one-parity frames with window starts off the block boundaries included | met: at most 176 on seeds 1 and 21 to 24 (186 on `346d3a5`) |
+| The four mends, each with a test that fails on `346d3a5` | met: directed bench (12 runs), throughput bench, memory models, unit benches |
+| Bank latency 3, spread 0 | met |
+| Locked testbench unchanged but for the expectations of the mended rules | met: `lock` 3 of 3, `bench` 16 of 16 |
+| SIGNOFF PASS at `bam` | met: SIGNOFF PASS in clean-14 |
+| Every own check of `make signoff` | not met: the timing model check fails at FF on one figure (below) |
+| No global-route overflow | not met: 27 tracks on rel30, each one track over the reserve, cleared by the detailed router (0 violations) |
 
 Release 1.2 and release 1.1 are rebuilt from release 1.2's commit, as run
 clean-11 did:
@@ -135,6 +146,8 @@ the retry limit counts transmissions, as the retry limits of IEEE Std
 802.11 do, and `ID` reads 0x0BA7_0002. Its M5 target was not met (two
 changed nets lost M5 wires), and at limits 1 and 0 it retries the MPDU at
 `u2` after a drop, which sends that MPDU once more than the limit allows.
+Its ECO scripts and patches, which release 2.0's full layout no longer
+needs, stand in the tree at `be15060` and run there only.
 
 Release 1.1 is commit `663677d` (clean-8). It recovered area and power on
 release 1.0's outline (run record "Area and power recovery"): the parser's
@@ -150,12 +163,15 @@ eco-route-check` compares the wires net by net, and `scripts/drc_windows.py`
 maps the DRC windows that changed nets cross (integration notes, Spare
 cells).
 
-Open: the whole sign-off and a clean `make signoff` of the release
-commit, the global-route overflow (11 tracks), the collector's size (about
-13,800 cells over release 1.2, the L at 54.1%), the margins of
-`_bank0_sets` (2 cycles) and `_last_eight` (4), throughput seeds beyond 1 and
-21 to 24, the message model's `u2` count, the record counters that may trail
-a burst, and the weaknesses listed in the verification document.
+Open: the timing model check at FF (`txr_valid` hold 210.5 ps in the model
+against 206.9 ps timed, 0.6 ps over its 3.0 ps tolerance), the global-route
+overflow (27 tracks), the transmit port held by a record whose agreement has
+a user in flight, frames whose transmit records go to their own users (not
+measured), the `rtl` check's 1,248 of 96,434 compare points resting on
+random cycles, three surviving mutants (13, 15, 22 of 30), the pipeline model,
+which takes clears in order and leaves out the transmit check and its waits,
+`ID`, which does not tell release 2.0 from release 1.2, and the weaknesses
+listed in the verification document.
 
 The hand-off views are built by `make views` into `build/views/`: the GDS,
 the LEF abstract of the L with the notch left open, SS and FF timing models,
@@ -163,7 +179,7 @@ netlists with and without supply pins, SPEF, standalone SDC for each mode,
 the RX pin order and the scan chains in shift order (integration notes,
 Views and how to read them). The LEF, the timing models, the SDC, the pin
 order and the scan chain table are committed under `views/`, generated from
-run r20-3, and sign-off compares them with the ones it builds.
+run rel30, and sign-off compares them with the ones it builds.
 
 ## Building and testing
 
