@@ -115,3 +115,24 @@ That is 0.6 ps over the check's tolerance of 3.0 ps, on a hold figure of
 over 200 ps. ``txr_valid`` now also feeds the port's check of records that
 wait on it, a short path to a register, and we have not found why the model
 and the timer part there. It is listed, and the views are those of rel30.
+
+Sign-off
+--------
+
+``make signoff`` from a clean checkout of ``394d5f9`` (clean-13) rebuilt the
+layout from synthesis at seven threads, and its views equalled rel30's
+(``rebuilt`` 7 of 7). Its sign-off ran until we stopped it, because CI had
+found the mutant check at 23 of 30 and the directed bench gained three runs.
+A clean checkout of ``ba9093c`` then took clean-13's layout stages by the
+content of their inputs (clean-14):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS bam: 30 passed; not applicable: frozen, antenna, levels, record
+   check_liberty: FAIL at FF, 1 faults
+
+Setup slack was +7.2 ps and hold +12.2 ps, static IR drop 1.71% on VDD and
+0.95% on VSS, and power 129.04 mW at TT (the last two estimates).
