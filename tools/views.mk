@@ -64,14 +64,15 @@ $(VIEWS)/bam_%.sdc: constraints/bam_%.sdc flow/views_sdc.tcl $(VIEWS)/bam_SS.spe
 	  $(VIEWS_SESSION) flow/views_sdc.tcl > $(VIEWS)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS)/sdc_$*.log; exit 1; }
 
 # The timing models are written without driving cells, which the writer
-# would count into every arc
+# would count into every arc, and with every input of a gate timed alone, as
+# the sign-off timer times them (tools/views_alone.tcl says why)
 $(VIEWS)/bam_func_model.sdc: $(VIEWS)/bam_func.sdc
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS)/bam_%.lib: $(VIEWS)/bam_%.spef $(VIEWS)/bam_func_model.sdc flow/views_liberty.tcl
+$(VIEWS)/bam_%.lib: $(VIEWS)/bam_%.spef $(VIEWS)/bam_func_model.sdc flow/views_liberty.tcl tools/views_alone.tcl
 	VIEWS_DB=$(VIEWS_DB) VIEWS_LIBS="$(call views-libs,$*)" VIEWS_SPEF=$< VIEWS_MODEL_SDC=$(VIEWS)/bam_func_model.sdc \
-	  VIEWS_LIBRARY=bam_$* VIEWS_CORNER=$* VIEWS_LIBERTY=$@ \
-	  $(VIEWS_SESSION) flow/views_liberty.tcl > $(VIEWS)/liberty_$*.log 2>&1 || { tail -20 $(VIEWS)/liberty_$*.log; exit 1; }
+	  VIEWS_LIBRARY=bam_$* VIEWS_CORNER=$* VIEWS_LIBERTY=$@ VIEWS_SCRIPT=flow/views_liberty.tcl \
+	  $(VIEWS_SESSION) tools/views_alone.tcl > $(VIEWS)/liberty_$*.log 2>&1 || { tail -20 $(VIEWS)/liberty_$*.log; exit 1; }
 	grep -h 'worst slack' $(VIEWS)/liberty_$*.log
 
 # Checks of the abstract against the final DEF and of the models against a
@@ -85,10 +86,10 @@ check-lef: $(VIEWS)/bam.lef
 
 VIEWS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(LEFS)
 check-liberty: $(foreach corner,$(VIEWS_CORNERS),check-liberty-$(corner))
-check-liberty-%: $(VIEWS)/bam_%.lib $(VIEWS)/bam_%.spef $(VIEWS)/bam_func_model.sdc
+check-liberty-%: $(VIEWS)/bam_%.lib $(VIEWS)/bam_%.spef $(VIEWS)/bam_func_model.sdc tools/views_alone.tcl
 	CHECK_DB=$(VIEWS_DB) CHECK_LIBS="$(call views-libs,$*)" CHECK_SPEF=$(VIEWS)/bam_$*.spef \
 	  CHECK_SDC=$(VIEWS)/bam_func_model.sdc CHECK_LIBERTY=$(or $(CHECK_LIBERTY),$(VIEWS)/bam_$*.lib) CHECK_CORNER=$* \
-	  $(VIEWS_SESSION) scripts/check_liberty.tcl 2>&1 | grep -v '^\[\|^read \|^generated-by\|^  [A-Z]'; exit $${PIPESTATUS[0]}
+	  VIEWS_SCRIPT=scripts/check_liberty.tcl $(VIEWS_SESSION) tools/views_alone.tcl 2>&1 | grep -v '^\[\|^read \|^generated-by\|^  [A-Z]'; exit $${PIPESTATUS[0]}
 
 check-liberty-open-%: $(VIEWS)/bam_%.lib $(VIEWS)/bam_%.spef $(VIEWS)/bam_func_model.sdc
 	CHECK_LEFS="$(VIEWS_LEFS)" CHECK_LIBS="$(call views-libs,$*)" CHECK_DEF=$(VIEWS_DEF) CHECK_SPEF=$(VIEWS)/bam_$*.spef \
