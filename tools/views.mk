@@ -77,8 +77,10 @@ $(VIEWS)/bam_%.lib: $(VIEWS)/bam_%.spef $(VIEWS)/bam_func_model.sdc flow/views_l
 
 # Checks of the abstract against the final DEF and of the models against a
 # full run of laypnr's timer on the routed layout. check-liberty-open-% runs
-# the same comparison in openroad on the DEF; its hold figures differ by up to
-# 15 ps, so it is kept for the record and is no part of check-views.
+# the same comparison in openroad on the DEF. On rel30 it agreed within 1.1 ps
+# on every port that it times, but it gives the 34 ports that no path reads a
+# slack of one period, which the check counts as faults, so it is kept for the
+# record and is no part of check-views.
 check-views: check-lef check-liberty
 
 check-lef: $(VIEWS)/bam.lef
