@@ -79,7 +79,8 @@ Timing models and port budgets
 functional mode, one cell ``bam``, written from the routed layout with the
 parasitics of their own corner, each in a session of its own. They are
 written from the functional SDC without ``set_driving_cell``, so no driver is
-counted into the arcs. Setup and hold are given against ``clk`` or ``pclk``
+counted into the arcs. Each input of a gate is timed alone, as the sign-off
+timer times it, even where two inputs of one gate share a net. Setup and hold are given against ``clk`` or ``pclk``
 for every input that the logic reads, and clock-to-output, late and early,
 for every output. The clock pins carry the clock tree's latency as
 ``max_clock_tree_path`` and ``min_clock_tree_path``.
@@ -99,15 +100,15 @@ data pin, with the outputs at the 5 fF of the budget.
      - FF, early
      - FF, late
    * - ``clk``
-     - 379.8
-     - 509.8
-     - 209.1
-     - 273.8
+     - 392.8
+     - 578.0
+     - 223.6
+     - 309.6
    * - ``pclk``
-     - 156.5
-     - 165.1
-     - 87.4
-     - 94.3
+     - 124.2
+     - 143.4
+     - 72.0
+     - 80.4
 
 The port budgets of the table in the next section count from the mean clock
 arrival at the registers. In the standalone SDC that mean is a named register
@@ -126,51 +127,58 @@ registers see it at the latency above.
      - Hold FF
      - Clock-to-output FF, late / early
    * - ``rx_*``
-     - 35.7
-     - 365.3
-     - 698.3 / 647.4
-     - -6.7
-     - 201.8
-     - 377.3 / 337.5
+     - 60.0
+     - 386.5
+     - 823.5 / 688.5
+     - 4.7
+     - 218.9
+     - 435.3 / 359.4
    * - ``txr_*``
-     - -111.5
-     - 384.3
-     - 794.4 / 744.8
-     - -51.0
-     - 193.6
-     - 441.4 / 405.8
+     - -67.6
+     - 412.6
+     - 822.8 / 718.1
+     - -27.5
+     - 218.9
+     - 461.6 / 383.9
    * - ``rty_*``
-     - 27.7
-     - 331.6
-     - 840.2 / 577.5
-     - 25.4
-     - 183.7
-     - 464.8 / 309.0
+     - -39.7
+     - 368.8
+     - 858.0 / 624.6
+     - -8.4
+     - 204.8
+     - 477.9 / 331.6
    * - ``apb_*`` (``pclk``)
-     - 752.1
-     - 117.5
-     - 428.3 / 297.3
-     - 329.9
-     - 68.0
-     - 212.8 / 154.8
-   * - Scan chains 0 to 14
-     - -62.6
-     - 359.9
-     - 858.5 / 602.1
-     - -45.1
-     - 205.7
-     - 457.0 / 322.6
+     - 637.7
+     - 57.4
+     - 492.7 / 315.0
+     - 296.2
+     - 40.0
+     - 235.3 / 167.2
+   * - Scan chains 0 to 14, ``test_mode``
+     - -11.3
+     - 357.5
+     - 970.8 / 629.1
+     - -13.1
+     - 194.8
+     - 512.6 / 346.7
+   * - Scan chain 15 (``pclk``)
+     - 182.3
+     - -74.8
+     - 436.9 / 411.5
+     - 64.4
+     - -19.6
+     - 211.0 / 206.2
    * - ``rst_n``, ``presetn``
-     - -122.9
+     - -92.4
      - none
-     - 
-     - -70.5
+     -
+     - -56.4
      - none
-     - 
+     -
 
-These figures are from ``make check-liberty`` on the layout of the sign-off
-run that these views were first built from. They rest on the typical-only
-SRAM models under the SDC's 10% derate, so they are estimates.
+These figures are the models' own, as ``make check-liberty`` reads them, on
+the release layout (run rel30). They rest on the
+typical-only SRAM models under the SDC's 10% derate, so they are estimates.
 
 Views and how to read them
 --------------------------
@@ -225,16 +233,23 @@ planted faults and must see it fail.
 
 ``make check-liberty`` times the routed layout with each corner's parasitics
 and compares setup, hold and both clock-to-output figures of every port with
-the model, to 3 ps. ``make check-liberty-bad`` plants a setup 20 ps short and
-a missing hold arc and must see both reported. On release 1.1's layout
-(run clean-8) every port agreed with the models at both corners. On release
-1.0's, ``apb_prdata[0]`` and ``scan_out[0]`` ended in a long wire after their
-last buffer and missed by up to 112 ps.
+the model, to 3 ps. The timer times each input of a gate alone, as the models
+do. ``make check-liberty-bad`` plants a setup 20 ps short and
+a missing hold arc and must see both reported. On release 2.0's layout
+(run rel30) every port agrees with the models within 1.1 ps at SS and 0.6 ps
+at FF. On release 1.0's, ``apb_prdata[0]`` and ``scan_out[0]`` ended in a
+long wire after their last buffer and missed by up to 112 ps.
 
-The same comparison run in ``openroad`` on the DEF (``make
-check-liberty-open-SS``) reads hold at the inputs up to 15 ps lower than the
-models, and setup at ``rty_ready`` 4 ps lower, because the two timers differ
-on minimum delays. The models are the more pessimistic of the two there.
+Where two inputs of one gate share a net, the layout tool's timer can treat
+them as switching together and correct the gate's delay. The sign-off timer
+does not, and the layout tool's model writer counted the correction twice on
+the path from ``txr_valid`` to a register, which asked 3.6 ps more hold at FF
+than the timer did (run clean-14). The models and their check therefore time
+every input alone. The same comparison run in ``openroad`` on the DEF
+(``make check-liberty-open-SS``) then agrees with the models within 1.1 ps on
+every port that it times. It gives the 34 inputs that no path of the
+functional mode reads (``txr_data[25:0]``, ``scan_en`` and ``test_mode``
+among them) a slack of one period, which the comparison counts as faults.
 
 Timing at the boundary
 ----------------------

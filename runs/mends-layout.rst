@@ -104,17 +104,27 @@ after the repair that follows. ``flow/post_cts.tcl`` now moves the buffer
 that alone loads each input or drives each output to its pin before the
 tree's legalization and again after the repair, and sets it firm. In rel30
 all of them sit at their pins (within 5.3 um at the RX notch), and the check
-passes at SS. At FF one figure is still out:
+passes at SS. At FF one figure was still out:
 
 .. code-block:: text
 
    txr_valid: hold 210.5 ps in the model, 206.9 ps timed
    check_liberty: FAIL at FF, 1 faults
 
-That is 0.6 ps over the check's tolerance of 3.0 ps, on a hold figure of
-over 200 ps. ``txr_valid`` now also feeds the port's check of records that
-wait on it, a short path to a register, and we have not found why the model
-and the timer part there. It is listed, and the views are those of rel30.
+The buffer was not the cause there. ``txr_valid`` also reaches
+``port_passed`` through an AO32x1 whose A1 and B1 share one net, and the
+layout tool's timer treats such inputs as switching together, which made
+that gate's fall 4.6 ps faster. The model writer counted the correction
+about twice. With the gate's B1 arcs or the hold buffer ahead of it disabled,
+model and timer agreed again, and with the correction off in both, they
+agreed at every port. The sign-off timer makes no such correction, so the
+models and their check now time every input of a gate alone
+(``tools/views_alone.tcl``). On rel30 every port then agrees within 1.1 ps
+at SS and 0.6 ps at FF, and ``openroad``'s run of the comparison on the DEF
+agrees within 1.1 ps on every port that it times. Written so from rel29's
+layout, the SS model passes at ``txr_valid`` too, so its 8.5 ps there had the
+same cause, while ``rty_data[0]`` still misses by 7.9 ps, which the buffer
+move mended. The layout is that of rel30, and only the models changed.
 
 Sign-off
 --------
