@@ -686,8 +686,9 @@ the environment of ``bam_tb``, one case a run, chosen with ``+test=NAME``.
 The cases cover the retry limit at 0 and 1, a retransmission that the
 window start has already passed, users that wait in the lookup's front
 stage while its fetch stage is busy, the second unacknowledged SN that the
-window moves to when the first is dropped, and an SSN past the window start.
-The runs are the twelve ``+test=NAME`` plusargs under the second
+window moves to when the first is dropped, an SSN past the window start, and
+a register write whose request crosses while ``presetn`` falls.
+The runs are the fourteen ``+test=NAME`` plusargs under the second
 ``[[extra_bench]]`` of the sign-off configuration, which runs the bench for
 coverage and mutants. Each run starts with the reset of ``bam_tb``, sets up
 its own agreements and ends with the counters read back.
@@ -793,6 +794,24 @@ fails as well.
      - The place of 502 reads clear and those of 530 and of each new SN set,
        window start 525 and then 66 SNs on per round, every scoreboard word
        equal to the model
+   * - ``drop_range_second_judge``
+     - The first agreement of ``drop_range_end`` (SSN 1,009), with the word
+       of the SSN taken as the second word of a pair. 36 BlockAcks of another
+       agreement against a closed retry port fill the window FIFO and stop
+       the collector, and a ``SCOREBOARD_READ`` of a third agreement, a
+       single word, then waits in the collector's buffer ahead of the user's
+       eight words. The retry port opens 100 cycles after the user's frame
+     - As in ``drop_range_end``. ``STATUS.busy`` is still high before the
+       port opens, and the read returns the model's word
+   * - ``write_across_apb_reset``
+     - The case drives the APB port itself. A write of ``DATA1`` is set up,
+       and ``presetn`` falls for 40 ns, 2 ns before the edge that ends the
+       setup phase and then 2 ns after it. The master is reset along with
+       the bus, dropping ``PSEL`` and driving the ``CONFIG`` address, a read
+       and the inverted data
+     - ``DATA1`` reads the written value or the one before, never the
+       inverted data, and reads the written value in at least one pass.
+       ``CONFIG`` is unchanged
 
 ``limit_two`` holds limits of 2 and more to the rule of the specification,
 in which ``u2`` is retried after a drop of ``u1`` (Shoreline-BAM
@@ -848,9 +867,49 @@ them the mutant check catches 27 of 30 there (23 before):
        in its pair, so in these runs that word always reached the first judge
 
 Mutants 13 (a group tally of the short form) and 22 (``cdc_wdata`` loaded
-on every edge but the launch) still survive. The APB master holds
-``PWDATA`` through the access phase, which reloads the value before the
-request crosses, so we expect no legal transfer to catch 22.
+on every edge but the launch) survived those runs. In an ordinary transfer
+the APB master holds ``PWDATA`` through the access phase, which reloads the
+value before the request crosses, so 22 needs the case below.
+
+On the RTL of ``8bb8ce5`` all fourteen runs pass, each of the two new ones in
+under 0.25 s. They were written for the survivors 15 and 22 of the same
+draw. Each was first run on a copy of the RTL with its mutant applied by
+hand, where it fails, and then on the RTL, where it passes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 48
+
+   * - Run
+     - Mutant
+     - First failure with the mutant
+   * - ``drop_range_second_judge``
+     - 15, bit 2 of ``127 - range.high`` stuck at 0 in the passed range of
+       the second judge
+     - ``unexpected record ... retry agreement 142 block 7 ... count 0``.
+       1,009 to 1,012 leave in the drop record of 1,000 to 1,008, and 1,013
+       alone is retried with count 0
+   * - ``write_across_apb_reset``
+     - 22, ``cdc_wdata`` loaded on every edge but the launch
+     - ``DATA1 reads a5c3f0ff, expected 5a3c0f00 or 00000000``, in both
+       passes
+
+Mutant 22 needs a transfer that ends before its request has crossed. A
+master that ``presetn`` resets with the bus gives one, because the APB side
+of the block still launches the request and raises it on the next edge, by
+which time ``PWDATA`` carries the idle data.
+
+Mutant 13 cannot be seen at the ports. It removes the term "group 4 holds
+two or more set bits" from the count of set bits ahead of group 5 in the
+second encoder. That count is only wrong when groups 0 to 3 are empty and
+group 4 holds two or more set bits, and it only matters for a set bit in
+group 5. Such a map has at least three set bits and takes the full form,
+whose words carry no positions. A SAT proof over the encoder alone (Yosys
+``sat -prove``) confirms that the form, the count and, for maps that fit the
+short form, the positions are the same with and without the mutant. The
+neighbouring term of the same kind, in the count ahead of group 6, does
+change the count, and ``user_behind_record`` (holes at bits 31 to 33)
+already fails on it.
 
 On the RTL of ``346d3a5``, which retried ``u2`` at limits 0 and 1, let a
 passed retransmission set its place and decoded the station map entry from

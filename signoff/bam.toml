@@ -23,8 +23,9 @@ plusargs = ["+seed=1", "+seed=21", "+seed=22", "+seed=23", "+seed=24"]
 # Directed cases: retry limits 0 to 2, users waiting in the lookup's front
 # stage, a retransmission that the window start has already passed, also
 # while it waits on the transmit port or behind queued window records, a
-# user behind a record of its agreement, the second unacknowledged SN, and
-# an SSN past the window start
+# user behind a record of its agreement, the second unacknowledged SN, an
+# SSN past the window start, also with its word in the collector's second
+# judge, and a register write whose request crosses as presetn falls
 [[extra_bench]]
 top = "bam_directed_tb"
 files = ["tb/bam_ref_pkg.sv", "tb/bam_frame_pkg.sv", "tb/bam_tb_if.sv", "tb/bam_env_pkg.sv",
@@ -33,7 +34,8 @@ inc = ["tb"]
 plusargs = ["+test=limit_one", "+test=limit_zero", "+test=limit_one_pending", "+test=limit_one_blocks",
             "+test=limit_two", "+test=map_wait", "+test=late_retransmission", "+test=late_on_port",
             "+test=user_behind_record", "+test=second_hole", "+test=drop_range_end",
-            "+test=late_behind_notices"]
+            "+test=late_behind_notices", "+test=drop_range_second_judge",
+            "+test=write_across_apb_reset"]
 
 # Faults of this design, each planted in a copy of the project
 

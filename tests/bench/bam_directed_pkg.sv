@@ -827,6 +827,143 @@ package bam_directed_pkg;
   endtask
 
   // ------------------------------------------------------------------
+  // Passed range ending in the second word of a pair
+
+  // The first case of drop_range_end, with the word of the SSN taken by the
+  // second judge. The lookup sends that word first in its pair, so we shift
+  // the pairs by one word. 36 BlockAcks of agreement 143 against a closed
+  // retry port leave one window record on the port and 35 in the window FIFO,
+  // which stops the collector. A scoreboard read of agreement 144, a single
+  // word, then waits in the collector's buffer ahead of the eight words of
+  // agreement 142, whose SSN of 1,009 passes the start of 1,000. Once the
+  // port opens, the read and word 7 of 142 are taken as one pair. The passed
+  // range ends at bit 112 of word 7, just below the lost SNs 1,009 to 1,013.
+  task test_drop_range_second_judge();
+    bit [127:0] word;
+    bit [31:0] value;
+    bit [11:0] ws;
+    bit [11:0] ssn;
+    int polls;
+    int retries;
+    int drops;
+    int a;
+    int filler;
+    int reader;
+    string what;
+
+    a = 142;
+    filler = 143;
+    reader = 144;
+    ssn = 12'd1009;
+    config_write(3'd7);
+    setup_tracked('{a, filler, reader}, '{12'd1000, 12'd500, 12'd300}, 4'd15);
+    transmit_range(a, 12'd1000, 21);
+    transmit_range(reader, 12'd300, 5);
+    handed_back.delete();
+    read_record_counts(retries, drops);
+
+    // Full window FIFO
+    rty_mode = 2;
+    repeat (4) @(posedge vif.clk);
+    ws = model.window_start(filler);
+    for (int k = 1; k <= 36; k++)
+      void'(send_compressed(filler, ws + 12'(2 * k), 64, '0));
+    wait_rx_idle();
+    repeat (200) @(posedge vif.clk);
+
+    // Read, then the user
+    reg_write(REG_COMMAND, command_value(SCOREBOARD_READ, reader, 2));
+    model.run_command(command_value(SCOREBOARD_READ, reader, 2));
+    void'(send_compressed(a, ssn, 64, ack_range(ssn, ssn + 12'd5, ssn + 12'd11)));
+    wait_rx_idle();
+    repeat (100) @(posedge vif.clk);
+    reg_read(REG_STATUS, value);
+    if (!value[1])
+      fail("second judge: the scoreboard read ended while the window FIFO was full");
+    rty_mode = 0;
+    quiesce(60);
+
+    what = "second judge, scoreboard read,";
+    wait_not_busy(polls);
+    read_data(word);
+    if (word != model.scoreboard[reader][2 * 128 +: 128])
+      fail($sformatf("%s word 2 of agreement %0d is %h, expected %h", what, reader, word,
+                     model.scoreboard[reader][2 * 128 +: 128]));
+
+    what = "second judge, SSN 1,009 past start 1,000,";
+    expect_record_counts(retries, drops, 1, 1, what);
+    for (int sn = 1000; sn < int'(ssn); sn++)
+      expect_record(a, 12'(sn), 1'b1, 3'd0, what);
+    for (int k = 0; k < 5; k++)
+      expect_record(a, ssn + 12'(k), 1'b0, 3'd1, what);
+    expect_hand_back(a, ssn + 12'd5, 0, what);
+    expect_window(a, ssn, 3'd1, what);
+    expect_window_record(a, ssn, what);
+    expect_window(filler, ws + 12'd72, 3'd0, what);
+  endtask
+
+  // ------------------------------------------------------------------
+  // A write whose request crosses while presetn falls
+
+  // The APB side keeps running until the reset has passed its synchronizer,
+  // so a write launched at the end of its setup phase still raises its
+  // request after presetn has fallen, and the core can take it. The master is
+  // reset along with the bus. It drops PSEL at once and drives another
+  // address, a read and the inverted data in its idle cycles. DATA1 must then
+  // hold the written value or the one before, never the idle data. presetn
+  // falls 2 ns before the launch edge in the first pass and 2 ns after it in
+  // the second.
+  task test_write_across_apb_reset();
+    bit [31:0] previous;
+    bit [31:0] written;
+    bit [31:0] value;
+    int reached;
+    string what;
+
+    reached = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      what = $sformatf("write across an APB reset, pass %0d,", pass);
+      previous = model.data[1];
+      written = 32'h5a3c_0f00 + 32'(pass);
+      repeat (4) @(posedge vif.pclk);
+
+      // Setup phase, then the reset
+      vif.apb_psel <= 1'b1;
+      vif.apb_penable <= 1'b0;
+      vif.apb_pwrite <= 1'b1;
+      vif.apb_paddr <= REG_DATA0 + 12'd4;
+      vif.apb_pwdata <= written;
+      if (pass == 0) begin
+        #8.0;
+      end else begin
+        @(posedge vif.pclk);
+        vif.apb_penable <= 1'b1;
+        #2.0;
+      end
+      vif.presetn = 1'b0;
+      vif.apb_psel <= 1'b0;
+      vif.apb_penable <= 1'b0;
+      vif.apb_pwrite <= 1'b0;
+      vif.apb_paddr <= REG_CONFIG;
+      vif.apb_pwdata <= ~written;
+      #(APB_RESET_MIN_NS);
+      vif.presetn = 1'b1;
+
+      reg_read(REG_DATA0 + 12'd4, value);
+      if (value == written)
+        reached++;
+      else if (value != previous)
+        fail($sformatf("%s DATA1 reads %h, expected %h or %h", what, value, written, previous));
+      model.data[1] = value;
+      reg_check(REG_CONFIG, {29'd0, model.retry_limit}, what);
+    end
+
+    // Both requests rise before the APB side resets, and the core takes them
+    if (reached == 0)
+      fail("write across an APB reset: DATA1 held the written value in neither pass");
+  endtask
+
+  // ------------------------------------------------------------------
   // The run
 
   task run_directed();
@@ -856,6 +993,8 @@ package bam_directed_pkg;
       "second_hole": test_second_hole();
       "drop_range_end": test_drop_range_end();
       "late_behind_notices": test_late_behind_notices();
+      "drop_range_second_judge": test_drop_range_second_judge();
+      "write_across_apb_reset": test_write_across_apb_reset();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     quiesce();
