@@ -4,12 +4,12 @@ Shoreline-BAM protocol models
 The block applies the replay rules of the block-ack protocol, so we check
 those rules with two small Murphi models before the RTL is finished. The
 message model (``model/messages.m``) follows one agreement through transmit
-records, BlockAcks, retry and drop records and window advances, and treats any
-message that arrives in a state that does not expect it as an error. The
-pipeline model (``model/pipeline.m``) steps the dispatcher, the banks, the
-lookup, the collector and the retry queue one clock edge at a time, with the
-tables, stalls and bypasses of the specification (Shoreline-BAM specification,
-Pipeline) and nothing else.
+records, BlockAcks, retry, drop and window records and window advances, and
+treats any message that arrives in a state that does not expect it as an
+error. The pipeline model (``model/pipeline.m``) steps the dispatcher, the
+banks, the lookup, the collector and the retry queue one clock edge at a time,
+with the tables, stalls and bypasses of the specification (Shoreline-BAM
+specification, Pipeline) and nothing else.
 
 Both models run with ``make model`` (Rumur, then gcc with ``-O2 -mcx16``, four
 threads, five minutes each at most). ``make model-as-specified`` runs them with
@@ -80,11 +80,15 @@ Every size is cut to the smallest value at which requests still collide.
    * - Hand-back clears a cycle
      - up to 4, in any order
      - none
-     - 2, in order
+     - 2, in any order
    * - Window FIFO
      - 36 notices
-     - none
+     - 1 window record
      - 1 notice
+   * - Transmit records in the dispatcher
+     - input register, held stage, set buffer of 2 words
+     - none
+     - input register, held stage, set buffer of 1 word
    * - Lanes, banks
      - 4, 16
      - none
@@ -100,7 +104,7 @@ Every size is cut to the smallest value at which requests still collide.
    * - Retry port stall
      - any
      - none
-     - at most 1 cycle in a row
+     - at most 2 cycles in a row
 
 The SN space keeps the ratio of the real one to the scoreboard (4,096 to
 1,024), so an SN and SN + window alias on one bit and "later" still covers
@@ -127,6 +131,13 @@ wait for a lane. That would scale to 4, but at 4 the four words of two users
 always fit, so the credits never run out and the younger clear's rule never
 acts (run by hand, below). The model keeps 3.
 
+The clear queue holds 2 clears, the smallest count at which a younger clear
+can issue ahead of the older one and then wait for it in the queue. The
+retry port may stall for two cycles in a row. The waits between transmit
+records and users (Dispatcher mends, below) keep a user's words further
+behind the records of its agreement, and with one stall cycle the queue's
+capacity never held a record back.
+
 Results
 -------
 
@@ -138,6 +149,16 @@ Results
      - Rules fired
      - Time
      - Result
+   * - ``messages``, window 4, limit 2, with window records
+     - 1,236,508
+     - 12,641,940
+     - 156 s
+     - pass, all three covers hit
+   * - ``messages`` as specified, with window records
+     - 37
+     - 81
+     - below 1 s
+     - fail, case C1
    * - ``messages``, window 4, limit 1
      - 232,776
      - 2,651,692
@@ -164,30 +185,50 @@ Results
      - below 1 s
      - fail, case C2
    * - ``pipeline``
+     - 1,495,491
+     - 22,548,392
+     - 190 s
+     - pass, all fifteen covers hit
+   * - ``pipeline`` as specified
+     - 3,873
+     - 21,580
+     - 1 s
+     - fail, case C3
+   * - ``pipeline`` as specified, with advances still waiting for the
+       records of their agreement, run by hand
+     - 1,545,084
+     - 23,278,020
+     - 197 s
+     - no error
+   * - ``pipeline`` with the retry port stalled at most 1 cycle in a row,
+       run by hand
+     - 909,319
+     - 11,901,472
+     - 105 s
+     - no error, the cover of the queue's capacity not hit
+   * - ``pipeline`` of release 2.0 before the dispatcher mends
      - 838,932
      - 20,986,320
      - 190 s
      - pass, all eight covers hit
-   * - ``pipeline`` as specified
-     - 17,013
-     - 130,580
-     - 2 s
-     - fail, case C3
-   * - ``pipeline`` with 4 credits, run by hand
+   * - The same with 4 credits, run by hand
      - 566,659
      - 14,476,780
      - 142 s
      - no error, three covers not hit
 
-Every run used four threads. The pipeline rows are release 2.0's model. The
-first two are ``make model MODELS=pipeline`` and ``make model-as-specified
-MODELS=pipeline`` with ``MODEL_BUILD`` outside the repository. Every pipeline
-run of release 2.0 was pinned to two cores, so its times are longer than on
-four. Release 1.2's pipeline model reached 1,406,515
-states in 203 s (7,903 as specified), and 1,418,533 with the advance's hold
-ended by its last word alone. Before the second lookup word was added, with 2
-credits, it reached 1,052,793 states in 122 s. No new counterexample was
-found.
+The first two rows of each model are ``make model`` and
+``make model-as-specified`` on the models after the dispatcher mends, with
+``MODEL_BUILD`` outside the repository and three threads pinned to three
+cores, and the rows run by hand used the same settings. The other rows used
+four threads, and the pipeline runs of release 2.0 were pinned to two cores, so their times are
+longer. The model before the mends took 133 s on three cores. As specified,
+the pipeline model now reaches C3 in four cycles without a user, because the
+input register and the held stage delay the set enough for the advance to read
+its context first. Release 1.2's pipeline model reached 1,406,515 states in
+203 s (7,903 as specified), and 1,418,533 with the advance's hold ended by its
+last word alone. Before the second lookup word was added, with 2 credits, it
+reached 1,052,793 states in 122 s. No new counterexample was found.
 
 The message model checks these properties:
 
@@ -202,6 +243,12 @@ The message model checks these properties:
   finds its bit already set.
 - No acknowledgement and no advance clears the bit of another SN (SN + window).
 - The window start never moves backwards and never passes a set bit.
+- A retransmission whose SN a window record not yet taken by the TX MAC has
+  passed sets no bit. A move to ``m`` passes SN ``s`` when ``(m - s) mod 16``
+  lies between 1 and 8, the rule of the specification scaled to the model's
+  SN space (Shoreline-BAM specification, Transmit record). The TX MAC keeps
+  its window from the window records that it has taken, and gives such an
+  MPDU up when it takes the record that passed it.
 - The retry count equals the hand-backs of the window-start MPDU since the
   start last moved and stays below the limit. That MPDU is handed back at most
   ``limit`` times while it holds the start, and a drop at the limit comes only
@@ -222,8 +269,10 @@ The pipeline model checks these:
   issues after an advance that passed it, and no advance clear issues after a
   later set of its bit.
 - Clear before record. A record is written into the queue only once the
-  hand-back clear of its word has issued. The one clear of a word covers all
-  of its records.
+  hand-back clear of its word has issued and left the clear queue. The one
+  clear of a word covers all of its records.
+- Clear order. Clears may issue in any order, but no clear leaves the clear
+  queue before an older one.
 - Record order. The records of an agreement leave on the retry port in the
   order in which they were encoded, also when some have waited in the spill,
   and a window notice leaves only after every record of its own user. Each
@@ -243,27 +292,43 @@ The pipeline model checks these:
   none of its words is waiting, in a bank or in the collector, none of its
   clears waits and none of its records is in the hand-back stage or the
   spill. The slot, the context write and the window notice therefore come
-  only after every word of the user has returned, its clears have issued and
-  its records are in the queue.
-- Drain. With no new input and the retry port stalled for at most one cycle
-  in a row, something moves on at least every second cycle (an operation, a
-  word, a record, a notice, a user or a context write) until the pipeline is
-  empty and every handed-back MPDU's record has left. Each move uses up work
-  that does not grow without input, so every frame's words, clears and
-  records end. This replaces the bound of 32 cycles of release 1.2, whose
-  counter made the states grow. An earlier version of this model passed
-  1,620,000 states in 860 s with that bound and was still growing, and
-  finished at 1,236,611 with the new rule.
+  only after every word of the user has returned, its clears have left the
+  clear queue and its records are in the queue.
+- Window check. No transmit record enters the set buffer or issues a set for
+  an MPDU whose SN a window move has passed while the TX MAC had not taken
+  that move's window record, and the reference never holds such a bit. A
+  record is dropped only when such a move has passed it.
+- Users behind records. No word of a user issues to a bank ahead of a
+  transmit record of its agreement that was taken before the user took its
+  slot.
+- Drain. With no new input and the retry port stalled for at most two cycles
+  in a row, something moves on at least every third cycle (an operation, a
+  word, a record, a transmit record, a notice, a user or a context write)
+  until the pipeline is empty and every handed-back MPDU's record has left.
+  Each move uses up work that does not grow without input, so every frame's
+  words, clears and records end. This replaces the bound of 32 cycles of
+  release 1.2, whose counter made the states grow. An earlier version of this
+  model passed 1,620,000 states in 860 s with that bound and was still
+  growing, and finished at 1,236,611 with the new rule.
 
-The message model of release 1.2 has two covers: a window-start MPDU retried
-``limit - 1`` times and still holding the start, and a drop at the limit
-waiting in the queue. The pipeline model has eight: a user's second word
-issues ahead of its first, the credits run out while a user still has a word
-waiting, two hand-back clears issue in one cycle, a younger clear is held off
-the bank of a waiting lookup word, a word's records are written in two
-cycles, a record is held by the three-word limit, records are held by the
-queue's capacity, and a context write waits for its user's records. A cover
-that is not hit fails the run.
+The message model has three covers: a window-start MPDU retried
+``limit - 1`` times and still holding the start, a drop at the limit
+waiting in the queue, and a late retransmission dropped by the block. The
+pipeline model has fifteen. Eight are those of release 2.0: a user's second
+word issues ahead of its first, the credits run out while a user still has a
+word waiting, two hand-back clears issue in one cycle, a younger clear is
+held off the bank of an offered lookup word, a word's records are written in
+two cycles, a record is held by the three-word limit, records are held by the
+queue's capacity, and a context write waits for its user's records. Seven
+are new: the oldest clear gives way to a lookup word, a younger clear issues
+ahead of the older one, a transmit record waits for a user of its agreement,
+a user waits for a transmit record of its agreement, a record held for a user
+in flight is passed by that user's notice, a record on the port is passed by
+a window record taken while it waits, and a transmit record is dropped. A
+cover that is not hit fails the run. The younger clear's cover now counts a
+clear that waits while an offered word needs its bank, whether or not a lane
+and the bank's history would let it issue, because the bank's history and
+the lanes never allow that here (Dispatcher mends).
 
 Release 1.2
 ~~~~~~~~~~~
@@ -381,18 +446,19 @@ enters. In each cycle in which two spill entries are free, one record of each
 word of the pair is encoded into the spill, the lower block first for a word
 that spans two. From the spill's front, the records whose clear has issued go
 to the queue as a group of up to three queue words, which the queue takes
-only when all of them fit. The older clear has priority 1. The younger one
-issues after the lookup words, only beside the older one, and never to a bank
-that a waiting word of the current user needs. A user's context write and
-window notice wait until its clears have issued and its records are in the
-queue, and the notice leaves only when the queue is empty.
+only when all of them fit. In this version of the model the older clear had
+priority 1, and the younger one issued after the lookup words, only beside
+the older one and never to a bank that a waiting word of the current user
+needed (Dispatcher mends, below, gives the rule now). A user's context write
+and window notice wait until its clears have issued and its records are in
+the queue, and the notice leaves only when the queue is empty.
 
-Each new check was shown to fail on a copy with one rule broken, run by hand
-outside the repository with the same commands. The length counts the clock
-cycles of the counterexample. With four threads a failing search stops after
-a number of states that differs from run to run (17,013 to 21,432 in five
-runs of the model as specified, always five cycles), so the states of a
-failing row only show its size.
+Each new check of that version was shown to fail on a copy with one rule
+broken, run by hand outside the repository with the same commands. The length
+counts the clock cycles of the counterexample. With four threads a failing
+search stops after a number of states that differs from run to run (17,013 to
+21,432 in five runs of the model as specified, always five cycles), so the
+states of a failing row only show its size.
 
 .. list-table::
    :header-rows: 1
@@ -473,8 +539,8 @@ once, so every clear of the user has issued. The notice written then leaves in
 cycle 9, with the queue empty, while the record of word 0 is only being
 encoded. The case "Window notice behind a record" below makes it a test.
 
-The variants that pass show what the model cannot reach at this size. Clears
-issue in order, and a record is encoded at least a cycle after its clear was
+The variants that pass show what that version could not reach. Its clears
+issued in order, and a record is encoded at least a cycle after its clear was
 sent, so a record that waits for its clear holds only records that wait for
 theirs too. No record that fits is ever behind a held one, and letting it
 pass changes no state, even with the younger clear allowed alone. The order
@@ -488,6 +554,143 @@ current user still needs. The younger clear's rule keeps lookup words at
 their rate, and no check depends on it. With 4 credits the covers of the
 younger clear's rule, of the credits and of a later user's record behind a
 held one were not hit.
+
+Dispatcher mends
+~~~~~~~~~~~~~~~~
+
+Release 2.0's last mends changed how the dispatcher takes the hand-back
+clears and transmit records (Shoreline-BAM specification, Dispatcher sources
+and Transmit record), and both models now follow them.
+
+The clear queue offers every clear that has not issued. The oldest has
+priority 1, except that while it is alone in the queue it gives way to an
+offered lookup word on its bank for up to two cycles. The younger clear
+ranks below the lookup words, may issue ahead of the oldest, and keeps off
+the banks of the offered lookup words, that is those with a collector
+credit. An issued clear keeps its entry until every older one has issued,
+and entries leave from the head. A record waits until its word's clear has
+left the queue, and a user's context write until all of its clears have.
+
+A transmit record stays on the port until it is taken, and then passes the
+input register and the held stage on its way to the set buffer. The input
+register compares it with every window notice that the TX MAC has not taken:
+those in the FIFO, the one written in that cycle and the one taken on the
+retry port in that cycle. The port keeps what each notice taken while the
+record waits there tells it. The held stage compares the record with the
+notice written in that cycle only, and waits while a user or advance of its
+agreement holds a slot. A passed record is dropped at once. A user or
+advance takes no slot while a record of its agreement is in the input
+register, the held stage or the set buffer, and ``txr_ready`` is low
+meanwhile, as it is while both registers are full.
+
+The pipeline model has no SN space, so a move stands for its SN test by the
+places that it passes. A user that acknowledges also moves the window start
+past the MPDUs of its agreement whose retry record has left, as an SSN does
+that has passed them. The TX MAC may retransmit such an MPDU until it takes
+the window record of that move, and a retransmission that is already on the
+port when the user reads its context is passed too. The notice lists the
+passed places as it is written, and the block must drop every record for
+them. The message model checks the SN test itself. A window record is
+written whenever the window start moves and is taken by the TX MAC once the
+queue is empty, and the TX MAC sends new SNs and retransmissions only inside
+the window of the last window record that it has taken. A recipient with a
+partial-state scoreboard may leave the SSN out of a BlockAck although it
+holds that MPDU. The block then hands back an MPDU that was received, a later
+BlockAck moves the window start past it, and its retransmission can reach
+the block before the window record reaches the TX MAC.
+
+Each new check was shown to fail on a copy with one rule broken, run by hand
+outside the repository with the same commands and three threads. The rows
+marked none broke a rule that no check of the models tells from the right
+one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Broken rule
+     - First failure
+     - Cycles
+     - States
+   * - Issued clears leave the queue at once, out of order
+     - "hand-back clear leaves the queue before an older one"
+     - 11
+     - 57,638
+   * - The held stage does not wait for a user of its agreement
+     - "transmit record sets a place that a window move passed"
+     - 18
+     - 656,260
+   * - The held stage is not compared with a new notice
+     - the same
+     - 22
+     - 666,265
+   * - The input register is not compared with the window record taken in
+       the same cycle
+     - the same
+     - 23
+     - 801,744
+   * - The port does not keep a window record taken while a record waits
+     - the same
+     - 24
+     - 969,652
+   * - The port's passed flag is kept for the next record
+     - "transmit record dropped that no window move passed"
+     - 25
+     - 1,147,536
+   * - A user takes its slot while a record of its agreement waits
+     - "user word overtakes a transmit record of its agreement"
+     - 3
+     - 148
+   * - Message model: the block sets the bit of a late retransmission
+     - "window start never passes a set bit", after 6 steps
+     -
+     - 803
+   * - Message model: a move passes only SNs less than half the SN space
+       behind it
+     - none
+     -
+     - 1,236,508
+   * - An advance waits for the set buffer only
+     - none
+     -
+     - 1,540,644
+   * - The younger clear may take the bank of an offered lookup word
+     - none, only its own cover is not hit
+     -
+     - 1,495,491
+   * - The oldest clear gives way to an offered word on its bank at any
+       queue length and for any time
+     - none
+     -
+     - 1,496,407
+
+The shortest failures show the hazards plainly. When a user takes its slot
+while a record of its agreement waits in the held stage, that record then
+waits for the user's slot, and the user's words issue in the next cycle
+ahead of it. In the message model SNs 0 and 1 are sent and received, a
+BlockAck leaves out SN 0 and hands it back, and the next one moves the
+window start to 2. The retry record leaves, and the TX MAC retransmits SN 0
+because it has not yet taken the window record for 2. Had the block set the
+bit, the place would stand for an SN that the window has passed.
+
+The advance's wait for the input register and the held stage adds nothing,
+because an advance, like a user, takes no slot while a record of its
+agreement waits, and records of other agreements cannot meet its clears.
+That wait alone also keeps C3 out (the pipeline run as specified with it
+still in place). ``make model-as-specified`` therefore lifts both for an
+advance.
+
+The younger clear's rule never changes a state here, and without the oldest
+clear's limits the search finds 916 more states but no failure. An offered
+word that does not issue waits for a bank that is closed to its row, and for
+the clear to be able to take it instead, something of the clear's agreement
+must have issued there in the cycle before. With two agreements that
+agreement holds its slot, so its words have all returned, its transmit
+records wait in the held stage, and its other clear is on the other bank.
+A younger clear is therefore held off only a bank that the word takes
+anyway, and no word waits two cycles on the bank of a clear that gives way.
+We removed a cover of the oldest clear issuing after two cycles of giving
+way for that reason. No counterexample
+against the specification was found.
 
 Counterexamples
 ---------------
@@ -576,8 +779,8 @@ stated.
 
 - Acknowledgements reach the TX side in the message model at once. The
   specification has no path that tells the TX queue manager which MPDUs were
-  acknowledged or where the window start is, and C2 shows that the TX MAC
-  needs the window start.
+  acknowledged. The window start reaches it in window records, as C2 showed
+  that it must.
 - A record can arrive for an MPDU that the TX MAC has already passed with an
   advance, because it was written before the advance took effect. The TX
   queue manager discards it.
@@ -595,8 +798,18 @@ stated.
   model). The pipeline model holds records in the spill on a full queue
   instead, and the collector stops judging while the spill has no room for the
   next word's records or the window FIFO is full.
-- The waiting set mask holds one word. A transmit record for another word
-  waits with ``txr_ready`` low until that set has issued.
+- The set buffer holds one word. A transmit record for another word waits in
+  the held stage until that set has issued.
+- ``txr_ready`` follows the input register, the held stage and the user in
+  the lookup's fetch stage of the same cycle, not of the cycle before as the
+  RTL's registered ready does.
+- The notice written in a cycle stands for the collector's notice register,
+  and the slot is given back at the end of that cycle. The held stage sees
+  the notice while the slot is still held, as it does in the RTL, where the
+  slot is given back one cycle after the notice is written.
+- A window record that the TX MAC takes in a cycle stands for the register
+  that keeps it for a transmit record taken at the same edge, and is compared
+  with that record in the same cycle.
 - The lookup takes a waiting advance ahead of the parser's next user.
 - A pair enters the hand-back stage in the cycle after its words reach the
   buffer at the earliest, and its clears may issue in that cycle. Its records
@@ -621,11 +834,15 @@ What the models leave out
 -------------------------
 
 The message model applies a BlockAck atomically and has one agreement. Its
-recipient reports exactly what it has received (no partial-state scoreboard
-that forgets bits), and the TX MAC stops sending when it would run more than
-half the SN space ahead of the recipient. Records are grouped per block of
-two SNs. AID and TID checks, unknown agreements, reserved kinds and serial
-numbers are not modelled.
+recipient reports what it has received, except that a BlockAck may leave out
+its SSN, and the TX MAC stops sending when it would run more than half the SN
+space ahead of the recipient. At most one window record waits for the TX MAC,
+and a BlockAck or advance that would move the window waits while one does.
+With a window of 4 in 16 SNs no pending move lies exactly half the SN space
+from a retransmitted SN, so the edge of the passing test at 2,048 is not
+reached, and a test that stops one short of it gives the same states. Records
+are grouped per block of two SNs. AID and TID checks, unknown agreements,
+reserved kinds and serial numbers are not modelled.
 
 The pipeline model folds B1 into D0, since it delays every bank alike. Users
 acknowledge or miss every MPDU that is out in their agreement. Only agreement
@@ -648,16 +865,14 @@ agreement 0 only, and each sets all of its word's MPDUs at once, so transmit
 records are never merged within a word. The parser, APB, commands, the init
 sweep and resets are not modelled.
 
-The pipeline model also stops short of release 2.0's dispatcher and transmit
-port as built. It takes the hand-back clears in order, the younger only
-beside the older. The block offers all four entries of its clear queue, takes
-them in any order, and lets a clear alone in the queue give way to lookup
-words for up to two cycles. In the model a transmit record goes straight into
-the set mask. The input register and held stage in front of it, the check of
-a record against window moves that the TX MAC has not yet taken, and the user
-that waits in the fetch stage for a record of its agreement are not modelled,
-so no check of the model covers them (Shoreline-BAM specification, Transmit
-record).
+In the pipeline model a window move passes only the handed-back MPDUs of an
+acknowledging user's agreement, and the places that a notice passes stand for
+its SN test, which is checked in the message model only. The set buffer holds
+one word rather than two. Sets never give way to lookup words, so the end of
+that wait for the agreement of a waiting user has nothing to act on. The TX
+MAC sends no new SN to a place while a late record for it is still in the
+block. The younger clear's rule never changes a state here, and the oldest
+clear's two-cycle limit is never reached (Dispatcher mends).
 
 Larger pipeline runs were stopped. In release 1.1, with two-bit words and
 transmit records on every bit, the search passed 2,000,000 states in five
@@ -672,21 +887,15 @@ Changes to the specification
 ----------------------------
 
 The specification has taken the amended drop rule (BlockAck user), the bound
-on the TX MAC's SNs (Transmit record), the advance behind waiting sets (Stalls
-and bypasses) and the count of a drop at the limit (Retry record). These are
-still open:
+on the TX MAC's SNs (Transmit record), the window records that tell the TX
+MAC its window start (Window record), the advance behind waiting sets and the
+second lookup word's credits and bank reservation (Stalls and bypasses), and
+the count of a drop at the limit (Retry record). These are still open:
 
-- Transmit record: the block has no port that shows the TX side its window
-  start, so the bound rests on the TX MAC alone. The window start could go
-  out in every retry record and in a record when it moves, and the interface
-  document must say how acknowledgements reach the TX queue manager.
+- Transmit record: the interface document must say how acknowledgements
+  reach the TX queue manager.
 - Dispatcher sources: state the longest time a transmit set may wait, which
   must stay below the time to the BlockAck of its MPDU.
-- Stalls and bypasses, second lookup word: state that the second word issues
-  alone only when the collector has room for both, and that a held word
-  reserves its bank against lower sources on another row, as the RTL does.
-  Without the reservation a run of sets into one word of another row can keep
-  the held word waiting for as long as the sets last.
 - Retry record: state in the interface document that the records of one
   agreement leave in the order in which they were encoded, and a window notice
   after every record of its own user. The spill also keeps the order between

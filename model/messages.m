@@ -9,6 +9,7 @@ const
   RETRY_LIMIT : 2;
   QUEUE : 4;
   SHORT : 2;
+  MOVES : 1;
 
   -- false: drop rule and TX window as the specification states them
   AMENDED : true;
@@ -24,9 +25,11 @@ type
   length_t : 1..BITS;
   slot_t : 0..QUEUE-1;
   fill_t : 0..QUEUE;
+  moves_t : 0..MOVES;
 
-  -- Out: bit set in the scoreboard. Queued: record written, not yet taken.
-  status_t : enum { Free, Out, Queued, Retry, Acked, Dropped, Expired, ExpiredQueued };
+  -- Out: bit set in the scoreboard. Queued: record written, not yet taken. Late: retransmitted
+  -- after the window start had passed it, and dropped by the block.
+  status_t : enum { Free, Out, Queued, Retry, Acked, Dropped, Expired, ExpiredQueued, Late };
   kind_t : enum { RetryKind, DropKind };
 
   record_t : record
@@ -59,13 +62,16 @@ var
   window_start : sn_t;
   retry_count : count_t;
 
-  -- retry port
+  -- retry port, and window records that the TX MAC has not taken
   queue : array [slot_t] of record_t;
   fill : fill_t;
+  moves : array [0..MOVES-1] of sn_t;
+  moving : moves_t;
 
-  -- TX MAC and TX queue manager
+  -- TX MAC and TX queue manager, with the window start of the last window record taken
   tx_start : sn_t;
   tx_next : sn_t;
+  tx_window : sn_t;
   status : array [sn_t] of status_t;
 
   -- recipient
@@ -90,6 +96,12 @@ begin
   return a;
 end;
 
+-- a move to m passes s when s lies in the half of the SN space before m
+function passes(m : sn_t; s : sn_t) : boolean;
+begin
+  return distance(s, m) >= 1 & distance(s, m) <= HALF;
+end;
+
 function add(a : sn_t; k : 0..2*SN_SPACE) : sn_t;
 begin
   return (a + k) % SN_SPACE;
@@ -111,7 +123,7 @@ begin
 end;
 
 -- BlockAck, worked out as the lookup and the collector do
-function plan_blockack(ssn : sn_t; length : length_t) : plan_t;
+function plan_blockack(ssn : sn_t; length : length_t; forget : boolean) : plan_t;
 var
   r : plan_t;
   mask : array [offset_t] of boolean;
@@ -133,7 +145,7 @@ begin
   r.edge := 0;
   for i : 0..BITS-1 do
     s := add(ssn, i);
-    if i < length & distance(r.start, s) < WINDOW & is_received(s) then
+    if i < length & distance(r.start, s) < WINDOW & is_received(s) & !(forget & i = 0) then
       mask[distance(r.start, s)] := true;
       r.has_edge := true;
       if distance(r.start, s) >= r.edge then r.edge := distance(r.start, s); endif;
@@ -222,11 +234,25 @@ begin
   return r;
 end;
 
-function records_needed(ssn : sn_t; length : length_t) : 0..4*BITS;
+function records_needed(ssn : sn_t; length : length_t; forget : boolean) : 0..4*BITS;
 var r : plan_t;
 begin
-  r := plan_blockack(ssn, length);
+  r := plan_blockack(ssn, length, forget);
   return r.records;
+end;
+
+function moves_window(ssn : sn_t; length : length_t; forget : boolean) : boolean;
+var r : plan_t;
+begin
+  r := plan_blockack(ssn, length, forget);
+  return r.window_start != window_start;
+end;
+
+procedure push_move();
+begin
+  assert moving < MOVES "window record lost";
+  moves[moving] := window_start;
+  moving := moving + 1;
 end;
 
 procedure push_record(kind : kind_t; block : block_t; index : index_t; count : count_t);
@@ -288,6 +314,12 @@ end;
 
 procedure transmit(s : sn_t; heard : boolean);
 begin
+  -- Amended: a move that the TX MAC has not taken yet and that passed s drops the record.
+  if AMENDED & exists k : 0..MOVES-1 do k < moving & passes(moves[k], s) endexists then
+    status[s] := Late;
+    if heard then receive(s); endif;
+    return;
+  endif;
   if scoreboard[bit_of(s)] then
     error "transmit record finds its bit already set";
   endif;
@@ -359,6 +391,7 @@ begin
     error "window start moves backwards";
   endif;
   window_start := r.window_start;
+  if window_start != old_start then push_move(); endif;
   retry_count := r.retry_count;
   if window_start != old_start then
     hold_count := 0;
@@ -391,13 +424,14 @@ begin
     hold_count := 0;
   endif;
   window_start := new_start;
+  if passed > 0 then push_move(); endif;
 end;
 
 -- TX MAC sends a new MPDU, which the recipient hears or misses
 ruleset heard : boolean do
   rule "transmit new MPDU"
     distance(tx_start, tx_next) < WINDOW
-    & (!AMENDED | distance(window_start, tx_next) < WINDOW)
+    & (!AMENDED | distance(tx_window, tx_next) < WINDOW)
     & distance(rx_start, add(tx_next, 1)) < HALF - 1
   ==>
   var s : sn_t;
@@ -414,17 +448,18 @@ endruleset;
 ruleset s : sn_t; heard : boolean do
   rule "retransmit MPDU"
     status[s] = Retry
-    & (!AMENDED | distance(window_start, s) < WINDOW)
+    & (!AMENDED | distance(tx_window, s) < WINDOW)
   ==>
   begin
     transmit(s, heard);
   end;
 endruleset;
 
--- the window start has passed a pending retransmission, so the TX side gives it up
+-- A window record has passed a pending retransmission, so the TX side gives it up, and
+-- likewise a late one that the block dropped.
 ruleset s : sn_t do
   rule "retransmission passed"
-    AMENDED & status[s] = Retry & distance(window_start, s) >= WINDOW
+    AMENDED & (status[s] = Retry | status[s] = Late) & distance(tx_window, s) >= WINDOW
   ==>
   begin
     status[s] := Dropped;
@@ -436,6 +471,7 @@ endruleset;
 ruleset k : 1..WINDOW; bar_heard : boolean do
   rule "window advance"
     k <= distance(tx_start, tx_next)
+    & (moving < MOVES | later_of(window_start, add(tx_start, k)) = window_start)
   ==>
   var m : sn_t; s : sn_t;
   begin
@@ -468,17 +504,33 @@ begin
   rx_start := add(rx_start, 1);
 end;
 
--- BlockAck from the recipient, full or short bitmap
-ruleset length : length_t do
+-- BlockAck from the recipient, full or short bitmap. A partial-state recipient may leave out
+-- the SSN although it holds that MPDU, so the block hands back an MPDU that was received.
+ruleset length : length_t; forget : boolean do
   rule "BlockAck"
     (length = SHORT | length = BITS)
-    & records_needed(rx_start, length) <= QUEUE - fill
+    & (!forget | is_received(rx_start))
+    & records_needed(rx_start, length, forget) <= QUEUE - fill
+    & (moving < MOVES | !moves_window(rx_start, length, forget))
   ==>
   begin
-    apply_blockack(plan_blockack(rx_start, length));
+    apply_blockack(plan_blockack(rx_start, length, forget));
     slide_tx();
   end;
 endruleset;
+
+-- TX MAC takes a window record once the records ahead of it have left
+rule "window record"
+  fill = 0 & moving > 0
+==>
+begin
+  tx_window := moves[0];
+  for k : 0..MOVES-1 do
+    if k + 1 < moving then moves[k] := moves[k + 1]; endif;
+  endfor;
+  moving := moving - 1;
+  undefine moves[moving];
+end;
 
 -- TX queue manager takes one record
 rule "retry port"
@@ -513,8 +565,11 @@ begin
   retry_count := 0;
   undefine queue;
   fill := 0;
+  undefine moves;
+  moving := 0;
   tx_start := 0;
   tx_next := 0;
+  tx_window := 0;
   for s : sn_t do status[s] := Free; endfor;
   rx_start := 0;
   undefine received;
@@ -546,3 +601,6 @@ cover "drop at the retry limit waits in the queue"
   exists k : slot_t do
     k < fill & queue[k].kind = DropKind & queue[k].count = RETRY_LIMIT - 1
   endexists;
+
+cover "late retransmission dropped by the block"
+  exists s : sn_t do status[s] = Late endexists;

@@ -7,19 +7,21 @@ const
   LANES : 2;
   CREDITS : 3;
   CLEARS : 2;
+  CLEAR_PATIENCE : 2;
   QUEUE : 2;
   SHORT_BITS : 1;
   FULL_WORDS : 3;
   WRITE_WORDS : 3;
   SPILL : 3;
   NOTICES : 1;
-  STALL : 1;
-  STILL : 2;
+  STALL : 2;
+  STILL : 3;
 
   -- the window of this agreement is not aligned, so each of its words spans two blocks
   SPLIT : 1;
 
-  -- false: an advance may pass a set that still waits, as the specification allows
+  -- false: an advance may pass a set of its agreement that still waits, as the specification
+  -- first allowed
   AMENDED : true;
 
 type
@@ -32,6 +34,9 @@ type
   stall_t : 0..STALL;
   spill_t : 0..SPILL-1;
   count_t : 0..SPILL+QUEUE;
+
+  -- transmit records offered: word 0 of each agreement, then word 1 of agreement 0
+  source_t : 0..AGREEMENTS;
 
   -- bank b holds word b of every agreement, at row a
   operation_t : record
@@ -72,6 +77,15 @@ type
     agreement : agreement_t;
     word : word_t;
     mask : mask_t;
+    issued : boolean;
+  end;
+
+  -- ahead: taken before a user of its agreement took its slot
+  transmit_t : record
+    valid : boolean;
+    source : source_t;
+    passed : boolean;
+    ahead : boolean;
   end;
 
   -- rank: records of the same agreement that must leave ahead of this one
@@ -82,13 +96,18 @@ type
     rank : count_t;
   end;
 
+  -- passes: places whose SN the move has passed, standing for the new window start
   notice_t : record
     agreement : agreement_t;
     rank : count_t;
+    passes : words_t;
   end;
 
-  -- TX side of one MPDU (one bit)
-  mpdu_t : enum { Idle, Waiting, Out, Queued, Retry, Expired };
+  -- TX side of one MPDU (one bit). Waiting and Resent: a new SN or a retransmission taken
+  -- but not yet set. Passed: a window move that the TX MAC has not taken passed it. Late: its
+  -- retransmission was sent all the same. Stale: the TX MAC has since taken the window record,
+  -- but the late record is still on its way.
+  mpdu_t : enum { Idle, Waiting, Resent, Out, Queued, Retry, Expired, Passed, Late, Stale };
 
 var
   -- banks
@@ -97,12 +116,14 @@ var
   merge : array [word_t] of operation_t;
   result : array [word_t] of operation_t;
 
-  -- dispatcher: waiting sets, one word
-  set_valid : boolean;
-  set_agreement : agreement_t;
-  set_word : word_t;
-  set_mask : mask_t;
+  -- transmit port, input register, held stage and waiting sets of one word
+  offer : 0..AGREEMENTS+1;
+  port_passed : boolean;
+  intake : transmit_t;
+  held : transmit_t;
+  set : transmit_t;
   advance_hold : boolean;
+  clear_age : 0..CLEAR_PATIENCE;
 
   -- lookup
   parser : user_t;
@@ -220,6 +241,74 @@ begin
          | exists k : spill_t do k < spilled & spill[k].agreement = a endexists;
 end;
 
+function transmit_agreement(s : source_t) : agreement_t;
+begin
+  return s % AGREEMENTS;
+end;
+
+function transmit_word(s : source_t) : word_t;
+begin
+  return s / AGREEMENTS;
+end;
+
+-- word 0 takes two MPDUs at once, word 1 one
+function transmit_bits(s : source_t) : mask_t;
+var m : mask_t;
+begin
+  for i : bit_t do m[i] := transmit_word(s) = 0 | i = 0; endfor;
+  return m;
+end;
+
+-- New SNs or retransmissions, or retransmissions that a move not yet taken has passed. An
+-- Expired bit can also take a new SN, the one of the advanced window at its passed place.
+function transmit_ok(s : source_t) : boolean;
+var
+  a : agreement_t;
+  w : word_t;
+  m : mask_t;
+begin
+  a := transmit_agreement(s);
+  w := transmit_word(s);
+  m := transmit_bits(s);
+  return forall i : bit_t do
+           m[i] -> mpdu[a][w][i] = Idle | mpdu[a][w][i] = Retry | mpdu[a][w][i] = Expired
+         endforall
+         | forall i : bit_t do m[i] -> mpdu[a][w][i] = Passed endforall;
+end;
+
+function passes(n : notice_t; s : source_t) : boolean;
+var m : mask_t;
+begin
+  m := transmit_bits(s);
+  return n.agreement = transmit_agreement(s)
+         & exists i : bit_t do m[i] & n.passes[transmit_word(s)][i] endexists;
+end;
+
+function holds_record(t : transmit_t; a : agreement_t) : boolean;
+begin
+  return t.valid & transmit_agreement(t.source) = a;
+end;
+
+function records_waiting(a : agreement_t) : boolean;
+begin
+  return holds_record(intake, a) | holds_record(held, a) | holds_record(set, a);
+end;
+
+function overtaken(var chosen : array [word_t] of operation_t; t : transmit_t) : boolean;
+var w : word_t;
+begin
+  if !t.valid then return false; endif;
+  if !t.ahead then return false; endif;
+  w := transmit_word(t.source);
+  return chosen[w].valid & chosen[w].back & chosen[w].row = transmit_agreement(t.source);
+end;
+
+procedure idle_transmit(var t : transmit_t);
+begin
+  undefine t;
+  t.valid := false;
+end;
+
 procedure idle_operation(var op : operation_t);
 begin
   undefine op;
@@ -264,11 +353,14 @@ end;
 procedure issue_checks(w : word_t; op : operation_t; handing : mask_t; looked_up : mask_t; passing : boolean);
 begin
   for i : bit_t do
-    if handing[i] & mpdu[op.row][w][i] = Waiting then
+    if handing[i] & (mpdu[op.row][w][i] = Waiting | mpdu[op.row][w][i] = Resent) then
       error "hand-back clear overtakes a later set";
     endif;
     if op.set[i] then
-      if mpdu[op.row][w][i] != Waiting then
+      if mpdu[op.row][w][i] = Late | mpdu[op.row][w][i] = Stale then
+        error "transmit record sets a place that a window move passed";
+      endif;
+      if mpdu[op.row][w][i] != Waiting & mpdu[op.row][w][i] != Resent then
         error "set issues after the advance that passed it";
       endif;
       mpdu[op.row][w][i] := Out;
@@ -311,7 +403,6 @@ begin
   endfor;
   add_operation(chosen, lanes, w, a, m, empty_mask(), false, empty_mask());
   handing[w] := m;
-  handled[a] := handled[a] + 1;
 end;
 
 procedure add_record(a : agreement_t; w : word_t; m : mask_t);
@@ -365,7 +456,8 @@ end;
 
 function drained() : boolean;
 begin
-  return !current.valid & !parser.valid & !advance.valid & !set_valid & fill = 0
+  return !current.valid & !parser.valid & !advance.valid & fill = 0
+         & offer = 0 & !intake.valid & !held.valid & !set.valid
          & !pair[0].valid & !pair[1].valid & clearing = 0
          & spilled = 0 & queued = 0 & notices = 0
          & forall a : agreement_t do forall k : word_t do forall i : bit_t do
@@ -380,7 +472,9 @@ ruleset offer_transmit : 0..AGREEMENTS+1;
         offer_user : 0..3;
         port_ready : boolean do
 rule "clock"
-  (offer_transmit = 0 | offer_advance = 0)
+  (offer = 0 | offer_transmit = offer)
+  & (offer_transmit = 0 | offer_advance = 0)
+  & (offer != 0 | offer_transmit = 0 | transmit_ok(offer_transmit - 1))
   & (port_ready | (queued > 0 | notices > 0) & stalled < STALL)
 ==>
 var
@@ -396,10 +490,13 @@ var
   found : boolean;
   taken_words : 0..2;
   need : 0..2;
-  clear_done : array [0..1] of boolean;
+  clear_done : array [0..CLEARS-1] of boolean;
+  leaving : array [0..CLEARS-1] of boolean;
   group : 0..SPILL;
   offered : array [0..1] of word_t;
   waiting : 0..2;
+  offers : 0..2;
+  wanted : array [word_t] of boolean;
   writing : boolean;
   written_words : 0..WRITE_WORDS;
   taken : array [spill_t] of boolean;
@@ -409,9 +506,16 @@ var
   user_done : boolean;
   done_agreement : agreement_t;
   context_busy : boolean;
+  new_offer : boolean;
+  port_open : boolean;
+  user_blocked : boolean;
   txr_ready : boolean;
-  transmit_ok : boolean;
   sending : mask_t;
+  popped_valid : boolean;
+  popped : notice_t;
+  written_valid : boolean;
+  written : notice_t;
+  acknowledging : boolean;
   new_merge : array [word_t] of operation_t;
   new_result : array [word_t] of operation_t;
   moved : boolean;
@@ -425,6 +529,32 @@ begin
   lanes := 0;
   context_busy := false;
   user_done := false;
+  popped_valid := false;
+  undefine popped;
+  written_valid := false;
+  undefine written;
+
+  -- The lookup's next user waits while a record of its agreement is in the dispatcher, and
+  -- the port stays closed meanwhile, so that a stream of records cannot keep it out.
+  if advance.valid then
+    user_blocked := AMENDED & records_waiting(advance.agreement);
+  else
+    user_blocked := parser.valid & records_waiting(parser.agreement);
+  endif;
+  port_open := !(intake.valid & held.valid) & !user_blocked;
+
+  -- TX MAC: a new record stays on the port until it is taken
+  new_offer := offer = 0 & offer_transmit > 0;
+  if new_offer then
+    offer := offer_transmit;
+    port_passed := false;
+    a := transmit_agreement(offer - 1);
+    w := transmit_word(offer - 1);
+    sending := transmit_bits(offer - 1);
+    for i : bit_t do
+      if sending[i] & mpdu[a][w][i] = Passed then mpdu[a][w][i] := Late; endif;
+    endfor;
+  endif;
 
   -- retry port: records first, a notice only when the queue is empty
   if queued = 0 & notices = 0 then
@@ -455,6 +585,21 @@ begin
       ranks_down(a);
     elsif notices > 0 then
       if notice[0].rank != 0 then error "window notice leaves ahead of its user's records"; endif;
+
+      -- the TX MAC takes the window record and gives up the passed retransmissions
+      popped_valid := true;
+      popped := notice[0];
+      for k : word_t do
+        for i : bit_t do
+          if popped.passes[k][i] then
+            if mpdu[popped.agreement][k][i] = Passed then
+              mpdu[popped.agreement][k][i] := Idle;
+            elsif mpdu[popped.agreement][k][i] = Late then
+              mpdu[popped.agreement][k][i] := Stale;
+            endif;
+          endif;
+        endfor;
+      endfor;
       for k : 0..NOTICES-1 do
         if k + 1 < notices then notice[k] := notice[k + 1]; endif;
       endfor;
@@ -513,6 +658,8 @@ begin
             clears[clearing].agreement := head.agreement;
             clears[clearing].word := head.word;
             clears[clearing].mask := hand_back;
+            clears[clearing].issued := false;
+            if clearing = 0 then clear_age := 0; endif;
             clearing := clearing + 1;
             pair[n].valid := true;
             pair[n].agreement := head.agreement;
@@ -526,19 +673,9 @@ begin
     endif;
   endif;
 
-  -- older clear, priority 1
-  clear_done[0] := false;
-  clear_done[1] := false;
-  if clearing > 0 then
-    if can_issue(chosen, lanes, clears[0].word, clears[0].agreement) then
-      issue_clear(chosen, lanes, handing, 0);
-      clear_done[0] := true;
-    endif;
-  endif;
-
-  -- lookup words, priority 2: the oldest waiting word and the one behind it
+  -- lookup words offered: the oldest waiting word and the one behind it, each with a credit
+  waiting := 0;
   if current.valid then
-    waiting := 0;
     for k : 0..WORDS-1 do
       w := (k + current.agreement) % WORDS;
       if !issued[w] & waiting < 2 then
@@ -546,61 +683,105 @@ begin
         waiting := waiting + 1;
       endif;
     endfor;
-    if waiting > 0 & in_flight + fill < CREDITS then
-      if can_issue(chosen, lanes, offered[0], current.agreement) then
-        issue_word(chosen, lanes, looked_up, offered[0]);
-        if waiting = 2 & in_flight + fill < CREDITS
-           & can_issue(chosen, lanes, offered[1], current.agreement) then
-          issue_word(chosen, lanes, looked_up, offered[1]);
-        endif;
+  endif;
+  offers := 0;
+  if waiting > 0 & in_flight + fill < CREDITS then offers := 1; endif;
+  if waiting = 2 & in_flight + fill + 2 <= CREDITS then offers := 2; endif;
+  for k : word_t do
+    wanted[k] := exists n : 0..1 do n < offers & offered[n] = k endexists;
+  endfor;
 
-      -- The first word is held by its bank's history or by a clear on its bank, so the second
-      -- goes alone. It is offered only with room for both, as in the pair case.
-      elsif waiting = 2 & in_flight + fill + 2 <= CREDITS
-            & can_issue(chosen, lanes, offered[1], current.agreement) then
+  -- Oldest clear, priority 1. Alone in the queue it gives way to a lookup word on its bank
+  -- for up to two cycles, and then does not hold the bank against that word.
+  for k : 0..CLEARS-1 do clear_done[k] := false; endfor;
+  if clearing > 0 & !clears[0].issued then
+    if clearing = 1 & wanted[clears[0].word] & clear_age < CLEAR_PATIENCE then
+      cover "oldest clear gives way to a lookup word" true;
+    elsif can_issue(chosen, lanes, clears[0].word, clears[0].agreement) then
+      issue_clear(chosen, lanes, handing, 0);
+      clear_done[0] := true;
+    endif;
+  endif;
+
+  -- lookup words, priority 2
+  if offers > 0 then
+    if can_issue(chosen, lanes, offered[0], current.agreement) then
+      issue_word(chosen, lanes, looked_up, offered[0]);
+      if offers = 2 & can_issue(chosen, lanes, offered[1], current.agreement) then
         issue_word(chosen, lanes, looked_up, offered[1]);
       endif;
+
+    -- The first word is held by its bank's history or by a clear on its bank, so the second
+    -- goes alone. It is offered only with room for both, as in the pair case.
+    elsif offers = 2 & can_issue(chosen, lanes, offered[1], current.agreement) then
+      issue_word(chosen, lanes, looked_up, offered[1]);
     endif;
   endif;
 
-  -- Younger clear, priority 3. It issues only beside the older one, and never to a bank that a
-  -- waiting lookup word needs, because a lookup word that loses its bank is never made up.
-  if clear_done[0] & clearing > 1 then
-    w := clears[1].word;
-    if can_issue(chosen, lanes, w, clears[1].agreement) then
-      if current.valid & !issued[w] then
+  -- Younger clears, priority 3, in any order. They keep off the banks of the offered lookup
+  -- words, because a lookup word that loses its bank is never made up.
+  for k : 1..CLEARS-1 do
+    if k < clearing & !clears[k].issued then
+      w := clears[k].word;
+      if wanted[w] then
         cover "younger clear held off a lookup word's bank" true;
-      else
-        issue_clear(chosen, lanes, handing, 1);
-        clear_done[1] := true;
+      elsif can_issue(chosen, lanes, w, clears[k].agreement) then
+        issue_clear(chosen, lanes, handing, k);
+        clear_done[k] := true;
       endif;
     endif;
-  endif;
-  cover "two hand-back clears in one cycle" clear_done[1];
+  endfor;
+  cover "two hand-back clears in one cycle"
+    exists k : 0..CLEARS-1 do exists j : 0..CLEARS-1 do j < k & clear_done[j] & clear_done[k] endexists endexists;
+
+  -- issued clears leave the queue from its head, in order
+  found := false;
   for k : 0..CLEARS-1 do
-    if clear_done[1] then
-      if k + 2 < clearing then clears[k] := clears[k + 2]; endif;
-    elsif clear_done[0] then
-      if k + 1 < clearing then clears[k] := clears[k + 1]; endif;
+    leaving[k] := false;
+    if k < clearing then
+      if clear_done[k] then clears[k].issued := true; endif;
+      if clears[k].issued & !found then
+        leaving[k] := true;
+      else
+        found := true;
+      endif;
     endif;
   endfor;
-  if clear_done[1] then
-    clearing := clearing - 2;
+  cover "younger clear issues ahead of the older"
+    clearing > 1 & clears[1].issued & !clears[0].issued;
+  for k : 0..CLEARS-1 do
+    if leaving[k] then
+      if exists j : 0..CLEARS-1 do j < k & j < clearing & !leaving[j] endexists then
+        error "hand-back clear leaves the queue before an older one";
+      endif;
+      handled[clears[k].agreement] := handled[clears[k].agreement] + 1;
+    endif;
+  endfor;
+  kept := 0;
+  for k : 0..CLEARS-1 do
+    if k < clearing & !leaving[k] then
+      if kept != k then clears[kept] := clears[k]; endif;
+      kept := kept + 1;
+    endif;
+  endfor;
+  if kept = 0 then
+    undefine clear_age;
   elsif clear_done[0] then
-    clearing := clearing - 1;
+    clear_age := 0;
+  elsif clear_age < CLEAR_PATIENCE then
+    clear_age := clear_age + 1;
   endif;
+  clearing := kept;
   for k : 0..CLEARS-1 do
     if k >= clearing then undefine clears[k]; endif;
   endfor;
 
   -- transmit sets, priority 4
-  if set_valid then
-    if can_issue(chosen, lanes, set_word, set_agreement) then
-      add_operation(chosen, lanes, set_word, set_agreement, empty_mask(), set_mask, false, empty_mask());
-      set_valid := false;
-      undefine set_agreement;
-      undefine set_word;
-      undefine set_mask;
+  if set.valid then
+    if can_issue(chosen, lanes, transmit_word(set.source), transmit_agreement(set.source)) then
+      add_operation(chosen, lanes, transmit_word(set.source), transmit_agreement(set.source),
+                    empty_mask(), transmit_bits(set.source), false, empty_mask());
+      idle_transmit(set);
     endif;
   endif;
 
@@ -612,6 +793,11 @@ begin
       reference[chosen[k].row][k] := apply(reference[chosen[k].row][k], chosen[k].erase, chosen[k].set);
     endif;
   endfor;
+
+  -- a record taken before the user took its slot reaches the bank first, or with the user's word
+  if overtaken(chosen, intake) | overtaken(chosen, held) | overtaken(chosen, set) then
+    error "user word overtakes a transmit record of its agreement";
+  endif;
 
   -- records into the queue from the spill's front: one full record or up to three short ones,
   -- each behind its word's clear, taken only when all of them fit
@@ -669,12 +855,84 @@ begin
         done_agreement := n;
         context_busy := true;
         handled[n] := 0;
-        notice[notices].agreement := n;
-        notice[notices].rank := pending(n);
+
+        -- The FIFO is empty here, so every place still marked passed belongs to this move.
+        written_valid := true;
+        written.agreement := n;
+        written.rank := pending(n);
+        for k : word_t do
+          for i : bit_t do
+            written.passes[k][i] := mpdu[n][k][i] = Passed | mpdu[n][k][i] = Late;
+          endfor;
+        endfor;
+        notice[notices] := written;
         notices := notices + 1;
       endif;
     endif;
   endfor;
+
+  -- Held stage: compared with the notice just written only. It waits while its agreement
+  -- holds a slot, which is given back after the notice, and a passed record leaves at once.
+  if held.valid then
+    if written_valid then
+      if passes(written, held.source) & !held.passed then
+        cover "held record passed by the notice of a user in flight" true;
+        held.passed := true;
+      endif;
+    endif;
+    a := transmit_agreement(held.source);
+    w := transmit_word(held.source);
+    sending := transmit_bits(held.source);
+    if held.passed then
+      cover "transmit record dropped for a window move" true;
+      for i : bit_t do
+        if sending[i] then
+          if mpdu[a][w][i] = Late then
+            mpdu[a][w][i] := Passed;
+          elsif mpdu[a][w][i] = Stale then
+            mpdu[a][w][i] := Idle;
+          else
+            error "transmit record dropped that no window move passed";
+          endif;
+        endif;
+      endfor;
+      idle_transmit(held);
+      moved := true;
+    elsif owned[a] then
+      cover "transmit record waits for a user of its agreement" true;
+    elsif !set.valid | set.source = held.source then
+      for i : bit_t do
+        if sending[i] & (mpdu[a][w][i] = Late | mpdu[a][w][i] = Stale) then
+          error "transmit record sets a place that a window move passed";
+        endif;
+      endfor;
+      if set.valid then
+        set.ahead := set.ahead | held.ahead;
+      else
+        set := held;
+        undefine set.passed;
+      endif;
+      idle_transmit(held);
+      moved := true;
+    endif;
+  endif;
+
+  -- input register: compared with every move that the TX MAC has not taken
+  if intake.valid then
+    for k : 0..NOTICES-1 do
+      if k < notices then
+        if passes(notice[k], intake.source) then intake.passed := true; endif;
+      endif;
+    endfor;
+    if popped_valid then
+      if passes(popped, intake.source) then intake.passed := true; endif;
+    endif;
+    if !held.valid then
+      held := intake;
+      idle_transmit(intake);
+      moved := true;
+    endif;
+  endif;
 
   -- banks: merge, write-back, read or forward
   for k : word_t do
@@ -741,24 +999,47 @@ begin
   if !current.valid & !context_busy then
     chose_advance := advance.valid;
     if chose_advance then candidate := advance; else candidate := parser; endif;
-    if candidate.valid & !owned[candidate.agreement]
-       & (!AMENDED | !candidate.advance | !set_valid) then
-      -- Amended: an advance waits for the set mask to empty, because a set that waits there is
+    cover "user waits for a transmit record of its agreement"
+      candidate.valid & !owned[candidate.agreement] & user_blocked;
+    if candidate.valid & !owned[candidate.agreement] & !user_blocked
+       & (!AMENDED | !candidate.advance | !intake.valid & !held.valid & !set.valid) then
+      -- Amended: an advance waits for the sets to drain, because a set that waits there is
       -- older than the advance and would otherwise issue after the advance's clears.
       a := candidate.agreement;
       current := candidate;
+      acknowledging := !candidate.advance
+                       & exists k : word_t do exists i : bit_t do candidate.erase[k][i] endexists endexists;
+      if offer > 0 then sending := transmit_bits(offer - 1); endif;
       for k : word_t do
         for i : bit_t do
           if candidate.advance then
-            if mpdu[a][k][i] = Out | mpdu[a][k][i] = Waiting then mpdu[a][k][i] := Expired; endif;
+            if mpdu[a][k][i] = Out | mpdu[a][k][i] = Waiting | mpdu[a][k][i] = Resent then
+              mpdu[a][k][i] := Expired;
+            endif;
             current.erase[k][i] := mpdu[a][k][i] = Expired;
             current.holes[k][i] := false;
           else
             current.erase[k][i] := candidate.erase[k][i] & mpdu[a][k][i] = Out;
             current.holes[k][i] := candidate.holes[k][i] & mpdu[a][k][i] = Out;
+
+            -- An acknowledging user also moves the window start past handed-back MPDUs, as
+            -- an SSN does that has passed them. A retransmission still on the port was sent
+            -- without the window record of this move.
+            if acknowledging then
+              if mpdu[a][k][i] = Retry
+                 & offer > 0 & transmit_agreement(offer - 1) = a & transmit_word(offer - 1) = k & sending[i]
+                 | mpdu[a][k][i] = Resent then
+                mpdu[a][k][i] := Late;
+              elsif mpdu[a][k][i] = Retry then
+                mpdu[a][k][i] := Passed;
+              endif;
+            endif;
           endif;
         endfor;
       endfor;
+      if holds_record(intake, a) then intake.ahead := true; endif;
+      if holds_record(held, a) then held.ahead := true; endif;
+      if holds_record(set, a) then set.ahead := true; endif;
       owned[a] := true;
       moved := true;
       for k : word_t do issued[k] := false; endfor;
@@ -772,33 +1053,40 @@ begin
     endif;
   endif;
 
-  -- transmit port
-  txr_ready := !advance_hold;
-  if txr_ready & offer_transmit > 0 then
-    -- word 0 of each agreement takes two MPDUs at once, word 1 of agreement 0 one
-    a := (offer_transmit - 1) % AGREEMENTS;
-    w := (offer_transmit - 1) / AGREEMENTS;
-    for i : bit_t do sending[i] := w = 0 | i = 0; endfor;
-    -- An Expired bit can also take a new SN, the one of the advanced window at its passed place.
-    transmit_ok := (forall i : bit_t do
-                      sending[i] -> mpdu[a][w][i] = Idle | mpdu[a][w][i] = Retry | mpdu[a][w][i] = Expired
-                    endforall)
-                   & (!set_valid | set_agreement = a & set_word = w);
-    if transmit_ok then
-      if !set_valid then
-        set_valid := true;
-        set_agreement := a;
-        set_word := w;
-        set_mask := empty_mask();
+  -- transmit port: a record waiting there keeps what each window record taken meanwhile
+  -- tells it, because the TX MAC offered it before it took that window record
+  txr_ready := port_open & !advance_hold;
+  if offer > 0 then
+    if popped_valid then
+      if passes(popped, offer - 1) then
+        cover "record on the port passed by a window record taken meanwhile" !txr_ready;
+        port_passed := true;
       endif;
+    endif;
+    if txr_ready then
+      assert !intake.valid "transmit input register overrun";
+      a := transmit_agreement(offer - 1);
+      w := transmit_word(offer - 1);
+      sending := transmit_bits(offer - 1);
       for i : bit_t do
         if sending[i] then
-          mpdu[a][w][i] := Waiting;
-          set_mask[i] := true;
+          if mpdu[a][w][i] = Retry then
+            mpdu[a][w][i] := Resent;
+          elsif mpdu[a][w][i] != Late & mpdu[a][w][i] != Stale then
+            mpdu[a][w][i] := Waiting;
+          endif;
         endif;
       endfor;
+      intake.valid := true;
+      intake.source := offer - 1;
+      intake.passed := port_passed;
+      intake.ahead := false;
+      offer := 0;
+      undefine port_passed;
+      moved := true;
     endif;
   endif;
+
   -- advances for agreement 1 only
   if txr_ready & offer_advance > 0 & !advance.valid then
     advance.valid := true;
@@ -824,7 +1112,7 @@ begin
 
   -- With no new input every cycle must move something on, within STILL cycles, until the
   -- pipeline is empty. Every move is forward and the work is finite, so the pipeline drains.
-  if offer_transmit = 0 & offer_advance = 0 & offer_user = 0 & !moved & !drained() then
+  if !new_offer & offer_advance = 0 & offer_user = 0 & !moved & !drained() then
     if quiet = STILL - 1 then error "pipeline stands still"; endif;
     quiet := quiet + 1;
   else
@@ -847,11 +1135,13 @@ begin
     idle_operation(merge[k]);
     idle_operation(result[k]);
   endfor;
-  set_valid := false;
-  undefine set_agreement;
-  undefine set_word;
-  undefine set_mask;
+  offer := 0;
+  undefine port_passed;
+  idle_transmit(intake);
+  idle_transmit(held);
+  idle_transmit(set);
   advance_hold := false;
+  undefine clear_age;
   undefine parser; parser.valid := false;
   undefine advance; advance.valid := false;
   undefine current; current.valid := false;
@@ -879,6 +1169,7 @@ invariant "reference follows the MPDUs"
   forall a : agreement_t do forall k : word_t do forall i : bit_t do
     (mpdu[a][k][i] = Out -> reference[a][k][i])
     & (mpdu[a][k][i] = Idle | mpdu[a][k][i] = Queued | mpdu[a][k][i] = Retry -> !reference[a][k][i])
+    & (mpdu[a][k][i] = Passed | mpdu[a][k][i] = Late | mpdu[a][k][i] = Stale -> !reference[a][k][i])
   endforall endforall endforall;
 
 invariant "banks equal the reference when idle"
