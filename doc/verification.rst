@@ -1113,6 +1113,12 @@ design,bench,mutants --out build/tb2-mutants``.
      - 16 of 20 (bar 14)
      - Set rate, window end sweep, limit drop gap sweep. Mutants check
        passes
+   * - ``af8ebac``, RTL of ``7dbbdd7``
+     - 29 of 30 (bar 26)
+     - 18 of 20 (bar 14)
+     - ``drop_range_second_judge`` and ``write_across_apb_reset``. The
+       draw of CI on a clean checkout (``make ci``), in which 13 (all
+       logic), 97 and 108 (control logic) survive
 
 Before ``0a847ec`` no mutant could be judged, because every run failed on the
 RTL as Yosys reads it (see Structure).

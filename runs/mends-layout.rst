@@ -146,3 +146,21 @@ content of their inputs (clean-14):
 
 Setup slack was +7.2 ps and hold +12.2 ps, static IR drop 1.71% on VDD and
 0.95% on VSS, and power 129.04 mW at TT (the last two estimates).
+clean-14's own checks all passed but the timing model check at FF, so
+``make signoff`` exited 2. With the models written again (``8bb8ce5``), a
+clean checkout of that commit took the same layout stages from clean-13
+(clean-15) and ran the whole target in 2 h 39 min:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 3199 s
+   PASS  mutants      2 of 2 items passed, 8448 s
+   SIGNOFF PASS bam: 30 passed; not applicable: frozen, antenna, levels, record
+   SCAN PASS 16 chains, longest 2065
+   check_liberty: PASS at SS
+   check_liberty: PASS at FF
+
+Every figure of the sign-off equalled clean-14's, and every own check passed,
+so the target exited 0. Its mutant draw caught 27 of 30, on the benches of
+``8bb8ce5``. The two directed runs added later for mutants 15 and 22 bring
+CI's draw to 29 of 30 (verification document, Mutants).

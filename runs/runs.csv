@@ -80,3 +80,4 @@ rel29,7dbbdd7,4,"final, gate raised to 40 after 31 tracks; timing model check fa
 rel30,7dbbdd7,4,"final, port buffers at their pins and firm; views committed from it (394d5f9); floorplan, scan shift, four-state, LEF and SS model checks pass, FF model check fails at txr_valid by 0.6 ps over its tolerance",12.0,0.0,12.7,,27,0,160896,24099.7,mends-layout.rst
 clean-13,7dbbdd7,4,"stopped, make signoff from a clean checkout of 394d5f9 at seven threads: layout rebuilt from synthesis, rebuilt 7 of 7, every check ended passed until we stopped it for the mutant fix (mutants would have failed, 23 of 30 in CI)",,,,,27,0,160896,24099.7,mends-layout.rst
 clean-14,7dbbdd7,4,"final, make signoff from a clean checkout of ba9093c reusing clean-13's layout stages by content: SIGNOFF PASS, 30 passed; own checks pass but the timing model check at FF (txr_valid hold, 3.6 ps against 3.0); exit 2; 2 h 56 min",7.2,0.0,12.2,,27,0,160896,24099.7,mends-layout.rst
+clean-15,7dbbdd7,4,"final, make signoff from a clean checkout of 8bb8ce5 (timing models written with every input timed alone) reusing clean-13's layout stages by content: SIGNOFF PASS, 30 passed; every own check passes, timing models at SS and FF included; exit 0; 2 h 39 min",7.2,0.0,12.2,,27,0,160896,24099.7,mends-layout.rst

@@ -32,20 +32,22 @@ throughput changes of release 1.0, the parser's output register of release
 change gives its reason in the specification (RTL freeze, Release 2.0). The
 outline stayed fixed, and the L stands at 54.3% at synthesis.
 
-Release 2.0's RTL is that of commit `7dbbdd7`, and its layout and views are
-those of run rel30 (commit `394d5f9`), built by `make` at seven threads.
-`make signoff` from a clean checkout of commit `ba9093c` (run clean-14) gave
-**SIGNOFF PASS** at `bam`, 30 checks passed and frozen, antenna, levels and
-record not applicable. It reused, by the content of their inputs, the layout
-stages that run clean-13 had rebuilt from a clean checkout of `394d5f9` at
-seven threads, whose views equal the committed ones (`rebuilt` 7 of 7 in
-both). Its own checks then passed (floorplan, scan shift of all 16 chains and
-its failing case, four-state, LEF, timing model at SS, and the failing cases
-of the view checks) except the timing model check at FF, which fails on one
-figure, so the command exited 2 and release 2.0 is not signed off in full.
-Later commits change only documents and records.
+Release 2.0's RTL is that of commit `7dbbdd7`, and its layout is that of
+run rel30 (commit `394d5f9`), built by `make` at seven threads. Its timing
+models were written again from that layout in commit `8bb8ce5`, with every
+input of a gate timed alone as the sign-off timer times it (integration
+notes, Checks of the views). `make signoff` from a clean checkout of
+`8bb8ce5` (run clean-15) gave **SIGNOFF PASS** at `bam`, 30 checks passed
+and frozen, antenna, levels and record not applicable, and every own check
+passed (floorplan, scan shift of all 16 chains and its failing case,
+four-state, LEF, timing models at SS and FF, and the failing cases of the
+view checks), so the command exited 0. It reused, by the content of their
+inputs, the layout stages that run clean-13 had rebuilt from a clean
+checkout of `394d5f9` at seven threads, whose views equal the committed ones
+(`rebuilt` 7 of 7). Later commits add two directed runs, bring the protocol
+models up to the mends and change documents and records.
 
-| Target | Limit | Release 1.2 (clean-11) | Release 2.0 (clean-14) |
+| Target | Limit | Release 1.2 (clean-11) | Release 2.0 (clean-15) |
 |---|---|---|---|
 | Setup at SS, 0.63 V, 100 C, 5% OCV, 31 ps uncertainty, both modes | 0 ps | +36.6 ps | +7.2 ps (slack 36 of 36) |
 | Hold at SS and FF, 10 ps uncertainty | 0 ps | +12.0 ps, at FF | +12.2 ps, at FF |
@@ -70,7 +72,7 @@ throughput figures count from the frame's first beat to its last scoreboard
 write or record written into the retry queue, which the block reports in
 `FRAME_CYCLES`, as the worse of `rty_ready` high and held low, from the
 locked testbench's workload run on the RTL of `7dbbdd7` (our Verilator runs
-of the bench, and `bench` in clean-14). The count to the last
+of the bench, and `bench` in clean-15). The count to the last
 record at the port is printed beside each (164, 175, 189 and 167). The
 throughput bench (`tests/bench`) sends the five distributions, the spread
 frame with the first pass's holes, and frames whose agreements are all even
@@ -126,8 +128,8 @@ behaviour at limits 0 and 1 from release 1.2's.
 | The four mends, each with a test that fails on `346d3a5` | met: directed bench (12 runs), throughput bench, memory models, unit benches |
 | Bank latency 3, spread 0 | met |
 | Locked testbench unchanged but for the expectations of the mended rules | met: `lock` 3 of 3, `bench` 16 of 16 |
-| SIGNOFF PASS at `bam` | met: SIGNOFF PASS in clean-14 |
-| Every own check of `make signoff` | not met: the timing model check fails at FF on one figure (below) |
+| SIGNOFF PASS at `bam` | met: SIGNOFF PASS in clean-15 |
+| Every own check of `make signoff` | met: `make signoff` exited 0 in clean-15 |
 | No global-route overflow | not met: 27 tracks on rel30, each one track over the reserve, cleared by the detailed router (0 violations) |
 
 Release 1.2 and release 1.1 are rebuilt from release 1.2's commit, as run
@@ -163,15 +165,14 @@ eco-route-check` compares the wires net by net, and `scripts/drc_windows.py`
 maps the DRC windows that changed nets cross (integration notes, Spare
 cells).
 
-Open: the timing model check at FF (`txr_valid` hold 210.5 ps in the model
-against 206.9 ps timed, 0.6 ps over its 3.0 ps tolerance), the global-route
-overflow (27 tracks), the transmit port held by a record whose agreement has
-a user in flight, frames whose transmit records go to their own users (not
-measured), the `rtl` check's 1,248 of 96,434 compare points resting on
-random cycles, three surviving mutants (13, 15, 22 of 30), the pipeline model,
-which takes clears in order and leaves out the transmit check and its waits,
-`ID`, which does not tell release 2.0 from release 1.2, and the weaknesses
-listed in the verification document.
+Open: the global-route overflow (27 tracks), the transmit port held by a
+record whose agreement has a user in flight, frames whose transmit records
+go to their own users (not measured), the `rtl` check's 1,248 of 96,434
+compare points resting on random cycles, mutant 13 of the sign-off's draw,
+which changes no port (verification document, Directed bench), `ID`, which
+does not tell release 2.0 from release 1.2, what the protocol models leave
+out (models document), and the weaknesses listed in the verification
+document.
 
 The hand-off views are built by `make views` into `build/views/`: the GDS,
 the LEF abstract of the L with the notch left open, SS and FF timing models,
@@ -179,7 +180,8 @@ netlists with and without supply pins, SPEF, standalone SDC for each mode,
 the RX pin order and the scan chains in shift order (integration notes,
 Views and how to read them). The LEF, the timing models, the SDC, the pin
 order and the scan chain table are committed under `views/`, generated from
-run rel30, and sign-off compares them with the ones it builds.
+run rel30 (the timing models as of `8bb8ce5`), and sign-off compares them
+with the ones it builds.
 
 ## Building and testing
 
