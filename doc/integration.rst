@@ -80,9 +80,9 @@ functional mode, one cell ``bam``, written from the routed layout with the
 parasitics of their own corner, each in a session of its own. They are
 written from the functional SDC without ``set_driving_cell``, so no driver is
 counted into the arcs. Each input of a gate is timed alone, as the sign-off
-timer times it, even where two inputs of one gate share a net. Setup and hold are given against ``clk`` or ``pclk``
-for every input that the logic reads, and clock-to-output, late and early,
-for every output. The clock pins carry the clock tree's latency as
+timer times it, even where two inputs of one gate share a net. Setup and
+hold are given against ``clk`` or ``pclk`` for every input that the logic
+reads, and clock-to-output, late and early, for every output. The clock pins carry the clock tree's latency as
 ``max_clock_tree_path`` and ``min_clock_tree_path``.
 
 The constraint tables already include the block's 5% OCV derate and leave
@@ -233,9 +233,9 @@ planted faults and must see it fail.
 
 ``make check-liberty`` times the routed layout with each corner's parasitics
 and compares setup, hold and both clock-to-output figures of every port with
-the model, to 3 ps. The timer times each input of a gate alone, as the models
-do. ``make check-liberty-bad`` plants a setup 20 ps short and
-a missing hold arc and must see both reported. On release 2.0's layout
+the model, to 3 ps. The timer times each input of a gate alone, as the
+models do. ``make check-liberty-bad`` plants a setup 20 ps short and a
+missing hold arc and must see both reported. On release 2.0's layout
 (run rel30) every port agrees with the models within 1.1 ps at SS and 0.6 ps
 at FF. On release 1.0's, ``apb_prdata[0]`` and ``scan_out[0]`` ended in a
 long wire after their last buffer and missed by up to 112 ps.
