@@ -978,11 +978,10 @@ one has fallen. An access that starts in the first ``pclk`` cycles after
 ``presetn`` rises, while the synchronizer still holds the APB side in reset,
 waits with ``PREADY`` low and is then served like any other.
 
-An APB access to a core register while the core is in reset or in its sweep
-ends with ``PSLVERR`` and no side effect. An access whose request was in
-flight when the core reset began ends with ``PSLVERR``, unless the core had
-already acknowledged it, in which case it completes normally (a write then took
-effect before the reset cleared it).
+APB accesses to core registers during a core reset, during the sweep and in
+the first ``pclk`` cycles after the ports open, and accesses in flight when
+the core reset begins, end as the Shoreline-BAM interface gives in its
+section Meeting on one resource.
 
 .. list-table::
    :header-rows: 1
