@@ -128,8 +128,10 @@ package bam_throughput_pkg;
   endtask
 
   // Count, records, contexts and scoreboard words of a frame that has been
-  // queued, and its FRAME line
-  task judge_frame(int id, int d, bit ready, string name);
+  // queued, and its FRAME line. With ready 0 and ready_after above 0,
+  // rty_ready is first sampled high at the edge ready_after cycles after the
+  // first beat.
+  task judge_frame(int id, int d, bit ready, string name, int ready_after = 0);
     int first;
     int other;
     int count;
@@ -147,6 +149,15 @@ package bam_throughput_pkg;
       read_frame_cycles(id, count);
       if (count > port + 1)
         fail($sformatf("frame %s: FRAME_CYCLES %0d, more than 1 past the port count %0d", name, count, port));
+    end else if (ready_after > 0) begin
+      while (cycle < frame_first_cycle[id] + ready_after - 1)
+        @(negedge vif.clk);
+      if (frame_records_left[id] == 0 || vif.rty_valid !== 1'b1)
+        fail($sformatf("frame %s: no record waits at a closed retry port", name));
+      rty_mode = 0;
+      wait_frame_done(id);
+      quiesce(60);
+      read_frame_cycles(id, count);
     end else begin
       repeat (300) @(posedge vif.clk);
       read_frame_cycles(id, count);
@@ -308,6 +319,9 @@ package bam_throughput_pkg;
     if (vif.txr_valid === 1'b1 && vif.txr_ready === 1'b1 && sets_first_cycle < 0 &&
         int'(vif.txr_data[61:53]) == sets_agreement && vif.txr_data[63:62] == 2'd0)
       sets_first_cycle = cycle;
+    if (vif.txr_valid === 1'b1 && vif.txr_ready === 1'b1 && own_first_cycle < 0 && own_watch &&
+        vif.txr_data[63:26] == own_first_record[63:26])
+      own_first_cycle = cycle;
     super.monitor_clk();
   endfunction
 
@@ -357,12 +371,359 @@ package bam_throughput_pkg;
     note($sformatf("%0d frames, %0d above %0d cycles", frames_run, frames_over, bound));
   endtask
 
+  // ------------------------------------------------------------------
+  // Transmit records of the frame's own agreements
+
+  // While the frame is applied, the TX MAC sends the next SNs of the frame's
+  // own stations. Each user acknowledges every offset below its first unsent
+  // offset except its holes, and each record takes its agreement's next
+  // unsent SN, so it is new, past the acknowledged edge and inside the
+  // window. Each user has a map row of its own.
+
+  // Fixed configuration, by user: holes as offsets from the window start,
+  // the other SNs sent before the frame, and the first unsent offset
+  localparam int OWN_AGREEMENTS [32] = '{320, 83, 396, 361, 372, 379, 430, 461, 254, 447, 118, 25, 72, 47, 510,
+                                         243, 146, 307, 354, 79, 340, 435, 30, 55, 26, 423, 346, 475, 64, 349,
+                                         214, 121};
+  localparam int OWN_AIDS [32] = '{1011, 1350, 1293, 190, 1198, 115, 1398, 278, 885, 445, 1017, 1069, 1994, 494,
+                                   246, 1983, 1904, 846, 1096, 1291, 1295, 1872, 1520, 1322, 2007, 273, 732,
+                                   225, 1718, 563, 1668, 1248};
+  localparam int OWN_TIDS [32] = '{3, 6, 4, 4, 6, 4, 2, 5, 1, 1, 4, 4, 6, 1, 1, 7, 5, 4, 1, 6, 1, 6, 1, 4, 3, 3,
+                                   2, 5, 5, 7, 4, 4};
+  localparam int OWN_STARTS [32] = '{2354, 4038, 538, 2066, 29, 3683, 59, 2204, 1089, 195, 1864, 3824, 692,
+                                     4086, 4023, 4079, 3970, 2297, 1782, 2481, 1286, 2534, 1160, 1453, 32, 2370,
+                                     583, 3074, 1559, 2492, 3615, 660};
+  localparam int OWN_HOLES [32][2] = '{'{514, 792}, '{233, 749}, '{459, 539}, '{869, 612}, '{1002, 376},
+                                       '{143, 511}, '{462, 26}, '{953, 572}, '{208, 718}, '{71, 650},
+                                       '{133, 55}, '{352, 332}, '{471, 210}, '{483, 993}, '{447, 94},
+                                       '{895, 12}, '{890, 70}, '{420, 542}, '{363, 946}, '{569, 695},
+                                       '{424, 148}, '{177, 598}, '{904, 548}, '{874, 175}, '{449, 874},
+                                       '{4, 659}, '{486, 601}, '{940, 426}, '{601, 560}, '{35, 201},
+                                       '{970, 987}, '{320, 374}};
+  localparam int OWN_SENT [32][4] = '{'{2428, 2416, 2867, 2632}, '{4088, 720, 4074, 475},
+                                      '{1153, 1124, 974, 1452}, '{2091, 2657, 2704, 2597},
+                                      '{289, 109, 382, 978}, '{3824, 3816, 3878, 3788}, '{119, 681, 92, 90},
+                                      '{3035, 2728, 3079, 2298}, '{1645, 1805, 1954, 1285},
+                                      '{1082, 634, 311, 392}, '{2710, 2245, 2714, 2673},
+                                      '{104, 3879, 518, 3938}, '{1431, 815, 1613, 1640}, '{936, 866, 779, 504},
+                                      '{185, 170, 488, 366}, '{920, 154, 44, 305}, '{162, 3983, 218, 684},
+                                      '{2528, 2904, 2985, 2387}, '{2235, 1947, 1828, 1798},
+                                      '{3214, 3233, 3323, 2672}, '{2071, 1450, 1394, 2072},
+                                      '{2776, 2789, 3204, 2922}, '{1785, 1720, 1998, 1407},
+                                      '{1774, 1532, 2004, 2229}, '{118, 879, 623, 113},
+                                      '{2404, 2802, 2856, 2482}, '{1268, 1130, 912, 620},
+                                      '{3507, 3992, 3218, 3572}, '{2465, 2136, 2501, 1869},
+                                      '{3239, 2609, 2788, 3112}, '{262, 92, 137, 25},
+                                      '{1102, 1524, 1572, 1528}};
+  localparam int OWN_UNSENT [32] = '{960, 960, 960, 960, 1004, 960, 960, 960, 960, 960, 960, 960, 960, 995, 960,
+                                     960, 960, 960, 960, 960, 960, 960, 960, 960, 960, 960, 960, 960, 960, 960,
+                                     989, 960};
+
+  // Records of the fixed frame as agreement and SN, in the order sent
+  localparam int OWN_RECORDS [58][2] = '{'{346, 1543}, '{447, 1155}, '{79, 3441}, '{26, 992}, '{361, 3026},
+                                         '{361, 3027}, '{121, 1620}, '{423, 3330}, '{118, 2824}, '{30, 2120},
+                                         '{349, 3452}, '{372, 1033}, '{64, 2519}, '{254, 2049}, '{354, 2742},
+                                         '{349, 3453}, '{30, 2121}, '{510, 887}, '{447, 1156}, '{349, 3454},
+                                         '{379, 547}, '{447, 1157}, '{372, 1034}, '{55, 2413}, '{64, 2520},
+                                         '{64, 2521}, '{430, 1019}, '{461, 3164}, '{254, 2050}, '{30, 2122},
+                                         '{243, 943}, '{121, 1621}, '{118, 2825}, '{254, 2051}, '{26, 993},
+                                         '{379, 548}, '{146, 834}, '{307, 3257}, '{243, 944}, '{72, 1652},
+                                         '{72, 1653}, '{30, 2123}, '{83, 902}, '{121, 1622}, '{30, 2124},
+                                         '{340, 2246}, '{72, 1654}, '{361, 3028}, '{83, 903}, '{26, 994},
+                                         '{372, 1035}, '{55, 2414}, '{64, 2522}, '{64, 2523}, '{118, 2826},
+                                         '{361, 3029}, '{214, 508}, '{83, 904}};
+
+  int own_aids [32];
+  int own_tids [32];
+  int own_starts [32];
+  int own_holes [32][$];
+  int own_sent [32][$];
+  int own_unsent [32];
+  int own_order [$];
+  int own_rounds = 1;
+
+  // First record of the frame, seen before the environment's monitor moves
+  // the cycle count
+  bit own_watch = 1'b0;
+  bit [63:0] own_first_record;
+  longint own_first_cycle = -1;
+
+  // The drawn frames take their draws from this generator and not from
+  // $urandom, so that every simulator draws the same frames for a seed
+  int unsigned draw_state = 1;
+
+  function int draw(int range);
+    draw_state ^= draw_state << 13;
+    draw_state ^= draw_state >> 17;
+    draw_state ^= draw_state << 5;
+    return int'(draw_state % 32'(range));
+  endfunction
+
+  // Map rows hold this user alone, so that no entry of an earlier frame's
+  // station is left on them. SETUP clears the scoreboards.
+  task setup_own();
+    bit [127:0] row;
+    for (int k = 0; k < 32; k++) begin
+      agreement_aid[users[k]] = 11'(own_aids[k]);
+      agreement_tid[users[k]] = 4'(own_tids[k]);
+      row = '0;
+      row[16 * own_tids[k] +: 16] = {1'b1, 3'(own_aids[k] >> 8), 3'b000, 9'(users[k])};
+      map_pending[own_aids[k] % 256] = row;
+    end
+    flush_map();
+    for (int k = 0; k < 32; k++)
+      setup_context(users[k], 12'(own_starts[k]), 4'd15);
+  endtask
+
+  function void load_own_fixed();
+    int next [32];
+    int k;
+    users.delete();
+    own_order.delete();
+    for (int u = 0; u < 32; u++) begin
+      users.push_back(OWN_AGREEMENTS[u]);
+      own_aids[u] = OWN_AIDS[u];
+      own_tids[u] = OWN_TIDS[u];
+      own_starts[u] = OWN_STARTS[u];
+      own_holes[u].delete();
+      for (int h = 0; h < 2; h++)
+        own_holes[u].push_back(OWN_HOLES[u][h]);
+      own_sent[u].delete();
+      for (int i = 0; i < 4; i++)
+        own_sent[u].push_back(OWN_SENT[u][i]);
+      own_unsent[u] = OWN_UNSENT[u];
+      next[u] = OWN_UNSENT[u];
+    end
+
+    // The listed records, each checked to be its agreement's next unsent SN
+    for (int i = 0; i < 58; i++) begin
+      k = 0;
+      while (k < 31 && users[k] != OWN_RECORDS[i][0])
+        k++;
+      if (users[k] != OWN_RECORDS[i][0] || 12'(own_starts[k] + next[k]) != 12'(OWN_RECORDS[i][1]))
+        fail($sformatf("fixed record %0d (%0d:%0d) is not the next unsent SN of a user", i,
+                       OWN_RECORDS[i][0], OWN_RECORDS[i][1]));
+      own_order.push_back(k);
+      next[k]++;
+    end
+
+    // Then the listed agreements once more, in the same order
+    for (int i = 0; own_order.size() < 96; i++)
+      if (next[own_order[i]] < 1024) begin
+        own_order.push_back(own_order[i]);
+        next[own_order[i]]++;
+      end
+  endfunction
+
+  // A hole by scoreboard position between low and high, as an offset from
+  // the window start. Offset 1023 is never a hole, so that an acknowledged
+  // offset lies past every hole.
+  function int draw_own_hole(int k, int low, int high);
+    int offset;
+    do
+      offset = (low + draw(high - low + 1) - own_starts[k] % 1024 + 1024) % 1024;
+    while (offset == 1023 || offset inside {own_holes[k]});
+    return offset;
+  endfunction
+
+  // A frame of distribution d: agreements of alternate parity from an even
+  // first user, or all even, on rows of their own; holes as for the frames
+  // above; four other SNs below offset 960 sent before the frame; and 96
+  // records, each for a user drawn among those with room left in the window
+  function void draw_own_frame(int d, bit even);
+    bit agreement_used [512];
+    bit row_used [256];
+    int room [$];
+    int next [32];
+    int a;
+    int row;
+    int high;
+    int offset;
+
+    foreach (agreement_used[i])
+      agreement_used[i] = 1'b0;
+    foreach (row_used[i])
+      row_used[i] = 1'b0;
+    users.delete();
+    for (int k = 0; k < 32; k++) begin
+      do
+        a = 2 * draw(256) + (even ? 0 : k % 2);
+      while (agreement_used[a]);
+      agreement_used[a] = 1'b1;
+      users.push_back(a);
+      do
+        row = draw(256);
+      while (row_used[row]);
+      row_used[row] = 1'b1;
+      do
+        own_aids[k] = 256 * draw(8) + row;
+      while (own_aids[k] == 0 || own_aids[k] > 2007);
+      own_tids[k] = draw(8);
+      own_starts[k] = draw(4096);
+      own_holes[k].delete();
+      own_sent[k].delete();
+    end
+
+    case (d)
+      1:
+        for (int h = 0; h < 64; h++)
+          own_holes[31].push_back(draw_own_hole(31, 0, 1023));
+      2:
+        for (int k = 28; k < 32; k++)
+          for (int h = 0; h < 16; h++)
+            own_holes[k].push_back(draw_own_hole(k, 64 * h, 64 * h + 63));
+      3:
+        for (int k = 24; k < 32; k++)
+          for (int w = 0; w < 8; w++)
+            own_holes[k].push_back(draw_own_hole(k, 128 * w, 128 * w + 127));
+      default:
+        for (int k = 0; k < 32; k++)
+          for (int h = 0; h < 2; h++)
+            own_holes[k].push_back(draw_own_hole(k, 0, 1023));
+    endcase
+
+    for (int k = 0; k < 32; k++) begin
+      high = 0;
+      foreach (own_holes[k][h])
+        if (own_holes[k][h] > high)
+          high = own_holes[k][h];
+      own_unsent[k] = (high + 2 > 960) ? high + 2 : 960;
+      next[k] = own_unsent[k];
+      while (own_sent[k].size() < 4) begin
+        offset = draw(960);
+        if (!(offset inside {own_holes[k]}) && !(12'(own_starts[k] + offset) inside {own_sent[k]}))
+          own_sent[k].push_back(12'(own_starts[k] + offset));
+      end
+    end
+
+    own_order.delete();
+    for (int i = 0; i < 96; i++) begin
+      room.delete();
+      for (int k = 0; k < 32; k++)
+        if (next[k] < 1024)
+          room.push_back(k);
+      a = room[draw(room.size())];
+      own_order.push_back(a);
+      next[a]++;
+    end
+  endfunction
+
+  // One frame of the users and records above. The first record is taken at
+  // the edge after the first beat, and one more joins the TX MAC's queue
+  // every other cycle. The queue offers them back to back once txr_ready
+  // has kept them waiting. With ready 0, rty_ready is low from before the
+  // frame until 400 cycles after its first beat.
+  task run_own_frame(int d, bit ready, string name);
+    ba_user_t list [$];
+    bit [63:0] records [$];
+    bit [1023:0] bitmap;
+    int next [32];
+    int count [32];
+    int id;
+    int k;
+
+    setup_own();
+
+    // Holes and other SNs, then the block idle
+    rty_mode = 0;
+    txr_gap_mode = 0;
+    for (k = 0; k < 32; k++) begin
+      foreach (own_holes[k][h])
+        transmit(users[k], 12'(own_starts[k] + own_holes[k][h]));
+      foreach (own_sent[k][i])
+        transmit(users[k], 12'(own_sent[k][i]));
+    end
+    wait_txr_idle();
+    rty_mode = ready ? 0 : 2;
+    repeat (200) @(posedge vif.clk);
+
+    // Bitmaps up to the first unsent offset, without the holes
+    list.delete();
+    for (k = 0; k < 32; k++) begin
+      bitmap = ones(own_unsent[k]);
+      foreach (own_holes[k][h])
+        bitmap[own_holes[k][h]] = 1'b0;
+      list.push_back(agreement_user(users[k], 12'(own_starts[k]), 1024, bitmap));
+      next[k] = own_unsent[k];
+      count[k] = 0;
+    end
+    foreach (own_order[i]) begin
+      k = own_order[i];
+      records.push_back(transmit_record(users[k], 12'(own_starts[k] + next[k])));
+      next[k]++;
+      count[k]++;
+    end
+
+    // A set may land before or after its user's words, so the outstanding
+    // count may include it
+    for (k = 0; k < 32; k++)
+      model.outstanding_slack[users[k]] = count[k];
+
+    // The frame is queued at a falling edge, so that the RX driver takes it
+    // at the next rising edge and its first beat is taken one edge later
+    own_first_record = records[0];
+    own_first_cycle = -1;
+    own_watch = 1'b1;
+    @(negedge vif.clk);
+    id = send_multi(list);
+    @(posedge vif.clk);
+    foreach (records[i]) begin
+      if (i > 0)
+        @(negedge vif.clk);
+      @(negedge vif.clk);
+      txr_queue.push_back(records[i]);
+    end
+    judge_frame(id, d, ready, name, ready ? 0 : 400);
+    own_watch = 1'b0;
+    for (k = 0; k < 32; k++)
+      model.outstanding_slack[users[k]] = 0;
+
+    if (own_first_cycle - frame_first_cycle[id] != 1)
+      fail($sformatf("frame %s: first transmit record taken %0d cycles after the first beat, expected 1",
+                     name, own_first_cycle - frame_first_cycle[id]));
+  endtask
+
+  task test_own_fixed();
+    string name;
+    load_own_fixed();
+    name = "own_fixed";
+    run_own_frame(0, 1'b0, name);
+    check_counters("own fixed");
+    note($sformatf("%0d frames, %0d above %0d cycles", frames_run, frames_over, bound));
+  endtask
+
+  // Each round sends the four distributions with agreements of alternate
+  // parity and all even, each with rty_ready high and held low
+  task test_own_drawn();
+    string names [4];
+    string name;
+    names = '{"spread", "last_user", "last_four", "last_eight"};
+    draw_state = 32'(seed) * 32'h9e37_79b9 + 32'h2545_f491;
+    if (draw_state == 0)
+      draw_state = 1;
+    for (int round = 1; round <= own_rounds; round++)
+      for (int d = 0; d < 4; d++)
+        for (int even = 0; even < 2; even++)
+          for (int ready = 1; ready >= 0; ready--) begin
+            draw_own_frame(d, 1'(even));
+            name = $sformatf("own_%s_%s_%s_%0d", names[d], even ? "even" : "alternate",
+                             ready ? "high" : "low", round);
+            run_own_frame(d, 1'(ready), name);
+          end
+    check_counters("own drawn");
+    note($sformatf("%0d frames, %0d above %0d cycles", frames_run, frames_over, bound));
+  endtask
+
   task run_throughput();
+    string own;
+    own = "";
     test_name = "throughput";
     watchdog_us = 1500.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     void'($value$plusargs("bound=%d", bound));
     void'($value$plusargs("even_rounds=%d", even_rounds));
+    void'($value$plusargs("own=%s", own));
+    void'($value$plusargs("own_rounds=%d", own_rounds));
     trace = $test$plusargs("trace");
     fork
       watchdog();
@@ -373,7 +734,12 @@ package bam_throughput_pkg;
     #1;
     note($sformatf("run throughput, seed %0d, clk %0.5f ns, bound %0d cycles", seed, period_ns, bound));
     initial_reset();
-    test_throughput();
+    case (own)
+      "": test_throughput();
+      "fixed": test_own_fixed();
+      "drawn": test_own_drawn();
+      default: fail($sformatf("no frames named own=%s", own));
+    endcase
     quiesce();
     if (records_expected() != 0)
       fail("records still expected at the end");
