@@ -150,7 +150,7 @@ package bam_throughput_pkg;
       if (count > port + 1)
         fail($sformatf("frame %s: FRAME_CYCLES %0d, more than 1 past the port count %0d", name, count, port));
     end else if (ready_after > 0) begin
-      while (cycle < frame_first_cycle[id] + ready_after - 1)
+      while (cycle < frame_first_cycle[id] + longint'(ready_after) - 1)
         @(negedge vif.clk);
       if (frame_records_left[id] == 0 || vif.rty_valid !== 1'b1)
         fail($sformatf("frame %s: no record waits at a closed retry port", name));
@@ -320,7 +320,7 @@ package bam_throughput_pkg;
         int'(vif.txr_data[61:53]) == sets_agreement && vif.txr_data[63:62] == 2'd0)
       sets_first_cycle = cycle;
     if (vif.txr_valid === 1'b1 && vif.txr_ready === 1'b1 && own_first_cycle < 0 && own_watch &&
-        vif.txr_data[63:26] == own_first_record[63:26])
+        vif.txr_data[63:26] == own_first_record)
       own_first_cycle = cycle;
     super.monitor_clk();
   endfunction
@@ -445,7 +445,7 @@ package bam_throughput_pkg;
   // First record of the frame, seen before the environment's monitor moves
   // the cycle count
   bit own_watch = 1'b0;
-  bit [63:0] own_first_record;
+  bit [63:26] own_first_record;
   longint own_first_cycle = -1;
 
   // The drawn frames take their draws from this generator and not from
@@ -591,8 +591,8 @@ package bam_throughput_pkg;
       next[k] = own_unsent[k];
       while (own_sent[k].size() < 4) begin
         offset = draw(960);
-        if (!(offset inside {own_holes[k]}) && !(12'(own_starts[k] + offset) inside {own_sent[k]}))
-          own_sent[k].push_back(12'(own_starts[k] + offset));
+        if (!(offset inside {own_holes[k]}) && !((own_starts[k] + offset) % 4096 inside {own_sent[k]}))
+          own_sent[k].push_back((own_starts[k] + offset) % 4096);
       end
     end
 
@@ -661,7 +661,7 @@ package bam_throughput_pkg;
 
     // The frame is queued at a falling edge, so that the RX driver takes it
     // at the next rising edge and its first beat is taken one edge later
-    own_first_record = records[0];
+    own_first_record = records[0][63:26];
     own_first_cycle = -1;
     own_watch = 1'b1;
     @(negedge vif.clk);
@@ -697,6 +697,8 @@ package bam_throughput_pkg;
   task test_own_drawn();
     string names [4];
     string name;
+    string parity;
+    string port;
     names = '{"spread", "last_user", "last_four", "last_eight"};
     draw_state = 32'(seed) * 32'h9e37_79b9 + 32'h2545_f491;
     if (draw_state == 0)
@@ -706,8 +708,9 @@ package bam_throughput_pkg;
         for (int even = 0; even < 2; even++)
           for (int ready = 1; ready >= 0; ready--) begin
             draw_own_frame(d, 1'(even));
-            name = $sformatf("own_%s_%s_%s_%0d", names[d], even ? "even" : "alternate",
-                             ready ? "high" : "low", round);
+            parity = (even == 1) ? "even" : "alternate";
+            port = (ready == 1) ? "high" : "low";
+            name = $sformatf("own_%s_%s_%s_%0d", names[d], parity, port, round);
             run_own_frame(d, 1'(ready), name);
           end
     check_counters("own drawn");
