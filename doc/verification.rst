@@ -537,8 +537,9 @@ The workload run draws its holes from one seed, so a distribution can meet
 throughput" shows such a frame: the spread distribution sent a second time
 with the holes of its first frame took 186 cycles, against 177 with fresh
 holes. A second bench of the top, ``bam_throughput_tb``, therefore sends the
-workload's frames on further seeds, and frames whose agreements are all even,
-and fails on every count above 180.
+workload's frames on further seeds, frames whose agreements are all even, and
+frames whose transmit records belong to their own agreements, and fails on
+every count above 180.
 
 .. list-table::
    :header-rows: 1
@@ -677,6 +678,98 @@ each word of users 24 to 31 took 186 cycles, whatever agreements and holes
 were drawn for it. With the fixed agreements and the starts shuffled, or
 with drawn starts and the fixed hole offsets, the frames stayed near the
 drawn ones.
+
+Transmit records of the frame's own agreements
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frames above send their transmit records to agreements outside the
+frame. A TX MAC can just as well send the next MPDUs of the stations whose
+BlockAck is being applied, and the plusarg ``+own`` selects frames that do
+this, in place of the frames above. Each user acknowledges every offset of
+its window below its first unsent offset except its holes, and every
+transmit record of the frame carries the next unsent SN of one of the
+frame's agreements. Such a record is new, lies past its user's acknowledged
+edge and stays inside the window (Shoreline-BAM specification, Transmit
+record).
+
+Before each frame the bench sets up the 32 agreements with size code 15,
+each on a map row that holds only its own entry. It sends a transmit record
+for each hole and for four other SNs below the first unsent offset, and then
+leaves the block idle for 200 cycles. The frame's 133 beats are offered back
+to back. The first record of the frame is taken at the edge after the first
+beat, which the bench checks, and one more joins the TX MAC's queue every
+other cycle, 96 in all. The queue offers a record from its arrival, or from
+the edge after the record before it was taken if that is later, so records
+that ``txr_ready`` has kept waiting go back to back. Held low, ``rty_ready``
+is low from before the frame until 400 cycles after the first beat.
+
+Records, contexts, scoreboard words and ``FRAME_CYCLES`` are checked as for
+the frames above. A set of the frame may land before or after its user's
+words, so the outstanding count of an agreement may include up to as many
+sets as the frame sent to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Plusarg
+     - Frames
+   * - ``+own=fixed``
+     - ``own_fixed``, the configuration of the package's ``OWN_`` tables
+       (agreements, AIDs, TIDs, window starts, two holes and four other SNs
+       a user, first unsent offsets), with ``rty_ready`` held low. Its
+       records are the 58 of ``OWN_RECORDS``, which the bench checks to be
+       each agreement's next unsent SN, and then 38 more to the same
+       agreements in the same order, each again at its agreement's next
+       unsent SN
+   * - ``+own=drawn``
+     - ``own_D_P_R_N``, with the distributions ``spread``, ``last_user``,
+       ``last_four`` and ``last_eight`` of the frames above, agreements of
+       alternate parity from an even user 0 or all even (``alternate``,
+       ``even``), and ``rty_ready`` high or held low. ``N`` counts the
+       rounds of 16 frames, one by default, and ``+own_rounds=N`` changes
+       the number
+
+In a drawn frame the agreements, map rows, AIDs (1 to 2,007), TIDs and
+window starts are drawn for every user. Holes are drawn by scoreboard
+position as above, but never at offset 1023. The first unsent offset is
+960, or two past the user's last hole when that is later, so that an
+acknowledged offset lies past every hole. The four other SNs lie below
+offset 960. Each of the 96 records goes to a user drawn among those whose
+window still has room. These draws come from a generator in the package,
+seeded by ``+seed``, and not from ``$urandom``, so the simulator and
+Verilator send the same frames.
+
+The runs of these frames are ``+own=fixed`` and ``+own=drawn`` with
+``+seed=1``, ``+seed=7``, ``+seed=12`` and ``+seed=14``. On the RTL of
+``c71cd32`` each of them fails on the frames below, and the other 57 drawn
+frames took 154 to 179 cycles. Every record, context, scoreboard word and
+counter agreed with the model, and Verilator gave the same count for every
+frame as the simulator. A run takes under a minute in the simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Frames above 180 on ``c71cd32``
+   * - ``+own=fixed``
+     - ``own_fixed`` 187
+   * - ``+own=drawn +seed=1``
+     - ``own_last_four_alternate_high_1`` 185 (port 200),
+       ``own_last_eight_even_low_1`` 187
+   * - ``+own=drawn +seed=7``
+     - ``own_spread_even_low_1`` 191, ``own_last_four_even_high_1`` 188
+       (port 193)
+   * - ``+own=drawn +seed=12``
+     - ``own_last_eight_alternate_high_1`` 192 (port 197)
+   * - ``+own=drawn +seed=14``
+     - ``own_spread_even_high_1`` 191 (port 192),
+       ``own_last_user_alternate_low_1`` 186
+
+Over seeds 1 to 16, 23 of the 256 drawn frames were above 180, the highest
+194 (``own_last_four_even_high_1``, seed 4). Eighteen of them had every
+agreement even, and none was a ``last_user`` frame of even agreements or a
+``spread`` frame of alternate parity.
 
 Directed bench
 --------------
