@@ -547,7 +547,7 @@ package bam_directed_pkg;
   // holes keep each record out of the short form, which would leave room in
   // the queue's ring. User u1 of agreement 119 (start 2,000) follows with a
   // hole in every word and keeps its slot. The record for the new SN 2,010
-  // then waits in the held stage, and a BlockAck user u2 acknowledging 2,010
+  // then waits in the parked stage, and a BlockAck user u2 acknowledging 2,010
   // arrives behind it. Once the port opens, 2,010 must end acknowledged.
   task test_user_behind_record();
     int list [$];
