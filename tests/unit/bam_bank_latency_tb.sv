@@ -66,6 +66,8 @@ module bam_bank_latency_tb;
     .taking_go(1'b0),
     .taking_agreement('0),
     .taking_slot('0),
+    .slots_held(),
+    .ba_held('0),
     .advance_valid(advance_valid),
     .advance_ready(advance_ready),
     .advance(advance),
