@@ -11,14 +11,17 @@ def = "$build/orfs/results/asap7/bam/base/6_final.def"
 gds = "$build/orfs/results/asap7/bam/base/6_final.gds"
 
 # Throughput frames on further seeds, the spread frame whose second pass
-# gets the first pass's holes, and frames whose agreements are all even with
-# window starts off the block boundaries, each failing above 180 cycles
+# gets the first pass's holes, frames whose agreements are all even with
+# window starts off the block boundaries, and frames whose transmit records
+# take the next SNs of their own agreements, each failing above 180 cycles
 [[extra_bench]]
 top = "bam_throughput_tb"
 files = ["tb/bam_ref_pkg.sv", "tb/bam_frame_pkg.sv", "tb/bam_tb_if.sv", "tb/bam_env_pkg.sv",
          "tests/bench/bam_throughput_pkg.sv", "tests/bench/bam_throughput_tb.sv"]
 inc = ["tb"]
-plusargs = ["+seed=1", "+seed=21", "+seed=22", "+seed=23", "+seed=24"]
+plusargs = ["+seed=1", "+seed=21", "+seed=22", "+seed=23", "+seed=24",
+            "+own=fixed", "+own=drawn +seed=1", "+own=drawn +seed=7", "+own=drawn +seed=12",
+            "+own=drawn +seed=14"]
 
 # Directed cases: retry limits 0 to 2, users waiting in the lookup's front
 # stage, a retransmission that the window start has already passed, also
