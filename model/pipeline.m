@@ -116,11 +116,12 @@ var
   merge : array [word_t] of operation_t;
   result : array [word_t] of operation_t;
 
-  -- transmit port, input register, held stage and waiting sets of one word
+  -- transmit port, input register, held and parked stages, and waiting sets of one word
   offer : 0..AGREEMENTS+1;
   port_passed : boolean;
   intake : transmit_t;
   held : transmit_t;
+  parked : transmit_t;
   set : transmit_t;
   advance_hold : boolean;
   clear_age : 0..CLEAR_PATIENCE;
@@ -291,7 +292,14 @@ end;
 
 function records_waiting(a : agreement_t) : boolean;
 begin
-  return holds_record(intake, a) | holds_record(held, a) | holds_record(set, a);
+  return holds_record(intake, a) | holds_record(held, a) | holds_record(parked, a)
+         | holds_record(set, a);
+end;
+
+-- a record that waits in its stage for a user of its agreement
+function waits_for_user(t : transmit_t) : boolean;
+begin
+  return t.valid & !t.passed & owned[transmit_agreement(t.source)];
 end;
 
 function overtaken(var chosen : array [word_t] of operation_t; t : transmit_t) : boolean;
@@ -307,6 +315,59 @@ procedure idle_transmit(var t : transmit_t);
 begin
   undefine t;
   t.valid := false;
+end;
+
+-- room in the set buffer, which holds one word
+function set_place(t : transmit_t) : boolean;
+begin
+  return !set.valid | set.source = t.source;
+end;
+
+-- a passed record leaves its stage and sets nothing
+procedure drop_transmit(var t : transmit_t);
+var
+  a : agreement_t;
+  w : word_t;
+  m : mask_t;
+begin
+  a := transmit_agreement(t.source);
+  w := transmit_word(t.source);
+  m := transmit_bits(t.source);
+  for i : bit_t do
+    if m[i] then
+      if mpdu[a][w][i] = Late then
+        mpdu[a][w][i] := Passed;
+      elsif mpdu[a][w][i] = Stale then
+        mpdu[a][w][i] := Idle;
+      else
+        error "transmit record dropped that no window move passed";
+      endif;
+    endif;
+  endfor;
+  idle_transmit(t);
+end;
+
+procedure fill_set(var t : transmit_t);
+var
+  a : agreement_t;
+  w : word_t;
+  m : mask_t;
+begin
+  a := transmit_agreement(t.source);
+  w := transmit_word(t.source);
+  m := transmit_bits(t.source);
+  for i : bit_t do
+    if m[i] & (mpdu[a][w][i] = Late | mpdu[a][w][i] = Stale) then
+      error "transmit record sets a place that a window move passed";
+    endif;
+  endfor;
+  if set.valid then
+    set.ahead := set.ahead | t.ahead;
+  else
+    set := t;
+    undefine set.passed;
+  endif;
+  idle_transmit(t);
 end;
 
 procedure idle_operation(var op : operation_t);
@@ -457,7 +518,7 @@ end;
 function drained() : boolean;
 begin
   return !current.valid & !parser.valid & !advance.valid & fill = 0
-         & offer = 0 & !intake.valid & !held.valid & !set.valid
+         & offer = 0 & !intake.valid & !held.valid & !parked.valid & !set.valid
          & !pair[0].valid & !pair[1].valid & clearing = 0
          & spilled = 0 & queued = 0 & notices = 0
          & forall a : agreement_t do forall k : word_t do forall i : bit_t do
@@ -518,6 +579,9 @@ var
   acknowledging : boolean;
   new_merge : array [word_t] of operation_t;
   new_result : array [word_t] of operation_t;
+  parked_before : boolean;
+  dropped : boolean;
+  filled : boolean;
   moved : boolean;
 begin
   moved := false;
@@ -541,7 +605,7 @@ begin
   else
     user_blocked := parser.valid & records_waiting(parser.agreement);
   endif;
-  port_open := !(intake.valid & held.valid) & !user_blocked;
+  port_open := !(intake.valid & (held.valid | parked.valid)) & !user_blocked;
 
   -- TX MAC: a new record stays on the port until it is taken
   new_offer := offer = 0 & offer_transmit > 0;
@@ -795,7 +859,8 @@ begin
   endfor;
 
   -- a record taken before the user took its slot reaches the bank first, or with the user's word
-  if overtaken(chosen, intake) | overtaken(chosen, held) | overtaken(chosen, set) then
+  if overtaken(chosen, intake) | overtaken(chosen, held) | overtaken(chosen, parked)
+     | overtaken(chosen, set) then
     error "user word overtakes a transmit record of its agreement";
   endif;
 
@@ -871,53 +936,49 @@ begin
     endif;
   endfor;
 
-  -- Held stage: compared with the notice just written only. It waits while its agreement
-  -- holds a slot, which is given back after the notice, and a passed record leaves at once.
-  if held.valid then
-    if written_valid then
-      if passes(written, held.source) & !held.passed then
-        cover "held record passed by the notice of a user in flight" true;
-        held.passed := true;
+  -- Held and parked stages: each compared with the notice just written only. A record waits
+  -- while its agreement holds a slot, which is given back after the notice, and a passed
+  -- record leaves at once. The set buffer takes one record a cycle, the held stage's first.
+  parked_before := parked.valid;
+  if written_valid then
+    if held.valid then
+      if passes(written, held.source) then held.passed := true; endif;
+    endif;
+    if parked.valid then
+      if passes(written, parked.source) & !parked.passed then
+        cover "parked record passed by the notice of a user in flight" true;
+        parked.passed := true;
       endif;
     endif;
-    a := transmit_agreement(held.source);
-    w := transmit_word(held.source);
-    sending := transmit_bits(held.source);
+  endif;
+  dropped := held.valid & held.passed | parked.valid & parked.passed;
+  cover "transmit record dropped for a window move" dropped;
+  filled := false;
+  if held.valid then
     if held.passed then
-      cover "transmit record dropped for a window move" true;
-      for i : bit_t do
-        if sending[i] then
-          if mpdu[a][w][i] = Late then
-            mpdu[a][w][i] := Passed;
-          elsif mpdu[a][w][i] = Stale then
-            mpdu[a][w][i] := Idle;
-          else
-            error "transmit record dropped that no window move passed";
-          endif;
-        endif;
-      endfor;
-      idle_transmit(held);
+      drop_transmit(held);
       moved := true;
-    elsif owned[a] then
+    elsif !owned[transmit_agreement(held.source)] & set_place(held) then
+      cover "record passes one that waits for its agreement" waits_for_user(parked);
+      fill_set(held);
+      filled := true;
+      moved := true;
+    endif;
+  endif;
+  if parked.valid then
+    if parked.passed then
+      drop_transmit(parked);
+      moved := true;
+    elsif owned[transmit_agreement(parked.source)] then
       cover "transmit record waits for a user of its agreement" true;
-    elsif !set.valid | set.source = held.source then
-      for i : bit_t do
-        if sending[i] & (mpdu[a][w][i] = Late | mpdu[a][w][i] = Stale) then
-          error "transmit record sets a place that a window move passed";
-        endif;
-      endfor;
-      if set.valid then
-        set.ahead := set.ahead | held.ahead;
-      else
-        set := held;
-        undefine set.passed;
-      endif;
-      idle_transmit(held);
+    elsif !filled & set_place(parked) then
+      fill_set(parked);
       moved := true;
     endif;
   endif;
 
-  -- input register: compared with every move that the TX MAC has not taken
+  -- Input register: compared with every move that the TX MAC has not taken. A record whose
+  -- agreement holds a slot goes only to the parked stage, and only when that stage was empty.
   if intake.valid then
     for k : 0..NOTICES-1 do
       if k < notices then
@@ -927,8 +988,12 @@ begin
     if popped_valid then
       if passes(popped, intake.source) then intake.passed := true; endif;
     endif;
-    if !held.valid then
+    if !owned[transmit_agreement(intake.source)] & !held.valid then
       held := intake;
+      idle_transmit(intake);
+      moved := true;
+    elsif !parked_before then
+      parked := intake;
       idle_transmit(intake);
       moved := true;
     endif;
@@ -1002,7 +1067,7 @@ begin
     cover "user waits for a transmit record of its agreement"
       candidate.valid & !owned[candidate.agreement] & user_blocked;
     if candidate.valid & !owned[candidate.agreement] & !user_blocked
-       & (!AMENDED | !candidate.advance | !intake.valid & !held.valid & !set.valid) then
+       & (!AMENDED | !candidate.advance | !intake.valid & !held.valid & !parked.valid & !set.valid) then
       -- Amended: an advance waits for the sets to drain, because a set that waits there is
       -- older than the advance and would otherwise issue after the advance's clears.
       a := candidate.agreement;
@@ -1039,6 +1104,7 @@ begin
       endfor;
       if holds_record(intake, a) then intake.ahead := true; endif;
       if holds_record(held, a) then held.ahead := true; endif;
+      if holds_record(parked, a) then parked.ahead := true; endif;
       if holds_record(set, a) then set.ahead := true; endif;
       owned[a] := true;
       moved := true;
@@ -1139,6 +1205,7 @@ begin
   undefine port_passed;
   idle_transmit(intake);
   idle_transmit(held);
+  idle_transmit(parked);
   idle_transmit(set);
   advance_hold := false;
   undefine clear_age;
