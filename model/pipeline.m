@@ -582,6 +582,7 @@ var
   parked_before : boolean;
   dropped : boolean;
   filled : boolean;
+  loaded : boolean;
   moved : boolean;
 begin
   moved := false;
@@ -954,6 +955,7 @@ begin
   dropped := held.valid & held.passed | parked.valid & parked.passed;
   cover "transmit record dropped for a window move" dropped;
   filled := false;
+  loaded := false;
   if held.valid then
     if held.passed then
       drop_transmit(held);
@@ -991,12 +993,22 @@ begin
     if !owned[transmit_agreement(intake.source)] & !held.valid then
       held := intake;
       idle_transmit(intake);
+      loaded := true;
       moved := true;
     elsif !parked_before then
       parked := intake;
       idle_transmit(intake);
       moved := true;
     endif;
+  endif;
+
+  -- A record whose agreement has nothing in flight stays in the input register or the held
+  -- stage only behind a record that waits for the set buffer, never behind one that waits
+  -- for its agreement.
+  if intake.valid & !owned[transmit_agreement(intake.source)]
+     & !(held.valid & !waits_for_user(held))
+     | held.valid & !loaded & !owned[transmit_agreement(held.source)] & set_place(held) then
+    error "transmit record waits behind one that waits for its agreement";
   endif;
 
   -- banks: merge, write-back, read or forward
