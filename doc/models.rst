@@ -86,9 +86,9 @@ Every size is cut to the smallest value at which requests still collide.
      - 1 window record
      - 1 notice
    * - Transmit records in the dispatcher
-     - input register, held stage, set buffer of 2 words
+     - input register, held and parked stages, set buffer of 2 words
      - none
-     - input register, held stage, set buffer of 1 word
+     - input register, held and parked stages, set buffer of 1 word
    * - Lanes, banks
      - 4, 16
      - none
@@ -152,7 +152,7 @@ Results
    * - ``messages``, window 4, limit 2, with window records
      - 1,236,508
      - 12,641,940
-     - 156 s
+     - 142 s
      - pass, all three covers hit
    * - ``messages`` as specified, with window records
      - 37
@@ -185,26 +185,26 @@ Results
      - below 1 s
      - fail, case C2
    * - ``pipeline``
-     - 1,495,491
-     - 22,548,392
-     - 190 s
-     - pass, all fifteen covers hit
+     - 1,527,213
+     - 22,946,236
+     - 149 s
+     - pass, all sixteen covers hit
    * - ``pipeline`` as specified
-     - 3,873
-     - 21,580
-     - 1 s
+     - 1,002
+     - 3,192
+     - below 1 s
      - fail, case C3
    * - ``pipeline`` as specified, with advances still waiting for the
        records of their agreement, run by hand
-     - 1,545,084
-     - 23,278,020
-     - 197 s
+     - 1,576,812
+     - 23,673,272
+     - 156 s
      - no error
    * - ``pipeline`` with the retry port stalled at most 1 cycle in a row,
        run by hand
-     - 909,319
-     - 11,901,472
-     - 105 s
+     - 932,248
+     - 12,152,760
+     - 82 s
      - no error, the cover of the queue's capacity not hit
    * - ``pipeline`` of release 2.0 before the dispatcher mends
      - 838,932
@@ -218,16 +218,18 @@ Results
      - no error, three covers not hit
 
 The first two rows of each model are ``make model`` and
-``make model-as-specified`` on the models after the dispatcher mends, with
-``MODEL_BUILD`` outside the repository and three threads pinned to three
-cores, and the rows run by hand used the same settings. The other rows used
-four threads, and the pipeline runs of release 2.0 were pinned to two cores, so their times are
-longer. The model before the mends took 133 s on three cores. As specified,
-the pipeline model now reaches C3 in four cycles without a user, because the
-input register and the held stage delay the set enough for the advance to read
-its context first. Release 1.2's pipeline model reached 1,406,515 states in
-203 s (7,903 as specified), and 1,418,533 with the advance's hold ended by its
-last word alone. Before the second lookup word was added, with 2 credits, it
+``make model-as-specified`` on the models with the parked stage (Parked
+stage, below), four threads pinned to four cores, and the two pipeline rows
+run by hand used the same settings. Before the parked stage the pipeline
+model passed at 1,495,491 states, in 190 s on three cores and in 148 s on the
+four cores above. The other rows used four threads, and the pipeline runs of
+release 2.0 were pinned to two cores, so their times are longer. The model
+before the mends took 133 s on three cores. As specified, the pipeline model
+reaches C3 in four cycles without a user, because the input register and the
+held stage delay the set enough for the advance to read its context first.
+Release 1.2's pipeline model reached 1,406,515 states in 203 s (7,903 as
+specified), and 1,418,533 with the advance's hold ended by its last word
+alone. Before the second lookup word was added, with 2 credits, it
 reached 1,052,793 states in 122 s. No new counterexample was found.
 
 The message model checks these properties:
@@ -301,6 +303,11 @@ The pipeline model checks these:
 - Users behind records. No word of a user issues to a bank ahead of a
   transmit record of its agreement that was taken before the user took its
   slot.
+- Records behind waiting records. A transmit record whose agreement has
+  nothing in flight stays in the input register or the held stage only behind
+  a record that waits for the set buffer, never behind one that waits for its
+  agreement. A record on the port may still wait behind a second waiting
+  record in the input register, which the model does not check.
 - Drain. With no new input and the retry port stalled for at most two cycles
   in a row, something moves on at least every third cycle (an operation, a
   word, a record, a transmit record, a notice, a user or a context write)
@@ -314,17 +321,19 @@ The pipeline model checks these:
 The message model has three covers: a window-start MPDU retried
 ``limit - 1`` times and still holding the start, a drop at the limit
 waiting in the queue, and a late retransmission dropped by the block. The
-pipeline model has fifteen. Eight are those of release 2.0: a user's second
+pipeline model has sixteen. Eight are those of release 2.0: a user's second
 word issues ahead of its first, the credits run out while a user still has a
 word waiting, two hand-back clears issue in one cycle, a younger clear is
 held off the bank of an offered lookup word, a word's records are written in
 two cycles, a record is held by the three-word limit, records are held by the
 queue's capacity, and a context write waits for its user's records. Seven
-are new: the oldest clear gives way to a lookup word, a younger clear issues
-ahead of the older one, a transmit record waits for a user of its agreement,
-a user waits for a transmit record of its agreement, a record held for a user
-in flight is passed by that user's notice, a record on the port is passed by
-a window record taken while it waits, and a transmit record is dropped. A
+came with the dispatcher mends: the oldest clear gives way to a lookup word,
+a younger clear issues ahead of the older one, a transmit record waits for a
+user of its agreement, a user waits for a transmit record of its agreement, a
+parked record is passed by the notice of the user that it waits for, a record
+on the port is passed by a window record taken while it waits, and a transmit
+record is dropped. The last came with the parked stage: a record of another
+agreement reaches the set buffer while a record waits in the parked stage. A
 cover that is not hit fails the run. The younger clear's cover now counts a
 clear that waits while an offered word needs its bank, whether or not a lane
 and the bank's history would let it issue, because the bank's history and
@@ -572,16 +581,16 @@ and entries leave from the head. A record waits until its word's clear has
 left the queue, and a user's context write until all of its clears have.
 
 A transmit record stays on the port until it is taken, and then passes the
-input register and the held stage on its way to the set buffer. The input
-register compares it with every window notice that the TX MAC has not taken:
-those in the FIFO, the one written in that cycle and the one taken on the
-retry port in that cycle. The port keeps what each notice taken while the
-record waits there tells it. The held stage compares the record with the
-notice written in that cycle only, and waits while a user or advance of its
-agreement holds a slot. A passed record is dropped at once. A user or
-advance takes no slot while a record of its agreement is in the input
-register, the held stage or the set buffer, and ``txr_ready`` is low
-meanwhile, as it is while both registers are full.
+input register and one of two held stages on its way to the set buffer
+(Parked stage, below). The input register compares it with every window
+notice that the TX MAC has not taken: those in the FIFO, the one written in
+that cycle and the one taken on the retry port in that cycle. The port keeps
+what each notice taken while the record waits there tells it. A held stage
+compares its record with the notice written in that cycle only, and the
+record waits there while a user or advance of its agreement holds a slot. A
+passed record is dropped at once. A user or advance takes no slot while a
+record of its agreement is in the input register, a held stage or the set
+buffer, and ``txr_ready`` is low meanwhile.
 
 The pipeline model has no SN space, so a move stands for its SN test by the
 places that it passes. A user that acknowledges also moves the window start
@@ -600,9 +609,9 @@ BlockAck moves the window start past it, and its retransmission can reach
 the block before the window record reaches the TX MAC.
 
 Each new check was shown to fail on a copy with one rule broken, run by hand
-outside the repository with the same commands and three threads. The rows
-marked none broke a rule that no check of the models tells from the right
-one.
+outside the repository with the same commands and three threads, on the
+model of that time, which had one held stage. The rows marked none broke a
+rule that no check of the models tells from the right one.
 
 .. list-table::
    :header-rows: 1
@@ -672,7 +681,7 @@ window start to 2. The retry record leaves, and the TX MAC retransmits SN 0
 because it has not yet taken the window record for 2. Had the block set the
 bit, the place would stand for an SN that the window has passed.
 
-The advance's wait for the input register and the held stage adds nothing,
+The advance's wait for the input register and the held stages adds nothing,
 because an advance, like a user, takes no slot while a record of its
 agreement waits, and records of other agreements cannot meet its clears.
 That wait alone also keeps C3 out (the pipeline run as specified with it
@@ -685,12 +694,106 @@ word that does not issue waits for a bank that is closed to its row, and for
 the clear to be able to take it instead, something of the clear's agreement
 must have issued there in the cycle before. With two agreements that
 agreement holds its slot, so its words have all returned, its transmit
-records wait in the held stage, and its other clear is on the other bank.
+records wait in the parked stage or the input register, and its other clear
+is on the other bank.
 A younger clear is therefore held off only a bank that the word takes
 anyway, and no word waits two cycles on the bank of a clear that gives way.
 We removed a cover of the oldest clear issuing after two cycles of giving
 way for that reason. No counterexample
 against the specification was found.
+
+Parked stage
+~~~~~~~~~~~~
+
+With one held stage, a record whose agreement had a user in flight waited in
+that stage, and the record behind it in the input register could not move.
+A user of that second record's agreement then waited in the lookup's fetch
+stage for a user of another agreement to end. The dispatcher now has a held
+and a parked stage (Shoreline-BAM specification, Transmit record), and the
+pipeline model follows it:
+
+- A record in the input register whose agreement is in flight loads only
+  into the parked stage, and only when that stage is empty.
+- Any other record loads into the held stage when that is empty or its
+  record leaves in the same cycle, and otherwise into the parked stage when
+  that is empty.
+- Each stage sends its record to the set buffer when the record has not been
+  passed, its agreement is not in flight and the set buffer has room. The
+  held stage goes first, so at most one record enters the set buffer a cycle.
+  A passed record leaves at once and sets nothing.
+- ``txr_ready`` is high only when the input register will be empty at the
+  next edge or both stages will be. An advance is offered only when the input
+  register, both stages and the set buffer are empty.
+
+For example, agreement 0's user holds its slot and a record of agreement 0
+waits in the parked stage. A record of agreement 1 taken behind it goes to
+the held stage and on to the set buffer in the next cycle, so a user of
+agreement 1 can take its slot without waiting for agreement 0's user.
+
+In the dispatcher, records of one agreement can reach the set buffer out of
+order. When the slot is given back in a cycle in which the held stage sends
+another record, the parked record waits a cycle, and a later record of its
+agreement loads into the held stage and goes first. Sets of one agreement
+commute, and a user of that agreement waits for all of them, so the order
+does not matter. The model never reaches this case, because its three places
+do not leave a record in the held stage while one waits in the input register
+behind the parked stage (a cover added by hand was not hit).
+
+The check of records behind waiting records and the cover of a record
+passing a parked one are new (Results). ``make model`` passes at 1,527,213
+states, 31,722 more than with one held stage. Each new check was shown to
+fail on a copy with one rule broken, run by hand outside the repository with
+four threads pinned to four cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Broken rule
+     - First failure
+     - Cycles
+     - States
+   * - One held stage, as before, the parked stage never loaded
+     - "transmit record waits behind one that waits for its agreement"
+     - 7
+     - 483
+   * - A record whose agreement is in flight loads into the held stage when
+       that is empty
+     - the same
+     - 6
+     - 17,509
+   * - The held stage waits while the parked stage holds a waiting record
+     - the same
+     - 8
+     - 1,137
+   * - The same, without that check
+     - cover of a record passing a waiting one not hit
+     -
+     - 1,531,253
+   * - ``txr_ready`` ignores the parked stage
+     - "transmit input register overrun"
+     - 4
+     - 1,199
+
+With one held stage the check fails in seven cycles. A record for word 0 of
+agreement 0 and a user of agreement 0 arrive in cycle 1. The record reaches
+the set buffer in cycle 3 and issues in cycle 4, while the user waits for it
+and the port stays closed. In cycle 5 the user takes its slot and the port
+takes a record for word 1 of agreement 0, which goes to the held stage in
+cycle 6 and waits there for the user. The port takes a record of agreement 1
+in cycle 6, and in cycle 7 that record stays in the input register behind the
+waiting one, although agreement 1 has nothing in flight.
+
+In the model a record whose agreement has nothing in flight never loads into
+the parked stage. For such a record to find the held stage busy, the set
+buffer, the held stage and the input register must hold records of three
+places whose agreements have nothing in flight, and the set must wait
+although no user holds a slot. The model offers records for three places
+over both agreements, and without a user in flight a set waits only for one
+cycle behind a set of another place on its bank. Two covers added by hand,
+of such a record loading into the parked stage and of it staying in the
+input register, were not hit. Here the check therefore holds by the rule that
+a record in flight loads only into the parked stage, and the broken copies
+show that it fails without that rule.
 
 Counterexamples
 ---------------
@@ -799,12 +902,13 @@ stated.
   instead, and the collector stops judging while the spill has no room for the
   next word's records or the window FIFO is full.
 - The set buffer holds one word. A transmit record for another word waits in
-  the held stage until that set has issued.
-- ``txr_ready`` follows the input register, the held stage and the user in
+  its held stage until that set has issued, and may take its place in the
+  cycle in which it issues.
+- ``txr_ready`` follows the input register, the held stages and the user in
   the lookup's fetch stage of the same cycle, not of the cycle before as the
   RTL's registered ready does.
 - The notice written in a cycle stands for the collector's notice register,
-  and the slot is given back at the end of that cycle. The held stage sees
+  and the slot is given back at the end of that cycle. A held stage sees
   the notice while the slot is still held, as it does in the RTL, where the
   slot is given back one cycle after the notice is written.
 - A window record that the TX MAC takes in a cycle stands for the register
@@ -862,8 +966,9 @@ another row, which the specification does not state, so the model lets a set
 take that bank. Context contents are not modelled, only the port conflict.
 Transmit records are offered for word 0 of both agreements and word 1 of
 agreement 0 only, and each sets all of its word's MPDUs at once, so transmit
-records are never merged within a word. The parser, APB, commands, the init
-sweep and resets are not modelled.
+records are never merged within a word, and a record whose agreement has
+nothing in flight never loads into the parked stage (Parked stage). The
+parser, APB, commands, the init sweep and resets are not modelled.
 
 In the pipeline model a window move passes only the handed-back MPDUs of an
 acknowledging user's agreement, and the places that a notice passes stand for
@@ -879,7 +984,9 @@ transmit records on every bit, the search passed 2,000,000 states in five
 minutes. In release 2.0, an earlier version of the model with
 acknowledgements and advances on both agreements gave 1,470,149 states in
 480 s on two cores, and with a retry port free to stall for any number of
-cycles it passed 2,130,000 states in 15 minutes. With Rumur's liveness
+cycles it passed 2,130,000 states in 15 minutes. With the parked stage and
+transmit records for word 1 of agreement 1 as well, it passed 3,250,000
+states in five minutes on four cores. With Rumur's liveness
 check in place of the drain rule, the search itself finished but the liveness
 pass did not, so deadlock is checked as the drain rule above.
 
