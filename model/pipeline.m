@@ -80,12 +80,14 @@ type
     issued : boolean;
   end;
 
-  -- ahead: taken before a user of its agreement took its slot
+  -- ahead: marked when a user of its agreement took its slot, so that it goes ahead of that
+  -- user's words. before_slot: taken before that slot, kept apart for the checks.
   transmit_t : record
     valid : boolean;
     source : source_t;
     passed : boolean;
     ahead : boolean;
+    before_slot : boolean;
   end;
 
   -- rank: records of the same agreement that must leave ahead of this one
@@ -123,6 +125,7 @@ var
   held : transmit_t;
   parked : transmit_t;
   set : transmit_t;
+  parked_older : boolean;
   advance_hold : boolean;
   clear_age : 0..CLEAR_PATIENCE;
 
@@ -132,6 +135,7 @@ var
   current : user_t;
   issued : array [word_t] of boolean;
   owned : array [agreement_t] of boolean;
+  behind : boolean;
   handled : array [agreement_t] of 0..WORDS;
   in_flight : 0..CREDITS;
 
@@ -290,25 +294,41 @@ begin
   return t.valid & transmit_agreement(t.source) = a;
 end;
 
-function records_waiting(a : agreement_t) : boolean;
+function records_inside(a : agreement_t) : boolean;
 begin
   return holds_record(intake, a) | holds_record(held, a) | holds_record(parked, a)
          | holds_record(set, a);
 end;
 
+function marked(t : transmit_t) : boolean;
+begin
+  return t.valid & t.ahead;
+end;
+
+function any_ahead() : boolean;
+begin
+  return marked(intake) | marked(held) | marked(parked) | marked(set);
+end;
+
 -- a record that waits in its stage for a user of its agreement
 function waits_for_user(t : transmit_t) : boolean;
 begin
-  return t.valid & !t.passed & owned[transmit_agreement(t.source)];
+  return t.valid & !t.passed & !t.ahead & owned[transmit_agreement(t.source)];
+end;
+
+-- a marked set goes first on its bank
+function urgent_on(w : word_t) : boolean;
+begin
+  return marked(set) & transmit_word(set.source) = w;
 end;
 
 function overtaken(var chosen : array [word_t] of operation_t; t : transmit_t) : boolean;
-var w : word_t;
 begin
   if !t.valid then return false; endif;
-  if !t.ahead then return false; endif;
-  w := transmit_word(t.source);
-  return chosen[w].valid & chosen[w].back & chosen[w].row = transmit_agreement(t.source);
+  if !t.before_slot then return false; endif;
+  return exists k : word_t do
+           chosen[k].valid & chosen[k].back & chosen[k].row = transmit_agreement(t.source)
+         endexists;
 end;
 
 procedure idle_transmit(var t : transmit_t);
@@ -363,11 +383,34 @@ begin
   endfor;
   if set.valid then
     set.ahead := set.ahead | t.ahead;
+    set.before_slot := set.before_slot | t.before_slot;
   else
     set := t;
     undefine set.passed;
   endif;
   idle_transmit(t);
+end;
+
+-- A passed record leaves its stage. Any other fills the set buffer unless the other stage did
+-- this cycle, once its agreement has nothing in flight or it is marked.
+procedure step_stage(var t : transmit_t; var filled : boolean);
+begin
+  if t.valid then
+    if t.passed then
+      drop_transmit(t);
+    elsif !filled & (!owned[transmit_agreement(t.source)] | t.ahead) & set_place(t) then
+      fill_set(t);
+      filled := true;
+    endif;
+  endif;
+end;
+
+procedure mark(var t : transmit_t; a : agreement_t);
+begin
+  if holds_record(t, a) then
+    t.ahead := true;
+    t.before_slot := true;
+  endif;
 end;
 
 procedure idle_operation(var op : operation_t);
@@ -569,7 +612,9 @@ var
   context_busy : boolean;
   new_offer : boolean;
   port_open : boolean;
-  user_blocked : boolean;
+  ahead_inside : boolean;
+  holding_words : boolean;
+  marking : boolean;
   txr_ready : boolean;
   sending : mask_t;
   popped_valid : boolean;
@@ -580,9 +625,14 @@ var
   new_merge : array [word_t] of operation_t;
   new_result : array [word_t] of operation_t;
   parked_before : boolean;
+  parked_first : boolean;
+  held_waiting : boolean;
+  parked_waiting : boolean;
+  held_filled : boolean;
   dropped : boolean;
   filled : boolean;
   loaded : boolean;
+  parked_loaded : boolean;
   moved : boolean;
 begin
   moved := false;
@@ -599,14 +649,11 @@ begin
   written_valid := false;
   undefine written;
 
-  -- The lookup's next user waits while a record of its agreement is in the dispatcher, and
-  -- the port stays closed meanwhile, so that a stream of records cannot keep it out.
-  if advance.valid then
-    user_blocked := AMENDED & records_waiting(advance.agreement);
-  else
-    user_blocked := parser.valid & records_waiting(parser.agreement);
-  endif;
-  port_open := !(intake.valid & (held.valid | parked.valid)) & !user_blocked;
+  port_open := !(intake.valid & (held.valid | parked.valid));
+
+  -- The words of a user that took its slot with marked records inside wait until none is left
+  ahead_inside := any_ahead();
+  holding_words := behind & ahead_inside;
 
   -- TX MAC: a new record stays on the port until it is taken
   new_offer := offer = 0 & offer_transmit > 0;
@@ -768,17 +815,17 @@ begin
     endif;
   endif;
 
-  -- lookup words, priority 2
-  if offers > 0 then
-    if can_issue(chosen, lanes, offered[0], current.agreement) then
+  -- lookup words, priority 2, giving way on the bank of a marked set
+  if offers > 0 & !holding_words then
+    if !urgent_on(offered[0]) & can_issue(chosen, lanes, offered[0], current.agreement) then
       issue_word(chosen, lanes, looked_up, offered[0]);
-      if offers = 2 & can_issue(chosen, lanes, offered[1], current.agreement) then
+      if offers = 2 & !urgent_on(offered[1]) & can_issue(chosen, lanes, offered[1], current.agreement) then
         issue_word(chosen, lanes, looked_up, offered[1]);
       endif;
 
     -- The first word is held by its bank's history or by a clear on its bank, so the second
     -- goes alone. It is offered only with room for both, as in the pair case.
-    elsif offers = 2 & can_issue(chosen, lanes, offered[1], current.agreement) then
+    elsif offers = 2 & !urgent_on(offered[1]) & can_issue(chosen, lanes, offered[1], current.agreement) then
       issue_word(chosen, lanes, looked_up, offered[1]);
     endif;
   endif;
@@ -790,7 +837,7 @@ begin
       w := clears[k].word;
       if wanted[w] then
         cover "younger clear held off a lookup word's bank" true;
-      elsif can_issue(chosen, lanes, w, clears[k].agreement) then
+      elsif !urgent_on(w) & can_issue(chosen, lanes, w, clears[k].agreement) then
         issue_clear(chosen, lanes, handing, k);
         clear_done[k] := true;
       endif;
@@ -844,6 +891,9 @@ begin
   -- transmit sets, priority 4
   if set.valid then
     if can_issue(chosen, lanes, transmit_word(set.source), transmit_agreement(set.source)) then
+      cover "marked set issues while a word of its user waits"
+        set.before_slot & current.valid & current.agreement = transmit_agreement(set.source)
+        & !all_issued();
       add_operation(chosen, lanes, transmit_word(set.source), transmit_agreement(set.source),
                     empty_mask(), transmit_bits(set.source), false, empty_mask());
       idle_transmit(set);
@@ -859,7 +909,7 @@ begin
     endif;
   endfor;
 
-  -- a record taken before the user took its slot reaches the bank first, or with the user's word
+  -- a record taken before a user took its slot reaches the banks first, or with the user's words
   if overtaken(chosen, intake) | overtaken(chosen, held) | overtaken(chosen, parked)
      | overtaken(chosen, set) then
     error "user word overtakes a transmit record of its agreement";
@@ -937,9 +987,10 @@ begin
     endif;
   endfor;
 
-  -- Held and parked stages: each compared with the notice just written only. A record waits
-  -- while its agreement holds a slot, which is given back after the notice, and a passed
-  -- record leaves at once. The set buffer takes one record a cycle, the held stage's first.
+  -- Held and parked stages: each compared with the notice just written only. An unmarked
+  -- record waits while its agreement holds a slot, which is given back after the notice, and a
+  -- passed record leaves at once. The set buffer takes one record a cycle, a marked one first,
+  -- otherwise the older.
   parked_before := parked.valid;
   if written_valid then
     if held.valid then
@@ -954,33 +1005,27 @@ begin
   endif;
   dropped := held.valid & held.passed | parked.valid & parked.passed;
   cover "transmit record dropped for a window move" dropped;
+  parked_first := marked(parked) & !marked(held) | parked_older & !(marked(held) & !marked(parked));
+  held_waiting := held.valid & !held.passed;
+  parked_waiting := parked.valid & !parked.passed;
   filled := false;
-  loaded := false;
-  if held.valid then
-    if held.passed then
-      drop_transmit(held);
-      moved := true;
-    elsif !owned[transmit_agreement(held.source)] & set_place(held) then
-      cover "record passes one that waits for its agreement" waits_for_user(parked);
-      fill_set(held);
-      filled := true;
-      moved := true;
-    endif;
+  if parked_first then
+    step_stage(parked, filled);
+    step_stage(held, filled);
+  else
+    step_stage(held, filled);
+    step_stage(parked, filled);
   endif;
-  if parked.valid then
-    if parked.passed then
-      drop_transmit(parked);
-      moved := true;
-    elsif owned[transmit_agreement(parked.source)] then
-      cover "transmit record waits for a user of its agreement" true;
-    elsif !filled & set_place(parked) then
-      fill_set(parked);
-      moved := true;
-    endif;
-  endif;
+  held_filled := held_waiting & !held.valid;
+  cover "record passes one that waits for its agreement" held_filled & waits_for_user(parked);
+  cover "transmit record waits for a user of its agreement" waits_for_user(parked);
+  if dropped | filled then moved := true; endif;
 
-  -- Input register: compared with every move that the TX MAC has not taken. A record whose
-  -- agreement holds a slot goes only to the parked stage, and only when that stage was empty.
+  -- Input register: compared with every move that the TX MAC has not taken. An unmarked record
+  -- whose agreement holds a slot goes only to the parked stage, and only when that stage was
+  -- empty.
+  loaded := false;
+  parked_loaded := false;
   if intake.valid then
     for k : 0..NOTICES-1 do
       if k < notices then
@@ -990,7 +1035,7 @@ begin
     if popped_valid then
       if passes(popped, intake.source) then intake.passed := true; endif;
     endif;
-    if !owned[transmit_agreement(intake.source)] & !held.valid then
+    if (!owned[transmit_agreement(intake.source)] | intake.ahead) & !held.valid then
       held := intake;
       idle_transmit(intake);
       loaded := true;
@@ -998,18 +1043,28 @@ begin
     elsif !parked_before then
       parked := intake;
       idle_transmit(intake);
+      parked_loaded := true;
       moved := true;
     endif;
   endif;
+  if !(held.valid & parked.valid) then
+    parked_older := false;
+  elsif loaded then
+    parked_older := true;
+  elsif parked_loaded then
+    parked_older := false;
+  endif;
 
-  -- A record whose agreement has nothing in flight stays in the input register or the held
-  -- stage only behind a record that waits for the set buffer, never behind one that waits
-  -- for its agreement.
-  if intake.valid & !owned[transmit_agreement(intake.source)]
+  -- A record whose agreement has nothing in flight, or that is marked, stays in the input
+  -- register or the held stage only behind a record that waits for the set buffer, never
+  -- behind one that waits for its agreement.
+  if intake.valid & (!owned[transmit_agreement(intake.source)] | intake.ahead)
      & !(held.valid & !waits_for_user(held))
-     | held.valid & !loaded & !owned[transmit_agreement(held.source)] & set_place(held) then
+     | held.valid & !loaded & (!owned[transmit_agreement(held.source)] | held.ahead)
+       & set_place(held) then
     error "transmit record waits behind one that waits for its agreement";
   endif;
+  behind := behind & any_ahead();
 
   -- banks: merge, write-back, read or forward
   for k : word_t do
@@ -1076,13 +1131,14 @@ begin
   if !current.valid & !context_busy then
     chose_advance := advance.valid;
     if chose_advance then candidate := advance; else candidate := parser; endif;
-    cover "user waits for a transmit record of its agreement"
-      candidate.valid & !owned[candidate.agreement] & user_blocked;
-    if candidate.valid & !owned[candidate.agreement] & !user_blocked
+    if candidate.valid & !owned[candidate.agreement]
        & (!AMENDED | !candidate.advance | !intake.valid & !held.valid & !parked.valid & !set.valid) then
       -- Amended: an advance waits for the sets to drain, because a set that waits there is
       -- older than the advance and would otherwise issue after the advance's clears.
       a := candidate.agreement;
+      marking := records_inside(a);
+      cover "user takes its slot while a record of its agreement is inside"
+        marking & !candidate.advance;
       current := candidate;
       acknowledging := !candidate.advance
                        & exists k : word_t do exists i : bit_t do candidate.erase[k][i] endexists endexists;
@@ -1096,7 +1152,10 @@ begin
             current.erase[k][i] := mpdu[a][k][i] = Expired;
             current.holes[k][i] := false;
           else
-            current.erase[k][i] := candidate.erase[k][i] & mpdu[a][k][i] = Out;
+            -- A retransmission inside the dispatcher is marked and sets its bit ahead of the
+            -- user's words, so an acknowledging user's move takes it as out.
+            current.erase[k][i] := candidate.erase[k][i]
+                                   & (mpdu[a][k][i] = Out | acknowledging & mpdu[a][k][i] = Resent);
             current.holes[k][i] := candidate.holes[k][i] & mpdu[a][k][i] = Out;
 
             -- An acknowledging user also moves the window start past handed-back MPDUs, as
@@ -1104,8 +1163,7 @@ begin
             -- without the window record of this move.
             if acknowledging then
               if mpdu[a][k][i] = Retry
-                 & offer > 0 & transmit_agreement(offer - 1) = a & transmit_word(offer - 1) = k & sending[i]
-                 | mpdu[a][k][i] = Resent then
+                 & offer > 0 & transmit_agreement(offer - 1) = a & transmit_word(offer - 1) = k & sending[i] then
                 mpdu[a][k][i] := Late;
               elsif mpdu[a][k][i] = Retry then
                 mpdu[a][k][i] := Passed;
@@ -1114,10 +1172,12 @@ begin
           endif;
         endfor;
       endfor;
-      if holds_record(intake, a) then intake.ahead := true; endif;
-      if holds_record(held, a) then held.ahead := true; endif;
-      if holds_record(parked, a) then parked.ahead := true; endif;
-      if holds_record(set, a) then set.ahead := true; endif;
+      -- every record of its agreement inside is marked, but not one taken on the port now
+      mark(intake, a);
+      mark(held, a);
+      mark(parked, a);
+      mark(set, a);
+      behind := marking;
       owned[a] := true;
       moved := true;
       for k : word_t do issued[k] := false; endfor;
@@ -1159,6 +1219,7 @@ begin
       intake.source := offer - 1;
       intake.passed := port_passed;
       intake.ahead := false;
+      intake.before_slot := false;
       offer := 0;
       undefine port_passed;
       moved := true;
@@ -1219,6 +1280,7 @@ begin
   idle_transmit(held);
   idle_transmit(parked);
   idle_transmit(set);
+  parked_older := false;
   advance_hold := false;
   undefine clear_age;
   undefine parser; parser.valid := false;
@@ -1226,6 +1288,7 @@ begin
   undefine current; current.valid := false;
   undefine issued;
   for a : agreement_t do owned[a] := false; handled[a] := 0; endfor;
+  behind := false;
   in_flight := 0;
   undefine returned;
   fill := 0;
