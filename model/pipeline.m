@@ -570,7 +570,8 @@ begin
          & forall k : word_t do !issue[k].valid & !merge[k].valid & !result[k].valid endforall;
 end;
 
--- one clock edge, with the inputs of this cycle
+-- One clock edge, with the inputs of this cycle. A user or an advance is offered only when it
+-- is taken, because one that is refused changes nothing but the drain count.
 ruleset offer_transmit : 0..AGREEMENTS+1;
         offer_advance : 0..1;
         offer_user : 0..3;
@@ -578,6 +579,8 @@ ruleset offer_transmit : 0..AGREEMENTS+1;
 rule "clock"
   (offer = 0 | offer_transmit = offer)
   & (offer_transmit = 0 | offer_advance = 0)
+  & (offer_user = 0 | !parser.valid)
+  & (offer_advance = 0 | !advance_hold & !(intake.valid & (held.valid | parked.valid)))
   & (offer != 0 | offer_transmit = 0 | transmit_ok(offer_transmit - 1))
   & (port_ready | (queued > 0 | notices > 0) & stalled < STALL)
 ==>
