@@ -822,13 +822,15 @@ begin
   if offers > 0 & !holding_words then
     if !urgent_on(offered[0]) & can_issue(chosen, lanes, offered[0], current.agreement) then
       issue_word(chosen, lanes, looked_up, offered[0]);
-      if offers = 2 & !urgent_on(offered[1]) & can_issue(chosen, lanes, offered[1], current.agreement) then
+      if offers = 2 & !urgent_on(offered[1])
+         & can_issue(chosen, lanes, offered[1], current.agreement) then
         issue_word(chosen, lanes, looked_up, offered[1]);
       endif;
 
     -- The first word is held by its bank's history or by a clear on its bank, so the second
     -- goes alone. It is offered only with room for both, as in the pair case.
-    elsif offers = 2 & !urgent_on(offered[1]) & can_issue(chosen, lanes, offered[1], current.agreement) then
+    elsif offers = 2 & !urgent_on(offered[1])
+          & can_issue(chosen, lanes, offered[1], current.agreement) then
       issue_word(chosen, lanes, looked_up, offered[1]);
     endif;
   endif;
@@ -1166,7 +1168,8 @@ begin
             -- without the window record of this move.
             if acknowledging then
               if mpdu[a][k][i] = Retry
-                 & offer > 0 & transmit_agreement(offer - 1) = a & transmit_word(offer - 1) = k & sending[i] then
+                 & offer > 0 & transmit_agreement(offer - 1) = a & transmit_word(offer - 1) = k
+                 & sending[i] then
                 mpdu[a][k][i] := Late;
               elsif mpdu[a][k][i] = Retry then
                 mpdu[a][k][i] := Passed;
