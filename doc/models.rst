@@ -133,10 +133,9 @@ acts (run by hand, below). The model keeps 3.
 
 The clear queue holds 2 clears, the smallest count at which a younger clear
 can issue ahead of the older one and then wait for it in the queue. The
-retry port may stall for two cycles in a row. The waits between transmit
-records and users (Dispatcher mends, below) keep a user's words further
-behind the records of its agreement, and with one stall cycle the queue's
-capacity never held a record back.
+retry port may stall for two cycles in a row. With one stall cycle every
+cover is still hit (run by hand, below), but the search affords two, and the
+drain rule then covers the longer stall.
 
 Results
 -------
@@ -152,11 +151,11 @@ Results
    * - ``messages``, window 4, limit 2, with window records
      - 1,236,508
      - 12,641,940
-     - 142 s
+     - 145 s
      - pass, all three covers hit
    * - ``messages`` as specified, with window records
-     - 37
-     - 81
+     - 60
+     - 114
      - below 1 s
      - fail, case C1
    * - ``messages``, window 4, limit 1
@@ -185,27 +184,21 @@ Results
      - below 1 s
      - fail, case C2
    * - ``pipeline``
-     - 1,527,213
-     - 22,946,236
-     - 149 s
-     - pass, all sixteen covers hit
+     - 2,400,158
+     - 14,607,644
+     - 106 s
+     - pass, all seventeen covers hit
    * - ``pipeline`` as specified
-     - 1,002
-     - 3,192
+     - 3,541
+     - 6,517
      - below 1 s
      - fail, case C3
-   * - ``pipeline`` as specified, with advances still waiting for the
-       records of their agreement, run by hand
-     - 1,576,812
-     - 23,673,272
-     - 156 s
-     - no error
    * - ``pipeline`` with the retry port stalled at most 1 cycle in a row,
        run by hand
-     - 932,248
-     - 12,152,760
-     - 82 s
-     - no error, the cover of the queue's capacity not hit
+     - 1,429,668
+     - 7,593,809
+     - 55 s
+     - no error, all seventeen covers hit
    * - ``pipeline`` of release 2.0 before the dispatcher mends
      - 838,932
      - 20,986,320
@@ -217,20 +210,24 @@ Results
      - 142 s
      - no error, three covers not hit
 
-The first two rows of each model are ``make model`` and
-``make model-as-specified`` on the models with the parked stage (Parked
-stage, below), four threads pinned to four cores, and the two pipeline rows
-run by hand used the same settings. Before the parked stage the pipeline
-model passed at 1,495,491 states, in 190 s on three cores and in 148 s on the
-four cores above. The other rows used four threads, and the pipeline runs of
-release 2.0 were pinned to two cores, so their times are longer. The model
-before the mends took 133 s on three cores. As specified, the pipeline model
-reaches C3 in four cycles without a user, because the input register and the
-held stage delay the set enough for the advance to read its context first.
-Release 1.2's pipeline model reached 1,406,515 states in 203 s (7,903 as
-specified), and 1,418,533 with the advance's hold ended by its last word
-alone. Before the second lookup word was added, with 2 credits, it
-reached 1,052,793 states in 122 s. No new counterexample was found.
+The first two rows of each model are ``make model`` and ``make
+model-as-specified`` on the models with marked records (Records ahead of a
+slot, below), four threads pinned to four cores, and the pipeline row run by
+hand used the same settings. Before the marks, when a user waited for the
+records of its agreement, the pipeline model passed at 1,527,213 states in
+149 s. The other rows used four threads, and the pipeline runs of release 2.0
+were pinned to two cores, so their times are longer. The model before the
+mends took 133 s on three cores. A failing search with four threads stops at
+a state count and trace that differ from run to run. As specified, the
+pipeline model reached C3 in six cycles in the run above and in five in
+another. In both, the set that waits in the set buffer is marked when the
+advance takes its slot and issues ahead of the advance's clears, which clear
+it again. The model still counts that as C3, because the advance has given
+its MPDU up before the set issues. Release 1.2's pipeline model reached
+1,406,515 states in 203 s (7,903 as specified), and 1,418,533 with the
+advance's hold ended by its last word alone. Before the second lookup word
+was added, with 2 credits, it reached 1,052,793 states in 122 s. No new
+counterexample was found.
 
 The message model checks these properties:
 
@@ -299,15 +296,20 @@ The pipeline model checks these:
 - Window check. No transmit record enters the set buffer or issues a set for
   an MPDU whose SN a window move has passed while the TX MAC had not taken
   that move's window record, and the reference never holds such a bit. A
-  record is dropped only when such a move has passed it.
-- Users behind records. No word of a user issues to a bank ahead of a
-  transmit record of its agreement that was taken before the user took its
-  slot.
+  record is dropped only when such a move has passed it. A retransmission
+  that is inside the dispatcher when an acknowledging user takes its slot is
+  not passed by that user's move, because it reaches the bank ahead of the
+  user's words, which then find its bit set and acknowledge it.
+- Users behind records. No word of a user or advance issues to any bank
+  ahead of a transmit record of its agreement that was taken before it took
+  its slot. The check keeps its own copy of the marks, so that it still
+  fails when the dispatcher's marks are wrong.
 - Records behind waiting records. A transmit record whose agreement has
-  nothing in flight stays in the input register or the held stage only behind
-  a record that waits for the set buffer, never behind one that waits for its
-  agreement. A record on the port may still wait behind a second waiting
-  record in the input register, which the model does not check.
+  nothing in flight, or that is marked, stays in the input register or the
+  held stage only behind a record that waits for the set buffer, never behind
+  one that waits for its agreement. A record on the port may still wait
+  behind a second waiting record in the input register, which the model does
+  not check.
 - Drain. With no new input and the retry port stalled for at most two cycles
   in a row, something moves on at least every third cycle (an operation, a
   word, a record, a transmit record, a notice, a user or a context write)
@@ -318,26 +320,27 @@ The pipeline model checks these:
   model passed 1,620,000 states in 860 s with that bound and was still
   growing, and finished at 1,236,611 with the new rule.
 
-The message model has three covers: a window-start MPDU retried
-``limit - 1`` times and still holding the start, a drop at the limit
-waiting in the queue, and a late retransmission dropped by the block. The
-pipeline model has sixteen. Eight are those of release 2.0: a user's second
-word issues ahead of its first, the credits run out while a user still has a
-word waiting, two hand-back clears issue in one cycle, a younger clear is
-held off the bank of an offered lookup word, a word's records are written in
-two cycles, a record is held by the three-word limit, records are held by the
-queue's capacity, and a context write waits for its user's records. Seven
-came with the dispatcher mends: the oldest clear gives way to a lookup word,
-a younger clear issues ahead of the older one, a transmit record waits for a
-user of its agreement, a user waits for a transmit record of its agreement, a
-parked record is passed by the notice of the user that it waits for, a record
-on the port is passed by a window record taken while it waits, and a transmit
-record is dropped. The last came with the parked stage: a record of another
-agreement reaches the set buffer while a record waits in the parked stage. A
-cover that is not hit fails the run. The younger clear's cover now counts a
-clear that waits while an offered word needs its bank, whether or not a lane
-and the bank's history would let it issue, because the bank's history and
-the lanes never allow that here (Dispatcher mends).
+The message model has three covers: a window-start MPDU retried ``limit - 1``
+times and still holding the start, a drop at the limit waiting in the queue,
+and a late retransmission dropped by the block. The pipeline model has
+seventeen. Eight are those of release 2.0: a user's second word issues ahead
+of its first, the credits run out while a user still has a word waiting, two
+hand-back clears issue in one cycle, a younger clear is held off the bank of
+an offered lookup word, a word's records are written in two cycles, a record
+is held by the three-word limit, records are held by the queue's capacity,
+and a context write waits for its user's records. Six came with the
+dispatcher mends: the oldest clear gives way to a lookup word, a younger
+clear issues ahead of the older one, a transmit record waits for a user of
+its agreement, a parked record is passed by the notice of the user that it
+waits for, a record on the port is passed by a window record taken while it
+waits, and a transmit record is dropped. One came with the parked stage: a
+record of another agreement reaches the set buffer while a record waits in
+the parked stage. Two came with the marks: a user takes its slot while a
+record of its agreement is inside, and that record's set issues while a word
+of the user waits. A cover that is not hit fails the run. The younger clear's
+cover now counts a clear that waits while an offered word needs its bank,
+whether or not a lane and the bank's history would let it issue, because the
+bank's history and the lanes never allow that here (Dispatcher mends).
 
 Release 1.2
 ~~~~~~~~~~~
@@ -586,11 +589,11 @@ input register and one of two held stages on its way to the set buffer
 notice that the TX MAC has not taken: those in the FIFO, the one written in
 that cycle and the one taken on the retry port in that cycle. The port keeps
 what each notice taken while the record waits there tells it. A held stage
-compares its record with the notice written in that cycle only, and the
-record waits there while a user or advance of its agreement holds a slot. A
-passed record is dropped at once. A user or advance takes no slot while a
-record of its agreement is in the input register, a held stage or the set
-buffer, and ``txr_ready`` is low meanwhile.
+compares its record with the notice written in that cycle only, and an
+unmarked record waits there while a user or advance of its agreement holds a
+slot. A passed record is dropped at once. Records that are already inside
+when a user or advance of their agreement takes its slot are marked and go
+ahead of its words (Records ahead of a slot, below).
 
 The pipeline model has no SN space, so a move stands for its SN test by the
 places that it passes. A user that acknowledges also moves the window start
@@ -610,8 +613,8 @@ the block before the window record reaches the TX MAC.
 
 Each new check was shown to fail on a copy with one rule broken, run by hand
 outside the repository with the same commands and three threads, on the
-model of that time, which had one held stage. The rows marked none broke a
-rule that no check of the models tells from the right one.
+model of that time, which had one held stage and no marks. The rows marked
+none broke a rule that no check of the models tells from the right one.
 
 .. list-table::
    :header-rows: 1
@@ -645,10 +648,6 @@ rule that no check of the models tells from the right one.
      - "transmit record dropped that no window move passed"
      - 25
      - 1,147,536
-   * - A user takes its slot while a record of its agreement waits
-     - "user word overtakes a transmit record of its agreement"
-     - 3
-     - 148
    * - Message model: the block sets the bit of a late retransmission
      - "window start never passes a set bit", after 6 steps
      -
@@ -672,78 +671,69 @@ rule that no check of the models tells from the right one.
      -
      - 1,496,407
 
-The shortest failures show the hazards plainly. When a user takes its slot
-while a record of its agreement waits in the held stage, that record then
-waits for the user's slot, and the user's words issue in the next cycle
-ahead of it. In the message model SNs 0 and 1 are sent and received, a
+The shortest failure shows the hazard plainly. In the message model SNs 0
+and 1 are sent and received, a
 BlockAck leaves out SN 0 and hands it back, and the next one moves the
 window start to 2. The retry record leaves, and the TX MAC retransmits SN 0
 because it has not yet taken the window record for 2. Had the block set the
 bit, the place would stand for an SN that the window has passed.
 
-The advance's wait for the input register and the held stages adds nothing,
-because an advance, like a user, takes no slot while a record of its
-agreement waits, and records of other agreements cannot meet its clears.
-That wait alone also keeps C3 out (the pipeline run as specified with it
-still in place). ``make model-as-specified`` therefore lifts both for an
-advance.
+The advance's wait for the input register, both stages and the set buffer
+keeps C3 out, and ``make model-as-specified`` lifts it.
 
-The younger clear's rule never changes a state here, and without the oldest
-clear's limits the search finds 916 more states but no failure. An offered
-word that does not issue waits for a bank that is closed to its row, and for
-the clear to be able to take it instead, something of the clear's agreement
-must have issued there in the cycle before. With two agreements that
-agreement holds its slot, so its words have all returned, its transmit
-records wait in the parked stage or the input register, and its other clear
-is on the other bank.
-A younger clear is therefore held off only a bank that the word takes
-anyway, and no word waits two cycles on the bank of a clear that gives way.
-We removed a cover of the oldest clear issuing after two cycles of giving
-way for that reason. No counterexample
-against the specification was found.
+In that model the younger clear's rule never changed a state, and without
+the oldest clear's limits the search found 916 more states but no failure.
+An offered word that does not issue waits for a bank that is closed to its
+row, and for the clear to be able to take it instead, something of the
+clear's agreement must have issued there in the cycle before. With two
+agreements that agreement holds its slot, so its words have all returned,
+and its other clear is on the other bank. A younger clear is therefore held
+off only a bank that the word takes anyway, and no word waits two cycles on
+the bank of a clear that gives way. We removed a cover of the oldest clear
+issuing after two cycles of giving way for that reason. With the marks the
+younger clear's rule changes 20 of the 2,400,158 states and the oldest
+clear's limits 43,272 of them, and no check tells either from the broken
+rule (Records ahead of a slot). No counterexample against the specification
+was found.
 
 Parked stage
 ~~~~~~~~~~~~
 
 With one held stage, a record whose agreement had a user in flight waited in
-that stage, and the record behind it in the input register could not move.
-A user of that second record's agreement then waited in the lookup's fetch
-stage for a user of another agreement to end. The dispatcher now has a held
-and a parked stage (Shoreline-BAM specification, Transmit record), and the
+that stage, and a record of another agreement behind it in the input register
+could not move. The dispatcher has a held and a parked stage, and the
 pipeline model follows it:
 
-- A record in the input register whose agreement is in flight loads only
-  into the parked stage, and only when that stage is empty.
+- An unmarked record in the input register whose agreement is in flight
+  loads only into the parked stage, and only when that stage is empty.
 - Any other record loads into the held stage when that is empty or its
   record leaves in the same cycle, and otherwise into the parked stage when
   that is empty.
 - Each stage sends its record to the set buffer when the record has not been
-  passed, its agreement is not in flight and the set buffer has room. The
-  held stage goes first, so at most one record enters the set buffer a cycle.
-  A passed record leaves at once and sets nothing.
+  passed, its agreement is not in flight or it is marked, and the set buffer
+  has room. At most one record enters the set buffer a cycle, a marked one
+  first, and otherwise the older one. A passed record leaves at once and
+  sets nothing.
 - ``txr_ready`` is high only when the input register will be empty at the
   next edge or both stages will be. An advance is offered only when the input
   register, both stages and the set buffer are empty.
 
 For example, agreement 0's user holds its slot and a record of agreement 0
 waits in the parked stage. A record of agreement 1 taken behind it goes to
-the held stage and on to the set buffer in the next cycle, so a user of
-agreement 1 can take its slot without waiting for agreement 0's user.
+the held stage and on to the set buffer in the next cycle, so its set does
+not wait for agreement 0's user.
 
-In the dispatcher, records of one agreement can reach the set buffer out of
-order. When the slot is given back in a cycle in which the held stage sends
-another record, the parked record waits a cycle, and a later record of its
-agreement loads into the held stage and goes first. Sets of one agreement
-commute, and a user of that agreement waits for all of them, so the order
-does not matter. The model never reaches this case, because its three places
-do not leave a record in the held stage while one waits in the input register
-behind the parked stage (a cover added by hand was not hit).
+Because the older record goes first and every record of an agreement inside
+is marked at once, a marked record is never younger than an unmarked one of
+its agreement, and the records of one agreement reach the set buffer in the
+order in which they were taken. Sets of one agreement commute, so the model
+does not check that order.
 
 The check of records behind waiting records and the cover of a record
-passing a parked one are new (Results). ``make model`` passes at 1,527,213
-states, 31,722 more than with one held stage. Each new check was shown to
-fail on a copy with one rule broken, run by hand outside the repository with
-four threads pinned to four cores.
+passing a parked one came with the parked stage. Each was shown to fail on a
+copy with one rule broken, run by hand outside the repository with four
+threads pinned to four cores, on the model of that time, in which a user
+waited for the records of its agreement.
 
 .. list-table::
    :header-rows: 1
@@ -774,15 +764,6 @@ four threads pinned to four cores.
      - 4
      - 1,199
 
-With one held stage the check fails in seven cycles. A record for word 0 of
-agreement 0 and a user of agreement 0 arrive in cycle 1. The record reaches
-the set buffer in cycle 3 and issues in cycle 4, while the user waits for it
-and the port stays closed. In cycle 5 the user takes its slot and the port
-takes a record for word 1 of agreement 0, which goes to the held stage in
-cycle 6 and waits there for the user. The port takes a record of agreement 1
-in cycle 6, and in cycle 7 that record stays in the input register behind the
-waiting one, although agreement 1 has nothing in flight.
-
 In the model a record whose agreement has nothing in flight never loads into
 the parked stage. For such a record to find the held stage busy, the set
 buffer, the held stage and the input register must hold records of three
@@ -794,6 +775,128 @@ of such a record loading into the parked stage and of it staying in the
 input register, were not hit. Here the check therefore holds by the rule that
 a record in flight loads only into the parked stage, and the broken copies
 show that it fails without that rule.
+
+Records ahead of a slot
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A user or advance takes its slot as it leaves the lookup's fetch stage,
+whatever records of its agreement the dispatcher holds. When it takes its
+slot, every record of its agreement in the input register, a held stage or
+the set buffer is marked. A record taken on the port in that cycle is not
+marked. Marks move with their records, and a set entry is marked when a
+marked record merges into it. The dispatcher then keeps these rules:
+
+- A marked record does not wait for the slot of its agreement. It may load
+  from the input register into the held stage and fill the set buffer while
+  its agreement is in flight.
+- The slot that took its place with marked records inside is recorded. Its
+  words do not issue while any marked record is left, and they give way, so
+  they keep no bank.
+- A marked set goes first on its bank. The lookup words, the younger clears
+  and the other set give way to it there, and the oldest clear keeps its
+  place. While any marked record is inside, sets no longer give way to
+  waiting lookup words.
+
+Every record taken before the slot therefore reaches the banks ahead of the
+slot's words. For example, agreement 0's user takes its slot while a
+retransmission of agreement 0 waits in the held stage. The record is marked,
+fills the set buffer in the next cycle and issues, and the user's words
+follow. They find its bit set, and an acknowledging user acknowledges it,
+because the record reached the bank before the window move. A retransmission
+still on the port in the cycle in which the user takes its slot is not
+marked. It waits in the parked stage for the user's notice, which passes it.
+
+The model marks the records at the end of the cycle in which the user reads
+its context, where they are then, which gives the same marks as marking them
+before the edge and carrying the marks along. The check of users behind
+records keeps its own copy of the marks. ``make model`` passes at 2,400,158
+states, and the two new covers are hit. Each new or changed check was shown
+to fail on a copy with one rule broken, run by hand outside the repository
+with four threads pinned to four cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Broken rule
+     - First failure
+     - Cycles
+     - States
+   * - Records are not marked
+     - "user word overtakes a transmit record of its agreement"
+     - 3
+     - 100
+   * - The user's words issue while marked records are inside
+     - the same
+     - 4
+     - 673
+   * - The same, without that check
+     - "acknowledgement of an MPDU that is not out"
+     - 19
+     - 531,203
+   * - A record taken on the port in the cycle of the slot is marked
+     - "transmit record sets a place that a window move passed"
+     - 18
+     - 534,832
+   * - An acknowledging user's move passes a marked retransmission
+     - the same
+     - 17
+     - 279,026
+   * - A marked record waits in its stage for its agreement
+     - "transmit record waits behind one that waits for its agreement"
+     - 3
+     - 446
+   * - The same, without that check
+     - "pipeline stands still"
+     - 5
+     - 465
+   * - A marked record loads from the input register only into the parked
+       stage
+     - none
+     -
+     - 2,400,158
+   * - A marked set does not go first on its bank
+     - none
+     -
+     - 2,400,126
+   * - The held stage always fills the set buffer first
+     - none
+     -
+     - 2,400,726
+   * - The younger clear may take the bank of an offered lookup word
+     - none
+     -
+     - 2,400,138
+   * - The oldest clear gives way to an offered word on its bank at any
+       queue length and for any time
+     - none
+     -
+     - 2,356,886
+
+Without marks the failure takes three cycles. A record for word 0 of
+agreement 0 and a user of agreement 0 arrive in cycle 1. In cycle 2 the
+record moves to the held stage and the user takes its slot. In cycle 3 the
+record waits there for the user, whose words issue ahead of it. With the
+marks in place but the words not held back, the data checks alone still
+catch it, because the acknowledging user's word reaches a retransmission's
+place before its set.
+A marked record that waits for its agreement stops the pipeline, since the
+user's words in turn wait for it.
+
+The rows marked none show what the model cannot reach. Covers added by hand
+were hit for a marked record in the held stage and in the set buffer, and
+for a parked record older than the held one, but never for a marked record
+in the input register or the parked stage. With the three places that the
+model offers, a record of the user's agreement has always left those two
+stages by the end of the cycle in which the user takes its slot. The marks
+of the input register and the parked stage, a marked parked record going
+first and a mark merging into a set entry are therefore not exercised, and
+breaking the input register's rule changes no state. The model has one set
+buffer word, and the words of the current user already wait while a marked
+record is inside, so the only source that gives way on a marked set's bank
+is a younger clear, and letting that clear go first only delays the set.
+With the older stage first, records of other agreements merely change
+places, and sets of one agreement commute. The clears' rules keep lookup
+words at their rate, which no check measures.
 
 Counterexamples
 ---------------
@@ -904,9 +1007,12 @@ stated.
 - The set buffer holds one word. A transmit record for another word waits in
   its held stage until that set has issued, and may take its place in the
   cycle in which it issues.
-- ``txr_ready`` follows the input register, the held stages and the user in
-  the lookup's fetch stage of the same cycle, not of the cycle before as the
-  RTL's registered ready does.
+- ``txr_ready`` follows the input register and the held stages at the start
+  of the cycle. The RTL registers it from their next state, which gives the
+  same value.
+- A user or an advance is offered only in a cycle in which it is taken. One
+  that was refused changed nothing but the drain count, and leaving it out
+  took the search from 3,030,483 states in 296 s to 2,400,158 (Results).
 - The notice written in a cycle stands for the collector's notice register,
   and the slot is given back at the end of that cycle. A held stage sees
   the notice while the slot is still held, as it does in the RTL, where the
@@ -966,18 +1072,24 @@ another row, which the specification does not state, so the model lets a set
 take that bank. Context contents are not modelled, only the port conflict.
 Transmit records are offered for word 0 of both agreements and word 1 of
 agreement 0 only, and each sets all of its word's MPDUs at once, so transmit
-records are never merged within a word, and a record whose agreement has
-nothing in flight never loads into the parked stage (Parked stage). The
-parser, APB, commands, the init sweep and resets are not modelled.
+records are never merged within a word, a marked record never merges into a
+set entry, and a record whose agreement has nothing in flight never loads
+into the parked stage (Parked stage). The parser, APB, commands, the init
+sweep and resets are not modelled. A command takes a slot without marking
+the records of its agreement, which then wait for it in the parked stage,
+and the model does not reach that.
 
 In the pipeline model a window move passes only the handed-back MPDUs of an
 acknowledging user's agreement, and the places that a notice passes stand for
 its SN test, which is checked in the message model only. The set buffer holds
 one word rather than two. Sets never give way to lookup words, so the end of
-that wait for the agreement of a waiting user has nothing to act on. The TX
+that wait while a marked record is inside has nothing to act on. With one
+set buffer word and one user issuing words at a time, only the current user
+is ever behind marked records, and neither the other set nor the words of
+another slot give way on a marked set's bank. The TX
 MAC sends no new SN to a place while a late record for it is still in the
-block. The younger clear's rule never changes a state here, and the oldest
-clear's two-cycle limit is never reached (Dispatcher mends).
+block. The younger clear's rule and the oldest clear's limits change a few
+states here, but no check depends on them (Records ahead of a slot).
 
 Larger pipeline runs were stopped. In release 1.1, with two-bit words and
 transmit records on every bit, the search passed 2,000,000 states in five
@@ -1001,6 +1113,11 @@ the count of a drop at the limit (Retry record). These are still open:
 
 - Transmit record: the interface document must say how acknowledgements
   reach the TX queue manager.
+- Transmit record: the specification still gives one held stage and has a
+  user or advance wait for the records of its agreement with ``txr_ready``
+  low. It must state the parked stage, the marks, the words of a slot held
+  behind marked records and the marked set's place on its bank (Parked stage
+  and Records ahead of a slot).
 - Dispatcher sources: state the longest time a transmit set may wait, which
   must stay below the time to the BlockAck of its MPDU.
 - Retry record: state in the interface document that the records of one
