@@ -184,9 +184,9 @@ Results
      - below 1 s
      - fail, case C2
    * - ``pipeline``
-     - 2,400,158
-     - 14,607,644
-     - 106 s
+     - 2,400,126
+     - 14,607,518
+     - 103 s
      - pass, all seventeen covers hit
    * - ``pipeline`` as specified
      - 3,541
@@ -691,7 +691,7 @@ and its other clear is on the other bank. A younger clear is therefore held
 off only a bank that the word takes anyway, and no word waits two cycles on
 the bank of a clear that gives way. We removed a cover of the oldest clear
 issuing after two cycles of giving way for that reason. With the marks the
-younger clear's rule changes 20 of the 2,400,158 states and the oldest
+younger clear's rule changes 20 of the 2,400,158 states of that model and the oldest
 clear's limits 43,272 of them, and no check tells either from the broken
 rule (Records ahead of a slot). No counterexample against the specification
 was found.
@@ -790,12 +790,11 @@ marked record merges into it. The dispatcher then keeps these rules:
   from the input register into the held stage and fill the set buffer while
   its agreement is in flight.
 - The slot that took its place with marked records inside is recorded. Its
-  words do not issue while any marked record is left, and they give way, so
-  they keep no bank.
-- A marked set goes first on its bank. The lookup words, the younger clears
-  and the other set give way to it there, and the oldest clear keeps its
-  place. While any marked record is inside, sets no longer give way to
-  waiting lookup words.
+  words are not offered while any marked record is left, so they keep no
+  bank.
+- A marked set goes ahead of the other set on its bank, which gives way to
+  it. While any marked record is inside, sets no longer give way to waiting
+  lookup words.
 
 Every record taken before the slot therefore reaches the banks ahead of the
 slot's words. For example, agreement 0's user takes its slot while a
@@ -809,10 +808,15 @@ marked. It waits in the parked stage for the user's notice, which passes it.
 The model marks the records at the end of the cycle in which the user reads
 its context, where they are then, which gives the same marks as marking them
 before the edge and carrying the marks along. The check of users behind
-records keeps its own copy of the marks. ``make model`` passes at 2,400,158
-states, and the two new covers are hit. Each new or changed check was shown
+records keeps its own copy of the marks. ``make model`` passes at 2,400,126
+pipeline states in 103 s on four cores, and the two new covers are hit. The
+model has one set buffer word, so the rule that the other set gives way to a
+marked one is not modelled. Each new or changed check was shown
 to fail on a copy with one rule broken, run by hand outside the repository
-with four threads pinned to four cores.
+with four threads pinned to four cores. These runs were made on a model in
+which the lookup words and the younger clears also gave way to a marked set
+on its bank, which passed at 2,400,158 states, and they were not run again
+without that rule.
 
 .. list-table::
    :header-rows: 1
@@ -854,10 +858,6 @@ with four threads pinned to four cores.
      - none
      -
      - 2,400,158
-   * - A marked set does not go first on its bank
-     - none
-     -
-     - 2,400,126
    * - The held stage always fills the set buffer first
      - none
      -
@@ -890,11 +890,7 @@ model offers, a record of the user's agreement has always left those two
 stages by the end of the cycle in which the user takes its slot. The marks
 of the input register and the parked stage, a marked parked record going
 first and a mark merging into a set entry are therefore not exercised, and
-breaking the input register's rule changes no state. The model has one set
-buffer word, and the words of the current user already wait while a marked
-record is inside, so the only source that gives way on a marked set's bank
-is a younger clear, and letting that clear go first only delays the set.
-With the older stage first, records of other agreements merely change
+breaking the input register's rule changes no state. With the older stage first, records of other agreements merely change
 places, and sets of one agreement commute. The clears' rules keep lookup
 words at their rate, which no check measures.
 
@@ -1012,7 +1008,8 @@ stated.
   same value.
 - A user or an advance is offered only in a cycle in which it is taken. One
   that was refused changed nothing but the drain count, and leaving it out
-  took the search from 3,030,483 states in 296 s to 2,400,158 (Results).
+  took the search from 3,030,483 states in 296 s to 2,400,158, on the model
+that still had the lookup words give way to a marked set (Results).
 - The notice written in a cycle stands for the collector's notice register,
   and the slot is given back at the end of that cycle. A held stage sees
   the notice while the slot is still held, as it does in the RTL, where the
@@ -1113,11 +1110,6 @@ the count of a drop at the limit (Retry record). These are still open:
 
 - Transmit record: the interface document must say how acknowledgements
   reach the TX queue manager.
-- Transmit record: the specification still gives one held stage and has a
-  user or advance wait for the records of its agreement with ``txr_ready``
-  low. It must state the parked stage, the marks, the words of a slot held
-  behind marked records and the marked set's place on its bank (Parked stage
-  and Records ahead of a slot).
 - Dispatcher sources: state the longest time a transmit set may wait, which
   must stay below the time to the BlockAck of its MPDU.
 - Retry record: state in the interface document that the records of one

@@ -316,12 +316,6 @@ begin
   return t.valid & !t.passed & !t.ahead & owned[transmit_agreement(t.source)];
 end;
 
--- a marked set goes first on its bank
-function urgent_on(w : word_t) : boolean;
-begin
-  return marked(set) & transmit_word(set.source) = w;
-end;
-
 function overtaken(var chosen : array [word_t] of operation_t; t : transmit_t) : boolean;
 begin
   if !t.valid then return false; endif;
@@ -818,18 +812,18 @@ begin
     endif;
   endif;
 
-  -- lookup words, priority 2, giving way on the bank of a marked set
+  -- lookup words, priority 2
   if offers > 0 & !holding_words then
-    if !urgent_on(offered[0]) & can_issue(chosen, lanes, offered[0], current.agreement) then
+    if can_issue(chosen, lanes, offered[0], current.agreement) then
       issue_word(chosen, lanes, looked_up, offered[0]);
-      if offers = 2 & !urgent_on(offered[1])
+      if offers = 2
          & can_issue(chosen, lanes, offered[1], current.agreement) then
         issue_word(chosen, lanes, looked_up, offered[1]);
       endif;
 
     -- The first word is held by its bank's history or by a clear on its bank, so the second
     -- goes alone. It is offered only with room for both, as in the pair case.
-    elsif offers = 2 & !urgent_on(offered[1])
+    elsif offers = 2
           & can_issue(chosen, lanes, offered[1], current.agreement) then
       issue_word(chosen, lanes, looked_up, offered[1]);
     endif;
@@ -842,7 +836,7 @@ begin
       w := clears[k].word;
       if wanted[w] then
         cover "younger clear held off a lookup word's bank" true;
-      elsif !urgent_on(w) & can_issue(chosen, lanes, w, clears[k].agreement) then
+      elsif can_issue(chosen, lanes, w, clears[k].agreement) then
         issue_clear(chosen, lanes, handing, k);
         clear_done[k] := true;
       endif;
