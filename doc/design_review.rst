@@ -456,13 +456,14 @@ specification and the interface notes, before the final layout.
        and a user waits in the fetch stage while a set of its agreement gives
        way to lookup words for up to 15 cycles.
      - high
-     - The sets of a waiting user's agreement no longer give way. The port
-       still closes behind a record whose agreement holds a slot, because
-       letting records pass a held one would need an ordering per agreement;
-       the frames of the throughput bench send their records to other
-       agreements, and frames whose records go to their own users are not
-       measured (listed).
-     - Throughput bench (other agreements only)
+     - A record whose agreement holds a slot waits in a parked stage of its
+       own, and records of other agreements pass it in the held stage. The
+       port closes only behind a second such record. A user no longer waits
+       for records in the fetch stage. Its words wait instead for the records
+       of its agreement taken before its slot, and no set gives way to lookup
+       words meanwhile.
+     - Throughput bench (records to other agreements, and to the frame's own
+       agreements)
    * - 3
      - With ``rty_ready`` low, user U1 of agreement A keeps its slot, a
        record for a new SN of A waits in the held stage, and user U2 of A,
@@ -470,9 +471,11 @@ specification and the interface notes, before the final layout.
        gave way to U2, which cleared the SN before the record set it, so an
        acknowledged MPDU stayed set.
      - medium
-     - The held stage waits only for slot holders. A user or advance waits
-       while any record of its agreement is in the input register, the held
-       stage or the set buffer, and ``txr_ready`` is low while it waits.
+     - The held stages wait only for slot holders. The records of an
+       agreement in the input register, a held stage or the set buffer when
+       a user or advance of it takes its slot are marked, and the slot's
+       words wait until every marked record has issued its set or been
+       dropped.
      - Directed bench (a user behind a record of its agreement)
    * - 4
      - The clear queue holds the oldest clear waiting and three issued ones

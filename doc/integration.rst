@@ -340,12 +340,12 @@ a pipeline register ahead of ``txr_valid`` must drop a passed retransmission
 from that register too. The block checks nothing else of these rules.
 
 A transmit record of an agreement with a user, advance or command in flight
-waits inside the block until that agreement's slot is given back, and
-``txr_ready`` falls once a second record is behind it. A user or advance of
-an agreement with a transmit record waiting inside the block also closes
-``txr_ready`` until that record has issued its set. That slot can wait for
-the retry queue, so the TX side must never make ``rty_ready`` wait for
-``txr_ready``. Back to back, the port takes two records in three cycles.
+waits inside the block until that agreement's slot is given back, while
+records of other agreements pass it, and ``txr_ready`` falls once a second
+such record is taken. That slot can wait for the retry queue, so the TX side
+must never make ``rty_ready`` wait for ``txr_ready``. Back to back, the port
+takes two records in three cycles, and one every other cycle while a record
+waits for its agreement.
 
 Test
 ----

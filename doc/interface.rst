@@ -119,12 +119,12 @@ except at a core reset.
 
 ``txr_ready`` is driven from registers. The block takes a transmit record
 whenever its input register will be free at the next edge, which keeps up
-with one record every other cycle and takes two in three cycles back to back.
-``txr_ready`` is low after a window advance until its clears have issued, and
-while the input register and the held stage behind it are both full, which
-happens when a record waits for a user of its agreement or for room in the
-set buffer, and while a user in the lookup waits for a record of its own
-agreement inside the block (Meeting on one resource).
+with one record every other cycle and takes two in three cycles back to back
+while no record waits for a user of its agreement. While one does, the port
+takes one record every other cycle, and it closes when a second such record
+reaches the input register. ``txr_ready`` is also low after a window advance
+until its clears have issued, and while the set buffer has no room (Meeting
+on one resource).
 
 Release 2.0 keeps every port and record layout of release 1.2. The retry
 queue still holds up to 64 records, and stops the collector when full, as
@@ -138,7 +138,8 @@ At retry limits 0 and 1 it gets drop records where release 1.2 retried the
 MPDUs behind the window start, and the window moves past the acknowledged
 edge (Shoreline-BAM specification, BlockAck user). On the transmit port, release 2.0 takes records at two in
 three cycles back to back, holds a record while a user of its agreement is in
-flight, closes while a user waits for a record of its agreement, and drops a
+flight and lets records of other agreements pass it, lets a user's words
+issue only after the records of its agreement taken before it, and drops a
 retransmission that a window move has passed (Meeting on one resource).
 
 Registers
@@ -343,9 +344,10 @@ Meeting on one resource
        record
    * - A transmit record and a user, advance or command of its agreement
        holding a lookup slot
-     - The record waits in the dispatcher's held stage until the slot is
-       free. One more record can be taken behind it, and ``txr_ready`` is low
-       after that
+     - The record waits in the dispatcher's parked stage until the slot is
+       free. Records of other agreements pass it. A second record that must
+       wait stays in the input register, and ``txr_ready`` is low until the
+       first has left
    * - A transmit record whose SN a window move has passed, offered on
        ``txr_*`` no later than the edge at which the move's window record is
        taken on ``rty_*``, however long it then waits for ``txr_ready``
@@ -358,10 +360,9 @@ Meeting on one resource
        retransmission once a window record passes it
    * - A user or advance, and a transmit record of its agreement taken
        before the user took its slot
-     - The user waits in the lookup's fetch stage until the record has
-       issued its set or been dropped, so the set lands before the user's
-       words and the user judges the bit with the set applied. ``txr_ready``
-       is low while the user waits
+     - The user's words wait until the record has issued its set or been
+       dropped, so the set lands before them and the user judges the bit with
+       the set applied. The record does not wait for the user's slot
    * - A transmit record right behind a window advance
      - ``txr_ready`` stays low until the advance's clears have issued, so the
        set lands after them
@@ -380,7 +381,7 @@ Meeting on one resource
      - The collector stops, and back-pressure reaches ``rx_tready`` through the
        lookup and the parser. No record is lost. Transmit records are still
        taken while the dispatcher has room, except after a window advance,
-       whose words need collector credits, and behind a record whose
+       whose words need collector credits, and behind a second record whose
        agreement has a user in flight. In both cases ``txr_ready`` can stay
        low until the queue drains. The TX side must therefore never make
        ``rty_ready`` wait for ``txr_ready``

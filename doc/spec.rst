@@ -520,23 +520,35 @@ itself, so dropping its record is right too, and the test becomes bit 11 of
 ``s - m``. A dropped record sets nothing and is counted
 in ``TRANSMITS`` like any other.
 
-The dispatcher checks a record in two registers ahead of its set buffer. The
-input register compares the record with all four places in every cycle that
-it holds it, and keeps the result. The record then moves to the held stage.
-The held stage waits while a user, advance or command of the same agreement
-holds a lookup slot. The collector gives a slot back one cycle after it writes the slot's notice, so
-the move of that user is in the notice register or beyond by the time the
-record can leave. While it waits, the held stage compares the record with the
-notice register only, because a new move can appear nowhere else. The record
-leaves for the set buffer once its agreement is free and the set buffer has
-room, and it sets its bit only if no move has passed it. A record that has
-been passed leaves at once. In turn, a user or advance takes no slot while a
-record of its agreement waits in the input register, the held stage or the
-set buffer, so every record taken before the user took its slot reaches the
-banks ahead of the user's words, and the user judges the bit as it finds it.
-While such a user waits, ``txr_ready`` is low, so that a stream of records
-cannot keep it out, and its agreement's sets in the set buffer no longer give
-way to lookup words.
+The dispatcher checks a record in the input register and then in one of two
+held stages ahead of its set buffer. The input register compares the record
+with all four places in every cycle that it holds it, and keeps the result.
+A record whose agreement has a user, advance or command holding a lookup
+slot then moves to the parked stage and waits there until the slot is free.
+The collector gives a slot back one cycle after it writes the slot's notice,
+so the move of that user is in the notice register or beyond by the time the
+record can leave. Any other record moves to the held stage, or to the parked
+stage while the held stage is busy and the parked stage is empty, and goes
+on to the set buffer at the next edge that the buffer has room. So a record
+that waits for its agreement never holds up a record of another agreement
+that has nothing in flight. A second record that must wait stays in the
+input register until the parked stage is free, and ``txr_ready`` stays low
+meanwhile. While a record is in a held stage, that stage compares it with the
+notice register only, because a new move can appear nowhere else. A record
+sets its bit only if no move has passed it, and a record that has been
+passed leaves at once.
+
+A user or advance may find records of its agreement in the input register,
+a held stage or the set buffer when it takes its slot. These records were
+taken first, so they must reach the banks ahead of its words, and the user
+judges their bits as it finds them. The dispatcher marks them as the slot is
+taken. A marked record does not wait for that slot, and the lookup's queue
+offers none of the slot's words while any marked record is left. A marked
+set goes ahead of the other set on its bank, and while a marked record is
+inside, no set gives way to lookup words. A record taken in the same cycle as the slot is not marked and waits
+in the parked stage. The lookup does not stop for such records, and its
+slot's words are usually still in its queue behind earlier users' words when
+the marked sets issue.
 
 A transmit record taken at a later edge than a window record is not compared
 with it. From that edge on, the TX MAC must apply the window record itself
@@ -679,11 +691,12 @@ waiting words. The third issues only beside the first two, so no word passes
 an earlier one except as the second lookup word allows (Stalls and
 bypasses).
 
-A transmit record passes the input register and the held stage (Transmit
+A transmit record passes the input register and a held stage (Transmit
 record) and then enters a set buffer of two entries. The port takes a record
-whenever the input register will be free at the next edge, which keeps up
-with one record every other cycle and takes two in three cycles back to
-back. Records for one word are collected into one set mask while they wait,
+whenever the input register will be free at the next edge, that is when it
+will be empty or both held stages will be. That keeps up with one record
+every other cycle, also while a record waits in the parked stage, and takes
+two in three cycles back to back while none does. Records for one word are collected into one set mask while they wait,
 so that a run of records into one word costs one operation. A set waits while
 higher sources hold its bank. For up to 15 cycles from when it is placed, it
 also waits while a lookup word for its bank waits in the lookup's queue or is
@@ -813,14 +826,14 @@ These are the only ones in the design.
   is accepted, ``txr_ready`` stays low until the advance's eight words have
   issued at D0, so no later set can be overtaken by its clears.
 - Transmit records behind users in flight. A transmit record waits in the
-  held stage while a user, advance or command of its agreement holds a slot
-  (Transmit record). A record behind it waits in the input register, and
-  ``txr_ready`` is low while both are full.
-- Users behind transmit records. A user or advance in the fetch stage takes
-  no slot while a transmit record of its agreement waits in the input
-  register, the held stage or the set buffer, and everything behind it in the
-  lookup waits too (Transmit record). ``txr_ready`` is low meanwhile, and the
-  agreement's sets stop giving way to lookup words.
+  parked stage while a user, advance or command of its agreement holds a
+  slot, and records of other agreements pass it (Transmit record). A second
+  such record waits in the input register, and ``txr_ready`` is low until the
+  first has left.
+- Words behind transmit records. The words of a user or advance that found
+  records of its agreement inside when it took its slot wait until those
+  records have issued their sets or been dropped, and every word behind them
+  waits too (Transmit record).
 - Advance behind waiting sets. The dispatcher hands an advance to the lookup
   only once every transmit record accepted before it has issued its set or
   been dropped. Otherwise a waiting set for an SN that the advance passes

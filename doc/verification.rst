@@ -741,35 +741,39 @@ seeded by ``+seed``, and not from ``$urandom``, so the simulator and
 Verilator send the same frames.
 
 The runs of these frames are ``+own=fixed`` and ``+own=drawn`` with
-``+seed=1``, ``+seed=7``, ``+seed=12`` and ``+seed=14``. On the RTL of
-``c71cd32`` each of them fails on the frames below, and the other 57 drawn
-frames took 154 to 179 cycles. Every record, context, scoreboard word and
-counter agreed with the model, and Verilator gave the same count for every
-frame as the simulator. A run takes under a minute in the simulator.
+``+seed=1``, ``+seed=7``, ``+seed=12`` and ``+seed=14``, given under
+``[[extra_bench]]`` in the sign-off configuration. Each of them failed on
+the dispatcher of release 2.0 before the parked stage, with frames of up to
+192 cycles (run record "Transmit records of the frame's own agreements").
+On the RTL of ``3d27a0f`` in the simulator, all five pass, and every record,
+context, scoreboard word and counter agrees with the model. A run takes
+under a minute in the simulator.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Frames above 180 on ``c71cd32``
+     - Frames
+     - Largest ``FRAME_CYCLES``
    * - ``+own=fixed``
-     - ``own_fixed`` 187
+     - ``own_fixed``
+     - 155
    * - ``+own=drawn +seed=1``
-     - ``own_last_four_alternate_high_1`` 185 (port 200),
-       ``own_last_eight_even_low_1`` 187
+     - 16
+     - 175 (``own_last_eight_even_low_1``)
    * - ``+own=drawn +seed=7``
-     - ``own_spread_even_low_1`` 191, ``own_last_four_even_high_1`` 188
-       (port 193)
+     - 16
+     - 170
    * - ``+own=drawn +seed=12``
-     - ``own_last_eight_alternate_high_1`` 192 (port 197)
+     - 16
+     - 172 (``own_spread_even_low_1``)
    * - ``+own=drawn +seed=14``
-     - ``own_spread_even_high_1`` 191 (port 192),
-       ``own_last_user_alternate_low_1`` 186
+     - 16
+     - 173 (``own_last_eight_even_high_1``)
 
-Over seeds 1 to 16, 23 of the 256 drawn frames were above 180, the highest
-194 (``own_last_four_even_high_1``, seed 4). Eighteen of them had every
-agreement even, and none was a ``last_user`` frame of even agreements or a
-``spread`` frame of alternate parity.
+Over seeds 1 to 48 on the same RTL, the 768 drawn frames took at most 177
+cycles, and eight of them 174 or more, all ``last_eight`` frames with every
+agreement even.
 
 Directed bench
 --------------
@@ -1526,9 +1530,9 @@ What the bench does not check
   closed through a core reset and its sweep, records every other cycle into
   an idle block are taken at that rate (``bank_latency``), and the port opens
   again after an advance (``advance_behind_clear``). The rate of two records
-  in three cycles back to back, and the port closing behind a record or a
-  user of one agreement (Shoreline-BAM interface, Ports), are
-  not checked.
+  in three cycles back to back, the rate of one every other cycle while a
+  record waits for its agreement, and the port closing behind a second such
+  record (Shoreline-BAM interface, Ports), are not checked.
 - The lookup's search for ``u2`` at every bitmap index. ``second_gap_sweep``
   and ``limit_drop_gap_sweep`` run at limit 0, where the window moves past
   the edge whatever ``u2`` is, and ``limit_drop_gap_sweep`` parks no record

@@ -111,8 +111,9 @@ release 2.0 mends"):
   MPDU at `u2` after dropping `u1`.
 - A transmit record whose SN a window move has passed, offered before the TX
   MAC took that move's window record, sets no place. A record waits while a
-  user of its agreement holds a lookup slot, and a user waits for every
-  record of its agreement already taken. The transmit port takes two records
+  user of its agreement holds a lookup slot, in a stage of its own that
+  records of other agreements pass, and a user's words wait for every record
+  of its agreement taken before its slot. The transmit port takes two records
   in three cycles back to back (integration notes, TX MAC).
 
 Ports, the register map, `ID` (0x0BA7_0002), the record layouts and the
