@@ -338,7 +338,7 @@ for start, end, bend in flow:
     arrow(start, end, bend, start_gap, end_gap)
 
 # Unit dots and labels, north-east of the dot where the arrows leave room
-beside = {"APB slave": (-4, 0, "end"), arms["south"]: (-4, 0, "end"), "registers": (4, 0, "start"),
+beside = {arms["north"]: (0, -6, "middle"), arms["south"]: (-4, 0, "end"), "registers": (4, 0, "start"),
           "dispatcher": (4, -3, "start"), "retry queue": (die.right - 2 - centroids["retry queue"][0], 7, "end")}
 for unit, (x, y) in centroids.items():
     u, v = pixel(x, y)
