@@ -81,3 +81,8 @@ rel30,7dbbdd7,4,"final, port buffers at their pins and firm; views committed fro
 clean-13,7dbbdd7,4,"stopped, make signoff from a clean checkout of 394d5f9 at seven threads: layout rebuilt from synthesis, rebuilt 7 of 7, every check ended passed until we stopped it for the mutant fix (mutants would have failed, 23 of 30 in CI)",,,,,27,0,160896,24099.7,mends-layout.rst
 clean-14,7dbbdd7,4,"final, make signoff from a clean checkout of ba9093c reusing clean-13's layout stages by content: SIGNOFF PASS, 30 passed; own checks pass but the timing model check at FF (txr_valid hold, 3.6 ps against 3.0); exit 2; 2 h 56 min",7.2,0.0,12.2,,27,0,160896,24099.7,mends-layout.rst
 clean-15,7dbbdd7,4,"final, make signoff from a clean checkout of 8bb8ce5 (timing models written with every input timed alone) reusing clean-13's layout stages by content: SIGNOFF PASS, 30 passed; every own check passes, timing models at SS and FF included; exit 0; 2 h 39 min",7.2,0.0,12.2,,27,0,160896,24099.7,mends-layout.rst
+rel32,uncommitted,4,"final, the parked stage alone (no marks); own-agreement frames still above 180, superseded",4.5,0.0,12.1,,18,0,160476,24129.9,own-agreement-records.rst
+rel32b,688253e,4,"stopped at global route, setup -26.6 ps past the 20 ps floor on the lookup queue to collector spill path",-26.6,,,,,,,,own-agreement-records.rst
+rel32c,3d27a0f,4,"stopped at global route, 41 tracks of overflow past the gate of 40 (setup +6.8 ps there)",6.8,0.0,10.9,,41,,,,own-agreement-records.rst
+rel32d,3d27a0f,4,"final with the gate at 50; timing model check failed at SS on scan_out[0] (63 ps), port inverter 120 um from its pin",12.5,0.0,11.8,,41,0,163416,24408.8,own-agreement-records.rst
+rel32e,3d27a0f,4,"final, port inverters at their pins (aec54e0); views committed from it (3951cd8); LEF, SS and FF model checks pass",12.7,0.0,11.7,,31,0,163663,24358.9,own-agreement-records.rst
