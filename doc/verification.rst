@@ -1514,6 +1514,16 @@ reaches it, nor whether the TX window rule held there.
 The one point that no run reaches is in ``bam_collector_emit``: a record whose
 word still waits for its clear.
 
+On the RTL of ``3d27a0f``, ``signoff run signoff/bam.toml --only
+coverage,mutants`` passed coverage with 2,228 of 2,230 lines (99.9%) and 683
+of 684 branches. The two lines and one branch that no run reaches are in the
+dispatcher's lane assignment: a candidate that shares the lane of an earlier
+one on the same word. A user's words wait until the sets of its agreement
+taken before its slot have issued, so a set never meets them, and no run
+makes a set or a clear meet another source on one word in one cycle. We did
+not trace which run reached these lines before, and no directed run for the
+merge has been written.
+
 What the bench does not check
 -----------------------------
 
