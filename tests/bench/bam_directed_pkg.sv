@@ -903,6 +903,72 @@ package bam_directed_pkg;
   endtask
 
   // ------------------------------------------------------------------
+  // A user held at the lookup's intake
+
+  // Sixteen 32-bit users of one Multi-STA frame, each of its own agreement
+  // with window starts 200 SNs apart, arrive faster than the lookup takes
+  // them. Each user is then offered with the next user's first chunk already
+  // in the parser's assembly buffer. An advance of agreement 288, sent at
+  // each of 24 cycles after the first beat, holds the lookup's intake for a
+  // cycle or more just as a user is offered at some of these points. Every
+  // round acknowledges the two SNs sent for each agreement, so no retry or
+  // drop record may leave and every window moves by two.
+  task test_user_held_at_intake();
+    int list [$];
+    bit [11:0] starts [$];
+    ba_user_t users [$];
+    bit [11:0] ws [16];
+    int retries;
+    int drops;
+    int advanced;
+    int id;
+    string what;
+
+    advanced = 288;
+    for (int i = 0; i < 16; i++) begin
+      list.push_back(264 + i);
+      starts.push_back(12'(100 + 200 * i));
+    end
+    list.push_back(advanced);
+    starts.push_back(12'd3500);
+    setup_tracked(list, starts, 4'd15);
+    list.pop_back();
+    rty_mode = 0;
+    txr_gap_mode = 0;
+    rx_gap_percent = 0;
+
+    for (int shot = 0; shot < 24; shot++) begin
+      what = $sformatf("user held at intake, advance %0d cycles after the first beat,", shot);
+      users.delete();
+      foreach (list[i]) begin
+        ws[i] = model.window_start(list[i]);
+        transmit(list[i], ws[i]);
+        transmit(list[i], ws[i] + 12'd1);
+        users.push_back(agreement_user(list[i], ws[i], 32, ones(2)));
+      end
+      wait_txr_idle();
+      read_record_counts(retries, drops);
+
+      id = send_multi(users);
+      while (!frame_first_cycle.exists(id) || frame_first_cycle[id] < 0)
+        @(posedge vif.clk);
+      repeat (shot) @(posedge vif.clk);
+      txr_queue.push_back(advance_record(advanced, model.window_start(advanced) + 12'd1));
+      quiesce(20);
+
+      expect_record_counts(retries, drops, 0, 0, what);
+      foreach (list[i]) begin
+        if (model.window_start(list[i]) != ws[i] + 12'd2)
+          fail($sformatf("%s model holds window start %0d for agreement %0d, the case states %0d",
+                         what, model.window_start(list[i]), list[i], ws[i] + 12'd2));
+        expect_window_record(list[i], ws[i] + 12'd2, what);
+      end
+    end
+    check_agreements(list[0:3], "user held at intake,");
+    expect_window(advanced, 12'd3524, 3'd0, "user held at intake, advanced agreement,");
+  endtask
+
+  // ------------------------------------------------------------------
   // A write whose request crosses while presetn falls
 
   // The APB side keeps running until the reset has passed its synchronizer,
@@ -994,6 +1060,7 @@ package bam_directed_pkg;
       "drop_range_end": test_drop_range_end();
       "late_behind_notices": test_late_behind_notices();
       "drop_range_second_judge": test_drop_range_second_judge();
+      "user_held_at_intake": test_user_held_at_intake();
       "write_across_apb_reset": test_write_across_apb_reset();
       default: fail($sformatf("no run named %s", test_name));
     endcase
