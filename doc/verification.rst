@@ -783,9 +783,10 @@ the environment of ``bam_tb``, one case a run, chosen with ``+test=NAME``.
 The cases cover the retry limit at 0 and 1, a retransmission that the
 window start has already passed, users that wait in the lookup's front
 stage while its fetch stage is busy, the second unacknowledged SN that the
-window moves to when the first is dropped, an SSN past the window start, and
-a register write whose request crosses while ``presetn`` falls.
-The runs are the fourteen ``+test=NAME`` plusargs under the second
+window moves to when the first is dropped, an SSN past the window start, a
+user held at the lookup's intake, and a register write whose request crosses
+while ``presetn`` falls.
+The runs are the fifteen ``+test=NAME`` plusargs under the second
 ``[[extra_bench]]`` of the sign-off configuration, which runs the bench for
 coverage and mutants. Each run starts with the reset of ``bam_tb``, sets up
 its own agreements and ends with the counters read back.
@@ -900,6 +901,16 @@ fails as well.
        eight words. The retry port opens 100 cycles after the user's frame
      - As in ``drop_range_end``. ``STATUS.busy`` is still high before the
        port opens, and the read returns the model's word
+   * - ``user_held_at_intake``
+     - 24 rounds of one Multi-STA frame of sixteen 32-bit users, each of its
+       own agreement (264 to 279, window starts 200 SNs apart), with two SNs
+       sent for each. In round k an advance of agreement 288 is sent k cycles
+       after the first beat, which holds the lookup's intake while a user is
+       offered and the parser's assembly buffer already holds the next
+       user's first chunk
+     - No retry or drop record, every window start two SNs on in the model
+       and in the last window record, and the contexts and scoreboard words
+       of four agreements
    * - ``write_across_apb_reset``
      - The case drives the APB port itself. A write of ``DATA1`` is set up,
        and ``presetn`` falls for 40 ns, 2 ns before the edge that ends the
@@ -1007,6 +1018,35 @@ short form, the positions are the same with and without the mutant. The
 neighbouring term of the same kind, in the count ahead of group 6, does
 change the count, and ``user_behind_record`` (holes at bits 31 to 33)
 already fails on it.
+
+On the RTL of ``40f0f38`` all fifteen runs pass. ``user_held_at_intake`` was
+written for survivor 97 of the control draw on that RTL (Mutants) and
+simulates 33 us, in 4 s in the simulator and 0.7 s in Verilator. On a copy of
+the RTL with the mutant applied by hand it fails in round 1 in both
+simulators. The line below is from the simulator, and Verilator gives it two
+cycles later:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 48
+
+   * - Run
+     - Mutant
+     - First failure with the mutant
+   * - ``user_held_at_intake``
+     - 97, the parser's ``user_ssn`` loaded in every cycle instead of only
+       on ``copy``
+     - ``unexpected record at cycle 6835: drop agreement 264 block 0 (SN 0)
+       count 0 serial 1 map 000000c0000000000000000000000000``, then a window
+       record of 264 at 302 where 104 was expected. User 264 entered the
+       lookup with the SSN of 265, so 102 and 103 were dropped as passed
+
+The lookup takes a user every 4 cycles, so only some offsets hold the intake
+in the first cycle of an offer. With one round a run, on the same copy, the
+mutant fails at offsets 1, 2 and 3 and at every fourth offset after 3, 8 of
+the 24 that the run sends. A change of the parser or lookup timing moves these
+offsets, but a sweep of 24 consecutive offsets still meets about a quarter
+of them.
 
 On the RTL of ``346d3a5``, which retried ``u2`` at limits 0 and 1, let a
 passed retransmission set its place and decoded the station map entry from
