@@ -1256,6 +1256,11 @@ design,bench,mutants --out build/tb2-mutants``.
      - ``drop_range_second_judge`` and ``write_across_apb_reset``. The
        draw of CI on a clean checkout (``make ci``), in which 13 (all
        logic), 97 and 108 (control logic) survive
+   * - ``40f0f38``
+     - 29 of 30 (bar 26)
+     - 18 of 20 (bar 14)
+     - ``--only coverage,mutants``, in which 13 (all logic), 97 and 109
+       (control logic) survive. Answered below
 
 Before ``0a847ec`` no mutant could be judged, because every run failed on the
 RTL as Yosys reads it (see Structure).
@@ -1513,6 +1518,100 @@ these cases: a record whose word still waits for its clear in
 ``bam_collector_emit``, and a follower that shares the lane of a leader in
 ``bam_dispatch``. The twelve runs took 22.5 s of simulation in that run's
 bench step.
+
+The draw of ``signoff run signoff/bam.toml --only coverage,mutants`` on the
+RTL and bench of ``40f0f38`` left 13 in all logic, which changes no port
+(Directed bench, Results), and two survivors in control logic:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Survivor
+     - What it does at the ports
+     - Answer
+   * - 97 (control), ``copy`` stuck at 1 as the condition of the load of
+       ``user_ssn`` in the parser
+     - The SSN of the offered user follows the assembly buffer in every
+       cycle. The buffer takes the next user's first chunk while a user is
+       offered (Shoreline-BAM specification, Frame format), and the lookup
+       reads the SSN only as it takes the header into its front stage. A
+       user whose header is not taken in its first offered cycle therefore
+       enters with the next user's SSN. Every earlier run passes with the
+       mutant, so none held the intake in that cycle
+     - ``user_held_at_intake`` (Directed bench), in which an advance holds
+       the intake. The mutant fails in round 1 with a drop record of
+       agreement 264, which took the SSN of 265
+   * - 109 (control), the write enable of retry queue memory 0 stuck at the
+       queue's ``write``
+     - None. When the queue takes one or two words and none of them goes to
+       memory 0, memory 0 and its short-record flag are written as well, at
+       the new tail or one word past it. That word is free, and it is
+       written again before the head reaches it
+     - The argument and the formal checks below. The unit bench of the
+       retry queue (98 checks, 86,299 records) and every bench run also pass
+       with the mutant
+
+The word is free for this reason. The queue takes a group only while it
+holds at most 63 records (``room``), and a record takes one word or three, so
+at most 189 of the 192 words are held when a group arrives (Shoreline-BAM
+specification, Retry queue). The extra write lands one or two words past the
+old tail, and that word is held only when 190 or more are. The head never passes
+the tail, so the tail writes the word again, through the true enable, before
+it is read. The read side looks at a flag only for the head word as it reads
+it, so the flag written with the word does not matter either. The mutant and
+the RTL therefore hold the same registers and the same held words in every
+cycle, and every port follows from those.
+
+We checked the claims with SymbiYosys on ``bam_retry_queue`` alone, read with
+the same SystemVerilog front end as sign-off, in harnesses kept outside the
+repository. The inputs are free, ``rst_n`` and ``rty_ready`` included, after
+a reset in the first cycle. The collector's word groups are assumed as the
+unit states them (``group_is_prefix``, ``group_full_record`` and
+``group_short_records``). The register files return free data after an idle
+read edge and after a read of the row being written. These were run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Check
+     - What it covers
+     - Result
+   * - Any row of memory 0 is marked from its true write until it is read.
+       Memory 0 may be read only at a marked row, and the extra write must
+       never reach one
+     - Bounded model checking from reset, every input sequence up to the
+       depth reached
+     - No failure in the first 13 cycles (Yices). The check of cycle 14
+       had no answer after 16 minutes
+   * - Covers of the same harness
+     - A full queue, and an extra write with 63 records held after the ring
+       has wrapped, at tail phases 1 and 2
+     - Reached in 24 and 66 cycles from reset, so a bound below 66 does not
+       reach the states that matter
+   * - Ghost state per ring word (record start, form, record number and
+       full records ahead), with invariants that tie it to the pointers,
+       ``stored``, ``room`` and the short-record flags. Every read must be of
+       a held word, every true write of a free one, and the extra write of a
+       free one
+     - k-induction, which covers every reachable state if it passes
+     - Undecided. Yices gave no answer in 19 to 30 minutes on each of
+       three forms of the invariants (counts by ``$countones``, and record
+       numbers per word with and without mapped arrays), and PDR none in 15
+       to 23 minutes
+   * - Both harnesses on a copy of the unit whose memory 0 write row ignores
+       tail phase 1
+     - That the checks can fail
+     - Both fail at cycle 3, the first on the extra write to a marked row,
+       the second on a true write to a held word
+
+Mutant 109 therefore rests on the argument above and on simulation. The
+formal checks confirm it only for the first 13 cycles after a reset, which
+is short of the 66 that reach the states in question, and the induction,
+which would cover every state, did not finish. The argument assumes the
+collector's word groups, which the unit's assertions check in every run, and
+a ring of 192 words for at most 64 records.
 
 Coverage
 --------
