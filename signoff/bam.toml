@@ -38,7 +38,7 @@ plusargs = ["+test=limit_one", "+test=limit_zero", "+test=limit_one_pending", "+
             "+test=limit_two", "+test=map_wait", "+test=late_retransmission", "+test=late_on_port",
             "+test=user_behind_record", "+test=second_hole", "+test=drop_range_end",
             "+test=late_behind_notices", "+test=drop_range_second_judge",
-            "+test=write_across_apb_reset"]
+            "+test=write_across_apb_reset", "+test=user_held_at_intake"]
 
 # Faults of this design, each planted in a copy of the project
 
