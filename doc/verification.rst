@@ -1019,7 +1019,7 @@ neighbouring term of the same kind, in the count ahead of group 6, does
 change the count, and ``user_behind_record`` (holes at bits 31 to 33)
 already fails on it.
 
-On the RTL of ``40f0f38`` all fifteen runs pass. ``user_held_at_intake`` was
+On the RTL of ``3d27a0f`` all fifteen runs pass. ``user_held_at_intake`` was
 written for survivor 97 of the control draw on that RTL (Mutants) and
 simulates 33 us, in 4 s in the simulator and 0.7 s in Verilator. On a copy of
 the RTL with the mutant applied by hand it fails in round 1 in both
@@ -1256,7 +1256,7 @@ design,bench,mutants --out build/tb2-mutants``.
      - ``drop_range_second_judge`` and ``write_across_apb_reset``. The
        draw of CI on a clean checkout (``make ci``), in which 13 (all
        logic), 97 and 108 (control logic) survive
-   * - ``40f0f38``
+   * - ``8e5d998``, RTL of ``3d27a0f``
      - 29 of 30 (bar 26)
      - 18 of 20 (bar 14)
      - ``--only coverage,mutants``, in which 13 (all logic), 97 and 109
@@ -1520,7 +1520,7 @@ these cases: a record whose word still waits for its clear in
 bench step.
 
 The draw of ``signoff run signoff/bam.toml --only coverage,mutants`` on the
-RTL and bench of ``40f0f38`` left 13 in all logic, which changes no port
+RTL of ``3d27a0f`` with the benches of ``8e5d998`` left 13 in all logic, which changes no port
 (Directed bench, Results), and two survivors in control logic:
 
 .. list-table::

@@ -10,7 +10,7 @@ signed off in a functional and a scan-shift mode.
 
 ![Floorplan of bam: the L around the RX frame buffer's notch, the 22 SRAM macros with their halos, the signal pins by interface, and arrows from the RX pins through the parser, lookup, dispatcher, banks, collector and retry queue to the retry pins](doc/layout.png)
 
-The picture shows the floorplan of release 2.0's layout (run rel30),
+The picture shows the floorplan of release 2.0's layout (run rel32e),
 drawn 800 pixels wide from its final DEF by `scripts/picture.py` with KLayout
 and ImageMagick (`make picture PICTURE_DEF=...`). Banks 0 to 11 stand in the
 south row beside the retry queue's register files, and banks 12 to 15 in the
@@ -126,6 +126,7 @@ behaviour at limits 0 and 1 from release 1.2's.
 |---|---|
 | `msba_cycles`, `_last_four`, `_last_eight`, `_bank0_sets` at most 180 | met: 161, 165, 168, 166 |
 | Every frame of the throughput bench at most 180, one-parity frames with window starts off the block boundaries included | met: at most 176 on seeds 1 and 21 to 24 (186 on `346d3a5`) |
+| Frames whose transmit records take the next SNs of their own agreements at most 180 (`+own=fixed`, and `+own=drawn` on seeds 1, 7, 12 and 14) | met: `own_fixed` 155 and the 64 drawn frames at most 175 (187 and 192 on `c71cd32`); 768 drawn frames of seeds 1 to 48 at most 177 |
 | The four mends, each with a test that fails on `346d3a5` | met: directed bench (12 runs), throughput bench, memory models, unit benches |
 | Bank latency 3, spread 0 | met |
 | Locked testbench unchanged but for the expectations of the mended rules | met: `lock` 3 of 3, `bench` 16 of 16 |
@@ -166,10 +167,8 @@ eco-route-check` compares the wires net by net, and `scripts/drc_windows.py`
 maps the DRC windows that changed nets cross (integration notes, Spare
 cells).
 
-Open: the global-route overflow (27 tracks), the transmit port held by a
-record whose agreement has a user in flight, frames whose transmit records
-go to their own users (not measured), the `rtl` check's 1,248 of 96,434
-compare points resting on random cycles, mutant 13 of the sign-off's draw,
+Open: the global-route overflow (31 tracks), the `rtl` check's 1,248 of
+96,434 compare points resting on random cycles, mutant 13 of the sign-off's draw,
 which changes no port (verification document, Directed bench), `ID`, which
 does not tell release 2.0 from release 1.2, what the protocol models leave
 out (models document), and the weaknesses listed in the verification
