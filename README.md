@@ -44,8 +44,28 @@ four-state, LEF, timing models at SS and FF, and the failing cases of the
 view checks), so the command exited 0. It reused, by the content of their
 inputs, the layout stages that run clean-13 had rebuilt from a clean
 checkout of `394d5f9` at seven threads, whose views equal the committed ones
-(`rebuilt` 7 of 7). Later commits add two directed runs, bring the protocol
-models up to the mends and change documents and records.
+(`rebuilt` 7 of 7).
+
+The RTL has changed since, for frames whose transmit records take the next
+SNs of their own agreements (run record "Transmit records of the frame's own
+agreements"). A record that waits for a user of its agreement now waits in a
+parked stage that records of other agreements pass, and a user's words, not
+the user, wait for the records of its agreement taken before its slot. That
+RTL is commit `3d27a0f`, its layout is run rel32e (views `3951cd8`), and it
+is **not signed off**: `make signoff` from a clean checkout of `0a6ff30`
+(run clean-16) failed one item, the skew of port
+registers in the functional mode at SS (`clocks` 15 of 16). The last flop of
+scan chain 3, `u_parser.assembly_bitmap[206]`, which drives `scan_out[3]`,
+gets its clock 61.5 ps after the mean against a bar of 52.1 ps, and one
+other port register is over too. Every other check that had ended when
+this was written passed, among them `rebuilt` 7 of 7, `slack` 36 of 36
+(setup +25.4 ps at SS, hold +11.3 ps at FF), `electrical` 13 of 13, `drc` 3
+of 3, `lvs` 7 of 7, `ir` (1.24% VDD, 0.96% VSS, an estimate), `bench` 16 of
+16, `coverage` and `mutants` (29 of 30). The `faults` check and the target's
+own checks had not ended. On rel32e, `make views` passed the LEF check and
+the timing model checks at SS and FF. The chain ends are chosen by
+`flow/scan_order.tcl`, which follows the clock tree, and the fix (a chain
+end near the mean arrival, or a scripted ECO on the routed layout) is open.
 
 | Target | Limit | Release 1.2 (clean-11) | Release 2.0 (clean-15) |
 |---|---|---|---|
@@ -64,6 +84,7 @@ models up to the mends and change documents and records.
 | The same, last eight users with a hole a word | 180 cycles | 198 (open) | 168 (12 left) |
 | The same, transmit records into one word of bank 0 | 180 cycles | 186 (open) | 166 (14 left) |
 | Every frame of the throughput bench, even agreements included (seeds 1 and 21 to 24) | 180 cycles | 198, 25 of 55 frames over | 176 (4 left), none over |
+| Frames whose transmit records take the next SNs of their own agreements (`+own`, five runs) | 180 cycles | not measured | 192 on the RTL of clean-15; 175 on `3d27a0f` (simulator; not signed off) |
 | Power, workload at TT | none | 114.08 mW (estimate) | 129.04 mW (estimate) |
 | Cells as placed | about 48,000 (the requirement's estimate) | 129,493 | 160,896 routed in rel30, 1,353 spare cells among them (129,267 at synthesis) |
 
@@ -130,9 +151,9 @@ behaviour at limits 0 and 1 from release 1.2's.
 | The four mends, each with a test that fails on `346d3a5` | met: directed bench (12 runs), throughput bench, memory models, unit benches |
 | Bank latency 3, spread 0 | met |
 | Locked testbench unchanged but for the expectations of the mended rules | met: `lock` 3 of 3, `bench` 16 of 16 |
-| SIGNOFF PASS at `bam` | met: SIGNOFF PASS in clean-15 |
-| Every own check of `make signoff` | met: `make signoff` exited 0 in clean-15 |
-| No global-route overflow | not met: 27 tracks on rel30, each one track over the reserve, cleared by the detailed router (0 violations) |
+| SIGNOFF PASS at `bam` | met in clean-15 for `7dbbdd7`; not met for `3d27a0f`, whose clean-16 failed `clocks` on the skew of two port registers |
+| Every own check of `make signoff` | met: `make signoff` exited 0 in clean-15; on rel32e the LEF and timing model checks at SS and FF and the scan chain walk passed (`make views`); clean-16's own checks run after its sign-off |
+| No global-route overflow | not met: 27 tracks on rel30 and 31 on rel32e, each one track over the reserve, cleared by the detailed router (0 violations) |
 
 Release 1.2 and release 1.1 are rebuilt from release 1.2's commit, as run
 clean-11 did:
@@ -167,8 +188,11 @@ eco-route-check` compares the wires net by net, and `scripts/drc_windows.py`
 maps the DRC windows that changed nets cross (integration notes, Spare
 cells).
 
-Open: the global-route overflow (31 tracks), the `rtl` check's 1,248 of
-96,434 compare points resting on random cycles, mutant 13 of the sign-off's draw,
+Open: the sign-off of the own-agreement mend (`clocks`, port-register skew
+at the end of scan chain 3), the global-route overflow (31 tracks), the
+`rtl` check's 1,181 of 96,545 compare points resting on random cycles,
+mutant 109 of the draw on `3d27a0f`, argued but not proved to change no port
+(verification document, Mutants), mutant 13 of the sign-off's draw,
 which changes no port (verification document, Directed bench), `ID`, which
 does not tell release 2.0 from release 1.2, what the protocol models leave
 out (models document), and the weaknesses listed in the verification
@@ -180,7 +204,7 @@ netlists with and without supply pins, SPEF, standalone SDC for each mode,
 the RX pin order and the scan chains in shift order (integration notes,
 Views and how to read them). The LEF, the timing models, the SDC, the pin
 order and the scan chain table are committed under `views/`, generated from
-run rel30 (the timing models as of `8bb8ce5`), and sign-off compares them
+run rel32e, and sign-off compares them
 with the ones it builds.
 
 ## Building and testing
