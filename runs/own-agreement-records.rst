@@ -205,3 +205,32 @@ timing model check at SS and FF, and its views are committed (``3951cd8``).
 Its global route left 31 tracks of overflow on 31 edges and missed setup by
 19.2 ps there, inside the floor, and the routed layout met setup by 12.7 ps.
 The overflow stays a listed miss.
+
+Sign-off
+--------
+
+``make signoff`` from a clean checkout of ``0a6ff30`` (clean-16, seven
+threads) took rel32e's layout stages by the content of their inputs, and
+its views equalled the committed ones (``rebuilt`` 7 of 7). One item failed:
+
+.. code-block:: text
+
+   FAIL  clocks       15 of 16 items passed
+         fail port_skew/func/SS/clk: 0.061495 ns (at most 0.052084),
+         u_parser.assembly_bitmap[206]$_DFFE_PP_/CLK at 0.5482, mean 0.4867;
+         2 of 1320 port registers over
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+
+``u_parser.assembly_bitmap[206]`` is the last flop of scan chain 3 and
+drives ``scan_out[3]``, so it counts as a port register. Its clock arrives
+61.5 ps after the mean of the port registers, against a bar of 5% of the
+period. The other chain ends arrive between 200 ps (chain 15, on ``pclk``)
+and 517 ps. The chains follow the clock tree, latest branch first
+(``flow/scan_order.tcl``), so a chain ends on an early leaf as a rule, and
+why chain 3 ends on a late one was not traced. Setup was +25.4 ps at SS and
+hold +11.3 ps at FF, static IR drop 1.24% on VDD and 0.96% on VSS (an
+estimate). Every check that had ended by then passed but ``clocks``; the
+``faults`` check and the target's own checks had not ended when this record
+was written, and no second sign-off was run.
