@@ -231,6 +231,9 @@ and 517 ps. The chains follow the clock tree, latest branch first
 (``flow/scan_order.tcl``), so a chain ends on an early leaf as a rule, and
 why chain 3 ends on a late one was not traced. Setup was +25.4 ps at SS and
 hold +11.3 ps at FF, static IR drop 1.24% on VDD and 0.96% on VSS (an
-estimate). Every check that had ended by then passed but ``clocks``; the
-``faults`` check and the target's own checks had not ended when this record
-was written, and no second sign-off was run.
+estimate). The verdict was ``SIGNOFF FAIL bam (not signed off): 29 passed;
+failed: clocks``. Every own check of the target passed (floorplan, with the
+L at 54.6% at synthesis, scan shift of all 16 chains, four-state, LEF,
+timing models at SS and FF, and the failing cases), so ``make signoff``
+exited 2 for the sign-off alone, after 2 h 49 min. No second sign-off was
+run.

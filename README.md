@@ -53,17 +53,17 @@ parked stage that records of other agreements pass, and a user's words, not
 the user, wait for the records of its agreement taken before its slot. That
 RTL is commit `3d27a0f`, its layout is run rel32e (views `3951cd8`), and it
 is **not signed off**: `make signoff` from a clean checkout of `0a6ff30`
-(run clean-16) failed one item, the skew of port
+(run clean-16) gave SIGNOFF FAIL with 29 checks passed and one failed, the skew of port
 registers in the functional mode at SS (`clocks` 15 of 16). The last flop of
 scan chain 3, `u_parser.assembly_bitmap[206]`, which drives `scan_out[3]`,
 gets its clock 61.5 ps after the mean against a bar of 52.1 ps, and one
-other port register is over too. Every other check that had ended when
-this was written passed, among them `rebuilt` 7 of 7, `slack` 36 of 36
+other port register is over too. Every other check passed, among them `rebuilt` 7 of 7, `slack` 36 of 36
 (setup +25.4 ps at SS, hold +11.3 ps at FF), `electrical` 13 of 13, `drc` 3
 of 3, `lvs` 7 of 7, `ir` (1.24% VDD, 0.96% VSS, an estimate), `bench` 16 of
-16, `coverage` and `mutants` (29 of 30). The `faults` check and the target's
-own checks had not ended. On rel32e, `make views` passed the LEF check and
-the timing model checks at SS and FF. The chain ends are chosen by
+16, `coverage`, `mutants` (29 of 30) and `faults`. Every own check of the
+target passed (floorplan, with the L at 54.6% at synthesis, scan shift of all
+16 chains, four-state, LEF, timing models at SS and FF, and the failing
+cases), and the target exited 2 for the sign-off alone, after 2 h 49 min. The chain ends are chosen by
 `flow/scan_order.tcl`, which follows the clock tree, and the fix (a chain
 end near the mean arrival, or a scripted ECO on the routed layout) is open.
 
@@ -152,7 +152,7 @@ behaviour at limits 0 and 1 from release 1.2's.
 | Bank latency 3, spread 0 | met |
 | Locked testbench unchanged but for the expectations of the mended rules | met: `lock` 3 of 3, `bench` 16 of 16 |
 | SIGNOFF PASS at `bam` | met in clean-15 for `7dbbdd7`; not met for `3d27a0f`, whose clean-16 failed `clocks` on the skew of two port registers |
-| Every own check of `make signoff` | met: `make signoff` exited 0 in clean-15; on rel32e the LEF and timing model checks at SS and FF and the scan chain walk passed (`make views`); clean-16's own checks run after its sign-off |
+| Every own check of `make signoff` | met: every own check passed in clean-15 and in clean-16 |
 | No global-route overflow | not met: 27 tracks on rel30 and 31 on rel32e, each one track over the reserve, cleared by the detailed router (0 violations) |
 
 Release 1.2 and release 1.1 are rebuilt from release 1.2's commit, as run
