@@ -83,7 +83,13 @@ counted into the arcs. Each input of a gate is timed alone, as the sign-off
 timer times it, even where two inputs of one gate share a net. Setup and
 hold are given against ``clk`` or ``pclk`` for every input that the logic
 reads, and clock-to-output, late and early, for every output. The clock pins carry the clock tree's latency as
-``max_clock_tree_path`` and ``min_clock_tree_path``.
+``max_clock_tree_path`` and ``min_clock_tree_path``. The model writer does
+not follow an arc between two outputs of one cell, such as a full adder's
+carry to its sum, which the timer follows. Where the timer's shortest path
+from an input runs through such an arc, that input's hold table is raised to
+the timer's figure (``flow/views_liberty.tcl``): in the present layout the
+rising hold of ``txr_data[26]`` and ``txr_data[31]`` to ``txr_data[37]`` at
+SS, by up to 5.3 ps, and seven of them at FF, by up to 3.5 ps.
 
 The constraint tables already include the block's 5% OCV derate and leave
 clock uncertainty to the SoC. The delay arcs (clock-to-output and the tree
@@ -100,15 +106,15 @@ data pin, with the outputs at the 5 fF of the budget.
      - FF, early
      - FF, late
    * - ``clk``
-     - 392.8
-     - 578.0
-     - 223.6
-     - 309.6
+     - 352.1
+     - 547.0
+     - 191.5
+     - 276.0
    * - ``pclk``
-     - 124.2
-     - 143.4
-     - 72.0
-     - 80.4
+     - 181.6
+     - 210.6
+     - 101.6
+     - 113.9
 
 The port budgets of the table in the next section count from the mean clock
 arrival at the registers. In the standalone SDC that mean is a named register
@@ -127,57 +133,57 @@ registers see it at the latency above.
      - Hold FF
      - Clock-to-output FF, late / early
    * - ``rx_*``
-     - 60.0
-     - 386.5
-     - 823.5 / 688.5
-     - 4.7
-     - 218.9
-     - 435.3 / 359.4
+     - 60.8
+     - 326.6
+     - 741.9 / 615.1
+     - 12.2
+     - 188.3
+     - 383.5 / 317.4
    * - ``txr_*``
-     - -67.6
-     - 412.6
-     - 822.8 / 718.1
-     - -27.5
-     - 218.9
-     - 461.6 / 383.9
+     - -19.1
+     - 344.6
+     - 800.8 / 660.7
+     - -8.5
+     - 194.3
+     - 434.5 / 358.1
    * - ``rty_*``
-     - -39.7
-     - 368.8
-     - 858.0 / 624.6
-     - -8.4
-     - 204.8
-     - 477.9 / 331.6
+     - -5.2
+     - 316.9
+     - 816.8 / 551.1
+     - -6.5
+     - 182.1
+     - 442.3 / 298.2
    * - ``apb_*`` (``pclk``)
-     - 637.7
-     - 57.4
-     - 492.7 / 315.0
-     - 296.2
-     - 40.0
-     - 235.3 / 167.2
+     - 572.2
+     - 95.6
+     - 564.8 / 379.7
+     - 256.4
+     - 65.0
+     - 273.5 / 201.2
    * - Scan chains 0 to 14, ``test_mode``
-     - -11.3
-     - 357.5
-     - 970.8 / 629.1
-     - -13.1
-     - 194.8
-     - 512.6 / 346.7
+     - -60.8
+     - 342.6
+     - 892.2 / 683.3
+     - -19.9
+     - 190.5
+     - 479.2 / 353.8
    * - Scan chain 15 (``pclk``)
-     - 182.3
-     - -74.8
-     - 436.9 / 411.5
-     - 64.4
-     - -19.6
-     - 211.0 / 206.2
+     - 6.7
+     - 68.5
+     - 535.9 / 506.9
+     - -13.8
+     - 54.9
+     - 262.9 / 256.6
    * - ``rst_n``, ``presetn``
-     - -92.4
+     - -151.2
      - none
      -
-     - -56.4
+     - -88.3
      - none
      -
 
 These figures are the models' own, as ``make check-liberty`` reads them, on
-the release layout (run rel30). They rest on the
+the present layout (run rel32f). They rest on the
 typical-only SRAM models under the SDC's 10% derate, so they are estimates.
 
 Views and how to read them
@@ -356,9 +362,10 @@ flip-flops and chain 15 the ``pclk`` ones, so no chain changes clock and none
 needs a lockup latch. The chains are stitched by place after global
 placement and stitched again along the clock tree once it is built, so that
 neighbours in a chain mostly share a clock leaf and the shift paths need
-almost no hold buffers. In release 2.0's layout, the even chains 0 to 12
-hold 2,064 flip-flops each, the odd chains 1 to 13 and chain 14 hold 2,065,
-and chain 15 holds 79. The view
+almost no hold buffers. A chain end whose clock leaf is far from the mean
+arrival is swapped for a flip-flop of the same chain near it, since the first
+and last flip-flops of a chain are port registers. In the present layout
+chains 0 to 14 hold 2,067 flip-flops each and chain 15 holds 79. The view
 ``views/bam_scan_chains.txt`` gives each chain's length and its flip-flops in
 shift order, with the polarity at which a bit from ``scan_in`` reaches each
 one; ``scripts/scan_chains.tcl`` writes it from the final layout (``make

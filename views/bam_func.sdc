@@ -37,7 +37,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # RX stream on clk
-set core_edge [list -clock clk -reference_pin [get_pins {u_collector.u_buffer.g_entry[5].stored[3]$_DFF_P_/CLK}]]
+set core_edge [list -clock clk -reference_pin [get_pins {g_bank[10].u_bank.b1_set[105]$_DFF_P_/CLK}]]
 set rx_inputs [get_ports {rx_tvalid rx_tdata[*] rx_tkeep[*] rx_tlast rx_tuser[*]}]
 set_input_delay {*}$core_edge -max 365 $rx_inputs
 set_input_delay {*}$core_edge -min 0 $rx_inputs
@@ -75,7 +75,7 @@ set_output_delay {*}$core_edge -min 0 $scan_outputs
 
 
 # APB on pclk
-set apb_edge [list -clock pclk -reference_pin [get_pins {u_apb.apb_prdata[16]$_DFFE_PP_/CLK}]]
+set apb_edge [list -clock pclk -reference_pin [get_pins {u_apb.apb_prdata[30]$_DFFE_PP_/CLK}]]
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_input_delay {*}$apb_edge -max 4000 $apb_inputs

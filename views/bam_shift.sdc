@@ -34,7 +34,7 @@ set_load 5 [all_outputs]
 
 # Core ports on clk, 40% of the period; the last scan chain holds the APB
 # flip-flops and is timed on pclk below
-set core_edge [list -clock clk -reference_pin [get_pins {u_collector.u_buffer.g_entry[5].stored[3]$_DFF_P_/CLK}]]
+set core_edge [list -clock clk -reference_pin [get_pins {g_bank[10].u_bank.b1_set[105]$_DFF_P_/CLK}]]
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 15} {incr chain} {
@@ -49,7 +49,7 @@ set_output_delay {*}$core_edge -max 4000 $core_outputs
 set_output_delay {*}$core_edge -min 0 $core_outputs
 
 # APB and the last scan chain on pclk, 40% of the period
-set apb_edge [list -clock pclk -reference_pin [get_pins {u_apb.apb_prdata[16]$_DFFE_PP_/CLK}]]
+set apb_edge [list -clock pclk -reference_pin [get_pins {u_apb.apb_prdata[30]$_DFFE_PP_/CLK}]]
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[15]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[15]}]
 set_input_delay {*}$apb_edge -max 4000 $apb_inputs
