@@ -119,7 +119,7 @@ Layout
 ------
 
 At synthesis the mends take the block from 129,267 cells and 44,631 um2
-(``7dbbdd7``) to 131,337 cells and 44,827 um2 (``3d27a0f``). Each layout was built by ``make``
+(``7dbbdd7``) to 131,337 cells and 44,827 um2 (``3d27a0f``). Each layout was built by ``make`` (rel32f from the clock tree stage)
 at seven threads from synthesis on. The figures are the flow's own reports
 (``reports/route/summary.txt``, and ``reports/grt/summary.txt`` for the runs
 that stopped at global route), not sign-off's.
@@ -169,6 +169,13 @@ that stopped at global route), not sign-off's.
      - 31
      - 0
      - 163,663
+   * - rel32f
+     - ``3d27a0f``
+     - +15.9
+     - +12.0
+     - 34
+     - 0
+     - 163,243
 
 rel32 carried only the parked stage and served to see that the block still
 closes. rel32b stopped at the flow's global-route floor of 20 ps. The worst
@@ -237,3 +244,70 @@ L at 54.6% at synthesis, scan shift of all 16 chains, four-state, LEF,
 timing models at SS and FF, and the failing cases), so ``make signoff``
 exited 2 for the sign-off alone, after 2 h 49 min. No second sign-off was
 run.
+
+Chain ends near the mean arrival
+--------------------------------
+
+The cause of the late chain end was traced on clean-16's SS arrivals and the
+committed chain view. ``flow/scan_order.tcl`` cuts one tree order of the
+31,005 core flops into 15 chains of equal length. That order is latest
+branch first at each level of the tree, not latest first overall, so the
+arrival along it climbs and falls branch by branch. The cut between chains 3
+and 4 fell inside the parser's and lookup's late branch: about 1,100 flops
+in a row, all 53 to 64 ps after the mean at SS. So the last flop of chain 3
+and the first of chain 4 (``u_parser.assembly_bitmap[463]``, 61.3 ps) were
+the two port registers over the bar. Moving the cut could not help, since
+even 64 flops either way stayed in that branch.
+
+Each chain end more than 8 ps from the mean arrival at FF (the arrivals that
+the script reads after the tree is built, before hold repair) is now
+swapped for the nearest flop of the same chain within 2 ps of the mean, or
+within 1 ps of that chain's closest flop if none is that close. The chain
+keeps its length, and the two new hops cross leaves and get hold repair.
+
+rel32f rebuilt the layout from the clock tree stage at seven threads. The
+script swapped 12 of the 30 core chain ends:
+
+.. code-block:: text
+
+   chain 3: end u_parser.assembly_bitmap\[206\]$_DFFE_PP_ at +23.4 ps from
+            the mean replaced by u_collector.u_slots.g_slot\[4\].stored\[2\]$_DFF_P_ at -2.0 ps
+   chain 4: end u_parser.assembly_bitmap\[463\]$_DFFE_PP_ at +23.0 ps from
+            the mean replaced by g_bank\[10\].u_bank.b1_clear\[90\]$_DFF_P_ at -1.1 ps
+   29962 scan inputs moved, 12 chain ends swapped, 31005 core and 79 APB
+   flops in tree order over 16 chains
+
+The first run of the script stopped, because chain 7 had no flop within
+2 ps of the mean. The fallback to the chain's closest flop plus 1 ps was
+added then. The route stage's report gave setup +15.9 ps at SS and hold
++12.0 ps at FF, with 34 tracks of global-route overflow (31 on rel32e) and
+0 router violations, 163,243 cells. With the views' SS parasitics and the
+functional SDC (its 5% late derate included), the clocks of all 30 core
+chain ends arrive between 24.6 ps before and 37.8 ps after the mean of the
+31,031 register clock pins. That was read with a scratch script, not with
+the sign-off.
+
+The timing model check then failed at both corners:
+
+.. code-block:: text
+
+   txr_data[26]: hold 253.7 ps in the model, 258.5 ps timed
+   txr_data[32]: hold 295.3 ps in the model, 300.1 ps timed
+   txr_data[33]: hold 310.2 ps in the model, 314.9 ps timed
+   txr_data[36]: hold 321.1 ps in the model, 325.9 ps timed
+   check_liberty: FAIL at SS, 4 faults
+
+The timer's shortest path from ``txr_data[26]`` to the dispatcher's
+``port_passed`` runs through a full adder from its CI pin to CON and on from
+CON to SN (9.9 and 10.8 ps). The next path, 4.8 ps longer, takes the same
+adder's direct CI to SN arc (25.5 ps), and the model's hold equals that one.
+So the model writer does not follow an arc from one output of a cell to
+another. rel32e's model checks had passed at both corners; whether its
+shortest paths ran through such an arc was not looked at. ``flow/views_liberty.tcl`` now times each input after the
+model is written, and where the shortest path with one data edge runs
+between two outputs of one cell and asks more hold than the model's first
+table entry, it raises that table by the difference and logs the pin. On
+rel32f it raised the rising hold of ``txr_data[26]`` and ``txr_data[31]``
+to ``[37]`` at SS (2.9 to 5.3 ps) and of seven of them at FF (2.4 to
+3.5 ps). Both model checks then passed, and the checks of both views on
+their faulty copies still failed.
