@@ -119,8 +119,8 @@ Layout
 ------
 
 At synthesis the mends take the block from 129,267 cells and 44,631 um2
-(``7dbbdd7``) to 131,337 cells and 44,827 um2 (``3d27a0f``). Each layout was built by ``make`` (rel32f from the clock tree stage)
-at seven threads from synthesis on. The figures are the flow's own reports
+(``7dbbdd7``) to 131,337 cells and 44,827 um2 (``3d27a0f``). Each layout was built by ``make``
+at seven threads from synthesis on, rel32f from the clock tree stage on. The figures are the flow's own reports
 (``reports/route/summary.txt``, and ``reports/grt/summary.txt`` for the runs
 that stopped at global route), not sign-off's.
 
