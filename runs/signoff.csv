@@ -9,19 +9,19 @@ bam,bench_msba_port_cycles,164
 bam,bench_msba_port_cycles_bank0_sets,167
 bam,bench_msba_port_cycles_last_eight,189
 bam,bench_msba_port_cycles_last_four,175
-bam,cell_area_um2,24099.7
+bam,cell_area_um2,24319.3
 bam,core_area_um2,101339
 bam,die_area_um2,101339
 bam,excepted_endpoints,2036
 bam,exceptions,15
-bam,hold_slack_ns,0.012236
+bam,hold_slack_ns,0.011765
 bam,max_delays_ns,1.5
 bam,period_ns,1.04167
-bam,power_mw,129.043
-bam,setup_slack_ns,0.007174
-bam,synth_cells,129245
-bam,timed_endpoints,130115
-bam,wire_length_um,2.14177e+06
+bam,power_mw,128.33
+bam,setup_slack_ns,0.027779
+bam,synth_cells,131315
+bam,timed_endpoints,130263
+bam,wire_length_um,2.14403e+06
 bam-eco,bench_bank_latency,3
 bam-eco,bench_bank_latency_spread,0
 bam-eco,bench_msba_cycles,177

@@ -10,7 +10,7 @@ signed off in a functional and a scan-shift mode.
 
 ![Floorplan of bam: the L around the RX frame buffer's notch, the 22 SRAM macros with their halos, the signal pins by interface, and arrows from the RX pins through the parser, lookup, dispatcher, banks, collector and retry queue to the retry pins](doc/layout.png)
 
-The picture shows the floorplan of release 2.0's layout (run rel32e),
+The picture shows the floorplan of the present layout (run rel32f),
 drawn 800 pixels wide from its final DEF by `scripts/picture.py` with KLayout
 and ImageMagick (`make picture PICTURE_DEF=...`). Banks 0 to 11 stand in the
 south row beside the retry queue's register files, and banks 12 to 15 in the
@@ -28,9 +28,10 @@ The RTL was frozen at commit `a87a7d5` with the outline fixed at 362.988 um x
 for the throughput count, the window records, the retry count after a drop
 at the limit, the wait of context commands for the retry queue, the
 throughput changes of release 1.0, the parser's output register of release
-1.1, release 2.0's record rate, and the four mends of release 2.0 below. Each
-change gives its reason in the specification (RTL freeze, Release 2.0). The
-outline stayed fixed, and the L stands at 54.3% at synthesis.
+1.1, release 2.0's record rate, the four mends of release 2.0 below, and the
+wait of transmit records for users of their own agreement. Each change gives
+its reason in the specification (RTL freeze, Release 2.0). The outline
+stayed fixed, and the L stands at 54.6% at synthesis (clean-17).
 
 Release 2.0's RTL is that of commit `7dbbdd7`, and its layout is that of
 run rel30 (commit `394d5f9`), built by `make` at seven threads. Its timing
@@ -51,49 +52,52 @@ SNs of their own agreements (run record "Transmit records of the frame's own
 agreements"). A record that waits for a user of its agreement now waits in a
 parked stage that records of other agreements pass, and a user's words, not
 the user, wait for the records of its agreement taken before its slot. That
-RTL is commit `3d27a0f`, its layout is run rel32e (views `3951cd8`), and it
-is **not signed off**: `make signoff` from a clean checkout of `0a6ff30`
-(run clean-16) gave SIGNOFF FAIL with 29 checks passed and one failed, the skew of port
-registers in the functional mode at SS (`clocks` 15 of 16). The last flop of
-scan chain 3, `u_parser.assembly_bitmap[206]`, which drives `scan_out[3]`,
-gets its clock 61.5 ps after the mean against a bar of 52.1 ps, and one
-other port register is over too. Every other check passed, among them `rebuilt` 7 of 7, `slack` 36 of 36
-(setup +25.4 ps at SS, hold +11.3 ps at FF), `electrical` 13 of 13, `drc` 3
-of 3, `lvs` 7 of 7, `ir` (1.24% VDD, 0.96% VSS, an estimate), `bench` 16 of
-16, `coverage`, `mutants` (29 of 30) and `faults`. Every own check of the
-target passed (floorplan, with the L at 54.6% at synthesis, scan shift of all
-16 chains, four-state, LEF, timing models at SS and FF, and the failing
-cases), and the target exited 2 for the sign-off alone, after 2 h 49 min. The chain ends are chosen by
-`flow/scan_order.tcl`, which follows the clock tree, and the fix (a chain
-end near the mean arrival, or a scripted ECO on the routed layout) is open.
+RTL is commit `3d27a0f`. Its layout is run rel32f, built by `make` at seven
+threads, in which a scan chain end whose clock leaf lies far from the mean
+arrival is swapped for a flop of the same chain near it, and its views are
+those of commit `11644aa`. Their timing models raise the rising hold of
+`txr_data[26]` and `txr_data[31]` to `txr_data[37]` to the timer's figure,
+by up to 5.3 ps, because the model writer does not follow a full adder's
+carry-to-sum arc (integration notes, Timing models and port budgets).
+`make signoff` from a clean checkout of `11644aa` (run clean-17) gave
+**SIGNOFF PASS** at `bam`, 30 checks passed and frozen, antenna, levels and
+record not applicable, and every own check passed (floorplan, with the L at
+54.6% at synthesis, scan shift of all 16 chains and its failing case,
+four-state, LEF, timing models at SS and FF, and the failing cases of the
+view checks), so the command exited 0, after 3 h 06 min. It reused rel32f's
+layout stages by the content of their inputs, and its views equal the
+committed ones (`rebuilt` 7 of 7). The commits after `11644aa` change only
+the README and the run records.
 
-| Target | Limit | Release 1.2 (clean-11) | Release 2.0 (clean-15) |
-|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 31 ps uncertainty, both modes | 0 ps | +36.6 ps | +7.2 ps (slack 36 of 36) |
-| Hold at SS and FF, 10 ps uncertainty | 0 ps | +12.0 ps, at FF | +12.2 ps, at FF |
-| Slew, capacitance, fanout and port buffers | Liberty's limits, sign-off's bars | met (electrical 13 of 13) | met (electrical 13 of 13) |
-| Clock slew, skew at port registers, latency | sign-off's bars | met (clocks 16 of 16) | met (clocks 16 of 16) |
-| SLVT share of cells | 35% | 3.3% of the routed cells | 10.5% of the routed cells (rel30, flow report) |
-| Starting utilization of the L | 50% at freeze | 49.9% at freeze, 50.8% with release 1.1's RTL | 49.9% at freeze, 54.3% with release 2.0's RTL on the fixed outline (the specification allows 55%) |
-| Die area, fixed at freeze | 101,338 to 101,340 um2 | 101,339.0 um2 | 101,339.0 um2 (`placement` 4 of 4) |
-| Static IR drop per rail | 3% | 1.20% VDD, 0.90% VSS (estimate) | 1.71% VDD, 0.95% VSS (`ir` 2 of 2; estimate) |
-| Routing, DRC, LVS | clean | routing 6 of 6, DRC 3 of 3 on 208 of the 1,036 windows, LVS 7 of 7 | routing 6 of 6, DRC 3 of 3 on 208 of the 1,036 windows, LVS 7 of 7 |
-| Bank access latency, equal for all banks | 5 cycles | 3, spread 0 | 3, spread 0 |
-| 32-user Multi-STA BlockAck with 64 retries, the two planned hole distributions | 180 cycles | 177 | 161 (19 cycles left) |
-| The same, last four users with a hole a half-word | 180 cycles | 182 (open) | 165 (15 left) |
-| The same, last eight users with a hole a word | 180 cycles | 198 (open) | 168 (12 left) |
-| The same, transmit records into one word of bank 0 | 180 cycles | 186 (open) | 166 (14 left) |
-| Every frame of the throughput bench, even agreements included (seeds 1 and 21 to 24) | 180 cycles | 198, 25 of 55 frames over | 176 (4 left), none over |
-| Frames whose transmit records take the next SNs of their own agreements (`+own`, five runs) | 180 cycles | not measured | 192 on the RTL of clean-15; 175 on `3d27a0f` (simulator; not signed off) |
-| Power, workload at TT | none | 114.08 mW (estimate) | 129.04 mW (estimate) |
-| Cells as placed | about 48,000 (the requirement's estimate) | 129,493 | 160,896 routed in rel30, 1,353 spare cells among them (129,267 at synthesis) |
+| Target | Limit | Release 1.2 (clean-11) | Release 2.0 (clean-15) | Own-agreement mend, `3d27a0f` (clean-17) |
+|---|---|---|---|---|
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 31 ps uncertainty, both modes | 0 ps | +36.6 ps | +7.2 ps (slack 36 of 36) | +27.8 ps (slack 36 of 36) |
+| Hold at SS and FF, 10 ps uncertainty | 0 ps | +12.0 ps, at FF | +12.2 ps, at FF | +11.8 ps, at FF |
+| Slew, capacitance, fanout and port buffers | Liberty's limits, sign-off's bars | met (electrical 13 of 13) | met (electrical 13 of 13) | met (electrical 13 of 13) |
+| Clock slew, skew at port registers, latency | sign-off's bars | met (clocks 16 of 16) | met (clocks 16 of 16) | met (clocks 16 of 16; port-register skew 40.1 ps of 52.1) |
+| SLVT share of cells | 35% | 3.3% of the routed cells | 10.5% of the routed cells (rel30, flow report) | 12.6% of the routed cells (rel32f, flow report) |
+| Starting utilization of the L | 50% at freeze | 49.9% at freeze, 50.8% with release 1.1's RTL | 49.9% at freeze, 54.3% with release 2.0's RTL on the fixed outline (the specification allows 55%) | 54.6% at synthesis on the fixed outline |
+| Die area, fixed at freeze | 101,338 to 101,340 um2 | 101,339.0 um2 | 101,339.0 um2 (`placement` 4 of 4) | 101,339.0 um2 (`placement` 4 of 4) |
+| Static IR drop per rail | 3% | 1.20% VDD, 0.90% VSS (estimate) | 1.71% VDD, 0.95% VSS (`ir` 2 of 2; estimate) | 1.24% VDD, 0.96% VSS (`ir` 2 of 2; estimate) |
+| Routing, DRC, LVS | clean | routing 6 of 6, DRC 3 of 3 on 208 of the 1,036 windows, LVS 7 of 7 | routing 6 of 6, DRC 3 of 3 on 208 of the 1,036 windows, LVS 7 of 7 | routing 6 of 6, DRC 3 of 3 on 208 of the 1,036 windows, LVS 7 of 7 |
+| Bank access latency, equal for all banks | 5 cycles | 3, spread 0 | 3, spread 0 | 3, spread 0 |
+| 32-user Multi-STA BlockAck with 64 retries, the two planned hole distributions | 180 cycles | 177 | 161 (19 cycles left) | 161 (19 left) |
+| The same, last four users with a hole a half-word | 180 cycles | 182 (open) | 165 (15 left) | 165 (15 left) |
+| The same, last eight users with a hole a word | 180 cycles | 198 (open) | 168 (12 left) | 168 (12 left) |
+| The same, transmit records into one word of bank 0 | 180 cycles | 186 (open) | 166 (14 left) | 166 (14 left) |
+| Every frame of the throughput bench, even agreements included (seeds 1 and 21 to 24) | 180 cycles | 198, 25 of 55 frames over | 176 (4 left), none over | 176 (4 left), none over (simulator) |
+| Frames whose transmit records take the next SNs of their own agreements (`+own`, five runs) | 180 cycles | not measured | 192 on the RTL of clean-15 (simulator) | 175 (5 left), `own_fixed` 155 (simulator) |
+| Power, workload at TT | none | 114.08 mW (estimate) | 129.04 mW (estimate) | 128.33 mW (estimate) |
+| Cells as placed | about 48,000 (the requirement's estimate) | 129,493 | 160,896 routed in rel30, 1,353 spare cells among them (129,267 at synthesis) | 163,243 routed in rel32f (131,315 at synthesis) |
 
 Figures that rest on the typical-only SRAM models are estimates. The
 throughput figures count from the frame's first beat to its last scoreboard
 write or record written into the retry queue, which the block reports in
 `FRAME_CYCLES`, as the worse of `rty_ready` high and held low, from the
 locked testbench's workload run on the RTL of `7dbbdd7` (our Verilator runs
-of the bench, and `bench` in clean-15). The count to the last
+of the bench, and `bench` in clean-15) and again on `3d27a0f` (`bench` in
+clean-17, the same figures). The throughput bench's figures in the last
+column are from the simulator on `3d27a0f`. The count to the last
 record at the port is printed beside each (164, 175, 189 and 167). The
 throughput bench (`tests/bench`) sends the five distributions, the spread
 frame with the first pass's holes, and frames whose agreements are all even
@@ -151,9 +155,9 @@ behaviour at limits 0 and 1 from release 1.2's.
 | The four mends, each with a test that fails on `346d3a5` | met: directed bench (12 runs), throughput bench, memory models, unit benches |
 | Bank latency 3, spread 0 | met |
 | Locked testbench unchanged but for the expectations of the mended rules | met: `lock` 3 of 3, `bench` 16 of 16 |
-| SIGNOFF PASS at `bam` | met in clean-15 for `7dbbdd7`; not met for `3d27a0f`, whose clean-16 failed `clocks` on the skew of two port registers |
-| Every own check of `make signoff` | met: every own check passed in clean-15 and in clean-16 |
-| No global-route overflow | not met: 27 tracks on rel30 and 31 on rel32e, each one track over the reserve, cleared by the detailed router (0 violations) |
+| SIGNOFF PASS at `bam` | met in clean-15 for `7dbbdd7`, and in clean-17 for `3d27a0f` (clean-16 had failed `clocks` on the skew of two scan chain ends) |
+| Every own check of `make signoff` | met: every own check passed in clean-15, clean-16 and clean-17 |
+| No global-route overflow | not met: 27 tracks on rel30 and 34 on rel32f, cleared by the detailed router (0 violations) |
 
 Release 1.2 and release 1.1 are rebuilt from release 1.2's commit, as run
 clean-11 did:
@@ -188,9 +192,8 @@ eco-route-check` compares the wires net by net, and `scripts/drc_windows.py`
 maps the DRC windows that changed nets cross (integration notes, Spare
 cells).
 
-Open: the sign-off of the own-agreement mend (`clocks`, port-register skew
-at the end of scan chain 3), the global-route overflow (31 tracks), the
-`rtl` check's 1,181 of 96,545 compare points resting on random cycles,
+Open: the global-route overflow (34 tracks on rel32f), the
+`rtl` check's 1,217 of 96,545 compare points resting on random cycles (clean-17),
 mutant 109 of the draw on `3d27a0f`, argued but not proved to change no port
 (verification document, Mutants), mutant 13 of the sign-off's draw,
 which changes no port (verification document, Directed bench), `ID`, which
@@ -204,7 +207,7 @@ netlists with and without supply pins, SPEF, standalone SDC for each mode,
 the RX pin order and the scan chains in shift order (integration notes,
 Views and how to read them). The LEF, the timing models, the SDC, the pin
 order and the scan chain table are committed under `views/`, generated from
-run rel32e, and sign-off compares them
+run rel32f, and sign-off compares them
 with the ones it builds.
 
 ## Building and testing
