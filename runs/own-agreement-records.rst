@@ -311,3 +311,34 @@ rel32f it raised the rising hold of ``txr_data[26]`` and ``txr_data[31]``
 to ``[37]`` at SS (2.9 to 5.3 ps) and of seven of them at FF (2.4 to
 3.5 ps). Both model checks then passed, and the checks of both views on
 their faulty copies still failed.
+
+Second sign-off
+---------------
+
+``make signoff`` from a clean checkout of ``11644aa`` (clean-17, seven
+threads) took rel32f's layout stages by the content of their inputs, and
+its views equalled the committed ones (``rebuilt`` 7 of 7):
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed
+         port_skew/func/SS/clk: 0.040053 ns (at most 0.052084),
+         u_regs.port_open$_DFFE_PP_/CLK at 0.5268, mean 0.4868;
+         0 of 1322 port registers over
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS bam: 30 passed; not applicable: frozen, antenna, levels, record
+
+No chain end is the worst port register any more. Setup was +27.8 ps at SS
+(``txr_data[29]`` to the dispatcher's ``port_passed``) and hold +11.8 ps at
+FF, static IR drop 1.24% on VDD and 0.96% on VSS, and power 128.33 mW (both
+estimates). The draw of mutants left survivors 13 and 109, as in clean-16.
+Every own check of the target passed (floorplan, with the L at 54.6% at
+synthesis, scan shift of all 16 chains, longest 2,067, and its failing case,
+four-state, LEF, timing models at SS and FF, and the failing cases of the
+view checks), and ``make signoff`` exited 0 after 3 h 06 min. The run wrote
+its figures into ``runs/signoff.csv``.
+
+``.ci/run`` on a clean clone of ``11644aa`` with an empty HOME, on four cores
+beside the sign-off, passed 18 of 18 in 60.5 min.

@@ -88,3 +88,4 @@ rel32d,3d27a0f,4,"final with the gate at 50; timing model check failed at SS on 
 rel32e,3d27a0f,4,"final, port inverters at their pins (aec54e0); views committed from it (3951cd8); LEF, SS and FF model checks pass",12.7,0.0,11.7,,31,0,163663,24358.9,own-agreement-records.rst
 clean-16,3d27a0f,4,"final, make signoff from a clean checkout of 0a6ff30 reusing rel32e's stages by content: SIGNOFF FAIL, 29 passed, failed clocks (port-register skew 61.5 ps against 52.1 at the end of scan chain 3); every own check passes; exit 2; 2 h 49 min",25.4,0.0,11.3,,31,0,163663,24358.9,own-agreement-records.rst
 rel32f,3d27a0f,4,"final from the clock tree stage with chain ends near the mean arrival (b3bef2c); 12 chain ends swapped; hold tables raised at 8 inputs at SS and 7 at FF (d9d2701); views committed from it (11644aa); LEF, SS and FF model checks pass",15.9,0.0,12.0,,34,0,163243,24319.3,own-agreement-records.rst
+clean-17,3d27a0f,4,"final, make signoff from a clean checkout of 11644aa reusing rel32f's stages by content: SIGNOFF PASS, 30 passed, port-register skew 40.1 ps of 52.1; every own check passes; exit 0; 3 h 06 min",27.8,0.0,11.8,,34,0,163243,24319.3,own-agreement-records.rst
