@@ -333,7 +333,9 @@ its views equalled the committed ones (``rebuilt`` 7 of 7):
 No chain end is the worst port register any more. Setup was +27.8 ps at SS
 (``txr_data[29]`` to the dispatcher's ``port_passed``) and hold +11.8 ps at
 FF, static IR drop 1.24% on VDD and 0.96% on VSS, and power 128.33 mW (both
-estimates). The draw of mutants left survivors 13 and 109, as in clean-16.
+estimates). The draw of mutants left survivors 13 and 109. Survivor 97 of
+clean-16 was killed by the directed run ``user_held_at_intake``, which the
+sign-off configuration gained after ``0a6ff30``.
 Every own check of the target passed (floorplan, with the L at 54.6% at
 synthesis, scan shift of all 16 chains, longest 2,067, and its failing case,
 four-state, LEF, timing models at SS and FF, and the failing cases of the
